@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------------------
+// dbf_sram_256x128.sv : wrapper for one fakeram_256x128 macro
+// ---------------------------------------------------------------------------
+
+module dbf_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   address,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_sram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (address),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,352 @@
+// ---------------------------------------------------------------------------
+// dbf_xbar.sv : working-store banks behind a rotating crossbar
+// ---------------------------------------------------------------------------
+
+module dbf_xbar
+  import dbf_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  output logic [2:0]                  rotation,
+  input  logic [PORTS-1:0]            req_valid,
+  input  logic [PORTS-1:0]            req_write,
+  input  logic [PORTS*BANK_ADDR-1:0]  req_address,
+  input  logic [PORTS*BEAT_WIDTH-1:0] req_data,
+  output logic [PORTS-1:0]            rsp_valid,
+  output logic [PORTS*BEAT_WIDTH-1:0] rsp_data,
+  input  logic                        latency_clear,
+  output logic [3:0]                  worst_latency
+);
+
+  localparam int STAMP_WIDTH  = 4;
+  localparam int READ_LATENCY = 4;
+
+  // ==========================================================================
+  // Rotation and cycle stamp
+  // ==========================================================================
+
+  logic [STAMP_WIDTH-1:0] cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+    end
+  end
+
+  assign rotation = cycle_count[2:0];
+
+  // ==========================================================================
+  // Banks: request register, SRAM, return register
+  // ==========================================================================
+
+  logic [BANKS-1:0]                  return_valid_bus;
+  logic [BANKS-1:0][STAMP_WIDTH-1:0] return_stamp_bus;
+  logic [BANKS-1:0][BEAT_WIDTH-1:0]  return_data_bus;
+  logic [BANKS-1:0][PORTS-1:0]       request_select_bus;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+
+    logic [PORTS-1:0]       bank_request_select;
+    logic                   bank_request_valid;
+    logic                   bank_request_write;
+    logic [BANK_ADDR-1:0]   bank_request_address;
+    logic [BEAT_WIDTH-1:0]  bank_request_data;
+    logic [STAMP_WIDTH-1:0] bank_request_stamp;
+    logic                   bank_access_read;
+    logic [STAMP_WIDTH-1:0] bank_access_stamp;
+    logic                   bank_return_valid;
+    logic [STAMP_WIDTH-1:0] bank_return_stamp;
+    logic [BEAT_WIDTH-1:0]  bank_return_data;
+
+    logic                   request_valid;
+    logic                   request_write;
+    logic [BANK_ADDR-1:0]   request_address;
+    logic [BEAT_WIDTH-1:0]  request_data;
+    logic                   request_clk;
+    logic                   return_clk;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [WORD_WIDTH-1:0]  read_word;
+    // verilator lint_on UNUSEDSIGNAL
+
+    // Port select, one-hot at (b - rotation) mod 8
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_request_select <= PORTS'(1) << b;
+      end else begin
+        bank_request_select <= {bank_request_select[0], bank_request_select[PORTS-1:1]};
+      end
+    end
+
+    // Request mux
+    always_comb begin
+      request_valid   = 1'b0;
+      request_write   = 1'b0;
+      request_address = '0;
+      request_data    = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        request_valid   = request_valid   | (bank_request_select[p] & req_valid[p]);
+        request_write   = request_write   | (bank_request_select[p] & req_write[p]);
+        request_address = request_address | ({BANK_ADDR{bank_request_select[p]}} & req_address[BANK_ADDR*p +: BANK_ADDR]);
+        request_data    = request_data    | ({BEAT_WIDTH{bank_request_select[p]}} & req_data[BEAT_WIDTH*p +: BEAT_WIDTH]);
+      end
+    end
+
+    // Edge 1: bank request register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_request_valid   <= 1'b0;
+        bank_request_write   <= 1'b0;
+        bank_request_address <= '0;
+        bank_request_stamp   <= '0;
+      end else begin
+        bank_request_valid   <= request_valid;
+        bank_request_write   <= request_write;
+        bank_request_address <= request_address;
+        bank_request_stamp   <= cycle_count;
+      end
+    end
+
+    dbf_clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    ((request_valid & request_write) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      if (!rst_n) begin
+        bank_request_data <= '0;
+      end else begin
+        bank_request_data <= request_data;
+      end
+    end
+
+    // Edge 2: SRAM
+    dbf_sram_256x128 u_bank (
+      .clk     (clk),
+      .ce      (bank_request_valid),
+      .we      (bank_request_write),
+      .address (bank_request_address),
+      .wdata   ({{(WORD_WIDTH-BEAT_WIDTH){1'b0}}, bank_request_data}),
+      .rdata   (read_word)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_access_read  <= 1'b0;
+        bank_access_stamp <= '0;
+      end else begin
+        bank_access_read  <= bank_request_valid & !bank_request_write;
+        bank_access_stamp <= bank_request_stamp;
+      end
+    end
+
+    // Edge 3: bank return register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_return_valid <= 1'b0;
+        bank_return_stamp <= '0;
+      end else begin
+        bank_return_valid <= bank_access_read;
+        bank_return_stamp <= bank_access_stamp;
+      end
+    end
+
+    dbf_clock_gate u_return_gate (
+      .clk       (clk),
+      .enable    (bank_access_read | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (return_clk)
+    );
+
+    // The SRAM output is captured only after a read, so idle cycles never
+    // depend on what the macro drives between accesses
+    always_ff @(posedge return_clk) begin
+      if (!rst_n) begin
+        bank_return_data <= '0;
+      end else begin
+        bank_return_data <= read_word[BEAT_WIDTH-1:0];
+      end
+    end
+
+    assign return_valid_bus[b]   = bank_return_valid;
+    assign return_stamp_bus[b]   = bank_return_stamp;
+    assign return_data_bus[b]    = bank_return_data;
+    assign request_select_bus[b] = bank_request_select;
+
+    // Select follows the rotation
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (bank_request_select == (PORTS'(1) << (3'(b) - rotation)))
+          else $error("bank %0d select %b off the rotation %0d", b, bank_request_select, rotation);
+      end
+    end
+
+  end
+
+  // No two ports on one bank, and every port on exactly one bank
+  logic [PORTS-1:0] ports_selected;
+  logic             select_overlap;
+
+  always_comb begin
+    ports_selected = '0;
+    select_overlap = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      select_overlap = select_overlap | ((request_select_bus[k] & (request_select_bus[k] - 1'b1)) != '0);
+      select_overlap = select_overlap | ((ports_selected & request_select_bus[k]) != '0);
+      ports_selected = ports_selected | request_select_bus[k];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!select_overlap && ports_selected == '1)
+        else $error("bank selects are not a permutation of the ports");
+    end
+  end
+
+  // ==========================================================================
+  // Lanes: return mux and lane data register
+  // ==========================================================================
+
+  logic [PORTS-1:0][STAMP_WIDTH-1:0] lane_stamp_bus;
+
+  for (genvar m = 0; m < PORTS; m++) begin : gen_port
+
+    logic [BANKS-1:0]       lane_return_select;
+    logic [2:0]             port_read_pending;
+    logic                   lane_valid;
+    logic [STAMP_WIDTH-1:0] lane_stamp;
+    logic [BEAT_WIDTH-1:0]  lane_data;
+
+    logic                   return_valid;
+    logic [STAMP_WIDTH-1:0] return_stamp;
+    logic [BEAT_WIDTH-1:0]  return_data;
+    logic                   lane_clk;
+
+    // Bank select, one-hot at (rotation + m + 5) mod 8, which is the bank
+    // that this port reached three cycles earlier
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_return_select <= BANKS'(1) << ((m + 5) % BANKS);
+      end else begin
+        lane_return_select <= {lane_return_select[BANKS-2:0], lane_return_select[BANKS-1]};
+      end
+    end
+
+    // Return mux
+    always_comb begin
+      return_valid = 1'b0;
+      return_stamp = '0;
+      return_data  = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        return_valid = return_valid | (lane_return_select[k] & return_valid_bus[k]);
+        return_stamp = return_stamp | ({STAMP_WIDTH{lane_return_select[k]}} & return_stamp_bus[k]);
+        return_data  = return_data  | ({BEAT_WIDTH{lane_return_select[k]}} & return_data_bus[k]);
+      end
+    end
+
+    // Reads in flight, kept at the lane so that the data clock gate is
+    // enabled from a local flip-flop rather than across the crossbar
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_read_pending <= '0;
+      end else begin
+        port_read_pending <= {port_read_pending[1:0], req_valid[m] & !req_write[m]};
+      end
+    end
+
+    // Edge 4: lane data register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_valid <= 1'b0;
+        lane_stamp <= '0;
+      end else begin
+        lane_valid <= return_valid;
+        lane_stamp <= return_stamp;
+      end
+    end
+
+    dbf_clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (port_read_pending[2] | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        lane_data <= '0;
+      end else begin
+        lane_data <= return_data;
+      end
+    end
+
+    assign rsp_valid[m]                         = lane_valid;
+    assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = lane_data;
+    assign lane_stamp_bus[m]                    = lane_stamp;
+
+    // Read returns exactly four cycles after issue
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (lane_return_select == (BANKS'(1) << (rotation + 3'(m + 5))))
+          else $error("port %0d return select %b off the rotation %0d", m, lane_return_select, rotation);
+        assert (return_valid == port_read_pending[2])
+          else $error("port %0d read return %0b where %0b was issued", m, return_valid, port_read_pending[2]);
+        if (lane_valid) begin
+          assert (STAMP_WIDTH'(cycle_count - lane_stamp) == STAMP_WIDTH'(READ_LATENCY))
+            else $error("port %0d read latency %0d", m, STAMP_WIDTH'(cycle_count - lane_stamp));
+        end
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Worst read latency
+  // ==========================================================================
+
+  // Latencies are kept as thermometer codes, bit k set for a latency of at
+  // least k, so that the maximum over the ports is an OR and stays shallow
+  localparam int LATENCY_LIMIT = (1 << STAMP_WIDTH) - 1;
+
+  logic [STAMP_WIDTH-1:0] read_latency;
+  logic [LATENCY_LIMIT:1] latency_newest;
+  logic [LATENCY_LIMIT:1] latency_seen;
+
+  // Reads returning now
+  always_comb begin
+    latency_newest = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_latency = STAMP_WIDTH'(cycle_count - lane_stamp_bus[p]);
+      for (int k = 1; k <= LATENCY_LIMIT; k++) begin
+        latency_newest[k] = latency_newest[k] | (rsp_valid[p] & (read_latency >= STAMP_WIDTH'(k)));
+      end
+    end
+  end
+
+  // A read returning in the clearing cycle is kept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_seen <= '0;
+    end else if (latency_clear) begin
+      latency_seen <= latency_newest;
+    end else begin
+      latency_seen <= latency_seen | latency_newest;
+    end
+  end
+
+  // Highest latency seen
+  always_comb begin
+    worst_latency = '0;
+    for (int k = 1; k <= LATENCY_LIMIT; k++) begin
+      if (latency_seen[k]) begin
+        worst_latency = STAMP_WIDTH'(k);
+      end
+    end
+  end
+
+endmodule
