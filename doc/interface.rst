@@ -186,7 +186,8 @@ Beat B bits  Field             Meaning
 63..54       mv1_y_low         bits 9..0 of the list-1 vertical vector
 ===========  ================  ==============================================
 
-A luma length code gives maxFilterLength as ``2 * code + 1`` (1, 3, 5 or 7).
+A luma length code gives maxFilterLength as ``2 * code + 1`` (1, 3, 5 or 7),
+except that code 2 at an edge whose ``tedge`` bit is clear gives 2.
 A chroma length bit gives 1 when clear and 3 when set. The decoder derives
 edge flags and lengths as H.266 sections 8.8.3.3 and 8.8.3.4 do, including the
 subblock edges. At a horizontal edge on a CTU row boundary the block itself
@@ -219,6 +220,40 @@ maps it through the chroma QP table of the register map (table 0 for Cb,
 mean of the two sides' mapped values, as H.266 section 8.8.3.6 specifies for
 the chroma QP. The offset field holds the sum of the picture, slice and CU
 chroma QP offsets of that component.
+
+5.6 Derivation rules
+--------------------
+
+Boundary strength, QPs and lengths follow ITU-T H.266, section 8.8.3. The
+points below settle what the records leave to the block.
+
+- A luma length code of 2 at an edge whose ``tedge`` bit is clear gives
+  ``maxFilterLength`` 2. Such an edge is a subblock edge, where ITU-T H.266,
+  section 8.8.3.4, gives lengths 1, 2 or 3, and length 5 occurs only at
+  transform block edges. Edge records and the luma lane carry length 2, which
+  allows the weak filter with its second samples and no strong filter.
+- A subblock CU, affine or SbTMVP, limits the P side length of the edges
+  where it is on the P side to 5. The decoder applies this in the length
+  codes.
+- An IBC unit refers to the current picture. Its ``ref_l0`` and ``ref_l1``
+  fields and its ``mv1`` are ignored, and two IBC units compare block
+  vectors.
+- A palette unit is not intra for boundary strength. At a prediction edge it
+  differs in mode from an inter or IBC unit (bS 1) and has no vectors
+  against another palette unit.
+- A luma edge exists where ``tedge`` or ``pedge`` is set. Coded blocks count
+  only at transform edges, modes and motion only at prediction edges.
+- A chroma edge exists only where ``cedge`` is set and on the chroma grid.
+  Its bS is 2 when either side is intra, unless both sides have
+  ``bdpcm_c`` set, then 1 when either side has the plane's cbf or
+  ``joint_cbcr`` set, else 0. Motion is never compared for chroma.
+- ``joint_cbcr`` selects table 2 for both planes, each with its own offset
+  field, so the decoder writes the joint Cb-Cr offset sum into both.
+- The P side of a top CTU edge takes mode, prediction flags, reference
+  identifiers and vectors from the above-motion record, and every other field
+  from the unit record of the CTU above.
+- A chroma side uses ``qp_c`` of its own record when its ``dual_tree`` bit is
+  set and ``qp_y`` otherwise. Every dual-tree unit is intra.
 
 6 Sample output
 ===============

@@ -172,3 +172,54 @@ horizontal pass, the output and the line-buffer copy, for both windows that
 read the slot. Every band of every CTU is released exactly once. This is the
 interlock that keeps words from being overwritten before their last read, so
 pix_in_ready falls when the output falls behind.
+
+3 Schedule
+==========
+
+3.1 CTU pipeline
+----------------
+
+A CTU passes four stages, each working on a different part of the stream at
+the same time. The following table gives the stages of a full 4:4:4 CTU in
+steady state and the lag of each behind the sample input.
+
+==================  ============================================  ======================
+Stage               Work per full CTU                             Lag behind the input
+==================  ============================================  ======================
+Sample input        1,024 beats, one per cycle                    0
+Vertical pass       1,024 luma edge lines, 1,024 chroma edge      window and lane
+                    lines, 1,152 writes, 128 left-edge reads      latency, under one band
+Horizontal pass     up to 1,024 luma edge lines of its window,    about two bands
+                    reads and write-back through two port pairs
+Sample output       1,024 beats of the window, 992 reads          about four bands
+==================  ============================================  ======================
+
+The horizontal pass of a window starts edge ``y`` once the vertical pass has
+completed the band that holds row ``y + 7``, because a long filter reads eight
+rows below the edge. The output starts the band of beat rows ``4k`` to
+``4k + 3`` once the horizontal pass has finished edge ``4k + 8`` in every group
+of the window, since no later edge changes those luma rows or the chroma rows
+two below them.
+
+3.2 Working-store slot ordering
+-------------------------------
+
+CTU ``k`` is written into slot ``k mod 2``. Band ``b`` of that slot is read by
+the vertical pass of CTU ``k + 1`` (the left-edge read-back of the last two
+groups), by the horizontal pass and the output of window ``k`` (the CTU's own
+groups) and of window ``k + 1`` (its last two groups), and by the line-buffer
+copy (rows 60 to 63). The vertical pass writes band ``b`` of CTU ``k + 2``
+into the same slot only after the output has released band ``b`` of CTU
+``k``, which it does once every one of these readers is past it. The order is
+therefore kept by the ownership flags in every case, and the RTL asserts it on
+every band that the vertical pass starts.
+
+In steady state the flags cost nothing. Band ``b`` of CTU ``k + 2`` is written
+about 2,048 + 64 ``b`` cycles after CTU ``k`` started, and window ``k + 1``
+has released band ``b`` of CTU ``k`` by about 1,024 + 64 (``b`` + 1) + 256
+cycles, which leaves about 700 cycles in hand. In the bottom CTU row of a
+picture each window carries four more beat rows than its CTU has input rows,
+so the output falls 64 beats behind per CTU. The margin is used up after
+about eleven CTUs, and from then on the flags hold pix_in_ready low for the
+difference. A long pix_out_ready stall has the same effect, and no word is
+overwritten in either case.
