@@ -213,13 +213,13 @@ from the parameter line store.
 5.5 Chroma QP
 -------------
 
-For each side of a chroma edge and each chroma component, the block forms
-``qPi = Clip3(-12, 63, qp_c + offset)`` with the component's offset field,
-maps it through the chroma QP table of the register map (table 0 for Cb,
-1 for Cr, 2 for either when joint_cbcr is set), and the edge uses the rounded
-mean of the two sides' mapped values, as H.266 section 8.8.3.6 specifies for
-the chroma QP. The offset field holds the sum of the picture, slice and CU
-chroma QP offsets of that component.
+For each side of a chroma edge and each chroma component, the block maps
+``Clip3(-12, 63, qp_c)`` through the chroma QP table of the register map
+(table 0 for Cb, 1 for Cr, 2 for either when joint_cbcr is set), adds the
+component's offset field and clips the sum to -12..63, as ITU-T H.266,
+section 8.7.1, derives the chroma QP of a coding unit. The edge uses the
+rounded mean of the two sides' values. The offset field holds the sum of the
+picture, slice and CU chroma QP offsets of that component.
 
 5.6 Derivation rules
 --------------------

@@ -483,9 +483,9 @@ def luma_length(code, transform_edge):
 def chroma_qp(unit, plane, tables):
     qp_c = unit['qp_c'] if unit['dual_tree'] else unit['qp_y']
     offset = unit['cqp_offset_cb'] if plane == 0 else unit['cqp_offset_cr']
-    qpi = filters.clip3(-12, 63, qp_c + offset)
     table = 2 if unit['joint_cbcr'] else plane
-    return tables[table][qpi + 12]
+    mapped = tables[table][filters.clip3(-12, 63, qp_c) + 12]
+    return filters.clip3(-12, 63, mapped + offset)
 
 
 def on_chroma_grid(fmt, direction, ux, uy):

@@ -268,6 +268,16 @@ def test_chroma_strength_and_qp():
     assert model.chroma_qp(dual, 1, tables) == 63
 
 
+def test_chroma_qp_table_before_offset():
+    # ITU-T H.266, section 8.7.1: the table maps QpY, then the offsets add
+    tables = model.identity_tables()
+    tables[0] = [min(value, 30) for value in tables[0]]
+    high = unit(mode=model.MODE_INTER, qp_y=40, cqp_offset_cb=-5)
+    assert model.chroma_qp(high, 0, tables) == 25
+    low = unit(mode=model.MODE_INTER, qp_y=-12, cqp_offset_cb=-5)
+    assert model.chroma_qp(low, 0, tables) == -12
+
+
 # ---------------------------------------------------------------------------
 # Records and streams
 # ---------------------------------------------------------------------------

@@ -1,0 +1,280 @@
+// ---------------------------------------------------------------------------
+// dbf_strength_store.sv : edge record queue in one 256x128 macro
+// ---------------------------------------------------------------------------
+
+// Records are written in pairs, two to a word, at the position where the
+// stream reads them. A word becomes readable once a write with
+// record_advance has passed it, so words written ahead of the stream (the
+// horizontal records of the next window) wait until the stream reaches them.
+// A pair that meets an owner access waits in the pending register. The owner
+// never holds the port for more than two cycles in a row and pairs come at
+// least four cycles apart, so one such register is enough.
+module dbf_strength_store
+  import dbf_pkg::*;
+  import dbf_strength_pkg::*;
+#(
+  parameter int DEPTH_BITS = 8
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  // Records from the engine
+  input  logic           record_valid,
+  input  logic           record_second,
+  input  logic [8:0]     record_address,
+  input  logic           record_advance,
+  input  stored_record_t record,
+
+  // Accesses of the owner, which take priority
+  input  logic           owner_ce,
+  input  logic           owner_we,
+  input  logic [7:0]     owner_address,
+  input  logic [127:0]   owner_wdata,
+  output logic [127:0]   read_data,
+
+  // Words issued for reading, for flow control
+  output logic [8:0]     read_position,
+
+  // Record stream
+  output logic           out_valid,
+  input  logic           out_ready,
+  output edge_record_t   out_record
+);
+
+  localparam int PAD_WIDTH = 128 - 2 * STORED_RECORD_WIDTH;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  logic           pair_arrives;
+  logic           write_now;
+  logic           first_clk;
+  stored_record_t first_record;
+  logic           pending;
+  logic           pending_clk;
+  stored_record_t pending_record;
+  logic [8:0]     pending_address;
+  logic           pending_advance;
+  stored_record_t write_record;
+  logic [8:0]     write_address;
+  logic           write_advance;
+  logic [8:0]     limit;
+
+  assign pair_arrives  = record_valid & record_second;
+  assign write_now     = (pair_arrives | pending) & !owner_ce;
+  assign write_record  = pending ? pending_record : record;
+  assign write_address = pending ? pending_address : record_address;
+  assign write_advance = pending ? pending_advance : record_advance;
+
+  dbf_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    ((record_valid & !record_second) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (!rst_n) begin
+      first_record <= '0;
+    end else begin
+      first_record <= record;
+    end
+  end
+
+  dbf_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    ((pair_arrives & owner_ce) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending_record  <= '0;
+      pending_address <= '0;
+      pending_advance <= 1'b0;
+    end else begin
+      pending_record  <= record;
+      pending_address <= record_address;
+      pending_advance <= record_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (pair_arrives & owner_ce) begin
+      pending <= 1'b1;
+    end else if (!owner_ce) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit <= '0;
+    end else if (write_now & write_advance) begin
+      limit <= write_address + 9'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Macro port: owner, then pair write, then stream read
+  // ==========================================================================
+
+  logic         take;
+  logic         read_go;
+  logic         read_in_flight;
+  logic [1:0]   pair_count;
+  logic         sram_ce;
+  logic         sram_we;
+  logic [7:0]   sram_address;
+  logic [127:0] sram_wdata;
+
+  assign take    = (pair_count != 2'd0) & (!out_valid | out_ready);
+  assign read_go = !owner_ce
+                 & !write_now
+                 & !read_in_flight
+                 & (read_position != limit)
+                 & ((pair_count == 2'd0) | ((pair_count == 2'd1) & take));
+
+  always_comb begin
+    if (owner_ce) begin
+      sram_ce      = 1'b1;
+      sram_we      = owner_we;
+      sram_address = owner_address;
+      sram_wdata   = owner_wdata;
+    end else if (write_now) begin
+      sram_ce      = 1'b1;
+      sram_we      = 1'b1;
+      sram_address = 8'(write_address[DEPTH_BITS-1:0]);
+      sram_wdata   = {{PAD_WIDTH{1'b0}}, write_record, first_record};
+    end else begin
+      sram_ce      = read_go;
+      sram_we      = 1'b0;
+      sram_address = 8'(read_position[DEPTH_BITS-1:0]);
+      sram_wdata   = '0;
+    end
+  end
+
+  dbf_sram_256x128 u_sram (
+    .clk     (clk),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .address (sram_address),
+    .wdata   (sram_wdata),
+    .rdata   (read_data)
+  );
+
+  // A pending pair is written before the next record arrives
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pending & record_valid & (record_second | owner_ce)))
+        else $error("record store: record arrives while a pair is pending");
+    end
+  end
+
+  // ==========================================================================
+  // Read side: one word of two records, then the output register
+  // ==========================================================================
+
+  logic           pair_clk;
+  logic           out_clk;
+  stored_record_t pair_low;
+  stored_record_t pair_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_position  <= '0;
+      read_in_flight <= 1'b0;
+    end else begin
+      read_position  <= read_position + {8'd0, read_go};
+      read_in_flight <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_count <= '0;
+    end else if (read_in_flight) begin
+      pair_count <= 2'd2;
+    end else if (take) begin
+      pair_count <= pair_count - 2'd1;
+    end
+  end
+
+  dbf_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (read_in_flight | take | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (!rst_n) begin
+      pair_low  <= '0;
+      pair_high <= '0;
+    end else if (read_in_flight) begin
+      pair_low  <= read_data[STORED_RECORD_WIDTH-1:0];
+      pair_high <= read_data[2*STORED_RECORD_WIDTH-1:STORED_RECORD_WIDTH];
+    end else begin
+      pair_low <= pair_high;
+    end
+  end
+
+  // Scale beta' and clear the flags of disabled components
+  function automatic edge_record_t expand(input stored_record_t stored);
+    edge_record_t result;
+    result.ctb_boundary = stored.ctb_boundary;
+    result.cr_no_q      = stored.no_q & stored.cr_enable;
+    result.cr_no_p      = stored.no_p & stored.cr_enable;
+    result.cr_tc        = stored.cr_tc;
+    result.cr_beta      = {stored.cr_beta, 2'b00};
+    result.cr_long_q    = stored.long_q & stored.cr_enable;
+    result.cr_long_p    = stored.long_p & stored.cr_enable;
+    result.cr_enable    = stored.cr_enable;
+    result.cb_no_q      = stored.no_q & stored.cb_enable;
+    result.cb_no_p      = stored.no_p & stored.cb_enable;
+    result.cb_tc        = stored.cb_tc;
+    result.cb_beta      = {stored.cb_beta, 2'b00};
+    result.cb_long_q    = stored.long_q & stored.cb_enable;
+    result.cb_long_p    = stored.long_p & stored.cb_enable;
+    result.cb_enable    = stored.cb_enable;
+    result.y_no_q       = stored.no_q & stored.y_enable;
+    result.y_no_p       = stored.no_p & stored.y_enable;
+    result.y_tc         = stored.y_tc;
+    result.y_beta       = {stored.y_beta, 2'b00};
+    result.y_len_q      = stored.y_len_q;
+    result.y_len_p      = stored.y_len_p;
+    result.y_enable     = stored.y_enable;
+    return result;
+  endfunction
+
+  dbf_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (take | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_record <= '0;
+    end else begin
+      out_record <= expand(pair_low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (take) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+endmodule
