@@ -1,0 +1,288 @@
+// ---------------------------------------------------------------------------
+// dbf_line_buffer.sv : rows above the CTU row in ten macros
+// ---------------------------------------------------------------------------
+
+// Word A of column group g (4 columns) is word g of the ten macros taken as
+// one array (macro g[10:8], address g[7:0]). It holds the beat of row 63 in
+// bits 119:0 and the luma of rows 60, 61 and 62 in bits 159:120, 199:160 and
+// 239:200. Word B of groups 3t to 3t+2 is word 1920 + t and holds the chroma
+// of row 62, group 3t + k in bits 80k+79:80k (pixel j: Cb in 20j+9:20j, Cr in
+// 20j+19:20j+10). The 1,920 A words and 640 B words fill the 2,560 words.
+// A and B of one group never share a macro, so one request reaches both.
+//
+// Each user keeps its own phase of rotation[1:0], so at most one request
+// arrives per cycle. A request reaches the macros one cycle later and read
+// data returns three cycles after the request.
+
+module dbf_line_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         hread_valid,
+  input  logic [10:0]  hread_group,
+  output logic         hread_return,
+  input  logic         hwrite_valid,
+  input  logic [10:0]  hwrite_group,
+  input  logic [239:0] hwrite_word,
+
+  input  logic         oread_valid,
+  input  logic [10:0]  oread_group,
+  output logic         oread_return,
+  input  logic         cwrite_valid,
+  input  logic [10:0]  cwrite_group,
+  input  logic         cwrite_flush,
+  input  logic [239:0] cwrite_word,
+  input  logic [79:0]  cwrite_chroma,
+
+  output logic [239:0] read_word,
+  output logic [79:0]  read_chroma
+);
+
+  localparam int          MACROS = 10;
+  localparam logic [11:0] B_BASE = 12'd1920;
+
+  // ==========================================================================
+  // Request select and addresses
+  // ==========================================================================
+
+  logic [10:0] group;
+  logic [9:0]  triple;
+  logic [1:0]  position;
+  logic [11:0] b_index;
+  logic [3:0]  a_macro;
+  logic [3:0]  b_macro;
+  logic        request_read;
+  logic        request_write;
+  logic        b_complete;
+  logic        uses_b;
+
+  always_comb begin
+    group = cwrite_group;
+    if (hread_valid) begin
+      group = hread_group;
+    end else if (oread_valid) begin
+      group = oread_group;
+    end else if (hwrite_valid) begin
+      group = hwrite_group;
+    end
+  end
+
+  dbf_line_buffer_address u_address (
+    .group    (group),
+    .triple   (triple),
+    .position (position)
+  );
+
+  assign b_index       = B_BASE + 12'(triple);
+  assign a_macro       = {1'b0, group[10:8]};
+  assign b_macro       = b_index[11:8];
+  assign request_read  = hread_valid | oread_valid;
+  assign request_write = hwrite_valid | cwrite_valid;
+  assign b_complete    = cwrite_valid & ((position == 2'd2) | cwrite_flush);
+  assign uses_b        = request_read | b_complete;
+
+  // ==========================================================================
+  // Macro request registers
+  // ==========================================================================
+
+  logic [MACROS-1:0]       macro_enable;
+  logic [MACROS-1:0]       macro_write;
+  logic                    shared_select_b;
+  logic [MACROS-1:0][7:0]  macro_address;
+  logic [MACROS-1:0][255:0] macro_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_enable    <= '0;
+      macro_write     <= '0;
+      shared_select_b <= 1'b0;
+      macro_address   <= '0;
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
+        macro_write[m]   <= request_write;
+        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : group[7:0];
+      end
+      shared_select_b <= uses_b & (b_macro == 4'd7);
+    end
+  end
+
+  // ==========================================================================
+  // Write data and the chroma triple held across windows
+  // ==========================================================================
+
+  // The macros take write data from the users' own registers, which hold
+  // it through the cycle after the request; the held chroma of positions 0
+  // and 1 is already updated by then, so a partial triple at the end of a
+  // row writes correctly too
+  logic         write_horizontal;
+  logic [239:0] word_a;
+  logic [239:0] word_b;
+  logic [79:0]  held_first;
+  logic [79:0]  held_second;
+  logic         held_first_clk;
+  logic         held_second_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_horizontal <= 1'b0;
+    end else begin
+      write_horizontal <= hwrite_valid;
+    end
+  end
+
+  assign word_a = write_horizontal ? hwrite_word : cwrite_word;
+  assign word_b = {cwrite_chroma, held_second, held_first};
+
+  dbf_clock_gate u_held_first_gate (
+    .clk       (clk),
+    .enable    ((cwrite_valid & (position == 2'd0)) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_first_clk)
+  );
+
+  always_ff @(posedge held_first_clk) begin
+    if (!rst_n) begin
+      held_first <= '0;
+    end else begin
+      held_first <= cwrite_chroma;
+    end
+  end
+
+  dbf_clock_gate u_held_second_gate (
+    .clk       (clk),
+    .enable    ((cwrite_valid & (position == 2'd1)) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_second_clk)
+  );
+
+  always_ff @(posedge held_second_clk) begin
+    if (!rst_n) begin
+      held_second <= '0;
+    end else begin
+      held_second <= cwrite_chroma;
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  // Macros 0 to 6 hold only A words and 8 and 9 only B words
+  for (genvar m = 0; m < MACROS; m++) begin : gen_macro
+    logic [239:0] wdata;
+
+    if (m < 7) begin : gen_a
+      assign wdata = word_a;
+    end else if (m > 7) begin : gen_b
+      assign wdata = word_b;
+    end else begin : gen_both
+      assign wdata = shared_select_b ? word_b : word_a;
+    end
+
+    dbf_sram_256x256 u_sram (
+      .clk     (clk),
+      .ce      (macro_enable[m]),
+      .we      (macro_write[m]),
+      .address (macro_address[m]),
+      .wdata   ({16'd0, wdata}),
+      .rdata   (macro_rdata[m])
+    );
+  end
+
+  // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  logic [1:0]   access_kind;
+  logic [3:0]   access_a_macro;
+  logic [3:0]   access_b_macro;
+  logic [1:0]   access_position;
+  logic [1:0]   data_kind;
+  logic [3:0]   data_a_macro;
+  logic [3:0]   data_b_macro;
+  logic [1:0]   data_position;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [255:0] selected_a;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [255:0] selected_b;
+  logic         return_clk;
+
+  // Kind bit 0 is a read by the horizontal pass, bit 1 a read by the output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_kind     <= '0;
+      access_a_macro  <= '0;
+      access_b_macro  <= '0;
+      access_position <= '0;
+      data_kind       <= '0;
+      data_a_macro    <= '0;
+      data_b_macro    <= '0;
+      data_position   <= '0;
+      hread_return    <= 1'b0;
+      oread_return    <= 1'b0;
+    end else begin
+      access_kind     <= {oread_valid, hread_valid};
+      access_a_macro  <= a_macro;
+      access_b_macro  <= b_macro;
+      access_position <= position;
+      data_kind       <= access_kind;
+      data_a_macro    <= access_a_macro;
+      data_b_macro    <= access_b_macro;
+      data_position   <= access_position;
+      hread_return    <= data_kind[0];
+      oread_return    <= data_kind[1];
+    end
+  end
+
+  always_comb begin
+    selected_a = '0;
+    selected_b = '0;
+    for (int m = 0; m < 8; m++) begin
+      selected_a = selected_a | ({256{data_a_macro == 4'(m)}} & macro_rdata[m]);
+    end
+    for (int m = 7; m < MACROS; m++) begin
+      selected_b = selected_b | ({256{data_b_macro == 4'(m)}} & macro_rdata[m]);
+    end
+  end
+
+  dbf_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    ((data_kind != 2'b00) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (!rst_n) begin
+      read_word   <= '0;
+      read_chroma <= '0;
+    end else begin
+      read_word   <= selected_a[239:0];
+      read_chroma <= ({80{data_position == 2'd0}} & selected_b[79:0]) |
+                     ({80{data_position == 2'd1}} & selected_b[159:80]) |
+                     ({80{data_position == 2'd2}} & selected_b[239:160]);
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  logic [3:0] request_kind;
+
+  assign request_kind = {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((request_kind & (request_kind - 4'd1)) == 4'd0)
+        else $error("line buffer requests collide");
+      assert (!(uses_b && (a_macro == b_macro)))
+        else $error("line buffer words A and B of group %0d share a macro", group);
+      assert (!(hread_valid | oread_valid | hwrite_valid | cwrite_valid) || group < 11'd1920)
+        else $error("line buffer group %0d beyond 7,680 samples", group);
+    end
+  end
+
+endmodule

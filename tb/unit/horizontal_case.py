@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# horizontal_case.py : horizontal pass bench inputs from a case and the model
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model import dbf_model as model  # noqa: E402
+
+
+def context_word(fmt, width, height, cx, cy):
+    columns, rows = model.ctu_grid(width, height)
+    ctu_width, ctu_height = model.ctu_size(width, height, cx, cy)
+    fields = [
+        (int(fmt == model.FORMAT_422), 1),
+        (int(cx == columns - 1 and cy == rows - 1), 1),
+        (int(cy == rows - 1), 1),
+        (int(cy == 0), 1),
+        (int(cx == columns - 1), 1),
+        (int(cx == 0), 1),
+        (ctu_height, 7),
+        (ctu_width // 4, 5),
+        (cy, 7),
+        (cx, 7),
+    ]
+    word = 0
+    for value, width_bits in fields:
+        word = (word << width_bits) | value
+    return word
+
+
+def dense_records(fmt, width, height):
+    """Every luma edge on the 4x4 grid (lengths 1 and 1) and every chroma
+    edge with the long filter, so that each group window of each unit row
+    has work: the densest load on the lanes."""
+    records = []
+    for uy in range(height // 4):
+        row = []
+        for ux in range(width // 4):
+            record = {name: 0 for name, _ in model.EDGE_RECORD_FIELDS}
+            y = 4 * uy
+            if y % model.CTU_SIZE == 0 and y > 0:
+                record['ctb_boundary'] = 1
+            if y > 0:
+                record.update(y_enable=1, y_len_p=1, y_len_q=1, y_beta=160 + 8 * (ux % 5), y_tc=24)
+                if model.on_chroma_grid(fmt, 'h', ux, uy):
+                    for prefix in ('cb', 'cr'):
+                        record.update({prefix + '_enable': 1, prefix + '_long_p': 1, prefix + '_long_q': 1,
+                                       prefix + '_beta': 120 + 4 * (uy % 7), prefix + '_tc': 20})
+            row.append(record)
+        records.append(row)
+    return records
+
+
+def window_stream(horizontal, width, height):
+    """Records of each CTU window in the order of the horizontal pass."""
+    columns, rows = model.ctu_grid(width, height)
+    stream = []
+    for cy in range(rows):
+        for cx in range(columns):
+            ctu_width, ctu_height = model.ctu_size(width, height, cx, cy)
+            ux0 = model.CTU_SIZE * cx // 4
+            uy0 = model.CTU_SIZE * cy // 4
+            window = [ux0 - 2, ux0 - 1] if cx > 0 else []
+            window += list(range(ux0, ux0 + (ctu_width // 4 if cx == columns - 1 else ctu_width // 4 - 2)))
+            stream.append([horizontal[uy][ux] for uy in range(uy0, uy0 + ctu_height // 4) for ux in window])
+    return stream
+
+
+def window_beats(width, height, cx, cy):
+    first_column, last_column, first_row, last_row = model.output_window(width, height, cx, cy)
+    return (last_row - first_row + 1) * ((last_column + 1) // 4 - first_column // 4)
+
+
+def build(case_directory, out_directory, dense):
+    case = model.read_case(case_directory)
+    fmt = case['format']
+    width = case['width']
+    height = case['height']
+    tables = case['tables']
+    columns, rows = model.ctu_grid(width, height)
+
+    contexts = []
+    expected_beats = []
+    records = []
+    store = []
+    beats = []
+    full = []
+    pixel_index = 0
+    parameter_index = 0
+    for _ in range(case['pictures']):
+        picture, used = model.parse_input_beats(case['pix_in'][pixel_index:], fmt, width, height)
+        pixel_index += used
+        parameters, used = model.parse_parameter_beats(case['par_in'][parameter_index:], width, height)
+        parameter_index += used
+
+        vertical = model.deblock_vertical(picture, parameters, tables)
+        if dense:
+            edges = dense_records(fmt, width, height)
+            filtered = vertical.copy()
+            model.horizontal_pass(filtered, edges)
+            expected_beats += model.output_beats(filtered)
+        else:
+            _, edges = model.edge_maps(parameters, tables, fmt)
+        horizontal = window_stream(edges, width, height)
+
+        for cy in range(rows):
+            for cx in range(columns):
+                ctu_width, ctu_height = model.ctu_size(width, height, cx, cy)
+                contexts.append(context_word(fmt, width, height, cx, cy))
+                records += [model.pack_edge_record(r) for r in horizontal[cy * columns + cx]]
+                for band in range(ctu_height // 4):
+                    for group in range(ctu_width // 4):
+                        for row in range(4):
+                            store.append(model.pack_beat(vertical, model.CTU_SIZE * cy + 4 * band + row,
+                                                         model.CTU_SIZE * cx // 4 + group))
+                count = window_beats(width, height, cx, cy)
+                beats.append(count)
+                full.append(int(count == 1024))
+
+    if dense:
+        expected = expected_beats
+    else:
+        expected = case['pix_out']
+        reference, _ = model.run(fmt, width, height, tables, case['pix_in'], case['par_in'], case['pictures'])
+        if reference != expected:
+            print('horizontal_case: the model does not reproduce %s/pix_out.hex' % case_directory)
+            return 1
+
+    os.makedirs(out_directory, exist_ok=True)
+    model.write_hex(os.path.join(out_directory, 'context.hex'), contexts, 8)
+    model.write_hex(os.path.join(out_directory, 'record.hex'), records, 19)
+    model.write_hex(os.path.join(out_directory, 'store.hex'), store, 30)
+    model.write_hex(os.path.join(out_directory, 'expected.hex'), expected, 30)
+    model.write_hex(os.path.join(out_directory, 'window.hex'), [(f << 16) | b for b, f in zip(beats, full)], 5)
+    model.write_hex(os.path.join(out_directory, 'config.hex'),
+                    [len(contexts), len(records), len(store), len(expected)], 8)
+    print('horizontal_case: %s%s, %dx%d, %s, %d CTUs, %d records, %d output beats'
+          % (os.path.basename(os.path.normpath(case_directory)), ' with dense edges' if dense else '', width, height,
+             '4:2:2' if fmt == model.FORMAT_422 else '4:4:4', len(contexts), len(records), len(expected)))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write horizontal pass bench inputs for one case.')
+    parser.add_argument('case', help='case directory, for example tests/cases/workload_444')
+    parser.add_argument('out', help='directory for the bench input files')
+    parser.add_argument('--dense', action='store_true',
+                        help='replace the edge records with an edge on every unit and expect the model result')
+    arguments = parser.parse_args()
+    return build(arguments.case, arguments.out, arguments.dense)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
