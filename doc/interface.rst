@@ -345,6 +345,9 @@ STATUS[1] write-1-to-clear in the cycle of  the bit stays set
 a new mismatch
 write to CONFIG or PIC_SIZE during a        takes effect at the next picture
 picture
+write to CONFIG or PIC_SIZE in the cycle    the order is free; write them
+in which the first header of a picture is   before the first header or after
+accepted                                    it
 write to a chroma QP table during a         the order against the edges being
 picture                                     filtered is free; write the
                                             tables between pictures
@@ -368,4 +371,5 @@ of the SRAMs are undefined after a reset and are never read before they are
 written again. While the synchronized reset is asserted, pix_in_ready,
 par_in_ready, pix_out_valid and reg_ack are low, so no port accepts or offers
 a transfer. In the first cycle after the synchronized reset ends the block
-accepts a register request and the first beat of a new picture.
+accepts a register request and the first parameter beat of a new picture.
+The sample beats of a CTU are accepted once the CTU's header has been.

@@ -8,9 +8,16 @@ Encaustic-DBF design specification
 Encaustic-DBF is the VVC in-loop deblocking filter of a decoder for one 8K
 stream, 4:4:4 or 4:2:2 at 10 bits. It is one flat block, ``dbf``, built in
 ASAP7 and clocked at 1.05 GHz (952 ps). It sustains one 64x64 CTU per 1,024
-cycles in either format. The ports, streams and registers are specified in the
-interface specification. This document specifies the units, the schedule, the
-memories, the clocking and the physical plan.
+cycles in either format.
+
+Samples enter on the west edge and go straight into the vertical pass, which
+filters the vertical edges of each four-row band and writes the band into an
+eight-bank working store. The horizontal pass reads the rows around each
+horizontal edge back through a rotating crossbar, filters them and writes them
+back. The output reads the finished rows and sends them east. The parameter
+stream passes through the strength unit and the chroma grid mapper, which give
+each pass one edge record per 4x4 unit. The ports, streams and registers are
+specified in the Encaustic-DBF interface specification.
 
 2 Units
 =======
@@ -22,35 +29,26 @@ The units and their modules are listed in the following table. All are
 SystemVerilog, one module per file, in ``rtl/``. Shared sizes, record field
 positions and record types are in ``dbf_pkg``.
 
-=====================  ========================  ===========================================
-Unit                   Module                    Function
-=====================  ========================  ===========================================
-Top                    dbf                       ports, reset synchronizer, unit wiring
-Sequencer              dbf_sequencer             register port, registers, chroma QP tables,
-                                                 status and counters
-Sample input           dbf_pix_in                input register, CTU beat position
-Vertical pass          dbf_vertical_pass         vertical-edge window, left-edge read-back,
-                                                 working-store writes
-Strength unit          dbf_strength              parameter input, boundary strength, motion
-                                                 vector compares, parameter line store
-Chroma grid mapper     dbf_chroma_map            chroma edges per format, chroma QP, beta
-                                                 and tC of both planes
-Luma lane              dbf_luma_lane             luma decisions and filters, one edge line
-                                                 per cycle (one per pass)
-Chroma lane            dbf_chroma_lane           chroma decisions and filters, one edge line
-                                                 per cycle (CHROMA_LANES per pass)
-Crossbar               dbf_xbar                  eight banks to eight ports, fixed rotation,
-                                                 four-cycle access, latency status
-Horizontal pass        dbf_horizontal_pass       group windows for horizontal edges, reads and
-                                                 write-back through the crossbar
-Line buffer            dbf_line_buffer           rows above the CTU row, ten macros
-Sample output          dbf_pix_out               output window, two-row luma delay, output
-                                                 register, slot release
-SRAM wrappers          dbf_sram_256x256,         fakeram7_256x256 and fakeram_256x128
+=====================  ====================  ======================================================
+Unit                   Module                Function
+=====================  ====================  ======================================================
+Top                    dbf                   ports, reset synchronizer, unit wiring
+Sequencer              dbf_sequencer         register port, registers, chroma QP tables, counters
+Sample input           dbf_pix_in            input register, CTU beat position
+Vertical pass          dbf_vertical_pass     vertical-edge window, left-edge read-back, writes
+Strength unit          dbf_strength          parameter input, bS, vector compares, line store
+Chroma grid mapper     dbf_chroma_map        chroma edges per format, chroma QP, beta and tC
+Luma lane              dbf_luma_lane         luma decisions and filters, one per pass
+Chroma lane            dbf_chroma_lane       chroma decisions and filters, CHROMA_LANES per pass
+Crossbar               dbf_xbar              eight banks to eight ports, four-cycle access
+Horizontal pass        dbf_horizontal_pass   group windows for horizontal edges, write-back
+Line buffer            dbf_line_buffer       rows above the CTU row, ten macros
+Sample output          dbf_pix_out           output window, luma delay, slot release
+SRAM wrappers          dbf_sram_256x256,     fakeram7_256x256 and fakeram_256x128
                        dbf_sram_256x128
-Clock gate             dbf_clock_gate            ICGx1 with its test enable on scan_en
-Synchronizer           dbf_sync                  two-stage synchronizer
-=====================  ========================  ===========================================
+Clock gate             dbf_clock_gate        ICGx1 with its test enable on scan_en
+Synchronizer           dbf_sync              two-stage synchronizer
+=====================  ====================  ======================================================
 
 2.2 Conventions
 ---------------
@@ -68,14 +66,17 @@ of the interface specification.
 The strength unit and the chroma grid mapper give the passes one edge record
 (``edge_record_t``) for each 4x4 luma unit and direction. The record holds
 everything that the lanes need for the unit's left edge (vertical stream) or
-top edge (horizontal stream): for luma the enable, ``maxFilterLengthP`` and
-``maxFilterLengthQ`` (1, 3, 5 or 7), beta, tC and the palette flags, and for
-each chroma plane the enable, the two long-filter flags, beta, tC and the
-palette flags. ``ctb_boundary`` marks a horizontal edge on a CTU row boundary.
-An enable is clear where no edge exists, where bS is 0, or where filtering is
-disabled. The chroma fields are meaningful only on the chroma edge grid (4:4:4:
-every second unit column and row; 4:2:2: every fourth unit column for vertical
-edges and every second unit row for horizontal edges) and are clear elsewhere.
+top edge (horizontal stream). For luma it holds the enable,
+``maxFilterLengthP`` and ``maxFilterLengthQ`` (1, 2, 3, 5 or 7), beta, tC and
+the palette flags, and for each chroma plane the enable, the two long-filter
+flags, beta, tC and the palette flags. ``ctb_boundary`` marks a horizontal
+edge on a CTU row boundary. An enable is clear where no edge exists, where bS
+is 0, or where filtering is disabled.
+
+The chroma fields are meaningful only on the chroma edge grid and are clear
+elsewhere. In 4:4:4 the grid is every second unit column and every second unit
+row. In 4:2:2 it is every fourth unit column for vertical edges and every
+second unit row for horizontal edges.
 
 Two streams leave the mapper, each valid/ready.
 
@@ -91,8 +92,8 @@ Two streams leave the mapper, each valid/ready.
 ---------------
 
 The strength unit issues one ``ctu_context_t`` for each CTU, in stream order,
-once the CTU's header has been accepted. The sample input accepts no beat of
-a CTU before its context, so the header of a CTU always precedes its samples.
+once the CTU's header has been accepted. The sample input accepts no beat of a
+CTU before its context, so the header of a CTU always precedes its samples.
 The context travels with the CTU through the vertical pass, the horizontal
 pass and the output.
 
@@ -100,14 +101,15 @@ pass and the output.
 ---------
 
 A lane filters one edge line per cycle with a fixed latency. A luma line is 16
-samples, ``p7`` to ``p0`` then ``q0`` to ``q7`` in spatial order (left to right
-for a vertical edge, top to bottom for a horizontal one), sample ``i`` in bits
-``10 i + 9`` to ``10 i``. A chroma line is 8 samples, ``p3`` to ``q3``. With
-each line the lane receives the first and the last line of its decision
-segment in the same layout: lines 0 and 3 of the four-line luma segment; for
-chroma lines 0 and 3, or lines 0 and 1 where the chroma is subsampled along
-the edge (4:2:2 horizontal edges), as H.266 section 8.8.3.6 specifies. A lane
-passes a tag through unchanged so that the pass can place the result.
+samples, ``p7`` to ``p0`` then ``q0`` to ``q7`` in spatial order (left to
+right for a vertical edge, top to bottom for a horizontal one), sample ``i``
+in bits ``10 i + 9`` to ``10 i``. A chroma line is 8 samples, ``p3`` to
+``q3``. With each line the lane receives the first and the last line of its
+decision segment in the same layout. These are lines 0 and 3 of the four-line
+luma segment, and for chroma lines 0 and 3, or lines 0 and 1 where the chroma
+is subsampled along the edge (4:2:2 horizontal edges), as ITU-T H.266, section
+8.8.3.6, specifies. A lane passes a tag through unchanged so that the pass can
+place the result.
 
 2.6 Crossbar and working store
 ------------------------------
@@ -125,9 +127,9 @@ of one group, or four rows of two neighbouring groups, reach all eight banks.
 
 In cycle ``t`` the crossbar connects port ``m`` to bank ``(r + m) mod 8``,
 where ``r`` is the rotation counter in that cycle. A master registers its
-request for the next cycle in its lane address register, addressed to the
-bank that the rotation will offer it then, ``(r + 1 + m) mod 8``. The stages
-of a read are listed below, one clock edge each.
+request for the next cycle in its lane address register, addressed to the bank
+that the rotation will offer it then, ``(r + 1 + m) mod 8``. The stages of a
+read are listed below, one clock edge each.
 
 ======  =====================================================  ============================
 Edge    Register                                               Placed at
@@ -141,8 +143,8 @@ Edge    Register                                               Placed at
 ======  =====================================================  ============================
 
 The data of a read issued in cycle ``t`` is in the lane data register in cycle
-``t + 4``. A write issued in cycle ``t`` is in the SRAM after edge 2, so a read
-issued in cycle ``t + 1`` or later returns it. The ports are assigned as
+``t + 4``. A write issued in cycle ``t`` is in the SRAM after edge 2, so a
+read issued in cycle ``t + 1`` or later returns it. The ports are assigned as
 follows, each pair four apart in the rotation so that together the two ports
 of a pair reach all eight banks in any four cycles.
 
@@ -167,10 +169,10 @@ band, which includes the written-back left-edge columns of the previous CTU.
 The vertical pass keeps one ownership flag for each band of each slot. It sets
 the flag when it starts to write a band of a new CTU into the slot, and waits
 while the flag is set. The output unit clears the flag with a release pulse
-(slot, band) once no reader needs that band of that slot any more: the
-horizontal pass, the output and the line-buffer copy, for both windows that
-read the slot. Every band of every CTU is released exactly once. This is the
-interlock that keeps words from being overwritten before their last read, so
+(slot, band) once no reader needs that band of that slot any more. The readers
+are the horizontal pass, the output and the line-buffer copy, for both windows
+that read the slot. Every band of every CTU is released exactly once. This
+interlock keeps words from being overwritten before their last read, so
 pix_in_ready falls when the output falls behind.
 
 3 Schedule
@@ -197,9 +199,9 @@ Sample output       1,024 beats of the window, 992 reads          about four ban
 The horizontal pass of a window starts edge ``y`` once the vertical pass has
 completed the band that holds row ``y + 7``, because a long filter reads eight
 rows below the edge. The output starts the band of beat rows ``4k`` to
-``4k + 3`` once the horizontal pass has finished edge ``4k + 8`` in every group
-of the window, since no later edge changes those luma rows or the chroma rows
-two below them.
+``4k + 3`` once the horizontal pass has finished edge ``4k + 8`` in every
+group of the window, since no later edge changes those luma rows or the chroma
+rows two below them.
 
 3.2 Working-store slot ordering
 -------------------------------
@@ -209,8 +211,8 @@ the vertical pass of CTU ``k + 1`` (the left-edge read-back of the last two
 groups), by the horizontal pass and the output of window ``k`` (the CTU's own
 groups) and of window ``k + 1`` (its last two groups), and by the line-buffer
 copy (rows 60 to 63). The vertical pass writes band ``b`` of CTU ``k + 2``
-into the same slot only after the output has released band ``b`` of CTU
-``k``, which it does once every one of these readers is past it. The order is
+into the same slot only after the output has released band ``b`` of CTU ``k``,
+which it does once every one of these readers is past it. The order is
 therefore kept by the ownership flags in every case, and the RTL asserts it on
 every band that the vertical pass starts.
 
@@ -219,7 +221,574 @@ about 2,048 + 64 ``b`` cycles after CTU ``k`` started, and window ``k + 1``
 has released band ``b`` of CTU ``k`` by about 1,024 + 64 (``b`` + 1) + 256
 cycles, which leaves about 700 cycles in hand. In the bottom CTU row of a
 picture each window carries four more beat rows than its CTU has input rows,
-so the output falls 64 beats behind per CTU. The margin is used up after
-about eleven CTUs, and from then on the flags hold pix_in_ready low for the
+so the output falls 64 beats behind per CTU. The margin is used up after about
+eleven CTUs, and from then on the flags hold pix_in_ready low for the
 difference. A long pix_out_ready stall has the same effect, and no word is
 overwritten in either case.
+
+4 Unit structure
+================
+
+This section describes each unit as built.
+
+4.1 Sequencer
+-------------
+
+``dbf_sequencer`` registers the register port inputs in every cycle and serves
+a registered request once. A ``served`` flag blocks a second access until
+reg_req has fallen. The decode and the read multiplexer work on the registered
+fields, and reg_ack and reg_rdata are registered, so reg_ack is high two
+cycles after reg_req rises. A write to BANK_LATENCY is passed to the crossbar
+as a one-cycle clear. The register groups are listed below.
+
+====================  =====  =================================================
+Group                 Bits   Contents
+====================  =====  =================================================
+Port registers        43     reg_req, reg_we, reg_addr, reg_wdata, served flag
+Configuration         27     format, picture width and height
+Chroma QP tables      1,596  57 words of four 7-bit entries, one clock gate
+                             per word, reset to the identity mapping
+Mismatch              29     STATUS[1] and the first mismatch after a clear,
+                             a new mismatch winning over a clear
+Counters              68     CTU_COUNT, PIC_COUNT, and the pictures open
+                             (4 bits) that give STATUS[0]
+Acknowledge           33     reg_ack and reg_rdata
+====================  =====  =================================================
+
+4.2 Crossbar
+------------
+
+``dbf_xbar`` holds the eight banks and the four-cycle path of section 2.6. A
+free-running 4-bit cycle counter gives the rotation (its low three bits) and
+stamps every request. Each bank selects port ``(b - r) mod 8`` with a one-hot
+shift register, takes its request through an AND-OR mux into the bank request
+register (edge 1), passes it to the SRAM (edge 2) and registers the read data
+in the bank return register (edge 3). Each port selects bank
+``(r + m + 5) mod 8``, the bank that it reached three cycles earlier, into its
+lane data register (edge 4). A bank holds 272 flip-flops (select, request,
+stamps and return) and a port 136 (select, three reads pending and the lane
+register), 3,283 in all with the counter and the latency record. The data
+registers are gated to writes and reads, and a port's data gate is opened by
+its own record of reads pending rather than across the crossbar. A word holds
+a 120-bit beat, and bits 127 to 120 of each macro word are written as zero.
+
+Every returning read computes its latency as the cycle counter less its stamp,
+modulo 16. The latencies of the eight ports are kept as thermometer codes, so
+that their maximum is an OR, and accumulated in 15 flip-flops, from which
+BANK_LATENCY reads the highest. A clear loads the latencies returning in that
+cycle, so a new maximum in the clearing cycle is kept. The RTL asserts in
+every cycle that the bank selects follow the rotation and form a permutation
+of the ports, that every port's return select follows the rotation, and that
+every read returns in the cycle that its issue gives with a latency of 4.
+
+4.3 Strength unit and chroma grid mapper
+----------------------------------------
+
+``dbf_strength`` contains the parameter input (``dbf_strength_input``), a unit
+pipeline with the parameter line store, an edge engine with the motion compare
+(``dbf_strength_motion``) and the chroma grid mapper (``dbf_chroma_map``), and
+two record queues (``dbf_strength_store``). The parameter input takes header
+and first beats in even cycles of a free-running phase and second beats in odd
+ones, so every record reaches the pipeline on the same cycle parity. A header
+takes three two-cycle slots, in which the CTU geometry, the next expected
+position and the CTU context are computed. The header offsets are kept in two
+sets by CTU parity, so that two CTUs in the pipeline use their own. A unit's
+first beat is accepted only while both queues have room for the records that
+it and the units in flight will write.
+
+A record is in stage 0 in the cycle after its second beat, when the line store
+(row above) and the left column are read. Stage 1 registers the unit's fields,
+motion and edge flags, stage 2 adds its line-store fields and chroma QP, and
+stage 3 writes the unit back to the line store and the left column. Stage 0
+falls on one cycle parity and stage 3 on the other, so reads and write-backs
+never meet on a macro, which the RTL asserts. The edge engine takes a unit's
+vertical edge in stage 2 and its horizontal edge in stage 3. Its first stage
+registers the edge flags, the intra, coded and mode tests, the lengths, the QP
+average and the vector compares. The second gives the luma bS and the beta
+and tC indices, the third the beta' lookup and the clipped tC index, and the
+fourth the tC' lookup into the finished record. The motion compare tests ``|a - b| >= 8`` on each 18-bit component
+from the bits above bit 3 and a borrow, without an 18-bit subtraction, and
+pairs the vectors in the stage after. A reference identifier carries a valid
+bit, and an IBC unit takes list 0 with its block vector.
+
+The mapper's unit path registers the table index ``Clip3(-12, 63, qp) + 12``
+as a 76-bit one-hot select, then the three table entries, and adds the offset
+and clips into the strength unit's QP register, two cycles in all. Its edge
+path runs beside the engine and gives the chroma bS, the enables, the QP
+averages, the indices and the table values. A chroma edge is enabled where bS
+is 2, or where bS is 1 and both chroma lengths are 3.
+
+A queue keeps two records of 62 bits per macro word, with beta' unscaled. The
+first record of a pair waits in a register, and a pair that meets an access of
+the strength unit waits in one pending register. The read side reads one word
+into a pair register and expands one record at a time into a valid/ready
+output register, scaling beta' by 4. A window's first two groups come from the
+previous CTU, so their horizontal records are written ahead of the stream, and
+a word becomes readable only when a write that advances the stream has passed
+it.
+
+The unit uses the four 256x128 macros as listed below. The line store keeps 26
+bits per unit, four units to a word, so it fits in two macros, and the other
+two hold the edge-record queues.
+
+================  ===============================  ===============================
+Macro             Words 0 to 239                   Words 240 to 255
+================  ===============================  ===============================
+Line macro 0      line store, even CTU columns     units of even unit rows
+Line macro 1      line store, odd CTU columns      units of odd unit rows and of
+                                                   the row above
+Vertical queue    vertical records (0 to 127)      left column of the CTU
+Horizontal queue  horizontal records               horizontal records
+================  ===============================  ===============================
+
+The queues are in macros because the schedule keeps about 128 records in
+flight between the strength unit and the passes. The vertical pass needs the
+records of the band that it filters and of the next (32). The horizontal pass,
+two bands behind, needs its own two bands and the two between (64), and the
+records of the next window's first two groups are written a CTU ahead (32). At
+62 bits a record that is 7,936 bits, so queues in flip-flops would take about
+8,000 flip-flops.
+
+4.4 Wrappers and synchronizer
+-----------------------------
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper.
+``dbf_sram_256x256`` and ``dbf_sram_256x128`` wrap fakeram7_256x256 and
+fakeram_256x128 with the pins ``clk``, ``ce``, ``we``, ``address``, ``wdata``
+and ``rdata``. ``dbf_clock_gate`` wraps ICGx1_ASAP7_75t_L with ``enable`` and
+``scan_en`` as its test enable. ``dbf_sync`` is two flip-flops without reset,
+``WIDTH`` bits wide.
+
+4.5 Lanes
+---------
+
+``dbf_luma_lane`` gives the filtered line six cycles after its input
+(``LATENCY`` = 6). Stage 0 registers the line, the segment's first and last
+lines and the parameters. Stage 1 forms the decision terms of lines 0 and 3,
+the refMiddle sum as three carry-save rows and the weak-filter delta. Stage 2
+forms the decision sums, refMiddle less refP and refQ, and the clipped weak
+delta. Stage 3 makes the decision comparisons and the multiples of the
+differences, stage 4 chooses the filter and forms its changes and clipping
+bounds, and stage 5 clips, selects and registers the output. A side that is
+not large takes length 3 in the long filter, and palette sides are kept. The
+lane's registers load in every cycle and are not gated.
+
+``dbf_chroma_lane`` has three stages (``LATENCY`` = 3): input registers, then
+the decision terms with the strong and weak sums and the threshold
+``(5 tC + 1) >> 1``, then the decision, the clipping and the output register.
+At a CTU row boundary ``p1`` stands in for ``p2`` and ``p3`` in every decision
+and filter sum.
+
+4.6 Sample input
+----------------
+
+``dbf_pix_in`` holds the context of the CTU at the port and takes the next
+context early, so that a CTU boundary costs no cycle. It counts the row, group
+and band of the next beat, marks the first beat of each CTU and band, and in
+4:2:2 clears the chroma of pixels 1 and 3. Beats pass through a two-entry
+queue. pix_in_ready is a register, high when the queue will have room in the
+next cycle and the CTU's context is present.
+
+4.7 Vertical pass
+-----------------
+
+``dbf_vertical_pass`` filters one column group per step. A step takes four
+cycles, one line per row of the band, and has its edge at the left of group
+``s``. The window (``dbf_vertical_window``) holds groups ``s - 2`` to
+``s + 1``, a staging group that the input fills, and the two left groups read
+back for the next band, which a band start moves in front of groups 0 and 1.
+Sixteen steps make a band of 64 cycles, the input rate. Steps start when
+``rotation[1:0]`` is 0, so that each line leaves the lanes as the rotation
+offers the banks of its row. A flush step, issued only while no step is ready,
+writes the last two groups of a band.
+
+The luma lane takes a line in every cycle of a step. The chroma lanes take the
+lines of edge steps, every second step in 4:4:4 and every fourth in 4:2:2, Cb
+and Cr in two lanes. With one lane the Cr line follows one step later. The
+chroma results are delayed three cycles to meet the luma result. The chain
+(``dbf_vertical_chain``) holds groups ``s - 3`` to ``s`` of the four rows and
+merges each result into them. Each line finishes group ``s - 3``, and the last
+step also ``s - 2``. The last two groups of a band are written at the next
+band start or flush step, and at steps 1 and 2 groups 14 and 15 of the
+previous CTU are written back into its slot, 18 words a row and 1,152 a CTU.
+The window, staging group, left groups and chain hold 44 beats.
+
+``dbf_vertical_store`` drives ports 0 and 4, which are offered banks ``r + 1``
+and ``r + 5`` for the next cycle, and each finished word goes to the port
+whose bank it needs. The eight left-edge reads of the next band (rows 0 to 3
+of groups 14 and 15) take offered slots that no word needs. They wait until
+every band start and flush has left the lanes, because in a CTU of two bands
+those groups may still be on their way to the store.
+
+The pass holds two CTU contexts, one being issued and one at the input, and
+alternates slots. A CTU's first beat waits for a free context entry and a slot
+that is not still being written, and a band's first beat waits for the band's
+ownership flag. A band is reported once its last two groups have been emitted
+and the horizontal pass has taken the CTU's context, and at most two bands are
+issued and not reported. The RTL asserts the slot ordering on every band
+start, write and release, that every finished word needs a bank that the
+rotation offers and no other word of its cycle needs, that every line leaves
+the lanes with the rotation, that a band starts only with its left groups, and
+that the last edge of a band has a Q length of at most 3.
+
+4.8 Horizontal pass
+-------------------
+
+``dbf_horizontal_pass`` works on items, one for each unit row ``u`` and group
+of a window. An item's rows ``w`` = 0 to 15 are beat rows ``y = 4u - 8 + w``,
+so the edge lies between rows 7 and 8. The rows that an item reads and writes
+follow from its record as listed below, ``Lp`` being limited to 3 on a CTU row
+boundary.
+
+=========  ==========================================  ==========================
+Component  Rows read                                   Rows written
+=========  ==========================================  ==========================
+Luma       ``7 - max(Lp, 2)`` to ``8 + max(Lq, 2)``    ``8 - Lp`` to ``7 + Lq``
+Chroma     4 to 11, or 6 to 11 at a CTU row boundary   5 to 10, or 7 to 10
+=========  ==========================================  ==========================
+
+Rows outside the CTU are not read from the working store. At unit row 0 of a
+CTU below the top row, rows 4 to 7 are rows 60 to 63 of the CTU above and come
+from the line buffer. An item with nothing enabled is skipped.
+
+An item issues when ``rotation[1:0]`` is 2, if no item of its slot and group
+is in flight, the eight-entry flight queue has room, its window buffer is
+free, and the vertical pass has completed the band that holds row ``4u + 7``.
+Its reads take ports 2 and 6, offered banks ``r + 3`` and ``r + 7``, in four
+cycles, or eight when one bank holds two needed rows (``w`` and ``w + 8``).
+Once the last read has returned, the luma lane takes one column a cycle for
+four cycles and the chroma lanes follow one cycle later. Two chroma lanes take
+Cb and Cr side by side, and one lane takes the planes in turn, in eight cycles
+in 4:4:4. The write-back uses ports 3 and 7, offered banks ``r + 4`` and
+``r``, in four or eight cycles, in issue order and without a gap. The next
+item may issue ``4 (1 + n)`` cycles after the last, where ``n`` is the number
+of its read, feed and write phases that take eight cycles.
+
+Two window buffers, selected by issue parity, hold an item's rows
+(``dbf_horizontal_input``, 16 beats each) and its results
+(``dbf_horizontal_output``, luma rows 1 to 14 and chroma rows 4 to 11 of four
+columns). Written rows outside rows 4 to 11 keep their unfiltered chroma, so
+an input buffer stays locked until such a write-back ends. The line-buffer
+rows of unit row 0 are read at ``rotation[1:0]`` = 1 and written back at 2. A
+window starts only after the line-buffer copy of the window above has
+finished. The pass reports finished unit rows and windows to the output. The
+RTL asserts that every read returns as issued, that no record needs rows
+outside the CTU, that both lanes have the latency set in the pass, and that no
+result lands in a window buffer during its write-back.
+
+4.9 Line buffer
+---------------
+
+``dbf_line_buffer`` holds the rows above the CTU row in the ten 256x256 macros
+as section 6.2 gives. Four users share one request a cycle, each in its own
+phase of the rotation, as listed below.
+
+================  ===============================================  =============
+User              Access                                           rotation[1:0]
+================  ===============================================  =============
+Output            read of words A and B for band 0                 0
+Horizontal pass   read of words A and B for unit row 0             1
+Horizontal pass   write of word A after filtering                  2
+Copy              write of word A, and of word B at the third      3
+                  group of a triple or at the end of a row
+================  ===============================================  =============
+
+The request is registered before the macros, and read data is registered three
+cycles after the request. Write data stays in the users' own registers through
+the cycle after the request. The chroma of row 62 of a triple's first two
+groups is held in two 80-bit registers until word B is written. The RTL
+asserts that requests never meet, that words A and B of one group lie in
+different macros, and that no group lies beyond 7,680 samples.
+
+4.10 Sample output
+------------------
+
+``dbf_pix_out`` emits each window in bands of four beat rows. Band ``j`` holds
+beat rows ``4j - 4`` to ``4j - 1`` of the CTU and reads rows ``4j - 2`` to
+``4j + 1`` (R0 to R3). Beat ``i`` of a group carries the chroma of R[i] and
+the luma of row ``4j - 4 + i``, which is R[i - 2] for ``i`` of 2 and 3. For
+``i`` of 0 and 1 it is R2 or R3 of the band before, kept per window group in
+18 registers of 80 bits, or at band 0 the luma of rows 60 and 61 from the line
+buffer, which also gives rows 62 and 63 as R0 and R1. Because R2 and R3 serve
+the next band's luma, band ``j`` is read once the horizontal pass has finished
+unit row ``j + 2`` in every group.
+
+Five group buffers of four beats are allocated in output order and read on
+port 5, offered bank ``r + 6``, in rotation order with the oldest buffer
+first. A beat goes through an output register with a skid register behind it.
+After the last group of band ``j`` is emitted, band ``j - 1`` is released in
+the previous CTU's slot, and at the end of a CTU row in the window's own slot
+too. Band 15 is released after the line-buffer copy.
+
+The copy (``dbf_pix_out_copy``) starts on a window once the output has read
+that window's line-buffer rows and, except in the bottom CTU row, the
+horizontal pass has finished it. For each group it reads rows 60 to 63 through
+port 1, from banks ``{~g[0], 0..3}``, then writes word A and the chroma of row
+62 to the line buffer.
+
+5 Bandwidth
+===========
+
+Each crossbar port has one slot a cycle, 1,024 slots per CTU. A word carries
+one beat of all three components, and the horizontal chroma edges fall on the
+same unit rows in both formats, so the passes move the same words in 4:4:4 and
+4:2:2. The figures are for a full CTU that is neither first in its CTU row nor
+in the top or bottom CTU row, with every unit intra so that every edge is
+filtered.
+
+With all 4x4 transforms every unit row has a luma edge of length 1, which
+reads rows 5 to 10 and writes rows 7 and 8 (section 4.8), and every even unit
+row also a chroma edge, which reads rows 4 to 11 and writes rows 5 to 10. At
+unit row 0 the working store gives rows 8 to 11 and takes rows 8 to 10. A
+group therefore reads 4 + 7 x 8 + 8 x 6 = 108 words and writes
+3 + 7 x 6 + 8 x 2 = 61. With all 32x32 blocks the edges are at unit rows 0 and 8. Row 8 reads
+all 16 rows and writes rows 1 to 14, and row 0 reads rows 8 to 15 and writes
+rows 8 to 14, so a group reads 24 words and writes 21. The words per CTU and
+the share of the slots are given below. A pair's share is its words over the
+pair's 2,048 slots, the mean of its two ports.
+
+=====  ===============================  ===============  ===============
+Ports  Master                           All 4x4          All 32x32
+                                        transforms       blocks
+=====  ===============================  ===============  ===============
+0, 4   vertical pass writes and         1,280 (62.5%)    1,280 (62.5%)
+       left-edge reads
+1      line-buffer copy reads           64 (6.3%)        64 (6.3%)
+2, 6   horizontal pass reads            1,728 (84.4%)    384 (18.8%)
+3, 7   horizontal pass writes           976 (47.7%)      336 (16.4%)
+5      output reads                     992 (96.9%)      992 (96.9%)
+=====  ===============================  ===============  ===============
+
+The horizontal pass is limited by its items rather than its words. With all
+4x4 transforms all 256 items are active and none has an eight-cycle phase, so
+with two chroma lanes they take 1,024 cycles, every cycle of the CTU, and
+leave no margin. With one chroma lane a 4:4:4 item takes eight cycles and the
+same CTU 2,048 cycles. With all 32x32 blocks the 16 items of unit row 0 take
+four cycles each and the 16 of unit row 8 twelve, 256 cycles in all.
+
+The chroma lanes of each pass filter 1,024 lines per CTU in 4:4:4 and 512 in
+4:2:2. Each of the line buffer's four users has 256 slots per CTU and uses 16.
+The parameter port takes a full CTU's 545 beats in about 550 cycles.
+
+6 Memories
+==========
+
+The block uses 22 macros, the kit's fakeram models, each behind its wrapper.
+They are listed below.
+
+====================  ================  =====  ================  ========================
+Role                  Macro             Count  Unit              Word
+====================  ================  =====  ================  ========================
+Working store         fakeram_256x128   8      dbf_xbar          one beat (120 bits)
+Line buffer           fakeram7_256x256  10     dbf_line_buffer   24 samples (240 bits)
+Parameter line store  fakeram_256x128   2      dbf_strength      four units of 26 bits
+Edge-record queues    fakeram_256x128   2      dbf_strength      two records of 62 bits
+====================  ================  =====  ================  ========================
+
+A full CTU is 1,024 beats, so the two slots of the working store fill its
+eight banks of 256 words, and with the mapping of section 2.6 each bank holds
+128 words of each slot.
+
+6.1 Line buffer
+---------------
+
+For each group of four columns the line buffer keeps luma rows 60 to 63 (160
+bits) and chroma rows 62 and 63 of both planes (160 bits). These are the rows
+that the CTU row below reads or changes, because at a CTU row boundary the
+luma P length is at most 3 and the chroma filter changes only ``p0``. A row of
+7,680 samples has 1,920 groups, which gives 61,440 samples, 2,560 words of 24
+samples and ten 256x256 macros. The words are laid out as follows.
+
+======  ====================  ==============  ===================================
+Word    Index                 Bits            Contents
+======  ====================  ==============  ===================================
+A       ``g``                 119 to 0        beat of row 63
+                              159 to 120      luma of row 60
+                              199 to 160      luma of row 61
+                              239 to 200      luma of row 62
+B       ``1,920 + g / 3``     ``80 k + 79``   chroma of row 62 of group
+                              to ``80 k``     ``3 (g / 3) + k``, pixel ``j``
+                                              with Cb in bits ``20 j + 9`` to
+                                              ``20 j`` and Cr above it
+======  ====================  ==============  ===================================
+
+Word index ``i`` is in macro ``i[11:8]`` at address ``i[7:0]``. The A words
+fill macros 0 to 6 and half of macro 7, and the B words the rest, so the A and
+B words of one group are always in different macros and one request reaches
+both. 240 of each word's 256 bits are used, and in 4:2:2 half of the chroma
+bits are zero.
+
+6.2 Parameter line store and queues
+-----------------------------------
+
+The line store keeps the fields of the bottom unit row of the CTU row above
+that the above-motion records do not carry. Its 26-bit entry holds bdpcm_y and
+bdpcm_c, the three cbf flags (a chroma flag including joint_cbcr), qp_y, and
+qp_cb and qp_cr after the table and the offset. A row of 7,680 samples has
+1,920 units, four to a word in 32-bit slots, so 480 words. The two line macros
+hold 240 each, by CTU column parity, at address ``{ctu_x[6:1], column[3:2]}``,
+and their other words are used as section 4.3 gives. The vertical queue uses
+words 0 to 127 (256 records, one CTU) and the horizontal queue all 256 words
+(512 records).
+
+7 Clocking
+==========
+
+There is one clock, ``clk``, at 952 ps. The SDC names it ``clk`` in both
+modes, which are listed below.
+
+=====  =======  =======  =============================================
+Mode   Period   scan_en  Use
+=====  =======  =======  =============================================
+func   952 ps   0        normal operation
+shift  5.0 ns   1        scan load and unload through 16 chains
+=====  =======  =======  =============================================
+
+Clock gates are ICGx1 cells behind ``dbf_clock_gate``, with the test enable on
+``scan_en``, so every gate is open in shift mode. Each gate's enable is its
+load enable ORed with the synchronized reset. The SRAMs take ``clk`` directly
+and are enabled by ``ce_in``.
+
+The macros' Liberty models are typical only and give a clock-to-output time of
+218 ps and a setup and hold time of 50 ps on every input. The SDC derates them
+by 10% each way, to 240 ps and 55 ps, and these figures are estimates. With
+balanced clocks every macro input would need 55 ps of hold delay, so the clock
+tree clocks each SRAM about 50 ps ahead of its request registers (planned).
+The hold check then needs only 5 ps from the register's clock-to-output and
+wire. The short request path in the bank's pin channel gives up 50 ps of
+setup, and the return path gains it.
+
+The clock enters at the north centre and is buffered to the centre of the die,
+from where the tree is built (planned). The clock-pin slew target is 60 ps at
+the typical corner. The project's scripts measure skew, insertion delay and
+the slew at every clock pin at each corner.
+
+8 Reset
+=======
+
+``rst_n`` is asserted asynchronously and passes the two-stage synchronizer in
+the top level, whose output is the reset of every unit. It must stay low for
+at least eight rising edges of ``clk``, with the clock running, as the
+interface specification gives in section 9.
+
+A reset returns every flip-flop outside the synchronizer to its reset value,
+empties every queue and pipeline, and drops every partial CTU and picture.
+Every clock gate is open while the synchronized reset is asserted, so that
+gated registers see it. The SRAMs are not reset, and no word is read before it
+is written again. The working store is written before it is read, the line
+buffer and the line store are read only for CTU rows below the first, and a
+queue word is read only after it is written. pix_in_ready, par_in_ready,
+pix_out_valid and reg_ack are gated by the synchronized reset, so that they
+are low in every cycle in which it is asserted and no port accepts or offers a
+transfer.
+
+Eight edges are enough. The first stage of the synchronizer can miss the edge
+at which ``rst_n`` falls, so the synchronized reset is asserted after two or
+three edges, and the port handshake outputs fall with it. At the next edge
+every flip-flop, including those behind clock gates and those that drive the
+port outputs, takes its reset value, since every flip-flop has a synchronous
+reset and none is cleared over several cycles. A reset of eight edges holds
+the synchronized reset asserted for at least six edges, of which one is
+needed.
+
+9 Scan
+======
+
+The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north
+edge. The RTL declares the scan ports and ties ``scan_out`` low until the
+chains are stitched. Synthesis maps flip-flops to DFFHQNx1 and never to
+DFFHQx4. After the floorplan an odb script swaps every flip-flop for SDFHx1,
+and after global placement it stitches the chains by location. The chains are
+balanced to within one flip-flop, start and end at the north edge, and none
+ends on a synchronizer's first stage. A scan shift simulation flushes every
+chain.
+
+10 Floorplan and power grid
+===========================
+
+The structure in this section is planned. The outline is derived below from an
+estimated cell area, and the floorplan run's figures will replace these.
+
+10.1 Outline
+------------
+
+The outline is a rectangle 1.6 times as wide as it is tall, and cells fill 50%
+of the area that macros and halos leave free. The macros take about three
+quarters of it. The cell area after the scan swap, with the 16% repair
+allowance, is taken as 7,000 um2, an estimate pending the first synthesis. The
+terms of the core area are listed below.
+
+==========================  ======================================  ==========
+Term                        Derivation                              um2
+==========================  ======================================  ==========
+fakeram7_256x256            10 x 33.25 x 84.0                       27,930
+fakeram_256x128             12 x 16.72 x 84.0                       16,854
+Pin-edge halos              22 x 1.08 x 84.0                        1,996
+Cells at 50%                2 x 7,000                               14,000
+Core                                                                60,780
+==========================  ======================================  ==========
+
+At 1.6 to 1 the core is 311.8 x 194.9 um, and the die is 1.08 um larger in
+each direction for the core margin. A tier of macros is 5 x 33.25 + 6 x 16.72
+= 266.6 um wide, which leaves 45.3 um across the six pin channels of a tier,
+about 7.5 um each with its halos. The two tiers of 84 um leave a central
+channel of 26.9 um. Whether the bank pin channels hold the bank registers, 272
+flip-flops for each bank, is checked at the first floorplan. The outline is
+fixed at RTL freeze from the measured area.
+
+10.2 Macro placement
+--------------------
+
+The macros stand upright in two tiers, one along the south edge and one along
+the north edge, with the central channel between them. Each macro has its
+signal pins on one side edge, with address, control and clock pins at the end
+that faces the central channel. The south tier uses R0 and MY and the north
+tier MX and R180. Macros stand in pairs that face each other across a shared
+pin channel, and the backs of neighbouring pairs abut. Halos are kept only on
+pin edges. From west to east each tier holds two strength-unit macros, two
+line-buffer macros, four working-store banks and three line-buffer macros, so
+that the two tiers' banks face each other across the central channel near the
+die's centre. The last line-buffer macro faces east alone.
+
+The logic follows the data flow from west to east along the central channel,
+from the input registers and the strength unit through the vertical pass, the
+crossbar at the centre and the horizontal pass to the line-buffer port and the
+output registers. The sequencer is below the register port at the north
+centre.
+
+10.3 Pins and layers
+--------------------
+
+Pins are on the edges that the interface specification gives, with side pins
+on M4 and M6 and north pins on M5. Signals route on M1 to M7, and the macros block M1 to M4, so
+signals cross them on M5 to M7. Every third M7 track across the outline, at a
+pitch of 192 nm, is reserved for the top level. The flow defines M7 tracks
+only on the other two, the power grid places no M7 shape on a reserved track,
+and the LEF abstract leaves those tracks free.
+
+10.4 Power grid
+---------------
+
+The grid has M1 and M2 rails under every cell row and M8 and M9 straps, with
+via stacks from M9 to the rails and to the macros' M4 supply pins. The M9
+straps are the block's supply pins. Each macro has a VDD and VSS pair of M9
+straps for every 16.72 um of its width, and each pin channel has its own pair
+over its rows. M8 straps run along the central channel on two of every eight
+rails. No straps are planned on M3 to M7 unless the drop analysis shows that
+the via stacks alone miss the budget.
+
+The drop budget is 3% of the supply on each rail, 21 mV at 0.7 V. Each 256x256
+macro is taken as 3 mW and each 256x128 macro as 2 mW, in every cycle, so the
+macros draw 10 x 3 + 12 x 2 = 54 mW, 77 mA at 0.7 V. The cell power comes from
+the sustained workload's activity once a netlist exists.
+
+11 Sizing
+=========
+
+``CHROMA_LANES`` is the parameter of ``dbf`` that sizes the chroma lanes,
+with a default of 2. Each pass builds the smaller of ``CHROMA_LANES`` and 2
+lanes, because two lanes finish both planes in step with the luma lane, so
+values of 3 and 4 build the same logic as 2. With one lane each pass filters
+the planes in turn, and the horizontal pass takes eight cycles for a 4:4:4
+item (section 5). The value is the one whose full synthesis comes nearest
+48,000 cells. It is to be set from the first full synthesis.

@@ -49,6 +49,16 @@ module dbf
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // Handshake outputs are registers, which hold their last value in the
+  // first cycle of a reset, so the synchronized reset masks them.
+  logic pix_in_ready_q;
+  logic pix_out_valid_q;
+  logic reg_ack_q;
+
+  assign pix_in_ready  = pix_in_ready_q  & reset_sync_n;
+  assign pix_out_valid = pix_out_valid_q & reset_sync_n;
+  assign reg_ack       = reg_ack_q       & reset_sync_n;
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -76,7 +86,7 @@ module dbf
     .reg_we              (reg_we),
     .reg_addr            (reg_addr),
     .reg_wdata           (reg_wdata),
-    .reg_ack             (reg_ack),
+    .reg_ack             (reg_ack_q),
     .reg_rdata           (reg_rdata),
     .cfg_format_422      (cfg_format_422),
     .cfg_width           (cfg_width),
@@ -156,7 +166,7 @@ module dbf
     .scan_en         (scan_en),
     .pix_in_valid    (pix_in_valid),
     .pix_in_data     (pix_in_data),
-    .pix_in_ready    (pix_in_ready),
+    .pix_in_ready    (pix_in_ready_q),
     .ctx_valid       (ctx_valid),
     .ctx_ready       (ctx_ready),
     .ctx             (ctx),
@@ -319,7 +329,7 @@ module dbf
     .clk             (clk),
     .rst_n           (reset_sync_n),
     .scan_en         (scan_en),
-    .pix_out_valid   (pix_out_valid),
+    .pix_out_valid   (pix_out_valid_q),
     .pix_out_data    (pix_out_data),
     .pix_out_ready   (pix_out_ready),
     .rotation        (rotation),

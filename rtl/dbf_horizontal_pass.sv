@@ -130,6 +130,23 @@ module dbf_horizontal_pass
   } flight_t;
 
   // ==========================================================================
+  // Rotation
+  // ==========================================================================
+
+  // Rotation of the next cycle from a local register: the crossbar's
+  // counter advances by one every cycle, and its own output arrives late
+  // and would fan out to every bank choice
+  logic [2:0] next_rotation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_rotation <= 3'd1;
+    end else begin
+      next_rotation <= rotation + 3'd2;
+    end
+  end
+
+  // ==========================================================================
   // CTU contexts
   // ==========================================================================
 
@@ -430,7 +447,7 @@ module dbf_horizontal_pass
   logic                 item_skip;
 
   // Reads of a new window start at rotation 0 or 4, decided two cycles ahead
-  assign decision = rotation[1:0] == 2'd2;
+  assign decision = next_rotation[1:0] == 2'd3;
 
   // Rows written by a window of the same column group must be in the bank
   always_comb begin
@@ -580,7 +597,7 @@ module dbf_horizontal_pass
     logic [7:0] y;
     // verilator lint_on UNUSEDSIGNAL
     for (int j = 0; j < 2; j++) begin
-      bank      = rotation + 3'd1 + (j == 0 ? 3'd2 : 3'd6);
+      bank      = next_rotation + (j == 0 ? 3'd2 : 3'd6);
       k         = {bank[2] ^ read_unit_row[0] ^ read_group[0], bank[1:0]};
       low       = read_rows[{1'b0, k}];
       high      = read_rows[4'(k) + 4'd8];
@@ -609,9 +626,10 @@ module dbf_horizontal_pass
     end
   end
 
-  // Line-buffer read held at rotation 1 mod 4. Its rows then arrive four
-  // cycles after the frame starts, like the first crossbar rows, and do not
-  // overwrite the previous window of this parity before its last chroma line
+  // Line-buffer read held at rotation 1 mod 4. Its rows then arrive five
+  // cycles after the frame starts, no earlier than the first crossbar rows,
+  // and do not overwrite the previous window of this parity before its last
+  // chroma line
   logic lb_parity;
 
   always_ff @(posedge clk) begin
@@ -1070,7 +1088,7 @@ module dbf_horizontal_pass
     logic [7:0] y;
     // verilator lint_on UNUSEDSIGNAL
     for (int j = 0; j < 2; j++) begin
-      bank      = rotation + 3'd1 + (j == 0 ? 3'd3 : 3'd7);
+      bank      = next_rotation + (j == 0 ? 3'd3 : 3'd7);
       k         = {bank[2] ^ write_unit_row[0] ^ write_group[0], bank[1:0]};
       low       = write_rows[{1'b0, k}];
       high      = write_rows[4'(k) + 4'd8];
@@ -1084,7 +1102,7 @@ module dbf_horizontal_pass
   end
 
   // Line-buffer write at rotation 2 mod 4, once per write-back
-  assign write_lb_pending = writing & write_lb & (rotation[1:0] == 2'd1) & (write_step < 3'd4);
+  assign write_lb_pending = writing & write_lb & (next_rotation[1:0] == 2'd2) & (write_step < 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1282,6 +1300,8 @@ module dbf_horizontal_pass
         assert (read_tag[j][4][5] == rsp_valid[2*j])
           else $error("read port %0d return does not match its request", 2 + 4*j);
       end
+      assert (next_rotation == rotation + 3'd1)
+        else $error("local rotation lost step with the crossbar");
       assert (!(decode_load && decode_stray))
         else $error("edge record at unit row %0d group %0d needs rows outside the CTU", unit_row, window_group);
       assert (luma_lane_valid == luma_expect[LUMA_LATENCY][LUMA_TAG] &&

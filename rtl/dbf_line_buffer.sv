@@ -11,8 +11,9 @@
 // A and B of one group never share a macro, so one request reaches both.
 //
 // Each user keeps its own phase of rotation[1:0], so at most one request
-// arrives per cycle. A request reaches the macros one cycle later and read
-// data returns three cycles after the request.
+// arrives per cycle. A request reaches the macros two cycles later and read
+// data returns four cycles after the request. A writer holds its data for
+// at least two cycles after the request.
 
 module dbf_line_buffer (
   input  logic         clk,
@@ -46,6 +47,9 @@ module dbf_line_buffer (
   // Request select and addresses
   // ==========================================================================
 
+  logic [3:0]  request_kind;
+  logic [10:0] request_group;
+  logic        request_flush;
   logic [10:0] group;
   logic [9:0]  triple;
   logic [1:0]  position;
@@ -57,6 +61,9 @@ module dbf_line_buffer (
   logic        b_complete;
   logic        uses_b;
 
+  // Requests are registered first, so that the address arithmetic starts
+  // from a local register; kind bits are horizontal read, output read,
+  // horizontal write and copy write
   always_comb begin
     group = cwrite_group;
     if (hread_valid) begin
@@ -68,18 +75,30 @@ module dbf_line_buffer (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_kind  <= '0;
+      request_group <= '0;
+      request_flush <= 1'b0;
+    end else begin
+      request_kind  <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
+      request_group <= group;
+      request_flush <= cwrite_flush;
+    end
+  end
+
   dbf_line_buffer_address u_address (
-    .group    (group),
+    .group    (request_group),
     .triple   (triple),
     .position (position)
   );
 
   assign b_index       = B_BASE + 12'(triple);
-  assign a_macro       = {1'b0, group[10:8]};
+  assign a_macro       = {1'b0, request_group[10:8]};
   assign b_macro       = b_index[11:8];
-  assign request_read  = hread_valid | oread_valid;
-  assign request_write = hwrite_valid | cwrite_valid;
-  assign b_complete    = cwrite_valid & ((position == 2'd2) | cwrite_flush);
+  assign request_read  = request_kind[3] | request_kind[2];
+  assign request_write = request_kind[1] | request_kind[0];
+  assign b_complete    = request_kind[0] & ((position == 2'd2) | request_flush);
   assign uses_b        = request_read | b_complete;
 
   // ==========================================================================
@@ -102,7 +121,7 @@ module dbf_line_buffer (
       for (int m = 0; m < MACROS; m++) begin
         macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
         macro_write[m]   <= request_write;
-        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : group[7:0];
+        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : request_group[7:0];
       end
       shared_select_b <= uses_b & (b_macro == 4'd7);
     end
@@ -128,7 +147,7 @@ module dbf_line_buffer (
     if (!rst_n) begin
       write_horizontal <= 1'b0;
     end else begin
-      write_horizontal <= hwrite_valid;
+      write_horizontal <= request_kind[1];
     end
   end
 
@@ -137,7 +156,7 @@ module dbf_line_buffer (
 
   dbf_clock_gate u_held_first_gate (
     .clk       (clk),
-    .enable    ((cwrite_valid & (position == 2'd0)) | !rst_n),
+    .enable    ((request_kind[0] & (position == 2'd0)) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_first_clk)
   );
@@ -152,7 +171,7 @@ module dbf_line_buffer (
 
   dbf_clock_gate u_held_second_gate (
     .clk       (clk),
-    .enable    ((cwrite_valid & (position == 2'd1)) | !rst_n),
+    .enable    ((request_kind[0] & (position == 2'd1)) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_second_clk)
   );
@@ -223,7 +242,7 @@ module dbf_line_buffer (
       hread_return    <= 1'b0;
       oread_return    <= 1'b0;
     end else begin
-      access_kind     <= {oread_valid, hread_valid};
+      access_kind     <= {request_kind[2], request_kind[3]};
       access_a_macro  <= a_macro;
       access_b_macro  <= b_macro;
       access_position <= position;
@@ -270,18 +289,14 @@ module dbf_line_buffer (
   // Checks
   // ==========================================================================
 
-  logic [3:0] request_kind;
-
-  assign request_kind = {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((request_kind & (request_kind - 4'd1)) == 4'd0)
         else $error("line buffer requests collide");
       assert (!(uses_b && (a_macro == b_macro)))
-        else $error("line buffer words A and B of group %0d share a macro", group);
-      assert (!(hread_valid | oread_valid | hwrite_valid | cwrite_valid) || group < 11'd1920)
-        else $error("line buffer group %0d beyond 7,680 samples", group);
+        else $error("line buffer words A and B of group %0d share a macro", request_group);
+      assert ((request_kind == 4'd0) || request_group < 11'd1920)
+        else $error("line buffer group %0d beyond 7,680 samples", request_group);
     end
   end
 

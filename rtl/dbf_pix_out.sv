@@ -74,6 +74,23 @@ module dbf_pix_out
   } buffer_t;
 
   // ==========================================================================
+  // Rotation
+  // ==========================================================================
+
+  // Rotation of the next cycle from a local register: the crossbar's
+  // counter advances by one every cycle, and its own output arrives late
+  // and would fan out to every bank choice
+  logic [2:0] next_rotation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_rotation <= 3'd1;
+    end else begin
+      next_rotation <= rotation + 3'd2;
+    end
+  end
+
+  // ==========================================================================
   // Windows from the horizontal pass
   // ==========================================================================
 
@@ -262,7 +279,7 @@ module dbf_pix_out
     // verilator lint_off UNUSEDSIGNAL
     logic [7:0]       y;
     // verilator lint_on UNUSEDSIGNAL
-    bank         = rotation + 3'd6;
+    bank         = next_rotation + 3'd5;
     read_request = 1'b0;
     read_buffer  = emit_pointer;
     read_row     = '0;
@@ -302,7 +319,7 @@ module dbf_pix_out
         lb_buffer  = e;
       end
     end
-    lb_request = lb_request & (rotation[1:0] == 2'd3);
+    lb_request = lb_request & (next_rotation[1:0] == 2'd0);
   end
 
   logic [10:0] lb_selected_group;
@@ -316,7 +333,7 @@ module dbf_pix_out
 
   // Tags of reads in flight: {valid, buffer, row} and {valid, buffer}
   logic [4:0][INDEX+2:0] read_tag;
-  logic [3:0][INDEX:0]   lb_tag;
+  logic [4:0][INDEX:0]   lb_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,7 +355,7 @@ module dbf_pix_out
         lb_read_group <= lb_selected_group;
       end
       lb_tag[0] <= {lb_request, lb_buffer};
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         lb_tag[s] <= lb_tag[s - 1];
       end
     end
@@ -358,7 +375,7 @@ module dbf_pix_out
   assign return_buffer    = read_tag[4][INDEX+1:2];
   assign return_row       = read_tag[4][1:0];
   assign lb_valid         = lb_read_return;
-  assign lb_return_buffer = lb_tag[3][INDEX-1:0];
+  assign lb_return_buffer = lb_tag[4][INDEX-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -658,7 +675,7 @@ module dbf_pix_out
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .rotation           (rotation),
+    .next_rotation      (next_rotation),
     .entry_valid        (window_start),
     .entry_ready        (copy_ready),
     .entry_copy         (!next_context.last_row),
@@ -754,13 +771,15 @@ module dbf_pix_out
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (next_rotation == rotation + 3'd1)
+        else $error("local rotation lost step with the crossbar");
       assert (!(emit_done && emit.band_last && emit.band != 5'd0 && band_pending != 2'b00))
         else $error("band release overrun");
       assert (!(copy_release && copy_pending != 2'b00))
         else $error("copy release overrun");
       assert (!(read_tag[4][INDEX+2] ^ rsp_valid[1]))
         else $error("port 5 return does not match its request");
-      assert (!(lb_tag[3][INDEX] ^ lb_read_return))
+      assert (!(lb_tag[4][INDEX] ^ lb_read_return))
         else $error("line-buffer return does not match its request");
     end
   end

@@ -6,7 +6,7 @@ module dbf_pix_out_copy (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [2:0]   rotation,
+  input  logic [2:0]   next_rotation,
 
   // Windows in output order
   input  logic         entry_valid,
@@ -115,7 +115,7 @@ module dbf_pix_out_copy (
   assign group_last = group_index == current.groups - 5'd1;
 
   // Line-buffer write held at rotation 3 mod 4
-  assign write_now  = active & (present == 4'b1111) & (rotation[1:0] == 2'd2);
+  assign write_now  = active & (present == 4'b1111) & (next_rotation[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,7 +153,7 @@ module dbf_pix_out_copy (
   // Rows 60 to 63 sit in banks {~g[0], 0..3}
   always_comb begin
     logic [2:0] bank;
-    bank        = rotation + 3'd2;
+    bank        = next_rotation + 3'd1;
     request_row = bank[1:0];
     request     = active & (bank[2] == ~group[0]) & pending[bank[1:0]];
   end

@@ -549,27 +549,35 @@ module dbf_vertical_pass
   // Lane inputs
   // ==========================================================================
 
-  // Sample of group g, row r, pixel k, component bit c in the window
-  function automatic int at(input int g, input logic [1:0] row, input int k, input int c);
-    return BEAT_WIDTH * (4 * g + int'(row)) + 30 * k + c;
+  // One row of the four window groups, group g at bits BEAT_WIDTH*g
+  function automatic logic [4*BEAT_WIDTH-1:0] row_of(input logic [16*BEAT_WIDTH-1:0] groups,
+                                                     input logic [1:0] row);
+    logic [4*BEAT_WIDTH-1:0] beats;
+    beats = '0;
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (row == 2'(r)) begin
+          beats[BEAT_WIDTH*g +: BEAT_WIDTH] = groups[BEAT_WIDTH*(4*g + r) +: BEAT_WIDTH];
+        end
+      end
+    end
+    return beats;
   endfunction
 
-  // Luma line of row r: p7 at sample 0 from group s-2, q7 at sample 15
-  function automatic logic [159:0] luma_line(input logic [16*BEAT_WIDTH-1:0] groups,
-                                             input logic [1:0] row);
+  // Luma line: p7 at sample 0 from group s-2, q7 at sample 15
+  function automatic logic [159:0] luma_line(input logic [4*BEAT_WIDTH-1:0] beats);
     logic [159:0] samples;
     for (int i = 0; i < 16; i++) begin
-      samples[10*i +: 10] = groups[at(i/4, row, i%4, 0) +: 10];
+      samples[10*i +: 10] = beats[BEAT_WIDTH*(i/4) + 30*(i%4) +: 10];
     end
     return samples;
   endfunction
 
-  // Chroma line of row r for an edge at group s (shifted back by one group
-  // for a deferred Cr line): p3 at sample 0. Every select has a fixed offset
-  // beside the row, so that the plane and format choices stay small muxes.
-  function automatic logic [79:0] chroma_line(input logic [16*BEAT_WIDTH-1:0] groups,
-                                              input logic [79:0] older,
-                                              input logic [1:0] row, input logic format_422,
+  // Chroma line for an edge at group s (shifted back by one group for a
+  // deferred Cr line, which in 4:2:2 starts with the Cr kept from group s-3):
+  // p3 at sample 0
+  function automatic logic [79:0] chroma_line(input logic [4*BEAT_WIDTH-1:0] beats,
+                                              input logic [19:0] older, input logic format_422,
                                               input logic cr, input logic deferred);
     logic [79:0] samples;
     logic [9:0]  wide_cb;
@@ -578,20 +586,20 @@ module dbf_vertical_pass
     logic [9:0]  narrow_cr;
     for (int i = 0; i < 8; i++) begin
       if (deferred) begin
-        wide_cb = groups[at(i/4, row, i%4, 10) +: 10];
-        wide_cr = groups[at(i/4, row, i%4, 20) +: 10];
+        wide_cb = beats[BEAT_WIDTH*(i/4) + 30*(i%4) + 10 +: 10];
+        wide_cr = beats[BEAT_WIDTH*(i/4) + 30*(i%4) + 20 +: 10];
         if (i < 2) begin
-          narrow_cb = older[20*int'(row) + 10*(i%2) +: 10];
-          narrow_cr = older[20*int'(row) + 10*(i%2) +: 10];
+          narrow_cb = older[10*(i%2) +: 10];
+          narrow_cr = older[10*(i%2) +: 10];
         end else begin
-          narrow_cb = groups[at(i/2 - 1, row, 2*(i%2), 10) +: 10];
-          narrow_cr = groups[at(i/2 - 1, row, 2*(i%2), 20) +: 10];
+          narrow_cb = beats[BEAT_WIDTH*(i/2 - 1) + 60*(i%2) + 10 +: 10];
+          narrow_cr = beats[BEAT_WIDTH*(i/2 - 1) + 60*(i%2) + 20 +: 10];
         end
       end else begin
-        wide_cb   = groups[at(i/4 + 1, row, i%4, 10) +: 10];
-        wide_cr   = groups[at(i/4 + 1, row, i%4, 20) +: 10];
-        narrow_cb = groups[at(i/2, row, 2*(i%2), 10) +: 10];
-        narrow_cr = groups[at(i/2, row, 2*(i%2), 20) +: 10];
+        wide_cb   = beats[BEAT_WIDTH*(i/4 + 1) + 30*(i%4) + 10 +: 10];
+        wide_cr   = beats[BEAT_WIDTH*(i/4 + 1) + 30*(i%4) + 20 +: 10];
+        narrow_cb = beats[BEAT_WIDTH*(i/2) + 60*(i%2) + 10 +: 10];
+        narrow_cr = beats[BEAT_WIDTH*(i/2) + 60*(i%2) + 20 +: 10];
       end
       if (format_422) begin
         samples[10*i +: 10] = cr ? narrow_cr : narrow_cb;
@@ -624,8 +632,27 @@ module dbf_vertical_pass
                        & (step_format_422 ? (step_index[1:0] == 2'd1) : step_index[0]);
   assign left_edge_off = step_first_in_row & (step_index == 4'd0);
 
+  // Rows of the window: the line, and lines 0 and 3 for the decisions
+  logic [4*BEAT_WIDTH-1:0] line_beats;
+  logic [4*BEAT_WIDTH-1:0] first_beats;
+  logic [4*BEAT_WIDTH-1:0] last_beats;
+  logic [19:0]             line_older;
+
+  assign line_beats  = row_of(window, line);
+  assign first_beats = row_of(window, 2'd0);
+  assign last_beats  = row_of(window, 2'd3);
+
   always_comb begin
-    line_tag.fresh_chroma   = chroma_of(window[BEAT_WIDTH*(12 + int'(line)) +: BEAT_WIDTH]);
+    line_older = '0;
+    for (int r = 0; r < 4; r++) begin
+      if (line == 2'(r)) begin
+        line_older = older_cr[20*r +: 20];
+      end
+    end
+  end
+
+  always_comb begin
+    line_tag.fresh_chroma   = chroma_of(line_beats[3*BEAT_WIDTH +: BEAT_WIDTH]);
     line_tag.format_422     = step_format_422;
     line_tag.luma_enable    = !step_flush & step_record.y_enable & !left_edge_off;
     line_tag.len_p          = step_record.y_len_p;
@@ -660,9 +687,9 @@ module dbf_vertical_pass
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (issuing),
-    .in_line   (luma_line(window, line)),
-    .in_first  (luma_line(window, 2'd0)),
-    .in_last   (luma_line(window, 2'd3)),
+    .in_line   (luma_line(line_beats)),
+    .in_first  (luma_line(first_beats)),
+    .in_last   (luma_line(last_beats)),
     .in_enable (line_tag.luma_enable),
     .in_len_p  (step_record.y_len_p),
     .in_len_q  (step_record.y_len_q),
@@ -730,9 +757,9 @@ module dbf_vertical_pass
       .clk             (clk),
       .rst_n           (rst_n),
       .in_valid        (lane_valid),
-      .in_line         (chroma_line(window, older_cr, line, step_format_422, lane_cr, lane_deferred)),
-      .in_first        (chroma_line(window, older_cr, 2'd0, step_format_422, lane_cr, lane_deferred)),
-      .in_last         (chroma_line(window, older_cr, 2'd3, step_format_422, lane_cr, lane_deferred)),
+      .in_line         (chroma_line(line_beats, line_older, step_format_422, lane_cr, lane_deferred)),
+      .in_first        (chroma_line(first_beats, older_cr[19:0], step_format_422, lane_cr, lane_deferred)),
+      .in_last         (chroma_line(last_beats, older_cr[79:60], step_format_422, lane_cr, lane_deferred)),
       .in_enable       (lane_edge.enable),
       .in_long_p       (lane_edge.long_p),
       .in_long_q       (lane_edge.long_q),

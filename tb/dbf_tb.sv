@@ -1020,8 +1020,9 @@ module dbf_tb;
     check_register_range(ADDR_CTU_COUNT, ALL_BITS, 1, REFERENCE_CTUS, "CTU_COUNT after reset");
   endtask
 
-  // Writes to CONFIG and PIC_SIZE act only at a later picture, so random
-  // ones cannot change the checked output.
+  // Writes to CONFIG and PIC_SIZE act only at a later picture once the first
+  // header has been taken, so random ones wait for that and cannot change the
+  // checked output.
   task automatic registers_random();
     logic [31:0] data;
     bit          completed;
@@ -1029,10 +1030,10 @@ module dbf_tb;
 
     while (!session_finished && !session_abort) begin
       choice = random_range(0, 5);
-      if (choice == 0 && case_pictures == 1) begin
+      if (choice == 0 && case_pictures == 1 && parameter_beats_accepted > 2) begin
         write_register(ADDR_CONFIG, 32'(random_range(0, 1)));
       end
-      else if (choice == 1 && case_pictures == 1) begin
+      else if (choice == 1 && case_pictures == 1 && parameter_beats_accepted > 2) begin
         write_register(ADDR_PIC_SIZE, picture_size_value(8 * random_range(2, 960),
                                                          8 * random_range(2, 540)));
       end
