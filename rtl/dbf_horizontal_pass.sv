@@ -626,25 +626,28 @@ module dbf_horizontal_pass
     end
   end
 
-  // Line-buffer read held at rotation 1 mod 4. Its rows then arrive five
-  // cycles after the frame starts, no earlier than the first crossbar rows,
-  // and do not overwrite the previous window of this parity before its last
-  // chroma line
-  logic lb_parity;
+  // Line-buffer read held at rotation 1 mod 4. Its rows arrive six cycles
+  // after the frame starts, no earlier than the first crossbar rows, so they
+  // never overwrite the previous window of this parity before its last
+  // chroma line; the parity of each read travels alongside it
+  logic       lb_parity;
+  logic [6:1] lb_parity_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lb_read_valid <= 1'b0;
       lb_read_group <= '0;
-      lb_parity     <= 1'b0;
+      lb_parity_tag <= '0;
     end else begin
       lb_read_valid <= reading & (read_step == 3'd1) & read_lb;
       if (reading && read_step == 3'd1 && read_lb) begin
         lb_read_group <= read_lb_group;
-        lb_parity     <= read_parity;
       end
+      lb_parity_tag <= {lb_parity_tag[5:1], read_parity};
     end
   end
+
+  assign lb_parity = lb_parity_tag[6];
 
   // ==========================================================================
   // Group windows

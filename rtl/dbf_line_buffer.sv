@@ -11,9 +11,9 @@
 // A and B of one group never share a macro, so one request reaches both.
 //
 // Each user keeps its own phase of rotation[1:0], so at most one request
-// arrives per cycle. A request reaches the macros two cycles later and read
-// data returns four cycles after the request. A writer holds its data for
-// at least two cycles after the request.
+// arrives per cycle. A request reaches the macros three cycles later and
+// read data returns five cycles after the request. A writer holds its data
+// for at least three cycles after the request.
 
 module dbf_line_buffer (
   input  logic         clk,
@@ -51,6 +51,11 @@ module dbf_line_buffer (
   logic [10:0] request_group;
   logic        request_flush;
   logic [10:0] group;
+  logic [9:0]  divided_triple;
+  logic [1:0]  divided_position;
+  logic [3:0]  address_kind;
+  logic [10:0] address_group;
+  logic        address_flush;
   logic [9:0]  triple;
   logic [1:0]  position;
   logic [11:0] b_index;
@@ -89,16 +94,33 @@ module dbf_line_buffer (
 
   dbf_line_buffer_address u_address (
     .group    (request_group),
-    .triple   (triple),
-    .position (position)
+    .triple   (divided_triple),
+    .position (divided_position)
   );
 
+  // The division by three takes a cycle of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_kind  <= '0;
+      address_group <= '0;
+      address_flush <= 1'b0;
+      triple        <= '0;
+      position      <= '0;
+    end else begin
+      address_kind  <= request_kind;
+      address_group <= request_group;
+      address_flush <= request_flush;
+      triple        <= divided_triple;
+      position      <= divided_position;
+    end
+  end
+
   assign b_index       = B_BASE + 12'(triple);
-  assign a_macro       = {1'b0, request_group[10:8]};
+  assign a_macro       = {1'b0, address_group[10:8]};
   assign b_macro       = b_index[11:8];
-  assign request_read  = request_kind[3] | request_kind[2];
-  assign request_write = request_kind[1] | request_kind[0];
-  assign b_complete    = request_kind[0] & ((position == 2'd2) | request_flush);
+  assign request_read  = address_kind[3] | address_kind[2];
+  assign request_write = address_kind[1] | address_kind[0];
+  assign b_complete    = address_kind[0] & ((position == 2'd2) | address_flush);
   assign uses_b        = request_read | b_complete;
 
   // ==========================================================================
@@ -121,7 +143,7 @@ module dbf_line_buffer (
       for (int m = 0; m < MACROS; m++) begin
         macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
         macro_write[m]   <= request_write;
-        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : request_group[7:0];
+        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
       end
       shared_select_b <= uses_b & (b_macro == 4'd7);
     end
@@ -147,7 +169,7 @@ module dbf_line_buffer (
     if (!rst_n) begin
       write_horizontal <= 1'b0;
     end else begin
-      write_horizontal <= request_kind[1];
+      write_horizontal <= address_kind[1];
     end
   end
 
@@ -156,7 +178,7 @@ module dbf_line_buffer (
 
   dbf_clock_gate u_held_first_gate (
     .clk       (clk),
-    .enable    ((request_kind[0] & (position == 2'd0)) | !rst_n),
+    .enable    ((address_kind[0] & (position == 2'd0)) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_first_clk)
   );
@@ -171,7 +193,7 @@ module dbf_line_buffer (
 
   dbf_clock_gate u_held_second_gate (
     .clk       (clk),
-    .enable    ((request_kind[0] & (position == 2'd1)) | !rst_n),
+    .enable    ((address_kind[0] & (position == 2'd1)) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_second_clk)
   );
@@ -242,7 +264,7 @@ module dbf_line_buffer (
       hread_return    <= 1'b0;
       oread_return    <= 1'b0;
     end else begin
-      access_kind     <= {request_kind[2], request_kind[3]};
+      access_kind     <= {address_kind[2], address_kind[3]};
       access_a_macro  <= a_macro;
       access_b_macro  <= b_macro;
       access_position <= position;
@@ -294,7 +316,7 @@ module dbf_line_buffer (
       assert ((request_kind & (request_kind - 4'd1)) == 4'd0)
         else $error("line buffer requests collide");
       assert (!(uses_b && (a_macro == b_macro)))
-        else $error("line buffer words A and B of group %0d share a macro", request_group);
+        else $error("line buffer words A and B of group %0d share a macro", address_group);
       assert ((request_kind == 4'd0) || request_group < 11'd1920)
         else $error("line buffer group %0d beyond 7,680 samples", request_group);
     end

@@ -262,78 +262,108 @@ module dbf_pix_out
   // Reads of port 5 in rotation order, oldest buffer first
   // ==========================================================================
 
+  // Buffer f was allocated before buffer e
+  logic [BUFFERS-1:0][BUFFERS-1:0] older;
+
+  always_comb begin
+    for (int e = 0; e < BUFFERS; e++) begin
+      for (int f = 0; f < BUFFERS; f++) begin
+        older[e][f] = next_index(INDEX'(f), BUFFERS - int'(emit_pointer)) < next_index(INDEX'(e), BUFFERS - int'(emit_pointer));
+      end
+    end
+  end
+
   // Bank b holds row i = (b + 6 + 4 * ~(j[0] ^ g[0])) mod 8 of a buffer when
-  // that value is below 4
-  logic             read_request;
-  logic [INDEX-1:0] read_buffer;
-  logic [1:0]       read_row;
-  logic [7:0]       read_address;
+  // that value is below 4. The read for cycle t is chosen in cycle t - 2,
+  // oldest buffer first, and its address formed in cycle t - 1
+  logic [BUFFERS-1:0]      candidate;
+  logic [BUFFERS-1:0]      chosen;
+  logic [BUFFERS-1:0][1:0] candidate_row;
+  logic                    choice_valid;
+  logic [BUFFERS-1:0]      choice_pick;
+  logic [INDEX-1:0]        choice_buffer;
+  logic [1:0]              choice_row;
+  logic                    read_request;
+  logic [INDEX-1:0]        read_buffer;
+  logic [1:0]              read_row;
+  logic [7:0]              read_address;
   // verilator lint_off UNUSEDSIGNAL
-  buffer_t          selected;
+  buffer_t                 selected;
   // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
-    logic [2:0]       bank;
-    logic [2:0]       row;
-    logic [INDEX-1:0] e;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [7:0]       y;
-    // verilator lint_on UNUSEDSIGNAL
-    bank         = next_rotation + 3'd5;
-    read_request = 1'b0;
-    read_buffer  = emit_pointer;
-    read_row     = '0;
-    for (int age = BUFFERS - 1; age >= 0; age--) begin
-      e   = next_index(emit_pointer, age);
-      row = bank + 3'd6 + {~(buffer[e].band[0] ^ buffer[e].group[0]), 2'b00};
-      if (buffer_valid[e] && !row[2] && buffer_pending[e][row[1:0]]) begin
-        read_request = 1'b1;
-        read_buffer  = e;
-        read_row     = row[1:0];
+    logic [2:0] bank;
+    logic [2:0] row;
+    bank = next_rotation + 3'd6;
+    for (int e = 0; e < BUFFERS; e++) begin
+      row              = bank + 3'd6 + {~(buffer[e].band[0] ^ buffer[e].group[0]), 2'b00};
+      candidate_row[e] = row[1:0];
+      candidate[e]     = buffer_valid[e] && !row[2] && buffer_pending[e][row[1:0]];
+    end
+    for (int e = 0; e < BUFFERS; e++) begin
+      chosen[e] = candidate[e] && ((candidate & older[e]) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid  <= 1'b0;
+      choice_pick   <= '0;
+      choice_buffer <= '0;
+      choice_row    <= '0;
+    end else begin
+      choice_valid <= candidate != '0;
+      choice_pick  <= chosen;
+      for (int e = 0; e < BUFFERS; e++) begin
+        if (chosen[e]) begin
+          choice_buffer <= INDEX'(e);
+          choice_row    <= candidate_row[e];
+        end
       end
     end
-    y            = {1'b0, selected.band, 2'b00} - 8'd2 + 8'(read_row);
+  end
+
+  // Fields of the chosen buffer, by an AND-OR select
+  always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    logic [7:0] y;
+    // verilator lint_on UNUSEDSIGNAL
+    selected = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      selected = selected | ({$bits(buffer_t){choice_pick[e]}} & buffer[e]);
+    end
+    y            = {1'b0, selected.band, 2'b00} - 8'd2 + 8'(choice_row);
     read_address = {selected.slot, y[5:3], selected.group};
   end
 
-  // Fields of the buffer that reads next, by an AND-OR select
-  always_comb begin
-    selected = '0;
-    for (int e = 0; e < BUFFERS; e++) begin
-      selected = selected | ({$bits(buffer_t){read_buffer == INDEX'(e)}} & buffer[e]);
-    end
-  end
+  assign read_request = choice_valid;
+  assign read_buffer  = choice_buffer;
+  assign read_row     = choice_row;
 
   // Line-buffer read held at rotation 0 mod 4
-  logic             lb_request;
-  logic [INDEX-1:0] lb_buffer;
+  logic                    lb_request;
+  logic [BUFFERS-1:0]      lb_chosen;
+  logic [INDEX-1:0]        lb_buffer;
+  logic [10:0]             lb_selected_group;
 
   always_comb begin
-    logic [INDEX-1:0] e;
-    lb_request = 1'b0;
-    lb_buffer  = emit_pointer;
-    for (int age = BUFFERS - 1; age >= 0; age--) begin
-      e = next_index(emit_pointer, age);
-      if (buffer_valid[e] && buffer_lb_pending[e]) begin
-        lb_request = 1'b1;
-        lb_buffer  = e;
-      end
-    end
-    lb_request = lb_request & (next_rotation[1:0] == 2'd0);
-  end
-
-  logic [10:0] lb_selected_group;
-
-  always_comb begin
+    logic [BUFFERS-1:0] waiting;
+    waiting           = buffer_valid & buffer_lb_pending;
+    lb_buffer         = '0;
     lb_selected_group = '0;
     for (int e = 0; e < BUFFERS; e++) begin
-      lb_selected_group = lb_selected_group | ({11{lb_buffer == INDEX'(e)}} & buffer[e].lb_group);
+      lb_chosen[e]      = waiting[e] && ((waiting & older[e]) == '0) && (next_rotation[1:0] == 2'd0);
+      lb_selected_group = lb_selected_group | ({11{lb_chosen[e]}} & buffer[e].lb_group);
+      if (lb_chosen[e]) begin
+        lb_buffer = INDEX'(e);
+      end
     end
+    lb_request = lb_chosen != '0;
   end
 
   // Tags of reads in flight: {valid, buffer, row} and {valid, buffer}
   logic [4:0][INDEX+2:0] read_tag;
-  logic [4:0][INDEX:0]   lb_tag;
+  logic [5:0][INDEX:0]   lb_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +385,7 @@ module dbf_pix_out
         lb_read_group <= lb_selected_group;
       end
       lb_tag[0] <= {lb_request, lb_buffer};
-      for (int s = 1; s < 5; s++) begin
+      for (int s = 1; s < 6; s++) begin
         lb_tag[s] <= lb_tag[s - 1];
       end
     end
@@ -375,7 +405,7 @@ module dbf_pix_out
   assign return_buffer    = read_tag[4][INDEX+1:2];
   assign return_row       = read_tag[4][1:0];
   assign lb_valid         = lb_read_return;
-  assign lb_return_buffer = lb_tag[4][INDEX-1:0];
+  assign lb_return_buffer = lb_tag[5][INDEX-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -401,10 +431,10 @@ module dbf_pix_out
           if (emit_done && emit_pointer == INDEX'(e)) begin
             buffer_valid[e] <= 1'b0;
           end
-          if (read_request && read_buffer == INDEX'(e)) begin
-            buffer_pending[e][read_row] <= 1'b0;
+          if (chosen[e]) begin
+            buffer_pending[e][candidate_row[e]] <= 1'b0;
           end
-          if (lb_request && lb_buffer == INDEX'(e)) begin
+          if (lb_chosen[e]) begin
             buffer_lb_pending[e] <= 1'b0;
           end
           if (return_valid && return_buffer == INDEX'(e)) begin
@@ -497,6 +527,16 @@ module dbf_pix_out
   logic                         emit_valid;
   logic [1:0][39:0]             emit_lb_luma;
 
+  // The emitted buffer as a one-hot register, beside emit_pointer, so that
+  // its wide selects start from a flip-flop rather than a decoder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_pick <= BUFFERS'(1);
+    end else if (emit_done) begin
+      emit_pick <= {emit_pick[BUFFERS-2:0], emit_pick[BUFFERS-1]};
+    end
+  end
+
   // The emitted buffer's fields, by AND-OR selects
   always_comb begin
     emit         = '0;
@@ -506,7 +546,6 @@ module dbf_pix_out
     emit_valid   = 1'b0;
     emit_lb_luma = '0;
     for (int e = 0; e < BUFFERS; e++) begin
-      emit_pick[e] = emit_pointer == INDEX'(e);
       emit         = emit         | ({$bits(buffer_t){emit_pick[e]}} & buffer[e]);
       emit_beat    = emit_beat    | ({2{emit_pick[e]}} & buffer_beat[e]);
       emit_row     = emit_row     | ({480{emit_pick[e]}} & buffer_row[e]);
@@ -552,13 +591,41 @@ module dbf_pix_out
     end
   end
 
-  // Luma of R2 and R3 kept for the first two beats of the next band
+  // Luma of R2 and R3 kept for the first two beats of the next band. It is
+  // taken a cycle after the last beat, from the buffer just freed, whose
+  // rows no read can replace that soon
+  logic                 delay_write;
+  logic [4:0]           delay_group;
+  logic [BUFFERS-1:0]   delay_pick;
+  logic [1:0][119:0]    delay_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_write <= 1'b0;
+      delay_group <= '0;
+      delay_pick  <= '0;
+    end else begin
+      delay_write <= emit_done;
+      if (emit_done) begin
+        delay_group <= emit.window_group;
+        delay_pick  <= emit_pick;
+      end
+    end
+  end
+
+  always_comb begin
+    delay_rows = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      delay_rows = delay_rows | ({240{delay_pick[e]}} & buffer_row[e][3:2]);
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : gen_delay
     logic             delay_clk;
     logic             load;
     logic [1:0][39:0] luma;
 
-    assign load = emit_done & (emit.window_group == 5'(g));
+    assign load = delay_write & (delay_group == 5'(g));
 
     dbf_clock_gate u_delay_gate (
       .clk       (clk),
@@ -572,8 +639,8 @@ module dbf_pix_out
         luma <= '0;
       end else begin
         for (int k = 0; k < 4; k++) begin
-          luma[0][10*k +: 10] <= emit_row[2][30*k +: 10];
-          luma[1][10*k +: 10] <= emit_row[3][30*k +: 10];
+          luma[0][10*k +: 10] <= delay_rows[0][30*k +: 10];
+          luma[1][10*k +: 10] <= delay_rows[1][30*k +: 10];
         end
       end
     end
@@ -582,9 +649,16 @@ module dbf_pix_out
   end
 
   // ==========================================================================
-  // Output register with a skid register behind it
+  // Compose register, output register and a skid register behind it
   // ==========================================================================
 
+  // A composed beat waits in its own register, so that the wide buffer
+  // selects end there; it moves on whenever the skid register is empty
+  logic         compose_valid;
+  logic [119:0] compose_data;
+  logic         compose_last;
+  logic         compose_clk;
+  logic         drain;
   logic         skid_valid;
   logic [119:0] skid_data;
   logic         skid_last;
@@ -595,10 +669,38 @@ module dbf_pix_out
   logic         head_clk;
   logic         skid_clk;
 
-  assign push_ready = !skid_valid;
+  assign drain      = compose_valid & !skid_valid;
+  assign push_ready = !(compose_valid & skid_valid);
   assign take       = pix_out_valid & pix_out_ready;
   assign head_load  = !pix_out_valid | take;
-  assign skid_load  = push & !head_load;
+  assign skid_load  = drain & !head_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compose_valid <= 1'b0;
+      compose_last  <= 1'b0;
+    end else if (push) begin
+      compose_valid <= 1'b1;
+      compose_last  <= push_last;
+    end else if (drain) begin
+      compose_valid <= 1'b0;
+    end
+  end
+
+  dbf_clock_gate u_compose_gate (
+    .clk       (clk),
+    .enable    (push | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (compose_clk)
+  );
+
+  always_ff @(posedge compose_clk) begin
+    if (!rst_n) begin
+      compose_data <= '0;
+    end else begin
+      compose_data <= push_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -609,12 +711,12 @@ module dbf_pix_out
       picture_done  <= 1'b0;
     end else begin
       if (head_load) begin
-        pix_out_valid <= skid_valid | push;
-        out_last      <= skid_valid ? skid_last : push_last;
+        pix_out_valid <= skid_valid | drain;
+        out_last      <= skid_valid ? skid_last : compose_last;
         skid_valid    <= 1'b0;
       end else if (skid_load) begin
         skid_valid <= 1'b1;
-        skid_last  <= push_last;
+        skid_last  <= compose_last;
       end
       picture_done <= take & out_last;
     end
@@ -622,7 +724,7 @@ module dbf_pix_out
 
   dbf_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    ((head_load & (skid_valid | push)) | !rst_n),
+    .enable    ((head_load & (skid_valid | drain)) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
@@ -633,7 +735,7 @@ module dbf_pix_out
     end else if (skid_valid) begin
       pix_out_data <= skid_data;
     end else begin
-      pix_out_data <= push_data;
+      pix_out_data <= compose_data;
     end
   end
 
@@ -648,7 +750,7 @@ module dbf_pix_out
     if (!rst_n) begin
       skid_data <= '0;
     end else begin
-      skid_data <= push_data;
+      skid_data <= compose_data;
     end
   end
 
@@ -779,7 +881,7 @@ module dbf_pix_out
         else $error("copy release overrun");
       assert (!(read_tag[4][INDEX+2] ^ rsp_valid[1]))
         else $error("port 5 return does not match its request");
-      assert (!(lb_tag[4][INDEX] ^ lb_read_return))
+      assert (!(lb_tag[5][INDEX] ^ lb_read_return))
         else $error("line-buffer return does not match its request");
     end
   end
