@@ -5,7 +5,7 @@
 module dbf
   import dbf_pkg::*;
 #(
-  parameter int CHROMA_LANES = 2
+  parameter int CHROMA_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
