@@ -1,0 +1,172 @@
+# ---------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan, power grid and placement of dbf
+# ---------------------------------------------------------------------------
+
+# Included by the top Makefile and run from the project's root.
+
+# ===========================================================================
+# Settings
+# ===========================================================================
+
+FLOW_BUILD    ?= build/flow
+FLOW_CORES    ?= 8
+FLOW_PYTHON   ?= python3
+OPENROAD      ?= openroad
+FLOW_HOME     ?= /opt/orfs/flow
+
+DBF_TOP       ?= dbf
+DBF_RTL_FILES ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_VT       := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+FLOW_STAMPS    = $(FLOW_BUILD)/stamps
+FLOW_REPORTS   = $(FLOW_BUILD)/reports
+FLOW_LOGS      = $(FLOW_BUILD)/logs
+FLOW_LIBERTY   = $(FLOW_BUILD)/liberty
+FLOW_SCRIPTS   = flow/settings.tcl flow/scripts/common.tcl
+
+PLACED_ODB     = $(FLOW_BUILD)/3_4_place_detail.odb
+FUNC_SDC       = flow/constraints/dbf.sdc
+SHIFT_SDC      = flow/constraints/dbf_shift.sdc
+
+# The platform overwrites DONT_USE_CELLS unless it comes from the command
+# line. DFFHQx4 has no scan twin, and the scan swap starts from DFFHQN.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: synth floorplan place check-floorplan flow-clean FORCE
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+place: $(PLACED_ODB) $(FLOW_BUILD)/3_2_constraints.ok
+
+# ===========================================================================
+# Content stamps
+# ===========================================================================
+
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates. The stamp is rewritten only when its list of hashes differs.
+define content_stamp
+$(FLOW_STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# ===========================================================================
+# OpenROAD stages
+# ===========================================================================
+
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VT='$(FLOW_VT)' \
+           FLOW_LIBERTY=$(FLOW_LIBERTY) FLOW_REPORTS=$(FLOW_REPORTS) \
+           FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
+
+# A stage writes its database under a temporary name, so that a failed run
+# leaves no result behind.
+define run_stage
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	set -o pipefail; FLOW_INPUT=$(2) FLOW_OUTPUT=$@.part $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/$(1).tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/$(1).log
+	mv $@.part $@
+endef
+
+# ===========================================================================
+# Liberty
+# ===========================================================================
+
+# A clock gate held open passes no rising edge in OpenSTA, because the
+# condition on its falling-only arc disables the default arc. The run-time
+# copies drop that condition, as sign-off does.
+SEQ_LIBERTY = $(foreach vt,$(FLOW_VT),$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+ORFS_WORK    = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/dbf/base
+ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+               NUM_CORES=$(FLOW_CORES) DBF_ROOT=$(CURDIR) DBF_TOP=$(DBF_TOP) \
+               DBF_RTL_FILES='$(abspath $(DBF_RTL_FILES))' DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+$(eval $(call content_stamp,synth,$(DBF_RTL_FILES) flow/config.mk $(FUNC_SDC),$(DBF_TOP) $(SYNTH_DONT_USE) $(FLOW_CORES)))
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth $(SEQ_LIBERTY) flow/scripts/report_units.tcl
+	rm -rf $(ORFS_WORK)
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(ORFS_MAKE) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	set -o pipefail; FLOW_INPUT=$(ORFS_RESULTS)/1_synth.odb $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_units.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/report_units.log
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# ===========================================================================
+# Floorplan, taps and power grid
+# ===========================================================================
+
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/1_synth.odb $(FLOW_SCRIPTS) flow/scripts/floorplan.tcl $(FUNC_SDC) $(SEQ_LIBERTY)))
+$(eval $(call content_stamp,tapcell,$(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_SCRIPTS) flow/scripts/tapcell.tcl))
+$(eval $(call content_stamp,pdn,$(FLOW_BUILD)/2_2_tapcell.odb $(FLOW_SCRIPTS) flow/scripts/pdn.tcl))
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan
+	$(call run_stage,floorplan,$(FLOW_BUILD)/1_synth.odb)
+
+$(FLOW_BUILD)/2_2_tapcell.odb: $(FLOW_STAMPS)/tapcell
+	$(call run_stage,tapcell,$(FLOW_BUILD)/2_1_floorplan.odb)
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn
+	$(call run_stage,pdn,$(FLOW_BUILD)/2_2_tapcell.odb)
+
+# ===========================================================================
+# Scan swap and placement
+# ===========================================================================
+
+$(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/2_3_pdn.odb $(FLOW_SCRIPTS) flow/scripts/scan_swap.tcl))
+$(eval $(call content_stamp,place_global,$(FLOW_BUILD)/2_4_scan_swap.odb $(FLOW_SCRIPTS) flow/scripts/place_global.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,scan_stitch,$(FLOW_BUILD)/3_1_place_global.odb $(FLOW_SCRIPTS) flow/scripts/scan_stitch.tcl))
+$(eval $(call content_stamp,constraints,$(FLOW_BUILD)/3_2_scan_stitch.odb $(FLOW_SCRIPTS) flow/scripts/check_mode.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call content_stamp,resize,$(FLOW_BUILD)/3_2_scan_stitch.odb $(FLOW_SCRIPTS) flow/scripts/resize.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,place_detail,$(FLOW_BUILD)/3_3_resize.odb $(FLOW_SCRIPTS) flow/scripts/place_detail.tcl $(FUNC_SDC)))
+
+$(FLOW_BUILD)/2_4_scan_swap.odb: $(FLOW_STAMPS)/scan_swap
+	$(call run_stage,scan_swap,$(FLOW_BUILD)/2_3_pdn.odb)
+
+$(FLOW_BUILD)/3_1_place_global.odb: $(FLOW_STAMPS)/place_global
+	$(call run_stage,place_global,$(FLOW_BUILD)/2_4_scan_swap.odb)
+
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch
+	$(call run_stage,scan_stitch,$(FLOW_BUILD)/3_1_place_global.odb)
+
+# Both modes' constraints on the stitched netlist
+$(FLOW_BUILD)/3_2_constraints.ok: $(FLOW_STAMPS)/constraints
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  FLOW_INPUT=$(FLOW_BUILD)/3_2_scan_stitch.odb FLOW_MODE_SDC=$$sdc $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/check_mode.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_mode_$$(basename $$sdc .sdc).log || exit 1; done
+	touch $@
+
+$(FLOW_BUILD)/3_3_resize.odb: $(FLOW_STAMPS)/resize
+	$(call run_stage,resize,$(FLOW_BUILD)/3_2_scan_stitch.odb)
+
+$(PLACED_ODB): $(FLOW_STAMPS)/place_detail
+	$(call run_stage,place_detail,$(FLOW_BUILD)/3_3_resize.odb)
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+check-floorplan: $(PLACED_ODB)
+	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_floorplan.log
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,173 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl : rails, M8 and M9 straps, via stacks to rails and SRAMs
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+
+read_db $::env(FLOW_INPUT)
+
+set block   [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set core_x  [expr {double([$core xMin]) / $microns}]
+set core_y  [expr {double([$core yMin]) / $microns}]
+set core_width  [expr {double([$core dx]) / $microns}]
+set core_height [expr {double([$core dy]) / $microns}]
+
+# Supplies
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Strap positions
+# ===========================================================================
+
+# South tier macros, west to east; the north tier has the same columns
+set macros {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] < [$core yMin] + [$core dy] / 2} {
+    lappend macros [list [expr {double([$box xMin]) / $microns}] [expr {double([$box xMax]) / $microns}] \
+      [expr {double([$box yMin]) / $microns}] [expr {double([$box yMax]) / $microns}]]
+  }
+}
+set macros [lsort -real -index 0 $macros]
+set tier_low  [lindex $macros 0 2]
+set tier_high [lindex $macros 0 3]
+
+# The pin channels and the tier ends are the row spans at mid-height of the
+# tier. Their rails reach no other strap, so each gets VDD and VSS straps
+# over its rows, a pair for each pair width.
+# Straps are listed by net, centre and width. M9 wider than 0.5 um needs
+# 0.5 um to its neighbour, and wider than 1 um needs 1 um, so a narrow
+# channel takes straps under 0.5 um.
+set wide_width   0.5
+set wide_spacing 1.0
+set narrow_width 0.48
+set middle [expr {round(($tier_low + $tier_high) / 2 * $microns)}]
+set straps {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > $middle || [$box yMax] <= $middle} {
+    continue
+  }
+  set row_from [expr {double([$box xMin]) / $microns}]
+  set row_to   [expr {double([$box xMax]) / $microns}]
+  set pairs    [expr {max(1, round(($row_to - $row_from) / $pair_width))}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set from  [expr {$row_from + ($row_to - $row_from) * $pair / $pairs}]
+    set to    [expr {$row_from + ($row_to - $row_from) * ($pair + 1) / $pairs}]
+    set span  [expr {$to - $from}]
+    set width [expr {min($strap_width, ($span - $wide_spacing) / 3.5)}]
+    if {$width < $wide_width} {
+      set width [expr {min($narrow_width, $span / 4)}]
+    }
+    set width [expr {floor($width / 0.004) * 0.004}]
+    lappend straps [list VDD [expr {$from + $width}] $width] [list VSS [expr {$to - 1.5 * $width}] $width]
+  }
+}
+
+# Each SRAM gets pairs over its supply pins
+foreach macro $macros {
+  lassign $macro from to
+  set pairs [expr {max(1, round(($to - $from) / $pair_width))}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    foreach net {VDD VSS} quarter {1 3} {
+      set centre [expr {$from + ($to - $from) * (4 * $pair + $quarter) / (4.0 * $pairs)}]
+      lappend straps [list $net $centre $strap_width]
+    }
+  }
+}
+
+# ===========================================================================
+# Standard cell grid
+# ===========================================================================
+
+# The M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# pdngen takes a strap's offset at its centre, and wants the offset and a
+# width to fit in the core, so the last strap keeps half a width inside.
+# Each centre sits on a defined M7 track, where its single-column stacks
+# pass M7 without a jog.
+foreach strap $straps {
+  lassign $strap net centre width
+  set track [expr {round(($centre - $m7_offset) / $m7_pitch)}]
+  if {$track % 3 == $m7_reserved_phase} {
+    incr track [expr {$centre > $m7_offset + $track * $m7_pitch ? 1 : -1}]
+  }
+  set centre [expr {$m7_offset + $track * $m7_pitch}]
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $width \
+    -offset [expr {$centre - $core_x}] -pitch $core_width -number_of_straps 1
+}
+
+# Single-column stacks keep their M7 pads on the defined M7 tracks, so none
+# lands on a reserved one.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -ongrid {M3 M4 M5 M6 M7} -max_columns 1
+
+# ===========================================================================
+# SRAM grid
+# ===========================================================================
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M9} -ongrid {M5 M6 M7} -max_columns 1
+
+pdngen
+
+# ===========================================================================
+# M8 straps
+# ===========================================================================
+
+# pdngen counts every rail between two M8 straps as unconnected, because M8
+# runs parallel to the rails, so the M8 straps are drawn here instead. Each
+# lies on a rail of its own net, narrow enough to clear the stacks on the
+# neighbouring rails, and joins every M9 strap through their stacks' pads.
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set north_low [expr {[$core yMax]}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > [$core yMin] + [$core dy] / 2} {
+    set north_low [expr {min($north_low, [$box yMin])}]
+  }
+}
+set half_height [expr {round($m8_strap_height * $microns / 2)}]
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list $row [$box yMin]
+}]]
+set rail_index 0
+set previous ""
+foreach entry $rows {
+  lassign $entry row rail_y
+  if {$rail_y == $previous} {
+    continue
+  }
+  set previous $rail_y
+  incr rail_index
+  if {$rail_y <= round($tier_high * $microns) || $rail_y + $half_height >= $north_low} {
+    continue
+  }
+  if {$rail_index % $m8_rail_period ni $m8_rail_phases} {
+    continue
+  }
+  # A row in R0 has VSS at its foot, one in MX has VDD there
+  set net [expr {[$row getOrient] eq "R0" ? "VSS" : "VDD"}]
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $swire $m8 [$core xMin] [expr {$rail_y - $half_height}] \
+    [$core xMax] [expr {$rail_y + $half_height}] STRIPE
+}
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+# Cells are not placed yet, so only the grid and the SRAMs are judged here
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $::env(FLOW_REPORTS)/pdn_$net.rpt
+}
+
+write_db $::env(FLOW_OUTPUT)

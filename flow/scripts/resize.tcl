@@ -1,0 +1,22 @@
+# ---------------------------------------------------------------------------
+# resize.tcl : slew, load and fanout repair on the global placement
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+
+open_stage $::env(FLOW_INPUT)
+read_constraints $::env(FLOW_SDC)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# Synthesis gives one tie cell to all constant inputs
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+repair_design
+
+estimate_parasitics -placement
+report_stage resize
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : physical flow settings of dbf, by stage
+# ---------------------------------------------------------------------------
+
+# Lengths in um, times in ps.
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set vt_flavours      $::env(FLOW_VT)
+set sram_masters     {fakeram7_256x256 fakeram_256x128}
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# Outline: width over height, and the share of the free area that cells take
+set aspect_ratio         1.6
+set target_utilization   0.50
+
+# Area added to the scanned netlist for buffers, resizing and hold repair.
+# Cell area grew 8 to 24% from the scan netlist to routing in comparable
+# ASAP7 blocks, so the middle of that range is kept.
+set repair_allowance     0.16
+
+# Fixed outline in um, width and height; empty until RTL freeze, when the
+# figures of the floorplan report are entered here.
+set frozen_outline       {}
+
+# Core inset from the die, so that the edge rails get their via stacks
+set core_margin          0.54
+
+# Keep-out on the pin edge of every macro, and none on its other edges.
+# It keeps taps and cells off the first via from each M4 pin.
+set pin_edge_halo        1.08
+
+# Narrowest rows in a pin channel: room for a VDD and VSS strap pair and
+# the repeaters of the macro pins
+set minimum_channel_rows 2.16
+
+# Macro tiers, west to east; each entry is a role and its facing
+set tier_roles {
+  store  east
+  store  west
+  line   east
+  line   west
+  bank   east
+  bank   west
+  bank   east
+  bank   west
+  line   east
+  line   west
+  line   east
+}
+
+# Macro roles: the unit that owns the macros and their master
+set role_units {
+  store  {u_strength     fakeram_256x128}
+  line   {u_line_buffer  fakeram7_256x256}
+  bank   {u_xbar         fakeram_256x128}
+}
+
+# ===========================================================================
+# Tracks
+# ===========================================================================
+
+# Every third M7 track is kept for the top level's buses over the block.
+set m7_pitch             0.064
+set m7_offset            0.016
+set m7_reserved_phase    2
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+set side_pin_layers      {M4 M6}
+set north_pin_layer      M5
+set pin_length           0.240
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+set rail_width           0.018
+set strap_width          1.600
+
+# One VDD and VSS pair of M9 straps over each such width of SRAM or of a
+# row span between the tiers' macros
+set pair_width           16.72
+
+# M8 straps run through the central channel on rails: two in every eight,
+# three rails apart, so that VDD and VSS alternate
+set m8_strap_height      0.320
+set m8_rail_period       8
+set m8_rail_phases       {0 3}
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+set place_density        0.60
+set signal_layers        {M2 M7}
+set clock_layers         {M4 M7}
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+set scan_chains          16
+set asynchronous_ports   {rst_n}
