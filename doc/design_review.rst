@@ -11,8 +11,9 @@ a failing case. The table gives the severity, the fix that the plan and the
 specification adopted, and the test or run that shows the fix. A second
 reading of the plan against the requirements added findings C1 to C4.
 
-Run names refer to the plusargs of the top-level bench (``+test=NAME``), to
-the model's own checks in ``tests/test_model.py``, and to the flow stages.
+A bench run is named by its test and its first case (``+test=NAME
++cases=CASE`` gives ``NAME/CASE``). Other entries name the model's own checks
+in ``tests/test_model.py`` and the flow stages.
 
 2 Findings
 ==========
@@ -22,38 +23,38 @@ The findings of the first review are listed in the following table.
 =====  ========  ===============================================  ===================================================  ==========================================
 Item   Severity  Failing case                                     Fix                                                  Covered by
 =====  ========  ===============================================  ===================================================  ==========================================
-R1     high      One output window shifted up four rows for all   Output window shifted up four luma rows and two      Bench run ``workload`` (three CTU rows,
+R1     high      One output window shifted up four rows for all   Output window shifted up four luma rows and two      Bench run ``workload/workload_444`` (three CTU rows,
                  planes makes 4:4:4 chroma rows 60 and 61 wait     chroma rows, as the ALF virtual boundaries are.      checked against the model across CTU row
                  for the row below, which needs ten chroma         The line buffer holds luma rows 60 to 63 and         boundaries); model check
-                 macros where five are planned.                    chroma rows 62 and 63.                               ``test_line_buffer_fits``
-R2     high      A raster sweep jumps two banks at each row end,   Every master issues its words in the order in        Bench run ``workload`` (FIGURE
-                 so each row loses a slot (1,087 cycles per CTU).  which the rotation offers their banks, from a        ctu_cycles at most 1,024)
+                 macros where five are planned.                    chroma rows 62 and 63.                               ``test_line_buffer_fits_ten_macros``
+R2     high      A raster sweep jumps two banks at each row end,   Every master issues its words in the order in        Bench run ``workload/workload_444`` (FIGURE
+                 so each row loses a slot, 1,087 cycles a CTU.     which the rotation offers their banks, from a        ctu_cycles at most 1,024)
                                                                    window of pending words kept per bank.
-R3     high      The luma long filter at a CTU's left edge reads   The sample input feeds the vertical pass directly;   Bench run ``long_filters``
+R3     high      The luma long filter at a CTU's left edge reads   The sample input feeds the vertical pass directly;   Bench run ``reset_mid_traffic/long_filters``
                  columns -8 to 7, so the vertical pass moves       the pass writes through two ports and reads the
                  1,152 words per CTU through one port.             previous CTU's last two groups through the same
                                                                    pair.
-R4     high      A long horizontal filter reads 16 rows, so a      The horizontal pass reads each edge's rows per       Bench runs ``long_filters`` and
-                 band-at-a-time pass holds 15 kbit of rows or      column group through two read ports and writes       ``small_blocks``
+R4     high      A long horizontal filter reads 16 rows, so a      The horizontal pass reads each edge's rows per       Bench runs ``reset_mid_traffic/long_filters`` and
+                 band-at-a-time pass holds 15 kbit of rows or      column group through two read ports and writes       ``sequence/small_blocks``
                  overruns one port.                                through two write ports, holding only the group
                                                                    window.
-R5     high      4,320 rows are 67.5 CTU rows, so fixed CTU        Picture size is set in registers; CTUs at the        Bench run ``odd_size`` (200x136, two
+R5     high      4,320 rows are 67.5 CTU rows, so fixed CTU        Picture size is set in registers; CTUs at the        Bench run ``sequence/odd_size`` (200x136, two
                  sizes misframe the last row or need 1.0528 GHz.   right and bottom edges are as large as the           pictures)
                                                                    picture leaves them.
-R6     medium    In tile-scan order the next CTU is not the right  CTUs arrive in raster order; the header's           Bench run ``misorder``
-                 neighbour, so held columns are lost.              position is checked and a mismatch is recorded in
+R6     medium    In tile-scan order the next CTU is not the        CTUs arrive in raster order; the header's           Bench run ``sequence/misorder``
+                 right neighbour, so held columns are lost.        position is checked and a mismatch is recorded in
                                                                    STATUS and MISMATCH_POS.
-R7     medium    A synchronous reset needs a clock edge, which a   Every clock gate is open while the synchronized      Bench runs ``reset_mid`` and
-                 closed clock gate withholds, so an idle unit      reset is asserted; busy and control-state            ``reset_min``; the four-state simulation
+R7     medium    A synchronous reset needs a clock edge, which a   Every clock gate is open while the synchronized      Bench runs ``reset_mid_traffic/long_filters`` and
+                 closed clock gate withholds, so an idle unit      reset is asserted; busy and control-state            ``reset_minimum/narrow_422``; the four-state simulation
                  keeps its state through reset.                    flip-flops are not gated.                            of the next milestone
-R8     medium    With QpY alone in the record, a CU chroma QP      Records carry each unit's total chroma QP offsets    Bench run ``qp_offsets``
-                 offset of -3 gives 32 where the standard gives    and the QpY used for chroma; the mapper applies the
+R8     medium    With QpY alone in the record, a CU chroma QP      Records carry each unit's total chroma QP offsets    Bench run ``registers/qp_offsets``
+                 offset of -3 gives 32 where the standard gives    and the QpY used for chroma; the mapper maps each  
                  31.                                               table to each side, then averages.
 R9     high      Two tiers of 266.6 um of macros with 3 um halos   Halos only on pin edges, backs of neighbouring       First floorplan run and the floorplan
                  all round and 15 um port columns need 362.6 um    pairs abutted, port registers at the ends of the     check in CI
                  against 345 um.                                   central channel; the fit is computed from the
                                                                    measured cell area.
-R10    medium    Every fakeram input needs 50 ps of hold, so with  SRAM clocks run about 50 ps ahead of their request  Clock-tree run of the next milestone
+R10    medium    Every fakeram input needs 50 ps of hold; with     SRAM clocks run about 50 ps ahead of their request  Clock-tree run of the next milestone
                  balanced clocks about 12,000 delay cells are      registers; the outline is derived from the area
                  needed.                                           after the scan swap with an allowance for repair.
 R11    medium    North-tier macros in R0 or MY put their clock     The north tier uses MX and R180, so that address     Floorplan check of macro orientation
@@ -66,19 +67,20 @@ The findings of the second reading are listed in the following table.
 =====  ========  ===============================================  ===================================================  ==========================================
 Item   Severity  Failing case                                     Fix                                                  Covered by
 =====  ========  ===============================================  ===================================================  ==========================================
-C1     high      The bottom CTU row emits 36 beat rows for 32      Each band of each slot has an ownership flag that    Bench runs ``odd_size`` and
-                 input rows, so the output falls behind by 64      the vertical pass sets and the output releases;      ``stalls``; RTL assertion on the
+C1     high      The bottom CTU row emits 36 beat rows for 32      Each band of each slot has an ownership flag that    Bench runs ``sequence/odd_size`` and
+                 input rows, so the output falls behind by 64      the vertical pass sets and the output releases;      ``backpressure/odd_size``; RTL assertion on the
                  beats a CTU and would overwrite unread words.     the vertical pass waits on a set flag, so            ownership flag in the vertical pass
                                                                    pix_in_ready falls instead.
-C2     high      A dual-tree intra CTU has chroma edges that the   Records carry chroma transform edge flags and        Bench run ``qp_offsets`` (dual-tree
+C2     high      A dual-tree intra CTU has chroma edges that the   Records carry chroma transform edge flags and        Bench run ``registers/qp_offsets`` (dual-tree
                  luma edge flags do not give, and chroma takes     chroma lengths for every unit, and, in a dual        CTUs)
                  its QpY from the luma CU at the chroma block's    tree, the QpY used for chroma.
                  centre.
-C3     high      Adjacent rotation ports reach only five banks     The two ports of each master's pair are four apart   Bench runs ``workload`` and
-                 in four cycles, so the horizontal pass loses      in the rotation (0 and 4, 2 and 6, 3 and 7), and     ``small_blocks`` (FIGURE ctu_cycles)
+C3     high      Adjacent rotation ports reach only five banks     The two ports of each master's pair are four apart   Bench runs ``workload/workload_444`` and
+                 in four cycles, so the horizontal pass loses      in the rotation (0 and 4, 2 and 6, 3 and 7), and     ``sequence/small_blocks`` (FIGURE ctu_cycles)
                  slots with 4x4 transforms.                        eight consecutive rows of a group fall in eight
                                                                    banks.
-C4     medium    Chroma rows 0 and 1 of a picture have no output   The top CTU row's windows begin with two extra       Bench run ``workload`` (every beat checked
-                 beat, and the last two luma rows pair with        beat rows, whose luma is zero; chroma rows past the  against the model, whose beat count is
-                 chroma rows that do not exist.                    picture are zero. A picture gives H + 2 beat rows.   checked in ``test_output_beat_count``)
+C4     medium    Chroma rows 0 and 1 of a picture have no output   The top CTU row's windows begin with two extra       Bench run ``workload/workload_444`` (every beat checked
+                 beat, and the last two luma rows pair with        beat rows, whose luma is zero; chroma rows beyond   against the model, whose beat count is
+                 chroma rows that do not exist.                    the picture are zero, so a picture has H + 2 rows.   checked in ``test_output_beat_counts``)
 =====  ========  ===============================================  ===================================================  ==========================================
+

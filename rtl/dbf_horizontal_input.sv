@@ -41,8 +41,7 @@ module dbf_horizontal_input #(
 
   // Unfiltered chroma of rows 1 to 3 and 12 to 14, which the chroma lanes
   // do not cover; the rows of the two ports share w[1:0]
-  input  logic                       pass_parity,
-  input  logic [1:0]                 pass_low,
+  input  logic [1:0][3:0]            pass_pick,
   input  logic [1:0]                 pass_outer,
   output logic [1:0][79:0]           pass_chroma
 );
@@ -54,12 +53,12 @@ module dbf_horizontal_input #(
   logic [1:0][15:0][119:0] rows;
   logic [239:0]            lb_rows;
 
-  // Line-buffer rows 60 to 63 as beats, chroma of rows 60 and 61 zero
+  // Line-buffer rows 60 and 61 as beats without chroma
   always_comb begin
     lb_rows = '0;
     for (int k = 0; k < 4; k++) begin
-      lb_rows[30*k +: 10]        = lb_word[120 + 10*k +: 10];
-      lb_rows[120 + 30*k +: 10]  = lb_word[160 + 10*k +: 10];
+      lb_rows[30*k +: 10]       = lb_word[120 + 10*k +: 10];
+      lb_rows[120 + 30*k +: 10] = lb_word[160 + 10*k +: 10];
     end
   end
 
@@ -213,7 +212,7 @@ module dbf_horizontal_input #(
           if (12*h + l >= 1 && 12*h + l <= 14) begin
             for (int k = 0; k < 4; k++) begin
               outer[h][k] = outer[h][k] |
-                ({20{(pass_parity == 1'(p)) && (pass_low == 2'(l))}} & rows[p][12*h + l][30*k + 10 +: 20]);
+                ({20{pass_pick[p][l]}} & rows[p][12*h + l][30*k + 10 +: 20]);
             end
           end
         end

@@ -32,10 +32,11 @@ module dbf_horizontal_output #(
   input  logic [1:0]                 clear,
 
   // Write-back beats of rows 1 to 14; the rows of the two ports share
-  // w[1:0] (their banks are four apart) and differ in w[3:2]
-  input  logic                       write_parity,
+  // w[1:0] (their banks are four apart) and differ in w[3:2]. The window
+  // and w[1:0] come one-hot, as register outputs.
+  input  logic [1:0]                 write_window,
+  input  logic [1:0][3:0]            write_pick,
   input  logic                       subsampled,
-  input  logic [1:0]                 write_low,
   input  logic [1:0][1:0]            write_high,
   input  logic [1:0][79:0]           pass_chroma,
   output logic [1:0][119:0]          write_beat,
@@ -154,17 +155,8 @@ module dbf_horizontal_output #(
   // Candidates w = 4h + w[1:0] for h = 0 to 3, then one per port; rows
   // outside 4 to 11 keep their unfiltered chroma, and 4:2:2 pixels 1 and 3
   // carry no chroma
-  logic [1:0][3:0]        low_pick;
   logic [3:0][3:0][9:0]   luma_candidate;
   logic [2:1][3:0][19:0]  chroma_candidate;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int l = 0; l < 4; l++) begin
-        low_pick[p][l] = (write_parity == 1'(p)) && (write_low == 2'(l));
-      end
-    end
-  end
 
   always_comb begin
     luma_candidate   = '0;
@@ -174,11 +166,11 @@ module dbf_horizontal_output #(
         for (int p = 0; p < 2; p++) begin
           for (int l = 0; l < 4; l++) begin
             if (4*h + l >= 1 && 4*h + l <= 14) begin
-              luma_candidate[h][k] = luma_candidate[h][k] | ({10{low_pick[p][l]}} & luma[p][k][4*h + l - 1]);
+              luma_candidate[h][k] = luma_candidate[h][k] | ({10{write_pick[p][l]}} & luma[p][k][4*h + l - 1]);
             end
             if (h >= 1 && h <= 2 && (!subsampled || k % 2 == 0)) begin
-              chroma_candidate[h][k][9:0]   = chroma_candidate[h][k][9:0]   | ({10{low_pick[p][l]}} & chroma[p][0][k][4*h + l - 4]);
-              chroma_candidate[h][k][19:10] = chroma_candidate[h][k][19:10] | ({10{low_pick[p][l]}} & chroma[p][1][k][4*h + l - 4]);
+              chroma_candidate[h][k][9:0]   = chroma_candidate[h][k][9:0]   | ({10{write_pick[p][l]}} & chroma[p][0][k][4*h + l - 4]);
+              chroma_candidate[h][k][19:10] = chroma_candidate[h][k][19:10] | ({10{write_pick[p][l]}} & chroma[p][1][k][4*h + l - 4]);
             end
           end
         end
@@ -207,13 +199,13 @@ module dbf_horizontal_output #(
     lb_word = '0;
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 4; k++) begin
-        lb_word[30*k +: 10]       = lb_word[30*k +: 10]       | ({10{write_parity == 1'(p)}} & luma[p][k][6]);
-        lb_word[120 + 10*k +: 10] = lb_word[120 + 10*k +: 10] | ({10{write_parity == 1'(p)}} & luma[p][k][3]);
-        lb_word[160 + 10*k +: 10] = lb_word[160 + 10*k +: 10] | ({10{write_parity == 1'(p)}} & luma[p][k][4]);
-        lb_word[200 + 10*k +: 10] = lb_word[200 + 10*k +: 10] | ({10{write_parity == 1'(p)}} & luma[p][k][5]);
+        lb_word[30*k +: 10]       = lb_word[30*k +: 10]       | ({10{write_window[p]}} & luma[p][k][6]);
+        lb_word[120 + 10*k +: 10] = lb_word[120 + 10*k +: 10] | ({10{write_window[p]}} & luma[p][k][3]);
+        lb_word[160 + 10*k +: 10] = lb_word[160 + 10*k +: 10] | ({10{write_window[p]}} & luma[p][k][4]);
+        lb_word[200 + 10*k +: 10] = lb_word[200 + 10*k +: 10] | ({10{write_window[p]}} & luma[p][k][5]);
         if (!subsampled || k % 2 == 0) begin
-          lb_word[30*k + 10 +: 10] = lb_word[30*k + 10 +: 10] | ({10{write_parity == 1'(p)}} & chroma[p][0][k][3]);
-          lb_word[30*k + 20 +: 10] = lb_word[30*k + 20 +: 10] | ({10{write_parity == 1'(p)}} & chroma[p][1][k][3]);
+          lb_word[30*k + 10 +: 10] = lb_word[30*k + 10 +: 10] | ({10{write_window[p]}} & chroma[p][0][k][3]);
+          lb_word[30*k + 20 +: 10] = lb_word[30*k + 20 +: 10] | ({10{write_window[p]}} & chroma[p][1][k][3]);
         end
       end
     end

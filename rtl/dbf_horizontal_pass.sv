@@ -440,6 +440,9 @@ module dbf_horizontal_pass
   logic [1:0]           locked;
   logic                 marker_full;
   logic                 hazard;
+  logic                 choosing;
+  logic                 choose_slot;
+  logic [3:0]           choose_group;
   logic                 writing;
   logic                 write_slot;
   logic [3:0]           write_group;
@@ -451,7 +454,8 @@ module dbf_horizontal_pass
 
   // Rows written by a window of the same column group must be in the bank
   always_comb begin
-    hazard = writing && (write_slot == pending.slot) && (write_group == pending.group);
+    hazard = (choosing && (choose_slot == pending.slot) && (choose_group == pending.group)) ||
+             (writing && (write_slot == pending.slot) && (write_group == pending.group));
     for (int e = 0; e < FLIGHT; e++) begin
       if (flight_valid[e] && flight[e].slot == pending.slot && flight[e].group == pending.group) begin
         hazard = 1'b1;
@@ -819,8 +823,7 @@ module dbf_horizontal_pass
   logic [LANES-1:0][79:0] chroma_line;
   logic [LANES-1:0][79:0] chroma_first;
   logic [LANES-1:0][79:0] chroma_last;
-  logic                   pass_parity;
-  logic [1:0]             pass_low;
+  logic [1:0][3:0]        pass_pick;
   logic [1:0]             pass_outer;
   logic [1:0][79:0]       pass_chroma;
 
@@ -854,8 +857,7 @@ module dbf_horizontal_pass
     .chroma_line  (chroma_line),
     .chroma_first (chroma_first),
     .chroma_last  (chroma_last),
-    .pass_parity  (pass_parity),
-    .pass_low     (pass_low),
+    .pass_pick    (pass_pick),
     .pass_outer   (pass_outer),
     .pass_chroma  (pass_chroma)
   );
@@ -965,6 +967,8 @@ module dbf_horizontal_pass
   logic [1:0]            complete;
   logic [1:0]            complete_clear;
   logic                  write_parity;
+  logic [1:0]            write_window;
+  logic [1:0][3:0]       write_pick;
   logic                  write_subsampled;
   logic [1:0][3:0]       write_request_row;
   logic [1:0][119:0]     write_beat;
@@ -979,8 +983,6 @@ module dbf_horizontal_pass
     end
   end
 
-  assign pass_parity = write_parity;
-  assign pass_low    = write_request_row[0][1:0];
   assign pass_outer  = {write_request_row[1][3], write_request_row[0][3]};
 
   dbf_horizontal_output #(
@@ -1001,9 +1003,9 @@ module dbf_horizontal_pass
     .chroma_last   (chroma_out_last),
     .complete      (complete),
     .clear         (complete_clear),
-    .write_parity  (write_parity),
+    .write_window  (write_window),
+    .write_pick    (write_pick),
     .subsampled    (write_subsampled),
-    .write_low     (write_request_row[0][1:0]),
     .write_high    ({write_request_row[1][3:2], write_request_row[0][3:2]}),
     .pass_chroma   (pass_chroma),
     .write_beat    (write_beat),
@@ -1014,71 +1016,120 @@ module dbf_horizontal_pass
   // Write-back
   // ==========================================================================
 
-  flight_t     head;
-  logic        head_valid;
-  logic        write_start;
-  logic [2:0]  write_step;
-  logic [3:0]  write_unit_row;
-  logic [15:0] write_rows;
-  logic        write_double;
-  logic        write_lb;
-  logic        write_lb_pending;
-  logic [10:0] write_lb_group;
-  logic        write_passthrough;
-  logic        write_row_last;
-  logic        write_window_last;
-  logic        write_final;
+  // The rows of each step are chosen a cycle before their data is selected
+  // from the window buffer, so that the wide selects start from registers.
+  // The first step is chosen from the queue head in the cycle the
+  // write-back starts, which keeps the writes where the pacing expects them.
+  flight_t         head;
+  logic            head_valid;
+  logic            write_start;
+  logic            choose_final;
+  logic [2:0]      choose_step;
+  logic            choose_parity;
+  logic [3:0]      choose_unit_row;
+  logic [15:0]     choose_rows;
+  logic            choose_double;
+  logic            choose_lb;
+  logic [10:0]     choose_lb_group;
+  logic            choose_passthrough;
+  logic            choose_subsampled;
+  logic            choose_row_last;
+  logic            choose_window_last;
 
-  assign head        = flight[flight_read];
-  assign head_valid  = flight_valid[flight_read];
-  assign write_final = writing & (write_step == (write_double ? 3'd7 : 3'd3));
+  assign choose_final = choosing & (choose_step == (choose_double ? 3'd7 : 3'd3));
+
+  // The head of the queue, one cycle behind it: write-backs start at least
+  // four cycles apart, and the head is ready again two cycles after a pop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head       <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      head       <= flight[flight_read];
+      head_valid <= flight_valid[flight_read] & !flight_pop;
+    end
+  end
 
   // A write-back must follow the previous one without a gap: the pacing
   // lets the window two places behind refill this buffer right after it
-  assign write_start    = head_valid & complete[head.parity] & (!writing | write_final);
+  assign write_start    = head_valid & complete[head.parity] & (!choosing | choose_final);
   assign flight_pop     = write_start;
   assign complete_clear = {write_start & head.parity, write_start & !head.parity};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writing           <= 1'b0;
-      write_step        <= '0;
-      write_parity      <= 1'b0;
-      write_slot        <= 1'b0;
-      write_group       <= '0;
-      write_unit_row    <= '0;
-      write_rows        <= '0;
-      write_double      <= 1'b0;
-      write_lb          <= 1'b0;
-      write_lb_group    <= '0;
-      write_passthrough <= 1'b0;
-      write_subsampled  <= 1'b0;
-      write_row_last    <= 1'b0;
-      write_window_last <= 1'b0;
+      choosing           <= 1'b0;
+      choose_step        <= '0;
+      choose_parity      <= 1'b0;
+      choose_slot        <= 1'b0;
+      choose_group       <= '0;
+      choose_unit_row    <= '0;
+      choose_rows        <= '0;
+      choose_double      <= 1'b0;
+      choose_lb          <= 1'b0;
+      choose_lb_group    <= '0;
+      choose_passthrough <= 1'b0;
+      choose_subsampled  <= 1'b0;
+      choose_row_last    <= 1'b0;
+      choose_window_last <= 1'b0;
     end else if (write_start) begin
-      writing           <= 1'b1;
-      write_step        <= '0;
-      write_parity      <= head.parity;
-      write_slot        <= head.slot;
-      write_group       <= head.group;
-      write_unit_row    <= head.unit_row;
-      write_rows        <= head.write_rows;
-      write_double      <= head.write_double;
-      write_lb          <= head.lb_write;
-      write_lb_group    <= head.lb_group;
-      write_passthrough <= head.passthrough;
-      write_subsampled  <= head.subsampled;
-      write_row_last    <= head.row_last;
-      write_window_last <= head.window_last;
-    end else if (write_final) begin
-      writing <= 1'b0;
-    end else if (writing) begin
-      write_step <= write_step + 3'd1;
+      choosing           <= 1'b1;
+      choose_step        <= 3'd1;
+      choose_parity      <= head.parity;
+      choose_slot        <= head.slot;
+      choose_group       <= head.group;
+      choose_unit_row    <= head.unit_row;
+      choose_rows        <= head.write_rows;
+      choose_double      <= head.write_double;
+      choose_lb          <= head.lb_write;
+      choose_lb_group    <= head.lb_group;
+      choose_passthrough <= head.passthrough;
+      choose_subsampled  <= head.subsampled;
+      choose_row_last    <= head.row_last;
+      choose_window_last <= head.window_last;
+    end else if (choose_final) begin
+      choosing <= 1'b0;
+    end else if (choosing) begin
+      choose_step <= choose_step + 3'd1;
     end
   end
 
-  logic [1:0]       write_request;
-  logic [1:0][7:0]  write_request_address;
+  // The item whose step is chosen now: the head when it starts
+  // verilator lint_off UNUSEDSIGNAL
+  flight_t    source;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0] source_step;
+  logic       source_active;
+  logic       source_last;
+
+  always_comb begin
+    if (write_start) begin
+      source      = head;
+      source_step = '0;
+    end else begin
+      source              = '0;
+      source.parity       = choose_parity;
+      source.slot         = choose_slot;
+      source.group        = choose_group;
+      source.unit_row     = choose_unit_row;
+      source.write_rows   = choose_rows;
+      source.write_double = choose_double;
+      source.lb_write     = choose_lb;
+      source.lb_group     = choose_lb_group;
+      source.passthrough  = choose_passthrough;
+      source.subsampled   = choose_subsampled;
+      source.row_last     = choose_row_last;
+      source.window_last  = choose_window_last;
+      source_step         = choose_step;
+    end
+    source_active = write_start | choosing;
+    source_last   = !write_start & choose_final;
+  end
+
+  // Bank for the cycle in which the request is held, two cycles ahead
+  logic [1:0]      choice_request;
+  logic [1:0][3:0] choice_row;
+  logic [1:0][7:0] choice_address;
 
   always_comb begin
     logic [2:0] bank;
@@ -1091,18 +1142,79 @@ module dbf_horizontal_pass
     logic [7:0] y;
     // verilator lint_on UNUSEDSIGNAL
     for (int j = 0; j < 2; j++) begin
-      bank      = next_rotation + (j == 0 ? 3'd3 : 3'd7);
-      k         = {bank[2] ^ write_unit_row[0] ^ write_group[0], bank[1:0]};
-      low       = write_rows[{1'b0, k}];
-      high      = write_rows[4'(k) + 4'd8];
-      take_low  = !write_step[2] && low;
-      take_high = write_step[2] ? (low && high) : (!low && high);
-      write_request[j]     = writing && (take_low || take_high);
-      write_request_row[j] = {take_high, k};
-      y                    = {2'b00, write_unit_row, 2'b00} - 8'd8 + 8'(write_request_row[j]);
-      write_request_address[j] = {write_slot, y[5:3], write_group};
+      bank      = next_rotation + (j == 0 ? 3'd4 : 3'd0);
+      k         = {bank[2] ^ source.unit_row[0] ^ source.group[0], bank[1:0]};
+      low       = source.write_rows[{1'b0, k}];
+      high      = source.write_rows[4'(k) + 4'd8];
+      take_low  = !source_step[2] && low;
+      take_high = source_step[2] ? (low && high) : (!low && high);
+      choice_request[j] = source_active && (take_low || take_high);
+      choice_row[j]     = {take_high, k};
+      y                 = {2'b00, source.unit_row, 2'b00} - 8'd8 + 8'(choice_row[j]);
+      choice_address[j] = {source.slot, y[5:3], source.group};
     end
   end
+
+  // Data stage
+  logic [1:0]       write_request;
+  logic [1:0][7:0]  write_request_address;
+  logic [2:0]       write_step;
+  logic             write_lb;
+  logic             write_lb_pending;
+  logic [10:0]      write_lb_group;
+  logic             write_passthrough;
+  logic             write_row_last;
+  logic             write_window_last;
+  logic             write_last;
+  logic             write_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writing               <= 1'b0;
+      write_request         <= '0;
+      write_request_row     <= '0;
+      write_request_address <= '0;
+      write_step            <= '0;
+      write_parity          <= 1'b0;
+      write_window          <= '0;
+      write_pick            <= '0;
+      pass_pick             <= '0;
+      write_slot            <= 1'b0;
+      write_group           <= '0;
+      write_lb              <= 1'b0;
+      write_lb_group        <= '0;
+      write_passthrough     <= 1'b0;
+      write_subsampled      <= 1'b0;
+      write_row_last        <= 1'b0;
+      write_window_last     <= 1'b0;
+      write_last            <= 1'b0;
+    end else begin
+      writing               <= source_active;
+      write_request         <= choice_request;
+      write_request_row     <= choice_row;
+      write_request_address <= choice_address;
+      write_step            <= source_step;
+      write_parity          <= source.parity;
+      write_window          <= {source.parity, !source.parity};
+      for (int p = 0; p < 2; p++) begin
+        for (int l = 0; l < 4; l++) begin
+          write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+          pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+        end
+      end
+      write_slot            <= source.slot;
+      write_group           <= source.group;
+      write_lb              <= source.lb_write;
+      write_lb_group        <= source.lb_group;
+      write_passthrough     <= source.passthrough;
+      write_subsampled      <= source.subsampled;
+      write_row_last        <= source.row_last;
+      write_window_last     <= source.window_last;
+      write_last            <= source_last;
+    end
+  end
+
+  assign write_final = writing & write_last;
 
   // Line-buffer write at rotation 2 mod 4, once per write-back
   assign write_lb_pending = writing & write_lb & (next_rotation[1:0] == 2'd2) & (write_step < 3'd4);

@@ -49,6 +49,8 @@ module dbf_line_buffer (
 
   logic [3:0]  request_kind;
   logic [10:0] request_group;
+  logic [12:0] request_times_3;
+  logic [13:0] request_times_5;
   logic        request_flush;
   logic [10:0] group;
   logic [9:0]  divided_triple;
@@ -82,20 +84,26 @@ module dbf_line_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_kind  <= '0;
-      request_group <= '0;
-      request_flush <= 1'b0;
+      request_kind    <= '0;
+      request_group   <= '0;
+      request_times_3 <= '0;
+      request_times_5 <= '0;
+      request_flush   <= 1'b0;
     end else begin
-      request_kind  <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
-      request_group <= group;
-      request_flush <= cwrite_flush;
+      request_kind    <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
+      request_group   <= group;
+      request_times_3 <= 13'(group) + {1'b0, group, 1'b0};
+      request_times_5 <= 14'(group) + {1'b0, group, 2'b00};
+      request_flush   <= cwrite_flush;
     end
   end
 
   dbf_line_buffer_address u_address (
-    .group    (request_group),
-    .triple   (divided_triple),
-    .position (divided_position)
+    .group         (request_group),
+    .group_times_3 (request_times_3),
+    .group_times_5 (request_times_5),
+    .triple        (divided_triple),
+    .position      (divided_position)
   );
 
   // The division by three takes a cycle of its own

@@ -592,31 +592,40 @@ module dbf_pix_out
   end
 
   // Luma of R2 and R3 kept for the first two beats of the next band. It is
-  // taken a cycle after the last beat, from the buffer just freed, whose
-  // rows no read can replace that soon
-  logic                 delay_write;
-  logic [4:0]           delay_group;
-  logic [BUFFERS-1:0]   delay_pick;
-  logic [1:0][119:0]    delay_rows;
+  // staged in a register at the last beat and written a cycle later, which
+  // keeps the group decode off the emission path
+  logic             delay_write;
+  logic [4:0]       delay_group;
+  logic [1:0][39:0] delay_luma;
+  logic             delay_luma_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_write <= 1'b0;
       delay_group <= '0;
-      delay_pick  <= '0;
     end else begin
       delay_write <= emit_done;
       if (emit_done) begin
         delay_group <= emit.window_group;
-        delay_pick  <= emit_pick;
       end
     end
   end
 
-  always_comb begin
-    delay_rows = '0;
-    for (int e = 0; e < BUFFERS; e++) begin
-      delay_rows = delay_rows | ({240{delay_pick[e]}} & buffer_row[e][3:2]);
+  dbf_clock_gate u_delay_luma_gate (
+    .clk       (clk),
+    .enable    (emit_done | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (delay_luma_clk)
+  );
+
+  always_ff @(posedge delay_luma_clk) begin
+    if (!rst_n) begin
+      delay_luma <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        delay_luma[0][10*k +: 10] <= emit_row[2][30*k +: 10];
+        delay_luma[1][10*k +: 10] <= emit_row[3][30*k +: 10];
+      end
     end
   end
 
@@ -638,10 +647,7 @@ module dbf_pix_out
       if (!rst_n) begin
         luma <= '0;
       end else begin
-        for (int k = 0; k < 4; k++) begin
-          luma[0][10*k +: 10] <= delay_rows[0][30*k +: 10];
-          luma[1][10*k +: 10] <= delay_rows[1][30*k +: 10];
-        end
+        luma <= delay_luma;
       end
     end
 
@@ -764,11 +770,40 @@ module dbf_pix_out
   logic       copy_release_own;
   logic       copy_release_parity;
 
+  // End of a band, registered at its last beat: {band 0, later band,
+  // own CTU, previous CTU, window parity, band}
+  logic       band_end_first;
+  logic       band_end_later;
+  logic       band_end_own;
+  logic       band_end_previous;
+  logic       band_end_parity;
+  logic [3:0] band_end_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_end_first    <= 1'b0;
+      band_end_later    <= 1'b0;
+      band_end_own      <= 1'b0;
+      band_end_previous <= 1'b0;
+      band_end_parity   <= 1'b0;
+      band_end_number   <= '0;
+    end else begin
+      band_end_first <= emit_done & emit.band_last & (emit.band == 5'd0);
+      band_end_later <= emit_done & emit.band_last & (emit.band != 5'd0);
+      if (emit_done) begin
+        band_end_own      <= emit.release_own;
+        band_end_previous <= emit.release_previous;
+        band_end_parity   <= emit.parity;
+        band_end_number   <= 4'(emit.band - 5'd1);
+      end
+    end
+  end
+
   // Windows whose line-buffer rows have all been read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_windows <= '0;
-    end else if (emit_done && emit.band_last && emit.band == 5'd0) begin
+    end else if (band_end_first) begin
       read_windows <= read_windows + 3'd1;
     end
   end
@@ -855,10 +890,10 @@ module dbf_pix_out
         release_band    <= 4'd15;
         copy_pending[1] <= 1'b0;
       end
-      if (emit_done && emit.band_last && emit.band != 5'd0) begin
-        band_pending <= {emit.release_own, emit.release_previous};
-        band_parity  <= emit.parity;
-        band_number  <= 4'(emit.band - 5'd1);
+      if (band_end_later) begin
+        band_pending <= {band_end_own, band_end_previous};
+        band_parity  <= band_end_parity;
+        band_number  <= band_end_number;
       end
       if (copy_release) begin
         copy_pending <= {copy_release_own, copy_release_previous};
@@ -875,7 +910,7 @@ module dbf_pix_out
     if (rst_n) begin
       assert (next_rotation == rotation + 3'd1)
         else $error("local rotation lost step with the crossbar");
-      assert (!(emit_done && emit.band_last && emit.band != 5'd0 && band_pending != 2'b00))
+      assert (!(band_end_later && band_pending != 2'b00))
         else $error("band release overrun");
       assert (!(copy_release && copy_pending != 2'b00))
         else $error("copy release overrun");

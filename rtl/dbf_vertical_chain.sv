@@ -89,30 +89,34 @@ module dbf_vertical_chain
     end
 
     // Chroma: every sample of the line, since chroma edges never share a
-    // group; a deferred line sits one group earlier
-    if (cb_valid) begin
-      if (format_422) begin
-        for (int j = 0; j < 4; j++) begin
-          merged[at(j + (cb_deferred ? 0 : 1), 0, CB_BIT) +: 10] = cb_line[10*(2*j)   +: 10];
-          merged[at(j + (cb_deferred ? 0 : 1), 2, CB_BIT) +: 10] = cb_line[10*(2*j+1) +: 10];
-        end
-      end else begin
-        for (int k = 0; k < 4; k++) begin
-          merged[at(cb_deferred ? 1 : 2, k, CB_BIT) +: 10] = cb_line[10*k     +: 10];
-          merged[at(cb_deferred ? 2 : 3, k, CB_BIT) +: 10] = cb_line[10*(4+k) +: 10];
+    // group; a deferred line sits one group earlier. The group offset is a
+    // loop constant because Yosys writes a part-select at a variable offset
+    // as a shift by a negative amount, which Verilator reads as out of range.
+    for (int offset = 0; offset < 2; offset++) begin
+      if (cb_valid && cb_deferred != 1'(offset)) begin
+        if (format_422) begin
+          for (int j = 0; j < 4; j++) begin
+            merged[at(j + offset, 0, CB_BIT) +: 10] = cb_line[10*(2*j)   +: 10];
+            merged[at(j + offset, 2, CB_BIT) +: 10] = cb_line[10*(2*j+1) +: 10];
+          end
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            merged[at(1 + offset, k, CB_BIT) +: 10] = cb_line[10*k     +: 10];
+            merged[at(2 + offset, k, CB_BIT) +: 10] = cb_line[10*(4+k) +: 10];
+          end
         end
       end
-    end
-    if (cr_valid) begin
-      if (format_422) begin
-        for (int j = 0; j < 4; j++) begin
-          merged[at(j + (cr_deferred ? 0 : 1), 0, CR_BIT) +: 10] = cr_line[10*(2*j)   +: 10];
-          merged[at(j + (cr_deferred ? 0 : 1), 2, CR_BIT) +: 10] = cr_line[10*(2*j+1) +: 10];
-        end
-      end else begin
-        for (int k = 0; k < 4; k++) begin
-          merged[at(cr_deferred ? 1 : 2, k, CR_BIT) +: 10] = cr_line[10*k     +: 10];
-          merged[at(cr_deferred ? 2 : 3, k, CR_BIT) +: 10] = cr_line[10*(4+k) +: 10];
+      if (cr_valid && cr_deferred != 1'(offset)) begin
+        if (format_422) begin
+          for (int j = 0; j < 4; j++) begin
+            merged[at(j + offset, 0, CR_BIT) +: 10] = cr_line[10*(2*j)   +: 10];
+            merged[at(j + offset, 2, CR_BIT) +: 10] = cr_line[10*(2*j+1) +: 10];
+          end
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            merged[at(1 + offset, k, CR_BIT) +: 10] = cr_line[10*k     +: 10];
+            merged[at(2 + offset, k, CR_BIT) +: 10] = cr_line[10*(4+k) +: 10];
+          end
         end
       end
     end

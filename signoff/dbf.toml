@@ -58,3 +58,59 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "asynchronous reset input; the synchronizer is outside the chains in shift mode too"
+
+# ===========================================================================
+# Ports beyond the locked budgets
+# ===========================================================================
+
+# Clock and reset pins come from the same buffers as the streams
+[[timing.port]]
+name     = "clk"
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 4
+
+[[timing.port]]
+name     = "rst_n"
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 4
+
+# Shift mode keeps the functional budgets of each interface
+[[timing.port]]
+name      = "pix_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "par_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "pix_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+# Scan ports, timed in shift mode only, from the test controller
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4

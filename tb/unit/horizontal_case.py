@@ -77,7 +77,7 @@ def window_beats(width, height, cx, cy):
     return (last_row - first_row + 1) * ((last_column + 1) // 4 - first_column // 4)
 
 
-def build(case_directory, out_directory, dense):
+def build(case_directory, out_directory, dense, repeat):
     case = model.read_case(case_directory)
     fmt = case['format']
     width = case['width']
@@ -132,6 +132,15 @@ def build(case_directory, out_directory, dense):
             print('horizontal_case: the model does not reproduce %s/pix_out.hex' % case_directory)
             return 1
 
+    # Back-to-back pictures: every stream and the expected output repeat
+    pictures = case['pictures'] * repeat
+    contexts *= repeat
+    records *= repeat
+    store *= repeat
+    expected = expected * repeat
+    beats *= repeat
+    full *= repeat
+
     os.makedirs(out_directory, exist_ok=True)
     model.write_hex(os.path.join(out_directory, 'context.hex'), contexts, 8)
     model.write_hex(os.path.join(out_directory, 'record.hex'), records, 19)
@@ -139,10 +148,10 @@ def build(case_directory, out_directory, dense):
     model.write_hex(os.path.join(out_directory, 'expected.hex'), expected, 30)
     model.write_hex(os.path.join(out_directory, 'window.hex'), [(f << 16) | b for b, f in zip(beats, full)], 5)
     model.write_hex(os.path.join(out_directory, 'config.hex'),
-                    [len(contexts), len(records), len(store), len(expected)], 8)
-    print('horizontal_case: %s%s, %dx%d, %s, %d CTUs, %d records, %d output beats'
+                    [len(contexts), len(records), len(store), len(expected), pictures], 8)
+    print('horizontal_case: %s%s, %dx%d, %s, %d pictures, %d CTUs, %d records, %d output beats'
           % (os.path.basename(os.path.normpath(case_directory)), ' with dense edges' if dense else '', width, height,
-             '4:2:2' if fmt == model.FORMAT_422 else '4:4:4', len(contexts), len(records), len(expected)))
+             '4:2:2' if fmt == model.FORMAT_422 else '4:4:4', pictures, len(contexts), len(records), len(expected)))
     return 0
 
 
@@ -152,8 +161,9 @@ def main():
     parser.add_argument('out', help='directory for the bench input files')
     parser.add_argument('--dense', action='store_true',
                         help='replace the edge records with an edge on every unit and expect the model result')
+    parser.add_argument('--repeat', type=int, default=1, help='run the case this many times back to back')
     arguments = parser.parse_args()
-    return build(arguments.case, arguments.out, arguments.dense)
+    return build(arguments.case, arguments.out, arguments.dense, arguments.repeat)
 
 
 if __name__ == '__main__':

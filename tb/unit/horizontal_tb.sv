@@ -17,7 +17,7 @@ module horizontal_tb;
   // Case files
   // ==========================================================================
 
-  logic [31:0]                  config_word  [4];
+  logic [31:0]                  config_word  [5];
   logic [31:0]                  context_word [MAX_CTUS];
   logic [EDGE_RECORD_WIDTH-1:0] record_word  [MAX_RECORDS];
   logic [BEAT_WIDTH-1:0]        store_word   [MAX_BEATS];
@@ -27,6 +27,7 @@ module horizontal_tb;
   int    ctu_count;
   int    record_count;
   int    expected_count;
+  int    picture_count;
   int    ready_percent;
   int    seed;
   int    dump_file;
@@ -56,6 +57,7 @@ module horizontal_tb;
     ctu_count      = int'(config_word[0]);
     record_count   = int'(config_word[1]);
     expected_count = int'(config_word[3]);
+    picture_count  = int'(config_word[4]);
     void'($urandom(seed));
   end
 
@@ -591,8 +593,8 @@ module horizontal_tb;
         end
       end
     end
-    if (pictures != 1) begin
-      $display("ERROR: %0d picture_done pulses", pictures);
+    if (pictures != picture_count) begin
+      $display("ERROR: %0d picture_done pulses for %0d pictures", pictures, picture_count);
       failed += 1;
     end
     if (errors != 0) begin

@@ -72,6 +72,10 @@ python3 "$root/tb/unit/horizontal_case.py" --dense "$root/tests/cases/workload_4
 python3 "$root/tb/unit/horizontal_case.py" --dense "$root/tests/cases/narrow_422" "$build_dir/cases/dense_422"
 case_list+=(dense_444 dense_422)
 
+# Pictures back to back
+python3 "$root/tb/unit/horizontal_case.py" --repeat 3 "$root/tests/cases/narrow_422" "$build_dir/cases/repeat_422"
+case_list+=(repeat_422)
+
 # ==========================================================================
 # Build with two chroma lanes and with one
 # ==========================================================================
