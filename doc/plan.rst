@@ -785,10 +785,31 @@ the sustained workload's activity once a netlist exists.
 11 Sizing
 =========
 
-``CHROMA_LANES`` is the parameter of ``dbf`` that sizes the chroma lanes,
-with a default of 2. Each pass builds the smaller of ``CHROMA_LANES`` and 2
-lanes, because two lanes finish both planes in step with the luma lane, so
-values of 3 and 4 build the same logic as 2. With one lane each pass filters
-the planes in turn, and the horizontal pass takes eight cycles for a 4:4:4
-item (section 5). The value is the one whose full synthesis comes nearest
-48,000 cells. It is to be set from the first full synthesis.
+``CHROMA_LANES`` is the parameter of ``dbf`` that sizes the chroma lanes. Each
+pass builds the smaller of ``CHROMA_LANES`` and 2 lanes, because two lanes
+finish both planes in step with the luma lane, so values of 3 and 4 build the
+same logic as 2. With one lane each pass filters the planes in turn.
+
+The value is the one whose full synthesis comes nearest 48,000 cells. The
+first full syntheses gave the totals in the following table, recorded in the
+run record on the choice of ``CHROMA_LANES``.
+
+==============  ==========  ============  =============
+CHROMA_LANES    Cells       Flip-flops    Cell area
+==============  ==========  ============  =============
+2               210,456     36,329        27,621 um2
+1               184,963     34,958        24,914 um2
+==============  ==========  ============  =============
+
+``CHROMA_LANES`` is therefore 1. Both counts are about four times the plan,
+and above the 144,000 cells that the size check allows. The luma lanes carry
+their 160-bit lines and decision lines in flip-flops through six stages, the
+pass windows and the output's luma delay are flip-flops, and every flip-flop
+has a reset gate.
+
+With one lane the vertical pass keeps 1,024 cycles per CTU in both formats.
+The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges
+2,048 cycles, as its unit bench measured on a window with an edge on every
+unit row. The 4:4:4 and 4:2:2 workload runs of the bench, whose content is
+mixed, still reach 1,024.0 cycles per CTU. The one-lane throughput of the
+requirements is therefore not met for dense 4:4:4 content.

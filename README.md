@@ -34,6 +34,7 @@ commit's RTL and flow (sign-off command `signoff` 1.6d).
 | Bank access latency | at most 4 cycles | 4 | met in simulation; timing not yet run | same, run `workload` (BANK_LATENCY register) |
 | Bench against the model | every run passes | 14 of 14 items | met | `signoff run --only lock,design,bench` |
 | Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | `signoff run --early build/flow/2_4_scan_swap.odb` |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 184,963 at CHROMA_LANES = 1 | open | `make synth`, `build/flow/reports/synth_units.rpt`; `runs/chroma_lanes.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 421.6 x 263.5 um from the synthesized area | computed, not yet placed | `make floorplan`, `build/flow/reports/floorplan.rpt` |
 | Clock 1.05 GHz at SS with OCV | WNS 0 (placement: within about 48 ps) | not measured | open | global placement has not finished |
