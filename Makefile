@@ -24,9 +24,9 @@ cases:
 unit:
 	@set -e; for script in tb/unit/run_*.sh; do echo "== $$script"; bash $$script; done
 
-# Sign-off bench on the RTL
+# Sign-off bench on the RTL, with coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench
 
 # Flow stages (synthesis, floorplan, power grid, placement)
 include flow/flow.mk

@@ -39,13 +39,15 @@ commit's RTL and flow (sign-off command `signoff` 1.6d).
 | Outline | 1.6 : 1, cells at 50% of the free area | 421.6 x 263.5 um from the synthesized area | computed, not yet placed | `make floorplan`, `build/flow/reports/floorplan.rpt` |
 | Clock 1.05 GHz at SS with OCV | WNS 0 (placement: within about 48 ps) | not measured | open | global placement has not finished |
 | Hold at FF, skew, clock slew | as the limits give | not measured | open | needs the clock tree |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | not measured | open | the workload run fails on the RTL as Yosys reads it (line-buffer rows 60 to 62) |
+| Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30, 18 of 20 | open (all-module bar) | `signoff run --only mutants`; survivors in the horizontal output, chroma map, chroma lane, line-buffer address, SRAM wrapper clock and sequencer need sharper tests |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 23.3% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
 | DRC, LVS, antennas, GDS | clean | not run | open | needs routing |
 
 Every open item stands in `signoff/pending` with its reason. CI runs the
-model's self-checks, the unit benches, the sign-off bench, and the flow from
+model's self-checks, the unit benches, the sign-off bench with coverage and
+mutants, and the flow from
 synthesis through the floorplan, power grid and scan swap, with the early
 sign-off run on that database. Global placement and the floorplan check
 (`make place check-floorplan`) are not in CI, because global placement of this
@@ -70,7 +72,7 @@ The test command is
 
 which installs the Python packages the tests import and runs `make ci`: the
 model's self-checks, the unit benches, `signoff run signoff/dbf.toml --only
-lock,design,bench`, the flow through the scan swap, and `signoff run
+lock,design,bench,coverage,mutants`, the flow through the scan swap, and `signoff run
 signoff/dbf.toml --early` on that database.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
