@@ -32,7 +32,7 @@ SHIFT_SDC      = flow/constraints/dbf_shift.sdc
 # line. DFFHQx4 has no scan twin, and the scan swap starts from DFFHQN.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place place-congestion check-floorplan flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
@@ -167,6 +167,12 @@ check-floorplan: $(PLACED_ODB)
 	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log
+
+# Global-route overflow of the placement, outside CI
+place-congestion: $(PLACED_ODB)
+	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_congestion.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/report_congestion.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -37,9 +37,10 @@ set core_margin          0.54
 # It keeps taps and cells off the first via from each M4 pin.
 set pin_edge_halo        1.08
 
-# Narrowest rows in a pin channel: room for a VDD and VSS strap pair and
-# the repeaters of the macro pins
+# Narrowest rows in a pin channel, room for a VDD and VSS strap pair, and
+# the repeater that each macro signal pin is allowed in its channel
 set minimum_channel_rows 2.16
+set repeater_master      BUFx2_ASAP7_75t_L
 
 # Macro tiers, west to east; each entry is a role and its facing
 set tier_roles {

@@ -58,7 +58,7 @@ set extra_halo 0
 foreach inst $macros {
   set box  [$inst getBBox]
   set tier [expr {[$box yMin] < $middle_y ? "south" : "north"}]
-  set clock_box [[lindex [[$inst findITerm clk] getGeometries] 0] getBox]
+  set clock_box [[$inst findITerm clk] getBBox]
   set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
   set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -119,17 +119,17 @@ set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 foreach inst $macros {
   set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [$box dx]] * [um [$box dy]]}]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set halo_area 0.0
 foreach strip $blockages {
-  set halo_area [expr {$halo_area + [um [$strip dx]] * [um [$strip dy]]}]
+  set halo_area [expr {$halo_area + [um [$strip getDX]] * [um [$strip getDY]]}]
 }
 set cell_area 0.0
 set unplaced 0
 foreach inst $cells {
   set box [$inst getBBox]
-  set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+  set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
   if {![$inst isPlaced]} {
     incr unplaced
   }
@@ -150,6 +150,9 @@ verdict [expr {abs($ratio - $aspect_ratio) < 0.01}] "outline" \
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$bterm getName]
   set edge ""
   dict for {side patterns} $port_edges {

@@ -212,10 +212,14 @@ proc flops_on_net {net depth} {
 }
 
 # Channel weight: area of the scan flip-flops wired to the facing macros'
-# data, address and control pins, each counted once
+# data, address and control pins, each counted once, and of one repeater
+# for every such pin. Repair buffers the long wires from the pins, and a
+# channel too narrow for them leaves buffers that cannot be legalized.
+set repeater_area [master_area [$db findMaster $repeater_master]]
 set weights {}
 foreach members $channels {
   set flops [dict create]
+  set pins 0
   foreach position $members {
     foreach tier [list $south $north] {
       set inst [$block findInst [lindex $tier $position 0]]
@@ -224,13 +228,14 @@ foreach members $channels {
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm isClocked]} {
           continue
         }
+        incr pins
         foreach flop [flops_on_net $net 2] {
           dict set flops [$flop getName] [master_area [scan_twin [$flop getMaster]]]
         }
       }
     }
   }
-  lappend weights [tcl::mathop::+ 0.0 {*}[dict values $flops]]
+  lappend weights [expr {[tcl::mathop::+ 0.0 {*}[dict values $flops]] + $pins * $repeater_area}]
 }
 
 # Each channel's rows hold its flip-flops of both tiers at the target
@@ -504,7 +509,7 @@ puts $report [format "  %-34s %10.2f um" "central channel height" $central_chann
 puts $report [format "  %-34s %10.2f um" "tier width of macros" $tier_width]
 puts $report ""
 puts $report "Pin channels, west to east; rows and flip-flops of both tiers"
-puts $report [format "  %-7s %-12s %8s %8s %10s %10s %10s" channel macros width rows "rows um2" "flops um2" "needed um"]
+puts $report [format "  %-7s %-12s %8s %8s %10s %10s %10s" channel macros width rows "rows um2" "cells um2" "needed um"]
 puts $report [format "  %-7s %-12s %8.2f %8.2f" "west" "(backs)" $west_end $west_end]
 foreach members $channels width $channel_widths weight $weights needed $needed_rows {
   set row_width [expr {$width - [llength $members] * $pin_edge_halo}]

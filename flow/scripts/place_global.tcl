@@ -10,13 +10,11 @@ read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The scan inputs are open until stitching, which follows the placement.
-# Resizing inside the placer stays virtual and only weights the nets: kept,
-# its repair ran one thread for over 20 minutes at 180,000 cells without
-# finishing a pass. The resize stage repairs afterwards.
+# The placer runs without its timing mode: at 180,000 cells its resizer,
+# kept or virtual, ran one thread for over 20 minutes in rebuffering before
+# its first net weights. The resize stage repairs timing afterwards.
 global_placement \
   -density $place_density \
-  -timing_driven \
-  -keep_resize_below_overflow 0 \
   -routability_driven
 
 estimate_parasitics -placement

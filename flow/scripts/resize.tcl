@@ -8,12 +8,16 @@ open_stage $::env(FLOW_INPUT)
 read_constraints $::env(FLOW_SDC)
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
 
 # Synthesis gives one tie cell to all constant inputs
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
+# scan_en is held at 0 by the functional mode, and repair leaves a held
+# net alone. Freed here, its 35,000 loads get a buffer tree.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
 repair_design
 
 estimate_parasitics -placement
