@@ -31,16 +31,14 @@ bench:
 # Flow stages (synthesis, floorplan, power grid, placement)
 include flow/flow.mk
 
-# Constraints and taps on the floorplan with its grid and scan flip-flops.
-# Global placement of this netlist takes longer than the CI budget, so CI
-# judges the database before it.
-EARLY_ODB ?= $(FLOW_BUILD)/2_4_scan_swap.odb
+# Constraints and taps on the global placement with its scan chains
+EARLY_ODB ?= $(STITCHED_ODB)
 
-early: $(EARLY_ODB)
+early: $(EARLY_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_ODB) --out build/signoff/early
 
 # What CI runs on every landing
-ci: model-test unit bench early
+ci: model-test unit bench early check-floorplan
 
 # Whole sign-off, outside CI
 signoff:

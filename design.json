@@ -16,6 +16,7 @@
     "rtl/dbf_pix_in.sv",
     "rtl/dbf_pix_out.sv",
     "rtl/dbf_pix_out_copy.sv",
+    "rtl/dbf_reset_stage.sv",
     "rtl/dbf_sequencer.sv",
     "rtl/dbf_sram_256x128.sv",
     "rtl/dbf_sram_256x256.sv",

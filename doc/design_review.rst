@@ -84,3 +84,41 @@ C4     medium    Chroma rows 0 and 1 of a picture have no output   The top CTU r
                  chroma rows that do not exist.                    the picture are zero, so a picture has H + 2 rows.   checked in ``test_output_beat_counts``)
 =====  ========  ===============================================  ===================================================  ==========================================
 
+3 Changes after the trial netlist
+=================================
+
+The first placement (run place_4) showed that the plan's reset on every
+flip-flop set the worst paths and a tenth of the cells. The reset policy and
+its distribution were changed (specification, sections 2.2 and 8), and the
+change was read against the requirements and the plan in the same way as the
+plan itself. Item D1 is the change, and items D2 to D7 are the findings of
+that reading and of the unit benches run on the change.
+
+=====  ========  ===============================================  ===================================================  ==========================================
+Item   Severity  Failing case                                     Fix                                                  Covered by
+=====  ========  ===============================================  ===================================================  ==========================================
+D1     high      With every flip-flop reset, one synchronizer     One reset register per unit, placed with it, and     Every bench run, ``reset_mid_traffic/long_filters``
+                 flip-flop drives 34,900 reset gates. In           no reset on registers that hold only data. Port      and ``reset_minimum/narrow_422``; four-state unit
+                 place_4, 7,306 of 7,789 failing endpoints start   handshakes are masked by their unit's reset.         benches of the vertical pass, lanes and strength
+                 there (worst slack -427 ps), and synthesis gives                                                       unit; run place_5
+                 165,910 cells against 144,000.
+D2     medium    The unit stage delays a reset by one edge, so a  The interface specification gives the third or      Bench reset monitor in every run with a reset
+                 bench written from "two cycles after rst_n"      fourth edge after rst_n falls and the third after
+                 expects par_in_ready one cycle early.             it rises.
+D3     low       Synthesis merges equal flip-flops within one     Each stage is an instance of its own module          Synthesis unit report lists eight
+                 module, so eight stages written in the top        (``dbf_reset_stage``) in the kept hierarchy.         ``u_reset_*`` stages of one flip-flop each
+                 become one flip-flop with the old fanout.
+D4     low       A scan chain that ends on a data register gives  scan_out is specified for shift mode only.          Interface specification, section 9
+                 an unknown scan_out after reset in functional
+                 mode.
+D5     low       A reset withdraws an output beat that is offered The interface specification states the exception,   Bench run ``reset_mid_traffic/long_filters``
+                 and not taken, against the valid/ready rule.     and the stage after the block restarts with the
+                                                                   next picture.
+D6     medium    Even without any reset gate the netlist stays    None in this change. The count is listed open with   Sign-off size check (153,520 cells at synth_3)
+                 above the size limit.                            its figure.
+D7     medium    With the held rows not reset, a 4:2:2 band that  The vertical merge clears the chroma of pixels 1     Vertical unit bench built with random register
+                 starts a picture takes the chroma of pixels 1    and 3 at a band start in 4:2:2.                      values (four 4:2:2 failures before the fix)
+                 and 3 from random values, or from an earlier
+                 4:4:4 picture without a reset between.
+=====  ========  ===============================================  ===================================================  ==========================================
+

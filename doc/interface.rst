@@ -361,15 +361,21 @@ pix_out_ready low                           the block keeps pix_out_valid and
 9 Reset
 =======
 
-rst_n is synchronized inside the block by two flip-flops, so a reset takes
-effect two cycles after rst_n falls and ends two cycles after it rises. rst_n
-must stay low for at least eight rising edges of clk, with clk running.
+rst_n is synchronized inside the block by two flip-flops and passed to each
+unit through one more register. A reset takes effect at the third or fourth
+rising edge of clk after rst_n falls, and ends at the third after it rises.
+rst_n must stay low for at least eight rising edges of clk, with clk running.
 
-A reset returns every register to its reset value, empties every stream
-position and pipeline, and drops every partial CTU and picture. The contents
-of the SRAMs are undefined after a reset and are never read before they are
-written again. While the synchronized reset is asserted, pix_in_ready,
-par_in_ready, pix_out_valid and reg_ack are low, so no port accepts or offers
-a transfer. In the first cycle after the synchronized reset ends the block
-accepts a register request and the first parameter beat of a new picture.
-The sample beats of a CTU are accepted once the CTU's header has been.
+A reset returns every control register to its reset value, empties every
+stream position and pipeline, and drops every partial CTU and picture.
+Registers that hold only sample or parameter data are not reset, so
+pix_out_data is undefined while pix_out_valid is low. The contents of the
+SRAMs are undefined after a reset and are never read before they are written
+again. While a unit is in reset, the handshake output that it drives
+(pix_in_ready, par_in_ready, pix_out_valid or reg_ack) is low, so no port
+accepts or offers a transfer. A reset withdraws an output beat that is
+offered and not yet taken, and the stage after the block starts again with
+the next picture. In the first cycle after the reset ends the block accepts
+a register request and the first parameter beat of a new picture. The sample
+beats of a CTU are accepted once the CTU's header has been. scan_out carries
+the last flip-flop of each chain and is defined in shift mode only.

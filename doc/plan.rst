@@ -53,11 +53,12 @@ Synchronizer           dbf_sync              two-stage synchronizer
 2.2 Conventions
 ---------------
 
-Every unit takes ``clk`` and ``rst_n``, the synchronized reset, active low.
-Every flip-flop has a synchronous reset. Wide registers that load under an
-enable are clocked through ``dbf_clock_gate``, whose enable is the load enable
-ORed with the reset, so that a reset reaches them. Busy and control-state
-flip-flops are not gated. Streams between units use valid/ready with the rules
+Every unit takes ``clk`` and ``rst_n``, its own copy of the synchronized
+reset, active low. Control registers have a synchronous reset, and registers
+that hold only data have none (section 8). Wide registers that load under an
+enable are clocked through ``dbf_clock_gate``. Where a register behind a gate
+has a reset, the gate's enable is the load enable ORed with the reset, so
+that the reset reaches it. Busy and control-state flip-flops are not gated. Streams between units use valid/ready with the rules
 of the interface specification.
 
 2.3 Edge records
@@ -646,7 +647,8 @@ shift  5.0 ns   1        scan load and unload through 16 chains
 
 Clock gates are ICGx1 cells behind ``dbf_clock_gate``, with the test enable on
 ``scan_en``, so every gate is open in shift mode. Each gate's enable is its
-load enable ORed with the synchronized reset. The SRAMs take ``clk`` directly
+load enable, ORed with its unit's reset where a register behind it has a
+reset. The SRAMs take ``clk`` directly
 and are enabled by ``ce_in``.
 
 The macros' Liberty models are typical only and give a clock-to-output time of
@@ -667,29 +669,49 @@ the slew at every clock pin at each corner.
 =======
 
 ``rst_n`` is asserted asynchronously and passes the two-stage synchronizer in
-the top level, whose output is the reset of every unit. It must stay low for
-at least eight rising edges of ``clk``, with the clock running, as the
-interface specification gives in section 9.
+the top level (``dbf_sync``). The synchronizer drives one reset register per
+unit (``dbf_reset_stage``), which is placed with its unit and gives the
+unit's ``rst_n``. The lanes take the reset of their pass and the chroma grid
+mapper that of the strength unit. Each stage is a module of its own, because
+synthesis merges equal flip-flops within one module. All eight stages have
+the same depth, so every unit enters reset three or four edges after
+``rst_n`` falls and leaves it three edges after ``rst_n`` rises.
+``rst_n`` must stay low for at least eight rising edges of ``clk``, with the
+clock running, as the interface specification gives in section 9.
 
-A reset returns every flip-flop outside the synchronizer to its reset value,
-empties every queue and pipeline, and drops every partial CTU and picture.
-Every clock gate is open while the synchronized reset is asserted, so that
-gated registers see it. The SRAMs are not reset, and no word is read before it
-is written again. The working store is written before it is read, the line
-buffer and the line store are read only for CTU rows below the first, and a
-queue word is read only after it is written. pix_in_ready, par_in_ready,
-pix_out_valid and reg_ack are gated by the synchronized reset, so that they
-are low in every cycle in which it is asserted and no port accepts or offers a
-transfer.
+A reset returns every control register to its reset value, empties every
+queue and pipeline, and drops every partial CTU and picture. Control
+registers are valid bits, handshake and busy flags, states, counters,
+pointers, ownership and slot flags, SRAM chip and write enables and their
+sources, status and register-file contents, ``reg_rdata``, and every register
+that decides one of these. Registers that hold only data (samples, filter
+parameters, decisions, sums, addresses, tags and words whose every use is
+qualified by a reset valid bit or state) are not reset. ASAP7 builds a
+synchronous reset as a gate in front of D, and with every flip-flop reset
+those gates were about 18,000 cells and the reset net the largest fanout of
+the block. The bench starts every register from random values, and the
+four-state unit bench of the vertical pass checks that pass's control
+outputs after reset.
+
+Every clock gate with a reset register behind it is open while the reset is
+asserted, so that the register sees it. The SRAMs are not reset, and no word
+is read before it is written again. The working store is written before it
+is read, the line buffer and the line store are read only for CTU rows below
+the first, and a queue word is read only after it is written.
+
+pix_in_ready, par_in_ready, pix_out_valid and reg_ack are masked by the reset
+of the unit that drives them, so that each is low in every cycle in which
+that unit is in reset. A port therefore never accepts or offers a transfer
+while the logic behind it is in reset.
 
 Eight edges are enough. The first stage of the synchronizer can miss the edge
 at which ``rst_n`` falls, so the synchronized reset is asserted after two or
-three edges, and the port handshake outputs fall with it. At the next edge
-every flip-flop, including those behind clock gates and those that drive the
-port outputs, takes its reset value, since every flip-flop has a synchronous
-reset and none is cleared over several cycles. A reset of eight edges holds
-the synchronized reset asserted for at least six edges, of which one is
-needed.
+three edges and the unit resets one edge later. The port handshake outputs
+fall with the unit resets. At the next edge every control register,
+including those behind clock gates and those that drive the port outputs,
+takes its reset value, since none is cleared over several cycles. A reset of
+eight edges holds the unit resets asserted for at least five edges, of which
+one is needed.
 
 9 Scan
 ======

@@ -25,6 +25,7 @@ FLOW_LIBERTY   = $(FLOW_BUILD)/liberty
 FLOW_SCRIPTS   = flow/settings.tcl flow/scripts/common.tcl
 
 PLACED_ODB     = $(FLOW_BUILD)/3_4_place_detail.odb
+STITCHED_ODB   = $(FLOW_BUILD)/3_2_scan_stitch.odb
 FUNC_SDC       = flow/constraints/dbf.sdc
 SHIFT_SDC      = flow/constraints/dbf_shift.sdc
 
@@ -32,10 +33,11 @@ SHIFT_SDC      = flow/constraints/dbf_shift.sdc
 # line. DFFHQx4 has no scan twin, and the scan swap starts from DFFHQN.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place place-congestion check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place-global place place-congestion check-floorplan flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+place-global: $(STITCHED_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 place: $(PLACED_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 
 # ===========================================================================
@@ -163,8 +165,11 @@ $(PLACED_ODB): $(FLOW_STAMPS)/place_detail
 # Checks
 # ===========================================================================
 
-check-floorplan: $(PLACED_ODB)
-	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
+# On the stitched global placement by default, as in CI
+CHECK_ODB ?= $(STITCHED_ODB)
+
+check-floorplan: $(CHECK_ODB)
+	set -o pipefail; FLOW_INPUT=$(CHECK_ODB) $(FLOW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log
 

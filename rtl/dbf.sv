@@ -46,18 +46,80 @@ module dbf
     .sync_out (reset_sync_n)
   );
 
+  // Unit resets
+  // Each unit takes its reset from a register of its own, placed with the
+  // unit, so that no reset net crosses the die within one cycle. All units
+  // enter and leave reset in the same cycle.
+  logic reset_sequencer_n;
+  logic reset_strength_n;
+  logic reset_pix_in_n;
+  logic reset_vertical_n;
+  logic reset_xbar_n;
+  logic reset_horizontal_n;
+  logic reset_line_buffer_n;
+  logic reset_pix_out_n;
+
+  dbf_reset_stage u_reset_sequencer (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_sequencer_n)
+  );
+
+  dbf_reset_stage u_reset_strength (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_strength_n)
+  );
+
+  dbf_reset_stage u_reset_pix_in (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_pix_in_n)
+  );
+
+  dbf_reset_stage u_reset_vertical (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_vertical_n)
+  );
+
+  dbf_reset_stage u_reset_xbar (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_xbar_n)
+  );
+
+  dbf_reset_stage u_reset_horizontal (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_horizontal_n)
+  );
+
+  dbf_reset_stage u_reset_line_buffer (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_line_buffer_n)
+  );
+
+  dbf_reset_stage u_reset_pix_out (
+    .clk         (clk),
+    .reset_in_n  (reset_sync_n),
+    .reset_out_n (reset_pix_out_n)
+  );
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
   // Handshake outputs are registers, which hold their last value in the
-  // first cycle of a reset, so the synchronized reset masks them.
+  // first cycle of a reset, so the reset of the unit that drives each one
+  // masks it.
   logic pix_in_ready_q;
   logic pix_out_valid_q;
   logic reg_ack_q;
 
-  assign pix_in_ready  = pix_in_ready_q  & reset_sync_n;
-  assign pix_out_valid = pix_out_valid_q & reset_sync_n;
-  assign reg_ack       = reg_ack_q       & reset_sync_n;
+  assign pix_in_ready  = pix_in_ready_q  & reset_pix_in_n;
+  assign pix_out_valid = pix_out_valid_q & reset_pix_out_n;
+  assign reg_ack       = reg_ack_q       & reset_sequencer_n;
 
   // ==========================================================================
   // Sequencer
@@ -80,7 +142,7 @@ module dbf
 
   dbf_sequencer u_sequencer (
     .clk                 (clk),
-    .rst_n               (reset_sync_n),
+    .rst_n               (reset_sequencer_n),
     .scan_en             (scan_en),
     .reg_req             (reg_req),
     .reg_we              (reg_we),
@@ -120,7 +182,7 @@ module dbf
 
   dbf_strength u_strength (
     .clk                 (clk),
-    .rst_n               (reset_sync_n),
+    .rst_n               (reset_strength_n),
     .scan_en             (scan_en),
     .par_in_valid        (par_in_valid),
     .par_in_data         (par_in_data),
@@ -162,7 +224,7 @@ module dbf
 
   dbf_pix_in u_pix_in (
     .clk             (clk),
-    .rst_n           (reset_sync_n),
+    .rst_n           (reset_pix_in_n),
     .scan_en         (scan_en),
     .pix_in_valid    (pix_in_valid),
     .pix_in_data     (pix_in_data),
@@ -201,7 +263,7 @@ module dbf
 
   dbf_vertical_pass #(.CHROMA_LANES(CHROMA_LANES)) u_vertical_pass (
     .clk             (clk),
-    .rst_n           (reset_sync_n),
+    .rst_n           (reset_vertical_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
@@ -268,7 +330,7 @@ module dbf
 
   dbf_horizontal_pass #(.CHROMA_LANES(CHROMA_LANES)) u_horizontal_pass (
     .clk            (clk),
-    .rst_n          (reset_sync_n),
+    .rst_n          (reset_horizontal_n),
     .scan_en        (scan_en),
     .hrec_valid     (hrec_valid),
     .hrec_ready     (hrec_ready),
@@ -305,7 +367,7 @@ module dbf
 
   dbf_line_buffer u_line_buffer (
     .clk           (clk),
-    .rst_n         (reset_sync_n),
+    .rst_n         (reset_line_buffer_n),
     .scan_en       (scan_en),
     .hread_valid   (hread_valid),
     .hread_group   (hread_group),
@@ -327,7 +389,7 @@ module dbf
 
   dbf_pix_out u_pix_out (
     .clk             (clk),
-    .rst_n           (reset_sync_n),
+    .rst_n           (reset_pix_out_n),
     .scan_en         (scan_en),
     .pix_out_valid   (pix_out_valid_q),
     .pix_out_data    (pix_out_data),
@@ -409,7 +471,7 @@ module dbf
 
   dbf_xbar u_xbar (
     .clk           (clk),
-    .rst_n         (reset_sync_n),
+    .rst_n         (reset_xbar_n),
     .scan_en       (scan_en),
     .rotation      (rotation),
     .req_valid     (req_valid),

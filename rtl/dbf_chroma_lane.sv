@@ -165,24 +165,24 @@ module dbf_chroma_lane #(
 
   stage0_t s0;
 
+  // Only the valid bits are reset, because every use of the other fields
+  // is qualified by valid
   always_ff @(posedge clk) begin
+    s0.valid        <= in_valid;
+    s0.tag          <= in_tag;
+    s0.line         <= in_line;
+    s0.first        <= in_first;
+    s0.last         <= in_last;
+    s0.enable       <= in_enable;
+    s0.long_p       <= in_long_p;
+    s0.long_q       <= in_long_q;
+    s0.ctb_boundary <= in_ctb_boundary;
+    s0.beta         <= in_beta;
+    s0.tc           <= in_tc;
+    s0.no_p         <= in_no_p;
+    s0.no_q         <= in_no_q;
     if (!rst_n) begin
-      s0 <= '0;
-    end
-    else begin
-      s0.valid        <= in_valid;
-      s0.tag          <= in_tag;
-      s0.line         <= in_line;
-      s0.first        <= in_first;
-      s0.last         <= in_last;
-      s0.enable       <= in_enable;
-      s0.long_p       <= in_long_p;
-      s0.long_q       <= in_long_q;
-      s0.ctb_boundary <= in_ctb_boundary;
-      s0.beta         <= in_beta;
-      s0.tc           <= in_tc;
-      s0.no_p         <= in_no_p;
-      s0.no_q         <= in_no_q;
+      s0.valid <= 1'b0;
     end
   end
 
@@ -282,11 +282,9 @@ module dbf_chroma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    s1 <= s1_next;
     if (!rst_n) begin
-      s1 <= '0;
-    end
-    else begin
-      s1 <= s1_next;
+      s1.valid <= 1'b0;
     end
   end
 
@@ -357,15 +355,11 @@ module dbf_chroma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    out_valid <= s1.valid;
+    out_tag   <= s1.tag;
+    out_line  <= line_next;
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_tag   <= '0;
-      out_line  <= '0;
-    end
-    else begin
-      out_valid <= s1.valid;
-      out_tag   <= s1.tag;
-      out_line  <= line_next;
     end
   end
 

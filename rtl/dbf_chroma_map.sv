@@ -11,7 +11,6 @@ module dbf_chroma_map
   import dbf_strength_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
   input  logic [3*76*7-1:0]    cqp_table,
 
   // Unit chroma QP, results two cycles after the inputs
@@ -87,17 +86,10 @@ module dbf_chroma_map
   // The entry is registered one-hot, because a binary index would drive
   // some 800 mux inputs in the lookup cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_stage    <= '0;
-      joint_stage     <= 1'b0;
-      offset_cb_stage <= '0;
-      offset_cr_stage <= '0;
-    end else begin
-      select_stage    <= TABLE_ENTRIES'(1) << index;
-      joint_stage     <= unit_joint;
-      offset_cb_stage <= unit_offset_cb;
-      offset_cr_stage <= unit_offset_cr;
-    end
+    select_stage    <= TABLE_ENTRIES'(1) << index;
+    joint_stage     <= unit_joint;
+    offset_cb_stage <= unit_offset_cb;
+    offset_cr_stage <= unit_offset_cr;
   end
 
   logic [QP_WIDTH-1:0] entry [3];
@@ -113,17 +105,10 @@ module dbf_chroma_map
 
   // Table 2 serves both components of a joint Cb-Cr residual
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mapped_cb        <= '0;
-      mapped_cr        <= '0;
-      offset_cb_mapped <= '0;
-      offset_cr_mapped <= '0;
-    end else begin
-      mapped_cb        <= joint_stage ? entry[2] : entry[0];
-      mapped_cr        <= joint_stage ? entry[2] : entry[1];
-      offset_cb_mapped <= offset_cb_stage;
-      offset_cr_mapped <= offset_cr_stage;
-    end
+    mapped_cb        <= joint_stage ? entry[2] : entry[0];
+    mapped_cr        <= joint_stage ? entry[2] : entry[1];
+    offset_cb_mapped <= offset_cb_stage;
+    offset_cr_mapped <= offset_cr_stage;
   end
 
   // Offset and Clip3(-12, 63, ...)
@@ -175,23 +160,13 @@ module dbf_chroma_map
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage2_strength_cb <= '0;
-      stage2_strength_cr <= '0;
-      stage2_qp_p_cb     <= '0;
-      stage2_qp_p_cr     <= '0;
-      stage2_allowed     <= 1'b0;
-      stage2_long_p      <= 1'b0;
-      stage2_long_q      <= 1'b0;
-    end else begin
-      stage2_strength_cb <= strength_cb;
-      stage2_strength_cr <= strength_cr;
-      stage2_qp_p_cb     <= line_p.qp_cb;
-      stage2_qp_p_cr     <= line_p.qp_cr;
-      stage2_allowed     <= edge_allowed;
-      stage2_long_p      <= edge_long_p;
-      stage2_long_q      <= edge_long_q;
-    end
+    stage2_strength_cb <= strength_cb;
+    stage2_strength_cr <= strength_cr;
+    stage2_qp_p_cb     <= line_p.qp_cb;
+    stage2_qp_p_cr     <= line_p.qp_cr;
+    stage2_allowed     <= edge_allowed;
+    stage2_long_p      <= edge_long_p;
+    stage2_long_q      <= edge_long_q;
   end
 
   // ==========================================================================
@@ -212,25 +187,14 @@ module dbf_chroma_map
   logic       stage3_long_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage3_enable_cb  <= 1'b0;
-      stage3_enable_cr  <= 1'b0;
-      stage3_strong_cb  <= 1'b0;
-      stage3_strong_cr  <= 1'b0;
-      stage3_average_cb <= '0;
-      stage3_average_cr <= '0;
-      stage3_long_p     <= 1'b0;
-      stage3_long_q     <= 1'b0;
-    end else begin
-      stage3_enable_cb  <= chroma_enable(stage2_allowed, stage2_strength_cb, stage2_long_p & stage2_long_q);
-      stage3_enable_cr  <= chroma_enable(stage2_allowed, stage2_strength_cr, stage2_long_p & stage2_long_q);
-      stage3_strong_cb  <= (stage2_strength_cb == 2'd2);
-      stage3_strong_cr  <= (stage2_strength_cr == 2'd2);
-      stage3_average_cb <= average_qp(stage2_qp_p_cb, qp_q_cb);
-      stage3_average_cr <= average_qp(stage2_qp_p_cr, qp_q_cr);
-      stage3_long_p     <= stage2_long_p;
-      stage3_long_q     <= stage2_long_q;
-    end
+    stage3_enable_cb  <= chroma_enable(stage2_allowed, stage2_strength_cb, stage2_long_p & stage2_long_q);
+    stage3_enable_cr  <= chroma_enable(stage2_allowed, stage2_strength_cr, stage2_long_p & stage2_long_q);
+    stage3_strong_cb  <= (stage2_strength_cb == 2'd2);
+    stage3_strong_cr  <= (stage2_strength_cr == 2'd2);
+    stage3_average_cb <= average_qp(stage2_qp_p_cb, qp_q_cb);
+    stage3_average_cr <= average_qp(stage2_qp_p_cr, qp_q_cr);
+    stage3_long_p     <= stage2_long_p;
+    stage3_long_q     <= stage2_long_q;
   end
 
   // ==========================================================================
@@ -247,25 +211,14 @@ module dbf_chroma_map
   logic       stage4_long_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage4_enable_cb     <= 1'b0;
-      stage4_enable_cr     <= 1'b0;
-      stage4_beta_index_cb <= '0;
-      stage4_beta_index_cr <= '0;
-      stage4_tc_sum_cb     <= '0;
-      stage4_tc_sum_cr     <= '0;
-      stage4_long_p        <= 1'b0;
-      stage4_long_q        <= 1'b0;
-    end else begin
-      stage4_enable_cb     <= stage3_enable_cb;
-      stage4_enable_cr     <= stage3_enable_cr;
-      stage4_beta_index_cb <= beta_index(stage3_average_cb, beta_offset_cb);
-      stage4_beta_index_cr <= beta_index(stage3_average_cr, beta_offset_cr);
-      stage4_tc_sum_cb     <= tc_sum(stage3_average_cb, tc_offset_cb, stage3_strong_cb);
-      stage4_tc_sum_cr     <= tc_sum(stage3_average_cr, tc_offset_cr, stage3_strong_cr);
-      stage4_long_p        <= stage3_long_p;
-      stage4_long_q        <= stage3_long_q;
-    end
+    stage4_enable_cb     <= stage3_enable_cb;
+    stage4_enable_cr     <= stage3_enable_cr;
+    stage4_beta_index_cb <= beta_index(stage3_average_cb, beta_offset_cb);
+    stage4_beta_index_cr <= beta_index(stage3_average_cr, beta_offset_cr);
+    stage4_tc_sum_cb     <= tc_sum(stage3_average_cb, tc_offset_cb, stage3_strong_cb);
+    stage4_tc_sum_cr     <= tc_sum(stage3_average_cr, tc_offset_cr, stage3_strong_cr);
+    stage4_long_p        <= stage3_long_p;
+    stage4_long_q        <= stage3_long_q;
   end
 
   // ==========================================================================

@@ -4,8 +4,9 @@
 
 // verilator lint_off UNUSEDSIGNAL
 module dbf_horizontal_delay #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 1
+  parameter int WIDTH     = 8,
+  parameter int TAG_WIDTH = 0,
+  parameter int DEPTH     = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,48 +18,61 @@ module dbf_horizontal_delay #(
 );
 // verilator lint_on UNUSEDSIGNAL
 
+  localparam int PAYLOAD_WIDTH = WIDTH - TAG_WIDTH;
+
   if (DEPTH == 0) begin : gen_none
     assign out_valid = in_valid;
     assign out_data  = in_data;
   end else begin : gen_stages
-    logic [DEPTH:0]            valid;
-    logic [DEPTH:0][WIDTH-1:0] data;
+    logic [DEPTH:0]                    valid;
+    logic [DEPTH:0][TAG_WIDTH:0]       control;
+    logic [DEPTH:0][PAYLOAD_WIDTH-1:0] payload;
 
-    assign valid[0] = in_valid;
-    assign data[0]  = in_data;
+    // The top TAG_WIDTH bits of the data steer the result, so they travel
+    // with the valid bit and keep their reset
+    if (TAG_WIDTH == 0) begin : gen_untagged
+      assign control[0] = in_valid;
+    end else begin : gen_tagged
+      assign control[0] = {in_data[WIDTH-1 -: TAG_WIDTH], in_valid};
+    end
+    assign payload[0] = in_data[PAYLOAD_WIDTH-1:0];
+
+    for (genvar s = 0; s <= DEPTH; s++) begin : gen_valid
+      assign valid[s] = control[s][0];
+    end
 
     for (genvar s = 1; s <= DEPTH; s++) begin : gen_stage
-      logic             stage_clk;
-      logic [WIDTH-1:0] stage_data;
+      logic                     stage_clk;
+      logic [PAYLOAD_WIDTH-1:0] stage_payload;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          valid[s] <= 1'b0;
+          control[s] <= '0;
         end else begin
-          valid[s] <= valid[s - 1];
+          control[s] <= control[s - 1];
         end
       end
 
       dbf_clock_gate u_stage_gate (
         .clk       (clk),
-        .enable    (valid[s - 1] | !rst_n),
+        .enable    (valid[s - 1]),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
       );
 
       always_ff @(posedge stage_clk) begin
-        if (!rst_n) begin
-          stage_data <= '0;
-        end else begin
-          stage_data <= data[s - 1];
-        end
+        stage_payload <= payload[s - 1];
       end
 
-      assign data[s] = stage_data;
+      assign payload[s] = stage_payload;
     end
 
     assign out_valid = valid[DEPTH];
-    assign out_data  = data[DEPTH];
+    if (TAG_WIDTH == 0) begin : gen_untagged_out
+      assign out_data = payload[DEPTH];
+    end else begin : gen_tagged_out
+      assign out_data = {control[DEPTH][TAG_WIDTH:1], payload[DEPTH]};
+    end
   end
 
 endmodule

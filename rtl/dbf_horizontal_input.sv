@@ -6,7 +6,9 @@ module dbf_horizontal_input #(
   parameter int LANES = 2
 ) (
   input  logic                       clk,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                       rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                       scan_en,
 
   // Rows with w[2] clear (0-3, 8-11) and set (4-7, 12-15)
@@ -106,15 +108,13 @@ module dbf_horizontal_input #(
 
       dbf_clock_gate u_row_gate (
         .clk       (clk),
-        .enable    (load_stream | load_lb | !rst_n),
+        .enable    (load_stream | load_lb),
         .scan_en   (scan_en),
         .gated_clk (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
-        if (!rst_n) begin
-          row <= '0;
-        end else if (load_lb) begin
+        if (load_lb) begin
           row <= lb_beat;
         end else if (HIGH) begin
           row <= high_data;

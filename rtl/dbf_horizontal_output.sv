@@ -63,17 +63,13 @@ module dbf_horizontal_output #(
 
       dbf_clock_gate u_luma_gate (
         .clk       (clk),
-        .enable    (load | !rst_n),
+        .enable    (load),
         .scan_en   (scan_en),
         .gated_clk (column_clk)
       );
 
       always_ff @(posedge column_clk) begin
-        if (!rst_n) begin
-          column <= '0;
-        end else begin
-          column <= luma_line[149:10];
-        end
+        column <= luma_line[149:10];
       end
 
       assign luma[p][c] = column;
@@ -99,17 +95,13 @@ module dbf_horizontal_output #(
 
         dbf_clock_gate u_chroma_gate (
           .clk       (clk),
-          .enable    (load | !rst_n),
+          .enable    (load),
           .scan_en   (scan_en),
           .gated_clk (pixel_clk)
         );
 
         always_ff @(posedge pixel_clk) begin
-          if (!rst_n) begin
-            samples <= '0;
-          end else begin
-            samples <= line;
-          end
+          samples <= line;
         end
 
         assign chroma[p][plane][k] = samples;

@@ -162,19 +162,23 @@ module dbf_horizontal_pass
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      context_entry <= '0;
       context_count <= '0;
       context_write <= 1'b0;
       context_read  <= 1'b0;
     end else begin
       if (context_push) begin
-        context_entry[context_write] <= hctx;
-        context_write                <= ~context_write;
+        context_write <= ~context_write;
       end
       if (context_pop) begin
         context_read <= ~context_read;
       end
       context_count <= context_count + 2'(context_push) - 2'(context_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_push) begin
+      context_entry[context_write] <= hctx;
     end
   end
 
@@ -215,24 +219,20 @@ module dbf_horizontal_pass
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window        <= '0;
       window_active <= 1'b0;
       window_index  <= '0;
       next_window   <= '0;
       window_groups <= '0;
       unit_rows     <= '0;
-      window_base   <= '0;
       unit_row      <= '0;
       window_group  <= '0;
     end else if (window_start) begin
-      window        <= next_context;
       window_active <= 1'b1;
       window_index  <= next_window;
       next_window   <= next_window + 3'd1;
       window_groups <= (next_context.first_in_row ? 5'd0 : 5'd2) +
                        (next_context.last_in_row ? next_context.groups : next_context.groups - 5'd2);
       unit_rows     <= 5'(next_context.rows[6:2]);
-      window_base   <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
       unit_row      <= '0;
       window_group  <= '0;
     end else if (decode_load) begin
@@ -245,6 +245,13 @@ module dbf_horizontal_pass
       end else begin
         window_group <= window_group + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      window      <= next_context;
+      window_base <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
     end
   end
 
@@ -265,19 +272,23 @@ module dbf_horizontal_pass
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_entry <= '0;
       record_count <= '0;
       record_write <= 1'b0;
       record_read  <= 1'b0;
     end else begin
       if (record_push) begin
-        record_entry[record_write] <= hrec;
-        record_write               <= ~record_write;
+        record_write <= ~record_write;
       end
       if (decode_load) begin
         record_read <= ~record_read;
       end
       record_count <= record_count + 2'(record_push) - 2'(decode_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_entry[record_write] <= hrec;
     end
   end
 
@@ -383,15 +394,34 @@ module dbf_horizontal_pass
 
   assign decode_load = window_active & (record_count != 2'd0) & (!pending_valid | pending_consume);
 
+  // Only the line-buffer group and the filter parameters go without reset,
+  // because the flags, rows and positions steer the issue
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending       <= '0;
-      pending_valid <= 1'b0;
-    end else if (decode_load) begin
+    if (decode_load) begin
       pending       <= decoded;
       pending_valid <= 1'b1;
     end else if (pending_consume) begin
       pending_valid <= 1'b0;
+    end
+    if (!rst_n) begin
+      pending_valid        <= 1'b0;
+      pending.active       <= 1'b0;
+      pending.window       <= '0;
+      pending.unit_row     <= '0;
+      pending.band_needed  <= '0;
+      pending.row_last     <= 1'b0;
+      pending.window_last  <= 1'b0;
+      pending.slot         <= 1'b0;
+      pending.group        <= '0;
+      pending.read_rows    <= '0;
+      pending.write_rows   <= '0;
+      pending.lb_read      <= 1'b0;
+      pending.lb_write     <= 1'b0;
+      pending.read_double  <= 1'b0;
+      pending.write_double <= 1'b0;
+      pending.feed_double  <= 1'b0;
+      pending.passthrough  <= 1'b0;
+      pending.subsampled   <= 1'b0;
     end
   end
 
@@ -507,14 +537,12 @@ module dbf_horizontal_pass
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight       <= '0;
       flight_valid <= '0;
       flight_write <= '0;
       flight_read  <= '0;
       flight_count <= '0;
     end else begin
       if (flight_push) begin
-        flight[flight_write]       <= flight_entry;
         flight_valid[flight_write] <= 1'b1;
         flight_write               <= flight_write + 3'd1;
       end
@@ -523,6 +551,29 @@ module dbf_horizontal_pass
         flight_read               <= flight_read + 3'd1;
       end
       flight_count <= flight_count + 4'(flight_push) - 4'(flight_pop);
+    end
+  end
+
+  // The hazard check reads every entry, so all but the line-buffer group
+  // keep their reset
+  always_ff @(posedge clk) begin
+    if (flight_push) begin
+      flight[flight_write] <= flight_entry;
+    end
+    if (!rst_n) begin
+      for (int e = 0; e < FLIGHT; e++) begin
+        flight[e].parity       <= 1'b0;
+        flight[e].slot         <= 1'b0;
+        flight[e].group        <= '0;
+        flight[e].unit_row     <= '0;
+        flight[e].write_rows   <= '0;
+        flight[e].write_double <= 1'b0;
+        flight[e].lb_write     <= 1'b0;
+        flight[e].passthrough  <= 1'b0;
+        flight[e].subsampled   <= 1'b0;
+        flight[e].row_last     <= 1'b0;
+        flight[e].window_last  <= 1'b0;
+      end
     end
   end
 
@@ -552,34 +603,36 @@ module dbf_horizontal_pass
       reading          <= 1'b0;
       read_step        <= '0;
       read_parity      <= 1'b0;
-      read_slot        <= 1'b0;
       read_group       <= '0;
       read_unit_row    <= '0;
       read_rows        <= '0;
       read_double      <= 1'b0;
       read_lb          <= 1'b0;
-      read_lb_group    <= '0;
       read_feed_double <= 1'b0;
       read_subsampled  <= 1'b0;
-      read_params      <= '0;
     end else if (item_issue) begin
       reading          <= 1'b1;
       read_step        <= '0;
       read_parity      <= issue_parity;
-      read_slot        <= pending.slot;
       read_group       <= pending.group;
       read_unit_row    <= pending.unit_row;
       read_rows        <= pending.read_rows;
       read_double      <= pending.read_double;
       read_lb          <= pending.lb_read;
-      read_lb_group    <= pending.lb_group;
       read_feed_double <= pending.feed_double;
       read_subsampled  <= pending.subsampled;
-      read_params      <= pending.params;
     end else if (read_last) begin
       reading <= 1'b0;
     end else if (reading) begin
       read_step <= read_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_issue) begin
+      read_slot     <= pending.slot;
+      read_lb_group <= pending.lb_group;
+      read_params   <= pending.params;
     end
   end
 
@@ -640,14 +693,16 @@ module dbf_horizontal_pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lb_read_valid <= 1'b0;
-      lb_read_group <= '0;
       lb_parity_tag <= '0;
     end else begin
       lb_read_valid <= reading & (read_step == 3'd1) & read_lb;
-      if (reading && read_step == 3'd1 && read_lb) begin
-        lb_read_group <= read_lb_group;
-      end
       lb_parity_tag <= {lb_parity_tag[5:1], read_parity};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading && read_step == 3'd1 && read_lb) begin
+      lb_read_group <= read_lb_group;
     end
   end
 
@@ -713,7 +768,6 @@ module dbf_horizontal_pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_start        <= '0;
-      params            <= '0;
       params_double     <= '0;
       params_subsampled <= '0;
     end else begin
@@ -722,10 +776,15 @@ module dbf_horizontal_pass
         feed_start[s] <= feed_start[s - 1];
       end
       if (read_last) begin
-        params[read_parity]            <= read_params;
         params_double[read_parity]     <= read_feed_double;
         params_subsampled[read_parity] <= read_subsampled;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_last) begin
+      params[read_parity] <= read_params;
     end
   end
 
@@ -738,20 +797,24 @@ module dbf_horizontal_pass
       feeding         <= 1'b0;
       feed_parity     <= 1'b0;
       feed_step       <= '0;
-      feed_params     <= '0;
       feed_double     <= 1'b0;
       feed_subsampled <= 1'b0;
     end else if (feed_start[4][1]) begin
       feeding         <= 1'b1;
       feed_parity     <= feed_start[4][0];
       feed_step       <= '0;
-      feed_params     <= params[feed_start[4][0]];
       feed_double     <= params_double[feed_start[4][0]];
       feed_subsampled <= params_subsampled[feed_start[4][0]];
     end else if (feed_last) begin
       feeding <= 1'b0;
     end else if (feeding) begin
       feed_step <= feed_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_start[4][1]) begin
+      feed_params <= params[feed_start[4][0]];
     end
   end
 
@@ -764,20 +827,17 @@ module dbf_horizontal_pass
 
   if (CHROMA_FEED_DELAY == 1) begin : gen_chroma_late
     always_ff @(posedge clk) begin
+      chroma_feeding      <= feeding;
+      chroma_parity       <= feed_parity;
+      chroma_step         <= feed_step;
+      chroma_params       <= feed_params.chroma;
+      chroma_ctb_boundary <= feed_params.ctb_boundary;
+      chroma_subsampled   <= feed_subsampled;
       if (!rst_n) begin
-        chroma_feeding      <= 1'b0;
-        chroma_parity       <= 1'b0;
-        chroma_step         <= '0;
-        chroma_params       <= '0;
-        chroma_ctb_boundary <= 1'b0;
-        chroma_subsampled   <= 1'b0;
-      end else begin
-        chroma_feeding      <= feeding;
-        chroma_parity       <= feed_parity;
-        chroma_step         <= feed_step;
-        chroma_params       <= feed_params.chroma;
-        chroma_ctb_boundary <= feed_params.ctb_boundary;
-        chroma_subsampled   <= feed_subsampled;
+        chroma_feeding    <= 1'b0;
+        chroma_parity     <= 1'b0;
+        chroma_step       <= '0;
+        chroma_subsampled <= 1'b0;
       end
     end
   end else begin : gen_chroma_aligned
@@ -902,8 +962,9 @@ module dbf_horizontal_pass
   );
 
   dbf_horizontal_delay #(
-    .WIDTH (160 + LUMA_TAG),
-    .DEPTH (LUMA_RESULT_DELAY)
+    .WIDTH     (160 + LUMA_TAG),
+    .TAG_WIDTH (LUMA_TAG),
+    .DEPTH     (LUMA_RESULT_DELAY)
   ) u_luma_delay (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -943,8 +1004,9 @@ module dbf_horizontal_pass
     );
 
     dbf_horizontal_delay #(
-      .WIDTH (80 + CHROMA_TAG),
-      .DEPTH (CHROMA_RESULT_DELAY)
+      .WIDTH     (80 + CHROMA_TAG),
+      .TAG_WIDTH (CHROMA_TAG),
+      .DEPTH     (CHROMA_RESULT_DELAY)
     ) u_chroma_delay (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -1041,12 +1103,10 @@ module dbf_horizontal_pass
   // The head of the queue, one cycle behind it: write-backs start at least
   // four cycles apart, and the head is ready again two cycles after a pop
   always_ff @(posedge clk) begin
+    head       <= flight[flight_read];
+    head_valid <= flight_valid[flight_read] & !flight_pop;
     if (!rst_n) begin
-      head       <= '0;
       head_valid <= 1'b0;
-    end else begin
-      head       <= flight[flight_read];
-      head_valid <= flight_valid[flight_read] & !flight_pop;
     end
   end
 
@@ -1067,7 +1127,6 @@ module dbf_horizontal_pass
       choose_rows        <= '0;
       choose_double      <= 1'b0;
       choose_lb          <= 1'b0;
-      choose_lb_group    <= '0;
       choose_passthrough <= 1'b0;
       choose_subsampled  <= 1'b0;
       choose_row_last    <= 1'b0;
@@ -1082,7 +1141,6 @@ module dbf_horizontal_pass
       choose_rows        <= head.write_rows;
       choose_double      <= head.write_double;
       choose_lb          <= head.lb_write;
-      choose_lb_group    <= head.lb_group;
       choose_passthrough <= head.passthrough;
       choose_subsampled  <= head.subsampled;
       choose_row_last    <= head.row_last;
@@ -1091,6 +1149,12 @@ module dbf_horizontal_pass
       choosing <= 1'b0;
     end else if (choosing) begin
       choose_step <= choose_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_start) begin
+      choose_lb_group <= head.lb_group;
     end
   end
 
@@ -1169,48 +1233,40 @@ module dbf_horizontal_pass
   logic             write_final;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writing               <= 1'b0;
-      write_request         <= '0;
-      write_request_row     <= '0;
-      write_request_address <= '0;
-      write_step            <= '0;
-      write_parity          <= 1'b0;
-      write_window          <= '0;
-      write_pick            <= '0;
-      pass_pick             <= '0;
-      write_slot            <= 1'b0;
-      write_group           <= '0;
-      write_lb              <= 1'b0;
-      write_lb_group        <= '0;
-      write_passthrough     <= 1'b0;
-      write_subsampled      <= 1'b0;
-      write_row_last        <= 1'b0;
-      write_window_last     <= 1'b0;
-      write_last            <= 1'b0;
-    end else begin
-      writing               <= source_active;
-      write_request         <= choice_request;
-      write_request_row     <= choice_row;
-      write_request_address <= choice_address;
-      write_step            <= source_step;
-      write_parity          <= source.parity;
-      write_window          <= {source.parity, !source.parity};
-      for (int p = 0; p < 2; p++) begin
-        for (int l = 0; l < 4; l++) begin
-          write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
-          pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
-        end
+    writing               <= source_active;
+    write_request         <= choice_request;
+    write_request_row     <= choice_row;
+    write_request_address <= choice_address;
+    write_step            <= source_step;
+    write_parity          <= source.parity;
+    write_window          <= {source.parity, !source.parity};
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+        pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
       end
-      write_slot            <= source.slot;
-      write_group           <= source.group;
-      write_lb              <= source.lb_write;
-      write_lb_group        <= source.lb_group;
-      write_passthrough     <= source.passthrough;
-      write_subsampled      <= source.subsampled;
-      write_row_last        <= source.row_last;
-      write_window_last     <= source.window_last;
-      write_last            <= source_last;
+    end
+    write_slot            <= source.slot;
+    write_group           <= source.group;
+    write_lb              <= source.lb_write;
+    write_lb_group        <= source.lb_group;
+    write_passthrough     <= source.passthrough;
+    write_subsampled      <= source.subsampled;
+    write_row_last        <= source.row_last;
+    write_window_last     <= source.window_last;
+    write_last            <= source_last;
+    if (!rst_n) begin
+      writing           <= 1'b0;
+      write_request     <= '0;
+      write_step        <= '0;
+      write_parity      <= 1'b0;
+      write_slot        <= 1'b0;
+      write_group       <= '0;
+      write_lb          <= 1'b0;
+      write_passthrough <= 1'b0;
+      write_row_last    <= 1'b0;
+      write_window_last <= 1'b0;
+      write_last        <= 1'b0;
     end
   end
 
@@ -1222,12 +1278,14 @@ module dbf_horizontal_pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lb_write_valid <= 1'b0;
-      lb_write_group <= '0;
     end else begin
       lb_write_valid <= write_lb_pending;
-      if (write_lb_pending) begin
-        lb_write_group <= write_lb_group;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_lb_pending) begin
+      lb_write_group <= write_lb_group;
     end
   end
 
@@ -1235,17 +1293,13 @@ module dbf_horizontal_pass
 
   dbf_clock_gate u_lb_word_gate (
     .clk       (clk),
-    .enable    (write_lb_pending | !rst_n),
+    .enable    (write_lb_pending),
     .scan_en   (scan_en),
     .gated_clk (lb_word_clk)
   );
 
   always_ff @(posedge lb_word_clk) begin
-    if (!rst_n) begin
-      lb_write_word <= '0;
-    end else begin
-      lb_write_word <= write_lb_word;
-    end
+    lb_write_word <= write_lb_word;
   end
 
   // Unlock a window buffer that held unfiltered chroma for the write-back
@@ -1275,33 +1329,26 @@ module dbf_horizontal_pass
   logic [1:0]        write_data_clk;
 
   always_ff @(posedge clk) begin
+    read_port_valid    <= read_request;
+    read_port_address  <= read_request_address;
+    write_port_valid   <= write_request;
+    write_port_address <= write_request_address;
     if (!rst_n) begin
-      read_port_valid    <= '0;
-      read_port_address  <= '0;
-      write_port_valid   <= '0;
-      write_port_address <= '0;
-    end else begin
-      read_port_valid    <= read_request;
-      read_port_address  <= read_request_address;
-      write_port_valid   <= write_request;
-      write_port_address <= write_request_address;
+      read_port_valid  <= '0;
+      write_port_valid <= '0;
     end
   end
 
   for (genvar j = 0; j < 2; j++) begin : gen_write_data
     dbf_clock_gate u_write_data_gate (
       .clk       (clk),
-      .enable    (write_request[j] | !rst_n),
+      .enable    (write_request[j]),
       .scan_en   (scan_en),
       .gated_clk (write_data_clk[j])
     );
 
     always_ff @(posedge write_data_clk[j]) begin
-      if (!rst_n) begin
-        write_port_data[j] <= '0;
-      end else begin
-        write_port_data[j] <= write_beat[j];
-      end
+      write_port_data[j] <= write_beat[j];
     end
   end
 

@@ -83,18 +83,13 @@ module dbf_line_buffer (
   end
 
   always_ff @(posedge clk) begin
+    request_kind    <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
+    request_group   <= group;
+    request_times_3 <= 13'(group) + {1'b0, group, 1'b0};
+    request_times_5 <= 14'(group) + {1'b0, group, 2'b00};
+    request_flush   <= cwrite_flush;
     if (!rst_n) begin
-      request_kind    <= '0;
-      request_group   <= '0;
-      request_times_3 <= '0;
-      request_times_5 <= '0;
-      request_flush   <= 1'b0;
-    end else begin
-      request_kind    <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
-      request_group   <= group;
-      request_times_3 <= 13'(group) + {1'b0, group, 1'b0};
-      request_times_5 <= 14'(group) + {1'b0, group, 2'b00};
-      request_flush   <= cwrite_flush;
+      request_kind <= '0;
     end
   end
 
@@ -108,18 +103,13 @@ module dbf_line_buffer (
 
   // The division by three takes a cycle of its own
   always_ff @(posedge clk) begin
+    address_kind  <= request_kind;
+    address_group <= request_group;
+    address_flush <= request_flush;
+    triple        <= divided_triple;
+    position      <= divided_position;
     if (!rst_n) begin
-      address_kind  <= '0;
-      address_group <= '0;
-      address_flush <= 1'b0;
-      triple        <= '0;
-      position      <= '0;
-    end else begin
-      address_kind  <= request_kind;
-      address_group <= request_group;
-      address_flush <= request_flush;
-      triple        <= divided_triple;
-      position      <= divided_position;
+      address_kind <= '0;
     end
   end
 
@@ -142,18 +132,15 @@ module dbf_line_buffer (
   logic [MACROS-1:0][255:0] macro_rdata;
 
   always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
+      macro_write[m]   <= request_write;
+      macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
+    end
+    shared_select_b <= uses_b & (b_macro == 4'd7);
     if (!rst_n) begin
-      macro_enable    <= '0;
-      macro_write     <= '0;
-      shared_select_b <= 1'b0;
-      macro_address   <= '0;
-    end else begin
-      for (int m = 0; m < MACROS; m++) begin
-        macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
-        macro_write[m]   <= request_write;
-        macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
-      end
-      shared_select_b <= uses_b & (b_macro == 4'd7);
+      macro_enable <= '0;
+      macro_write  <= '0;
     end
   end
 
@@ -174,11 +161,7 @@ module dbf_line_buffer (
   logic         held_second_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_horizontal <= 1'b0;
-    end else begin
-      write_horizontal <= address_kind[1];
-    end
+    write_horizontal <= address_kind[1];
   end
 
   assign word_a = write_horizontal ? hwrite_word : cwrite_word;
@@ -186,32 +169,24 @@ module dbf_line_buffer (
 
   dbf_clock_gate u_held_first_gate (
     .clk       (clk),
-    .enable    ((address_kind[0] & (position == 2'd0)) | !rst_n),
+    .enable    (address_kind[0] & (position == 2'd0)),
     .scan_en   (scan_en),
     .gated_clk (held_first_clk)
   );
 
   always_ff @(posedge held_first_clk) begin
-    if (!rst_n) begin
-      held_first <= '0;
-    end else begin
-      held_first <= cwrite_chroma;
-    end
+    held_first <= cwrite_chroma;
   end
 
   dbf_clock_gate u_held_second_gate (
     .clk       (clk),
-    .enable    ((address_kind[0] & (position == 2'd1)) | !rst_n),
+    .enable    (address_kind[0] & (position == 2'd1)),
     .scan_en   (scan_en),
     .gated_clk (held_second_clk)
   );
 
   always_ff @(posedge held_second_clk) begin
-    if (!rst_n) begin
-      held_second <= '0;
-    end else begin
-      held_second <= cwrite_chroma;
-    end
+    held_second <= cwrite_chroma;
   end
 
   // ==========================================================================
@@ -249,9 +224,9 @@ module dbf_line_buffer (
   logic [3:0]   access_b_macro;
   logic [1:0]   access_position;
   logic [1:0]   data_kind;
-  logic [3:0]   data_a_macro;
-  logic [3:0]   data_b_macro;
-  logic [1:0]   data_position;
+  logic [7:0]   data_a_select;
+  logic [9:7]   data_b_select;
+  logic [2:0]   data_position_select;
   // verilator lint_off UNUSEDSIGNAL
   logic [255:0] selected_a;
   // verilator lint_on UNUSEDSIGNAL
@@ -260,28 +235,32 @@ module dbf_line_buffer (
 
   // Kind bit 0 is a read by the horizontal pass, bit 1 a read by the output
   always_ff @(posedge clk) begin
+    access_kind     <= {address_kind[2], address_kind[3]};
+    access_a_macro  <= a_macro;
+    access_b_macro  <= b_macro;
+    access_position <= position;
+    data_kind       <= access_kind;
+    hread_return    <= data_kind[0];
+    oread_return    <= data_kind[1];
     if (!rst_n) begin
-      access_kind     <= '0;
-      access_a_macro  <= '0;
-      access_b_macro  <= '0;
-      access_position <= '0;
-      data_kind       <= '0;
-      data_a_macro    <= '0;
-      data_b_macro    <= '0;
-      data_position   <= '0;
-      hread_return    <= 1'b0;
-      oread_return    <= 1'b0;
-    end else begin
-      access_kind     <= {address_kind[2], address_kind[3]};
-      access_a_macro  <= a_macro;
-      access_b_macro  <= b_macro;
-      access_position <= position;
-      data_kind       <= access_kind;
-      data_a_macro    <= access_a_macro;
-      data_b_macro    <= access_b_macro;
-      data_position   <= access_position;
-      hread_return    <= data_kind[0];
-      oread_return    <= data_kind[1];
+      access_kind  <= '0;
+      data_kind    <= '0;
+      hread_return <= 1'b0;
+      oread_return <= 1'b0;
+    end
+  end
+
+  // The macro and position are decoded a cycle ahead, so that the return
+  // mux across the die starts from one register per macro
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      data_a_select[m] <= access_a_macro == 4'(m);
+    end
+    for (int m = 7; m < MACROS; m++) begin
+      data_b_select[m] <= access_b_macro == 4'(m);
+    end
+    for (int k = 0; k < 3; k++) begin
+      data_position_select[k] <= access_position == 2'(k);
     end
   end
 
@@ -289,30 +268,25 @@ module dbf_line_buffer (
     selected_a = '0;
     selected_b = '0;
     for (int m = 0; m < 8; m++) begin
-      selected_a = selected_a | ({256{data_a_macro == 4'(m)}} & macro_rdata[m]);
+      selected_a = selected_a | ({256{data_a_select[m]}} & macro_rdata[m]);
     end
     for (int m = 7; m < MACROS; m++) begin
-      selected_b = selected_b | ({256{data_b_macro == 4'(m)}} & macro_rdata[m]);
+      selected_b = selected_b | ({256{data_b_select[m]}} & macro_rdata[m]);
     end
   end
 
   dbf_clock_gate u_return_gate (
     .clk       (clk),
-    .enable    ((data_kind != 2'b00) | !rst_n),
+    .enable    (data_kind != 2'b00),
     .scan_en   (scan_en),
     .gated_clk (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    if (!rst_n) begin
-      read_word   <= '0;
-      read_chroma <= '0;
-    end else begin
-      read_word   <= selected_a[239:0];
-      read_chroma <= ({80{data_position == 2'd0}} & selected_b[79:0]) |
-                     ({80{data_position == 2'd1}} & selected_b[159:80]) |
-                     ({80{data_position == 2'd2}} & selected_b[239:160]);
-    end
+    read_word   <= selected_a[239:0];
+    read_chroma <= ({80{data_position_select[0]}} & selected_b[79:0]) |
+                   ({80{data_position_select[1]}} & selected_b[159:80]) |
+                   ({80{data_position_select[2]}} & selected_b[239:160]);
   end
 
   // ==========================================================================

@@ -277,23 +277,23 @@ module dbf_luma_lane #(
 
   stage0_t s0;
 
+  // Only the valid bits are reset, because every use of the other fields
+  // is qualified by valid
   always_ff @(posedge clk) begin
+    s0.valid  <= in_valid;
+    s0.tag    <= in_tag;
+    s0.line   <= in_line;
+    s0.first  <= in_first;
+    s0.last   <= in_last;
+    s0.enable <= in_enable;
+    s0.len_p  <= in_len_p;
+    s0.len_q  <= in_len_q;
+    s0.beta   <= in_beta;
+    s0.tc     <= in_tc;
+    s0.no_p   <= in_no_p;
+    s0.no_q   <= in_no_q;
     if (!rst_n) begin
-      s0 <= '0;
-    end
-    else begin
-      s0.valid  <= in_valid;
-      s0.tag    <= in_tag;
-      s0.line   <= in_line;
-      s0.first  <= in_first;
-      s0.last   <= in_last;
-      s0.enable <= in_enable;
-      s0.len_p  <= in_len_p;
-      s0.len_q  <= in_len_q;
-      s0.beta   <= in_beta;
-      s0.tc     <= in_tc;
-      s0.no_p   <= in_no_p;
-      s0.no_q   <= in_no_q;
+      s0.valid <= 1'b0;
     end
   end
 
@@ -460,11 +460,9 @@ module dbf_luma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    s1 <= s1_next;
     if (!rst_n) begin
-      s1 <= '0;
-    end
-    else begin
-      s1 <= s1_next;
+      s1.valid <= 1'b0;
     end
   end
 
@@ -558,11 +556,9 @@ module dbf_luma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    s2 <= s2_next;
     if (!rst_n) begin
-      s2 <= '0;
-    end
-    else begin
-      s2 <= s2_next;
+      s2.valid <= 1'b0;
     end
   end
 
@@ -695,11 +691,9 @@ module dbf_luma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    s3 <= s3_next;
     if (!rst_n) begin
-      s3 <= '0;
-    end
-    else begin
-      s3 <= s3_next;
+      s3.valid <= 1'b0;
     end
   end
 
@@ -848,11 +842,9 @@ module dbf_luma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    s4 <= s4_next;
     if (!rst_n) begin
-      s4 <= '0;
-    end
-    else begin
-      s4 <= s4_next;
+      s4.valid <= 1'b0;
     end
   end
 
@@ -940,15 +932,11 @@ module dbf_luma_lane #(
   end
 
   always_ff @(posedge clk) begin
+    out_valid <= s4.valid;
+    out_tag   <= s4.tag;
+    out_line  <= line_next;
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_tag   <= '0;
-      out_line  <= '0;
-    end
-    else begin
-      out_valid <= s4.valid;
-      out_tag   <= s4.tag;
-      out_line  <= line_next;
     end
   end
 

@@ -75,7 +75,6 @@ module dbf_pix_in
     if (!rst_n) begin
       current_ctx   <= '0;
       current_valid <= 1'b0;
-      next_ctx      <= '0;
       next_valid    <= 1'b0;
     end else begin
       current_valid <= current_valid_next;
@@ -85,9 +84,14 @@ module dbf_pix_in
       end else if (!current_valid) begin
         current_ctx <= ctx;
       end else if (take_ctx) begin
-        next_ctx   <= ctx;
         next_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_valid && !ctu_done && take_ctx) begin
+      next_ctx <= ctx;
     end
   end
 
@@ -147,16 +151,17 @@ module dbf_pix_in
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        data       <= '0;
         ctu_first  <= 1'b0;
         band_first <= 1'b0;
-        ctu        <= '0;
       end else begin
-        data       <= masked_data;
         ctu_first  <= (row == 2'd0) & (group == 4'd0) & (band == 4'd0);
         band_first <= (row == 2'd0) & (group == 4'd0);
-        ctu        <= current_ctx;
       end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      data <= masked_data;
+      ctu  <= current_ctx;
     end
 
     assign entry_data[e]       = data;

@@ -159,7 +159,6 @@ module dbf_pix_out
       window_groups <= '0;
       unit_rows     <= '0;
       last_band     <= '0;
-      window_base   <= '0;
       band          <= '0;
       window_group  <= '0;
     end else if (window_start) begin
@@ -171,7 +170,6 @@ module dbf_pix_out
                        (next_context.last_in_row ? next_context.groups : next_context.groups - 5'd2);
       unit_rows     <= 5'(next_context.rows[6:2]);
       last_band     <= 5'(next_context.rows[6:2]) - (next_context.last_row ? 5'd0 : 5'd1);
-      window_base   <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
       band          <= '0;
       window_group  <= '0;
     end else if (allocate) begin
@@ -184,6 +182,13 @@ module dbf_pix_out
       end else begin
         window_group <= window_group + 5'd1;
       end
+    end
+  end
+
+  // Line-buffer base without reset
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      window_base <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
     end
   end
 
@@ -367,27 +372,29 @@ module dbf_pix_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid[1]      <= 1'b0;
-      req_address[15:8] <= '0;
-      read_tag          <= '0;
-      lb_read_valid     <= 1'b0;
-      lb_read_group     <= '0;
-      lb_tag            <= '0;
+      req_valid[1]  <= 1'b0;
+      read_tag      <= '0;
+      lb_read_valid <= 1'b0;
+      lb_tag        <= '0;
     end else begin
-      req_valid[1]      <= read_request;
-      req_address[15:8] <= read_address;
-      read_tag[0]       <= {read_request, read_buffer, read_row};
+      req_valid[1] <= read_request;
+      read_tag[0]  <= {read_request, read_buffer, read_row};
       for (int s = 1; s < 5; s++) begin
         read_tag[s] <= read_tag[s - 1];
       end
       lb_read_valid <= lb_request;
-      if (lb_request) begin
-        lb_read_group <= lb_selected_group;
-      end
-      lb_tag[0] <= {lb_request, lb_buffer};
+      lb_tag[0]     <= {lb_request, lb_buffer};
       for (int s = 1; s < 6; s++) begin
         lb_tag[s] <= lb_tag[s - 1];
       end
+    end
+  end
+
+  // Addresses without reset
+  always_ff @(posedge clk) begin
+    req_address[15:8] <= read_address;
+    if (lb_request) begin
+      lb_read_group <= lb_selected_group;
     end
   end
 
@@ -460,16 +467,14 @@ module dbf_pix_out
 
       dbf_clock_gate u_row_gate (
         .clk       (clk),
-        .enable    (load_read | load_lb | !rst_n),
+        .enable    (load_read | load_lb),
         .scan_en   (scan_en),
         .gated_clk (row_clk)
       );
 
       // Line-buffer rows 62 (luma from word A, chroma from word B) and 63
       always_ff @(posedge row_clk) begin
-        if (!rst_n) begin
-          row <= '0;
-        end else if (load_read) begin
+        if (load_read) begin
           row <= rsp_data[120 +: 120];
         end else if (i == 0) begin
           for (int k = 0; k < 4; k++) begin
@@ -490,17 +495,13 @@ module dbf_pix_out
 
     dbf_clock_gate u_lb_luma_gate (
       .clk       (clk),
-      .enable    ((lb_valid & (lb_return_buffer == INDEX'(e))) | !rst_n),
+      .enable    (lb_valid & (lb_return_buffer == INDEX'(e))),
       .scan_en   (scan_en),
       .gated_clk (lb_luma_clk)
     );
 
     always_ff @(posedge lb_luma_clk) begin
-      if (!rst_n) begin
-        lb_luma <= '0;
-      end else begin
-        lb_luma <= lb_read_word[199:120];
-      end
+      lb_luma <= lb_read_word[199:120];
     end
 
     assign buffer_lb_luma[e] = lb_luma;
@@ -602,30 +603,28 @@ module dbf_pix_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_write <= 1'b0;
-      delay_group <= '0;
     end else begin
       delay_write <= emit_done;
-      if (emit_done) begin
-        delay_group <= emit.window_group;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_done) begin
+      delay_group <= emit.window_group;
     end
   end
 
   dbf_clock_gate u_delay_luma_gate (
     .clk       (clk),
-    .enable    (emit_done | !rst_n),
+    .enable    (emit_done),
     .scan_en   (scan_en),
     .gated_clk (delay_luma_clk)
   );
 
   always_ff @(posedge delay_luma_clk) begin
-    if (!rst_n) begin
-      delay_luma <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        delay_luma[0][10*k +: 10] <= emit_row[2][30*k +: 10];
-        delay_luma[1][10*k +: 10] <= emit_row[3][30*k +: 10];
-      end
+    for (int k = 0; k < 4; k++) begin
+      delay_luma[0][10*k +: 10] <= emit_row[2][30*k +: 10];
+      delay_luma[1][10*k +: 10] <= emit_row[3][30*k +: 10];
     end
   end
 
@@ -638,17 +637,13 @@ module dbf_pix_out
 
     dbf_clock_gate u_delay_gate (
       .clk       (clk),
-      .enable    (load | !rst_n),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (delay_clk)
     );
 
     always_ff @(posedge delay_clk) begin
-      if (!rst_n) begin
-        luma <= '0;
-      end else begin
-        luma <= delay_luma;
-      end
+      luma <= delay_luma;
     end
 
     assign delayed_luma[g] = luma;
@@ -695,17 +690,13 @@ module dbf_pix_out
 
   dbf_clock_gate u_compose_gate (
     .clk       (clk),
-    .enable    (push | !rst_n),
+    .enable    (push),
     .scan_en   (scan_en),
     .gated_clk (compose_clk)
   );
 
   always_ff @(posedge compose_clk) begin
-    if (!rst_n) begin
-      compose_data <= '0;
-    end else begin
-      compose_data <= push_data;
-    end
+    compose_data <= push_data;
   end
 
   always_ff @(posedge clk) begin
@@ -730,15 +721,13 @@ module dbf_pix_out
 
   dbf_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    ((head_load & (skid_valid | drain)) | !rst_n),
+    .enable    (head_load & (skid_valid | drain)),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      pix_out_data <= '0;
-    end else if (skid_valid) begin
+    if (skid_valid) begin
       pix_out_data <= skid_data;
     end else begin
       pix_out_data <= compose_data;
@@ -747,17 +736,13 @@ module dbf_pix_out
 
   dbf_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load | !rst_n),
+    .enable    (skid_load),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else begin
-      skid_data <= compose_data;
-    end
+    skid_data <= compose_data;
   end
 
   // ==========================================================================

@@ -162,17 +162,20 @@ module dbf_pix_out_copy (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid   <= 1'b0;
-      req_address <= '0;
-      tag         <= '0;
+      req_valid <= 1'b0;
+      tag       <= '0;
     end else begin
-      req_valid   <= request;
-      req_address <= {slot, 3'b111, group};
-      tag[0]      <= {request, request_row};
+      req_valid <= request;
+      tag[0]    <= {request, request_row};
       for (int s = 1; s < 5; s++) begin
         tag[s] <= tag[s - 1];
       end
     end
+  end
+
+  // Address without reset
+  always_ff @(posedge clk) begin
+    req_address <= {slot, 3'b111, group};
   end
 
   // ==========================================================================
@@ -184,7 +187,7 @@ module dbf_pix_out_copy (
   for (genvar i = 0; i < 4; i++) begin : gen_row
     dbf_clock_gate u_row_gate (
       .clk       (clk),
-      .enable    ((tag[4][2] & (tag[4][1:0] == 2'(i))) | !rst_n),
+      .enable    (tag[4][2] & (tag[4][1:0] == 2'(i))),
       .scan_en   (scan_en),
       .gated_clk (row_clk[i])
     );
@@ -197,43 +200,26 @@ module dbf_pix_out_copy (
   logic [119:0] beat_63;
 
   always_ff @(posedge row_clk[0]) begin
-    if (!rst_n) begin
-      luma_60 <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        luma_60[10*k +: 10] <= rsp_data[30*k +: 10];
-      end
+    for (int k = 0; k < 4; k++) begin
+      luma_60[10*k +: 10] <= rsp_data[30*k +: 10];
     end
   end
 
   always_ff @(posedge row_clk[1]) begin
-    if (!rst_n) begin
-      luma_61 <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        luma_61[10*k +: 10] <= rsp_data[30*k +: 10];
-      end
+    for (int k = 0; k < 4; k++) begin
+      luma_61[10*k +: 10] <= rsp_data[30*k +: 10];
     end
   end
 
   always_ff @(posedge row_clk[2]) begin
-    if (!rst_n) begin
-      luma_62   <= '0;
-      chroma_62 <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        luma_62[10*k +: 10]   <= rsp_data[30*k +: 10];
-        chroma_62[20*k +: 20] <= rsp_data[30*k + 10 +: 20];
-      end
+    for (int k = 0; k < 4; k++) begin
+      luma_62[10*k +: 10]   <= rsp_data[30*k +: 10];
+      chroma_62[20*k +: 20] <= rsp_data[30*k + 10 +: 20];
     end
   end
 
   always_ff @(posedge row_clk[3]) begin
-    if (!rst_n) begin
-      beat_63 <= '0;
-    end else begin
-      beat_63 <= rsp_data;
-    end
+    beat_63 <= rsp_data;
   end
 
   assign lb_write_word   = {luma_62, luma_61, luma_60, beat_63};
@@ -260,7 +246,6 @@ module dbf_pix_out_copy (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lb_write_valid   <= 1'b0;
-      lb_write_group   <= '0;
       lb_write_flush   <= 1'b0;
       copied_windows   <= '0;
       release_request  <= 1'b0;
@@ -270,7 +255,6 @@ module dbf_pix_out_copy (
     end else begin
       lb_write_valid <= write_now;
       if (write_now) begin
-        lb_write_group <= current.base + 11'(group_index);
         lb_write_flush <= group_last & current.last_in_row;
       end
       if (window_done) begin
@@ -282,6 +266,13 @@ module dbf_pix_out_copy (
         release_own      <= current.last_in_row;
         release_parity   <= current.window[0];
       end
+    end
+  end
+
+  // Line-buffer address without reset
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      lb_write_group <= current.base + 11'(group_index);
     end
   end
 

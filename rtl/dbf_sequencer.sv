@@ -57,15 +57,15 @@ module dbf_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
-      write_q   <= 1'b0;
-      address_q <= '0;
-      wdata_q   <= '0;
     end else begin
       request_q <= reg_req;
-      write_q   <= reg_we;
-      address_q <= reg_addr;
-      wdata_q   <= reg_wdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q   <= reg_we;
+    address_q <= reg_addr;
+    wdata_q   <= reg_wdata;
   end
 
   // One access per request; the request must drop after the acknowledge

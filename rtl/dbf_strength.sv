@@ -213,7 +213,6 @@ module dbf_strength
 
   dbf_chroma_map u_chroma_map (
     .clk            (clk),
-    .rst_n          (rst_n),
     .cqp_table      (cqp_table),
     .unit_qp        (beat_a[RA_DUAL_TREE] ? beat_b[RB_QP_C+:7] : beat_a[RA_QP_Y+:7]),
     .unit_offset_cb (beat_a[RA_CQP_CB+:6]),
@@ -261,33 +260,23 @@ module dbf_strength
 
   dbf_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (record_valid | !rst_n),
+    .enable    (record_valid),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    if (!rst_n) begin
-      stage1_info   <= '0;
-      stage1_mode   <= '0;
-      stage1_flags  <= '0;
-      stage1_qp_y   <= '0;
-      stage1_motion <= '0;
-      stage1_edge_v <= '0;
-      stage1_edge_h <= '0;
-    end else begin
-      stage1_info  <= record_info;
-      stage1_mode  <= unit_mode;
-      stage1_flags <= {beat_a[RA_BDPCM_Y],
-                        beat_a[RA_BDPCM_C],
-                        beat_a[RA_CBF_Y],
-                        beat_a[RA_CBF_CB] | beat_a[RA_JOINT_CBCR],
-                        beat_a[RA_CBF_CR] | beat_a[RA_JOINT_CBCR]};
-      stage1_qp_y   <= beat_a[RA_QP_Y+:7];
-      stage1_motion <= unit_motion;
-      stage1_edge_v <= unit_edge_v;
-      stage1_edge_h <= unit_edge_h;
-    end
+    stage1_info  <= record_info;
+    stage1_mode  <= unit_mode;
+    stage1_flags <= {beat_a[RA_BDPCM_Y],
+                      beat_a[RA_BDPCM_C],
+                      beat_a[RA_CBF_Y],
+                      beat_a[RA_CBF_CB] | beat_a[RA_JOINT_CBCR],
+                      beat_a[RA_CBF_CR] | beat_a[RA_JOINT_CBCR]};
+    stage1_qp_y   <= beat_a[RA_QP_Y+:7];
+    stage1_motion <= unit_motion;
+    stage1_edge_v <= unit_edge_v;
+    stage1_edge_h <= unit_edge_h;
   end
 
   // ==========================================================================
@@ -393,11 +382,7 @@ module dbf_strength
     // The data select drives all 128 data pins, so it comes from a register
     // set one stage early
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        select_line <= 1'b0;
-      end else begin
-        select_line <= unit2 & stage2_info.write_line & (stage2_info.ctu_x_odd == 1'(m));
-      end
+      select_line <= unit2 & stage2_info.write_line & (stage2_info.ctu_x_odd == 1'(m));
     end
 
     dbf_sram_256x128 u_sram (
@@ -423,19 +408,13 @@ module dbf_strength
 
   dbf_clock_gate u_line_hold_gate (
     .clk       (clk),
-    .enable    ((unit3 & stage3_info.hold_line) | !rst_n),
+    .enable    (unit3 & stage3_info.hold_line),
     .scan_en   (scan_en),
     .gated_clk (line_hold_clk)
   );
 
   always_ff @(posedge line_hold_clk) begin
-    if (!rst_n) begin
-      line_hold[0] <= '0;
-      line_hold[1] <= '0;
-      line_hold[2] <= '0;
-    end else begin
-      line_hold[stage3_info.column[1:0]] <= current_record.line;
-    end
+    line_hold[stage3_info.column[1:0]] <= current_record.line;
   end
 
   // ==========================================================================
@@ -470,7 +449,7 @@ module dbf_strength
 
   dbf_clock_gate u_current_gate (
     .clk       (clk),
-    .enable    (stage1_valid | !rst_n),
+    .enable    (stage1_valid),
     .scan_en   (scan_en),
     .gated_clk (current_clk)
   );
@@ -478,44 +457,30 @@ module dbf_strength
   // For an above record the current unit is the P side of the top edge of
   // row 0: line-store fields with the motion of the stream
   always_ff @(posedge current_clk) begin
-    if (!rst_n) begin
-      current_side  <= '0;
-      stage2_info   <= '0;
-      above_qp_cb   <= '0;
-      above_qp_cr   <= '0;
-      top_side      <= '0;
-      stage2_edge_h <= '0;
+    current_side.mode   <= stage1_mode;
+    current_side.motion <= stage1_motion;
+    stage2_info         <= stage1_info;
+    above_qp_cb         <= above_line.qp_cb;
+    above_qp_cr         <= above_line.qp_cr;
+    top_side            <= line_rdata[!stage1_info.row[0]][SIDE_WIDTH-1:0];
+    stage2_edge_h       <= stage1_edge_h;
+    if (stage1_info.above) begin
+      current_side.line <= above_line;
     end else begin
-      current_side.mode   <= stage1_mode;
-      current_side.motion <= stage1_motion;
-      stage2_info         <= stage1_info;
-      above_qp_cb         <= above_line.qp_cb;
-      above_qp_cr         <= above_line.qp_cr;
-      top_side            <= line_rdata[!stage1_info.row[0]][SIDE_WIDTH-1:0];
-      stage2_edge_h       <= stage1_edge_h;
-      if (stage1_info.above) begin
-        current_side.line <= above_line;
-      end else begin
-        current_side.line <= {stage1_flags, stage1_qp_y, 14'd0};
-      end
+      current_side.line <= {stage1_flags, stage1_qp_y, 14'd0};
     end
   end
 
   dbf_clock_gate u_qp_gate (
     .clk       (clk),
-    .enable    (stage2_valid | !rst_n),
+    .enable    (stage2_valid),
     .scan_en   (scan_en),
     .gated_clk (qp_clk)
   );
 
   always_ff @(posedge qp_clk) begin
-    if (!rst_n) begin
-      current_qp_cb <= '0;
-      current_qp_cr <= '0;
-    end else begin
-      current_qp_cb <= stage2_info.above ? above_qp_cb : unit_qp_cb;
-      current_qp_cr <= stage2_info.above ? above_qp_cr : unit_qp_cr;
-    end
+    current_qp_cb <= stage2_info.above ? above_qp_cb : unit_qp_cb;
+    current_qp_cr <= stage2_info.above ? above_qp_cr : unit_qp_cr;
   end
 
   // Edge operands: the vertical edge from stage 1, the horizontal edge from
@@ -531,23 +496,13 @@ module dbf_strength
 
   dbf_clock_gate u_engine_gate (
     .clk       (clk),
-    .enable    (unit1 | unit2 | !rst_n),
+    .enable    (unit1 | unit2),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
 
   always_ff @(posedge engine_clk) begin
-    if (!rst_n) begin
-      engine_p            <= '0;
-      engine_edge         <= '0;
-      engine_allowed      <= 1'b0;
-      engine_grid         <= 1'b0;
-      engine_ctb_boundary <= 1'b0;
-      engine_tag          <= 1'b0;
-      engine_second       <= 1'b0;
-      engine_address      <= '0;
-      engine_own          <= 1'b0;
-    end else if (unit1) begin
+    if (unit1) begin
       engine_p            <= stage1_info.read_left ? vertical_rdata[SIDE_WIDTH-1:0] : current_record;
       engine_edge         <= stage1_edge_v;
       engine_allowed      <= stage1_info.allowed_v;
@@ -572,12 +527,15 @@ module dbf_strength
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_valid      <= 1'b0;
-      engine_horizontal <= 1'b0;
+      engine_valid <= 1'b0;
     end else begin
-      engine_valid      <= unit1 | unit2;
-      engine_horizontal <= unit2;
+      engine_valid <= unit1 | unit2;
     end
+  end
+
+  // Direction and pair flags count only with a valid bit, so they have no reset
+  always_ff @(posedge clk) begin
+    engine_horizontal <= unit2;
   end
 
   // ==========================================================================
@@ -612,7 +570,6 @@ module dbf_strength
 
   dbf_strength_motion u_motion (
     .clk         (clk),
-    .rst_n       (rst_n),
     .motion_p    (engine_p.motion),
     .motion_q    (current_side.motion),
     .motion_edge (engine2_motion_edge)
@@ -620,46 +577,31 @@ module dbf_strength
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine2_valid        <= 1'b0;
-      engine2_horizontal   <= 1'b0;
-      engine2_second       <= 1'b0;
-      engine2_address      <= '0;
-      engine2_own          <= 1'b0;
-      engine2_tag          <= 1'b0;
-      engine2_allowed      <= 1'b0;
-      engine2_exists       <= 1'b0;
-      engine2_intra        <= 1'b0;
-      engine2_bdpcm_both   <= 1'b0;
-      engine2_coded        <= 1'b0;
-      engine2_prediction   <= 1'b0;
-      engine2_mode_differ  <= 1'b0;
-      engine2_len_p        <= '0;
-      engine2_len_q        <= '0;
-      engine2_ctb_boundary <= 1'b0;
-      engine2_no_p         <= 1'b0;
-      engine2_no_q         <= 1'b0;
-      engine2_average      <= '0;
+      engine2_valid <= 1'b0;
     end else begin
-      engine2_valid        <= engine_valid;
-      engine2_horizontal   <= engine_horizontal;
-      engine2_second       <= engine_second;
-      engine2_address      <= engine_address;
-      engine2_own          <= engine_own;
-      engine2_tag          <= engine_tag;
-      engine2_allowed      <= engine_allowed;
-      engine2_exists       <= engine_edge.transform | engine_edge.prediction;
-      engine2_intra        <= intra_p | intra_q;
-      engine2_bdpcm_both   <= intra_p & intra_q & engine_p.line.bdpcm_y & current_side.line.bdpcm_y;
-      engine2_coded        <= engine_edge.transform & (engine_p.line.cbf_y | current_side.line.cbf_y);
-      engine2_prediction   <= engine_edge.prediction;
-      engine2_mode_differ  <= (engine_p.mode != current_side.mode);
-      engine2_len_p        <= engine_edge.len_p;
-      engine2_len_q        <= engine_edge.len_q;
-      engine2_ctb_boundary <= engine_ctb_boundary;
-      engine2_no_p         <= (engine_p.mode == 2'(MODE_PALETTE));
-      engine2_no_q         <= (current_side.mode == 2'(MODE_PALETTE));
-      engine2_average      <= average_qp(engine_p.line.qp_y, current_side.line.qp_y);
+      engine2_valid <= engine_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    engine2_horizontal   <= engine_horizontal;
+    engine2_second       <= engine_second;
+    engine2_address      <= engine_address;
+    engine2_own          <= engine_own;
+    engine2_tag          <= engine_tag;
+    engine2_allowed      <= engine_allowed;
+    engine2_exists       <= engine_edge.transform | engine_edge.prediction;
+    engine2_intra        <= intra_p | intra_q;
+    engine2_bdpcm_both   <= intra_p & intra_q & engine_p.line.bdpcm_y & current_side.line.bdpcm_y;
+    engine2_coded        <= engine_edge.transform & (engine_p.line.cbf_y | current_side.line.cbf_y);
+    engine2_prediction   <= engine_edge.prediction;
+    engine2_mode_differ  <= (engine_p.mode != current_side.mode);
+    engine2_len_p        <= engine_edge.len_p;
+    engine2_len_q        <= engine_edge.len_q;
+    engine2_ctb_boundary <= engine_ctb_boundary;
+    engine2_no_p         <= (engine_p.mode == 2'(MODE_PALETTE));
+    engine2_no_q         <= (current_side.mode == 2'(MODE_PALETTE));
+    engine2_average      <= average_qp(engine_p.line.qp_y, current_side.line.qp_y);
   end
 
   // ==========================================================================
@@ -705,38 +647,27 @@ module dbf_strength
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine3_valid        <= 1'b0;
-      engine3_horizontal   <= 1'b0;
-      engine3_second       <= 1'b0;
-      engine3_address      <= '0;
-      engine3_own          <= 1'b0;
-      engine3_tag          <= 1'b0;
-      engine3_enable       <= 1'b0;
-      engine3_strong       <= 1'b0;
-      engine3_len_p        <= '0;
-      engine3_len_q        <= '0;
-      engine3_ctb_boundary <= 1'b0;
-      engine3_no_p         <= 1'b0;
-      engine3_no_q         <= 1'b0;
-      engine3_beta_index   <= '0;
-      engine3_tc_base      <= '0;
+      engine3_valid <= 1'b0;
     end else begin
-      engine3_valid        <= engine2_valid;
-      engine3_horizontal   <= engine2_horizontal;
-      engine3_second       <= engine2_second;
-      engine3_address      <= engine2_address;
-      engine3_own          <= engine2_own;
-      engine3_tag          <= engine2_tag;
-      engine3_enable       <= engine2_allowed & (strength_y != 2'd0);
-      engine3_strong       <= (strength_y == 2'd2);
-      engine3_len_p        <= engine2_len_p;
-      engine3_len_q        <= engine2_len_q;
-      engine3_ctb_boundary <= engine2_ctb_boundary;
-      engine3_no_p         <= engine2_no_p;
-      engine3_no_q         <= engine2_no_q;
-      engine3_beta_index   <= beta_index(engine2_average, luma_offsets.beta_y);
-      engine3_tc_base      <= tc_sum(engine2_average, luma_offsets.tc_y, 1'b0);
+      engine3_valid <= engine2_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    engine3_horizontal   <= engine2_horizontal;
+    engine3_second       <= engine2_second;
+    engine3_address      <= engine2_address;
+    engine3_own          <= engine2_own;
+    engine3_tag          <= engine2_tag;
+    engine3_enable       <= engine2_allowed & (strength_y != 2'd0);
+    engine3_strong       <= (strength_y == 2'd2);
+    engine3_len_p        <= engine2_len_p;
+    engine3_len_q        <= engine2_len_q;
+    engine3_ctb_boundary <= engine2_ctb_boundary;
+    engine3_no_p         <= engine2_no_p;
+    engine3_no_q         <= engine2_no_q;
+    engine3_beta_index   <= beta_index(engine2_average, luma_offsets.beta_y);
+    engine3_tc_base      <= tc_sum(engine2_average, luma_offsets.tc_y, 1'b0);
   end
 
   // ==========================================================================
@@ -759,34 +690,25 @@ module dbf_strength
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine4_valid        <= 1'b0;
-      engine4_horizontal   <= 1'b0;
-      engine4_second       <= 1'b0;
-      engine4_address      <= '0;
-      engine4_own          <= 1'b0;
-      engine4_enable       <= 1'b0;
-      engine4_len_p        <= '0;
-      engine4_len_q        <= '0;
-      engine4_ctb_boundary <= 1'b0;
-      engine4_no_p         <= 1'b0;
-      engine4_no_q         <= 1'b0;
-      engine4_beta         <= '0;
-      engine4_tc_index     <= '0;
+      engine4_valid <= 1'b0;
     end else begin
-      engine4_valid        <= engine3_valid;
-      engine4_horizontal   <= engine3_horizontal;
-      engine4_second       <= engine3_second;
-      engine4_address      <= engine3_address;
-      engine4_own          <= engine3_own;
-      engine4_enable       <= engine3_enable;
-      engine4_len_p        <= engine3_len_p;
-      engine4_len_q        <= engine3_len_q;
-      engine4_ctb_boundary <= engine3_ctb_boundary;
-      engine4_no_p         <= engine3_no_p;
-      engine4_no_q         <= engine3_no_q;
-      engine4_beta         <= beta_prime(engine3_beta_index);
-      engine4_tc_index     <= tc_index(engine3_tc_base + {6'd0, engine3_strong, 1'b0});
+      engine4_valid <= engine3_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    engine4_horizontal   <= engine3_horizontal;
+    engine4_second       <= engine3_second;
+    engine4_address      <= engine3_address;
+    engine4_own          <= engine3_own;
+    engine4_enable       <= engine3_enable;
+    engine4_len_p        <= engine3_len_p;
+    engine4_len_q        <= engine3_len_q;
+    engine4_ctb_boundary <= engine3_ctb_boundary;
+    engine4_no_p         <= engine3_no_p;
+    engine4_no_q         <= engine3_no_q;
+    engine4_beta         <= beta_prime(engine3_beta_index);
+    engine4_tc_index     <= tc_index(engine3_tc_base + {6'd0, engine3_strong, 1'b0});
   end
 
   // ==========================================================================
@@ -825,33 +747,28 @@ module dbf_strength
 
   dbf_clock_gate u_done_gate (
     .clk       (clk),
-    .enable    (engine4_valid | !rst_n),
+    .enable    (engine4_valid),
     .scan_en   (scan_en),
     .gated_clk (done_clk)
   );
 
   always_ff @(posedge done_clk) begin
-    if (!rst_n) begin
-      done_record <= '0;
-    end else begin
-      done_record <= assembled;
-    end
+    done_record <= assembled;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid      <= 1'b0;
-      done_horizontal <= 1'b0;
-      done_second     <= 1'b0;
-      done_address    <= '0;
-      done_own        <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
-      done_valid      <= engine4_valid;
-      done_horizontal <= engine4_horizontal;
-      done_second     <= engine4_second;
-      done_address    <= engine4_address;
-      done_own        <= engine4_own;
+      done_valid <= engine4_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    done_horizontal <= engine4_horizontal;
+    done_second     <= engine4_second;
+    done_address    <= engine4_address;
+    done_own        <= engine4_own;
   end
 
   always_ff @(posedge clk) begin

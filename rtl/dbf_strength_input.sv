@@ -82,7 +82,7 @@ module dbf_strength_input
   logic        take_a;
   logic        take_b;
 
-  // Beats taken during reset change nothing, every register being reset
+  // Beats taken during reset change nothing, the control state being reset
   assign par_in_ready = ready & rst_n;
   assign accept       = par_in_valid & ready;
 
@@ -91,13 +91,15 @@ module dbf_strength_input
       phase      <= 1'b0;
       port_valid <= 1'b0;
       port_state <= S_HEADER;
-      port_data  <= '0;
     end else begin
       phase      <= !phase;
       port_valid <= accept;
       port_state <= state;
-      port_data  <= par_in_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= par_in_data;
   end
 
   assign take_header = port_valid & (port_state == S_HEADER);
@@ -123,7 +125,6 @@ module dbf_strength_input
       ctu_y          <= '0;
       picture_width  <= '0;
       picture_height <= '0;
-      format_422     <= 1'b0;
       tag            <= 1'b0;
     end else if (take_header) begin
       ctu_x <= expected_x;
@@ -132,8 +133,13 @@ module dbf_strength_input
       if ((expected_x == '0) & (expected_y == '0)) begin
         picture_width  <= cfg_width;
         picture_height <= cfg_height;
-        format_422     <= cfg_format_422;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_header & (expected_x == '0) & (expected_y == '0)) begin
+      format_422 <= cfg_format_422;
     end
   end
 
@@ -144,11 +150,7 @@ module dbf_strength_input
   logic offsets_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_disable     <= 1'b0;
-      header_left_enable <= 1'b0;
-      header_top_enable  <= 1'b0;
-    end else if (take_header) begin
+    if (take_header) begin
       header_disable     <= port_data[HDR_DISABLE];
       header_left_enable <= port_data[HDR_LEFT_EN];
       header_top_enable  <= port_data[HDR_TOP_EN];
@@ -157,19 +159,14 @@ module dbf_strength_input
 
   dbf_clock_gate u_offsets_gate (
     .clk       (clk),
-    .enable    (take_header | !rst_n),
+    .enable    (take_header),
     .scan_en   (scan_en),
     .gated_clk (offsets_clk)
   );
 
   // The new CTU takes the parity that the CTUs in flight do not use
   always_ff @(posedge offsets_clk) begin
-    if (!rst_n) begin
-      offsets[0] <= '0;
-      offsets[1] <= '0;
-    end else begin
-      offsets[!tag] <= port_data[HDR_TC_CR+4:HDR_BETA_Y];
-    end
+    offsets[!tag] <= port_data[HDR_TC_CR+4:HDR_BETA_Y];
   end
 
   // Position check
@@ -235,7 +232,6 @@ module dbf_strength_input
     if (!rst_n) begin
       groups           <= '0;
       unit_rows        <= '0;
-      rows             <= '0;
       first_in_row     <= 1'b0;
       first_row        <= 1'b0;
       last_in_row      <= 1'b0;
@@ -247,7 +243,6 @@ module dbf_strength_input
     end else if ((state == S_WAIT) & (wait_count == 3'd1)) begin
       groups           <= geometry_width[6:2];
       unit_rows        <= geometry_height[6:2];
-      rows             <= geometry_height;
       first_in_row     <= (ctu_x == '0);
       first_row        <= (ctu_y == '0);
       last_in_row      <= geometry_last_in_row;
@@ -261,13 +256,25 @@ module dbf_strength_input
     end
   end
 
+  always_ff @(posedge clk) begin
+    if ((state == S_WAIT) & (wait_count == 3'd1)) begin
+      rows <= geometry_height;
+    end
+  end
+
   // Context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_valid <= 1'b0;
-      ctx       <= '0;
     end else if ((state == S_WAIT) & (wait_count == 3'd2)) begin
-      ctx_valid           <= 1'b1;
+      ctx_valid <= 1'b1;
+    end else if (ctx_ready) begin
+      ctx_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == S_WAIT) & (wait_count == 3'd2)) begin
       ctx.format_422      <= format_422;
       ctx.last_in_picture <= last_in_row & last_row;
       ctx.last_row        <= last_row;
@@ -278,8 +285,6 @@ module dbf_strength_input
       ctx.groups          <= groups;
       ctx.ctu_y           <= ctu_y;
       ctx.ctu_x           <= ctu_x;
-    end else if (ctx_ready) begin
-      ctx_valid <= 1'b0;
     end
   end
 
@@ -303,19 +308,23 @@ module dbf_strength_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      own_start      <= 1'b0;
       pairs_current  <= '0;
       pairs_next     <= '0;
       own_row_base   <= '0;
       saved_row_base <= '0;
     end else if ((state == S_WAIT) & (wait_count == 3'd2)) begin
-      own_start      <= !first_in_row;
       pairs_current  <= {3'd0, !first_in_row} + groups[4:1] - {3'd0, !last_in_row};
       pairs_next     <= next_last_in_row ? 4'd1 + next_half_groups : 4'd8;
       saved_row_base <= own_row_base + {1'b0, unit_rows, 3'd0} - (first_in_row ? {4'd0, unit_rows} : 9'd0);
     end else if (row_end) begin
       own_row_base   <= own_row_base + {5'd0, pairs_current};
       saved_row_base <= saved_row_base + {5'd0, pairs_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == S_WAIT) & (wait_count == 3'd2)) begin
+      own_start <= !first_in_row;
     end
   end
 
@@ -462,17 +471,13 @@ module dbf_strength_input
 
   dbf_clock_gate u_beat_a_gate (
     .clk       (clk),
-    .enable    (take_a | !rst_n),
+    .enable    (take_a),
     .scan_en   (scan_en),
     .gated_clk (beat_a_clk)
   );
 
   always_ff @(posedge beat_a_clk) begin
-    if (!rst_n) begin
-      beat_a <= '0;
-    end else begin
-      beat_a <= port_data;
-    end
+    beat_a <= port_data;
   end
 
   // The second beat is used from the port register, with the first held
@@ -510,11 +515,7 @@ module dbf_strength_input
   // Valid with the beat in the port register, the info being taken in the
   // cycle of the acceptance
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_info <= '0;
-    end else begin
-      record_info <= info;
-    end
+    record_info <= info;
   end
 
 endmodule

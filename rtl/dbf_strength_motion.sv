@@ -8,7 +8,6 @@ module dbf_strength_motion
   import dbf_strength_pkg::*;
 (
   input  logic    clk,
-  input  logic    rst_n,
   input  motion_t motion_p,
   input  motion_t motion_q,
   output logic    motion_edge
@@ -49,27 +48,15 @@ module dbf_strength_motion
   logic same_p0_p1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      far_q0_p0  <= 1'b0;
-      far_q1_p1  <= 1'b0;
-      far_q1_p0  <= 1'b0;
-      far_q0_p1  <= 1'b0;
-      same_p0_q0 <= 1'b0;
-      same_p1_q1 <= 1'b0;
-      same_p0_q1 <= 1'b0;
-      same_p1_q0 <= 1'b0;
-      same_p0_p1 <= 1'b0;
-    end else begin
-      far_q0_p0  <= far_apart(motion_q.mv0_x, motion_p.mv0_x) | far_apart(motion_q.mv0_y, motion_p.mv0_y);
-      far_q1_p1  <= far_apart(motion_q.mv1_x, motion_p.mv1_x) | far_apart(motion_q.mv1_y, motion_p.mv1_y);
-      far_q1_p0  <= far_apart(motion_q.mv1_x, motion_p.mv0_x) | far_apart(motion_q.mv1_y, motion_p.mv0_y);
-      far_q0_p1  <= far_apart(motion_q.mv0_x, motion_p.mv1_x) | far_apart(motion_q.mv0_y, motion_p.mv1_y);
-      same_p0_q0 <= (motion_p.ref0 == motion_q.ref0);
-      same_p1_q1 <= (motion_p.ref1 == motion_q.ref1);
-      same_p0_q1 <= (motion_p.ref0 == motion_q.ref1);
-      same_p1_q0 <= (motion_p.ref1 == motion_q.ref0);
-      same_p0_p1 <= (motion_p.ref0 == motion_p.ref1);
-    end
+    far_q0_p0  <= far_apart(motion_q.mv0_x, motion_p.mv0_x) | far_apart(motion_q.mv0_y, motion_p.mv0_y);
+    far_q1_p1  <= far_apart(motion_q.mv1_x, motion_p.mv1_x) | far_apart(motion_q.mv1_y, motion_p.mv1_y);
+    far_q1_p0  <= far_apart(motion_q.mv1_x, motion_p.mv0_x) | far_apart(motion_q.mv1_y, motion_p.mv0_y);
+    far_q0_p1  <= far_apart(motion_q.mv0_x, motion_p.mv1_x) | far_apart(motion_q.mv0_y, motion_p.mv1_y);
+    same_p0_q0 <= (motion_p.ref0 == motion_q.ref0);
+    same_p1_q1 <= (motion_p.ref1 == motion_q.ref1);
+    same_p0_q1 <= (motion_p.ref0 == motion_q.ref1);
+    same_p1_q0 <= (motion_p.ref1 == motion_q.ref0);
+    same_p0_p1 <= (motion_p.ref0 == motion_p.ref1);
   end
 
   // ==========================================================================

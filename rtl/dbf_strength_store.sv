@@ -70,36 +70,26 @@ module dbf_strength_store
 
   dbf_clock_gate u_first_gate (
     .clk       (clk),
-    .enable    ((record_valid & !record_second) | !rst_n),
+    .enable    (record_valid & !record_second),
     .scan_en   (scan_en),
     .gated_clk (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    if (!rst_n) begin
-      first_record <= '0;
-    end else begin
-      first_record <= record;
-    end
+    first_record <= record;
   end
 
   dbf_clock_gate u_pending_gate (
     .clk       (clk),
-    .enable    ((pair_arrives & owner_ce) | !rst_n),
+    .enable    (pair_arrives & owner_ce),
     .scan_en   (scan_en),
     .gated_clk (pending_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    if (!rst_n) begin
-      pending_record  <= '0;
-      pending_address <= '0;
-      pending_advance <= 1'b0;
-    end else begin
-      pending_record  <= record;
-      pending_address <= record_address;
-      pending_advance <= record_advance;
-    end
+    pending_record  <= record;
+    pending_address <= record_address;
+    pending_advance <= record_advance;
   end
 
   always_ff @(posedge clk) begin
@@ -207,16 +197,13 @@ module dbf_strength_store
 
   dbf_clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (read_in_flight | take | !rst_n),
+    .enable    (read_in_flight | take),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    if (!rst_n) begin
-      pair_low  <= '0;
-      pair_high <= '0;
-    end else if (read_in_flight) begin
+    if (read_in_flight) begin
       pair_low  <= read_data[STORED_RECORD_WIDTH-1:0];
       pair_high <= read_data[2*STORED_RECORD_WIDTH-1:STORED_RECORD_WIDTH];
     end else begin
@@ -254,17 +241,13 @@ module dbf_strength_store
 
   dbf_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (take | !rst_n),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_record <= '0;
-    end else begin
-      out_record <= expand(pair_low);
-    end
+    out_record <= expand(pair_low);
   end
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,9 @@ module dbf_vertical_chain
   import dbf_pkg::*;
 (
   input  logic                  clk,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                  rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                  scan_en,
 
   // A line leaves the lanes
@@ -88,6 +90,15 @@ module dbf_vertical_chain
       end
     end
 
+    // Clear the unused 4:2:2 chroma of groups s-1 and s at a band start,
+    // because the held row there still has the band before or power-up values
+    if (band_start && format_422) begin
+      for (int j = 2; j < 4; j++) begin
+        merged[at(j, 1, CB_BIT) +: 20] = '0;
+        merged[at(j, 3, CB_BIT) +: 20] = '0;
+      end
+    end
+
     // Chroma: every sample of the line, since chroma edges never share a
     // group; a deferred line sits one group earlier. The group offset is a
     // loop constant because Yosys writes a part-select at a variable offset
@@ -132,17 +143,13 @@ module dbf_vertical_chain
 
     dbf_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((line_valid & !flush & (line_row == 2'(r))) | !rst_n),
+      .enable    (line_valid & !flush & (line_row == 2'(r))),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      if (!rst_n) begin
-        groups <= '0;
-      end else begin
-        groups <= merged[BEAT_WIDTH +: GROUP];
-      end
+      groups <= merged[BEAT_WIDTH +: GROUP];
     end
 
     assign held[r] = groups;

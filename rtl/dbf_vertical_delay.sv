@@ -24,16 +24,20 @@ module dbf_vertical_delay #(
     logic [DEPTH-1:0][WIDTH-1:0] stage_data;
 
     always_ff @(posedge clk) begin
+      stage_valid[0] <= in_valid;
+      for (int i = 1; i < DEPTH; i++) begin
+        stage_valid[i] <= stage_valid[i-1];
+      end
       if (!rst_n) begin
         stage_valid <= '0;
-        stage_data  <= '0;
-      end else begin
-        stage_valid[0] <= in_valid;
-        stage_data[0]  <= in_data;
-        for (int i = 1; i < DEPTH; i++) begin
-          stage_valid[i] <= stage_valid[i-1];
-          stage_data[i]  <= stage_data[i-1];
-        end
+      end
+    end
+
+    // Data without reset
+    always_ff @(posedge clk) begin
+      stage_data[0] <= in_data;
+      for (int i = 1; i < DEPTH; i++) begin
+        stage_data[i] <= stage_data[i-1];
       end
     end
 

@@ -141,25 +141,33 @@ module dbf_vertical_pass
   // A new CTU enters only while the tail is free
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
-      head_ctx  <= '0;
       head_slot <= 1'b0;
     end else if (head_pop && tail_valid) begin
-      head_ctx  <= tail_ctx;
       head_slot <= tail_slot;
     end else begin
-      head_ctx  <= beat_ctx;
       head_slot <= new_slot;
     end
   end
 
   always_ff @(posedge tail_clk) begin
     if (!rst_n) begin
-      tail_ctx  <= '0;
       tail_slot <= 1'b0;
     end else begin
-      tail_ctx  <= beat_ctx;
       tail_slot <= new_slot;
     end
+  end
+
+  // Contexts without reset, since every use waits for head_valid or tail_valid
+  always_ff @(posedge head_clk) begin
+    if (head_pop && tail_valid) begin
+      head_ctx <= tail_ctx;
+    end else begin
+      head_ctx <= beat_ctx;
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_ctx <= beat_ctx;
   end
 
   always_ff @(posedge clk) begin
@@ -228,17 +236,13 @@ module dbf_vertical_pass
 
   dbf_clock_gate u_record_gate (
     .clk       (clk),
-    .enable    ((vrec_valid & vrec_ready) | !rst_n),
+    .enable    (vrec_valid & vrec_ready),
     .scan_en   (scan_en),
     .gated_clk (record_clk)
   );
 
   always_ff @(posedge record_clk) begin
-    if (!rst_n) begin
-      record <= '0;
-    end else begin
-      record <= vrec;
-    end
+    record <= vrec;
   end
 
   always_ff @(posedge clk) begin
@@ -458,25 +462,20 @@ module dbf_vertical_pass
 
   dbf_clock_gate u_step_record_gate (
     .clk       (clk),
-    .enable    (start_step | !rst_n),
+    .enable    (start_step),
     .scan_en   (scan_en),
     .gated_clk (step_record_clk)
   );
 
   always_ff @(posedge step_record_clk) begin
-    if (!rst_n) begin
-      step_record <= '0;
-      deferred_cr <= '0;
-    end else begin
-      step_record        <= record;
-      deferred_cr.enable <= step_record.cr_enable;
-      deferred_cr.long_p <= step_record.cr_long_p;
-      deferred_cr.long_q <= step_record.cr_long_q;
-      deferred_cr.beta   <= step_record.cr_beta;
-      deferred_cr.tc     <= step_record.cr_tc;
-      deferred_cr.no_p   <= step_record.cr_no_p;
-      deferred_cr.no_q   <= step_record.cr_no_q;
-    end
+    step_record        <= record;
+    deferred_cr.enable <= step_record.cr_enable;
+    deferred_cr.long_p <= step_record.cr_long_p;
+    deferred_cr.long_q <= step_record.cr_long_q;
+    deferred_cr.beta   <= step_record.cr_beta;
+    deferred_cr.tc     <= step_record.cr_tc;
+    deferred_cr.no_p   <= step_record.cr_no_p;
+    deferred_cr.no_q   <= step_record.cr_no_q;
   end
 
   // Bands issued and not yet reported
@@ -527,18 +526,14 @@ module dbf_vertical_pass
 
     dbf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (shift_step | shift_band | !rst_n),
+      .enable    (shift_step | shift_band),
       .scan_en   (scan_en),
       .gated_clk (older_clk)
     );
 
     always_ff @(posedge older_clk) begin
-      if (!rst_n) begin
-        older_cr <= '0;
-      end else begin
-        for (int r = 0; r < 4; r++) begin
-          older_cr[20*r +: 20] <= {window[BEAT_WIDTH*r + 80 +: 10], window[BEAT_WIDTH*r + 20 +: 10]};
-        end
+      for (int r = 0; r < 4; r++) begin
+        older_cr[20*r +: 20] <= {window[BEAT_WIDTH*r + 80 +: 10], window[BEAT_WIDTH*r + 20 +: 10]};
       end
     end
   end else begin : gen_no_older_cr
@@ -1038,12 +1033,14 @@ module dbf_vertical_pass
 
   always_ff @(posedge hctx_clk) begin
     if (!rst_n) begin
-      hctx      <= '0;
       hctx_slot <= 1'b0;
     end else begin
-      hctx      <= beat_ctx;
       hctx_slot <= new_slot;
     end
+  end
+
+  always_ff @(posedge hctx_clk) begin
+    hctx <= beat_ctx;
   end
 
   always_ff @(posedge clk) begin

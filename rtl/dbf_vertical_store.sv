@@ -103,14 +103,16 @@ module dbf_vertical_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid    <= '0;
-      req_write    <= '0;
-      port_address <= '0;
+      req_valid <= '0;
+      req_write <= '0;
     end else begin
-      req_valid    <= next_valid;
-      req_write    <= take_write;
-      port_address <= next_address;
+      req_valid <= next_valid;
+      req_write <= take_write;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_address <= next_address;
   end
 
   for (genvar i = 0; i < 2; i++) begin : gen_port
@@ -119,17 +121,13 @@ module dbf_vertical_store
 
     dbf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take_write[i] | !rst_n),
+      .enable    (take_write[i]),
       .scan_en   (scan_en),
       .gated_clk (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= next_data[i];
-      end
+      data <= next_data[i];
     end
 
     assign req_address[BANK_ADDR*i +: BANK_ADDR] = port_address[i];
@@ -176,20 +174,22 @@ module dbf_vertical_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
-      flight_port  <= '0;
-      flight_group <= '0;
-      flight_row   <= '0;
     end else begin
       flight_valid[0] <= take_read[0] | take_read[1];
-      flight_port[0]  <= take_read[1];
-      flight_group[0] <= read_group(take_read[1] ? offer_bank[1][2] : offer_bank[0][2], left_band[0]);
-      flight_row[0]   <= take_read[1] ? offer_bank[1][1:0] : offer_bank[0][1:0];
       for (int s = 1; s <= READ_LATENCY; s++) begin
         flight_valid[s] <= flight_valid[s-1];
-        flight_port[s]  <= flight_port[s-1];
-        flight_group[s] <= flight_group[s-1];
-        flight_row[s]   <= flight_row[s-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_port[0]  <= take_read[1];
+    flight_group[0] <= read_group(take_read[1] ? offer_bank[1][2] : offer_bank[0][2], left_band[0]);
+    flight_row[0]   <= take_read[1] ? offer_bank[1][1:0] : offer_bank[0][1:0];
+    for (int s = 1; s <= READ_LATENCY; s++) begin
+      flight_port[s]  <= flight_port[s-1];
+      flight_group[s] <= flight_group[s-1];
+      flight_row[s]   <= flight_row[s-1];
     end
   end
 

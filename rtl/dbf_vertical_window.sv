@@ -62,17 +62,13 @@ module dbf_vertical_window
 
     dbf_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((write & (write_row == 2'(r))) | !rst_n),
+      .enable    (write & (write_row == 2'(r))),
       .scan_en   (scan_en),
       .gated_clk (staging_clk)
     );
 
     always_ff @(posedge staging_clk) begin
-      if (!rst_n) begin
-        beat <= '0;
-      end else begin
-        beat <= write_data;
-      end
+      beat <= write_data;
     end
 
     assign staging[r] = beat;
@@ -91,17 +87,13 @@ module dbf_vertical_window
 
       dbf_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((left_write & (left_group == 1'(g)) & (left_row == 2'(r))) | !rst_n),
+        .enable    (left_write & (left_group == 1'(g)) & (left_row == 2'(r))),
         .scan_en   (scan_en),
         .gated_clk (left_clk)
       );
 
       always_ff @(posedge left_clk) begin
-        if (!rst_n) begin
-          beat <= '0;
-        end else begin
-          beat <= left_data;
-        end
+        beat <= left_data;
       end
 
       assign left[g][r] = beat;
@@ -129,14 +121,14 @@ module dbf_vertical_window
 
   dbf_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (shift_step | shift_band | !rst_n),
+    .enable    (shift_step | shift_band),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );
 
   dbf_clock_gate u_high_gate (
     .clk       (clk),
-    .enable    (any_shift | !rst_n),
+    .enable    (any_shift),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
   );
@@ -145,21 +137,13 @@ module dbf_vertical_window
   logic [3:0][BEAT_WIDTH-1:0]      high_group;
 
   always_ff @(posedge low_clk) begin
-    if (!rst_n) begin
-      low_groups <= '0;
-    end else begin
-      low_groups[0] <= group_0_next;
-      low_groups[1] <= group_1_next;
-      low_groups[2] <= high_group;
-    end
+    low_groups[0] <= group_0_next;
+    low_groups[1] <= group_1_next;
+    low_groups[2] <= high_group;
   end
 
   always_ff @(posedge high_clk) begin
-    if (!rst_n) begin
-      high_group <= '0;
-    end else begin
-      high_group <= staging;
-    end
+    high_group <= staging;
   end
 
   assign window = {high_group, low_groups};

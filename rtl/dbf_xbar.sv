@@ -97,31 +97,30 @@ module dbf_xbar
     // Edge 1: bank request register
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bank_request_valid   <= 1'b0;
-        bank_request_write   <= 1'b0;
-        bank_request_address <= '0;
-        bank_request_stamp   <= '0;
+        bank_request_valid <= 1'b0;
+        bank_request_write <= 1'b0;
+        bank_request_stamp <= '0;
       end else begin
-        bank_request_valid   <= request_valid;
-        bank_request_write   <= request_write;
-        bank_request_address <= request_address;
-        bank_request_stamp   <= cycle_count;
+        bank_request_valid <= request_valid;
+        bank_request_write <= request_write;
+        bank_request_stamp <= cycle_count;
       end
+    end
+
+    // Address without reset
+    always_ff @(posedge clk) begin
+      bank_request_address <= request_address;
     end
 
     dbf_clock_gate u_request_gate (
       .clk       (clk),
-      .enable    ((request_valid & request_write) | !rst_n),
+      .enable    (request_valid & request_write),
       .scan_en   (scan_en),
       .gated_clk (request_clk)
     );
 
     always_ff @(posedge request_clk) begin
-      if (!rst_n) begin
-        bank_request_data <= '0;
-      end else begin
-        bank_request_data <= request_data;
-      end
+      bank_request_data <= request_data;
     end
 
     // Edge 2: SRAM
@@ -157,7 +156,7 @@ module dbf_xbar
 
     dbf_clock_gate u_return_gate (
       .clk       (clk),
-      .enable    (bank_access_read | !rst_n),
+      .enable    (bank_access_read),
       .scan_en   (scan_en),
       .gated_clk (return_clk)
     );
@@ -165,11 +164,7 @@ module dbf_xbar
     // The SRAM output is captured only after a read, so idle cycles never
     // depend on what the macro drives between accesses
     always_ff @(posedge return_clk) begin
-      if (!rst_n) begin
-        bank_return_data <= '0;
-      end else begin
-        bank_return_data <= read_word[BEAT_WIDTH-1:0];
-      end
+      bank_return_data <= read_word[BEAT_WIDTH-1:0];
     end
 
     assign return_valid_bus[b]   = bank_return_valid;
@@ -272,17 +267,13 @@ module dbf_xbar
 
     dbf_clock_gate u_lane_gate (
       .clk       (clk),
-      .enable    (port_read_pending[2] | !rst_n),
+      .enable    (port_read_pending[2]),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
     );
 
     always_ff @(posedge lane_clk) begin
-      if (!rst_n) begin
-        lane_data <= '0;
-      end else begin
-        lane_data <= return_data;
-      end
+      lane_data <= return_data;
     end
 
     assign rsp_valid[m]                         = lane_valid;

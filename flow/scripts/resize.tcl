@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# resize.tcl : slew, load and fanout repair on the global placement
+# resize.tcl : electrical and setup repair on the global placement
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
@@ -19,6 +19,10 @@ unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair with ideal clocks; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20
 
 estimate_parasitics -placement
 report_stage resize

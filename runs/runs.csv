@@ -1,0 +1,7 @@
+run,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,record
+synth_1,synthesis,,,,,,27621,210456,runs/01_first_synthesis.rst
+synth_2,synthesis,,,,,,24873,185251,runs/01_first_synthesis.rst
+place_1,global placement (stopped after 22 min),,,,,,,,runs/02_timing_driven_placement.rst
+place_2,global placement (stopped after 20 min),,,,,,,,runs/02_timing_driven_placement.rst
+place_3,resize (detailed placement failed on 84 cells),-450.5,-188.1,-8.9,,,28886.9,,runs/03_channel_repeaters.rst
+place_4,detailed placement,-427.2,-620.5,-7.0,,,28869.5,204516,runs/03_channel_repeaters.rst
