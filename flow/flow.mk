@@ -81,6 +81,7 @@ endef
 # condition on its falling-only arc disables the default arc. The run-time
 # copies drop that condition, as sign-off does.
 SEQ_LIBERTY = $(foreach vt,$(FLOW_VT),$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SEQ_LIBERTY_FAST = $(foreach vt,$(FLOW_VT),$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 
 $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
@@ -160,6 +161,34 @@ $(FLOW_BUILD)/3_3_resize.odb: $(FLOW_STAMPS)/resize
 
 $(PLACED_ODB): $(FLOW_STAMPS)/place_detail
 	$(call run_stage,place_detail,$(FLOW_BUILD)/3_3_resize.odb)
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+CTS_ODB = $(FLOW_BUILD)/4_1_cts.odb
+
+$(eval $(call content_stamp,cts,$(PLACED_ODB) $(FLOW_SCRIPTS) flow/scripts/cts.tcl $(FUNC_SDC) $(SEQ_LIBERTY_FAST)))
+
+.PHONY: cts
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts $(SEQ_LIBERTY_FAST)
+	$(call run_stage,cts,$(PLACED_ODB))
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+GROUTE_ODB = $(FLOW_BUILD)/5_1_global_route.odb
+
+$(eval $(call content_stamp,global_route,$(CTS_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route.tcl $(FUNC_SDC)))
+
+.PHONY: global-route
+global-route: $(GROUTE_ODB)
+
+$(GROUTE_ODB): $(FLOW_STAMPS)/global_route
+	$(call run_stage,global_route,$(CTS_ODB))
 
 # ===========================================================================
 # Checks

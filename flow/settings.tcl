@@ -119,3 +119,28 @@ set clock_layers         {M4 M7}
 
 set scan_chains          16
 set asynchronous_ports   {rst_n}
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# SRAM clock pins run ahead of the registers, which covers the macros'
+# 55 ps of derated input hold without delay cells. A pin joins a tree net
+# driven within the reach, and the wire to it is counted at the given delay.
+set sram_clock_lead      50
+set sram_clock_reach     40
+set sram_clock_ps_per_um 0.4
+
+# Hold repair aims this far past zero at the fast corner
+set hold_margin          10
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# Global-route capacity kept back per layer. M2 holds the cells' pins and
+# M7 loses every third track to the top level.
+set route_adjustments {M2 0.50 M3 0.35 M4 0.30 M5 0.25 M6 0.25 M7 0.40}

@@ -810,7 +810,8 @@ module dbf_strength
   // verilator lint_on UNUSEDSIGNAL
 
   dbf_strength_store #(
-    .DEPTH_BITS (8)
+    .DEPTH_BITS (8),
+    .OWNER_PORT (1'b0)
   ) u_horizontal_store (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -13,7 +13,8 @@ module dbf_strength_store
   import dbf_pkg::*;
   import dbf_strength_pkg::*;
 #(
-  parameter int DEPTH_BITS = 8
+  parameter int DEPTH_BITS = 8,
+  parameter bit OWNER_PORT = 1'b1
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -53,7 +54,6 @@ module dbf_strength_store
   logic           first_clk;
   stored_record_t first_record;
   logic           pending;
-  logic           pending_clk;
   stored_record_t pending_record;
   logic [8:0]     pending_address;
   logic           pending_advance;
@@ -79,27 +79,37 @@ module dbf_strength_store
     first_record <= record;
   end
 
-  dbf_clock_gate u_pending_gate (
-    .clk       (clk),
-    .enable    (pair_arrives & owner_ce),
-    .scan_en   (scan_en),
-    .gated_clk (pending_clk)
-  );
+  // Without an owner the port is never taken, and no pair waits
+  if (OWNER_PORT) begin : gen_pending
+    logic pending_clk;
 
-  always_ff @(posedge pending_clk) begin
-    pending_record  <= record;
-    pending_address <= record_address;
-    pending_advance <= record_advance;
-  end
+    dbf_clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    (pair_arrives & owner_ce),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-    end else if (pair_arrives & owner_ce) begin
-      pending <= 1'b1;
-    end else if (!owner_ce) begin
-      pending <= 1'b0;
+    always_ff @(posedge pending_clk) begin
+      pending_record  <= record;
+      pending_address <= record_address;
+      pending_advance <= record_advance;
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= 1'b0;
+      end else if (pair_arrives & owner_ce) begin
+        pending <= 1'b1;
+      end else if (!owner_ce) begin
+        pending <= 1'b0;
+      end
+    end
+  end else begin : gen_no_pending
+    assign pending_record  = '0;
+    assign pending_address = '0;
+    assign pending_advance = 1'b0;
+    assign pending         = 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -107,10 +107,20 @@ output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 
-# Scan ports, timed in shift mode only, from the test controller
+# Scan ports: shift budgets from the test controller, and in functional
+# mode the register port's budget, since the same hub drives them
 [[timing.port]]
 name      = "scan_*"
+modes     = ["shift"]
 input_ns  = [0.0, 1.000]
 output_ns = [0.0, 1.000]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4

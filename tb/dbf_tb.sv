@@ -11,7 +11,7 @@ module dbf_tb;
   // Limits and register map
   // ==========================================================================
 
-  localparam int MAX_BEATS          = 70000;
+  localparam int MAX_BEATS          = 150000;
   localparam int MAX_CASES          = 8;
   localparam int TABLE_REGISTERS    = 57;
   localparam int MISMATCH_LIMIT     = 8;
@@ -22,7 +22,7 @@ module dbf_tb;
   localparam int LONG_STALL_CHECKED = 1000;
   localparam int GAP_PERCENT        = 25;
   localparam int STALL_PERCENT      = 3;
-  localparam int DEFAULT_CYCLES     = 200000;
+  localparam int DEFAULT_CYCLES     = 400000;
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_CONFIG       = 8'h01;
@@ -60,6 +60,10 @@ module dbf_tb;
   // Picture at the reset values
   localparam string REFERENCE_CASE = "workload_444";
   localparam int    REFERENCE_CTUS = 4;
+
+  // Widest picture, two CTU rows
+  localparam int WIDE_WIDTH  = 7680;
+  localparam int WIDE_HEIGHT = 72;
 
   // ==========================================================================
   // Design under test
@@ -610,6 +614,108 @@ module dbf_tb;
     if (!failed) begin
       check_case_data();
     end
+  endtask
+
+  // ==========================================================================
+  // Generated picture without edges
+  // ==========================================================================
+
+  // Every sample differs from those of the same row 3,072 columns away, so
+  // that a line-buffer word read from the wrong group shows at the output.
+  function automatic logic [9:0] flat_sample(input int column, input int row,
+                                             input int component);
+    return 10'((7 * column + 13 * row + 341 * component + 97 * (column / 64)) % 1024);
+  endfunction
+
+  function automatic logic [119:0] flat_beat(input int luma_row, input int chroma_row,
+                                             input int group);
+    logic [119:0] beat;
+    int           column;
+    beat = '0;
+    for (int k = 0; k < 4; k++) begin
+      column = 4 * group + k;
+      if (luma_row >= 0 && luma_row < case_height) begin
+        beat[30 * k +: 10] = flat_sample(column, luma_row, 0);
+      end
+      if (chroma_row >= 0 && chroma_row < case_height) begin
+        beat[30 * k + 10 +: 10] = flat_sample(column, chroma_row, 1);
+        beat[30 * k + 20 +: 10] = flat_sample(column, chroma_row, 2);
+      end
+    end
+    return beat;
+  endfunction
+
+  // A 4:4:4 picture whose unit records mark no edge, so the output is the
+  // input in window order. It is built in the case arrays.
+  task automatic prepare_flat_case(input int width, input int height);
+    int pixel_index;
+    int parameter_index;
+    int output_index;
+    int band;
+    int band_last;
+
+    case_name            = $sformatf("flat_%0dx%0d", width, height);
+    case_format          = 0;
+    case_width           = width;
+    case_height          = height;
+    case_pictures        = 1;
+    case_mismatch        = 1'b0;
+    case_ctus            = ctu_columns() * ctu_rows();
+    for (int i = 0; i < TABLE_REGISTERS; i++) begin
+      case_tables[i] = table_identity(i);
+    end
+
+    pixel_index     = 0;
+    parameter_index = 0;
+    output_index    = 0;
+    for (int cy = 0; cy < ctu_rows(); cy++) begin
+      for (int cx = 0; cx < ctu_columns(); cx++) begin
+
+        // Header and zero records
+        parameter_input[parameter_index] = {4'h0, 47'd0, 3'b110, 7'(cy), 7'(cx)};
+        parameter_index++;
+        for (int i = 1; i < ctu_parameter_beats(cx, cy); i++) begin
+          parameter_input[parameter_index] = '0;
+          parameter_index++;
+        end
+
+        // Input beats
+        for (int row = 0; row < ctu_height(cy); row += 4) begin
+          for (int group = 0; group < ctu_width(cx) / 4; group++) begin
+            for (int r = 0; r < 4; r++) begin
+              pixel_input[pixel_index] = {8'h00, flat_beat(64 * cy + row + r, 64 * cy + row + r,
+                                                           16 * cx + group)};
+              pixel_index++;
+            end
+          end
+        end
+
+        // Output window
+        band = window_first_row(cy);
+        while (band <= window_last_row(cy)) begin
+          band_last = (band + 8) / 4 * 4 - 8 + 3;
+          if (band_last > window_last_row(cy)) begin
+            band_last = window_last_row(cy);
+          end
+          for (int group = window_first_column(cx) / 4; group <= window_last_column(cx) / 4;
+               group++) begin
+            for (int row = band; row <= band_last; row++) begin
+              pixel_output[output_index] = {8'h00, flat_beat(row, row + 2, group)};
+              output_index++;
+            end
+          end
+          band = band_last + 1;
+        end
+      end
+    end
+
+    case_pixel_beats     = pixel_index;
+    case_parameter_beats = parameter_index;
+    case_output_beats    = output_index;
+    if (pixel_index > MAX_BEATS || parameter_index > MAX_BEATS || output_index > MAX_BEATS) begin
+      fail($sformatf("%s: more than %0d beats in one stream", case_name, MAX_BEATS));
+    end
+    check_case_data();
   endtask
 
   // ==========================================================================
@@ -1173,6 +1279,14 @@ module dbf_tb;
     output_idle_check        = 1'b0;
     session_active           = 1'b1;
 
+    // The write fields of an idle register port are free, so they are
+    // parked on a STATUS clear, which must not act while reg_req is low.
+    if (register_mode == REGISTERS_NONE) begin
+      reg_we    = 1'b1;
+      reg_addr  = ADDR_STATUS;
+      reg_wdata = ALL_BITS;
+    end
+
     fork
       send_pixels(pixel_first, pixel_count);
       send_parameters(parameter_first, parameter_count);
@@ -1375,6 +1489,12 @@ module dbf_tb;
     register_mode = REGISTERS_POLL;
     play_case();
     clear_session_settings();
+    check_after_case();
+
+    // Widest picture, which reaches every line-buffer macro
+    prepare_flat_case(WIDE_WIDTH, WIDE_HEIGHT);
+    program_case(1'b1);
+    play_case();
     check_after_case();
   endtask
 

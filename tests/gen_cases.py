@@ -307,31 +307,31 @@ PROFILES = {
         modes=(0.30, 0.55, 0.08, 0.07), subblock=0.25, transform_split=0.35, sbt=0.2,
         qp=(24, 44), qp_delta=0.3, texture=0.15, bdpcm=0.2, joint=0.15,
         steps=((0.35, 0, 6), (0.30, 6, 30), (0.20, 30, 120), (0.15, 120, 500)),
-        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.05),
+        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.05, low_qp=0.0, curvature=0.0),
     'long': dict(
         split={64: 0.45, 32: 0.0}, binary=0.2,
         modes=(0.6, 0.4, 0.0, 0.0), subblock=0.0, transform_split=0.0, sbt=0.0, cbf=1.0,
         qp=(36, 46), qp_delta=0.2, texture=0.0, bdpcm=0.0, joint=0.1,
         steps=((0.70, 0, 8), (0.30, 8, 20)),
-        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.0),
+        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.0, low_qp=0.0, curvature=0.5),
     'small': dict(
         split={64: 1.0, 32: 0.95, 16: 0.6}, binary=0.3,
         modes=(0.30, 0.62, 0.05, 0.03), subblock=0.7, transform_split=0.6, sbt=0.2,
         qp=(26, 42), qp_delta=0.3, texture=0.1, bdpcm=0.1, joint=0.1,
         steps=((0.35, 0, 6), (0.35, 6, 30), (0.20, 30, 120), (0.10, 120, 400)),
-        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.05),
+        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.05, low_qp=0.0, curvature=0.0),
     'offsets': dict(
         split={64: 0.9, 32: 0.6, 16: 0.4}, binary=0.3,
         modes=(0.40, 0.50, 0.05, 0.05), subblock=0.2, transform_split=0.3, sbt=0.2,
         qp=(20, 46), qp_delta=0.6, texture=0.1, bdpcm=0.15, joint=0.4,
         steps=((0.40, 0, 6), (0.30, 6, 30), (0.20, 30, 120), (0.10, 120, 400)),
-        dual_tree=0.4, chroma_offsets=True, slices=False, extreme=0.05),
+        dual_tree=0.4, chroma_offsets=True, slices=False, extreme=0.05, low_qp=0.12, curvature=0.0),
     'slices': dict(
         split={64: 0.85, 32: 0.6, 16: 0.45}, binary=0.3,
         modes=(0.30, 0.40, 0.10, 0.20), subblock=0.2, transform_split=0.3, sbt=0.2,
         qp=(24, 44), qp_delta=0.3, texture=0.1, bdpcm=0.5, joint=0.15,
         steps=((0.35, 0, 6), (0.30, 6, 30), (0.20, 30, 120), (0.15, 120, 500)),
-        dual_tree=0.0, chroma_offsets=True, slices=True, extreme=0.05),
+        dual_tree=0.0, chroma_offsets=True, slices=True, extreme=0.05, low_qp=0.0, curvature=0.0),
 }
 
 MODE_WEIGHTS = (model.MODE_INTRA, model.MODE_INTER, model.MODE_IBC, model.MODE_PALETTE)
@@ -458,6 +458,12 @@ def build_scene(rng, fmt, width, height, profile):
             elif rng.random() < 0.2:
                 header['beta_offset_y'] = rng.randint(-3, 3)
                 header['tc_offset_y'] = rng.randint(-3, 3)
+            low_qp = profile['low_qp'] > 0 and rng.random() < 0.5
+            if low_qp:
+                # Chroma QPs clipped at -12 on one side of an edge give a low
+                # mean, which these offsets lift to where tC changes per step
+                for key in ('tc_offset_cb', 'tc_offset_cr', 'beta_offset_cb', 'beta_offset_cr'):
+                    header[key] = rng.randint(8, 12)
             scene.headers[(cx, cy)] = header
 
             # Luma coding units
@@ -482,6 +488,12 @@ def build_scene(rng, fmt, width, height, profile):
                     cu.qp = rng.choice([-12, 0, 10, 63])
                 cu_cb = rng.randint(-12, 12) if profile['chroma_offsets'] and rng.random() < 0.6 else 0
                 cu_cr = rng.randint(-12, 12) if profile['chroma_offsets'] and rng.random() < 0.6 else 0
+                if low_qp and not dual and rng.random() < profile['low_qp']:
+                    cu.mode = model.MODE_INTRA
+                    cu.subblock = ''
+                    cu.qp = rng.randint(-12, -2)
+                    cu_cb = rng.randint(-12, -6)
+                    cu_cr = rng.randint(-12, -6)
                 cu.offset_cb = filters.clip3(-32, 31, slice_cb + cu_cb)
                 cu.offset_cr = filters.clip3(-32, 31, slice_cr + cu_cr)
                 cu.texture = rng.random() < profile['texture']
@@ -740,6 +752,35 @@ def paint_plane(rng, plane, blocks, profile, component, shift, painted):
                 painted[y][column] = True
 
 
+def paint_curvature(rng, scene, picture, probability):
+    """Chroma columns above a horizontal CU edge with 2 p1 - p2 - p0 just over 512.
+
+    The rows p3 to p0 are v, v - d2, v + d1, v with 2 d1 + d2 = 512 + e, and the
+    Q side is flat, so only the second difference on the P side stops the
+    strong chroma filter. Columns stay four samples clear of vertical edges.
+    """
+    if scene.format != model.FORMAT_444:
+        return
+    for cu in scene.coding_units:
+        y0 = cu.y
+        if y0 % model.CTU_SIZE == 0 or cu.h < 8 or cu.w < 16 or rng.random() >= probability:
+            continue
+        above = scene.luma_cu[y0 // 4 - 1][cu.x // 4]
+        if above.h < 8 or above.x > cu.x or above.x + above.w < cu.x + cu.w:
+            continue
+        for plane in (picture.cb, picture.cr):
+            for column in range(cu.x + 4, cu.x + cu.w - 4):
+                level = rng.randint(700, 823)
+                excess = rng.randint(0, 8)
+                rise = rng.randint(150, 200)
+                fall = 512 + excess - 2 * rise
+                values = (level, level - fall, level + rise, level)
+                for k, value in enumerate(values):
+                    plane[y0 - 4 + k][column] = filters.clip3(0, 1023, value)
+                for k in range(4):
+                    plane[y0 + k][column] = level
+
+
 def paint_scene(rng, scene, profile):
     picture = model.Picture(scene.format, scene.width, scene.height)
     shift = 1 if scene.format == model.FORMAT_422 else 0
@@ -762,6 +803,8 @@ def paint_scene(rng, scene, profile):
     for plane, component in ((picture.cb, 'cb'), (picture.cr, 'cr')):
         painted = [[False] * chroma for _ in range(scene.height)]
         paint_plane(rng, plane, chroma_blocks, chroma_profile, component, shift, painted)
+    if profile['curvature'] > 0:
+        paint_curvature(rng, scene, picture, profile['curvature'])
     return picture
 
 

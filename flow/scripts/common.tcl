@@ -23,6 +23,33 @@ proc read_slow_libraries {} {
   }
 }
 
+# Slow and fast corners in one session, for repair after the clock tree.
+# The SRAMs have one typical view, which both corners take.
+proc read_corner_libraries {} {
+  global platform_dir vt_flavours sram_masters
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} code {SS FF} {
+    foreach flavour $vt_flavours {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${code}_nldm_*.lib.gz]
+      }
+      read_liberty -corner $corner $::env(FLOW_LIBERTY)/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
+    }
+    foreach master $sram_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+}
+
+proc open_stage_corners {odb} {
+  global dont_use_cells
+  read_corner_libraries
+  read_db $odb
+  set_dont_use $dont_use_cells
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
 proc open_stage {odb} {
   global dont_use_cells
   read_slow_libraries

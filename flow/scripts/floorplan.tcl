@@ -8,11 +8,6 @@ open_stage $::env(FLOW_INPUT)
 read_constraints $::env(FLOW_SDC)
 check_constraints "synthesized netlist"
 
-# ABC buffers its netlist for an unplaced load model, one buffer for every
-# ten cells. They are removed before the outline is sized, and repair
-# buffers the placed nets again.
-remove_buffers
-
 set db      [ord::get_db]
 set block   [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]

@@ -13,10 +13,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
-# scan_en is held at 0 by the functional mode, and repair leaves a held
-# net alone. Freed here, its 35,000 loads get a buffer tree.
-unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
 repair_design
 

@@ -29,4 +29,14 @@ module fakeram7_256x256 (
     end
   end
 
+  // The inputs come from registers on the rising edge, so in zero-delay
+  // simulation they change only while this macro's clock is high. A change
+  // while it is low means that the macro samples half a cycle away from its
+  // request registers, as with an inverted clock.
+  always @(ce_in or we_in or addr_in or wd_in) begin
+    if ($realtime > 0.0 && clk !== 1'b1) begin
+      $error("%m: input changed at %0t while the clock was low", $realtime);
+    end
+  end
+
 endmodule

@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl : global routing, parasitics and timing after it
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+
+open_stage_corners $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Capacity kept back on each layer for the detailed router's vias and pins
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+write_db $::env(FLOW_OUTPUT)
