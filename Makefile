@@ -31,8 +31,8 @@ bench:
 # Flow stages (synthesis, floorplan, power grid, placement)
 include flow/flow.mk
 
-# Constraints and taps on the global placement with its scan chains
-EARLY_ODB ?= $(STITCHED_ODB)
+# Constraints and taps on the detailed placement with its scan chains
+EARLY_ODB ?= $(PLACED_ODB)
 
 early: $(EARLY_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_ODB) --out build/signoff/early

@@ -114,10 +114,10 @@ D4     low       A scan chain that ends on a data register gives  scan_out is sp
 D5     low       A reset withdraws an output beat that is offered The interface specification states the exception,   Bench run ``reset_mid_traffic/long_filters``
                  and not taken, against the valid/ready rule.     and the stage after the block restarts with the
                                                                    next picture.
-D6     medium    Even without any reset gate the netlist stays    None in this change. The count is listed open with   Sign-off size check (153,520 cells at synth_3)
+D6     medium    Even without any reset gate the netlist stays    None in this change. The count is listed open with   Sign-off size check (153,140 cells at synth_4)
                  above the size limit.                            its figure.
-D7     medium    With the held rows not reset, a 4:2:2 band that  The vertical merge clears the chroma of pixels 1     Vertical unit bench built with random register
-                 starts a picture takes the chroma of pixels 1    and 3 at a band start in 4:2:2.                      values (four 4:2:2 failures before the fix)
+D7     medium    With the held rows not reset, a 4:2:2 band that  The vertical merge clears the chroma of pixels 1     Vertical unit bench, whose registers start from
+                 starts a picture takes the chroma of pixels 1    and 3 at a band start in 4:2:2.                      random values (four 4:2:2 failures before the fix)
                  and 3 from random values, or from an earlier
                  4:4:4 picture without a reset between.
 =====  ========  ===============================================  ===================================================  ==========================================

@@ -194,8 +194,9 @@ $(GROUTE_ODB): $(FLOW_STAMPS)/global_route
 # Checks
 # ===========================================================================
 
-# On the stitched global placement by default, as in CI
-CHECK_ODB ?= $(STITCHED_ODB)
+# On the detailed placement, as in CI. Global placement leaves cells in
+# the keep-outs, which legalization moves out.
+CHECK_ODB ?= $(PLACED_ODB)
 
 check-floorplan: $(CHECK_ODB)
 	set -o pipefail; FLOW_INPUT=$(CHECK_ODB) $(FLOW_ENV) \
@@ -207,6 +208,14 @@ place-congestion: $(PLACED_ODB)
 	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_congestion.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/report_congestion.log
+
+# Picture of the placed block for the README, outside CI. Cells are drawn
+# only at a fine resolution, so the picture is scaled down afterwards.
+.PHONY: image
+image: $(PLACED_ODB)
+	FLOW_INPUT=$(PLACED_ODB) FLOW_IMAGE=$(FLOW_BUILD)/placed_full.png FLOW_IMAGE_POWER=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/placed_full.png -resize 1400x doc/images/placed.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -5,3 +5,9 @@ place_1,global placement (stopped after 22 min),,,,,,,,runs/02_timing_driven_pla
 place_2,global placement (stopped after 20 min),,,,,,,,runs/02_timing_driven_placement.rst
 place_3,resize (detailed placement failed on 84 cells),-450.5,-188.1,-8.9,,,28886.9,,runs/03_channel_repeaters.rst
 place_4,detailed placement,-427.2,-620.5,-7.0,,,28869.5,204516,runs/03_channel_repeaters.rst
+synth_3,synthesis,,,,,,23244,168345,runs/04_reset_policy.rst
+place_5,analysis of place_4 (no new run),-427.2,-620.5,-7.0,,,28869.5,,runs/04_reset_policy.rst
+synth_4,synthesis,,,,,,23199,168015,runs/04_reset_policy.rst
+place_6,resize (stopped after 20 min in repair_design),,,,,,,,runs/05_placement_timing.rst
+place_7,detailed placement,-114.6,-0.68,-8.2,,,27281.4,,runs/05_placement_timing.rst
+place_8,detailed placement with repair after legalization,-1.9,-0.0025,-8.2,,,27281.5,187666,runs/05_placement_timing.rst

@@ -31,8 +31,11 @@ proc read_corner_libraries {} {
   define_corners slow fast
   foreach corner {slow fast} code {SS FF} {
     foreach flavour $vt_flavours {
+      # The kit has two fast views of SIMPLE RVT. The older one, of the same
+      # release as every other view, is read.
       foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty -corner $corner {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${code}_nldm_*.lib.gz]
+        set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${code}_nldm_*.lib.gz]]
+        read_liberty -corner $corner [lindex $files 0]
       }
       read_liberty -corner $corner $::env(FLOW_LIBERTY)/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
     }

@@ -10,6 +10,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_placement
 optimize_mirroring
+
+# Legalization moves cells off the repaired positions, which stretches a
+# few long wires from weak gates. Those are repaired and legalized again.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # Every cell on the grid, repair buffers included

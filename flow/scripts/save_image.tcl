@@ -11,6 +11,8 @@ gui::show "
   gui::set_display_controls {*} visible false
   gui::set_display_controls {Layers/*} visible true
   gui::set_display_controls {Instances/*} visible true
+  gui::set_display_controls {Instances/StdCells/*} visible true
+  gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Nets/*} visible true
   gui::set_display_controls {Shape Types/*} visible true
   gui::set_display_controls {Nets/Power} visible $supplies
@@ -18,5 +20,5 @@ gui::show "
   gui::set_display_controls {Misc/Instances/Blockages} visible true
   gui::set_display_controls {Misc/Instances/Pins} visible true
   gui::set_display_controls {Misc/Scale bar} visible true
-  save_image -resolution 0.3 $::env(FLOW_IMAGE)
+  save_image -resolution 0.1 $::env(FLOW_IMAGE)
 " false

@@ -79,6 +79,7 @@ done
 
 for lanes in 1 2; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique \
     -GCHROMA_LANES=$lanes \
     --top-module vertical_pass_tb \
     --Mdir "$build_dir/obj_$lanes" \
@@ -107,7 +108,8 @@ run() {
     status=1
     return
   fi
-  "$build_dir/obj_$lanes/vertical_pass_tb" +data="$build_dir/data/$name" "$@" > "$log" 2>&1 || true
+  # Registers start from random values, as after power-up
+  "$build_dir/obj_$lanes/vertical_pass_tb" +data="$build_dir/data/$name" +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
   if ! grep -Eq '^[1-9][0-9]* passed, 0 failed$' "$log"; then
     echo "$label: FAILED"
     tail -n 25 "$log"

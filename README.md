@@ -8,24 +8,26 @@ the filtered samples to the SAO/ALF stage. It is one flat block, `dbf`, in
 ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 1,024 cycles in either format.
 
-![Floorplan of dbf with its macros, power grid and scan flip-flops](doc/images/floorplan.png)
+![Placed dbf: macros in two tiers, cells in the central channel and at the tier ends](doc/images/placed.png)
 
-The picture is the floorplan database after the scan swap
-(`build/flow/2_4_scan_swap.odb`), drawn by `flow/scripts/save_image.tcl`: the
-22 macros in two tiers facing the central channel, inputs on the west edge,
-outputs on the east edge, clock, reset, register port and scan on the north
-edge. No placed picture exists yet.
+The picture is the detailed placement (`build/flow/3_4_place_detail.odb`,
+run place_8), drawn by `flow/scripts/save_image.tcl`: the 22 macros in two
+tiers facing the central channel, inputs on the west edge, outputs on the
+east edge, clock, reset, register port and scan on the north edge.
 
 The block is not signed off. The RTL and its bench are complete and every
-bench run passes against the reference model. The layout has reached the
-floorplan with its power grid and scan flip-flops; global placement of the
-185,000-cell netlist has not finished in a run yet. What is closed and what
-is open is listed below, with the figures of the runs named there.
+bench run passes against the reference model. The layout has reached
+detailed placement with scan chains stitched, and timing at the slow corner
+with ideal clocks is met there. The clock tree, routing and GDS do not
+exist yet. What is closed and what is open is listed below, with the runs
+that gave the figures.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, made on this
-commit's RTL and flow (sign-off command `signoff` 1.6d).
+The figures come from the runs named in the last column, made on the RTL
+and bench of commit 9eb01bb (unchanged since) and the flow of the commit
+that last changed this table (sign-off command `signoff` 1.6d). Runs are
+listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -33,25 +35,25 @@ commit's RTL and flow (sign-off command `signoff` 1.6d).
 | Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024.0 | met | same, run `throughput_422` |
 | Bank access latency | at most 4 cycles | 4 | met in simulation; timing not yet run | same, run `workload` (BANK_LATENCY register) |
 | Bench against the model | every run passes | 14 of 14 items | met | `signoff run --only lock,design,bench` |
-| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | `signoff run --early build/flow/2_4_scan_swap.odb` |
-| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
-| Cell count | about 48,000 (ceiling 144,000 in the size check) | 184,963 at CHROMA_LANES = 1 | open | `make synth`, `build/flow/reports/synth_units.rpt`; `runs/chroma_lanes.rst` |
-| Outline | 1.6 : 1, cells at 50% of the free area | 421.6 x 263.5 um from the synthesized area | computed, not yet placed | `make floorplan`, `build/flow/reports/floorplan.rpt` |
-| Clock 1.05 GHz at SS with OCV | WNS 0 (placement: within about 48 ps) | not measured | open | global placement has not finished |
-| Hold at FF, skew, clock slew | as the limits give | not measured | open | needs the clock tree |
 | Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30, 18 of 20 | open (all-module bar) | `signoff run --only mutants`; survivors in the horizontal output, chroma map, chroma lane, line-buffer address, SRAM wrapper clock and sequencer need sharper tests |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 17 of 20 | met | `signoff run --only mutants` |
+| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | `signoff run --early build/flow/3_4_place_detail.odb` |
+| Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | `make check-floorplan` on the detailed placement |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -1.9 ps (TNS -2.5 ps), ideal clocks | met at placement | place_8, `build/flow/reports/place_detail.rpt` |
+| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
+| Hold at FF, skew, clock slew | as the limits give | not measured | open | needs the clock tree |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
+| Cell count | about 48,000 (ceiling 144,000 in the size check) | 153,140 (buffers and ties aside; 168,015 in all) | open | `signoff run --only size` on synth_4; `runs/04_reset_policy.rst` |
+| Outline | 1.6 : 1, cells at 50% of the free area | 414.7 x 259.2 um from the synthesized area | computed; 45.5% of the free area used after repair | `build/flow/reports/floorplan.rpt` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
-| Vt mix | SLVT at most 35% of cells | 23.3% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
+| Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
 | DRC, LVS, antennas, GDS | clean | not run | open | needs routing |
 
-Every open item stands in `signoff/pending` with its reason. CI runs the
-model's self-checks, the unit benches, the sign-off bench with coverage and
-mutants, and the flow from
-synthesis through the floorplan, power grid and scan swap, with the early
-sign-off run on that database. Global placement and the floorplan check
-(`make place check-floorplan`) are not in CI, because global placement of this
-netlist ran for over an hour on eight threads without finishing.
+Every open item stands in `signoff/pending` with its reason. Mutant
+survivors and other gaps of the bench are listed in `tb/README.rst`.
+CI runs the model's self-checks, the unit benches, the sign-off bench with
+coverage and mutants, the flow from synthesis through detailed placement,
+the early sign-off on the placed database and the floorplan check.
 
 ## Documents
 
@@ -70,15 +72,17 @@ The test command is
 
     bash .ci/run
 
-which installs the Python packages the tests import and runs `make ci`: the
-model's self-checks, the unit benches, `signoff run signoff/dbf.toml --only
-lock,design,bench,coverage,mutants`, the flow through the scan swap, and `signoff run
-signoff/dbf.toml --early` on that database.
+which installs what the checks use and runs `make ci`: the model's
+self-checks, the unit benches, `signoff run signoff/dbf.toml --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement
+(`make place`), `signoff run signoff/dbf.toml --early` on that database and
+the floorplan check (`make check-floorplan`). It takes about 100 minutes.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
-`make synth`, `make floorplan` and `make place` run the flow stages (each
-stage is redone only when its inputs' content changes), and `make signoff`
-runs the whole sign-off, which takes hours and runs outside CI.
+`make synth`, `make floorplan`, `make place`, `make cts` and
+`make global-route` run the flow stages (each stage is redone only when its
+inputs' content changes; the thread count `FLOW_CORES`, default 8, counts
+as an input of synthesis), and `make signoff` runs the whole sign-off, which takes hours and runs outside CI.
 
 The project needs the machine's tools: `signoff` (the sign-off command, whose
 SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts with the ASAP7
