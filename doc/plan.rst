@@ -758,6 +758,28 @@ channel of 26.9 um. Whether the bank pin channels hold the bank registers, 272
 flip-flops for each bank, is checked at the first floorplan. The outline is
 fixed at RTL freeze from the measured area.
 
+The floorplan stage computes the outline from the synthesized netlist. For
+synth_4 (run place_8) the terms are the following.
+
+==========================  ======================================  ==========
+Term                        Derivation                              um2
+==========================  ======================================  ==========
+Cells, synthesized          168,015 cells                           23,199
+Scan swap                   34,850 flip-flops to SDFHx1             2,541
+Cells with repair           x 1.16                                  29,858
+Macros and halos            as above                                46,780
+Core                        (macros, halos, 2 x cells) on the grid  106,769
+==========================  ======================================  ==========
+
+At 1.6 to 1 the die is 414.7 x 259.2 um. The tiers need 298.5 um of the
+413.6 um core width, with pin channels of 4.3 to 7.5 um that hold the
+flip-flops wired to their macros' pins and one repeater per pin at 50%.
+The 115.1 um left over goes to the tier ends, 57.5 um in the west and
+60.8 um in the east, where the input and output registers stand. The
+central channel is 90.1 um tall. The outline therefore holds the macros and
+their pin channels, with cells at 49.8% of the free area before repair and
+45.5% after placement and repair.
+
 10.2 Macro placement
 --------------------
 
@@ -825,9 +847,10 @@ CHROMA_LANES    Cells       Flip-flops    Cell area
 
 ``CHROMA_LANES`` is therefore 1. Both counts are about four times the plan,
 and above the 144,000 cells that the size check allows. The luma lanes carry
-their 160-bit lines and decision lines in flip-flops through six stages, the
-pass windows and the output's luma delay are flip-flops, and every flip-flop
-has a reset gate.
+their 160-bit lines and decision lines in flip-flops through six stages, and
+the pass windows and the output's luma delay are flip-flops. Without the
+reset on data registers (section 8) synthesis gives 168,015 cells, 153,140
+of them counted by the size check, which leaves buffers and ties aside.
 
 With one lane the vertical pass keeps 1,024 cycles per CTU in both formats.
 The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges

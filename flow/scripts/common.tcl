@@ -31,8 +31,8 @@ proc read_corner_libraries {} {
   define_corners slow fast
   foreach corner {slow fast} code {SS FF} {
     foreach flavour $vt_flavours {
-      # The kit has two fast views of SIMPLE RVT. The older one, of the same
-      # release as every other view, is read.
+      # The kit has two fast files of SIMPLE RVT, which hold the same
+      # library. The first in name order is read.
       foreach group {AO INVBUF OA SIMPLE} {
         set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${code}_nldm_*.lib.gz]]
         read_liberty -corner $corner [lindex $files 0]

@@ -18,8 +18,9 @@ east edge, clock, reset, register port and scan on the north edge.
 The block is not signed off. The RTL and its bench are complete and every
 bench run passes against the reference model. The layout has reached
 detailed placement with scan chains stitched, and timing at the slow corner
-with ideal clocks is met there. The clock tree, routing and GDS do not
-exist yet. What is closed and what is open is listed below, with the runs
+with ideal clocks is met there. The first clock-tree run (cts_1) reached
+-35 ps of setup slack after repair but left 22,950 hold misses from skew
+between gated and ungated branches, and routing and GDS do not exist yet. What is closed and what is open is listed below, with the runs
 that gave the figures.
 
 ## Targets and results
@@ -41,7 +42,7 @@ listed in `runs/runs.csv`.
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -1.9 ps (TNS -2.5 ps), ideal clocks | met at placement | place_8, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
-| Hold at FF, skew, clock slew | as the limits give | not measured | open | needs the clock tree |
+| Hold at FF, skew, clock slew | as the limits give | hold -142.9 ps before repair, 22,950 endpoints | open | cts_1, `runs/06_first_clock_tree.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 153,140 (buffers and ties aside; 168,015 in all) | open | `signoff run --only size` on synth_4; `runs/04_reset_policy.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 414.7 x 259.2 um from the synthesized area | computed; 45.5% of the free area used after repair | `build/flow/reports/floorplan.rpt` |
@@ -65,6 +66,7 @@ the early sign-off on the placed database and the floorplan check.
   each.
 - `runs/`: the table of flow runs and a record of each run that decided
   something.
+- `tb/README.rst`: the benches, their start states and their known gaps.
 
 ## Building and testing
 
