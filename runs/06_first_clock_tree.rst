@@ -39,22 +39,50 @@ endpoints with hold violations, the worst -142.9 ps:
    [INFO RSZ-0046] Found 22950 endpoints with hold violations.
         0 |       0 |       0 |            0 |    +0.0% | -142.874 | -202905.047 | u_sequencer/wdata_q[12]$_DFF_P_/D
 
+Hold repair inserted 24,834 buffers (2.5% of area) and stopped short:
+
+::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 24834 hold buffers.
+
+The stage's report (``build/flow/reports/cts_clock.rpt``) gives the
+figures below, after the final detailed placement.
+
+==================================  ===============  ===============
+Figure                              slow (SS)        fast (FF)
+==================================  ===============  ===============
+register mean clock arrival         500.6 ps         303.4 ps
+worst setup slack                   -31.0 ps         102.5 ps
+worst hold slack                    -139.4 ps        -94.5 ps
+SRAM clock lead on the mean         -6.4 to 34.4 ps  -8.6 to 27.5 ps
+SRAM clock-pin slew                 33.1 to 154.3 ps not read
+==================================  ===============  ===============
+
+Total negative setup slack is -60.9 ps, and the cell area 30,646.7 um2.
+The SRAM pins reach at most 34 ps of the planned 50 ps lead, because no
+tree net within 40 um of a pin arrives early enough, and the line-buffer
+pins far from the channel see up to 154 ps of slew at the slow corner.
+
 3 Diagnosis and next step
 =========================
 
 So many hold misses point at skew between the gated branches and the
-register tree, not at single short paths. The latency balancing added only
+register tree, not at single short paths, and the worst misses are at
+registers of the register port, which the tree clocks far later than the
+mean that the port budgets count from. The latency balancing added only
 118 delay buffers. The next run measures the arrival at the registers of
-each branch before repair, and balances the gated branches against the
-register tree (the gates on the register tree, or the branch latency
-counted in the balancing) before any hold buffer is inserted.
+each branch before repair and balances the gated branches against the
+register tree before any hold buffer is inserted. The SRAM pins need a tap
+of their own near each pin channel, ahead of the register leaves, to reach
+the planned lead within the slew limit.
 
 4 Not checked
 =============
 
-The hold repair of cts_1 had not finished when these figures were taken,
-so the SRAM clock offsets, the hold-buffer count and hold at FF (review
-finding R10) and the SRAM clock slew (R11) are not yet measured. The kit's
+The typical corner was not loaded, so the SRAM clock slew of review finding
+R11 (60 ps at TT) is known only at SS. Clock skew was not measured apart
+from the SRAM pins. Routing was not started. The kit's
 two fast views of SIMPLE RVT both name their library
 ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``, and a few of their XNOR, XOR
 and half-adder arcs have no counterpart in the slow view (STA-1111).

@@ -11,4 +11,4 @@ synth_4,synthesis,,,,,,23199,168015,runs/04_reset_policy.rst
 place_6,resize (stopped after 20 min in repair_design),,,,,,,,runs/05_placement_timing.rst
 place_7,detailed placement,-114.6,-0.68,-8.2,,,27281.4,,runs/05_placement_timing.rst
 place_8,detailed placement with repair after legalization,-1.9,-0.0025,-8.2,,,27281.5,187666,runs/05_placement_timing.rst
-cts_1,clock tree (hold repair unfinished at this record),-35.0,-0.044,-142.9,,,,,runs/06_first_clock_tree.rst
+cts_1,clock tree with setup and hold repair,-31.0,-0.061,-139.4,,,30646.7,,runs/06_first_clock_tree.rst

@@ -19,8 +19,9 @@ The block is not signed off. The RTL and its bench are complete and every
 bench run passes against the reference model. The layout has reached
 detailed placement with scan chains stitched, and timing at the slow corner
 with ideal clocks is met there. The first clock-tree run (cts_1) reached
--35 ps of setup slack after repair but left 22,950 hold misses from skew
-between gated and ungated branches, and routing and GDS do not exist yet. What is closed and what is open is listed below, with the runs
+-31 ps of setup slack after repair but left hold misses of up to 139 ps
+from skew between gated and ungated branches, and routing and GDS do not
+exist yet. What is closed and what is open is listed below, with the runs
 that gave the figures.
 
 ## Targets and results
@@ -42,7 +43,7 @@ listed in `runs/runs.csv`.
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -1.9 ps (TNS -2.5 ps), ideal clocks | met at placement | place_8, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
-| Hold at FF, skew, clock slew | as the limits give | hold -142.9 ps before repair, 22,950 endpoints | open | cts_1, `runs/06_first_clock_tree.rst` |
+| Hold at FF, skew, clock slew | as the limits give | after 24,834 hold buffers: hold -94.5 ps at FF, -139.4 ps at SS; SRAM clock lead up to 34 of 50 ps, slew up to 154 ps at SS | open | cts_1, `runs/06_first_clock_tree.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 153,140 (buffers and ties aside; 168,015 in all) | open | `signoff run --only size` on synth_4; `runs/04_reset_policy.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 414.7 x 259.2 um from the synthesized area | computed; 45.5% of the free area used after repair | `build/flow/reports/floorplan.rpt` |
@@ -78,7 +79,8 @@ which installs what the checks use and runs `make ci`: the model's
 self-checks, the unit benches, `signoff run signoff/dbf.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (`make place`), `signoff run signoff/dbf.toml --early` on that database and
-the floorplan check (`make check-floorplan`). It takes about 100 minutes.
+the floorplan check (`make check-floorplan`). A clean clone with an empty
+HOME ran it in 79 minutes on 8 threads.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts` and
