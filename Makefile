@@ -40,6 +40,41 @@ early: $(EARLY_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 # What CI runs on every landing
 ci: model-test unit bench early check-floorplan
 
-# Whole sign-off, outside CI
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# Whole sign-off from the final layout, then the project's own checks,
+# outside CI. The own checks run whatever the command's verdict.
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ===========================================================================
+# Own checks on the final layout
+# ===========================================================================
+
+# What the sign-off command does not measure, after it has extracted the
+# layout. Each script prints its own PASS, FAIL or FIGURES line.
+SIGNOFF_OUT    ?= build/signoff/dbf
+TT_SEQ_LIBERTY  = $(foreach vt,$(FLOW_VT),$(FLOW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+OWN_RUN         = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 2
+
+.PHONY: own-checks
+own-checks: $(SEQ_LIBERTY) $(SEQ_LIBERTY_FAST) $(TT_SEQ_LIBERTY)
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	@set -o pipefail; failed=0; \
+	for script in check_layout report_bank_routes; do \
+	  FLOW_INPUT=$(FINAL_ODB) $(OWN_RUN) scripts/$$script.tcl 2>&1 | tee $(FLOW_LOGS)/$$script.log \
+	    || { echo "$$script: FAIL, see $(FLOW_LOGS)/$$script.log"; failed=1; }; \
+	done; \
+	for corner in SS TT FF; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  for mode in func shift; do \
+	    FLOW_INPUT=$(FINAL_ODB) FLOW_SPEF=$$spef FLOW_CORNER=$$corner FLOW_MODE=$$mode \
+	      $(OWN_RUN) scripts/check_clocks.tcl 2>&1 | tee $(FLOW_LOGS)/check_clocks_$${corner}_$$mode.log \
+	      || { echo "check_clocks $$corner $$mode: FAIL"; failed=1; }; \
+	  done; \
+	  FLOW_INPUT=$(FINAL_ODB) FLOW_SPEF=$$spef FLOW_CORNER=$$corner FLOW_MODE=func \
+	    $(OWN_RUN) scripts/check_bank_paths.tcl 2>&1 | tee $(FLOW_LOGS)/check_bank_paths_$$corner.log \
+	    || { echo "check_bank_paths $$corner: FAIL"; failed=1; }; \
+	done; \
+	exit $$failed

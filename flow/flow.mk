@@ -190,6 +190,59 @@ global-route: $(GROUTE_ODB)
 $(GROUTE_ODB): $(FLOW_STAMPS)/global_route
 	$(call run_stage,global_route,$(CTS_ODB))
 
+ROUTE_ODB     = $(FLOW_BUILD)/5_2_route.odb
+ECO_ODB       = $(FLOW_BUILD)/5_3_eco.odb
+FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
+FINAL_DEF     = $(FLOW_BUILD)/6_final.def
+FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
+FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
+ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl
+
+$(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/route.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,final,$(ECO_ODB) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
+
+.PHONY: route eco final gds
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route
+	$(call run_stage,route,$(GROUTE_ODB))
+
+$(ECO_ODB): $(FLOW_STAMPS)/eco
+	$(call run_stage,eco,$(ROUTE_ODB))
+
+$(FINAL_ODB): $(FLOW_STAMPS)/final
+	FLOW_DEF=$(FINAL_DEF) FLOW_NETLIST=$(FINAL_NETLIST) $(call run_stage,final,$(ECO_ODB))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
+
+# ===========================================================================
+# Stream
+# ===========================================================================
+
+# The layer file's LEF paths count from the DEF's folder, so it is written
+# beside the DEF. A stream made elsewhere loses its vias with a warning.
+STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+STREAM_GDS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY = $(shell sed -n 's/^set stream_allow_empty *{\(.*\)}/\1/p' flow/route_settings.tcl)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) \
+	  --lef-files $(STREAM_LEFS)
+	set -o pipefail; GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(DBF_TOP) \
+	  -rd in_def=$(FINAL_DEF) -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$(FLOW_BUILD)/6_final.part.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/stream.log
+	mv $(FLOW_BUILD)/6_final.part.gds $@
+
 # ===========================================================================
 # Checks
 # ===========================================================================

@@ -128,11 +128,27 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # SRAM clock pins run ahead of the registers, which covers the macros'
-# 55 ps of derated input hold without delay cells. A pin joins a tree net
-# driven within the reach, and the wire to it is counted at the given delay.
+# 55 ps of derated input hold without delay cells. Each pin has a buffer of
+# its own, fed from a tree net within the reach, and the wire to it is
+# counted at the given delay.
 set sram_clock_lead      50
-set sram_clock_reach     40
+set sram_clock_reach     80
 set sram_clock_ps_per_um 0.4
+set sram_clock_buffer    BUFx4f_ASAP7_75t_L
+set sram_buffer_delay    18
+
+# Registers on port paths further than the tolerance from the mean arrival
+# move to a tree net of their own gate within the reach, a few to a net
+set port_register_tolerance 15
+set port_register_reach     40
+set port_register_tap_loads 4
+
+# Scan enable tree, from the loads up: tile size in um, buffer, name
+set scan_enable_levels {
+  12  BUFx4f_ASAP7_75t_L  scan_enable_leaf
+  60  BUFx8_ASAP7_75t_L   scan_enable_branch
+  180 BUFx12f_ASAP7_75t_L scan_enable_trunk
+}
 
 # Hold repair aims this far past zero at the fast corner
 set hold_margin          10
@@ -142,5 +158,12 @@ set hold_margin          10
 # ===========================================================================
 
 # Global-route capacity kept back per layer. M2 holds the cells' pins and
-# M7 loses every third track to the top level.
-set route_adjustments {M2 0.50 M3 0.35 M4 0.30 M5 0.25 M6 0.25 M7 0.40}
+# M7 loses every third track to the top level. The horizontal layers keep
+# less back, since the buses between the passes and the crossbar run east
+# and west through the central channel and overflowed there at the
+# stricter values.
+set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
+
+# Rounds of rerouting against overflow. Each round takes several minutes,
+# and the overflow left is reported.
+set route_congestion_iterations 5

@@ -15,7 +15,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestion.rpt
 
 estimate_parasitics -global_routing
