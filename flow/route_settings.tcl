@@ -9,7 +9,9 @@
 # Detailed routing
 # ===========================================================================
 
-set route_iterations     64
+# The router stops after this many rounds, and the violations left are
+# reported and repaired in the change stage
+set route_iterations     10
 set antenna_rounds       3
 
 # ===========================================================================
