@@ -8,7 +8,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/dbf.toml
 JOBS         ?= 8
 
-.PHONY: all test model-test unit bench early ci signoff cases clean-signoff
+.PHONY: all test model-test unit bench four-state scan-flush early ci signoff cases clean-signoff
 
 all: test
 
@@ -24,6 +24,16 @@ cases:
 unit:
 	@set -e; for script in tb/unit/run_*.sh; do echo "== $$script"; bash $$script; done
 
+# Four-state simulation of the RTL: no control output unknown after reset
+four-state:
+	bash tb/four_state/run.sh
+
+# Scan shift through every chain of a layout database
+SCAN_ODB ?= $(FLOW_BUILD)/6_final.odb
+
+scan-flush:
+	bash tb/scan/run.sh $(SCAN_ODB)
+
 # Sign-off bench on the RTL, with coverage and mutants
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench
@@ -38,7 +48,7 @@ early: $(EARLY_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_ODB) --out build/signoff/early
 
 # What CI runs on every landing
-ci: model-test unit bench early check-floorplan
+ci: model-test unit four-state bench early check-floorplan
 
 # Whole sign-off from the final layout, then the project's own checks,
 # outside CI. The own checks run whatever the command's verdict.
@@ -62,6 +72,8 @@ OWN_RUN         = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 2
 own-checks: $(SEQ_LIBERTY) $(SEQ_LIBERTY_FAST) $(TT_SEQ_LIBERTY)
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	@set -o pipefail; failed=0; \
+	$(MAKE) --no-print-directory four-state || failed=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || failed=1; \
 	for script in check_layout report_bank_routes; do \
 	  FLOW_INPUT=$(FINAL_ODB) $(OWN_RUN) scripts/$$script.tcl 2>&1 | tee $(FLOW_LOGS)/$$script.log \
 	    || { echo "$$script: FAIL, see $(FLOW_LOGS)/$$script.log"; failed=1; }; \

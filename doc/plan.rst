@@ -266,12 +266,19 @@ shift register, takes its request through an AND-OR mux into the bank request
 register (edge 1), passes it to the SRAM (edge 2) and registers the read data
 in the bank return register (edge 3). Each port selects bank
 ``(r + m + 5) mod 8``, the bank that it reached three cycles earlier, into its
-lane data register (edge 4). A bank holds 272 flip-flops (select, request,
-stamps and return) and a port 136 (select, three reads pending and the lane
-register), 3,283 in all with the counter and the latency record. The data
-registers are gated to writes and reads, and a port's data gate is opened by
-its own record of reads pending rather than across the crossbar. A word holds
-a 120-bit beat, and bits 127 to 120 of each macro word are written as zero.
+lane data register (edge 4).
+
+Each port keeps to the role that section 2.6 gives it. Ports 0, 3, 4 and 7
+write, and ports 0, 1, 2, 4, 5 and 6 read (``PORT_WRITERS`` and
+``PORT_READERS`` in ``dbf_pkg``). A bank's write data and write flag are
+therefore taken through a 4:1 mux of the writing ports, and the two ports that
+only write (3 and 7) have no return mux and no lane data register. A bank
+holds 272 flip-flops (select, request, stamps and return) and a reading port
+136 (select, three reads pending and the lane register), 3,011 in all with
+the counter and the latency record. The data registers are gated to writes
+and reads, and a port's data gate is opened by its own record of reads
+pending rather than across the crossbar. A word holds a 120-bit beat, and
+bits 127 to 120 of each macro word are written as zero.
 
 Every returning read computes its latency as the cycle counter less its stamp,
 modulo 16. The latencies of the eight ports are kept as thermometer codes, so
@@ -279,8 +286,9 @@ that their maximum is an OR, and accumulated in 15 flip-flops, from which
 BANK_LATENCY reads the highest. A clear loads the latencies returning in that
 cycle, so a new maximum in the clearing cycle is kept. The RTL asserts in
 every cycle that the bank selects follow the rotation and form a permutation
-of the ports, that every port's return select follows the rotation, and that
-every read returns in the cycle that its issue gives with a latency of 4.
+of the ports, that every port's return select follows the rotation, that
+every read returns in the cycle that its issue gives with a latency of 4, and
+that no port requests a write or a read outside its role.
 
 4.3 Strength unit and chroma grid mapper
 ----------------------------------------
@@ -372,7 +380,10 @@ delta. Stage 3 makes the decision comparisons and the multiples of the
 differences, stage 4 chooses the filter and forms its changes and clipping
 bounds, and stage 5 clips, selects and registers the output. A side that is
 not large takes length 3 in the long filter, and palette sides are kept. The
-lane's registers load in every cycle and are not gated.
+lane's registers load in every cycle and are not gated. ``p7`` and ``q7``
+never change, and the horizontal pass never writes rows 0 and 15 back, so its
+lane is built with ``KEEP_OUTER`` clear. It returns those two samples as zero
+and carries them no further than stage 0.
 
 ``dbf_chroma_lane`` has three stages (``LATENCY`` = 3): input registers, then
 the decision terms with the strong and weak sums and the threshold
@@ -756,7 +767,8 @@ each direction for the core margin. A tier of macros is 5 x 33.25 + 6 x 16.72
 about 7.5 um each with its halos. The two tiers of 84 um leave a central
 channel of 26.9 um. Whether the bank pin channels hold the bank registers, 272
 flip-flops for each bank, is checked at the first floorplan. The outline is
-fixed at RTL freeze from the measured area.
+fixed at RTL freeze from the measured area, as given at the end of this
+section.
 
 The floorplan stage computes the outline from the synthesized netlist. For
 synth_4 (run place_8) the terms are the following.
@@ -779,6 +791,30 @@ The 115.1 um left over goes to the tier ends, 57.5 um in the west and
 central channel is 90.1 um tall. The outline therefore holds the macros and
 their pin channels, with cells at 49.8% of the free area before repair and
 45.5% after placement and repair.
+
+The RTL is frozen at synth_5. From then on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
+The outline is fixed from the floorplan run of synth_5
+(place_9) in the following table. The flow's setting ``frozen_outline``
+holds the die size from then on, so that a later netlist keeps the outline.
+
+==========================  ======================================  ==========
+Term                        Derivation                              um2
+==========================  ======================================  ==========
+Cells, synthesized          162,034 cells                           22,464
+Scan swap                   34,478 flip-flops to SDFHx1             2,513
+Cells with repair           x 1.16                                  28,973
+Macros                      10 x 33.25 x 84 + 12 x 16.72 x 84       44,784
+Pin-edge halos              22 x 1.08 x 84.0                        1,996
+Core                        (macros, halos, 2 x cells) on the grid  104,991
+==========================  ======================================  ==========
+
+At 1.6 to 1 the die is 411.264 x 257.040 um and the core 410.184 x 255.960
+um. Cells with the repair allowance fill 49.8% of the 58,211 um2 that the
+macros and halos leave free (the difference from 50% is the rounding of the
+outline to the placement grid). The tiers need 298.5 um of the core width,
+which leaves 111.7 um at the tier ends, and the central channel is 87.9 um
+tall. After placement and repair place_9 used 45.9% of the free area.
 
 10.2 Macro placement
 --------------------
@@ -849,8 +885,11 @@ CHROMA_LANES    Cells       Flip-flops    Cell area
 and above the 144,000 cells that the size check allows. The luma lanes carry
 their 160-bit lines and decision lines in flip-flops through six stages, and
 the pass windows and the output's luma delay are flip-flops. Without the
-reset on data registers (section 8) synthesis gives 168,015 cells, 153,140
-of them counted by the size check, which leaves buffers and ties aside.
+reset on data registers (section 8) synthesis gave 168,015 cells, 153,140
+of them counted by the size check, which leaves buffers and ties aside. With
+the crossbar ports kept to their roles (section 4.2) and the outer samples
+dropped from the horizontal luma lane (section 4.5) it gives 162,034 cells,
+147,630 of them counted, which is still above the limit.
 
 With one lane the vertical pass keeps 1,024 cycles per CTU in both formats.
 The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges

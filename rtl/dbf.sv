@@ -469,7 +469,10 @@ module dbf
     req_data[120*PORT_OUTREAD +: 120]        = output_req_data[239:120];
   end
 
-  dbf_xbar u_xbar (
+  dbf_xbar #(
+    .WRITERS (PORT_WRITERS),
+    .READERS (PORT_READERS)
+  ) u_xbar (
     .clk           (clk),
     .rst_n         (reset_xbar_n),
     .scan_en       (scan_en),

@@ -52,8 +52,10 @@ module dbf_horizontal_input #(
   // Storage
   // ==========================================================================
 
-  logic [1:0][15:0][119:0] rows;
-  logic [239:0]            lb_rows;
+  // Row arrays are unpacked, because Icarus takes a variable index only in
+  // unpacked dimensions and in the last packed one
+  logic [119:0] rows [2][16];
+  logic [239:0] lb_rows;
 
   // Line-buffer rows 60 and 61 as beats without chroma
   always_comb begin
@@ -137,8 +139,8 @@ module dbf_horizontal_input #(
   logic [1:0]            luma_window;
   logic [1:0]            chroma_window;
   logic [3:0]            luma_pick;
-  logic [LANES-1:0][7:0] chroma_pick;
-  logic [LANES-1:0][3:0] chroma_last_pick;
+  logic [7:0]            chroma_pick      [LANES];
+  logic [3:0]            chroma_last_pick [LANES];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -175,26 +177,32 @@ module dbf_horizontal_input #(
 
   // Chroma lines take rows 4 to 11; the last line of a 4:2:2 segment is pixel 2
   always_comb begin
-    chroma_line  = '0;
-    chroma_first = '0;
-    chroma_last  = '0;
+    logic [79:0] line;
+    logic [79:0] first;
+    logic [79:0] last;
     for (int n = 0; n < LANES; n++) begin
+      line  = '0;
+      first = '0;
+      last  = '0;
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < 8; i++) begin
           for (int c = 0; c < 8; c++) begin
-            chroma_line[n][10*i +: 10] = chroma_line[n][10*i +: 10] |
+            line[10*i +: 10] = line[10*i +: 10] |
               ({10{chroma_window[p] & chroma_pick[n][c]}} & rows[p][4 + i][30*(c % 4) + 10 + 10*(c / 4) +: 10]);
           end
           for (int c = 0; c < 2; c++) begin
-            chroma_first[n][10*i +: 10] = chroma_first[n][10*i +: 10] |
+            first[10*i +: 10] = first[10*i +: 10] |
               ({10{chroma_window[p] & (chroma_plane[n] == 1'(c))}} & rows[p][4 + i][10 + 10*c +: 10]);
           end
           for (int c = 0; c < 4; c++) begin
-            chroma_last[n][10*i +: 10] = chroma_last[n][10*i +: 10] |
+            last[10*i +: 10] = last[10*i +: 10] |
               ({10{chroma_window[p] & chroma_last_pick[n][c]}} & rows[p][4 + i][(c % 2 == 0 ? 70 : 100) + 10*(c / 2) +: 10]);
           end
         end
       end
+      chroma_line[n]  = line;
+      chroma_first[n] = first;
+      chroma_last[n]  = last;
     end
   end
 
@@ -205,18 +213,22 @@ module dbf_horizontal_input #(
   // Row 4h + w[1:0] for h = 0 and 3, then the one of each port
   always_comb begin
     logic [1:0][3:0][19:0] outer;
+    logic [3:0][19:0]      side;
+    logic [3:0]            pick;
     outer = '0;
     for (int h = 0; h < 2; h++) begin
+      side = '0;
       for (int p = 0; p < 2; p++) begin
+        pick = pass_pick[p];
         for (int l = 0; l < 4; l++) begin
           if (12*h + l >= 1 && 12*h + l <= 14) begin
             for (int k = 0; k < 4; k++) begin
-              outer[h][k] = outer[h][k] |
-                ({20{pass_pick[p][l]}} & rows[p][12*h + l][30*k + 10 +: 20]);
+              side[k] = side[k] | ({20{pick[l]}} & rows[p][12*h + l][30*k + 10 +: 20]);
             end
           end
         end
       end
+      outer[h] = side;
     end
     for (int j = 0; j < 2; j++) begin
       pass_chroma[j] = pass_outer[j] ? outer[1] : outer[0];

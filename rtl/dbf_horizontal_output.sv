@@ -47,10 +47,12 @@ module dbf_horizontal_output #(
   // Storage: luma rows 1 to 14, chroma rows 4 to 11
   // ==========================================================================
 
-  logic [1:0][3:0][13:0][9:0]      luma;
-  logic [1:0][1:0][3:0][7:0][9:0]  chroma;
-  logic [1:0]                      luma_done;
-  logic [1:0]                      chroma_done;
+  // Sample arrays are unpacked, because Icarus takes a variable index only
+  // in unpacked dimensions and in the last packed one
+  logic [13:0][9:0] luma   [2][4];
+  logic [7:0][9:0]  chroma [2][2][4];
+  logic [1:0]       luma_done;
+  logic [1:0]       chroma_done;
 
   for (genvar p = 0; p < 2; p++) begin : gen_parity
 
@@ -147,22 +149,26 @@ module dbf_horizontal_output #(
   // Candidates w = 4h + w[1:0] for h = 0 to 3, then one per port; rows
   // outside 4 to 11 keep their unfiltered chroma, and 4:2:2 pixels 1 and 3
   // carry no chroma
-  logic [3:0][3:0][9:0]   luma_candidate;
-  logic [2:1][3:0][19:0]  chroma_candidate;
+  logic [9:0]   luma_candidate   [4][4];
+  logic [19:0]  chroma_candidate [2:1][4];
 
   always_comb begin
-    luma_candidate   = '0;
-    chroma_candidate = '0;
+    logic [3:0] pick;
     for (int h = 0; h < 4; h++) begin
       for (int k = 0; k < 4; k++) begin
+        luma_candidate[h][k] = '0;
+        if (h >= 1 && h <= 2) begin
+          chroma_candidate[h][k] = '0;
+        end
         for (int p = 0; p < 2; p++) begin
+          pick = write_pick[p];
           for (int l = 0; l < 4; l++) begin
             if (4*h + l >= 1 && 4*h + l <= 14) begin
-              luma_candidate[h][k] = luma_candidate[h][k] | ({10{write_pick[p][l]}} & luma[p][k][4*h + l - 1]);
+              luma_candidate[h][k] = luma_candidate[h][k] | ({10{pick[l]}} & luma[p][k][4*h + l - 1]);
             end
             if (h >= 1 && h <= 2 && (!subsampled || k % 2 == 0)) begin
-              chroma_candidate[h][k][9:0]   = chroma_candidate[h][k][9:0]   | ({10{write_pick[p][l]}} & chroma[p][0][k][4*h + l - 4]);
-              chroma_candidate[h][k][19:10] = chroma_candidate[h][k][19:10] | ({10{write_pick[p][l]}} & chroma[p][1][k][4*h + l - 4]);
+              chroma_candidate[h][k][9:0]   = chroma_candidate[h][k][9:0]   | ({10{pick[l]}} & chroma[p][0][k][4*h + l - 4]);
+              chroma_candidate[h][k][19:10] = chroma_candidate[h][k][19:10] | ({10{pick[l]}} & chroma[p][1][k][4*h + l - 4]);
             end
           end
         end
@@ -171,18 +177,22 @@ module dbf_horizontal_output #(
   end
 
   always_comb begin
-    write_beat = '0;
+    logic [119:0] beat;
+    logic [79:0]  passed;
     for (int j = 0; j < 2; j++) begin
+      beat   = '0;
+      passed = pass_chroma[j];
       for (int k = 0; k < 4; k++) begin
         for (int h = 0; h < 4; h++) begin
-          write_beat[j][30*k +: 10] = write_beat[j][30*k +: 10] | ({10{write_high[j] == 2'(h)}} & luma_candidate[h][k]);
+          beat[30*k +: 10] = beat[30*k +: 10] | ({10{write_high[j] == 2'(h)}} & luma_candidate[h][k]);
         end
         for (int h = 1; h < 3; h++) begin
-          write_beat[j][30*k + 10 +: 20] = write_beat[j][30*k + 10 +: 20] | ({20{write_high[j] == 2'(h)}} & chroma_candidate[h][k]);
+          beat[30*k + 10 +: 20] = beat[30*k + 10 +: 20] | ({20{write_high[j] == 2'(h)}} & chroma_candidate[h][k]);
         end
-        write_beat[j][30*k + 10 +: 20] = write_beat[j][30*k + 10 +: 20] |
-                                         ({20{write_high[j] == 2'd0 || write_high[j] == 2'd3}} & pass_chroma[j][20*k +: 20]);
+        beat[30*k + 10 +: 20] = beat[30*k + 10 +: 20] |
+                                ({20{write_high[j] == 2'd0 || write_high[j] == 2'd3}} & passed[20*k +: 20]);
       end
+      write_beat[j] = beat;
     end
   end
 

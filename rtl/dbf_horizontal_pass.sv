@@ -26,8 +26,8 @@ module dbf_horizontal_pass
   output logic [3:0]   req_write,
   output logic [31:0]  req_address,
   output logic [479:0] req_data,
-  input  logic [3:0]   rsp_valid,
   // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]   rsp_valid,
   input  logic [479:0] rsp_data,
   // verilator lint_on UNUSEDSIGNAL
 
@@ -484,10 +484,14 @@ module dbf_horizontal_pass
 
   // Rows written by a window of the same column group must be in the bank
   always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    flight_t entry;
+    // verilator lint_on UNUSEDSIGNAL
     hazard = (choosing && (choose_slot == pending.slot) && (choose_group == pending.group)) ||
              (writing && (write_slot == pending.slot) && (write_group == pending.group));
     for (int e = 0; e < FLIGHT; e++) begin
-      if (flight_valid[e] && flight[e].slot == pending.slot && flight[e].group == pending.group) begin
+      entry = flight[e];
+      if (flight_valid[e] && entry.slot == pending.slot && entry.group == pending.group) begin
         hazard = 1'b1;
       end
     end
@@ -555,13 +559,14 @@ module dbf_horizontal_pass
   end
 
   // The hazard check reads every entry, so all but the line-buffer group
-  // keep their reset
-  always_ff @(posedge clk) begin
-    if (flight_push) begin
-      flight[flight_write] <= flight_entry;
-    end
-    if (!rst_n) begin
-      for (int e = 0; e < FLIGHT; e++) begin
+  // keep their reset. Each entry has a process of its own, because Icarus
+  // takes no field of an array element at a variable index.
+  for (genvar e = 0; e < FLIGHT; e++) begin : gen_flight
+    always_ff @(posedge clk) begin
+      if (flight_push && flight_write == 3'(e)) begin
+        flight[e] <= flight_entry;
+      end
+      if (!rst_n) begin
         flight[e].parity       <= 1'b0;
         flight[e].slot         <= 1'b0;
         flight[e].group        <= '0;
@@ -670,11 +675,12 @@ module dbf_horizontal_pass
   // Port registers and tags of reads in flight (valid, parity, row)
   logic [1:0][4:0][5:0] read_tag;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_tag <= '0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
+  // One process per port, so that the port index is a constant for Icarus
+  for (genvar j = 0; j < 2; j++) begin : gen_read_tag
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_tag[j] <= '0;
+      end else begin
         read_tag[j][0] <= {read_request[j], read_parity, read_request_row[j]};
         for (int s = 1; s < 5; s++) begin
           read_tag[j][s] <= read_tag[j][s - 1];
@@ -937,10 +943,13 @@ module dbf_horizontal_pass
   logic [LUMA_TAG-1:0]                luma_out_tag;
   logic [LANES-1:0]                   chroma_out_valid;
   logic [LANES-1:0][79:0]             chroma_out_line;
-  logic [LANES-1:0][CHROMA_TAG-1:0]   chroma_out_tag;
+  // Unpacked, because Icarus takes a variable index only in unpacked
+  // dimensions and in the last packed one
+  logic [CHROMA_TAG-1:0]              chroma_out_tag [LANES];
 
   dbf_luma_lane #(
-    .TAG_WIDTH (LUMA_TAG)
+    .TAG_WIDTH  (LUMA_TAG),
+    .KEEP_OUTER (1'b0)
   ) u_luma_lane (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -1196,20 +1205,22 @@ module dbf_horizontal_pass
   logic [1:0][7:0] choice_address;
 
   always_comb begin
-    logic [2:0] bank;
-    logic [2:0] k;
-    logic       low;
-    logic       high;
-    logic       take_low;
-    logic       take_high;
+    logic [15:0] rows;
+    logic [2:0]  bank;
+    logic [2:0]  k;
+    logic        low;
+    logic        high;
+    logic        take_low;
+    logic        take_high;
     // verilator lint_off UNUSEDSIGNAL
-    logic [7:0] y;
+    logic [7:0]  y;
     // verilator lint_on UNUSEDSIGNAL
+    rows = source.write_rows;
     for (int j = 0; j < 2; j++) begin
       bank      = next_rotation + (j == 0 ? 3'd4 : 3'd0);
       k         = {bank[2] ^ source.unit_row[0] ^ source.group[0], bank[1:0]};
-      low       = source.write_rows[{1'b0, k}];
-      high      = source.write_rows[4'(k) + 4'd8];
+      low       = rows[{1'b0, k}];
+      high      = rows[4'(k) + 4'd8];
       take_low  = !source_step[2] && low;
       take_high = source_step[2] ? (low && high) : (!low && high);
       choice_request[j] = source_active && (take_low || take_high);
@@ -1240,12 +1251,6 @@ module dbf_horizontal_pass
     write_step            <= source_step;
     write_parity          <= source.parity;
     write_window          <= {source.parity, !source.parity};
-    for (int p = 0; p < 2; p++) begin
-      for (int l = 0; l < 4; l++) begin
-        write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
-        pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
-      end
-    end
     write_slot            <= source.slot;
     write_group           <= source.group;
     write_lb              <= source.lb_write;
@@ -1267,6 +1272,15 @@ module dbf_horizontal_pass
       write_row_last    <= 1'b0;
       write_window_last <= 1'b0;
       write_last        <= 1'b0;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : gen_write_pick
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 4; l++) begin
+        write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+        pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+      end
     end
   end
 
@@ -1456,12 +1470,17 @@ module dbf_horizontal_pass
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int j = 0; j < 2; j++) begin
+  for (genvar j = 0; j < 2; j++) begin : gen_read_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
         assert (read_tag[j][4][5] == rsp_valid[2*j])
           else $error("read port %0d return does not match its request", 2 + 4*j);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (next_rotation == rotation + 3'd1)
         else $error("local rotation lost step with the crossbar");
       assert (!(decode_load && decode_stray))

@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module dbf_luma_lane #(
-  parameter int TAG_WIDTH = 16
+  parameter int TAG_WIDTH = 16,
+  parameter bit KEEP_OUTER = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -928,6 +929,13 @@ module dbf_luma_lane #(
     for (int k = 0; k < 8; k++) begin
       line_next[7 - k] = new_p[k];
       line_next[8 + k] = new_q[k];
+    end
+
+    // p7 and q7 never change. A pass that does not read them back clears
+    // KEEP_OUTER, and they are not carried past stage 1.
+    if (!KEEP_OUTER) begin
+      line_next[0]  = '0;
+      line_next[15] = '0;
     end
   end
 

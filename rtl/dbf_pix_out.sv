@@ -267,8 +267,10 @@ module dbf_pix_out
   // Reads of port 5 in rotation order, oldest buffer first
   // ==========================================================================
 
-  // Buffer f was allocated before buffer e
-  logic [BUFFERS-1:0][BUFFERS-1:0] older;
+  // Buffer f was allocated before buffer e. The array is unpacked, because
+  // Icarus takes a variable index only in unpacked dimensions and in the
+  // last packed one.
+  logic [BUFFERS-1:0] older [BUFFERS];
 
   always_comb begin
     for (int e = 0; e < BUFFERS; e++) begin
@@ -297,13 +299,19 @@ module dbf_pix_out
   // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    buffer_t    entry;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [3:0] pending;
     logic [2:0] bank;
     logic [2:0] row;
     bank = next_rotation + 3'd6;
     for (int e = 0; e < BUFFERS; e++) begin
-      row              = bank + 3'd6 + {~(buffer[e].band[0] ^ buffer[e].group[0]), 2'b00};
+      entry            = buffer[e];
+      pending          = buffer_pending[e];
+      row              = bank + 3'd6 + {~(entry.band[0] ^ entry.group[0]), 2'b00};
       candidate_row[e] = row[1:0];
-      candidate[e]     = buffer_valid[e] && !row[2] && buffer_pending[e][row[1:0]];
+      candidate[e]     = buffer_valid[e] && !row[2] && pending[row[1:0]];
     end
     for (int e = 0; e < BUFFERS; e++) begin
       chosen[e] = candidate[e] && ((candidate & older[e]) == '0);
@@ -352,13 +360,17 @@ module dbf_pix_out
   logic [10:0]             lb_selected_group;
 
   always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    buffer_t            entry;
+    // verilator lint_on UNUSEDSIGNAL
     logic [BUFFERS-1:0] waiting;
     waiting           = buffer_valid & buffer_lb_pending;
     lb_buffer         = '0;
     lb_selected_group = '0;
     for (int e = 0; e < BUFFERS; e++) begin
+      entry             = buffer[e];
       lb_chosen[e]      = waiting[e] && ((waiting & older[e]) == '0) && (next_rotation[1:0] == 2'd0);
-      lb_selected_group = lb_selected_group | ({11{lb_chosen[e]}} & buffer[e].lb_group);
+      lb_selected_group = lb_selected_group | ({11{lb_chosen[e]}} & entry.lb_group);
       if (lb_chosen[e]) begin
         lb_buffer = INDEX'(e);
       end
@@ -414,42 +426,41 @@ module dbf_pix_out
   assign lb_valid         = lb_read_return;
   assign lb_return_buffer = lb_tag[5][INDEX-1:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer            <= '0;
-      buffer_valid      <= '0;
-      buffer_pending    <= '0;
-      buffer_lb_pending <= '0;
-      buffer_present    <= '0;
-      buffer_beat       <= '0;
-    end else begin
-      for (int e = 0; e < BUFFERS; e++) begin
-        if (allocate && allocate_pointer == INDEX'(e)) begin
-          buffer[e]            <= fresh;
-          buffer_valid[e]      <= 1'b1;
-          buffer_pending[e]    <= fresh.lb ? 4'b1100 : fresh.exists;
-          buffer_lb_pending[e] <= fresh.lb;
-          buffer_present[e]    <= '0;
-          buffer_beat[e]       <= fresh.first_beat;
-        end else begin
-          if (push && emit_pointer == INDEX'(e)) begin
-            buffer_beat[e] <= buffer_beat[e] + 2'd1;
-          end
-          if (emit_done && emit_pointer == INDEX'(e)) begin
-            buffer_valid[e] <= 1'b0;
-          end
-          if (chosen[e]) begin
-            buffer_pending[e][candidate_row[e]] <= 1'b0;
-          end
-          if (lb_chosen[e]) begin
-            buffer_lb_pending[e] <= 1'b0;
-          end
-          if (return_valid && return_buffer == INDEX'(e)) begin
-            buffer_present[e][return_row] <= 1'b1;
-          end
-          if (lb_valid && lb_return_buffer == INDEX'(e)) begin
-            buffer_present[e][1:0] <= 2'b11;
-          end
+  // One process per buffer, so that every index below is a constant for Icarus
+  for (genvar e = 0; e < BUFFERS; e++) begin : gen_state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer[e]            <= '0;
+        buffer_valid[e]      <= 1'b0;
+        buffer_pending[e]    <= '0;
+        buffer_lb_pending[e] <= 1'b0;
+        buffer_present[e]    <= '0;
+        buffer_beat[e]       <= '0;
+      end else if (allocate && allocate_pointer == INDEX'(e)) begin
+        buffer[e]            <= fresh;
+        buffer_valid[e]      <= 1'b1;
+        buffer_pending[e]    <= fresh.lb ? 4'b1100 : fresh.exists;
+        buffer_lb_pending[e] <= fresh.lb;
+        buffer_present[e]    <= '0;
+        buffer_beat[e]       <= fresh.first_beat;
+      end else begin
+        if (push && emit_pointer == INDEX'(e)) begin
+          buffer_beat[e] <= buffer_beat[e] + 2'd1;
+        end
+        if (emit_done && emit_pointer == INDEX'(e)) begin
+          buffer_valid[e] <= 1'b0;
+        end
+        if (chosen[e]) begin
+          buffer_pending[e][candidate_row[e]] <= 1'b0;
+        end
+        if (lb_chosen[e]) begin
+          buffer_lb_pending[e] <= 1'b0;
+        end
+        if (return_valid && return_buffer == INDEX'(e)) begin
+          buffer_present[e][return_row] <= 1'b1;
+        end
+        if (lb_valid && lb_return_buffer == INDEX'(e)) begin
+          buffer_present[e][1:0] <= 2'b11;
         end
       end
     end
@@ -525,6 +536,7 @@ module dbf_pix_out
 
   logic [BUFFERS-1:0]           emit_pick;
   logic [3:0]                   emit_present;
+  logic [3:0]                   emit_exists;
   logic                         emit_valid;
   logic [1:0][39:0]             emit_lb_luma;
 
@@ -561,27 +573,31 @@ module dbf_pix_out
   end
 
   // The chroma row must have arrived; the luma rows came before it
-  assign emit_ready = emit_valid & (emit_present[emit_beat] | !emit.exists[emit_beat]);
+  assign emit_exists = emit.exists;
+  assign emit_ready  = emit_valid & (emit_present[emit_beat] | !emit_exists[emit_beat]);
   assign push       = emit_ready & push_ready;
   assign emit_done  = push & (emit_beat == 2'd3);
   assign push_last  = emit_done & emit.picture_last;
 
   // Beat i: chroma of R[i], luma of R[i-2] or of the row two above R0
   always_comb begin
-    logic [39:0] luma;
-    logic [79:0] chroma;
+    logic [119:0] row;
+    logic [39:0]  luma;
+    logic [79:0]  chroma;
     luma   = '0;
     chroma = '0;
     for (int i = 0; i < 4; i++) begin
+      row = emit_row[i];
       for (int k = 0; k < 4; k++) begin
         if (!emit.subsampled || k % 2 == 0) begin
-          chroma[20*k +: 20] = chroma[20*k +: 20] | ({20{emit_beat == 2'(i) && emit.exists[i]}} & emit_row[i][30*k + 10 +: 20]);
+          chroma[20*k +: 20] = chroma[20*k +: 20] | ({20{emit_beat == 2'(i) && emit_exists[i]}} & row[30*k + 10 +: 20]);
         end
       end
     end
     for (int i = 0; i < 2; i++) begin
+      row = emit_row[i];
       for (int k = 0; k < 4; k++) begin
-        luma[10*k +: 10] = luma[10*k +: 10] | ({10{emit_beat == 2'(i + 2) && emit.exists[i]}} & emit_row[i][30*k +: 10]);
+        luma[10*k +: 10] = luma[10*k +: 10] | ({10{emit_beat == 2'(i + 2) && emit_exists[i]}} & row[30*k +: 10]);
       end
       luma = luma | ({40{emit_beat == 2'(i) && emit.lb}} & emit_lb_luma[i]);
       luma = luma | ({40{emit_beat == 2'(i) && !emit.lb}} & emit_delayed[i]);

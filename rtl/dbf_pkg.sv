@@ -25,6 +25,10 @@ package dbf_pkg;
   localparam int PORT_HREAD_B  = 6;
   localparam int PORT_HWRITE_B = 7;
 
+  // Ports that write and ports that read, bit m for port m
+  localparam logic [PORTS-1:0] PORT_WRITERS = 8'b1001_1001;
+  localparam logic [PORTS-1:0] PORT_READERS = 8'b0111_0111;
+
   // Header beat fields
   localparam int HDR_CTU_X      = 0;    // 7 bits
   localparam int HDR_CTU_Y      = 7;    // 7 bits

@@ -797,7 +797,13 @@ module dbf_vertical_pass
   logic [LANES-1:0][79:0] aligned_line;
   chroma_tag_t [LANES-1:0] aligned_tag;
 
+  // Fields are read from a copy of each tag, because Icarus reads a field of
+  // an element of a one-element struct array as unknown
   for (genvar c = 0; c < LANES; c++) begin : gen_chroma_delay
+    // verilator lint_off UNUSEDSIGNAL
+    chroma_tag_t tag;
+    // verilator lint_on UNUSEDSIGNAL
+
     dbf_vertical_delay #(
       .WIDTH (80 + CHROMA_TAG_WIDTH),
       .DEPTH (LINE_LATENCY - CHROMA_LATENCY)
@@ -810,10 +816,12 @@ module dbf_vertical_pass
       .out_data  ({aligned_line[c], aligned_tag[c]})
     );
 
+    assign tag = aligned_tag[c];
+
     // The chroma lanes return their lines with the luma line of the row
     always_ff @(posedge clk) begin
       if (rst_n && aligned_valid[c]) begin
-        assert (event_valid && aligned_tag[c].row == event_tag.row)
+        assert (event_valid && tag.row == event_tag.row)
           else $error("chroma lane %0d out of step with the luma lane", c);
       end
     end
@@ -827,11 +835,16 @@ module dbf_vertical_pass
     assign cr_deferred = 1'b0;
     assign cr_line     = aligned_line[1];
   end else begin : gen_one_plane
-    assign cb_valid    = aligned_valid[0] & !aligned_tag[0].cr;
+    // verilator lint_off UNUSEDSIGNAL
+    chroma_tag_t tag;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign tag         = aligned_tag[0];
+    assign cb_valid    = aligned_valid[0] & !tag.cr;
     assign cb_deferred = 1'b0;
     assign cb_line     = aligned_line[0];
-    assign cr_valid    = aligned_valid[0] & aligned_tag[0].cr;
-    assign cr_deferred = aligned_tag[0].deferred;
+    assign cr_valid    = aligned_valid[0] & tag.cr;
+    assign cr_deferred = tag.deferred;
     assign cr_line     = aligned_line[0];
   end
 

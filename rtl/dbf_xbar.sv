@@ -4,7 +4,10 @@
 
 module dbf_xbar
   import dbf_pkg::*;
-(
+#(
+  parameter logic [PORTS-1:0] WRITERS = '1,
+  parameter logic [PORTS-1:0] READERS = '1
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
@@ -80,7 +83,8 @@ module dbf_xbar
       end
     end
 
-    // Request mux
+    // Request mux. Write data and the write flag come only from the ports
+    // that write, so the data mux has as many inputs as there are writers.
     always_comb begin
       request_valid   = 1'b0;
       request_write   = 1'b0;
@@ -88,9 +92,11 @@ module dbf_xbar
       request_data    = '0;
       for (int p = 0; p < PORTS; p++) begin
         request_valid   = request_valid   | (bank_request_select[p] & req_valid[p]);
-        request_write   = request_write   | (bank_request_select[p] & req_write[p]);
         request_address = request_address | ({BANK_ADDR{bank_request_select[p]}} & req_address[BANK_ADDR*p +: BANK_ADDR]);
-        request_data    = request_data    | ({BEAT_WIDTH{bank_request_select[p]}} & req_data[BEAT_WIDTH*p +: BEAT_WIDTH]);
+        if (WRITERS[p]) begin
+          request_write = request_write | (bank_request_select[p] & req_write[p]);
+          request_data  = request_data  | ({BEAT_WIDTH{bank_request_select[p]}} & req_data[BEAT_WIDTH*p +: BEAT_WIDTH]);
+        end
       end
     end
 
@@ -211,89 +217,111 @@ module dbf_xbar
 
   for (genvar m = 0; m < PORTS; m++) begin : gen_port
 
-    logic [BANKS-1:0]       lane_return_select;
-    logic [2:0]             port_read_pending;
-    logic                   lane_valid;
-    logic [STAMP_WIDTH-1:0] lane_stamp;
-    logic [BEAT_WIDTH-1:0]  lane_data;
+    if (READERS[m]) begin : gen_read
 
-    logic                   return_valid;
-    logic [STAMP_WIDTH-1:0] return_stamp;
-    logic [BEAT_WIDTH-1:0]  return_data;
-    logic                   lane_clk;
+      logic [BANKS-1:0]       lane_return_select;
+      logic [2:0]             port_read_pending;
+      logic                   lane_valid;
+      logic [STAMP_WIDTH-1:0] lane_stamp;
+      logic [BEAT_WIDTH-1:0]  lane_data;
 
-    // Bank select, one-hot at (rotation + m + 5) mod 8, which is the bank
-    // that this port reached three cycles earlier
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_return_select <= BANKS'(1) << ((m + 5) % BANKS);
-      end else begin
-        lane_return_select <= {lane_return_select[BANKS-2:0], lane_return_select[BANKS-1]};
-      end
-    end
+      logic                   return_valid;
+      logic [STAMP_WIDTH-1:0] return_stamp;
+      logic [BEAT_WIDTH-1:0]  return_data;
+      logic                   lane_clk;
 
-    // Return mux
-    always_comb begin
-      return_valid = 1'b0;
-      return_stamp = '0;
-      return_data  = '0;
-      for (int k = 0; k < BANKS; k++) begin
-        return_valid = return_valid | (lane_return_select[k] & return_valid_bus[k]);
-        return_stamp = return_stamp | ({STAMP_WIDTH{lane_return_select[k]}} & return_stamp_bus[k]);
-        return_data  = return_data  | ({BEAT_WIDTH{lane_return_select[k]}} & return_data_bus[k]);
-      end
-    end
-
-    // Reads in flight, kept at the lane so that the data clock gate is
-    // enabled from a local flip-flop rather than across the crossbar
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        port_read_pending <= '0;
-      end else begin
-        port_read_pending <= {port_read_pending[1:0], req_valid[m] & !req_write[m]};
-      end
-    end
-
-    // Edge 4: lane data register
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_valid <= 1'b0;
-        lane_stamp <= '0;
-      end else begin
-        lane_valid <= return_valid;
-        lane_stamp <= return_stamp;
-      end
-    end
-
-    dbf_clock_gate u_lane_gate (
-      .clk       (clk),
-      .enable    (port_read_pending[2]),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      lane_data <= return_data;
-    end
-
-    assign rsp_valid[m]                         = lane_valid;
-    assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = lane_data;
-    assign lane_stamp_bus[m]                    = lane_stamp;
-
-    // Read returns exactly four cycles after issue
-    always @(posedge clk) begin
-      if (rst_n) begin
-        assert (lane_return_select == (BANKS'(1) << (rotation + 3'(m + 5))))
-          else $error("port %0d return select %b off the rotation %0d", m, lane_return_select, rotation);
-        assert (return_valid == port_read_pending[2])
-          else $error("port %0d read return %0b where %0b was issued", m, return_valid, port_read_pending[2]);
-        if (lane_valid) begin
-          assert (STAMP_WIDTH'(cycle_count - lane_stamp) == STAMP_WIDTH'(READ_LATENCY))
-            else $error("port %0d read latency %0d", m, STAMP_WIDTH'(cycle_count - lane_stamp));
+      // Bank select, one-hot at (rotation + m + 5) mod 8, which is the bank
+      // that this port reached three cycles earlier
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_return_select <= BANKS'(1) << ((m + 5) % BANKS);
+        end else begin
+          lane_return_select <= {lane_return_select[BANKS-2:0], lane_return_select[BANKS-1]};
         end
       end
+
+      // Return mux
+      always_comb begin
+        return_valid = 1'b0;
+        return_stamp = '0;
+        return_data  = '0;
+        for (int k = 0; k < BANKS; k++) begin
+          return_valid = return_valid | (lane_return_select[k] & return_valid_bus[k]);
+          return_stamp = return_stamp | ({STAMP_WIDTH{lane_return_select[k]}} & return_stamp_bus[k]);
+          return_data  = return_data  | ({BEAT_WIDTH{lane_return_select[k]}} & return_data_bus[k]);
+        end
+      end
+
+      // Reads in flight, kept at the lane so that the data clock gate is
+      // enabled from a local flip-flop rather than across the crossbar
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          port_read_pending <= '0;
+        end else begin
+          port_read_pending <= {port_read_pending[1:0], req_valid[m] & !req_write[m]};
+        end
+      end
+
+      // Edge 4: lane data register
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_valid <= 1'b0;
+          lane_stamp <= '0;
+        end else begin
+          lane_valid <= return_valid;
+          lane_stamp <= return_stamp;
+        end
+      end
+
+      dbf_clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (port_read_pending[2]),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane_data <= return_data;
+      end
+
+      assign rsp_valid[m]                         = lane_valid;
+      assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = lane_data;
+      assign lane_stamp_bus[m]                    = lane_stamp;
+
+      // Read returns exactly four cycles after issue
+      always @(posedge clk) begin
+        if (rst_n) begin
+          assert (lane_return_select == (BANKS'(1) << (rotation + 3'(m + 5))))
+            else $error("port %0d return select %b off the rotation %0d", m, lane_return_select, rotation);
+          assert (return_valid == port_read_pending[2])
+            else $error("port %0d read return %0b where %0b was issued", m, return_valid, port_read_pending[2]);
+          if (lane_valid) begin
+            assert (STAMP_WIDTH'(cycle_count - lane_stamp) == STAMP_WIDTH'(READ_LATENCY))
+              else $error("port %0d read latency %0d", m, STAMP_WIDTH'(cycle_count - lane_stamp));
+          end
+        end
+      end
+
+    end else begin : gen_write_only
+
+      // A port that only writes has no return path
+      assign rsp_valid[m]                         = 1'b0;
+      assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = '0;
+      assign lane_stamp_bus[m]                    = '0;
+
     end
 
+  end
+
+  // Port roles. Writes come only from the writers and reads only from the
+  // readers, because the request and return muxes leave out the other ports.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((req_valid & req_write & ~WRITERS) == '0)
+        else $error("write request on a port that only reads: %b", req_valid & req_write & ~WRITERS);
+      assert ((req_valid & ~req_write & ~READERS) == '0)
+        else $error("read request on a port that only writes: %b", req_valid & ~req_write & ~READERS);
+    end
   end
 
   // ==========================================================================

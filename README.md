@@ -15,21 +15,30 @@ run place_8), drawn by `flow/scripts/save_image.tcl`: the 22 macros in two
 tiers facing the central channel, inputs on the west edge, outputs on the
 east edge, clock, reset, register port and scan on the north edge.
 
-The block is not signed off. The RTL and its bench are complete and every
-bench run passes against the reference model. The layout has reached
-detailed placement with scan chains stitched, and timing at the slow corner
-with ideal clocks is met there. The first clock-tree run (cts_1) reached
--31 ps of setup slack after repair but left hold misses of up to 139 ps
-from skew between gated and ungated branches, and routing and GDS do not
-exist yet. What is closed and what is open is listed below, with the runs
-that gave the figures.
+The block is not signed off. The RTL and its bench are complete, every
+bench run passes against the reference model, and the RTL is frozen at
+synth_5 (section 10.1 of the specification gives the outline fixed from
+it). The layout has reached the clock tree with scan chains stitched and
+the scan enable buffered (run cts_2, on the synth_4 netlist): setup slack is
+-19.6 ps at SS and hold -51.3 ps at FF, with placement parasitics. Global
+routing overflows at the central channel, so detailed routing, GDS and the
+whole sign-off run have not been made yet. What is closed and what is open
+is listed below, with the runs that gave the figures.
+
+## RTL freeze
+
+The RTL is frozen at the netlist of synth_5. From then on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit message. The outline is fixed from the frozen netlist in the flow's
+setting `frozen_outline`, so that later netlists keep it.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, made on the RTL
-and bench of commit 9eb01bb (unchanged since) and the flow of the commit
-that last changed this table (sign-off command `signoff` 1.6d). Runs are
-listed in `runs/runs.csv`.
+The figures come from the runs named in the last column (sign-off command
+`signoff` 1.6d). The bench, coverage, mutant, size and place_9 figures come
+from the frozen RTL of the commit that last changed this table; the
+clock-tree figures of cts_2 come from the synth_4 netlist of commit 9eb01bb
+with the flow of commit fd7c652. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -38,24 +47,32 @@ listed in `runs/runs.csv`.
 | Bank access latency | at most 4 cycles | 4 | met in simulation; timing not yet run | same, run `workload` (BANK_LATENCY register) |
 | Bench against the model | every run passes | 14 of 14 items | met | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 17 of 20 | met | `signoff run --only mutants` |
-| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | `signoff run --early build/flow/3_4_place_detail.odb` |
-| Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | `make check-floorplan` on the detailed placement |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -1.9 ps (TNS -2.5 ps), ideal clocks | met at placement | place_8, `build/flow/reports/place_detail.rpt` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | met | `signoff run --only mutants` |
+| Four-state run | no control output unknown after reset | 0 unknown over 7,893 clock edges | met on the RTL | `make four-state`, `runs/10_own_checks.rst` |
+| Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass | met on cts_2; final layout not yet | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb` |
+| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_9, `signoff run --early build/flow/3_4_place_detail.odb` |
+| Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | place_9, `make check-floorplan` on the detailed placement |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -3.0 ps (TNS -12.1 ps), ideal clocks | met at placement | place_9, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
-| Hold at FF, skew, clock slew | as the limits give | after 24,834 hold buffers: hold -94.5 ps at FF, -139.4 ps at SS; SRAM clock lead up to 34 of 50 ps, slew up to 154 ps at SS | open | cts_1, `runs/06_first_clock_tree.rst` |
+| Hold at FF, skew, clock slew | as the limits give | hold -51.3 ps at FF and -48.1 ps at SS after repair with delay cells; SRAM clock lead up to 32 of 50 ps, SRAM clock-pin slew 61 to 62 ps at SS; port registers -144.6 to +76.0 ps from the mean arrival | open | cts_2, `runs/08_scan_enable_and_clock_tree.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
-| Cell count | about 48,000 (ceiling 144,000 in the size check) | 153,140 (buffers and ties aside; 168,015 in all) | open | `signoff run --only size` on synth_4; `runs/04_reset_policy.rst` |
-| Outline | 1.6 : 1, cells at 50% of the free area | 414.7 x 259.2 um from the synthesized area | computed; 45.5% of the free area used after repair | `build/flow/reports/floorplan.rpt` |
+| Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,630 (buffers and ties aside; 162,034 in all) | open | `signoff run --only size` on synth_5; `runs/07_crossbar_roles.rst` |
+| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
+| Global routing | no overflow | 37,961 overflowed tracks on the placement, most of them on M2, M4 and M6 at the crossbar and the south pin channels | open | `runs/09_first_global_route.rst` |
 | DRC, LVS, antennas, GDS | clean | not run | open | needs routing |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
 survivors and other gaps of the bench are listed in `tb/README.rst`.
-CI runs the model's self-checks, the unit benches, the sign-off bench with
-coverage and mutants, the flow from synthesis through detailed placement,
-the early sign-off on the placed database and the floorplan check.
+CI runs the model's self-checks, the unit benches, the four-state Icarus
+run of the whole block, the sign-off bench with coverage and mutants, the
+flow from synthesis through detailed placement,
+the early sign-off on the placed database and the floorplan check. The
+project's own checks of the routed layout (`make own-checks`, after the
+sign-off command in `make signoff`) have been run only on the clock-tree
+database, and the scan flush (`make scan-flush`) on the clock-tree database
+of cts_2, as described in `runs/10_own_checks.rst`.
 
 ## Documents
 
@@ -76,17 +93,21 @@ The test command is
     bash .ci/run
 
 which installs what the checks use and runs `make ci`: the model's
-self-checks, the unit benches, `signoff run signoff/dbf.toml --only
+self-checks, the unit benches, the four-state run (`make four-state`),
+`signoff run signoff/dbf.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (`make place`), `signoff run signoff/dbf.toml --early` on that database and
 the floorplan check (`make check-floorplan`). A clean clone with an empty
 HOME ran it in 79 minutes on 8 threads.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
-`make synth`, `make floorplan`, `make place`, `make cts` and
-`make global-route` run the flow stages (each stage is redone only when its
+`make synth`, `make floorplan`, `make place`, `make cts`,
+`make global-route`, `make route`, `make eco`, `make final` and `make gds`
+run the flow stages (each stage is redone only when its
 inputs' content changes; the thread count `FLOW_CORES`, default 8, counts
-as an input of synthesis), and `make signoff` runs the whole sign-off, which takes hours and runs outside CI.
+as an input of synthesis), and `make signoff` builds the layout to GDS, runs the whole sign-off with
+`--record` and then the project's own checks (`make own-checks`). It takes
+hours and runs outside CI.
 
 The project needs the machine's tools: `signoff` (the sign-off command, whose
 SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts with the ASAP7
