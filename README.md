@@ -47,7 +47,7 @@ with the flow of commit fd7c652. Runs are listed in `runs/runs.csv`.
 | Bank access latency | at most 4 cycles | 4 | met in simulation; timing not yet run | same, run `workload` (BANK_LATENCY register) |
 | Bench against the model | every run passes | 14 of 14 items | met | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | met | `signoff run --only mutants` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | met | `signoff run --only mutants` |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,893 clock edges | met on the RTL | `make four-state`, `runs/10_own_checks.rst` |
 | Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass | met on cts_2; final layout not yet | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb` |
 | Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_9, `signoff run --early build/flow/3_4_place_detail.odb` |
