@@ -792,7 +792,8 @@ central channel is 90.1 um tall. The outline therefore holds the macros and
 their pin channels, with cells at 49.8% of the free area before repair and
 45.5% after placement and repair.
 
-The RTL is frozen at synth_5. From then on an RTL change needs a reason from
+The RTL is frozen at synth_6, which is synth_5 with the rewrites that the
+four-state Icarus run needs. From then on an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message.
 The outline is fixed from the floorplan run of synth_5
 (place_9) in the following table. The flow's setting ``frozen_outline``
@@ -815,6 +816,10 @@ macros and halos leave free (the difference from 50% is the rounding of the
 outline to the placement grid). The tiers need 298.5 um of the core width,
 which leaves 111.7 um at the tier ends, and the central channel is 87.9 um
 tall. After placement and repair place_9 used 45.9% of the free area.
+
+The frozen RTL synthesizes to 162,338 cells and 22,483 um2 (synth_6), with
+147,921 cells counted by the size check. With the repair allowance its cells
+fill 49.8% of the free area of the same outline.
 
 10.2 Macro placement
 --------------------

@@ -26,8 +26,8 @@ set target_utilization   0.50
 # ASAP7 blocks, so the middle of that range is kept.
 set repair_allowance     0.16
 
-# Fixed outline in um, width and height, from the floorplan of the frozen
-# RTL (synth_5)
+# Fixed outline in um, width and height, from the floorplan of synth_5 at
+# RTL freeze
 set frozen_outline       {411.264 257.040}
 
 # Core inset from the die, so that the edge rails get their via stacks

@@ -70,7 +70,17 @@ floorplan check passed, with 45.9% of the free area used after repair.
 
 That is within 1.1 ps of place_8 (-1.9 ps), with ideal clocks at SS.
 
-4 Not checked
+4 Frozen RTL
+============
+
+The four-state Icarus run needed five RTL files rewritten without change of
+function, since Icarus takes no field of an array element at a variable
+index. Synthesis of the result (synth_6) gave 162,338 cells, 147,921 of
+them counted by the size check, and 22,483 um2. The horizontal pass grew by
+374 cells, where the in-flight queue is now written by one compare for each
+entry instead of a decoded index.
+
+5 Not checked
 =============
 
 The size check still fails (147,630 against 144,000). The clock tree and

@@ -13,6 +13,7 @@ place_7,detailed placement,-114.6,-0.68,-8.2,,,27281.4,,runs/05_placement_timing
 place_8,detailed placement with repair after legalization,-1.9,-0.0025,-8.2,,,27281.5,187666,runs/05_placement_timing.rst
 cts_1,clock tree with setup and hold repair,-31.0,-0.061,-139.4,,,30646.7,,runs/06_first_clock_tree.rst
 synth_5,synthesis,,,,,,22464,162034,runs/07_crossbar_roles.rst
+synth_6,synthesis of the frozen RTL,,,,,,22483,162338,runs/07_crossbar_roles.rst
 place_9,detailed placement of synth_5,-3.0,-0.0121,-8.2,,,26704.3,182549,runs/07_crossbar_roles.rst
 groute_0,global route of cts_1 (stopped after 66 min),,,,,,,,runs/09_first_global_route.rst
 groute_1,global route of the placement,,,,37961,,,,runs/09_first_global_route.rst

@@ -17,7 +17,7 @@ east edge, clock, reset, register port and scan on the north edge.
 
 The block is not signed off. The RTL and its bench are complete, every
 bench run passes against the reference model, and the RTL is frozen at
-synth_5 (section 10.1 of the specification gives the outline fixed from
+synth_6 (section 10.1 of the specification gives the outline fixed from
 it). The layout has reached the clock tree with scan chains stitched and
 the scan enable buffered (run cts_2, on the synth_4 netlist): setup slack is
 -19.6 ps at SS and hold -51.3 ps at FF, with placement parasitics. Global
@@ -27,7 +27,8 @@ is listed below, with the runs that gave the figures.
 
 ## RTL freeze
 
-The RTL is frozen at the netlist of synth_5. From then on an RTL change needs
+The RTL is frozen at the netlist of synth_6 (synth_5 with the rewrites that
+the four-state run needs). From then on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
 commit message. The outline is fixed from the frozen netlist in the flow's
 setting `frozen_outline`, so that later netlists keep it.
@@ -35,10 +36,12 @@ setting `frozen_outline`, so that later netlists keep it.
 ## Targets and results
 
 The figures come from the runs named in the last column (sign-off command
-`signoff` 1.6d). The bench, coverage, mutant, size and place_9 figures come
-from the frozen RTL of the commit that last changed this table; the
-clock-tree figures of cts_2 come from the synth_4 netlist of commit 9eb01bb
-with the flow of commit fd7c652. Runs are listed in `runs/runs.csv`.
+`signoff` 1.6d). The bench, coverage, mutant, four-state and size figures
+come from the frozen RTL of the commit that last changed this table, the
+placement figures of place_9 from synth_5 (the frozen RTL without the
+Icarus rewrites), and the clock-tree figures of cts_2 from the synth_4
+netlist of commit 9eb01bb with the flow of commit fd7c652. Runs are
+listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -56,8 +59,8 @@ with the flow of commit fd7c652. Runs are listed in `runs/runs.csv`.
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
 | Hold at FF, skew, clock slew | as the limits give | hold -51.3 ps at FF and -48.1 ps at SS after repair with delay cells; SRAM clock lead up to 32 of 50 ps, SRAM clock-pin slew 61 to 62 ps at SS; port registers -144.6 to +76.0 ps from the mean arrival | open | cts_2, `runs/08_scan_enable_and_clock_tree.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
-| Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,630 (buffers and ties aside; 162,034 in all) | open | `signoff run --only size` on synth_5; `runs/07_crossbar_roles.rst` |
-| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
+| Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
+| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
 | Global routing | no overflow | 37,961 overflowed tracks on the placement, most of them on M2, M4 and M6 at the crossbar and the south pin channels | open | `runs/09_first_global_route.rst` |
