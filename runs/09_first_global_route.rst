@@ -55,8 +55,15 @@ M7, and runs five rounds against overflow instead of thirty, since each
 round takes several minutes and the rounds of groute_0 and groute_2 did not
 finish in over an hour.
 
-A placement that spreads the crossbar's cells, or soft blockages at the
-mouths of the pin channels, is the next step if groute_3 still overflows.
+Run groute_3 had not ended after 135 minutes on one core, still in its
+rounds against overflow, when this record was written, so its overflow is
+not known. The router had taken the double-spacing rule off nine clock nets
+to reduce congestion (GRT-0273), which shows that the rounds were still
+finding overflow.
+
+The next step is a placement that spreads the crossbar's cells, with soft
+blockages at the mouths of the pin channels, judged at global route before
+any detailed routing.
 
 4 Not checked
 =============

@@ -19,3 +19,4 @@ groute_0,global route of cts_1 (stopped after 66 min),,,,,,,,runs/09_first_globa
 groute_1,global route of the placement,,,,37961,,,,runs/09_first_global_route.rst
 cts_2,clock tree with scan enable tree and delay cells for hold,-19.6,-0.108,-51.3,,,30986.9,,runs/08_scan_enable_and_clock_tree.rst
 groute_2,global route of cts_2 (stopped),,,,,,,,runs/09_first_global_route.rst
+groute_3,global route of cts_2 with less capacity kept back (not ended after 135 min),,,,,,,,runs/09_first_global_route.rst
