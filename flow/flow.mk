@@ -10,6 +10,10 @@
 
 FLOW_BUILD    ?= build/flow
 FLOW_CORES    ?= 8
+# Detailed routing, in its stage and in the change stage, scales further
+# than the other stages, so it has a thread count of its own, pinned like
+# FLOW_CORES since a result can depend on it
+ROUTE_CORES   ?= 12
 FLOW_PYTHON   ?= python3
 OPENROAD      ?= openroad
 FLOW_HOME     ?= /opt/orfs/flow
@@ -64,11 +68,12 @@ FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_VT='$(FLOW_VT)' \
            FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
 # A stage writes its database under a temporary name, so that a failed run
-# leaves no result behind.
+# leaves no result behind. The third argument, where given, is the thread
+# count.
 define run_stage
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	set -o pipefail; FLOW_INPUT=$(2) FLOW_OUTPUT=$@.part $(FLOW_ENV) \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/$(1).tcl 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(or $(3),$(FLOW_CORES)) flow/scripts/$(1).tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/$(1).log
 	mv $@.part $@
 endef
@@ -168,7 +173,7 @@ $(PLACED_ODB): $(FLOW_STAMPS)/place_detail
 
 CTS_ODB = $(FLOW_BUILD)/4_1_cts.odb
 
-$(eval $(call content_stamp,cts,$(PLACED_ODB) $(FLOW_SCRIPTS) flow/scripts/cts.tcl $(FUNC_SDC) $(SEQ_LIBERTY_FAST)))
+$(eval $(call content_stamp,cts,$(PLACED_ODB) $(FLOW_SCRIPTS) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(FUNC_SDC) $(SEQ_LIBERTY_FAST)))
 
 .PHONY: cts
 cts: $(CTS_ODB)
@@ -209,10 +214,10 @@ final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 $(ROUTE_ODB): $(FLOW_STAMPS)/route
-	$(call run_stage,route,$(GROUTE_ODB))
+	$(call run_stage,route,$(GROUTE_ODB),$(ROUTE_CORES))
 
 $(ECO_ODB): $(FLOW_STAMPS)/eco
-	$(call run_stage,eco,$(ROUTE_ODB))
+	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final
 	FLOW_DEF=$(FINAL_DEF) FLOW_NETLIST=$(FINAL_NETLIST) $(call run_stage,final,$(ECO_ODB))

@@ -132,7 +132,7 @@ set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t
 # its own, fed from a tree net within the reach, and the wire to it is
 # counted at the given delay.
 set sram_clock_lead      50
-set sram_clock_reach     80
+set sram_clock_reach     160
 set sram_clock_ps_per_um 0.4
 set sram_clock_buffer    BUFx4f_ASAP7_75t_L
 set sram_buffer_delay    18
@@ -142,6 +142,11 @@ set sram_buffer_delay    18
 set port_register_tolerance 15
 set port_register_reach     40
 set port_register_tap_loads 4
+
+# Registers still early after the moves get a buffer on their clock pin,
+# one a round, for at most the given rounds
+set port_register_delay_buffer BUFx2_ASAP7_75t_L
+set port_register_delay_rounds 12
 
 # Scan enable tree, from the loads up: tile size in um, buffer, name
 set scan_enable_levels {

@@ -20,3 +20,10 @@ groute_1,global route of the placement,,,,37961,,,,runs/09_first_global_route.rs
 cts_2,clock tree with scan enable tree and delay cells for hold,-19.6,-0.108,-51.3,,,30986.9,,runs/08_scan_enable_and_clock_tree.rst
 groute_2,global route of cts_2 (stopped),,,,,,,,runs/09_first_global_route.rst
 groute_3,global route of cts_2 with less capacity kept back (not ended after 135 min),,,,,,,,runs/09_first_global_route.rst
+place_10,detailed placement of synth_6,-2.5,-0.0086,-8.7,,,26723.9,,runs/11_global_route_frozen_rtl.rst
+place_11,global placement of synth_6 at density 0.50,,,,,,,,runs/11_global_route_frozen_rtl.rst
+place_12,global placement of synth_6 at density 0.50 with router congestion,,,,,,,,runs/11_global_route_frozen_rtl.rst
+place_13,global placement of synth_6 at density 0.52 with padding,,,,,,,,runs/11_global_route_frozen_rtl.rst
+groute_4,global route of the global placement place_10 (three rounds),,,,3465,,,,runs/11_global_route_frozen_rtl.rst
+groute_5,global route of place_11 (three rounds),,,,7470,,,,runs/11_global_route_frozen_rtl.rst
+cts_3,clock tree of place_10 with port-register delay,-41.0,-0.2515,-42.1,,,30526.8,,runs/12_port_register_balance.rst

@@ -9,6 +9,7 @@ read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
+source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
 
 
 # ===========================================================================
@@ -169,24 +170,22 @@ proc nearest_tap {x y domain target added reach} {
 # slew low, fed from the tree net that puts the pin the planned lead ahead
 # of the registers that drive its address and controls.
 set sram_targets [dict create]
+set sram_request_counts {}
 set index 0
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
   set arrivals {}
-  set inputs [concat [get_pins $name/addr_in*] [get_pins $name/we_in] [get_pins $name/ce_in]]
-  foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_cells -of_objects [get_property $path startpoint]]
-    if {[catch {clock_arrival_at "[get_full_name $start]/CLK" slow} arrival]} {
-      continue
-    }
-    lappend arrivals $arrival
+  foreach register [request_registers $inst] {
+    lappend arrivals [clock_arrival_at "$register/CLK" slow]
   }
   if {[llength $arrivals]} {
     set request_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   } else {
+    # No direct request register: the lead counts from the mean
     set request_mean $register_mean
   }
+  lappend sram_request_counts $name [llength $arrivals]
   set target [expr {$request_mean - $sram_clock_lead}]
   dict set sram_targets $name [list $request_mean $target]
 
@@ -273,6 +272,12 @@ foreach name [dict keys $port_registers] {
 }
 puts "port registers: [dict size $port_registers], moved nearer the mean: $moved"
 
+# Registers still early by more than the tolerance get delay on their
+# clock pin; a late one can only move, above.
+set port_delays [delay_early_registers [dict keys $port_registers] $register_mean \
+  $port_register_tolerance $port_register_delay_buffer $port_register_delay_rounds port_clock_delay]
+puts "port registers: clock delay buffers added: $port_delays"
+
 estimate_parasitics -placement
 
 # ===========================================================================
@@ -307,20 +312,25 @@ puts $channel [format "%-36s %8.1f ps" "register mean arrival, fast" [mean_clock
 puts $channel [format "%-36s %8d" "cells added by repair" [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $channel ""
 puts $channel "SRAM clock pins: arrival and lead on their request registers, ps"
-puts $channel [format "  %-40s %8s %8s %8s %8s" macro "request" "pin" "lead" "slew"]
+puts $channel [format "  %-40s %8s %8s %8s %8s %9s" macro "request" "pin" "lead" "slew" "registers"]
 foreach iterm $sram_clock_pins {
   set inst_name [[$iterm getInst] getName]
   set name "$inst_name/clk"
   lassign [dict get $sram_targets $inst_name] request_mean target
   set slow [clock_arrival_at $name slow]
   set slew [get_property [get_pins $name] slew_max]
-  puts $channel [format "  %-40s %8.1f %8.1f %8.1f %8.1f" $inst_name \
-    $request_mean $slow [expr {$request_mean - $slow}] $slew]
+  puts $channel [format "  %-40s %8.1f %8.1f %8.1f %8.1f %9d" $inst_name \
+    $request_mean $slow [expr {$request_mean - $slow}] $slew \
+    [dict get $sram_request_counts $inst_name]]
 }
 puts $channel ""
 set offsets {}
 set final_mean [mean_clock_arrival clk slow]
+# Clock gates are no sinks of the tree and are left out, as sign-off does
 foreach name [dict keys $port_registers] {
+  if {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
+    continue
+  }
   if {[catch {clock_arrival_at "$name/CLK" slow} arrival]} {
     continue
   }
@@ -330,6 +340,7 @@ set offsets [lsort -real $offsets]
 puts $channel [format "%-36s %8d" "port registers" [llength $offsets]]
 puts $channel [format "%-36s %8.1f to %.1f ps" "port register offset from mean" [lindex $offsets 0] [lindex $offsets end]]
 puts $channel [format "%-36s %8d" "port registers moved" $moved]
+puts $channel [format "%-36s %8d" "port register delay buffers" $port_delays]
 puts $channel ""
 foreach corner {slow fast} {
   puts $channel [format "%-36s %8.1f ps" "worst setup slack, $corner" \
