@@ -33,7 +33,7 @@ register mean arrival, SS / FF         500.6 / 303.8 ps    546.9 / 333.1 ps
 port registers off the mean            -144.6 to +76.0 ps  -39.2 to +32.5 ps
 port registers moved / delay buffers   49 / none           57 / 27
 SRAMs with request registers found     none (mean used)    18 of 22
-SRAM clock lead                       -0.2 to 32.4 ps     -1.4 to 18.1 ps
+SRAM clock lead                        -0.2 to 32.4 ps     -1.4 to 18.1 ps
 SRAM clock-pin slew, SS                60.5 to 62.0 ps     60.9 to 62.6 ps
 cells added by repair                  20,492              21,365
 hold buffers                           (not split)         11,734
