@@ -197,6 +197,10 @@ $(GROUTE_ODB): $(FLOW_STAMPS)/global_route
 
 ROUTE_ODB     = $(FLOW_BUILD)/5_2_route.odb
 ECO_ODB       = $(FLOW_BUILD)/5_3_eco.odb
+# The final stage takes the change stage's database. Given the routed
+# database instead, it makes a layout before the change stage, for a
+# sign-off run beside the change stage.
+FINAL_INPUT  ?= $(ECO_ODB)
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_DEF     = $(FLOW_BUILD)/6_final.def
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
@@ -205,7 +209,7 @@ ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl
 
 $(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/route.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
-$(eval $(call content_stamp,final,$(ECO_ODB) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
+$(eval $(call content_stamp,final,$(FINAL_INPUT) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
 
 .PHONY: route eco final gds
 route: $(ROUTE_ODB)
@@ -220,7 +224,7 @@ $(ECO_ODB): $(FLOW_STAMPS)/eco
 	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final
-	FLOW_DEF=$(FINAL_DEF) FLOW_NETLIST=$(FINAL_NETLIST) $(call run_stage,final,$(ECO_ODB))
+	FLOW_DEF=$(FINAL_DEF) FLOW_NETLIST=$(FINAL_NETLIST) $(call run_stage,final,$(FINAL_INPUT))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 
@@ -274,6 +278,13 @@ image: $(PLACED_ODB)
 	FLOW_INPUT=$(PLACED_ODB) FLOW_IMAGE=$(FLOW_BUILD)/placed_full.png FLOW_IMAGE_POWER=0 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/save_image.tcl
 	convert $(FLOW_BUILD)/placed_full.png -resize 1400x doc/images/placed.png
+
+# Picture of the final layout for the README, outside CI
+.PHONY: routed-image
+routed-image: $(FINAL_ODB)
+	FLOW_INPUT=$(FINAL_ODB) FLOW_IMAGE=$(FLOW_BUILD)/routed_full.png FLOW_IMAGE_POWER=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/routed_full.png -resize 1400x doc/images/routed.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -6,10 +6,14 @@ include = "signoff/dbf.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout's folder; -D layout=FOLDER judges a copy made elsewhere
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # ===========================================================================
 # Modes
