@@ -95,9 +95,8 @@ puts "nets routed again: $rerouted"
 global_route -end_incremental \
   -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
 
+# The layers come from set_routing_layers above
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1

@@ -15,9 +15,8 @@ if {![grt::have_routes]} {
   error "the input database holds no global routes"
 }
 
+# The layers come from set_routing_layers above
 set route_arguments [list \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -output_drc $::env(FLOW_REPORTS)/route_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1]
