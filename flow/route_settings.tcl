@@ -10,8 +10,11 @@
 # ===========================================================================
 
 # The router stops after this many rounds, and the violations left are
-# reported and repaired in the change stage
-set route_iterations     10
+# reported. On the frozen RTL's clock tree (cts_3), pin access took 14
+# minutes and the first round about 50 on 12 threads, with 24,760
+# violations at 30% of it and 32 GB in use; ten rounds would take hours.
+# The first full pass keeps one round.
+set route_iterations     1
 set antenna_rounds       3
 
 # ===========================================================================
