@@ -27,3 +27,5 @@ place_13,global placement of synth_6 at density 0.52 with padding,,,,,,,,runs/11
 groute_4,global route of the global placement place_10 (three rounds),,,,3465,,,,runs/11_global_route_frozen_rtl.rst
 groute_5,global route of place_11 (three rounds),,,,7470,,,,runs/11_global_route_frozen_rtl.rst
 cts_3,clock tree of place_10 with port-register delay,-41.0,-0.2515,-42.1,,,30526.8,,runs/12_port_register_balance.rst
+groute_10,global route of cts_3 (one round),-49.2,-0.4057,-39.2,16603,,30526.8,,runs/13_first_detailed_route.rst
+route_1,detailed routing of groute_10 (first round ended; stopped in the second),,,,,91546,,,runs/13_first_detailed_route.rst

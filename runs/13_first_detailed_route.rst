@@ -1,0 +1,62 @@
+=====================================================================
+Runs groute_10 and route_1: global routing and a first detailed route
+=====================================================================
+
+1 What was run
+==============
+
+The flow's stages on the frozen RTL, from the clock tree of cts_3
+(runs/12), with the flow of commit e9a8f6e:
+
+* groute_10: ``make global-route``, FastRoute on M2 to M7 with the stage's
+  layer adjustments and one round against overflow.
+* route_1: ``make route``, detailed routing on 12 threads with
+  ``route_iterations`` set to 1, followed in the stage by the antenna
+  check, extraction with the kit's rule file and a timing report. A first
+  attempt with ten rounds was stopped at 30% of its first round, once the
+  round's length was known.
+
+2 What was seen
+===============
+
+Global routing ended after one round with 16,603 overflowed tracks, read
+from its congestion report on a 40 um grid. Three quarters lie in the
+south tier between x 160 and 280 um, y 0 to 40 um (2,036, 3,753 and
+4,746 in three squares), where the line buffer's read data cross the south
+macros on M6. Five rounds had not ended after 67 minutes and were stopped.
+Timing after global routing, slow corner, estimated parasitics: setup
+-49.2 ps (TNS -405.7 ps), hold -39.2 ps.
+
+Detailed routing: pin access took 11 minutes and the first round 87
+minutes on 12 threads, with the router's own figure rising to 42.4 GB at
+70% of the round and the process at 48 GB near its end (a 24 GB swap file
+was added on the machine while it ran). The round ended with 91,546
+violations::
+
+   Completing 100% with 71123 violations.
+   [INFO DRT-0199]   Number of violations = 91546.
+
+The router then started a second round: ``-droute_end_iter 1`` counts the
+last round from zero, so the setting gives two rounds, not one. The second
+round was still running when this record was written, so the stage had
+written no database, no GDS was streamed and no sign-off run was made.
+
+3 Next steps
+============
+
+* ``route_iterations`` 0 for one round, or a bound set from the measured
+  round time.
+* Less overflow into detailed routing: the south tier's crossings of the
+  line buffer's read data (a lower M6 adjustment, or the read multiplexers
+  held near the east tiers).
+* The SRAM clock buffer: its delay from input to the macro's clock pin was
+  52 to 58 ps at SS in cts_3 (read from the clock-tree database), against
+  the 18 ps that ``sram_buffer_delay`` assumes, which is why the lead stayed
+  near 10 ps.
+
+4 Not checked
+=============
+
+The change stage, the final stage, the GDS, the whole sign-off run and
+the project's own checks on a routed layout have not run. The early
+sign-off and the floorplan check were not run again on place_10.

@@ -10,20 +10,25 @@ ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 
 ![Placed dbf: macros in two tiers, cells in the central channel and at the tier ends](doc/images/placed.png)
 
-The picture is the detailed placement (`build/flow/3_4_place_detail.odb`,
-run place_8), drawn by `flow/scripts/save_image.tcl`: the 22 macros in two
-tiers facing the central channel, inputs on the west edge, outputs on the
-east edge, clock, reset, register port and scan on the north edge.
+The picture is the detailed placement of the frozen RTL
+(`build/flow/3_4_place_detail.odb`, run place_10), drawn by
+`flow/scripts/save_image.tcl` (`make image`): the 22 macros in two tiers
+facing the central channel, inputs on the west edge, outputs on the east
+edge, clock, reset, register port and scan on the north edge.
 
 The block is not signed off. The RTL and its bench are complete, every
 bench run passes against the reference model, and the RTL is frozen at
 synth_6 (section 10.1 of the specification gives the outline fixed from
-it). The layout has reached the clock tree with scan chains stitched and
-the scan enable buffered (run cts_2, on the synth_4 netlist): setup slack is
--19.6 ps at SS and hold -51.3 ps at FF, with placement parasitics. Global
-routing overflows at the central channel, so detailed routing, GDS and the
-whole sign-off run have not been made yet. What is closed and what is open
-is listed below, with the runs that gave the figures.
+it). On the frozen RTL the layout has reached detailed routing: the clock
+tree (run cts_3) holds the registers on port paths within -39.2 to +32.5
+ps of the mean arrival, with setup -41.0 ps at SS and hold -37.4 ps at FF
+on placement parasitics; global routing (groute_10) left 16,603
+overflowed tracks after one round; the first round of detailed routing
+(route_1) ended with 91,546 violations after 87 minutes on 12
+threads. No routed database has been written yet, so the GDS and the
+whole sign-off run are still open (`runs/13_first_detailed_route.rst`).
+What is closed and what is open is listed below, with the runs that gave
+the figures.
 
 ## RTL freeze
 
@@ -37,11 +42,13 @@ setting `frozen_outline`, so that later netlists keep it.
 
 The figures come from the runs named in the last column (sign-off command
 `signoff` 1.6d). The bench, coverage, mutant, four-state and size figures
-come from the frozen RTL of the commit that last changed this table, the
-placement figures of place_9 from synth_5 (the frozen RTL without the
-Icarus rewrites), and the clock-tree figures of cts_2 from the synth_4
-netlist of commit 9eb01bb with the flow of commit fd7c652. Runs are
-listed in `runs/runs.csv`.
+come from the frozen RTL of the commit that last changed this table. The
+early sign-off, floorplan-check and utilization figures of place_9 come
+from synth_5 (the frozen RTL without the Icarus rewrites), and the scan
+flush from cts_2 on the synth_4 netlist of commit 9eb01bb; they were not
+run again on synth_6. The figures of place_10, cts_3, groute_10 and
+route_1 come from synth_6 with the flow of the commit that last changed
+this table. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -55,16 +62,16 @@ listed in `runs/runs.csv`.
 | Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass | met on cts_2; final layout not yet | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb` |
 | Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_9, `signoff run --early build/flow/3_4_place_detail.odb` |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | place_9, `make check-floorplan` on the detailed placement |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -3.0 ps (TNS -12.1 ps), ideal clocks | met at placement | place_9, `build/flow/reports/place_detail.rpt` |
-| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured | open | needs routing |
-| Hold at FF, skew, clock slew | as the limits give | hold -51.3 ps at FF and -48.1 ps at SS after repair with delay cells; SRAM clock lead up to 32 of 50 ps, SRAM clock-pin slew 61 to 62 ps at SS; port registers -144.6 to +76.0 ps from the mean arrival | open | cts_2, `runs/08_scan_enable_and_clock_tree.rst` |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
+| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured; -49.2 ps (TNS -405.7 ps) after global routing, estimated parasitics | open | groute_10, `build/flow/reports/global_route.rpt` |
+| Hold at FF, skew, clock slew | as the limits give | hold -37.4 ps at FF and -42.1 ps at SS after repair (11,734 hold buffers); SRAM clock lead -1.4 to 18.1 of 50 ps, SRAM clock-pin slew 60.9 to 62.6 ps at SS; port registers -39.2 to +32.5 ps from the mean arrival | open | cts_3, `runs/12_port_register_balance.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
-| Global routing | no overflow | 37,961 overflowed tracks on the placement, most of them on M2, M4 and M6 at the crossbar and the south pin channels | open | `runs/09_first_global_route.rst` |
-| DRC, LVS, antennas, GDS | clean | not run | open | needs routing |
+| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6 | open | groute_10, `runs/13_first_detailed_route.rst` |
+| DRC, LVS, antennas, GDS | clean | 91,546 router violations after the first round of detailed routing; no routed database written yet | open | route_1, `runs/13_first_detailed_route.rst` |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
 survivors and other gaps of the bench are listed in `tb/README.rst`.
@@ -108,9 +115,16 @@ Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make global-route`, `make route`, `make eco`, `make final` and `make gds`
 run the flow stages (each stage is redone only when its
 inputs' content changes; the thread count `FLOW_CORES`, default 8, counts
-as an input of synthesis), and `make signoff` builds the layout to GDS, runs the whole sign-off with
-`--record` and then the project's own checks (`make own-checks`). It takes
-hours and runs outside CI.
+as an input of synthesis, and detailed routing in the route and change
+stages runs on `ROUTE_CORES`, default 12), and `make signoff` builds the
+layout to GDS, runs the whole sign-off with `--record` and then the
+project's own checks (`make own-checks`). It takes hours and runs outside
+CI. `make final gds FINAL_INPUT=build/flow/5_2_route.odb` makes the final
+layout from the routed database without the change stage, and
+`signoff run signoff/dbf.toml -D layout=FOLDER` judges a copy of a final
+layout kept in another folder. `make image` and `make routed-image` draw
+the placed and the final layout. Detailed routing of this block needs
+about 45 GB of memory on 12 threads.
 
 The project needs the machine's tools: `signoff` (the sign-off command, whose
 SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts with the ASAP7
