@@ -9,11 +9,11 @@
 # Detailed routing
 # ===========================================================================
 
-# The router stops after this many rounds, and the violations left are
-# reported. On the frozen RTL's clock tree (cts_3), pin access took 14
-# minutes and the first round about 50 on 12 threads, with 24,760
-# violations at 30% of it and 32 GB in use; ten rounds would take hours.
-# The first full pass keeps one round.
+# The router's last round, counted from zero, and the violations left are
+# reported. On the frozen RTL's clock tree (cts_3, route_1) pin access took
+# 11 minutes and the first round 87 on 12 threads, leaving 91,546
+# violations with up to 48 GB in use; the second round runs at about the
+# same pace. The value 1 gives those two rounds.
 set route_iterations     1
 set antenna_rounds       3
 

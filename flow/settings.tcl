@@ -135,7 +135,9 @@ set sram_clock_lead      50
 set sram_clock_reach     160
 set sram_clock_ps_per_um 0.4
 set sram_clock_buffer    BUFx4f_ASAP7_75t_L
-set sram_buffer_delay    18
+# The buffer's delay into the macro's clock pin at SS: 52 to 58 ps in the
+# clock-tree database of cts_3
+set sram_buffer_delay    55
 
 # Registers on port paths further than the tolerance from the mean arrival
 # move to a tree net of their own gate within the reach, a few to a net
@@ -165,9 +167,11 @@ set hold_margin          10
 # Global-route capacity kept back per layer. M2 holds the cells' pins and
 # M7 loses every third track to the top level. The horizontal layers keep
 # less back, since the buses between the passes and the crossbar run east
-# and west through the central channel and overflowed there at the
-# stricter values.
-set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
+# and west through the central channel, and the line buffer's read data
+# cross the south macros on M6 alone. On the clock tree of cts_3, one
+# round left 18,498 overflowed tracks with M4 at 0.20 and M6 at 0.15, and
+# 6,608 with 0.10 and 0.05 (runs/13).
+set route_adjustments {M2 0.35 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.25}
 
 # Rounds of rerouting against overflow. On the clock tree of cts_3 one
 # round took under two minutes and left 18,498 overflowed tracks, most on

@@ -41,20 +41,52 @@ last round from zero, so the setting gives two rounds, not one. The second
 round was still running when this record was written, so the stage had
 written no database, no GDS was streamed and no sign-off run was made.
 
-3 Next steps
+3 After the stop of route_1
+===========================
+
+The second round was stopped at 10% (it ran at about the first round's
+pace and could not end in the session), and three runs on copies of the
+clock-tree database of cts_3 followed, each with a stand-alone script
+outside the repository:
+
+* groute_11 and groute_12: global routing with one round against
+  overflow, with M6 kept back 0.05 instead of 0.15 (groute_11), and with M4
+  at 0.10 and M6 at 0.05 (groute_12). Totals from the router's final
+  table, against 18,498 for the flow's adjustments on the same database
+  (the congestion report of groute_10 sums to 16,603):
+
+  =========  ===========================  ========  =====  =====
+  Run        M4 / M6 kept back            Total     M4     M6
+  =========  ===========================  ========  =====  =====
+  (same db)  0.20 / 0.15                  18,498    7,475  7,791
+  groute_11  0.20 / 0.05                  7,976     2,448  3,696
+  groute_12  0.10 / 0.05                  6,608     1,740  3,332
+  =========  ===========================  ========  =====  =====
+
+  The flow now keeps back 0.10 on M4 and 0.05 on M6. Whether detailed
+  routing clears the rest faster has not been measured.
+* The scan flush (``make scan-flush``) on the clock-tree database of
+  cts_3 failed: Icarus refused the netlist, because each delay buffer that
+  the clock-tree stage puts on an early port register had the same name as
+  its output net. The stage now names the nets apart. The chains
+  themselves (16 chains of 2,154 or 2,155 flip-flops, 34,478 in all) were
+  traced and written before the simulator stopped.
+* ``sram_buffer_delay`` is set to the measured 55 ps, and the clock-tree
+  stage was started again with these settings.
+
+4 Next steps
 ============
 
-* ``route_iterations`` 0 for one round, or a bound set from the measured
-  round time.
-* Less overflow into detailed routing: the south tier's crossings of the
-  line buffer's read data (a lower M6 adjustment, or the read multiplexers
-  held near the east tiers).
-* The SRAM clock buffer: its delay from input to the macro's clock pin was
-  52 to 58 ps at SS in cts_3 (read from the clock-tree database), against
-  the 18 ps that ``sram_buffer_delay`` assumes, which is why the lead stayed
-  near 10 ps.
+* Detailed routing of the new global route with two rounds, then the
+  final stage, GDS and the whole sign-off run.
+* The line buffer's read multiplexers held near the east tiers, if the
+  south tier still overflows.
+* The SRAM clock lead: the buffer's delay from input to the macro's clock
+  pin was 52 to 58 ps at SS in cts_3 (read from the clock-tree database),
+  against the 18 ps that ``sram_buffer_delay`` assumed, which is why the
+  lead stayed near 10 ps.
 
-4 Not checked
+5 Not checked
 =============
 
 The change stage, the final stage, the GDS, the whole sign-off run and

@@ -29,3 +29,5 @@ groute_5,global route of place_11 (three rounds),,,,7470,,,,runs/11_global_route
 cts_3,clock tree of place_10 with port-register delay,-41.0,-0.2515,-42.1,,,30526.8,,runs/12_port_register_balance.rst
 groute_10,global route of cts_3 (one round),-49.2,-0.4057,-39.2,16603,,30526.8,,runs/13_first_detailed_route.rst
 route_1,detailed routing of groute_10 (first round ended; stopped in the second),,,,,91546,,,runs/13_first_detailed_route.rst
+groute_11,global route of cts_3 with M6 kept back 0.05 (one round),,,,7976,,,,runs/13_first_detailed_route.rst
+groute_12,global route of cts_3 with M4 0.10 and M6 0.05 (one round),,,,6608,,,,runs/13_first_detailed_route.rst

@@ -78,7 +78,8 @@ proc delay_early_registers {names mean tolerance master rounds prefix} {
     # whose nets were edited this way before (EST-0104).
     dict for {net_name group} $groups {
       set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$count]
-      set net [odb::dbNet_create $::block ${prefix}_$count]
+      # Instance and net names differ, since a netlist holds both in one scope
+      set net [odb::dbNet_create $::block ${prefix}_net_$count]
       $net setSigType CLOCK
       set sum_x 0
       set sum_y 0

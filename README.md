@@ -59,7 +59,7 @@ this table. Runs are listed in `runs/runs.csv`.
 | Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | met | `signoff run --only mutants` |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,893 clock edges | met on the RTL | `make four-state`, `runs/10_own_checks.rst` |
-| Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass | met on cts_2; final layout not yet | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb` |
+| Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass on cts_2; on cts_3, 16 chains of 2,154 or 2,155 traced, but the netlist did not compile (delay-buffer instances named like their nets, since fixed in the clock-tree stage) | open on the frozen RTL | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb`, `runs/13_first_detailed_route.rst` |
 | Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_9, `signoff run --early build/flow/3_4_place_detail.odb` |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | place_9, `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
@@ -70,7 +70,7 @@ this table. Runs are listed in `runs/runs.csv`.
 | Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
-| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6 | open | groute_10, `runs/13_first_detailed_route.rst` |
+| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6; 6,608 by the router's table with less kept back on M4 and M6 (now the flow's setting) | open | groute_10, groute_12, `runs/13_first_detailed_route.rst` |
 | DRC, LVS, antennas, GDS | clean | 91,546 router violations after the first round of detailed routing; no routed database written yet | open | route_1, `runs/13_first_detailed_route.rst` |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
