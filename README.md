@@ -47,8 +47,10 @@ early sign-off, floorplan-check and utilization figures of place_9 come
 from synth_5 (the frozen RTL without the Icarus rewrites), and the scan
 flush from cts_2 on the synth_4 netlist of commit 9eb01bb; they were not
 run again on synth_6. The figures of place_10, cts_3, groute_10 and
-route_1 come from synth_6 with the flow of the commit that last changed
-this table. Runs are listed in `runs/runs.csv`.
+route_1 come from synth_6 with the flow of commit e9a8f6e; groute_12 and
+the scan trace of cts_3 ran on a copy of the cts_3 database with the
+settings that commit 0d46581 put into the flow. Runs are listed in
+`runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
