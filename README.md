@@ -43,11 +43,11 @@ setting `frozen_outline`, so that later netlists keep it.
 The figures come from the runs named in the last column (sign-off command
 `signoff` 1.6d). The bench, coverage, mutant, four-state and size figures
 come from the frozen RTL of the commit that last changed this table. The
-early sign-off, floorplan-check and utilization figures of place_9 come
-from synth_5 (the frozen RTL without the Icarus rewrites), and the scan
-flush from cts_2 on the synth_4 netlist of commit 9eb01bb; they were not
-run again on synth_6. The figures of place_10, cts_3, groute_10 and
-route_1 come from synth_6 with the flow of commit e9a8f6e; groute_12 and
+scan flush that passed is from cts_2 on the synth_4 netlist of commit
+9eb01bb. The figures of place_10, cts_3, groute_10 and
+route_1 come from synth_6 with the flow of commit e9a8f6e (the early
+sign-off and floorplan check of place_10 were run on that database after
+commit 928a649, whose changes lie after placement); groute_12 and
 the scan trace of cts_3 ran on a copy of the cts_3 database with the
 settings that commit 0d46581 put into the flow. Runs are listed in
 `runs/runs.csv`.
@@ -62,14 +62,14 @@ settings that commit 0d46581 put into the flow. Runs are listed in
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | met | `signoff run --only mutants` |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,893 clock edges | met on the RTL | `make four-state`, `runs/10_own_checks.rst` |
 | Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass on cts_2; on cts_3, 16 chains of 2,154 or 2,155 traced, but the netlist did not compile (delay-buffer instances named like their nets, since fixed in the clock-tree stage) | open on the frozen RTL | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb`, `runs/13_first_detailed_route.rst` |
-| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_9, `signoff run --early build/flow/3_4_place_detail.odb` |
-| Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes | met | place_9, `make check-floorplan` on the detailed placement |
+| Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_10, `signoff run --early build/flow/3_4_place_detail.odb` |
+| Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes (16 chains of 2,154 or 2,155 flip-flops) | met | place_10, `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured; -49.2 ps (TNS -405.7 ps) after global routing, estimated parasitics | open | groute_10, `build/flow/reports/global_route.rpt` |
 | Hold at FF, skew, clock slew | as the limits give | hold -37.4 ps at FF and -42.1 ps at SS after repair (11,734 hold buffers); SRAM clock lead -1.4 to 18.1 of 50 ps, SRAM clock-pin slew 60.9 to 62.6 ps at SS; port registers -39.2 to +32.5 ps from the mean arrival | open | cts_3, `runs/12_port_register_balance.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
-| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_9, `build/flow/reports/floorplan.rpt` |
+| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_10, `make check-floorplan` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
 | Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6; 6,608 by the router's table with less kept back on M4 and M6 (now the flow's setting) | open | groute_10, groute_12, `runs/13_first_detailed_route.rst` |
