@@ -71,8 +71,16 @@ outside the repository:
   its output net. The stage now names the nets apart. The chains
   themselves (16 chains of 2,154 or 2,155 flip-flops, 34,478 in all) were
   traced and written before the simulator stopped.
-* ``sram_buffer_delay`` is set to the measured 55 ps, and the clock-tree
-  stage was started again with these settings.
+* cts_4: the clock-tree stage again, with ``sram_buffer_delay`` at the
+  measured 55 ps and the nets named apart (``cts_clock.rpt``, slow corner,
+  placement parasitics). The SRAM clock lead is now 24 to 60 ps at 15 of
+  the 22 macros, but three are late: line-buffer macros 0 and 1 by 33 and
+  32 ps and bank 2 by 18.5 ps, whose taps lie far away, so the stage's wire
+  delay of 0.4 ps/um is too small there. SRAM clock-pin slew 61.0 to
+  65.4 ps. Port registers -41.5 to +54.6 ps from the mean (86 moved, 28
+  delay buffers). Setup -38.9 ps, hold -49.7 ps at SS and -52.8 ps at FF,
+  20,933 cells added by repair. The global route of cts_4 was still
+  running at the stop.
 
 4 Next steps
 ============
