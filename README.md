@@ -66,7 +66,7 @@ settings that commit 0d46581 put into the flow. Runs are listed in
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes (16 chains of 2,154 or 2,155 flip-flops) | met | place_10, `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured; -49.2 ps (TNS -405.7 ps) after global routing, estimated parasitics | open | groute_10, `build/flow/reports/global_route.rpt` |
-| Hold at FF, skew, clock slew | as the limits give | hold -37.4 ps at FF and -42.1 ps at SS after repair (11,734 hold buffers); SRAM clock lead -1.4 to 18.1 of 50 ps, SRAM clock-pin slew 60.9 to 62.6 ps at SS; port registers -39.2 to +32.5 ps from the mean arrival | open | cts_3, `runs/12_port_register_balance.rst` |
+| Hold at FF, skew, clock slew | as the limits give | hold -37.4 ps at FF and -42.1 ps at SS after repair (11,734 hold buffers); SRAM clock lead -1.4 to 18.1 of 50 ps, SRAM clock-pin slew 60.9 to 62.6 ps at SS; port registers -39.2 to +32.5 ps from the mean arrival; with the present flow (cts_4) the lead is 24 to 60 ps at 15 macros and three are late by up to 33 ps, port registers -41.5 to +54.6 ps, hold -52.8 ps at FF | open | cts_3, `runs/12_port_register_balance.rst`; cts_4, `runs/13_first_detailed_route.rst` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_10, `make check-floorplan` |
