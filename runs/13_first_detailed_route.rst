@@ -79,8 +79,13 @@ outside the repository:
   delay of 0.4 ps/um is too small there. SRAM clock-pin slew 61.0 to
   65.4 ps. Port registers -41.5 to +54.6 ps from the mean (86 moved, 28
   delay buffers). Setup -38.9 ps, hold -49.7 ps at SS and -52.8 ps at FF,
-  20,933 cells added by repair. The global route of cts_4 was still
-  running at the stop.
+  20,933 cells added by repair.
+* groute_13: ``make global-route`` on cts_4 with the new adjustments, one
+  round: its congestion report sums to 6,937 overflowed tracks on a 40 um
+  grid (16,603 for groute_10), with setup -38.1 ps (TNS -628.4 ps) and
+  hold -54.5 ps after it, estimated parasitics. Its database
+  (``build/flow/5_1_global_route.odb``) is the input of the next detailed
+  route.
 
 4 Next steps
 ============

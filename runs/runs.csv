@@ -32,3 +32,4 @@ route_1,detailed routing of groute_10 (first round ended; stopped in the second)
 groute_11,global route of cts_3 with M6 kept back 0.05 (one round),,,,7976,,,,runs/13_first_detailed_route.rst
 groute_12,global route of cts_3 with M4 0.10 and M6 0.05 (one round),,,,6608,,,,runs/13_first_detailed_route.rst
 cts_4,clock tree with the measured SRAM buffer delay,-38.9,-0.1998,-52.8,,,30482.8,,runs/13_first_detailed_route.rst
+groute_13,global route of cts_4 with M4 0.10 and M6 0.05 (one round),-38.1,-0.6284,-54.5,6937,,,,runs/13_first_detailed_route.rst

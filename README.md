@@ -72,7 +72,7 @@ settings that commit 0d46581 put into the flow. Runs are listed in
 | Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_10, `make check-floorplan` |
 | Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
 | Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
-| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6; 6,608 by the router's table with less kept back on M4 and M6 (now the flow's setting) | open | groute_10, groute_12, `runs/13_first_detailed_route.rst` |
+| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6; with less kept back on M4 and M6 (now the flow's setting), 6,937 on the clock tree of cts_4 | open | groute_10, groute_13, `runs/13_first_detailed_route.rst` |
 | DRC, LVS, antennas, GDS | clean | 91,546 router violations after the first round of detailed routing; no routed database written yet | open | route_1, `runs/13_first_detailed_route.rst` |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
