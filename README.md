@@ -23,7 +23,8 @@ it). On the frozen RTL the layout has reached detailed routing: the clock
 tree (run cts_3) holds the registers on port paths within -39.2 to +32.5
 ps of the mean arrival, with setup -41.0 ps at SS and hold -37.4 ps at FF
 on placement parasitics; global routing (groute_10) left 16,603
-overflowed tracks after one round; the first round of detailed routing
+overflowed tracks after one round (6,937 in groute_13, with the present
+settings, on the clock tree cts_4); the first round of detailed routing
 (route_1) ended with 91,546 violations after 87 minutes on 12
 threads. No routed database has been written yet, so the GDS and the
 whole sign-off run are still open (`runs/13_first_detailed_route.rst`).
