@@ -223,8 +223,10 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route
 $(ECO_ODB): $(FLOW_STAMPS)/eco
 	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
 
+$(FINAL_ODB): export FLOW_DEF = $(FINAL_DEF)
+$(FINAL_ODB): export FLOW_NETLIST = $(FINAL_NETLIST)
 $(FINAL_ODB): $(FLOW_STAMPS)/final
-	FLOW_DEF=$(FINAL_DEF) FLOW_NETLIST=$(FINAL_NETLIST) $(call run_stage,final,$(FINAL_INPUT))
+	$(call run_stage,final,$(FINAL_INPUT))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 

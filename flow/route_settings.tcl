@@ -13,8 +13,10 @@
 # reported. On the frozen RTL's clock tree (cts_3, route_1) pin access took
 # 11 minutes and the first round 87 on 12 threads, leaving 91,546
 # violations with up to 48 GB in use; the second round runs at about the
-# same pace. The value 1 gives those two rounds.
-set route_iterations     1
+# same pace, so two rounds (the value 1) do not fit beside a whole
+# sign-off run in one working session. The value 0 gives the first round
+# alone; the change stage's routing then continues from its result.
+set route_iterations     0
 set antenna_rounds       3
 
 # ===========================================================================
@@ -30,6 +32,9 @@ set eco_hold_margin      5
 # ===========================================================================
 
 # Fillers only, since decap cells placed after routing can break spacing
-# to wires
-set fill_masters         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to wires. The placer fills each gap with the flavour of its neighbours,
+# so every flavour in use needs its own fillers (DPL-0050).
+set fill_masters         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set stream_allow_empty   {fakeram.*}
