@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     add_register "request $bank" $inst
   } elseif {[regexp {^u_xbar/gen_bank\[(\d+)\]\.bank_return_(valid|data)\M} $name -> bank]} {
     add_register "return $bank" $inst
-  } elseif {[regexp {^u_xbar/gen_port\[(\d+)\]\.lane_(valid|data)\M} $name -> port]} {
+  } elseif {[regexp {^u_xbar/gen_port\[(\d+)\]\.(gen_read\.)?lane_(valid|data)\M} $name -> port]} {
     add_register "lane $port" $inst
   }
 }
