@@ -49,6 +49,16 @@ if {![file readable $::env(FLOW_INPUT)]} {
 }
 read_db $::env(FLOW_INPUT)
 
+# Clock-tree buffers and nets named after a hierarchical net keep an
+# escaped slash in the database, which the extraction writes plain. They are
+# renamed to the extraction's spelling, or their parasitics would not be found.
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    $object rename [string map {"\\/" /} $name]
+  }
+}
+
 # ===========================================================================
 # Parasitics and constraints
 # ===========================================================================
