@@ -63,11 +63,12 @@
       "+test=reset_mid_traffic +cases=long_filters +seed=4",
       "+test=reset_minimum +cases=narrow_422 +seed=5",
       "+test=registers +cases=qp_offsets,narrow_422 +seed=6",
-      "+test=sequence +cases=odd_size",
+      "+test=sequence +cases=odd_size,dual_column",
       "+test=sequence +cases=small_blocks,slices",
       "+test=sequence +cases=misorder,narrow_422",
       "+test=backpressure +cases=odd_size +seed=10",
-      "+test=backpressure +cases=misorder +seed=12"
+      "+test=backpressure +cases=misorder +seed=12",
+      "+test=latency +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

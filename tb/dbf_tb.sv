@@ -56,6 +56,7 @@ module dbf_tb;
   localparam int REGISTERS_POLL    = 2;
   localparam int REGISTERS_FIRST   = 3;
   localparam int REGISTERS_RANDOM  = 4;
+  localparam int REGISTERS_PROBE   = 5;
 
   // Picture at the reset values
   localparam string REFERENCE_CASE = "workload_444";
@@ -64,6 +65,11 @@ module dbf_tb;
   // Widest picture, two CTU rows
   localparam int WIDE_WIDTH  = 7680;
   localparam int WIDE_HEIGHT = 72;
+
+  // Latency probes on single-CTU pictures without edges
+  localparam int PROBE_SIZE     = 16;
+  localparam int PROBE_PICTURES = 8;
+  localparam int PROBE_DELAYS   = 17;
 
   // ==========================================================================
   // Design under test
@@ -137,6 +143,8 @@ module dbf_tb;
   bit          gaps_enabled;
   bit          stalls_enabled;
   bit          long_stall_enabled;
+  bit          trickle_enabled;
+  bit          trickle_grant;
   bit          expect_reset;
   int          register_mode;
   int          reset_trigger;
@@ -164,6 +172,8 @@ module dbf_tb;
   int          measure_begin_cycle;
   int          measure_end_cycle;
   int          long_stall_input;
+  int          probe_delay;
+  int          probes_with_reads;
 
   // Totals since the last reset
   int          ctus_since_reset;
@@ -982,7 +992,7 @@ module dbf_tb;
     long_stall_left    = 0;
     long_stall_pending = long_stall_enabled;
     @(negedge clk);
-    pix_out_ready = 1'b1;
+    pix_out_ready = !trickle_enabled;
     forever begin
       @(posedge clk);
       if (session_abort) begin
@@ -997,6 +1007,7 @@ module dbf_tb;
         check_output_beat(next, pix_out_data);
         next++;
         output_beats_received++;
+        trickle_grant = 1'b0;
       end
 
       // The working store is full long before the end of a long stall.
@@ -1025,7 +1036,10 @@ module dbf_tb;
         long_stall_pending = 1'b0;
         long_stall_left    = LONG_STALL_CYCLES;
       end
-      if (long_stall_left > 0) begin
+      if (trickle_enabled) begin
+        pix_out_ready = trickle_grant;
+      end
+      else if (long_stall_left > 0) begin
         pix_out_ready = 1'b0;
       end
       else if (stall > 0) begin
@@ -1156,6 +1170,33 @@ module dbf_tb;
     end
   endtask
 
+  // The output takes one beat per probe, so the port 5 reads come in short
+  // bursts, and the latency clear lands at a different offset from the beat
+  // in each probe. Every read takes four cycles, so a probe reads 0 or 4.
+  task automatic registers_probe();
+    logic [31:0] data;
+    bit          completed;
+
+    while (!session_finished && !session_abort) begin
+      if (output_beats_received < case_output_beats) begin
+        trickle_grant = 1'b1;
+        while (trickle_grant && !session_finished && !session_abort) begin
+          @(posedge clk);
+        end
+      end
+      wait_cycles(probe_delay);
+      probe_delay = (probe_delay + 1) % PROBE_DELAYS;
+      write_register(ADDR_BANK_LATENCY, random_word());
+      read_register(ADDR_BANK_LATENCY, data, completed);
+      if (completed && data[3:0] != 4'd0 && data[3:0] != 4'd4) begin
+        fail($sformatf("BANK_LATENCY reads %0d after a clear, expected 0 or 4", data[3:0]));
+      end
+      if (completed && data[3:0] == 4'd4) begin
+        probes_with_reads++;
+      end
+    end
+  endtask
+
   task automatic drive_register_traffic();
     if (register_mode == REGISTERS_MEET) begin
       registers_meet_traffic();
@@ -1168,6 +1209,9 @@ module dbf_tb;
     end
     else if (register_mode == REGISTERS_RANDOM) begin
       registers_random();
+    end
+    else if (register_mode == REGISTERS_PROBE) begin
+      registers_probe();
     end
   endtask
 
@@ -1249,6 +1293,8 @@ module dbf_tb;
     gaps_enabled           = 1'b0;
     stalls_enabled         = 1'b0;
     long_stall_enabled     = 1'b0;
+    trickle_enabled        = 1'b0;
+    trickle_grant          = 1'b0;
     expect_reset           = 1'b0;
     register_mode          = REGISTERS_NONE;
     reset_trigger          = TRIGGER_NONE;
@@ -1345,7 +1391,11 @@ module dbf_tb;
     end
     check_register(ADDR_CTU_COUNT, 32'(ctus_since_reset),     ALL_BITS, "CTU_COUNT");
     check_register(ADDR_PIC_COUNT, 32'(pictures_since_reset), ALL_BITS, "PIC_COUNT");
-    check_register_range(ADDR_BANK_LATENCY, 32'hF, 1, 4, "BANK_LATENCY");
+
+    // Latency probes leave the register cleared
+    if (register_mode != REGISTERS_PROBE) begin
+      check_register_range(ADDR_BANK_LATENCY, 32'hF, 1, 4, "BANK_LATENCY");
+    end
   endtask
 
   // ==========================================================================
@@ -1496,6 +1546,24 @@ module dbf_tb;
     program_case(1'b1);
     play_case();
     check_after_case();
+  endtask
+
+  task automatic test_latency();
+    probe_delay       = 0;
+    probes_with_reads = 0;
+    prepare_flat_case(PROBE_SIZE, PROBE_SIZE);
+    program_case(1'b1);
+    for (int picture = 0; picture < PROBE_PICTURES; picture++) begin
+      trickle_enabled = 1'b1;
+      register_mode   = REGISTERS_PROBE;
+      play_case();
+      check_after_case();
+      clear_session_settings();
+    end
+    if (probes_with_reads == 0) begin
+      fail("no latency probe saw a working-store read");
+    end
+    $display("latency probes: %0d of them saw a read", probes_with_reads);
   endtask
 
   task automatic test_reset_mid_traffic();
@@ -1699,6 +1767,9 @@ module dbf_tb;
     end
     else if (test_name == "registers") begin
       test_registers();
+    end
+    else if (test_name == "latency") begin
+      test_latency();
     end
     else if (test_name == "reset_mid_traffic") begin
       test_reset_mid_traffic();

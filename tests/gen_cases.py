@@ -809,6 +809,123 @@ def paint_scene(rng, scene, profile):
 
 
 # ---------------------------------------------------------------------------
+# Hand-built picture
+# ---------------------------------------------------------------------------
+
+def intra_unit(x, y, w, h, qp, offset_cb=0, transform_size=None):
+    """Intra CU with coded residual, split into square transforms if asked."""
+    cu = CodingUnit(x, y, w, h)
+    cu.mode = model.MODE_INTRA
+    cu.subblock = ''
+    cu.bdpcm_y = 0
+    cu.bdpcm_c = 0
+    cu.qp = qp
+    cu.qp_c = qp
+    cu.offset_cb = offset_cb
+    cu.offset_cr = 0
+    cu.texture = False
+    blocks = [(x, y, w, h)]
+    if transform_size:
+        blocks = [(tx, ty, transform_size, transform_size)
+                  for ty in range(y, y + h, transform_size)
+                  for tx in range(x, x + w, transform_size)]
+    cu.transforms = []
+    for tx, ty, tw, th in blocks:
+        tu = TransformUnit(tx, ty, tw, th)
+        tu.cbf_y = tu.cbf_cb = tu.cbf_cr = 1
+        tu.joint = 0
+        cu.transforms.append(tu)
+    fields = dict(pred_l0=0, pred_l1=0, ref_l0=0, ref_l1=0, mv0=(0, 0), mv1=(0, 0))
+    cu.motion = lambda ux, uy: fields
+    return cu
+
+
+def place_units(scene, luma_units, chroma_units):
+    """Fill the unit maps; chroma_units is None for a single tree."""
+    for cu in luma_units:
+        scene.coding_units.append(cu)
+        for ux, uy in cu.units():
+            scene.luma_cu[uy][ux] = cu
+            if chroma_units is None:
+                scene.chroma_cu[uy][ux] = cu
+        for tu in cu.transforms:
+            for ux, uy in tu.units():
+                scene.luma_tu[uy][ux] = tu
+                if chroma_units is None:
+                    scene.chroma_tu[uy][ux] = tu
+    for unit in chroma_units or []:
+        scene.chroma_units.append(unit)
+        for ux, uy in unit.units():
+            scene.chroma_cu[uy][ux] = unit
+        for tu in unit.transforms:
+            for ux, uy in tu.units():
+                scene.chroma_tu[uy][ux] = tu
+
+
+def build_dual_column(fmt, width, height):
+    """16x576 picture of nine CTUs, each coding structure placed by hand.
+
+    CTUs 0 to 7 are dual trees. Groups 0 to 2 carry 4x4 transforms in rows 0
+    to 31, and their items take longer than the samples of the CTU take to
+    arrive. Group 3 is a 4x32 luma column over another, with a long filter at
+    row 32, and a stack of 4x8 chroma CUs. The chroma item of row 40 in that
+    group reads and writes back rows 37 and 38, whose luma the long item of
+    row 32 changes, and comes eight records after it. A CTU holds 35 active
+    items (31 in the first), so the long item takes a different entry of the
+    horizontal pass's flight queue in each of the eight CTUs.
+
+    CTU 8 is a single tree. A Cb column at x = 4 has 2 q1 - q2 - q0 = 512 on
+    the Q side of the chroma edge at row 16 of the CTU, on the first decision
+    line only. Below it, at x = 8, a CU whose Cb QP is clipped to 63 meets one
+    of Cb QP 40 across a Cb step that the weak filter clips to tC.
+    """
+    assert (fmt, width, height) == (model.FORMAT_444, 16, 576)
+    scene = Scene(fmt, width, height)
+    picture = model.Picture(fmt, width, height)
+    for cy in range(9):
+        scene.headers[(0, cy)] = dict(disable=0, left_enable=1, top_enable=1,
+                                      beta_offset_y=0, tc_offset_y=0, beta_offset_cb=0,
+                                      tc_offset_cb=0, beta_offset_cr=0, tc_offset_cr=0)
+
+    # Dual-tree CTUs
+    for cy in range(8):
+        y0 = model.CTU_SIZE * cy
+        scene.dual_tree_ctus.add((0, cy))
+        luma = []
+        for y in range(y0, y0 + 32, 8):
+            luma.append(intra_unit(0, y, 8, 8, 40, transform_size=4))
+            luma.append(intra_unit(8, y, 4, 8, 40, transform_size=4))
+        luma += [intra_unit(0, y0 + 32, 8, 32, 40), intra_unit(8, y0 + 32, 4, 32, 40),
+                 intra_unit(12, y0, 4, 32, 40), intra_unit(12, y0 + 32, 4, 32, 40)]
+        chroma = [intra_unit(0, y0, 8, 64, 40), intra_unit(8, y0, 4, 64, 40)]
+        chroma += [intra_unit(12, y, 4, 8, 40) for y in range(y0, y0 + 64, 8)]
+        place_units(scene, luma, chroma)
+        for y in range(y0, y0 + 64):
+            for x in range(width):
+                picture.luma[y][x] = 500 if y < y0 + 32 else 540
+                picture.cb[y][x] = 512
+                picture.cr[y][x] = 512
+
+    # Single-tree CTU
+    y0 = 8 * model.CTU_SIZE
+    scene.headers[(0, 8)]['tc_offset_cb'] = 1
+    single = [intra_unit(0, y0, 16, 16, 32), intra_unit(0, y0 + 16, 16, 16, 32),
+              intra_unit(0, y0 + 32, 8, 32, 60, offset_cb=8), intra_unit(8, y0 + 32, 8, 32, 40)]
+    place_units(scene, single, None)
+    for y in range(y0, y0 + 64):
+        for x in range(width):
+            picture.luma[y][x] = 500
+            picture.cb[y][x] = 700 if y >= y0 + 32 and x >= 8 else 300
+            picture.cr[y][x] = 300
+    for k, value in enumerate((300, 556, 300, 300)):
+        picture.cb[y0 + 16 + k][4] = value
+    return scene, picture
+
+
+BUILDERS = {'dual_column': build_dual_column}
+
+
+# ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
 
@@ -837,6 +954,7 @@ CASES = [
     ('slices',        model.FORMAT_444,   256,  192,  'slices',   17,  1),
     ('misorder',      model.FORMAT_444,   192,  128,  'mixed',    18,  1),
     ('narrow_422',    model.FORMAT_422,   136,   72,  'mixed',    19,  1),
+    ('dual_column',   model.FORMAT_444,    16,  576,  'built',    20,  1),
 ]
 
 # Header of CTU (1, 1) carries the position of CTU (2, 1)
@@ -845,14 +963,17 @@ MISORDER_POSITIONS = {(1, 1): (2, 1)}
 
 def make_case(name, fmt, width, height, profile_name, seed, pictures):
     rng = random.Random(seed)
-    profile = PROFILES[profile_name]
     tables = mapped_tables() if name == 'qp_offsets' else model.identity_tables()
 
     pixel_beats = []
     parameter_stream = []
     for index in range(pictures):
-        scene = build_scene(rng, fmt, width, height, profile)
-        picture = paint_scene(rng, scene, profile)
+        if name in BUILDERS:
+            scene, picture = BUILDERS[name](fmt, width, height)
+        else:
+            profile = PROFILES[profile_name]
+            scene = build_scene(rng, fmt, width, height, profile)
+            picture = paint_scene(rng, scene, profile)
         positions = MISORDER_POSITIONS if name == 'misorder' else None
         pixel_beats += model.input_beats(picture, junk=rng)
         parameter_stream += model.parameter_beats(scene_parameters(scene), positions)

@@ -16,7 +16,7 @@ from model import dbf_model as model            # noqa: E402
 
 CASES_DIR = os.path.join(HERE, 'cases')
 CASE_NAMES = ['workload_444', 'workload_422', 'odd_size', 'long_filters', 'small_blocks',
-              'qp_offsets', 'slices', 'misorder', 'narrow_422']
+              'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column']
 
 
 # ---------------------------------------------------------------------------
