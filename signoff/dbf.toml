@@ -57,11 +57,14 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset input, synchronized by two flip-flops in the top"
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "asynchronous reset input; the synchronizer is outside the chains in shift mode too"
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[15]", "reg_wdata[31]"]
+reason = "no register holds bit 15 or 31: the chroma QP tables use bits 6..0 of each byte and PIC_SIZE bits 12..0 and 28..16"
 
 # ===========================================================================
 # Ports beyond the locked budgets
