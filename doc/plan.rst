@@ -867,6 +867,37 @@ macro is taken as 3 mW and each 256x128 macro as 2 mW, in every cycle, so the
 macros draw 10 x 3 + 12 x 2 = 54 mW, 77 mA at 0.7 V. The cell power comes from
 the sustained workload's activity once a netlist exists.
 
+10.5 Crossbar and bank wiring
+-----------------------------
+
+The bank request and return registers stand in the pin channel of their bank,
+so the wire between them and the SRAM pins is short, while the 8:1 multiplexers
+sit in the central channel. The routed lengths below come from the final layout
+of run route_2 (one round of detailed routing, 88,899 router violations left),
+measured by ``scripts/report_bank_routes.tcl``. Request nets run from the bank
+request registers to the SRAM inputs, return nets from the SRAM outputs to the
+bank return registers, repeaters included. The longest connection is the
+longest single path, with the nets on its way added.
+
+====  =====  =======  ========  =========  ==========  ========  =========  ==========
+Bank  Tier   x (um)   Request   Request    Longest     Return    Return     Longest
+                      nets      wire (um)  (um)        nets      wire (um)  (um)
+====  =====  =======  ========  =========  ==========  ========  =========  ==========
+0     south  164.9    381       2,728.2    61.5        120       11,262.3   133.7
+1     south  189.1    468       3,115.4    86.7        120       10,334.8   127.3
+2     south  205.8    508       3,224.1    89.9        120       9,985.9    151.1
+3     south  230.0    461       3,600.1    83.5        120       7,287.7    146.2
+4     north  164.9    361       4,572.5    96.2        120       13,294.8   140.4
+5     north  189.1    361       4,029.8    84.8        120       11,873.1   133.7
+6     north  205.8    467       4,249.7    92.7        120       14,811.7   160.6
+7     north  230.0    314       5,694.8    99.1        120       15,852.7   181.0
+====  =====  =======  ========  =========  ==========  ========  =========  ==========
+
+The return side carries most of the wire, 61 to 132 um a net on average,
+against 6 to 18 um on the request side. Where the return registers stand
+against the SRAM output pins has not been examined yet. The slack of each
+access stage is reported by ``scripts/check_bank_paths.tcl``.
+
 11 Sizing
 =========
 

@@ -33,3 +33,5 @@ groute_11,global route of cts_3 with M6 kept back 0.05 (one round),,,,7976,,,,ru
 groute_12,global route of cts_3 with M4 0.10 and M6 0.05 (one round),,,,6608,,,,runs/13_first_detailed_route.rst
 cts_4,clock tree with the measured SRAM buffer delay,-38.9,-0.1998,-52.8,,,30482.8,,runs/13_first_detailed_route.rst
 groute_13,global route of cts_4 with M4 0.10 and M6 0.05 (one round),-38.1,-0.6284,-54.5,6937,,,,runs/13_first_detailed_route.rst
+route_2,detailed routing of groute_13 (one round),-182.3,-11.5158,-63.8,,88899,30482.8,,runs/14_routed_layout.rst
+signoff_2,whole sign-off run on the final layout of route_2,-182.3,-11.52,-61.7,,88899,,,runs/14_routed_layout.rst

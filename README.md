@@ -8,28 +8,27 @@ the filtered samples to the SAO/ALF stage. It is one flat block, `dbf`, in
 ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 1,024 cycles in either format.
 
-![Placed dbf: macros in two tiers, cells in the central channel and at the tier ends](doc/images/placed.png)
+![Routed dbf: macros in two tiers, cells in the central channel and at the tier ends, wires over the macros on M5 to M7](doc/images/routed.png)
 
-The picture is the detailed placement of the frozen RTL
-(`build/flow/3_4_place_detail.odb`, run place_10), drawn by
-`flow/scripts/save_image.tcl` (`make image`): the 22 macros in two tiers
-facing the central channel, inputs on the west edge, outputs on the east
-edge, clock, reset, register port and scan on the north edge.
+The picture is the final layout of run route_2 (`build/flow/6_final.odb`
+made from the routed database without the change stage), drawn by
+`flow/scripts/save_image.tcl` (`make routed-image`): the 22 macros in two
+tiers facing the central channel, inputs on the west edge, outputs on the
+east edge, clock, reset, register port and scan on the north edge. The
+detailed placement is in `doc/images/placed.png` (run place_10).
 
 The block is not signed off. The RTL and its bench are complete, every
 bench run passes against the reference model, and the RTL is frozen at
 synth_6 (section 10.1 of the specification gives the outline fixed from
-it). On the frozen RTL the layout has reached detailed routing: the clock
-tree (run cts_3) holds the registers on port paths within -39.2 to +32.5
-ps of the mean arrival, with setup -41.0 ps at SS and hold -37.4 ps at FF
-on placement parasitics; global routing (groute_10) left 16,603
-overflowed tracks after one round (6,937 in groute_13, with the present
-settings, on the clock tree cts_4); the first round of detailed routing
-(route_1) ended with 91,546 violations after 87 minutes on 12
-threads. No routed database has been written yet, so the GDS and the
-whole sign-off run are still open (`runs/13_first_detailed_route.rst`).
-What is closed and what is open is listed below, with the runs that gave
-the figures.
+it). The frozen RTL has been taken to GDS once (route_2): one round of
+detailed routing left 88,899 router violations, and no repair after
+routing exists, because the change stage stops inside repair_timing on the
+routed database. The whole sign-off run on that layout (signoff_2) passes
+the function, constraint, power and floorplan checks and fails routing
+quality and timing: 4,554 LVS shorts, DRC markers, setup -182.3 ps at SS,
+hold -61.7 ps, port skew 62.0 ps, clock slew 129.2 ps at TT, IR drop
+3.47% on VSS (`runs/14_routed_layout.rst`). What is closed and what is
+open is listed below, with the runs that gave the figures.
 
 ## RTL freeze
 
@@ -44,48 +43,52 @@ setting `frozen_outline`, so that later netlists keep it.
 The figures come from the runs named in the last column (sign-off command
 `signoff` 1.6d). The bench, coverage, mutant, four-state and size figures
 come from the frozen RTL of the commit that last changed this table. The
-scan flush that passed is from cts_2 on the synth_4 netlist of commit
-9eb01bb. The figures of place_10, cts_3, groute_10 and
-route_1 come from synth_6 with the flow of commit e9a8f6e (the early
-sign-off and floorplan check of place_10 were run on that database after
-commit 928a649, whose changes lie after placement); groute_12 and
-the scan trace of cts_3 ran on a copy of the cts_3 database with the
-settings that commit 0d46581 put into the flow. Runs are listed in
-`runs/runs.csv`.
+figures of place_10 come from synth_6 with the flow of commit e9a8f6e (the
+early sign-off and floorplan check were run on that database after commit
+928a649, whose changes lie after placement). Those of route_2, its final
+layout and the whole sign-off run signoff_2 on a copy of it come from the
+flow of commit 98582e4, with the clock tree cts_4 and the global route
+groute_13 of commit bb139a1; the own checks on that layout ran with the
+scripts of commit 73b0fdc. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
 | Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024.0 | met | `signoff run --only bench`, run `workload` |
 | Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024.0 | met | same, run `throughput_422` |
-| Bank access latency | at most 4 cycles | 4 | met in simulation; timing not yet run | same, run `workload` (BANK_LATENCY register) |
-| Bench against the model | every run passes | 14 of 14 items | met | `signoff run --only lock,design,bench` |
+| Bank access latency | at most 4 cycles | 4 | met in simulation; in route_2 every access stage meets setup, and stage 1 misses hold from port 4 to bank 1 (-3.8 ps at SS, -21.7 ps at FF) | open | same, run `workload` (BANK_LATENCY register); route_2, `scripts/check_bank_paths.tcl` |
+| Bench against the model | every run passes | 15 of 15 items | met | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | pass | met | `signoff run --only coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | met | `signoff run --only mutants` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 18 of 20 | met | `signoff run --only mutants` |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,893 clock edges | met on the RTL | `make four-state`, `runs/10_own_checks.rst` |
-| Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,178 or 2,179, all pass on cts_2; on cts_3, 16 chains of 2,154 or 2,155 traced, but the netlist did not compile (delay-buffer instances named like their nets, since fixed in the clock-tree stage) | open on the frozen RTL | `make scan-flush SCAN_ODB=build/flow/4_1_cts.odb`, `runs/13_first_detailed_route.rst` |
+| Scan shift | every chain flushes, lengths within one flip-flop | 16 chains of 2,154 or 2,155 flip-flops, all pass | met | route_2, `make scan-flush SCAN_ODB=build/flow/6_final.odb` |
 | Constraints and taps | sdc, constrained, exceptions, taps | pass | met (early, ideal clocks) | place_10, `signoff run --early build/flow/3_4_place_detail.odb` |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, orientation, chains, layers, M7 tracks | every check passes (16 chains of 2,154 or 2,155 flip-flops) | met | place_10, `make check-floorplan` on the detailed placement |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
-| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | not measured; -49.2 ps (TNS -405.7 ps) after global routing, estimated parasitics | open | groute_10, `build/flow/reports/global_route.rpt` |
-| Hold at FF, skew, clock slew | as the limits give | hold -37.4 ps at FF and -42.1 ps at SS after repair (11,734 hold buffers); SRAM clock lead -1.4 to 18.1 of 50 ps, SRAM clock-pin slew 60.9 to 62.6 ps at SS; port registers -39.2 to +32.5 ps from the mean arrival; with the present flow (cts_4) the lead is 24 to 60 ps at 15 macros and three are late by up to 33 ps, port registers -41.5 to +54.6 ps, hold -52.8 ps at FF | open | cts_3, `runs/12_port_register_balance.rst`; cts_4, `runs/13_first_detailed_route.rst` |
+| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -182.3 ps (289 endpoints, TNS -11.52 ns), with no repair after routing | open | signoff_2, `runs/14_routed_layout.rst` |
+| Hold, port skew, clock slew | as the limits give | hold -61.4 ps at SS, -61.7 ps at TT, -59.5 ps at FF, worst on scan inputs into the register port's flip-flops; port registers up to 62.0 ps from the mean arrival at SS (limit 47.6 ps); flip-flop clock-pin slew 129.2 ps at TT at 204 pins (limit 60 ps); bank SRAM clock lead -5.5 to 60.8 ps at SS | open | signoff_2; route_2, `scripts/check_clocks.tcl` |
 | Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
-| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6) | fixed; 45.9% of the free area used after repair | place_10, `make check-floorplan` |
-| Static IR drop | at most 3% per rail | not measured | open | needs the routed database |
-| Vt mix | SLVT at most 35% of cells | 21.1% at synthesis | met at synthesis | `build/flow/reports/synth_units.rpt` |
-| Global routing | no overflow | 16,603 overflowed tracks after one round on the clock tree, three quarters in the south tier where the line buffer's read data cross the macros on M6; with less kept back on M4 and M6 (now the flow's setting), 6,937 on the clock tree of cts_4 | open | groute_10, groute_13, `runs/13_first_detailed_route.rst` |
-| DRC, LVS, antennas, GDS | clean | 91,546 router violations after the first round of detailed routing; no routed database written yet | open | route_1, `runs/13_first_detailed_route.rst` |
+| Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6); 52.4% of the free area in the final layout | open | route_2, `scripts/check_layout.tcl` |
+| Static IR drop | at most 3% per rail | VSS 3.47% (24.3 mV at an SRAM clock buffer), VDD within the limit | open | signoff_2 |
+| Vt mix | SLVT at most 35% of cells | 18.3% of cells in the final layout | met | route_2, `scripts/check_layout.tcl` |
+| Global routing | no overflow | 6,937 overflowed tracks after one round on the clock tree of cts_4 | open | groute_13, `runs/13_first_detailed_route.rst` |
+| DRC, LVS, antennas, GDS | clean | GDS streamed and antennas clean; 88,899 router violations after one round of detailed routing, 4,554 LVS shorts, DRC markers in 15 of the deck's 18 items | open | route_2, signoff_2 |
+| Electrical limits | slew and capacitance limits | 30,227 pins over the slew limit at SS, worst on the scan-enable trunk (1.03 ns against 0.32 ns); one pin 0.31 fF over its capacitance limit | open | signoff_2 |
+| Netlist against synthesis and RTL | equiv, gatesim, rtl | the final netlist equals the synthesis netlist and passes every gate-level run; against the RTL 15 registers differ, 5,890 are unmatched and 218 undecided | open (rtl) | signoff_2 |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
 survivors and other gaps of the bench are listed in `tb/README.rst`.
 CI runs the model's self-checks, the unit benches, the four-state Icarus
 run of the whole block, the sign-off bench with coverage and mutants, the
-flow from synthesis through detailed placement,
-the early sign-off on the placed database and the floorplan check. The
-project's own checks of the routed layout (`make own-checks`, after the
-sign-off command in `make signoff`) have been run only on the clock-tree
-database, and the scan flush (`make scan-flush`) on the clock-tree database
-of cts_2, as described in `runs/10_own_checks.rst`.
+flow from synthesis through detailed placement, the early sign-off on the
+placed database and the floorplan check. The project's own checks of the
+routed layout (`make own-checks`, after the sign-off command in `make
+signoff`) ran on the final layout of route_2, the timing ones from the
+parasitics of signoff_2: the scan flush passes, the layout check fails on
+utilization, the bank-path check fails on hold, and the clock and
+bank-route reports give figures (`runs/14_routed_layout.rst`). The
+crossbar-to-bank wiring of that layout is tabled in section 10.5 of
+`doc/plan.rst`.
 
 ## Documents
 
