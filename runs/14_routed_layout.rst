@@ -85,7 +85,19 @@ clocks        open        9525 s   port skew 62.0 ps at SS and 52.5 ps at TT aga
                                    flip-flop clock-pin slew 129.2 ps at TT at 204 pins
 constrained   pass        9525 s
 sdc           pass        9526 s
+routing       open        12624 s  64,692 violations in the router's own check, 8,749 shorts;
+                                   no open net, none above M7
+goals         pass        12624 s
+record        pending row 12624 s  16 figures written to runs/signoff.csv
 ============  ==========  =======  =============================================================
+
+The run ended ``SIGNOFF FAIL`` after 3 h 30 min. Every check that failed
+did so only on a stale pending row; the others that missed are open.
+Figures of the run: cell area 30,097 um2, wire 2,350,491 um, power
+182.8 mW, setup slack -0.182 ns, hold slack -0.062 ns, 146,860 timed
+endpoints. The structure and crossings entries were mended afterwards and
+checked with ``signoff run --only structure,crossings`` on the same layout,
+where both failed only on their stale pending rows.
 
 The DRC markers by rule, in the sampled windows: M6.S.1 3,215, M4.S.2
 815, V4.S.1-2-3 303, M5.AUX.3 286, M8.W.1 198, M8.L.1 198, M5.S.1 154,

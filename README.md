@@ -25,7 +25,8 @@ detailed routing left 88,899 router violations, and no repair after
 routing exists, because the change stage stops inside repair_timing on the
 routed database. The whole sign-off run on that layout (signoff_2) passes
 the function, constraint, power and floorplan checks and fails routing
-quality and timing: 4,554 LVS shorts, DRC markers, setup -182.3 ps at SS,
+quality and timing: 4,554 LVS shorts, 64,692 router-check violations, DRC
+markers, setup -182.3 ps at SS,
 hold -61.7 ps, port skew 62.0 ps, clock slew 129.2 ps at TT, IR drop
 3.47% on VSS (`runs/14_routed_layout.rst`). What is closed and what is
 open is listed below, with the runs that gave the figures.
@@ -74,6 +75,7 @@ scripts of commit 73b0fdc. Runs are listed in `runs/runs.csv`.
 | Global routing | no overflow | 6,937 overflowed tracks after one round on the clock tree of cts_4 | open | groute_13, `runs/13_first_detailed_route.rst` |
 | DRC, LVS, antennas, GDS | clean | GDS streamed and antennas clean; 88,899 router violations after one round of detailed routing, 4,554 LVS shorts, DRC markers in 15 of the deck's 18 items | open | route_2, signoff_2 |
 | Electrical limits | slew and capacitance limits | 30,227 pins over the slew limit at SS, worst on the scan-enable trunk (1.03 ns against 0.32 ns); one pin 0.31 fF over its capacitance limit | open | signoff_2 |
+| Power | no limit | 182.8 mW at the sign-off run's default corner, from a zero-delay activity run | figure only | signoff_2 |
 | Netlist against synthesis and RTL | equiv, gatesim, rtl | the final netlist equals the synthesis netlist and passes every gate-level run; against the RTL 15 registers differ, 5,890 are unmatched and 218 undecided | open (rtl) | signoff_2 |
 
 Every open item stands in `signoff/pending` with its reason. Mutant
