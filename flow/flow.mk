@@ -208,7 +208,8 @@ FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
 ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl
 
 $(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/route.tcl $(FUNC_SDC)))
-$(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
+ROUTE_SPEF    = $(FLOW_REPORTS)/route.spef
+$(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SPEF) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,final,$(FINAL_INPUT) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
 
 .PHONY: route eco final gds
@@ -220,6 +221,9 @@ gds: $(FINAL_GDS)
 $(ROUTE_ODB): $(FLOW_STAMPS)/route
 	$(call run_stage,route,$(GROUTE_ODB),$(ROUTE_CORES))
 
+$(ROUTE_SPEF): $(ROUTE_ODB)
+
+$(ECO_ODB): export FLOW_ROUTE_SPEF = $(ROUTE_SPEF)
 $(ECO_ODB): $(FLOW_STAMPS)/eco
 	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
 

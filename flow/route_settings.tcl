@@ -27,6 +27,29 @@ set antenna_rounds       3
 set eco_setup_margin     5
 set eco_hold_margin      5
 
+# Slew and capacitance repair aims this far inside the limits, in percent
+set eco_slew_margin      5
+
+# A clock-tree buffer whose register clock pins see more than this slew at
+# the slow corner, in ps, takes the next size of its family. Sign-off's
+# limit is 60 ps at the typical corner; the slow corner reads higher.
+set eco_clock_slew_slow  75
+set eco_clock_sizes {
+  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+}
+
+# Hold misses that repair_timing leaves get delay cells on their own pin.
+# Each cell is listed with its delay taken low at the fast corner and high
+# at the slow one, in ps, so that the count errs towards hold and away from
+# setup (the kit's tables give 12 to 16 and 22 to 34 ps for HB1, 34 to 41
+# and 67 to 83 ps for HB4 at light loads).
+set eco_hold_rounds      3
+set eco_delay_cells {
+  HB1xp67_ASAP7_75t_R 11 40
+  HB4xp67_ASAP7_75t_R 30 90
+}
+
 # ===========================================================================
 # Fill and stream
 # ===========================================================================

@@ -20,13 +20,19 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ===========================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_REPORTS)/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_REPORTS)/eco_before.spef
+# The routing stage extracted its own result, which is this stage's input
+set routed_spef $::env(FLOW_ROUTE_SPEF)
+if {![file exists $routed_spef]} {
+  error "the routing stage's parasitics are missing: $routed_spef"
 }
-report_stage eco_before
+foreach corner {slow fast} {
+  read_spef -corner $corner $routed_spef
+}
+
+proc log_step {label} {
+  puts "eco step: $label at [clock format [clock seconds] -format %H:%M:%S]"
+}
+log_step "parasitics read"
 
 # ===========================================================================
 # Repair
@@ -53,18 +59,151 @@ foreach net [$block getNets] {
 
 set placed_before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] 1
+  dict set placed_before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The guides stored in the routed database do not reach every pin of
+# every net (RSZ-0074 on u_sequencer/_2440_: a route to 1 of 3 pins), so
+# the global routes are made again before the incremental start.
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+global_route -start_incremental -allow_congestion \
+  -congestion_iterations $route_congestion_iterations
+log_step "global routes made"
 
+# ---------------------------------------------------------------------------
+# Slew and capacitance. The functional constraints hold scan_en at zero,
+# which hides its tree from repair; sign-off judges its slew all the same.
+# ---------------------------------------------------------------------------
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+log_step "slew repaired"
+
+# ---------------------------------------------------------------------------
+# Clock pins. A tree buffer whose register clock pins see more slew than
+# the limit at the slow corner takes the next size of its family.
+# ---------------------------------------------------------------------------
+proc next_size {master} {
+  global eco_clock_sizes
+  foreach family $eco_clock_sizes {
+    set index [lsearch -exact $family $master]
+    if {$index >= 0 && $index + 1 < [llength $family]} {
+      return [lindex $family [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+set db [ord::get_db]
+set resized_drivers {}
+set untraced 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $eco_clock_slew_slow} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver NULL
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    puts "clock pin [get_full_name $pin] at [format %.1f $slew] ps: no driving instance found"
+    incr untraced
+    continue
+  }
+  set inst [$driver getInst]
+  if {[lsearch -exact $resized_drivers $inst] >= 0} {
+    continue
+  }
+  set bigger [next_size [[$inst getMaster] getName]]
+  if {$bigger eq ""} {
+    puts "clock driver [$inst getName] ([[$inst getMaster] getName]) has no larger size, [format %.1f $slew] ps at [get_full_name $pin]"
+    continue
+  }
+  puts "clock driver [$inst getName]: [[$inst getMaster] getName] to $bigger, [format %.1f $slew] ps at [get_full_name $pin]"
+  $inst swapMaster [$db findMaster $bigger]
+  lappend resized_drivers $inst
+}
+puts "clock drivers resized: [llength $resized_drivers], clock pins over without a driving instance: $untraced"
+log_step "clock drivers resized"
+
+# ---------------------------------------------------------------------------
+# Setup, then hold
+# ---------------------------------------------------------------------------
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
+log_step "setup repaired"
+
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use [get_lib_cells $delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+log_step "hold repaired"
+
+# Endpoints that hold repair leaves (RSZ-0064) get delay cells on their own
+# pin, as many as their hold miss needs, where setup leaves room for them
+proc hold_misses {margin} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  return $misses
+}
+
+set inserted 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set misses [hold_misses $eco_hold_margin]
+  puts "hold round $round: [llength $misses] endpoints under $eco_hold_margin ps"
+  if {![llength $misses]} {
+    break
+  }
+  foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+      set setup 1e6
+    }
+    set shortfall [expr {$eco_hold_margin - $slack}]
+    set room [expr {$setup - $eco_setup_margin}]
+
+    # The fewest cells that cover the miss within the setup room, the
+    # weaker cell on a tie
+    set choice ""
+    set weakest ""
+    foreach {cell hold cost} $eco_delay_cells {
+      set count [expr {int(ceil($shortfall / $hold))}]
+      if {$weakest eq ""} {
+        set weakest [list $cell [expr {max(0, int(floor($room / $cost)))}]]
+      }
+      if {$count * $cost <= $room && ($choice eq "" || $count < [lindex $choice 1])} {
+        set choice [list $cell $count]
+      }
+    }
+    if {$choice eq ""} {
+      set choice $weakest
+      puts [format "  %s: hold %.1f ps, setup %.1f ps leaves room for %d %s only" \
+        $name $slack $setup [lindex $choice 1] [lindex $choice 0]]
+    }
+
+    lassign $choice cell count
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      incr inserted
+    }
+  }
+}
+puts "delay cells inserted on single pins: $inserted"
+log_step "delay cells inserted"
+set_dont_use [get_lib_cells $delay_cells]
 
 # Only new and resized cells move while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -91,15 +230,26 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "nets routed again: $rerouted"
+log_step "wires of changed nets removed"
 
-global_route -end_incremental \
+# The router takes the overflow flag and the round count at each call, 50
+# rounds by default. Without both, the end of the incremental run had not
+# ended after 25 minutes on this layout.
+global_route -end_incremental -allow_congestion \
+  -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
+
+# Repaired and legal, before detailed routing
+write_db $::env(FLOW_REPORTS)/eco_repaired.odb
+report_stage eco_repaired
+log_step "repaired database written"
 
 # The layers come from set_routing_layers above
 detailed_route \
   -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1
+log_step "detailed routing ended"
 
 connect_supplies
 write_db $::env(FLOW_OUTPUT)
