@@ -196,7 +196,8 @@ $(GROUTE_ODB): $(FLOW_STAMPS)/global_route
 	$(call run_stage,global_route,$(CTS_ODB))
 
 ROUTE_ODB     = $(FLOW_BUILD)/5_2_route.odb
-ECO_ODB       = $(FLOW_BUILD)/5_3_eco.odb
+ECO_REPAIR_ODB = $(FLOW_BUILD)/5_3_eco_repair.odb
+ECO_ODB       = $(FLOW_BUILD)/5_4_eco_route.odb
 # The final stage takes the change stage's database. Given the routed
 # database instead, it makes a layout before the change stage, for a
 # sign-off run beside the change stage.
@@ -210,6 +211,7 @@ ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl
 $(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/route.tcl $(FUNC_SDC)))
 ROUTE_SPEF    = $(FLOW_REPORTS)/route.spef
 $(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SPEF) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco_route,$(ECO_REPAIR_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco_route.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,final,$(FINAL_INPUT) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
 
 .PHONY: route eco final gds
@@ -223,9 +225,12 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route
 
 $(ROUTE_SPEF): $(ROUTE_ODB)
 
-$(ECO_ODB): export FLOW_ROUTE_SPEF = $(ROUTE_SPEF)
-$(ECO_ODB): $(FLOW_STAMPS)/eco
+$(ECO_REPAIR_ODB): export FLOW_ROUTE_SPEF = $(ROUTE_SPEF)
+$(ECO_REPAIR_ODB): $(FLOW_STAMPS)/eco
 	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
+
+$(ECO_ODB): $(FLOW_STAMPS)/eco_route
+	$(call run_stage,eco_route,$(ECO_REPAIR_ODB),$(ROUTE_CORES))
 
 $(FINAL_ODB): export FLOW_DEF = $(FINAL_DEF)
 $(FINAL_ODB): export FLOW_NETLIST = $(FINAL_NETLIST)

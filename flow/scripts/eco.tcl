@@ -239,26 +239,7 @@ global_route -end_incremental -allow_congestion \
   -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
 
-# Repaired and legal, before detailed routing
-write_db $::env(FLOW_REPORTS)/eco_repaired.odb
-report_stage eco_repaired
-log_step "repaired database written"
-
-# The layers come from set_routing_layers above
-detailed_route \
-  -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -verbose 1
-log_step "detailed routing ended"
-
-connect_supplies
+# Repaired and legal, with global routes for the routing stage after it
 write_db $::env(FLOW_OUTPUT)
-
-puts [format "%-24s %10d" "router violations" [detailed_route_num_drvs]]
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_REPORTS)/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_REPORTS)/eco_after.spef
-}
-report_stage eco
+report_stage eco_repair
+log_step "repaired database written"
