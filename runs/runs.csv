@@ -35,3 +35,5 @@ cts_4,clock tree with the measured SRAM buffer delay,-38.9,-0.1998,-52.8,,,30482
 groute_13,global route of cts_4 with M4 0.10 and M6 0.05 (one round),-38.1,-0.6284,-54.5,6937,,,,runs/13_first_detailed_route.rst
 route_2,detailed routing of groute_13 (one round),-182.3,-11.5158,-63.8,,88899,30482.8,,runs/14_routed_layout.rst
 signoff_2,whole sign-off run on the final layout of route_2,-182.3,-11.52,-61.7,,88899,,,runs/14_routed_layout.rst
+eco_8,repair on the routed database of route_2 (its routing stopped with DRT-1231),-11.8,-0.0393,2.1,,,30831.2,,runs/15_change_stage.rst
+eco_route_1,detailed routing of eco_8's repaired database (one round; every net afresh),-155.3,-2.1012,-16.3,,93225,30831.2,,runs/15_change_stage.rst
