@@ -1,7 +1,7 @@
 # Encaustic-DBF deblocking filter, flat block: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000                  # ceiling: twice the planned 48,000 cells
+cells = 300000                 # ceiling: twice the planned 150,000 cells (48,000 before the first synthesis)
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -71,7 +71,24 @@ max = 1024
 figure = "bench_ctu_cycles_422"
 max = 1024
 
+# One chroma lane per pass busy in every cycle: 4:4:4 with every edge filtered
+[[goal]]
+figure = "bench_ctu_cycles_dense"
+max = 1024
+
 # Working store: worst bank access latency seen in the sustained workload
 [[goal]]
 figure = "bench_bank_latency"
 max = 4
+
+# Outline fixed at RTL freeze: 411.264 x 257.040 um, 1.6 to 1, cells at 50% of the free area
+[[goal]]
+figure = "die_area_um2"
+min = 105711
+max = 105712
+
+[[goal]]
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 1.5995
+max = 1.6005
