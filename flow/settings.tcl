@@ -164,14 +164,14 @@ set hold_margin          10
 # Routing
 # ===========================================================================
 
-# Global-route capacity kept back per layer. M2 holds the cells' pins and
-# M7 loses every third track to the top level. The horizontal layers keep
-# less back, since the buses between the passes and the crossbar run east
-# and west through the central channel, and the line buffer's read data
-# cross the south macros on M6 alone. On the clock tree of cts_3, one
-# round left 18,498 overflowed tracks with M4 at 0.20 and M6 at 0.15, and
-# 6,608 with 0.10 and 0.05 (runs/13).
-set route_adjustments {M2 0.35 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.25}
+# Global-route capacity kept back per layer, for what the detailed router
+# cannot use: the cells' pins and rail vias on M2, and on every layer the
+# vias that reach the layers above. The grid's pads and the macros'
+# obstructions are blockages that global routing already counts, and the
+# reserved M7 tracks have no track pattern. These figures state capacity;
+# lowering them to shrink an overflow count (groute_11, groute_12) only
+# moved the overflow into detailed routing (runs/13, runs/15).
+set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
 
 # Rounds of rerouting against overflow. On the clock tree of cts_3 one
 # round took under two minutes and left 18,498 overflowed tracks, most on
