@@ -9,14 +9,12 @@
 # Detailed routing
 # ===========================================================================
 
-# The router's last round, counted from zero, and the violations left are
-# reported. On the frozen RTL's clock tree (cts_3, route_1) pin access took
-# 11 minutes and the first round 87 on 12 threads, leaving 91,546
-# violations with up to 48 GB in use; the second round runs at about the
-# same pace, so two rounds (the value 1) do not fit beside a whole
-# sign-off run in one working session. The value 0 gives the first round
-# alone; the change stage's routing then continues from its result.
-set route_iterations     0
+# The router's last round, counted from zero. It ends sooner when no
+# violation is left. Its first rounds on the congested layouts of the
+# frozen RTL took 74 to 87 minutes each on 12 threads and peaked at 47.6
+# GB (runs/13, runs/14); from a global route without overflow the later
+# rounds only repair the windows that still hold violations.
+set route_iterations     39
 set antenna_rounds       3
 
 # ===========================================================================

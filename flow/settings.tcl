@@ -173,8 +173,8 @@ set hold_margin          10
 # moved the overflow into detailed routing (runs/13, runs/15).
 set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
 
-# Rounds of rerouting against overflow. On the clock tree of cts_3 one
-# round took under two minutes and left 18,498 overflowed tracks, most on
-# M4 and M6; five rounds had not ended after 67 minutes. The overflow left
-# is reported, and detailed routing is left to clear it.
-set route_congestion_iterations 1
+# Rounds of rerouting against overflow before the stage gives up. On the
+# congested layouts of the frozen RTL one round took under two minutes and
+# five had not ended after 67 minutes (runs/13), so a layout that needs
+# more than a few rounds goes back to placement rather than on to routing.
+set route_congestion_iterations 20

@@ -15,8 +15,15 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestion.rpt
+# Detailed routing starts only from a global route without overflow. Where
+# overflow is left after the rounds, the stage fails, and the congested
+# routes are kept beside the output for the congestion map.
+if {[catch {global_route -congestion_iterations $route_congestion_iterations \
+              -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestion.rpt} message]} {
+  global_route -allow_congestion -congestion_iterations 0
+  write_db $::env(FLOW_OUTPUT).congested
+  error "global route left overflow: $message"
+}
 
 estimate_parasitics -global_routing
 report_stage global_route
