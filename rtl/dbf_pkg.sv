@@ -125,7 +125,6 @@ package dbf_pkg;
     logic       first_in_row;  // left picture edge
     logic [6:0] rows;          // Hc, 8 to 64
     logic [4:0] groups;        // Wc / 4, 2 to 16
-    logic [6:0] ctu_y;
     logic [6:0] ctu_x;
   } ctu_context_t;
 

@@ -170,11 +170,12 @@ module dbf_strength_input
   end
 
   // Position check
+  assign mismatch_expected_x = ctu_x;
+  assign mismatch_expected_y = ctu_y;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_valid      <= 1'b0;
-      mismatch_expected_x <= '0;
-      mismatch_expected_y <= '0;
       mismatch_received_x <= '0;
       mismatch_received_y <= '0;
       ctu_accepted        <= 1'b0;
@@ -183,8 +184,6 @@ module dbf_strength_input
                       & ((port_data[HDR_CTU_X+:7] != expected_x) | (port_data[HDR_CTU_Y+:7] != expected_y));
       ctu_accepted <= take_header;
       if (take_header) begin
-        mismatch_expected_x <= expected_x;
-        mismatch_expected_y <= expected_y;
         mismatch_received_x <= port_data[HDR_CTU_X+:7];
         mismatch_received_y <= port_data[HDR_CTU_Y+:7];
       end
@@ -283,7 +282,6 @@ module dbf_strength_input
       ctx.first_in_row    <= first_in_row;
       ctx.rows            <= rows;
       ctx.groups          <= groups;
-      ctx.ctu_y           <= ctu_y;
       ctx.ctu_x           <= ctu_x;
     end
   end

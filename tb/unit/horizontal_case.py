@@ -25,7 +25,6 @@ def context_word(fmt, width, height, cx, cy):
         (int(cx == 0), 1),
         (ctu_height, 7),
         (ctu_width // 4, 5),
-        (cy, 7),
         (cx, 7),
     ]
     word = 0

@@ -14,7 +14,7 @@ from model import dbf_model as model  # noqa: E402
 CONTEXT_FIELDS = [
     ('format_422', 1), ('last_in_picture', 1), ('last_row', 1), ('first_row', 1),
     ('last_in_row', 1), ('first_in_row', 1), ('rows', 7), ('groups', 5),
-    ('ctu_y', 7), ('ctu_x', 7),
+    ('ctu_x', 7),
 ]
 
 
@@ -60,7 +60,6 @@ def case_streams(directory):
                     'first_in_row': int(cx == 0),
                     'rows': ctu_height,
                     'groups': ctu_width // 4,
-                    'ctu_y': cy,
                     'ctu_x': cx,
                 }))
                 records += [model.pack_edge_record(record) for record in vertical[ctu]]

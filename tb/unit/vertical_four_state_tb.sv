@@ -123,7 +123,6 @@ module vertical_four_state_tb;
     ctu_context_t value;
     value                 = '0;
     value.ctu_x           = 7'd0;
-    value.ctu_y           = 7'(index);
     value.groups          = 5'(GROUPS);
     value.rows            = 7'(ROWS);
     value.first_in_row    = 1'b1;

@@ -255,8 +255,8 @@ module vertical_pass_tb;
         index   = ctu_base[ctu] + (band * groups + group) * 4 + r;
         word    = store_word(bank, address);
         check(word == expected[index],
-              $sformatf("CTU %0d (%0d,%0d) row %0d group %0d: %h, expected %h",
-                        ctu, info.ctu_x, info.ctu_y, row, group, word, expected[index]));
+              $sformatf("CTU %0d (column %0d) row %0d group %0d: %h, expected %h",
+                        ctu, info.ctu_x, row, group, word, expected[index]));
       end
     end
     bands_checked++;
@@ -499,7 +499,7 @@ module vertical_pass_tb;
     end
     if ($test$plusargs("verbose")) begin
       for (int k = 0; k + 1 < ctu_count; k++) begin
-        $display("CTU %0d (%0d,%0d) %0dx%0d: %0d cycles", k, context_of(k).ctu_x, context_of(k).ctu_y,
+        $display("CTU %0d (column %0d) %0dx%0d: %0d cycles", k, context_of(k).ctu_x,
                  4 * int'(context_of(k).groups), int'(context_of(k).rows), ctu_start[k+1] - ctu_start[k]);
       end
     end
