@@ -26,7 +26,7 @@ module dbf_xbar
   localparam int READ_LATENCY = 4;
 
   // ==========================================================================
-  // Rotation and cycle stamp
+  // Rotation and cycle stamps
   // ==========================================================================
 
   logic [STAMP_WIDTH-1:0] cycle_count;
@@ -41,14 +41,34 @@ module dbf_xbar
 
   assign rotation = cycle_count[2:0];
 
+  // The stamps advance in every cycle, accessed or not, so one stamp per
+  // pipeline edge serves every bank and port
+  logic [STAMP_WIDTH-1:0] request_stamp;
+  logic [STAMP_WIDTH-1:0] access_stamp;
+  logic [STAMP_WIDTH-1:0] return_stamp;
+  logic [STAMP_WIDTH-1:0] lane_stamp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_stamp <= '0;
+      access_stamp  <= '0;
+      return_stamp  <= '0;
+      lane_stamp    <= '0;
+    end else begin
+      request_stamp <= cycle_count;
+      access_stamp  <= request_stamp;
+      return_stamp  <= access_stamp;
+      lane_stamp    <= return_stamp;
+    end
+  end
+
   // ==========================================================================
   // Banks: request register, SRAM, return register
   // ==========================================================================
 
-  logic [BANKS-1:0]                  return_valid_bus;
-  logic [BANKS-1:0][STAMP_WIDTH-1:0] return_stamp_bus;
-  logic [BANKS-1:0][BEAT_WIDTH-1:0]  return_data_bus;
-  logic [BANKS-1:0][PORTS-1:0]       request_select_bus;
+  logic [BANKS-1:0]                 return_valid_bus;
+  logic [BANKS-1:0][BEAT_WIDTH-1:0] return_data_bus;
+  logic [BANKS-1:0][PORTS-1:0]      request_select_bus;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
 
@@ -57,11 +77,8 @@ module dbf_xbar
     logic                   bank_request_write;
     logic [BANK_ADDR-1:0]   bank_request_address;
     logic [BEAT_WIDTH-1:0]  bank_request_data;
-    logic [STAMP_WIDTH-1:0] bank_request_stamp;
     logic                   bank_access_read;
-    logic [STAMP_WIDTH-1:0] bank_access_stamp;
     logic                   bank_return_valid;
-    logic [STAMP_WIDTH-1:0] bank_return_stamp;
     logic [BEAT_WIDTH-1:0]  bank_return_data;
 
     logic                   request_valid;
@@ -105,11 +122,9 @@ module dbf_xbar
       if (!rst_n) begin
         bank_request_valid <= 1'b0;
         bank_request_write <= 1'b0;
-        bank_request_stamp <= '0;
       end else begin
         bank_request_valid <= request_valid;
         bank_request_write <= request_write;
-        bank_request_stamp <= cycle_count;
       end
     end
 
@@ -141,11 +156,9 @@ module dbf_xbar
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        bank_access_read  <= 1'b0;
-        bank_access_stamp <= '0;
+        bank_access_read <= 1'b0;
       end else begin
-        bank_access_read  <= bank_request_valid & !bank_request_write;
-        bank_access_stamp <= bank_request_stamp;
+        bank_access_read <= bank_request_valid & !bank_request_write;
       end
     end
 
@@ -153,10 +166,8 @@ module dbf_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_return_valid <= 1'b0;
-        bank_return_stamp <= '0;
       end else begin
         bank_return_valid <= bank_access_read;
-        bank_return_stamp <= bank_access_stamp;
       end
     end
 
@@ -174,7 +185,6 @@ module dbf_xbar
     end
 
     assign return_valid_bus[b]   = bank_return_valid;
-    assign return_stamp_bus[b]   = bank_return_stamp;
     assign return_data_bus[b]    = bank_return_data;
     assign request_select_bus[b] = bank_request_select;
 
@@ -213,8 +223,6 @@ module dbf_xbar
   // Lanes: return mux and lane data register
   // ==========================================================================
 
-  logic [PORTS-1:0][STAMP_WIDTH-1:0] lane_stamp_bus;
-
   for (genvar m = 0; m < PORTS; m++) begin : gen_port
 
     if (READERS[m]) begin : gen_read
@@ -222,11 +230,9 @@ module dbf_xbar
       logic [BANKS-1:0]       lane_return_select;
       logic [2:0]             port_read_pending;
       logic                   lane_valid;
-      logic [STAMP_WIDTH-1:0] lane_stamp;
       logic [BEAT_WIDTH-1:0]  lane_data;
 
       logic                   return_valid;
-      logic [STAMP_WIDTH-1:0] return_stamp;
       logic [BEAT_WIDTH-1:0]  return_data;
       logic                   lane_clk;
 
@@ -243,11 +249,9 @@ module dbf_xbar
       // Return mux
       always_comb begin
         return_valid = 1'b0;
-        return_stamp = '0;
         return_data  = '0;
         for (int k = 0; k < BANKS; k++) begin
           return_valid = return_valid | (lane_return_select[k] & return_valid_bus[k]);
-          return_stamp = return_stamp | ({STAMP_WIDTH{lane_return_select[k]}} & return_stamp_bus[k]);
           return_data  = return_data  | ({BEAT_WIDTH{lane_return_select[k]}} & return_data_bus[k]);
         end
       end
@@ -266,10 +270,8 @@ module dbf_xbar
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           lane_valid <= 1'b0;
-          lane_stamp <= '0;
         end else begin
           lane_valid <= return_valid;
-          lane_stamp <= return_stamp;
         end
       end
 
@@ -286,7 +288,6 @@ module dbf_xbar
 
       assign rsp_valid[m]                         = lane_valid;
       assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = lane_data;
-      assign lane_stamp_bus[m]                    = lane_stamp;
 
       // Read returns exactly four cycles after issue
       always @(posedge clk) begin
@@ -307,7 +308,6 @@ module dbf_xbar
       // A port that only writes has no return path
       assign rsp_valid[m]                         = 1'b0;
       assign rsp_data[BEAT_WIDTH*m +: BEAT_WIDTH] = '0;
-      assign lane_stamp_bus[m]                    = '0;
 
     end
 
@@ -336,14 +336,12 @@ module dbf_xbar
   logic [LATENCY_LIMIT:1] latency_newest;
   logic [LATENCY_LIMIT:1] latency_seen;
 
+  assign read_latency = cycle_count - lane_stamp;
+
   // Reads returning now
   always_comb begin
-    latency_newest = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      read_latency = STAMP_WIDTH'(cycle_count - lane_stamp_bus[p]);
-      for (int k = 1; k <= LATENCY_LIMIT; k++) begin
-        latency_newest[k] = latency_newest[k] | (rsp_valid[p] & (read_latency >= STAMP_WIDTH'(k)));
-      end
+    for (int k = 1; k <= LATENCY_LIMIT; k++) begin
+      latency_newest[k] = (rsp_valid != '0) & (read_latency >= STAMP_WIDTH'(k));
     end
   end
 
