@@ -49,8 +49,12 @@ module dbf_line_buffer (
 
   logic [3:0]  request_kind;
   logic [10:0] request_group;
-  logic [12:0] request_times_3;
-  logic [13:0] request_times_5;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [12:0] group_times_3;
+  logic [13:0] group_times_5;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [12:1] request_times_3;
+  logic [13:2] request_times_5;
   logic        request_flush;
   logic [10:0] group;
   logic [9:0]  divided_triple;
@@ -82,11 +86,15 @@ module dbf_line_buffer (
     end
   end
 
+  // The low bits of 3g and 5g are those of g, held in request_group
+  assign group_times_3 = 13'(group) + {1'b0, group, 1'b0};
+  assign group_times_5 = 14'(group) + {1'b0, group, 2'b00};
+
   always_ff @(posedge clk) begin
     request_kind    <= {hread_valid, oread_valid, hwrite_valid, cwrite_valid};
     request_group   <= group;
-    request_times_3 <= 13'(group) + {1'b0, group, 1'b0};
-    request_times_5 <= 14'(group) + {1'b0, group, 2'b00};
+    request_times_3 <= group_times_3[12:1];
+    request_times_5 <= group_times_5[13:2];
     request_flush   <= cwrite_flush;
     if (!rst_n) begin
       request_kind <= '0;
@@ -95,8 +103,8 @@ module dbf_line_buffer (
 
   dbf_line_buffer_address u_address (
     .group         (request_group),
-    .group_times_3 (request_times_3),
-    .group_times_5 (request_times_5),
+    .group_times_3 ({request_times_3, request_group[0]}),
+    .group_times_5 ({request_times_5, request_group[1:0]}),
     .triple        (divided_triple),
     .position      (divided_position)
   );
@@ -126,7 +134,7 @@ module dbf_line_buffer (
   // ==========================================================================
 
   logic [MACROS-1:0]       macro_enable;
-  logic [MACROS-1:0]       macro_write;
+  logic                    macro_write;
   logic                    shared_select_b;
   logic [MACROS-1:0][7:0]  macro_address;
   logic [MACROS-1:0][255:0] macro_rdata;
@@ -134,13 +142,13 @@ module dbf_line_buffer (
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
-      macro_write[m]   <= request_write;
       macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
     end
+    macro_write     <= request_write;
     shared_select_b <= uses_b & (b_macro == 4'd7);
     if (!rst_n) begin
       macro_enable <= '0;
-      macro_write  <= '0;
+      macro_write  <= 1'b0;
     end
   end
 
@@ -208,7 +216,7 @@ module dbf_line_buffer (
     dbf_sram_256x256 u_sram (
       .clk     (clk),
       .ce      (macro_enable[m]),
-      .we      (macro_write[m]),
+      .we      (macro_write),
       .address (macro_address[m]),
       .wdata   ({16'd0, wdata}),
       .rdata   (macro_rdata[m])
