@@ -132,11 +132,11 @@ module dbf_chroma_map
 
   logic       intra_any;
   logic       bdpcm_both;
-  logic [1:0] strength_cb;
-  logic [1:0] strength_cr;
 
-  logic [1:0] stage2_strength_cb;
-  logic [1:0] stage2_strength_cr;
+  // bS 2 is the same for both planes, and bS 1 differs by the coded flags
+  logic       stage2_strong;
+  logic       stage2_coded_cb;
+  logic       stage2_coded_cr;
   logic [6:0] stage2_qp_p_cb;
   logic [6:0] stage2_qp_p_cr;
   logic       stage2_allowed;
@@ -146,22 +146,10 @@ module dbf_chroma_map
   assign intra_any  = (mode_p == 2'(MODE_INTRA)) | (mode_q == 2'(MODE_INTRA));
   assign bdpcm_both = (mode_p == 2'(MODE_INTRA)) & (mode_q == 2'(MODE_INTRA)) & line_p.bdpcm_c & line_q.bdpcm_c;
 
-  always_comb begin
-    if (!edge_exists) begin
-      strength_cb = 2'd0;
-      strength_cr = 2'd0;
-    end else if (intra_any) begin
-      strength_cb = bdpcm_both ? 2'd0 : 2'd2;
-      strength_cr = bdpcm_both ? 2'd0 : 2'd2;
-    end else begin
-      strength_cb = {1'b0, line_p.cbf_cb | line_q.cbf_cb};
-      strength_cr = {1'b0, line_p.cbf_cr | line_q.cbf_cr};
-    end
-  end
-
   always_ff @(posedge clk) begin
-    stage2_strength_cb <= strength_cb;
-    stage2_strength_cr <= strength_cr;
+    stage2_strong      <= edge_exists & intra_any & !bdpcm_both;
+    stage2_coded_cb    <= edge_exists & !intra_any & (line_p.cbf_cb | line_q.cbf_cb);
+    stage2_coded_cr    <= edge_exists & !intra_any & (line_p.cbf_cr | line_q.cbf_cr);
     stage2_qp_p_cb     <= line_p.qp_cb;
     stage2_qp_p_cr     <= line_p.qp_cr;
     stage2_allowed     <= edge_allowed;
@@ -173,24 +161,18 @@ module dbf_chroma_map
   // Edge stage 2: QP average and enables
   // ==========================================================================
 
-  function automatic logic chroma_enable(input logic allowed, input logic [1:0] strength, input logic both_long);
-    return allowed & ((strength == 2'd2) | ((strength == 2'd1) & both_long));
-  endfunction
-
   logic       stage3_enable_cb;
   logic       stage3_enable_cr;
-  logic       stage3_strong_cb;
-  logic       stage3_strong_cr;
+  logic       stage3_strong;
   logic [6:0] stage3_average_cb;
   logic [6:0] stage3_average_cr;
   logic       stage3_long_p;
   logic       stage3_long_q;
 
   always_ff @(posedge clk) begin
-    stage3_enable_cb  <= chroma_enable(stage2_allowed, stage2_strength_cb, stage2_long_p & stage2_long_q);
-    stage3_enable_cr  <= chroma_enable(stage2_allowed, stage2_strength_cr, stage2_long_p & stage2_long_q);
-    stage3_strong_cb  <= (stage2_strength_cb == 2'd2);
-    stage3_strong_cr  <= (stage2_strength_cr == 2'd2);
+    stage3_enable_cb  <= stage2_allowed & (stage2_strong | (stage2_coded_cb & stage2_long_p & stage2_long_q));
+    stage3_enable_cr  <= stage2_allowed & (stage2_strong | (stage2_coded_cr & stage2_long_p & stage2_long_q));
+    stage3_strong     <= stage2_strong;
     stage3_average_cb <= average_qp(stage2_qp_p_cb, qp_q_cb);
     stage3_average_cr <= average_qp(stage2_qp_p_cr, qp_q_cr);
     stage3_long_p     <= stage2_long_p;
@@ -215,8 +197,8 @@ module dbf_chroma_map
     stage4_enable_cr     <= stage3_enable_cr;
     stage4_beta_index_cb <= beta_index(stage3_average_cb, beta_offset_cb);
     stage4_beta_index_cr <= beta_index(stage3_average_cr, beta_offset_cr);
-    stage4_tc_sum_cb     <= tc_sum(stage3_average_cb, tc_offset_cb, stage3_strong_cb);
-    stage4_tc_sum_cr     <= tc_sum(stage3_average_cr, tc_offset_cr, stage3_strong_cr);
+    stage4_tc_sum_cb     <= tc_sum(stage3_average_cb, tc_offset_cb, stage3_strong);
+    stage4_tc_sum_cr     <= tc_sum(stage3_average_cr, tc_offset_cr, stage3_strong);
     stage4_long_p        <= stage3_long_p;
     stage4_long_q        <= stage3_long_q;
   end

@@ -197,6 +197,10 @@ module dbf_strength
   // verilator lint_on UNUSEDSIGNAL
   side_t       engine_p;
   side_t       current_side;
+  logic [1:0]  current_mode;
+  logic [4:0]  current_flags;
+  logic [6:0]  current_qp_y;
+  motion_t     current_motion;
   logic [6:0]  current_qp_cb;
   logic [6:0]  current_qp_cr;
   edge_flags_t engine_edge;
@@ -323,23 +327,15 @@ module dbf_strength
   // Line-store macros
   // ==========================================================================
 
-  side_t        current_record;
   logic [127:0] line_rdata [2];
   logic [127:0] line_word;
   line_entry_t  line_hold [3];
-
-  // Current unit with its chroma QP, complete from stage 3
-  always_comb begin
-    current_record            = current_side;
-    current_record.line.qp_cb = current_qp_cb;
-    current_record.line.qp_cr = current_qp_cr;
-  end
 
   // Four units of the bottom row, the last from the current record
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       if ((slot == 3) | (2'(slot) == stage3_info.column[1:0])) begin
-        line_word[LINE_SLOT_WIDTH*slot +: LINE_SLOT_WIDTH] = {{SLOT_PAD_WIDTH{1'b0}}, current_record.line};
+        line_word[LINE_SLOT_WIDTH*slot +: LINE_SLOT_WIDTH] = {{SLOT_PAD_WIDTH{1'b0}}, current_side.line};
       end else begin
         line_word[LINE_SLOT_WIDTH*slot +: LINE_SLOT_WIDTH] = {{SLOT_PAD_WIDTH{1'b0}}, line_hold[slot]};
       end
@@ -390,7 +386,7 @@ module dbf_strength
       .ce      (sram_ce),
       .we      (sram_we),
       .address (sram_address),
-      .wdata   (select_line ? line_word : {{PAD_WIDTH{1'b0}}, current_record}),
+      .wdata   (select_line ? line_word : {{PAD_WIDTH{1'b0}}, current_side}),
       .rdata   (line_rdata[m])
     );
 
@@ -414,7 +410,7 @@ module dbf_strength
   );
 
   always_ff @(posedge line_hold_clk) begin
-    line_hold[stage3_info.column[1:0]] <= current_record.line;
+    line_hold[stage3_info.column[1:0]] <= current_side.line;
   end
 
   // ==========================================================================
@@ -457,17 +453,20 @@ module dbf_strength
   // For an above record the current unit is the P side of the top edge of
   // row 0: line-store fields with the motion of the stream
   always_ff @(posedge current_clk) begin
-    current_side.mode   <= stage1_mode;
-    current_side.motion <= stage1_motion;
-    stage2_info         <= stage1_info;
-    above_qp_cb         <= above_line.qp_cb;
-    above_qp_cr         <= above_line.qp_cr;
-    top_side            <= line_rdata[!stage1_info.row[0]][SIDE_WIDTH-1:0];
-    stage2_edge_h       <= stage1_edge_h;
+    current_mode   <= stage1_mode;
+    current_motion <= stage1_motion;
+    stage2_info    <= stage1_info;
+    above_qp_cb    <= above_line.qp_cb;
+    above_qp_cr    <= above_line.qp_cr;
+    top_side       <= line_rdata[!stage1_info.row[0]][SIDE_WIDTH-1:0];
+    stage2_edge_h  <= stage1_edge_h;
     if (stage1_info.above) begin
-      current_side.line <= above_line;
+      current_flags <= {above_line.bdpcm_y, above_line.bdpcm_c, above_line.cbf_y, above_line.cbf_cb,
+                        above_line.cbf_cr};
+      current_qp_y  <= above_line.qp_y;
     end else begin
-      current_side.line <= {stage1_flags, stage1_qp_y, 14'd0};
+      current_flags <= stage1_flags;
+      current_qp_y  <= stage1_qp_y;
     end
   end
 
@@ -481,6 +480,13 @@ module dbf_strength
   always_ff @(posedge qp_clk) begin
     current_qp_cb <= stage2_info.above ? above_qp_cb : unit_qp_cb;
     current_qp_cr <= stage2_info.above ? above_qp_cr : unit_qp_cr;
+  end
+
+  // Current unit with its chroma QP, complete from stage 3
+  always_comb begin
+    current_side.mode   = current_mode;
+    current_side.line   = {current_flags, current_qp_y, current_qp_cb, current_qp_cr};
+    current_side.motion = current_motion;
   end
 
   // Edge operands: the vertical edge from stage 1, the horizontal edge from
@@ -503,7 +509,7 @@ module dbf_strength
 
   always_ff @(posedge engine_clk) begin
     if (unit1) begin
-      engine_p            <= stage1_info.read_left ? vertical_rdata[SIDE_WIDTH-1:0] : current_record;
+      engine_p            <= stage1_info.read_left ? vertical_rdata[SIDE_WIDTH-1:0] : current_side;
       engine_edge         <= stage1_edge_v;
       engine_allowed      <= stage1_info.allowed_v;
       engine_grid         <= stage1_info.grid_v;
@@ -797,7 +803,7 @@ module dbf_strength
     .owner_ce       (left_read | left_write),
     .owner_we       (left_write),
     .owner_address  (left_write ? {UNIT_AREA, stage3_info.row} : {UNIT_AREA, record_info.row}),
-    .owner_wdata    ({{PAD_WIDTH{1'b0}}, current_record}),
+    .owner_wdata    ({{PAD_WIDTH{1'b0}}, current_side}),
     .read_data      (vertical_rdata),
     .read_position  (vertical_read),
     .out_valid      (vrec_valid),
