@@ -315,10 +315,9 @@ module dbf_luma_lane #(
     logic [8:0]           tc;
     raw_t                 first;
     raw_t                 last;
-    logic [5:0]           flat_limit;
     logic [6:0]           side_limit;
     logic [10:0]          step_limit;
-    logic [12:0]          weak_limit;
+    logic [12:3]          weak_limit;
     logic [2:0][13:0]     middle_rows;
     logic [9:0]           outer_p;
     logic [9:0]           outer_q;
@@ -357,9 +356,9 @@ module dbf_luma_lane #(
     logic [15:0]       delta_sum;
     logic [12:0]       half_sum_p;
     logic [12:0]       half_sum_q;
-    logic [10:0]       flat_sum;
     logic [9:0]        side_sum;
     logic [11:0]       step_sum;
+    logic [12:0]       weak_sum;
 
     p = p_side(s0.line);
     q = q_side(s0.line);
@@ -380,14 +379,14 @@ module dbf_luma_lane #(
     s1_next.first = measure(s0.first, s0.len_p == 3'd7, s0.len_q == 3'd7);
     s1_next.last  = measure(s0.last, s0.len_p == 3'd7, s0.len_q == 3'd7);
 
-    // Thresholds
-    flat_sum             = {2'd0, s0.beta} + {1'b0, s0.beta, 1'b0};
+    // Thresholds. The flatness limit (3 beta) >> 5 is side_limit >> 1, and
+    // bits 2 to 0 of 10 tC are tC[1:0] and zero.
     side_sum             = {1'b0, s0.beta} + {2'd0, s0.beta[8:1]};
     step_sum             = {1'b0, s0.tc, 2'd0} + {3'd0, s0.tc} + 12'd1;
-    s1_next.flat_limit   = flat_sum[10:5];
+    weak_sum             = {s0.tc, 3'd0} + {3'd0, s0.tc, 1'b0};
     s1_next.side_limit   = side_sum[9:3];
     s1_next.step_limit   = step_sum[11:1];
-    s1_next.weak_limit   = {s0.tc, 3'd0} + {3'd0, s0.tc, 1'b0};
+    s1_next.weak_limit   = weak_sum[12:3];
 
     // Long filter lengths: a side that is not large takes length 3
     large_p = s0.len_p > 3'd3;
@@ -482,7 +481,6 @@ module dbf_luma_lane #(
     logic                 no_q;
     logic [8:0]           beta;
     logic [8:0]           tc;
-    logic [5:0]           flat_limit;
     logic [6:0]           side_limit;
     sums_t                first;
     sums_t                last;
@@ -521,7 +519,6 @@ module dbf_luma_lane #(
     s2_next.no_q       = s1.no_q;
     s2_next.beta       = s1.beta;
     s2_next.tc         = s1.tc;
-    s2_next.flat_limit = s1.flat_limit;
     s2_next.side_limit = s1.side_limit;
     s2_next.outer_p    = s1.outer_p;
     s2_next.outer_q    = s1.outer_q;
@@ -543,7 +540,7 @@ module dbf_luma_lane #(
 
     // Weak filter: threshold 10 tC and clipping of delta to tC
     delta              = {{2{s1.delta[11]}}, s1.delta};
-    weak_limit         = signed'({1'b0, s1.weak_limit});
+    weak_limit         = signed'({1'b0, s1.weak_limit, s1.tc[1:0], 1'b0});
     tc_signed          = signed'({3'd0, s1.tc});
     s2_next.weak_pass  = (delta < weak_limit) && (delta > -weak_limit);
     clipped            = s1.delta;
@@ -588,11 +585,11 @@ module dbf_luma_lane #(
     logic [9:0]           outer_p;
     logic [9:0]           outer_q;
     logic [10:0]          single_p;
-    logic [12:0]          triple_p;
-    logic [13:0]          quintuple_p;
+    logic [11:1]          triple_p;
+    logic [12:2]          quintuple_p;
     logic [10:0]          single_q;
-    logic [12:0]          triple_q;
-    logic [13:0]          quintuple_q;
+    logic [11:1]          triple_q;
+    logic [12:2]          quintuple_q;
     logic                 weak_pass;
     logic [9:0]           weak_p0;
     logic [9:0]           weak_q0;
@@ -621,6 +618,10 @@ module dbf_luma_lane #(
     logic [12:0] weak_delta;
     logic [12:0] half_p;
     logic [12:0] half_q;
+    logic [12:0] triple_p;
+    logic [13:0] quintuple_p;
+    logic [12:0] triple_q;
+    logic [13:0] quintuple_q;
 
     p = p_side(s2.line);
     q = q_side(s2.line);
@@ -646,9 +647,9 @@ module dbf_luma_lane #(
                          - {1'b0, s2.first.dq_long, 1'b0} - 14'd1;
     long_last_margin     = {9'd0, s2.beta[8:4]} - {1'b0, s2.last.dp_long, 1'b0}
                          - {1'b0, s2.last.dq_long, 1'b0} - 14'd1;
-    flat_first_margin    = {7'd0, s2.flat_limit} - {2'd0, s2.first.sp_long} - {2'd0, s2.first.sq_long}
+    flat_first_margin    = {7'd0, s2.side_limit[6:1]} - {2'd0, s2.first.sp_long} - {2'd0, s2.first.sq_long}
                          - 13'd1;
-    flat_last_margin     = {7'd0, s2.flat_limit} - {2'd0, s2.last.sp_long} - {2'd0, s2.last.sq_long}
+    flat_last_margin     = {7'd0, s2.side_limit[6:1]} - {2'd0, s2.last.sp_long} - {2'd0, s2.last.sq_long}
                          - 13'd1;
     s3_next.long_total   = !long_margin[13];
     s3_next.long_first   = !long_first_margin[13] && !flat_first_margin[12] && s2.first.step_pass;
@@ -669,17 +670,22 @@ module dbf_luma_lane #(
     s3_next.side_p       = !side_p_margin[12];
     s3_next.side_q       = !side_q_margin[12];
 
-    // Differences times 1, 3 and 5
-    s3_next.single_p    = s2.difference_p;
-    s3_next.triple_p    = {{2{s2.difference_p[10]}}, s2.difference_p}
+    // Differences times 1, 3 and 5. The multiples keep only the bits that
+    // differ from the difference itself: its sign and its low bits.
+    triple_p            = {{2{s2.difference_p[10]}}, s2.difference_p}
                         + {s2.difference_p[10], s2.difference_p, 1'b0};
-    s3_next.quintuple_p = {{3{s2.difference_p[10]}}, s2.difference_p}
+    quintuple_p         = {{3{s2.difference_p[10]}}, s2.difference_p}
                         + {s2.difference_p[10], s2.difference_p, 2'd0};
-    s3_next.single_q    = s2.difference_q;
-    s3_next.triple_q    = {{2{s2.difference_q[10]}}, s2.difference_q}
+    triple_q            = {{2{s2.difference_q[10]}}, s2.difference_q}
                         + {s2.difference_q[10], s2.difference_q, 1'b0};
-    s3_next.quintuple_q = {{3{s2.difference_q[10]}}, s2.difference_q}
+    quintuple_q         = {{3{s2.difference_q[10]}}, s2.difference_q}
                         + {s2.difference_q[10], s2.difference_q, 2'd0};
+    s3_next.single_p    = s2.difference_p;
+    s3_next.triple_p    = triple_p[11:1];
+    s3_next.quintuple_p = quintuple_p[12:2];
+    s3_next.single_q    = s2.difference_q;
+    s3_next.triple_q    = triple_q[11:1];
+    s3_next.quintuple_q = quintuple_q[12:2];
 
     // Weak filter: p0, q0 and the p1, q1 offsets before their clipping
     weak_delta          = {{3{s2.weak_delta[9]}}, s2.weak_delta};
@@ -721,12 +727,9 @@ module dbf_luma_lane #(
     logic [9:0]           weak_q0;
     logic [9:0]           weak_offset_p;
     logic [9:0]           weak_offset_q;
-    logic [10:0]          tc_6;
-    logic [10:0]          tc_5;
-    logic [9:0]           tc_4;
-    logic [9:0]           tc_3;
-    logic [8:0]           tc_2;
-    logic [7:0]           tc_1;
+    logic [8:0]           tc;
+    logic [10:1]          tc_triple;
+    logic [11:2]          tc_quintuple;
   } stage4_t;
 
   stage4_t s4;
@@ -782,12 +785,12 @@ module dbf_luma_lane #(
     s4_next.code_q   = large_q ? s3.len_q[2:1] : 2'd1;
     s4_next.change_p = long_changes(s4_next.code_p, s3.outer_p, p,
                                     {{6{s3.single_p[10]}}, s3.single_p},
-                                    {{4{s3.triple_p[12]}}, s3.triple_p},
-                                    {{3{s3.quintuple_p[13]}}, s3.quintuple_p});
+                                    {{5{s3.single_p[10]}}, s3.triple_p, s3.single_p[0]},
+                                    {{4{s3.single_p[10]}}, s3.quintuple_p, s3.single_p[1:0]});
     s4_next.change_q = long_changes(s4_next.code_q, s3.outer_q, q,
                                     {{6{s3.single_q[10]}}, s3.single_q},
-                                    {{4{s3.triple_q[12]}}, s3.triple_q},
-                                    {{3{s3.quintuple_q[13]}}, s3.quintuple_q});
+                                    {{5{s3.single_q[10]}}, s3.triple_q, s3.single_q[0]},
+                                    {{4{s3.single_q[10]}}, s3.quintuple_q, s3.single_q[1:0]});
 
     // Short strong filter changes replace the long ones at positions 0 to 2.
     // Each sum is less 8 (or 4) times the source sample.
@@ -831,15 +834,13 @@ module dbf_luma_lane #(
     s4_next.weak_offset_p = offset_p[9:0];
     s4_next.weak_offset_q = offset_q[9:0];
 
-    // Clipping bounds (tC * factor) >> 1 for factors 6 down to 1
-    tc_triple    = {2'd0, s3.tc} + {1'b0, s3.tc, 1'b0};
-    tc_quintuple = {3'd0, s3.tc} + {1'b0, s3.tc, 2'd0};
-    s4_next.tc_6 = tc_triple;
-    s4_next.tc_5 = tc_quintuple[11:1];
-    s4_next.tc_4 = {s3.tc, 1'b0};
-    s4_next.tc_3 = tc_triple[10:1];
-    s4_next.tc_2 = s3.tc;
-    s4_next.tc_1 = s3.tc[8:1];
+    // Multiples of tC for the clipping bounds, without the low bits that
+    // are those of tC
+    tc_triple            = {2'd0, s3.tc} + {1'b0, s3.tc, 1'b0};
+    tc_quintuple         = {3'd0, s3.tc} + {1'b0, s3.tc, 2'd0};
+    s4_next.tc           = s3.tc;
+    s4_next.tc_triple    = tc_triple[10:1];
+    s4_next.tc_quintuple = tc_quintuple[11:2];
   end
 
   always_ff @(posedge clk) begin
@@ -868,6 +869,12 @@ module dbf_luma_lane #(
     logic [6:0]       reach_q;
     logic             wide_p;
     logic             wide_q;
+    logic [10:0]      tc_6;
+    logic [10:0]      tc_5;
+    logic [9:0]       tc_4;
+    logic [9:0]       tc_3;
+    logic [8:0]       tc_2;
+    logic [7:0]       tc_1;
 
     p     = p_side(s4.line);
     q     = q_side(s4.line);
@@ -881,24 +888,32 @@ module dbf_luma_lane #(
     change_p = s4.change_p;
     change_q = s4.change_q;
 
+    // Clipping bounds (tC * factor) >> 1 for factors 6 down to 1
+    tc_6 = {s4.tc_triple, s4.tc[0]};
+    tc_5 = {s4.tc_quintuple, s4.tc[1]};
+    tc_4 = {s4.tc, 1'b0};
+    tc_3 = s4.tc_triple;
+    tc_2 = s4.tc;
+    tc_1 = s4.tc[8:1];
+
     // Bounds. The short strong filter shares the clipping of positions 0
     // to 2 with the long filter and has its length-3 bounds.
     wide_p     = s4.long_filter && (s4.code_p != 2'd1);
     wide_q     = s4.long_filter && (s4.code_q != 2'd1);
-    bound_p[0] = s4.tc_6;
-    bound_q[0] = s4.tc_6;
-    bound_p[1] = wide_p ? s4.tc_5 : {1'b0, s4.tc_4};
-    bound_q[1] = wide_q ? s4.tc_5 : {1'b0, s4.tc_4};
-    bound_p[2] = wide_p ? {1'b0, s4.tc_4} : {2'd0, s4.tc_2};
-    bound_q[2] = wide_q ? {1'b0, s4.tc_4} : {2'd0, s4.tc_2};
-    bound_p[3] = {1'b0, s4.tc_3};
-    bound_q[3] = {1'b0, s4.tc_3};
-    bound_p[4] = {2'd0, s4.tc_2};
-    bound_q[4] = {2'd0, s4.tc_2};
-    bound_p[5] = {3'd0, s4.tc_1};
-    bound_q[5] = {3'd0, s4.tc_1};
-    bound_p[6] = {3'd0, s4.tc_1};
-    bound_q[6] = {3'd0, s4.tc_1};
+    bound_p[0] = tc_6;
+    bound_q[0] = tc_6;
+    bound_p[1] = wide_p ? tc_5 : {1'b0, tc_4};
+    bound_q[1] = wide_q ? tc_5 : {1'b0, tc_4};
+    bound_p[2] = wide_p ? {1'b0, tc_4} : {2'd0, tc_2};
+    bound_q[2] = wide_q ? {1'b0, tc_4} : {2'd0, tc_2};
+    bound_p[3] = {1'b0, tc_3};
+    bound_q[3] = {1'b0, tc_3};
+    bound_p[4] = {2'd0, tc_2};
+    bound_q[4] = {2'd0, tc_2};
+    bound_p[5] = {3'd0, tc_1};
+    bound_q[5] = {3'd0, tc_1};
+    bound_p[6] = {3'd0, tc_1};
+    bound_q[6] = {3'd0, tc_1};
 
     // Select
     for (int k = 0; k < 7; k++) begin
