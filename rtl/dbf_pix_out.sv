@@ -57,13 +57,13 @@ module dbf_pix_out
   // and R3 kept per group
   typedef struct packed {
     logic        lb;
-    logic [3:0]  exists;
+    logic [1:0]  exists;        // rows R0-R1 (bit 0) and R2-R3 (bit 1)
     logic [1:0]  first_beat;
     logic [4:0]  window_group;
     logic        slot;
-    logic [3:0]  group;
+    logic [3:1]  group;         // bit 0 is window_group[0]
     logic [4:0]  band;
-    logic [10:0] lb_group;
+    logic [10:1] lb_group;      // bit 0 is window_group[0]
     logic        band_last;
     logic        window_last;
     logic        picture_last;
@@ -128,6 +128,7 @@ module dbf_pix_out
 
   // verilator lint_off UNUSEDSIGNAL
   ctu_context_t window;
+  logic [10:0]  window_base;
   // verilator lint_on UNUSEDSIGNAL
   logic         window_active;
   logic [2:0]   window_index;
@@ -135,7 +136,6 @@ module dbf_pix_out
   logic [4:0]   window_groups;
   logic [4:0]   unit_rows;
   logic [4:0]   last_band;
-  logic [10:0]  window_base;
   logic [4:0]   band;
   logic [4:0]   window_group;
   logic         window_start;
@@ -185,12 +185,18 @@ module dbf_pix_out
     end
   end
 
-  // Line-buffer base without reset
+  // Line-buffer base, two groups left of the CTU except in the first
+  // column. Only its upper bits are registered, without reset, because bits
+  // 3 to 1 follow first_in_row and bit 0 is zero.
+  logic [10:4] window_base_upper;
+
   always_ff @(posedge clk) begin
     if (window_start) begin
-      window_base <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
+      window_base_upper <= next_context.first_in_row ? 7'd0 : next_context.ctu_x - 7'd1;
     end
   end
+
+  assign window_base = {window_base_upper, {3{!window.first_in_row}}, 1'b0};
 
   // Band j may be read once the horizontal pass has finished edge 4j + 8
   assign pass_lead   = done_windows - window_index;
@@ -232,14 +238,13 @@ module dbf_pix_out
     bottom_band = window.last_row && (band == unit_rows);
 
     fresh.lb               = !window.first_row && (band == 5'd0);
-    fresh.exists           = top_band ? 4'b1100 : bottom_band ? 4'b0011 : 4'b1111;
+    fresh.exists           = {top_band | !bottom_band, !top_band};
     fresh.first_beat       = top_band ? 2'd2 : 2'd0;
     fresh.window_group     = window_group;
     fresh.slot             = previous ? ~window_index[0] : window_index[0];
-    fresh.group            = previous ? {3'b111, window_group[0]} :
-                             4'(window_group - (window.first_in_row ? 5'd0 : 5'd2));
+    fresh.group            = previous ? 3'b111 : 3'(window_group[3:1] - (window.first_in_row ? 4'd0 : 4'd1));
     fresh.band             = band;
-    fresh.lb_group         = window_base + 11'(window_group);
+    fresh.lb_group         = window_base[10:1] + 10'(window_group[4:1]);
     fresh.band_last        = window_group == window_groups - 5'd1;
     fresh.window_last      = allocate_last;
     fresh.picture_last     = allocate_last && window.last_in_picture;
@@ -309,7 +314,7 @@ module dbf_pix_out
     for (int e = 0; e < BUFFERS; e++) begin
       entry            = buffer[e];
       pending          = buffer_pending[e];
-      row              = bank + 3'd6 + {~(entry.band[0] ^ entry.group[0]), 2'b00};
+      row              = bank + 3'd6 + {~(entry.band[0] ^ entry.window_group[0]), 2'b00};
       candidate_row[e] = row[1:0];
       candidate[e]     = buffer_valid[e] && !row[2] && pending[row[1:0]];
     end
@@ -346,7 +351,7 @@ module dbf_pix_out
       selected = selected | ({$bits(buffer_t){choice_pick[e]}} & buffer[e]);
     end
     y            = {1'b0, selected.band, 2'b00} - 8'd2 + 8'(choice_row);
-    read_address = {selected.slot, y[5:3], selected.group};
+    read_address = {selected.slot, y[5:3], selected.group, selected.window_group[0]};
   end
 
   assign read_request = choice_valid;
@@ -370,7 +375,7 @@ module dbf_pix_out
     for (int e = 0; e < BUFFERS; e++) begin
       entry             = buffer[e];
       lb_chosen[e]      = waiting[e] && ((waiting & older[e]) == '0) && (next_rotation[1:0] == 2'd0);
-      lb_selected_group = lb_selected_group | ({11{lb_chosen[e]}} & entry.lb_group);
+      lb_selected_group = lb_selected_group | ({11{lb_chosen[e]}} & {entry.lb_group, entry.window_group[0]});
       if (lb_chosen[e]) begin
         lb_buffer = INDEX'(e);
       end
@@ -384,12 +389,10 @@ module dbf_pix_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid[1]  <= 1'b0;
       read_tag      <= '0;
       lb_read_valid <= 1'b0;
       lb_tag        <= '0;
     end else begin
-      req_valid[1] <= read_request;
       read_tag[0]  <= {read_request, read_buffer, read_row};
       for (int s = 1; s < 5; s++) begin
         read_tag[s] <= read_tag[s - 1];
@@ -401,6 +404,8 @@ module dbf_pix_out
       end
     end
   end
+
+  assign req_valid[1] = read_tag[0][INDEX+2];
 
   // Addresses without reset
   always_ff @(posedge clk) begin
@@ -439,7 +444,7 @@ module dbf_pix_out
       end else if (allocate && allocate_pointer == INDEX'(e)) begin
         buffer[e]            <= fresh;
         buffer_valid[e]      <= 1'b1;
-        buffer_pending[e]    <= fresh.lb ? 4'b1100 : fresh.exists;
+        buffer_pending[e]    <= fresh.lb ? 4'b1100 : {{2{fresh.exists[1]}}, {2{fresh.exists[0]}}};
         buffer_lb_pending[e] <= fresh.lb;
         buffer_present[e]    <= '0;
         buffer_beat[e]       <= fresh.first_beat;
@@ -573,7 +578,7 @@ module dbf_pix_out
   end
 
   // The chroma row must have arrived; the luma rows came before it
-  assign emit_exists = emit.exists;
+  assign emit_exists = {{2{emit.exists[1]}}, {2{emit.exists[0]}}};
   assign emit_ready  = emit_valid & (emit_present[emit_beat] | !emit_exists[emit_beat]);
   assign push       = emit_ready & push_ready;
   assign emit_done  = push & (emit_beat == 2'd3);

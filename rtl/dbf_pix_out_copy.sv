@@ -160,13 +160,13 @@ module dbf_pix_out_copy (
 
   logic [4:0][2:0] tag;
 
+  assign req_valid = tag[0][2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      tag       <= '0;
+      tag <= '0;
     end else begin
-      req_valid <= request;
-      tag[0]    <= {request, request_row};
+      tag[0] <= {request, request_row};
       for (int s = 1; s < 5; s++) begin
         tag[s] <= tag[s - 1];
       end
