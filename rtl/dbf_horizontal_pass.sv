@@ -672,8 +672,11 @@ module dbf_horizontal_pass
     end
   end
 
-  // Port registers and tags of reads in flight (valid, parity, row)
-  logic [1:0][4:0][5:0] read_tag;
+  // Tags of reads in flight: valid and row bits 3 and 2 per port, whose
+  // first stage is the port's valid register. Row bits 1 and 0 are the same
+  // for both ports, and the parity travels in lb_parity_tag.
+  logic [1:0][4:0][2:0] read_tag;
+  logic [4:0][1:0]      read_tag_row;
 
   // One process per port, so that the port index is a constant for Icarus
   for (genvar j = 0; j < 2; j++) begin : gen_read_tag
@@ -681,10 +684,21 @@ module dbf_horizontal_pass
       if (!rst_n) begin
         read_tag[j] <= '0;
       end else begin
-        read_tag[j][0] <= {read_request[j], read_parity, read_request_row[j]};
+        read_tag[j][0] <= {read_request[j], read_request_row[j][3:2]};
         for (int s = 1; s < 5; s++) begin
           read_tag[j][s] <= read_tag[j][s - 1];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_tag_row <= '0;
+    end else begin
+      read_tag_row[0] <= read_request_row[0][1:0];
+      for (int s = 1; s < 5; s++) begin
+        read_tag_row[s] <= read_tag_row[s - 1];
       end
     end
   end
@@ -734,8 +748,8 @@ module dbf_horizontal_pass
     // verilator lint_off UNUSEDSIGNAL
     logic [5:0] tag_b;
     // verilator lint_on UNUSEDSIGNAL
-    tag_a = read_tag[0][4];
-    tag_b = read_tag[1][4];
+    tag_a = {read_tag[0][4][2], lb_parity_tag[5], read_tag[0][4][1:0], read_tag_row[4]};
+    tag_b = {read_tag[1][4][2], lb_parity_tag[5], read_tag[1][4][1:0], read_tag_row[4]};
     if (tag_a[2]) begin
       high_valid  = tag_a[5];
       high_parity = tag_a[4];
@@ -1335,7 +1349,6 @@ module dbf_horizontal_pass
   // Crossbar port registers
   // ==========================================================================
 
-  logic [1:0]        read_port_valid;
   logic [1:0][7:0]   read_port_address;
   logic [1:0]        write_port_valid;
   logic [1:0][7:0]   write_port_address;
@@ -1343,12 +1356,10 @@ module dbf_horizontal_pass
   logic [1:0]        write_data_clk;
 
   always_ff @(posedge clk) begin
-    read_port_valid    <= read_request;
     read_port_address  <= read_request_address;
     write_port_valid   <= write_request;
     write_port_address <= write_request_address;
     if (!rst_n) begin
-      read_port_valid  <= '0;
       write_port_valid <= '0;
     end
   end
@@ -1366,7 +1377,7 @@ module dbf_horizontal_pass
     end
   end
 
-  assign req_valid   = {write_port_valid[1], read_port_valid[1], write_port_valid[0], read_port_valid[0]};
+  assign req_valid   = {write_port_valid[1], read_tag[1][0][2], write_port_valid[0], read_tag[0][0][2]};
   assign req_write   = 4'b1010;
   assign req_address = {write_port_address[1], read_port_address[1], write_port_address[0], read_port_address[0]};
   assign req_data    = {write_port_data[1], 120'd0, write_port_data[0], 120'd0};
@@ -1473,7 +1484,7 @@ module dbf_horizontal_pass
   for (genvar j = 0; j < 2; j++) begin : gen_read_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (read_tag[j][4][5] == rsp_valid[2*j])
+        assert (read_tag[j][4][2] == rsp_valid[2*j])
           else $error("read port %0d return does not match its request", 2 + 4*j);
       end
     end
