@@ -255,6 +255,21 @@ points below settle what the records leave to the block.
 - A chroma side uses ``qp_c`` of its own record when its ``dual_tree`` bit is
   set and ``qp_y`` otherwise. Every dual-tree unit is intra.
 
+5.7 Flow control
+----------------
+
+par_in_ready never depends on par_in_valid. While the block waits for the
+header of the next CTU, par_in_ready is low only as long as the context of
+the previous CTU waits for the sample input. Once it rises it stays high
+until a header is taken, and a header is taken in any cycle.
+
+Within a CTU the two beats of a record are taken in fixed slots. Beat A is
+taken only in even cycles, counting the first cycle after a reset as cycle 0,
+and beat B only in odd cycles, so par_in_ready alternates while records are
+sent. It stays low in the slots of beat A while the record stores cannot take
+another unit. The first record of a CTU is taken no earlier than the sixth
+cycle after its header.
+
 6 Sample output
 ===============
 

@@ -2,10 +2,11 @@
 // dbf_strength_input.sv : parameter port, CTU position and stream framing
 // ---------------------------------------------------------------------------
 
-// Header and record beats start on even cycles of a free-running phase and
-// second beats fall on odd ones, so that every record reaches the pipeline
-// on the same cycle parity and the macro accesses of the pipeline never
-// meet. A header takes three slots, the last two for the CTU geometry.
+// Record beats A fall on even cycles of a free-running phase and beats B on
+// odd ones, so that every record reaches the pipeline on the same cycle
+// parity and the macro accesses of the pipeline never meet. A header enters
+// no macro, so it is taken in any cycle, and par_in_ready holds steady while
+// the port waits for one.
 //
 // The port drives only the beat state and par_in_ready. Every other register
 // takes the beat from the port register in the next cycle, where the record
@@ -437,7 +438,7 @@ module dbf_strength_input
   function automatic logic ready_for(input state_t next, input logic phase_now, input logic header_room,
                                      input logic unit_room);
     case (next)
-      S_HEADER:  return phase_now & header_room;
+      S_HEADER:  return header_room;
       S_ABOVE_A: return phase_now;
       S_UNIT_A:  return phase_now & unit_room;
       S_ABOVE_B: return !phase_now;
@@ -458,6 +459,14 @@ module dbf_strength_input
     end else begin
       ready             <= ready_next;
       vertical_reserved <= vertical_reserved_next;
+    end
+  end
+
+  // Waiting for a header, the port is ready exactly while no context waits
+  always @(posedge clk) begin
+    if (rst_n && state == S_HEADER) begin
+      assert (par_in_ready == !ctx_valid)
+        else $error("par_in_ready %b while waiting for a header, ctx_valid %b", par_in_ready, ctx_valid);
     end
   end
 
