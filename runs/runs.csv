@@ -37,3 +37,4 @@ route_2,detailed routing of groute_13 (one round),-182.3,-11.5158,-63.8,,88899,3
 signoff_2,whole sign-off run on the final layout of route_2,-182.3,-11.52,-61.7,,88899,,,runs/14_routed_layout.rst
 eco_8,repair on the routed database of route_2 (its routing stopped with DRT-1231),-11.8,-0.0393,2.1,,,30831.2,,runs/15_change_stage.rst
 eco_route_1,detailed routing of eco_8's repaired database (one round; every net afresh),-155.3,-2.1012,-16.3,,93225,30831.2,,runs/15_change_stage.rst
+synth_7,synthesis with one register for each group of equal copies,,,,,,22413,161880,runs/17_merged_registers.rst
