@@ -2,10 +2,11 @@
 // dbf_strength_input.sv : parameter port, CTU position and stream framing
 // ---------------------------------------------------------------------------
 
-// Header and record beats start on even cycles of a free-running phase and
-// second beats fall on odd ones, so that every record reaches the pipeline
-// on the same cycle parity and the macro accesses of the pipeline never
-// meet. A header takes three slots, the last two for the CTU geometry.
+// Record beats A fall on even cycles of a free-running phase and beats B on
+// odd ones, so that every record reaches the pipeline on the same cycle
+// parity and the macro accesses of the pipeline never meet. A header enters
+// no macro, so it is taken in any cycle, and par_in_ready holds steady while
+// the port waits for one.
 //
 // The port drives only the beat state and par_in_ready. Every other register
 // takes the beat from the port register in the next cycle, where the record
@@ -170,11 +171,12 @@ module dbf_strength_input
   end
 
   // Position check
+  assign mismatch_expected_x = ctu_x;
+  assign mismatch_expected_y = ctu_y;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_valid      <= 1'b0;
-      mismatch_expected_x <= '0;
-      mismatch_expected_y <= '0;
       mismatch_received_x <= '0;
       mismatch_received_y <= '0;
       ctu_accepted        <= 1'b0;
@@ -183,8 +185,6 @@ module dbf_strength_input
                       & ((port_data[HDR_CTU_X+:7] != expected_x) | (port_data[HDR_CTU_Y+:7] != expected_y));
       ctu_accepted <= take_header;
       if (take_header) begin
-        mismatch_expected_x <= expected_x;
-        mismatch_expected_y <= expected_y;
         mismatch_received_x <= port_data[HDR_CTU_X+:7];
         mismatch_received_y <= port_data[HDR_CTU_Y+:7];
       end
@@ -283,7 +283,6 @@ module dbf_strength_input
       ctx.first_in_row    <= first_in_row;
       ctx.rows            <= rows;
       ctx.groups          <= groups;
-      ctx.ctu_y           <= ctu_y;
       ctx.ctu_x           <= ctu_x;
     end
   end
@@ -439,7 +438,7 @@ module dbf_strength_input
   function automatic logic ready_for(input state_t next, input logic phase_now, input logic header_room,
                                      input logic unit_room);
     case (next)
-      S_HEADER:  return phase_now & header_room;
+      S_HEADER:  return header_room;
       S_ABOVE_A: return phase_now;
       S_UNIT_A:  return phase_now & unit_room;
       S_ABOVE_B: return !phase_now;
@@ -460,6 +459,14 @@ module dbf_strength_input
     end else begin
       ready             <= ready_next;
       vertical_reserved <= vertical_reserved_next;
+    end
+  end
+
+  // Waiting for a header, the port is ready exactly while no context waits
+  always @(posedge clk) begin
+    if (rst_n && state == S_HEADER) begin
+      assert (par_in_ready == !ctx_valid)
+        else $error("par_in_ready %b while waiting for a header, ctx_valid %b", par_in_ready, ctx_valid);
     end
   end
 
