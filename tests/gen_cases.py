@@ -862,7 +862,7 @@ def place_units(scene, luma_units, chroma_units):
                 scene.chroma_tu[uy][ux] = tu
 
 
-def build_dual_column(fmt, width, height):
+def build_dual_column(fmt, width, height, rng):
     """16x576 picture of nine CTUs, each coding structure placed by hand.
 
     CTUs 0 to 7 are dual trees. Groups 0 to 2 carry 4x4 transforms in rows 0
@@ -922,7 +922,48 @@ def build_dual_column(fmt, width, height):
     return scene, picture
 
 
-BUILDERS = {'dual_column': build_dual_column}
+def build_dense(fmt, width, height, rng):
+    """Dual-tree intra CTUs with a filtered edge on every grid line.
+
+    Luma CUs are 8x8 with 4x4 transforms, so every luma edge on the 4-sample
+    grid has bS 2 and lengths 1. Chroma CUs are 8x8 with one transform, so
+    every chroma edge on the 8-sample grid has bS 2 and the long filter on
+    both sides. Each 4x4 luma block and 8x8 chroma block is flat with a small
+    step to its neighbours, so nearly every decision filters.
+    """
+    assert fmt == model.FORMAT_444
+    scene = Scene(fmt, width, height)
+    picture = model.Picture(fmt, width, height)
+    columns, rows = model.ctu_grid(width, height)
+    for cy in range(rows):
+        for cx in range(columns):
+            x0 = model.CTU_SIZE * cx
+            y0 = model.CTU_SIZE * cy
+            scene.headers[(cx, cy)] = dict(disable=0, left_enable=1, top_enable=1,
+                                           beta_offset_y=0, tc_offset_y=0, beta_offset_cb=0,
+                                           tc_offset_cb=0, beta_offset_cr=0, tc_offset_cr=0)
+            scene.dual_tree_ctus.add((cx, cy))
+            luma = []
+            chroma = []
+            for y in range(y0, min(y0 + model.CTU_SIZE, height), 8):
+                for x in range(x0, min(x0 + model.CTU_SIZE, width), 8):
+                    luma.append(intra_unit(x, y, 8, 8, rng.randint(30, 44), transform_size=4))
+                    chroma.append(intra_unit(x, y, 8, 8, rng.randint(30, 44),
+                                             offset_cb=rng.randint(-3, 3)))
+            place_units(scene, luma, chroma)
+
+    # Flat blocks with small steps
+    for plane, size, step in ((picture.luma, 4, 10), (picture.cb, 8, 40), (picture.cr, 8, 40)):
+        for by in range(0, height, size):
+            for bx in range(0, width, size):
+                level = 300 + bx + by // 2 + rng.randint(-step, step)
+                for y in range(by, by + size):
+                    for x in range(bx, bx + size):
+                        plane[y][x] = level
+    return scene, picture
+
+
+BUILDERS = {'dual_column': build_dual_column, 'dense_444': build_dense}
 
 
 # ---------------------------------------------------------------------------
@@ -955,6 +996,7 @@ CASES = [
     ('misorder',      model.FORMAT_444,   192,  128,  'mixed',    18,  1),
     ('narrow_422',    model.FORMAT_422,   136,   72,  'mixed',    19,  1),
     ('dual_column',   model.FORMAT_444,    16,  576,  'built',    20,  1),
+    ('dense_444',     model.FORMAT_444,   320,  192,  'built',    21,  1),
 ]
 
 # Header of CTU (1, 1) carries the position of CTU (2, 1)
@@ -969,7 +1011,7 @@ def make_case(name, fmt, width, height, profile_name, seed, pictures):
     parameter_stream = []
     for index in range(pictures):
         if name in BUILDERS:
-            scene, picture = BUILDERS[name](fmt, width, height)
+            scene, picture = BUILDERS[name](fmt, width, height, rng)
         else:
             profile = PROFILES[profile_name]
             scene = build_scene(rng, fmt, width, height, profile)

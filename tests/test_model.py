@@ -16,7 +16,7 @@ from model import dbf_model as model            # noqa: E402
 
 CASES_DIR = os.path.join(HERE, 'cases')
 CASE_NAMES = ['workload_444', 'workload_422', 'odd_size', 'long_filters', 'small_blocks',
-              'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column']
+              'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column', 'dense_444']
 
 
 # ---------------------------------------------------------------------------
@@ -472,6 +472,22 @@ def test_case_files(name):
         assert mismatches == [((1, 1), (2, 1))]
     else:
         assert mismatches == []
+
+
+def test_dense_case_edges():
+    case = load_case('dense_444')
+    assert case['format'] == model.FORMAT_444
+    assert model.ctu_grid(case['width'], case['height'])[1] >= 3
+    parameters, _ = model.parse_parameter_beats(case['par_in'], case['width'], case['height'])
+    vertical, horizontal = model.edge_maps(parameters, case['tables'], case['format'])
+    for direction, records in (('v', vertical), ('h', horizontal)):
+        for uy, row in enumerate(records):
+            for ux, record in enumerate(row):
+                if (ux if direction == 'v' else uy) == 0:
+                    continue
+                assert record['y_enable'], (direction, ux, uy)
+                if model.on_chroma_grid(case['format'], direction, ux, uy):
+                    assert record['cb_enable'] and record['cr_enable'], (direction, ux, uy)
 
 
 def test_strength_records():
