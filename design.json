@@ -59,13 +59,13 @@
     "plusargs": [
       "+test=workload +cases=workload_444",
       "+test=throughput_422 +cases=workload_422",
+      "+test=dense +cases=dense_444",
       "+test=backpressure +cases=narrow_422 +seed=3",
-      "+test=reset_mid_traffic +cases=long_filters +seed=4",
-      "+test=reset_minimum +cases=narrow_422 +seed=5",
+      "+test=reset_mid_traffic +cases=long_filters +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_minimum +cases=narrow_422 +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +cases=qp_offsets,narrow_422 +seed=6",
-      "+test=sequence +cases=odd_size,dual_column",
+      "+test=sequence +cases=odd_size,dual_column,misorder,narrow_422",
       "+test=sequence +cases=small_blocks,slices",
-      "+test=sequence +cases=misorder,narrow_422",
       "+test=backpressure +cases=odd_size +seed=10",
       "+test=backpressure +cases=misorder +seed=12",
       "+test=latency +seed=7"

@@ -1404,7 +1404,7 @@ module dbf_tb;
 
   // Steady state: from the first sample beat of CTU row 1 to the first of the
   // last CTU row, taken at full input rate, in cycles per 1,024 beats.
-  task automatic test_throughput(input int format, input string figure);
+  task automatic test_throughput(input int format, input string figure, input bit with_latency);
     logic [31:0] latency;
     bit          completed;
     int          cycles;
@@ -1432,7 +1432,7 @@ module dbf_tb;
     $display("steady state: %0d cycles for %0d sample beats (CTU rows 1 to %0d)", cycles, beats,
              ctu_rows() - 2);
     $display("FIGURE %s %0.1f", figure, real'(cycles) * 1024.0 / real'(beats));
-    if (format == 0) begin
+    if (with_latency) begin
       read_register(ADDR_BANK_LATENCY, latency, completed);
       $display("FIGURE bank_latency %0d", latency[3:0]);
     end
@@ -1679,6 +1679,10 @@ module dbf_tb;
     logic [31:0] data;
     bit          completed;
 
+    // The RTL's assertions are held off until the power-on reset ends,
+    // because a start from random register values trips them before then.
+    $assertoff(0, dut);
+
     // Settings
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "sequence";
@@ -1743,6 +1747,7 @@ module dbf_tb;
     reset_in_progress = 1'b0;
     monitors_enabled  = 1'b1;
     output_idle_check = 1'b1;
+    $asserton(0, dut);
     if (reset_cycles_checked < power_on_edges - 2) begin
       fail("reset monitor did not run during the power-on reset");
     end
@@ -1754,10 +1759,13 @@ module dbf_tb;
     end
 
     if (test_name == "workload") begin
-      test_throughput(0, "ctu_cycles");
+      test_throughput(0, "ctu_cycles", 1'b1);
     end
     else if (test_name == "throughput_422") begin
-      test_throughput(1, "ctu_cycles_422");
+      test_throughput(1, "ctu_cycles_422", 1'b0);
+    end
+    else if (test_name == "dense") begin
+      test_throughput(0, "ctu_cycles_dense", 1'b0);
     end
     else if (test_name == "sequence") begin
       test_sequence();
