@@ -113,6 +113,50 @@ foreach {stage title} $stage_names {
     }
   }
 }
+
+# Worst of each stage, and one row a stage, port and bank for the tables
+puts $report ""
+puts $report "Worst slack of each stage"
+puts $report [format "  %-6s %-6s %9s  %-6s %-6s" stage check slack port bank]
+set csv_path [file rootname $path].csv
+set csv [open $csv_path w]
+puts $csv "corner,mode,stage,port,bank,setup_ps,hold_ps"
+foreach stage [dict keys $stage_names] {
+  set rows [expr {$stage in {1 4} ? [dict keys $xbar_ports] : "all"}]
+  foreach side {max min} {
+    set stage_worst ""
+    foreach port $rows {
+      for {set bank 0} {$bank < $bank_count} {incr bank} {
+        set key $stage,$side,$port,$bank
+        if {[dict exists $slack $key] && [dict get $slack $key] ne ""} {
+          if {$stage_worst eq "" || [dict get $slack $key] < [lindex $stage_worst 0]} {
+            set stage_worst [list [dict get $slack $key] $port $bank]
+          }
+        }
+      }
+    }
+    if {$stage_worst ne ""} {
+      puts $report [format "  %-6d %-6s %9.1f  %-6s %-6d" $stage [dict get {max setup min hold} $side] {*}$stage_worst]
+    }
+  }
+  foreach port $rows {
+    for {set bank 0} {$bank < $bank_count} {incr bank} {
+      set values {}
+      foreach side {max min} {
+        set key $stage,$side,$port,$bank
+        if {![dict exists $slack $key]} {
+          lappend values write
+        } elseif {[dict get $slack $key] eq ""} {
+          lappend values "no path"
+        } else {
+          lappend values [format %.1f [dict get $slack $key]]
+        }
+      }
+      puts $csv [join [list $corner $mode $stage $port $bank {*}$values] ,]
+    }
+  }
+}
+close $csv
 close $report
 puts [exec cat $path]
 
@@ -121,8 +165,8 @@ puts [exec cat $path]
 # ===========================================================================
 
 lassign $worst value stage side port bank
-set summary [format "worst %.1f ps, stage %d %s, port %s, bank %d; table in %s" \
-  $value $stage [dict get {max setup min hold} $side] $port $bank $path]
+set summary [format "worst %.1f ps, stage %d %s, port %s, bank %d; tables in %s and %s" \
+  $value $stage [dict get {max setup min hold} $side] $port $bank $path $csv_path]
 if {[llength $negative] || [llength $missing]} {
   puts "check_bank_paths $corner $mode: FAIL, [llength $negative] negative and [llength $missing] missing stage slacks, $summary"
   foreach item [lrange [concat $missing $negative] 0 9] {
