@@ -8,7 +8,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/dbf.toml
 JOBS         ?= 8
 
-.PHONY: all test model-test unit bench four-state scan-flush early ci signoff cases clean-signoff
+.PHONY: all test model-test unit bench four-state scan-flush early ci signoff views cases clean-signoff
 
 all: test
 
@@ -51,9 +51,11 @@ early: $(EARLY_ODB) $(FLOW_BUILD)/3_2_constraints.ok
 ci: model-test unit four-state bench early check-floorplan
 
 # Whole sign-off from the final layout, then the project's own checks,
-# outside CI. The own checks run whatever the command's verdict.
+# outside CI. The views come first, since the command compares the
+# committed ones with them, and the own checks run whatever its verdict.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -89,4 +91,42 @@ own-checks: $(SEQ_LIBERTY) $(SEQ_LIBERTY_FAST) $(TT_SEQ_LIBERTY)
 	    $(OWN_RUN) scripts/check_bank_paths.tcl 2>&1 | tee $(FLOW_LOGS)/check_bank_paths_$$corner.log \
 	    || { echo "check_bank_paths $$corner: FAIL"; failed=1; }; \
 	done; \
+	{ head -n 1 $(FLOW_REPORTS)/bank_paths_SS_func.csv; \
+	  for corner in SS TT FF; do tail -n +2 $(FLOW_REPORTS)/bank_paths_$${corner}_func.csv; done; \
+	} > $(FLOW_REPORTS)/bank_paths.csv || failed=1; \
 	exit $$failed
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# Views of the final layout in FLOW_BUILD, which may hold a layout made
+# elsewhere. Nothing is written beside the layout but VIEWS_DIR, and the
+# layout's files are not remade here. The kit has one extraction rule set,
+# so the corners' parasitics are one file under three names.
+VIEWS_DIR  ?= $(FLOW_BUILD)/views
+VIEWS_LOGS  = $(VIEWS_DIR)/logs
+VIEWS_RUN   = $(FLOW_ENV) FLOW_INPUT=$(FINAL_ODB) $(OPENROAD) -exit -no_init -threads 2
+TECH_LEF    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: views
+views: $(SEQ_LIBERTY) $(SEQ_LIBERTY_FAST)
+	@mkdir -p $(VIEWS_LOGS)
+	@for file in $(FINAL_ODB) $(FINAL_GDS) $(FINAL_NETLIST); do \
+	  test -r $$file || { echo "views: FAIL, no $$file"; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/dbf.gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/dbf.v
+	cp $(FUNC_SDC) $(VIEWS_DIR)/dbf_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/dbf_shift.sdc
+	set -o pipefail; FLOW_OUTPUT=$(VIEWS_DIR)/dbf.lef $(VIEWS_RUN) flow/scripts/views_lef.tcl 2>&1 \
+	  | tee $(VIEWS_LOGS)/views_lef.log
+	$(FLOW_PYTHON) scripts/check_lef_tracks.py $(VIEWS_DIR)/dbf.lef --tech $(TECH_LEF)
+	set -o pipefail; FLOW_OUTPUT=$(VIEWS_DIR)/dbf_SS.spef $(VIEWS_RUN) flow/scripts/views_spef.tcl 2>&1 \
+	  | tee $(VIEWS_LOGS)/views_spef.log
+	ln -f $(VIEWS_DIR)/dbf_SS.spef $(VIEWS_DIR)/dbf_TT.spef
+	ln -f $(VIEWS_DIR)/dbf_SS.spef $(VIEWS_DIR)/dbf_FF.spef
+	set -o pipefail; for corner in SS FF; do \
+	  FLOW_CORNER=$$corner FLOW_SPEF=$(VIEWS_DIR)/dbf_$$corner.spef FLOW_OUTPUT=$(VIEWS_DIR)/dbf_$$corner.lib \
+	    $(VIEWS_RUN) flow/scripts/views_liberty.tcl 2>&1 | tee $(VIEWS_LOGS)/views_liberty_$$corner.log || exit 1; \
+	done
