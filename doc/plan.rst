@@ -933,3 +933,109 @@ The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges
 unit row. The 4:4:4 and 4:2:2 workload runs of the bench, whose content is
 mixed, still reach 1,024.0 cycles per CTU. The one-lane throughput of the
 requirements is therefore not met for dense 4:4:4 content.
+
+12 Results
+==========
+
+The figures of this section come from the runs named with them. Those
+that need a layout come from the final layout of run eco_route_1, which is
+not signed off, timed with the parasitics of its sign-off extraction
+(signoff_eco). No newer layout exists, and they will be replaced by those
+of the next one. The runs are recorded in ``runs/17_hand_off_views.rst``.
+
+12.1 Bank access latency
+------------------------
+
+The worst bank access latency of each simulation is given below. The bench
+reads it from the crossbar's status register after the sustained 4:4:4
+workload, and the crossbar's assertion checks that every read of every run
+takes four cycles.
+
+==========================  ==================================  ==========  =====================================
+Run                         Content                             Latency     Source
+==========================  ==================================  ==========  =====================================
+``workload``                sustained 4:4:4 workload            4 cycles    FIGURE bank_latency, bench run
+                                                                            bench_views
+``throughput_422``          sustained 4:2:2 workload            4 cycles    assertion on every read, same run;
+                                                                            the run prints no figure
+``dense_444``,              chroma edges on every unit row,     4 cycles    assertion on every read,
+``dense_422``               one chroma lane                                 ``tb/unit/run_horizontal.sh``;
+                                                                            no figure
+==========================  ==================================  ==========  =====================================
+
+In timing, every access stage has positive setup and hold slack at SS, TT
+and FF in eco_route_1, so the four-cycle bound holds there for every lane
+and bank. The worst slack of each stage is given below, with the port and
+bank where it lies (``all`` for the stages inside a bank). Ports 3 and 7
+write only and have no stage 4.
+
+=====  ======  =============  ===========  =============  ===========
+Stage  Corner  Setup (ps)     Port, bank   Hold (ps)      Port, bank
+=====  ======  =============  ===========  =============  ===========
+1      SS      190.3          3, 1         36.9           4, 0
+1      TT      421.5          3, 1         23.9           4, 0
+1      FF      551.4          3, 1         11.8           4, 0
+2      SS      274.0          all, 6       35.7           all, 7
+2      TT      474.5          all, 6       19.2           all, 7
+2      FF      582.4          all, 6       3.9            all, 5
+3      SS      511.9          all, 2       58.8           all, 1
+3      TT      526.7          all, 2       84.1           all, 6
+3      FF      535.2          all, 2       89.4           all, 6
+4      SS      188.5          5, 7         15.0           6, 6
+4      TT      421.2          5, 7         13.2           1, 5
+4      FF      550.0          5, 7         5.3            1, 5
+=====  ======  =============  ===========  =============  ===========
+
+The slack of every stage for every port and bank at the three corners is
+kept in ``runs/bank_paths_eco_route_1.csv``, as ``scripts/check_bank_paths.tcl``
+writes it. The SRAM figures rest on the macros' typical-only views with a
+10% derate, so stages 2 and 3 are estimates.
+
+12.2 Crossbar-to-bank route lengths
+-----------------------------------
+
+The lengths below come from ``scripts/report_bank_routes.tcl`` on the final
+layout of eco_route_1. A request connection runs from a lane address
+register through the request multiplexer and the bank request register to
+an SRAM input pin, and a return connection from an SRAM output pin through
+the bank return register and the return multiplexer to a lane data
+register. Each row gives the port with the longest routed connection to
+the bank, the longest and the mean connection of that port in placed and
+routed length, and its longest lane leg (lane register to bank register).
+Placed lengths add the pin-to-pin spans of the nets on the way, routed
+lengths the wire from each driver to the next pin along the routed tree.
+
+====  =====  ==========  ====  ======  ======  ======  ======  ========
+Bank  Tier   Direction   Port  Placed  Placed  Routed  Routed  Lane leg
+                               (um)    mean    (um)    mean    (um)
+====  =====  ==========  ====  ======  ======  ======  ======  ========
+0     south  request     5     265.5   254.5   295.3   284.4   278.2
+1     south  request     5     249.9   239.6   286.0   269.1   279.0
+2     south  request     5     269.9   256.2   285.9   273.1   244.4
+3     south  request     5     274.5   264.7   300.5   284.9   291.5
+4     north  request     5     215.0   203.5   238.1   221.3   231.1
+5     north  request     5     216.1   203.3   231.1   218.3   220.8
+6     north  request     0     240.4   162.2   267.1   177.7   224.1
+7     north  request     0     235.3   161.3   262.2   177.8   224.8
+0     south  return      5     309.7   186.7   317.5   198.3   218.0
+1     south  return      5     302.2   180.5   316.5   189.8   226.3
+2     south  return      5     305.6   186.4   341.1   197.7   287.7
+3     south  return      5     312.7   193.6   335.1   208.8   327.8
+4     north  return      5     326.4   217.6   350.9   238.1   245.9
+5     north  return      5     318.4   210.6   350.6   223.0   237.7
+6     north  return      5     340.5   215.6   363.1   226.8   219.5
+7     north  return      5     348.5   223.8   357.8   237.3   230.6
+====  =====  ==========  ====  ======  ======  ======  ======  ========
+
+Bank 6 is the farthest, with a return connection of 363.1 um routed to the
+output port. The output port (port 5) is the farthest port of every bank
+but the two north banks that port 0 reaches further on the request side.
+Six return legs of port 5 from bank 3 are longer than 300 um, the longest
+wire that a long stage allows at SS, from 300.2 to 327.8 um routed (251.8
+to 293.3 um placed), so the route-length check fails on eco_route_1. Their
+stage still has 188.5 ps of setup slack at SS. The output port's 121 lane
+data registers stand between x = 143.6 and 379.0 um, 53 of them east of
+x = 260 um, past the banks, where the placement drew them towards the
+output. The register of bit 97 stands at x = 333.2 um, and its leg from
+bank 3 runs north to the return multiplexer at x = 190 um and then east
+along the central channel.
