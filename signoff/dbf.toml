@@ -131,3 +131,21 @@ input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# The committed abstract and timing models against those that make views
+# writes from the layout
+[[rebuilt]]
+committed = "views/dbf.lef"
+built     = "$layout/views/dbf.lef"
+
+[[rebuilt]]
+committed = "views/dbf_SS.lib"
+built     = "$layout/views/dbf_SS.lib"
+
+[[rebuilt]]
+committed = "views/dbf_FF.lib"
+built     = "$layout/views/dbf_FF.lib"
