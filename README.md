@@ -134,13 +134,17 @@ its routing, as two stages with a database each. Each stage is redone only
 when its inputs' content changes; the thread count `FLOW_CORES`, default 8, counts
 as an input of synthesis, and the routing and change stages run on
 `ROUTE_CORES`, default 12. `make signoff` builds the
-layout to GDS, runs the whole sign-off with `--record` and then the
-project's own checks (`make own-checks`). It takes hours and runs outside
+layout to GDS, writes its hand-off views, runs the whole sign-off with
+`--record` and then the project's own checks (`make own-checks`). It takes hours and runs outside
 CI. `make final gds FINAL_INPUT=build/flow/5_2_route.odb` makes the final
 layout from the routed database without the change stage, and
 `signoff run signoff/dbf.toml -D layout=FOLDER` judges a copy of a final
 layout kept in another folder. `make image` and `make routed-image` draw
-the placed and the final layout. Detailed routing of this block needs
+the placed and the final layout. `make views` writes the GDS, LEF
+abstract, Liberty models at SS and FF, netlist, SPEF and SDC of the final
+layout into `build/flow/views`, and `views/` holds the LEF and Liberty
+models of eco_route_1 that the sign-off compares with them
+(`doc/integration.rst`). Detailed routing of this block needs
 about 45 GB of memory on 12 threads.
 
 The project needs the machine's tools: `signoff` (the sign-off command, whose
