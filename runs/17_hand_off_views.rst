@@ -99,11 +99,13 @@ The script ends::
 
 The six are return legs of port 5 (the output) from bank 3, bits 77, 89,
 91, 92, 96 and 97, at 300.2 to 327.8 um routed. The table of every bank
-is in section 12.2 of the specification. The trace of bit 97 runs from
-the return register at (224.5, 30.5) um through a buffer at (187.2, 32.4),
-the multiplexer at (190.3, 109.6) and (190.2, 120.4), and two buffers
-along the channel, to the lane data register at (333.2, 120.7) um. 53 of
-the output port's 121 lane data registers stand east of x = 260 um.
+is in section 12.2 of the specification and in
+``runs/bank_routes_eco_route_1.csv``, as the script writes it. The trace
+of bit 97 runs from the return register at (224.5, 30.5) um through a
+buffer at (187.2, 32.4), the multiplexer at (190.3, 109.6) and (190.2,
+120.4), and two buffers along the channel, to the lane data register at
+(333.2, 120.7) um. 53 of the output port's 121 lane data registers stand
+east of x = 260 um.
 
 5 Bank-stage slack (bank_paths_1)
 =================================
