@@ -25,15 +25,6 @@ proc pin_centre {iterm} {
   return [list $x $y]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -59,10 +50,7 @@ proc is_data_pin {iterm} {
 # segments become edges. A segment's ends lie half its width inside its
 # box. Each pin is taken at the nearest node on its own box. A connection's
 # routed length runs along the tree, so the branches to other loads are not
-# counted.
-set wire_paths [odb::dbWirePathItr]
-set wire_path  [odb::dbWirePath]
-set wire_shape [odb::dbWirePathShape]
+# counted. The path iterators come from the layout rules.
 
 proc wire_graph {net} {
   global wire_paths wire_path wire_shape
