@@ -941,7 +941,7 @@ The figures of this section come from the runs named with them. Those
 that need a layout come from the final layout of run eco_route_1, which is
 not signed off, timed with the parasitics of its sign-off extraction
 (signoff_eco). No newer layout exists, and they will be replaced by those
-of the next one. The runs are recorded in ``runs/17_hand_off_views.rst``.
+of the next one. The runs are recorded in ``runs/18_hand_off_views.rst``.
 
 12.1 Bank access latency
 ------------------------
