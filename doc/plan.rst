@@ -79,15 +79,20 @@ elsewhere. In 4:4:4 the grid is every second unit column and every second unit
 row. In 4:2:2 it is every fourth unit column for vertical edges and every
 second unit row for horizontal edges.
 
-Two streams leave the mapper, each valid/ready.
+Three streams leave the mapper, each valid/ready.
 
 - Vertical stream, for each CTU, for each band (unit row) from the top, for
   each unit column from the left: the record of that unit's left edge.
-- Horizontal stream, in the order of the horizontal pass. For each CTU window,
-  for each unit row from the top, for each window group from the left: the
+- Even and odd horizontal streams, one for the even unit rows of every window
+  and one for the odd unit rows. For each CTU window, for each unit row of the
+  stream's parity from the top, for each window group from the left: the
   record of that unit's top edge. A window's groups are the last two groups of
   the previous CTU (when the CTU is not first in its row), then the CTU's own
   groups except its last two (all of them when the CTU is last in its row).
+  The horizontal pass merges the two streams (section 4.8).
+
+Every chroma edge of the horizontal streams lies on an even unit row, in both
+formats, so the odd stream carries luma edges only.
 
 2.4 CTU context
 ---------------
@@ -192,8 +197,9 @@ Stage               Work per full CTU                             Lag behind the
 Sample input        1,024 beats, one per cycle                    0
 Vertical pass       1,024 luma edge lines, 1,024 chroma edge      window and lane
                     lines, 1,152 writes, 128 left-edge reads      latency, under one band
-Horizontal pass     up to 1,024 luma edge lines of its window,    about two bands
-                    reads and write-back through two port pairs
+Horizontal pass     up to 1,024 luma and 1,024 chroma edge        about two bands
+                    lines of its window, reads and write-back
+                    through two port pairs
 Sample output       1,024 beats of the window, 992 reads          about four bands
 ==================  ============================================  ======================
 
@@ -336,6 +342,14 @@ previous CTU, so their horizontal records are written ahead of the stream, and
 a word becomes readable only when a write that advances the stream has passed
 it.
 
+The horizontal queue is two queues in one macro. Records of even unit rows
+take words 0 to 127 and those of odd unit rows words 128 to 255. Each half has
+its own write limit, read position, pair register and output register, so the
+even and odd streams are read independently. A window's group count is always
+even, so every unit row starts on a word. A unit's first beat is accepted only
+while the half that its horizontal record goes to has room, counted from that
+half's read position.
+
 The unit uses the four 256x128 macros as listed below. The line store keeps 26
 bits per unit, four units to a word, so it fits in two macros, and the other
 two hold the edge-record queues.
@@ -347,7 +361,8 @@ Line macro 0      line store, even CTU columns     units of even unit rows
 Line macro 1      line store, odd CTU columns      units of odd unit rows and of
                                                    the row above
 Vertical queue    vertical records (0 to 127)      left column of the CTU
-Horizontal queue  horizontal records               horizontal records
+Horizontal queue  even unit rows (0 to 127), odd   odd unit rows
+                  unit rows (128 to 239)
 ================  ===============================  ===============================
 
 The queues are in macros because the schedule keeps about 128 records in
@@ -463,30 +478,102 @@ Rows outside the CTU are not read from the working store. At unit row 0 of a
 CTU below the top row, rows 4 to 7 are rows 60 to 63 of the CTU above and come
 from the line buffer. An item with nothing enabled is skipped.
 
-An item issues when ``rotation[1:0]`` is 2, if no item of its slot and group
-is in flight, the eight-entry flight queue has room, its window buffer is
-free, and the vertical pass has completed the band that holds row ``4u + 7``.
-Its reads take ports 2 and 6, offered banks ``r + 3`` and ``r + 7``, in four
-cycles, or eight when one bank holds two needed rows (``w`` and ``w + 8``).
-Once the last read has returned, the luma lane takes one column a cycle for
-four cycles and the chroma lanes follow one cycle later. Two chroma lanes take
-Cb and Cr side by side, and one lane takes the planes in turn, in eight cycles
-in 4:4:4. The write-back uses ports 3 and 7, offered banks ``r + 4`` and
-``r``, in four or eight cycles, in issue order and without a gap. The next
-item may issue ``4 (1 + n)`` cycles after the last, where ``n`` is the number
-of its read, feed and write phases that take eight cycles.
+An item has chroma lines when its record enables either chroma plane, which
+only an item of an even unit row (an even item) can do. Odd items have luma
+lines only. The pass therefore takes even items from the even stream and odd
+items from the odd stream (section 2.3) and merges them so that the two kinds
+alternate. Each stream has its own cursor with its window, unit row and
+group. The position of an item is ``k G + g`` for unit row ``2k`` or
+``2k + 1`` and group ``g`` of a window of ``G`` groups, and the merge follows
+three order rules.
 
-Two window buffers, selected by issue parity, hold an item's rows
-(``dbf_horizontal_input``, 16 beats each) and its results
-(``dbf_horizontal_output``, luma rows 1 to 14 and chroma rows 4 to 11 of four
-columns). Written rows outside rows 4 to 11 keep their unfiltered chroma, so
-an input buffer stays locked until such a write-back ends. The line-buffer
-rows of unit row 0 are read at ``rotation[1:0]`` = 1 and written back at 2. A
-window starts only after the line-buffer copy of the window above has
-finished. The pass reports finished unit rows and windows to the output. The
-RTL asserts that every read returns as issued, that no record needs rows
-outside the CTU, that both lanes have the latency set in the pass, and that no
-result lands in a window buffer during its write-back.
+- An odd item at position ``p`` waits until the even cursor has passed
+  position ``p + L`` of the same window, or has left the window, where ``L``
+  is the smaller of 4 and ``G - 1``. In steady state the even item of its
+  own group, at position ``p``, is then ``2L + 1`` items back and its
+  write-back has ended, so the flight check does not hold the odd item.
+- An even item at position ``p`` of at least ``G`` waits until the odd item
+  at ``p - G``, in the unit row above, has issued.
+- The last even item of a window's first unit row waits until the last odd
+  item of the previous window has issued, so that unit rows finish in order.
+
+When the heads of both streams may go, the pass takes the stream other than
+that of the last item. In steady state the even cursor runs four items ahead
+of the odd cursor and enters the next window while the odd cursor finishes the
+last unit row of the window before it, so the alternation continues across
+windows. The pass starts a window (``window_valid``) when the even cursor
+enters it, and keeps the contexts of both cursors' windows. Skipped items take
+their place in the merged order.
+
+An item issues when ``rotation[1:0]`` is 2, if its order rules hold, no item of
+its slot and group is in flight, the eight-entry flight queue has room, its
+input buffer is free, the chroma lane can take its lines, and the vertical
+pass has completed the band that holds row ``4u + 7``. Its reads take ports 2
+and 6, offered banks ``r + 3`` and ``r + 7``, in four cycles, or eight when one
+bank holds two needed rows (``w`` and ``w + 8``). Once the last read has
+returned, the luma lane takes one column a cycle for four cycles, and an
+item's chroma lines start one cycle after its luma lines. The next item may
+issue ``4 (1 + n)`` cycles after the last, where ``n`` is the number of its
+read and write phases that take eight cycles.
+
+Two chroma lanes take Cb and Cr side by side in four cycles. One lane takes the
+planes in turn. In 4:2:2 the two lines of each plane fit in four cycles. In
+4:4:4 the four Cb lines run beside the item's luma lines and the four Cr lines
+in the next four cycles, beside the luma lines of the item after it. The chroma
+lane is reserved item by item, and an item with chroma lines waits until its
+first chroma line comes after the last line of the previous item with chroma
+lines. In 4:4:4 at one lane, items with chroma lines therefore issue at least
+eight cycles apart, and an odd item fills the frame between them.
+
+The Cr lines of one lane in 4:4:4 come from the chroma staging register, 640
+bits holding the chroma of rows 4 to 11 of the item's four columns in both
+planes. It is loaded from the input buffer in the cycle of the item's last Cb
+line, which is the last cycle in which that buffer still holds the item's rows.
+An item without chroma lines leaves the chroma lanes idle. Its unfiltered
+chroma of rows 4 to 11 is loaded into the staging register at the same point
+and copied into its output buffer in the cycle in which its first luma result
+lands there, so that its write-back finds the chroma of every row that it
+writes. The staging register is loaded again no earlier than four cycles
+later, after the last Cr line or the copy.
+
+The pass keeps its windows in the buffers listed below. The input buffers are
+selected by issue parity and the output buffers are used in turn.
+
+====================  ======  ===================================  =========
+Buffer                Count   Contents                             Bits each
+====================  ======  ===================================  =========
+Input buffer          2       rows 0 to 15 (``dbf_horizontal_      1,920
+                              input``)
+Output buffer         3       luma rows 1 to 14 and chroma rows    1,200
+                              4 to 11 of four columns
+                              (``dbf_horizontal_output``)
+Chroma staging        1       chroma rows 4 to 11, both planes     640
+====================  ======  ===================================  =========
+
+An item is complete when its luma and chroma results, or its copied chroma,
+are all in its output buffer. In 4:4:4 at one lane an item with chroma lines
+completes four cycles after its luma results, which holds its output buffer
+four cycles longer than its luma alone would. Each output buffer is therefore
+next used three items later, at least twelve cycles on, and the first result
+of that item lands no earlier than the last cycle of the write-back.
+
+The write-back uses ports 3 and 7, offered banks ``r + 4`` and ``r``, in four
+or eight cycles, in issue order. Each starts as soon as its item is complete
+and the previous write-back has ended. Written rows outside rows 4 to 11 keep
+their unfiltered chroma from the input buffer, so an input buffer stays locked
+until such a write-back ends. The line-buffer rows of unit row 0 are read at
+``rotation[1:0]`` = 1 and written back at 2. A window starts only after the
+line-buffer copy of the window above has finished. The pass reports finished
+unit rows and windows to the output in order.
+
+The RTL asserts that every read returns as issued, that no record needs rows
+outside the CTU, that both lanes have the latency set in the pass, that no
+result or copy lands in an output buffer before or during its write-back, that
+an odd item never issues before the even item of its group in the unit row
+above, nor an even item before the odd item of its group in the unit row
+above, that no two items' chroma lines meet in a lane, that the
+staging register is not loaded between an item's load and its last Cr line or
+copy, and that unit rows finish in order.
 
 4.9 Line buffer
 ---------------
@@ -571,16 +658,38 @@ Ports  Master                           All 4x4          All 32x32
 5      output reads                     992 (96.9%)      992 (96.9%)
 =====  ===============================  ===============  ===============
 
-The horizontal pass is limited by its items rather than its words. With all
-4x4 transforms all 256 items are active and none has an eight-cycle phase, so
-with two chroma lanes they take 1,024 cycles, every cycle of the CTU, and
-leave no margin. With one chroma lane a 4:4:4 item takes eight cycles and the
-same CTU 2,048 cycles. With all 32x32 blocks the 16 items of unit row 0 take
-four cycles each and the 16 of unit row 8 twelve, 256 cycles in all.
+The merge of section 4.8 leaves these words unchanged, because every item
+still reads and writes its own rows once, so the table holds for one and two
+chroma lanes.
 
-The chroma lanes of each pass filter 1,024 lines per CTU in 4:4:4 and 512 in
-4:2:2. Each of the line buffer's four users has 256 slots per CTU and uses 16.
-The parameter port takes a full CTU's 545 beats in about 550 cycles.
+The horizontal pass is limited by its items and its lanes rather than its
+words. With all 4x4 transforms all 256 items are active and none has an
+eight-cycle read or write phase. The 128 even items carry eight chroma lines
+each in 4:4:4 and four in 4:2:2, and the 128 odd items none. Even and odd
+items alternate, one every four cycles, so the items take 1,024 cycles, every
+cycle of the CTU, and leave no margin. With all 32x32 blocks both edge rows
+are even. The 16 items of unit row 0 take four cycles each, or eight with one
+lane in 4:4:4, where the chroma lane sets their pace, and the 16 of unit row 8
+take twelve, since their reads and write-backs take eight cycles each. The cycles per full CTU are given below.
+
+===================  ======  ======  ==========  ============  ======
+Content              Format  Lanes   Luma lines  Chroma lines  Cycles
+===================  ======  ======  ==========  ============  ======
+All 4x4 transforms   4:4:4   1       1,024       1,024         1,024
+All 4x4 transforms   4:4:4   2       1,024       1,024         1,024
+All 4x4 transforms   4:2:2   1 or 2  1,024       512           1,024
+All 32x32 blocks     4:4:4   1       128         256           320
+All 32x32 blocks     4:4:4   2       128         256           256
+All 32x32 blocks     4:2:2   1 or 2  128         128           256
+===================  ======  ======  ==========  ============  ======
+
+With one lane in 4:4:4 the horizontal chroma lane is therefore busy in every
+cycle of a CTU with all 4x4 transforms. The merge continues across windows,
+so a window takes 1,024 cycles in steady state. Only at the start of a
+picture, where the first four even items have no odd items to alternate with,
+does the luma lane wait, for 16 cycles. Each of the line buffer's four users
+has 256 slots per CTU and uses 16. The parameter port takes a full CTU's 545
+beats in about 550 cycles.
 
 6 Memories
 ==========
@@ -641,7 +750,7 @@ qp_cb and qp_cr after the table and the offset. A row of 7,680 samples has
 hold 240 each, by CTU column parity, at address ``{ctu_x[6:1], column[3:2]}``,
 and their other words are used as section 4.3 gives. The vertical queue uses
 words 0 to 127 (256 records, one CTU) and the horizontal queue all 256 words
-(512 records).
+(512 records), half for each unit row parity.
 
 7 Clocking
 ==========
@@ -904,7 +1013,9 @@ access stage is reported by ``scripts/check_bank_paths.tcl``.
 ``CHROMA_LANES`` is the parameter of ``dbf`` that sizes the chroma lanes. Each
 pass builds the smaller of ``CHROMA_LANES`` and 2 lanes, because two lanes
 finish both planes in step with the luma lane, so values of 3 and 4 build the
-same logic as 2. With one lane each pass filters the planes in turn.
+same logic as 2. With one lane each pass filters the planes in turn, the
+vertical pass one step apart and the horizontal pass beside the luma lines of
+two successive items (section 4.8).
 
 The value is the one whose full synthesis comes nearest 48,000 cells. The
 first full syntheses gave the totals in the following table, recorded in the
@@ -927,9 +1038,16 @@ the crossbar ports kept to their roles (section 4.2) and the outer samples
 dropped from the horizontal luma lane (section 4.5) it gives 162,034 cells,
 147,630 of them counted, which is still above the limit.
 
-With one lane the vertical pass keeps 1,024 cycles per CTU in both formats.
-The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges
-2,048 cycles, as its unit bench measured on a window with an edge on every
-unit row. The 4:4:4 and 4:2:2 workload runs of the bench, whose content is
-mixed, still reach 1,024.0 cycles per CTU. The one-lane throughput of the
-requirements is therefore not met for dense 4:4:4 content.
+With one lane the vertical pass keeps 1,024 cycles per CTU in both formats,
+because its steps run at the input rate whatever the content, with the Cb
+lines of an edge step and the Cr lines in the step after it. The horizontal
+pass, in the schedule in which one lane took the planes of each item in turn
+in eight cycles, gave a 4:4:4 window whose groups all carry chroma edges 2,048
+cycles, as its unit bench measured on a window with an edge on every unit row
+(case ``dense_444``). The 4:4:4 and 4:2:2 workload runs of the bench, whose
+content is mixed, still reached 1,024.0 cycles per CTU. The schedule of
+section 4.8 alternates even and odd items and gives such a window 1,024
+cycles, which has not yet been measured on RTL. It adds the chroma staging
+register and the third output buffer, 1,840 flip-flops, and about 460 more in
+the second record stream, the second cursor and the horizontal queue's second
+read side.
