@@ -122,3 +122,53 @@ D7     medium    With the held rows not reset, a 4:2:2 band that  The vertical m
                  4:4:4 picture without a reset between.
 =====  ========  ===============================================  ===================================================  ==========================================
 
+
+4 Horizontal pass with one chroma lane
+======================================
+
+The change to the horizontal pass that merges the even and odd unit rows
+(specification, sections 2.3, 4.3, 4.8 and 5) was read for faults by a
+reviewer who had no part in it. The reviewer's cycle figures came from a
+model of the order rules and buffers, not from the RTL. Each finding and the
+fix that the specification adopted are listed in the following table. A unit
+bench case is named by its case directory, and "pass cycles" are four times
+the issue slots in which an item of the window could go but for the pass's own
+pacing, lanes, flight check and buffers.
+
+=====  ========  ===============================================  ===================================================  ==========================================
+Item   Severity  Failing case                                     Fix                                                  Covered by
+=====  ========  ===============================================  ===================================================  ==========================================
+H1     high      The merge was chosen before the flight check.    The pass chooses between the heads that can issue    Horizontal unit bench, case ``dense_444``
+                 In the top CTU row, where unit row 0 is          in the slot under every issue condition, so a held   (three CTU rows), which fails above 1,024
+                 skipped, and after any wait for a band, the      head never blocks the other stream (section 4.8).    output cycles or pass cycles per full
+                 even cursor ran a whole unit row ahead, and                                                           window at either lane count, and the same
+                 every pair then met in the flight check: about                                                        case with gaps between the bands
+                 4,100 cycles per window at one lane.                                                                  (``dense_444_gaps``)
+H2     high      "Has left the window" could mean "has entered    The rule reads "has taken the last even item of      Horizontal unit bench, case ``dense_narrow``
+                 the next window". The last four odd items of a   that window", and no rule waits for a later          (16 samples wide, nine CTU rows), which
+                 window then waited for the next window, so the   window (section 4.8).                                fails when a window does not finish
+                 last picture never completed, and a picture
+                 one CTU wide deadlocked at its first CTU row
+                 boundary.
+H3     high      A dual-tree 4:4:4 CTU (32x32 luma, 8x8 chroma)   The pace counts read phases only, the chroma of      Horizontal unit bench, case ``dual_tree_444``,
+                 has chroma lines on all 128 even items. The      written rows 1 to 3 and 12 to 14 is taken at the     which fails above 1,024 output cycles or
+                 12-cycle pace of unit row 8 and the input        staging load so that no input buffer stays locked,   pass cycles per full window at one lane
+                 buffers locked for write-backs gave 1,084 to     and a fourth output buffer keeps the results of
+                 1,344 cycles at one lane.                        the item four places later clear of the write-back
+                                                                  (section 4.8). One chroma lane is kept.
+H4     medium    The all-32x32 rows of the bandwidth table left   The rows are derived again without the lock and      Horizontal unit bench, case ``blocks32_444``,
+                 out the input-buffer lock and gave 320 and       with the new pace: 256 cycles at one lane in         which fails above 256 pass cycles per full
+                 256 cycles where the lock gives 384 to 576.      4:4:4 and 192 otherwise (section 5).                 window at one lane and 192 at two
+H5     low       In a window of four groups the merge placed      A window of fewer than eight groups is taken in      Horizontal unit bench, case ``dense_narrow``
+                 the odd and even items of one group side by      unit-row order (section 4.8).                        (windows of four groups), which fails above
+                 side, and each waited for the write-back of                                                           480 pass cycles per window at one lane and
+                 the other: 1,044 cycles for such a window                                                             448 at two
+                 where unit-row order takes about 456.
+=====  ========  ===============================================  ===================================================  ==========================================
+
+The reviewer also noted three doubts, which are not faults. The horizontal
+queue's single port now serves two read sides, and section 4.3 gives their
+order. Merging the unit rows makes the pass wait for band ``2k + 2`` while
+it works on unit row ``2k``, which adds about one band to its lag and has not
+been measured against the margin of section 3.2. The merge is checked by
+assertions and unit-bench cases, and no Murphi model was written for it.

@@ -348,7 +348,8 @@ its own write limit, read position, pair register and output register, so the
 even and odd streams are read independently. A window's group count is always
 even, so every unit row starts on a word. A unit's first beat is accepted only
 while the half that its horizontal record goes to has room, counted from that
-half's read position.
+half's read position. The macro's single port takes a pair write first,
+then the reads of the two halves in turn.
 
 The unit uses the four 256x128 macros as listed below. The line store keeps 26
 bits per unit, four units to a word, so it fits in two macros, and the other
@@ -487,34 +488,51 @@ group. The position of an item is ``k G + g`` for unit row ``2k`` or
 ``2k + 1`` and group ``g`` of a window of ``G`` groups, and the merge follows
 three order rules.
 
-- An odd item at position ``p`` waits until the even cursor has passed
-  position ``p + L`` of the same window, or has left the window, where ``L``
-  is the smaller of 4 and ``G - 1``. In steady state the even item of its
-  own group, at position ``p``, is then ``2L + 1`` items back and its
-  write-back has ended, so the flight check does not hold the odd item.
+- An odd item at position ``p`` waits until the even cursor has taken
+  position ``p + L`` of the same window, or the last even item of that
+  window, where ``L`` is the smaller of 4 and ``G - 1``. In steady state the
+  even item of its own group, at position ``p``, is then ``2L + 1`` items
+  back and its write-back has ended, so the flight check does not hold the
+  odd item.
 - An even item at position ``p`` of at least ``G`` waits until the odd item
-  at ``p - G``, in the unit row above, has issued.
-- The last even item of a window's first unit row waits until the last odd
-  item of the previous window has issued, so that unit rows finish in order.
+  at ``p - G``, in the unit row above, has been taken.
+- The last even item of a window's first unit row waits until the odd cursor
+  has taken the last odd item of the previous window, so that unit rows
+  finish in order.
 
-When the heads of both streams may go, the pass takes the stream other than
-that of the last item. In steady state the even cursor runs four items ahead
-of the odd cursor and enters the next window while the odd cursor finishes the
-last unit row of the window before it, so the alternation continues across
-windows. The pass starts a window (``window_valid``) when the even cursor
-enters it, and keeps the contexts of both cursors' windows. Skipped items take
-their place in the merged order.
+No rule makes an item wait for a later window, so the last items of a picture
+and of a picture one CTU wide always issue. Every wait points at an earlier
+item in raster order, so the merge cannot deadlock. In a window of fewer than
+eight groups the even and odd items of one group would meet in the flight
+check at nearly every step, and the pass takes such a window in unit-row
+order instead. An odd item then waits until the even cursor has taken the
+whole unit row above it, and an even item until the odd cursor has taken the
+whole unit row above it.
+
+An item is taken when it issues or, with nothing enabled, when it is skipped.
+A skipped item obeys the order rules like an issued one and needs no issue
+slot, and the pass takes at most one item a cycle. In each issue slot the pass
+chooses between the heads of the two streams that can issue in that slot under
+every condition listed below. When both can, it takes the stream other than
+that of the last issued item. A head that is held, by the flight check or a
+band of the vertical pass, therefore never blocks the other stream. In steady
+state the even cursor runs four items ahead of the odd cursor and enters the
+next window while the odd cursor finishes the last unit row of the window
+before it, so the alternation continues across windows. The pass starts a
+window (``window_valid``) when the even cursor enters it, and the odd cursor
+takes a copy of that context when it enters the same window.
 
 An item issues when ``rotation[1:0]`` is 2, if its order rules hold, no item of
-its slot and group is in flight, the eight-entry flight queue has room, its
-input buffer is free, the chroma lane can take its lines, and the vertical
-pass has completed the band that holds row ``4u + 7``. Its reads take ports 2
-and 6, offered banks ``r + 3`` and ``r + 7``, in four cycles, or eight when one
-bank holds two needed rows (``w`` and ``w + 8``). Once the last read has
-returned, the luma lane takes one column a cycle for four cycles, and an
-item's chroma lines start one cycle after its luma lines. The next item may
-issue ``4 (1 + n)`` cycles after the last, where ``n`` is the number of its
-read and write phases that take eight cycles.
+its slot and group is in flight, the eight-entry flight queue has room, the
+chroma lane can take its lines, and the vertical pass has completed the band
+that holds row ``4u + 7``. Its reads take ports 2 and 6, offered banks
+``r + 3`` and ``r + 7``, in four cycles, or eight when one bank holds two
+needed rows (``w`` and ``w + 8``). Once the last read has returned, the luma
+lane takes one column a cycle for four cycles, and an item's chroma lines
+start one cycle after its luma lines. The next item may issue four cycles
+after the last, or eight when the last read in eight cycles. Write-backs
+queue on their own ports and never take longer than the item's reads, because
+an item writes only rows that it reads.
 
 Two chroma lanes take Cb and Cr side by side in four cycles. One lane takes the
 planes in turn. In 4:2:2 the two lines of each plane fit in four cycles. In
@@ -522,19 +540,22 @@ planes in turn. In 4:2:2 the two lines of each plane fit in four cycles. In
 in the next four cycles, beside the luma lines of the item after it. The chroma
 lane is reserved item by item, and an item with chroma lines waits until its
 first chroma line comes after the last line of the previous item with chroma
-lines. In 4:4:4 at one lane, items with chroma lines therefore issue at least
-eight cycles apart, and an odd item fills the frame between them.
+lines. In 4:4:4 at one lane, items with chroma lines therefore start their
+lines at least eight cycles apart, and an odd item fills the frame between
+them.
 
-The Cr lines of one lane in 4:4:4 come from the chroma staging register, 640
-bits holding the chroma of rows 4 to 11 of the item's four columns in both
-planes. It is loaded from the input buffer in the cycle of the item's last Cb
-line, which is the last cycle in which that buffer still holds the item's rows.
-An item without chroma lines leaves the chroma lanes idle. Its unfiltered
-chroma of rows 4 to 11 is loaded into the staging register at the same point
-and copied into its output buffer in the cycle in which its first luma result
-lands there, so that its write-back finds the chroma of every row that it
-writes. The staging register is loaded again no earlier than four cycles
-later, after the last Cr line or the copy.
+The chroma staging register holds the chroma of rows 1 to 14 of the item's
+four columns in both planes, 1,120 bits. It is loaded from the input buffer
+four cycles after the item's first luma line, in the cycle of its last Cb line,
+which is the last cycle in which that buffer still holds the item's rows. The
+Cr lines of one lane in 4:4:4 come from it. Two cycles later, in the cycle in
+which the item's first luma result lands, its chroma of rows 1 to 3 and 12 to
+14, and for an item without chroma lines also of rows 4 to 11, is copied into
+the item's output buffer, so that the write-back finds the chroma of every
+row that it writes. An item without chroma lines leaves the chroma lanes idle.
+The staging register is loaded again no earlier than four cycles later, after
+the last Cr line or the copy. No input buffer is therefore held after the
+staging load.
 
 The pass keeps its windows in the buffers listed below. The input buffers are
 selected by issue parity and the output buffers are used in turn.
@@ -544,36 +565,36 @@ Buffer                Count   Contents                             Bits each
 ====================  ======  ===================================  =========
 Input buffer          2       rows 0 to 15 (``dbf_horizontal_      1,920
                               input``)
-Output buffer         3       luma rows 1 to 14 and chroma rows    1,200
-                              4 to 11 of four columns
+Output buffer         4       luma and chroma rows 1 to 14 of      1,680
+                              four columns
                               (``dbf_horizontal_output``)
-Chroma staging        1       chroma rows 4 to 11, both planes     640
+Chroma staging        1       chroma rows 1 to 14, both planes     1,120
 ====================  ======  ===================================  =========
 
 An item is complete when its luma and chroma results, or its copied chroma,
 are all in its output buffer. In 4:4:4 at one lane an item with chroma lines
-completes four cycles after its luma results, which holds its output buffer
-four cycles longer than its luma alone would. Each output buffer is therefore
-next used three items later, at least twelve cycles on, and the first result
-of that item lands no earlier than the last cycle of the write-back.
-
-The write-back uses ports 3 and 7, offered banks ``r + 4`` and ``r``, in four
-or eight cycles, in issue order. Each starts as soon as its item is complete
-and the previous write-back has ended. Written rows outside rows 4 to 11 keep
-their unfiltered chroma from the input buffer, so an input buffer stays locked
-until such a write-back ends. The line-buffer rows of unit row 0 are read at
-``rotation[1:0]`` = 1 and written back at 2. A window starts only after the
-line-buffer copy of the window above has finished. The pass reports finished
-unit rows and windows to the output in order.
+completes four cycles after its luma results. The write-back uses ports 3 and
+7, offered banks ``r + 4`` and ``r``, in four or eight cycles, in issue order.
+Each starts as soon as its item is complete and the previous write-back has
+ended. An item issued at ``t`` with reads of ``4R`` cycles is complete by
+``t + 4R + 20``, and since no write-back takes longer than its item's reads, each
+write-back starts by ``t + 28`` and ends by ``t + 28 + 4W``. The item four places
+later lands its first result no earlier than ``t + 4R + 28``, and no earlier
+than ``t + 36`` when ``W`` is 2, which is the last cycle of that write-back.
+Four output buffers are therefore needed, and three would be overrun by four
+cycles. The line-buffer rows of unit row 0 are read at ``rotation[1:0]`` = 1
+and written back at 2. A window starts only after the line-buffer copy of the
+window above has finished. The pass reports finished unit rows and windows to
+the output in order.
 
 The RTL asserts that every read returns as issued, that no record needs rows
 outside the CTU, that both lanes have the latency set in the pass, that no
 result or copy lands in an output buffer before or during its write-back, that
-an odd item never issues before the even item of its group in the unit row
+an odd item is never taken before the even item of its group in the unit row
 above, nor an even item before the odd item of its group in the unit row
-above, that no two items' chroma lines meet in a lane, that the
-staging register is not loaded between an item's load and its last Cr line or
-copy, and that unit rows finish in order.
+above, that no two items' chroma lines meet in a lane, that the staging
+register is not loaded between an item's load and its last Cr line or copy,
+and that unit rows finish in order.
 
 4.9 Line buffer
 ---------------
@@ -670,7 +691,9 @@ items alternate, one every four cycles, so the items take 1,024 cycles, every
 cycle of the CTU, and leave no margin. With all 32x32 blocks both edge rows
 are even. The 16 items of unit row 0 take four cycles each, or eight with one
 lane in 4:4:4, where the chroma lane sets their pace, and the 16 of unit row 8
-take twelve, since their reads and write-backs take eight cycles each. The cycles per full CTU are given below.
+take eight, since their reads take eight cycles. The other 224 items are
+skipped, at most one a cycle, and the skips are left out of the figures. The
+cycles per full CTU are given below.
 
 ===================  ======  ======  ==========  ============  ======
 Content              Format  Lanes   Luma lines  Chroma lines  Cycles
@@ -678,16 +701,26 @@ Content              Format  Lanes   Luma lines  Chroma lines  Cycles
 All 4x4 transforms   4:4:4   1       1,024       1,024         1,024
 All 4x4 transforms   4:4:4   2       1,024       1,024         1,024
 All 4x4 transforms   4:2:2   1 or 2  1,024       512           1,024
-All 32x32 blocks     4:4:4   1       128         256           320
-All 32x32 blocks     4:4:4   2       128         256           256
-All 32x32 blocks     4:2:2   1 or 2  128         128           256
+All 32x32 blocks     4:4:4   1       128         256           256
+All 32x32 blocks     4:4:4   2       128         256           192
+All 32x32 blocks     4:2:2   1 or 2  128         128           192
 ===================  ======  ======  ==========  ============  ======
+
+A dual-tree intra CTU in 4:4:4 with 32x32 luma blocks and 8x8 chroma blocks
+has chroma lines on all 128 even items. At one lane they take 1,024 cycles
+of the chroma lane, and the 16 items of unit row 8, whose reads take eight
+cycles, keep that pace because no input buffer stays locked for a
+write-back.
 
 With one lane in 4:4:4 the horizontal chroma lane is therefore busy in every
 cycle of a CTU with all 4x4 transforms. The merge continues across windows,
 so a window takes 1,024 cycles in steady state. Only at the start of a
 picture, where the first four even items have no odd items to alternate with,
-does the luma lane wait, for 16 cycles. Each of the line buffer's four users
+does the luma lane wait, for 16 cycles. In the top CTU row unit row 0 has no
+edge, so the even cursor starts a unit row ahead of the odd cursor. The
+choice between the heads that can issue (section 4.8) lets the odd items go
+while the even items wait in the flight check, and the odd cursor is back four
+items behind within the first window. Each of the line buffer's four users
 has 256 slots per CTU and uses 16. The parameter port takes a full CTU's 545
 beats in about 550 cycles.
 
@@ -1048,6 +1081,7 @@ cycles, as its unit bench measured on a window with an edge on every unit row
 content is mixed, still reached 1,024.0 cycles per CTU. The schedule of
 section 4.8 alternates even and odd items and gives such a window 1,024
 cycles, which has not yet been measured on RTL. It adds the chroma staging
-register and the third output buffer, 1,840 flip-flops, and about 460 more in
+register (1,120 flip-flops), two output buffers and the chroma of rows 1 to 3
+and 12 to 14 in every output buffer (4,320 together), and about 460 more in
 the second record stream, the second cursor and the horizontal queue's second
 read side.
