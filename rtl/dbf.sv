@@ -176,9 +176,12 @@ module dbf
   logic         vrec_valid;
   logic         vrec_ready;
   edge_record_t vrec;
-  logic         hrec_valid;
-  logic         hrec_ready;
-  edge_record_t hrec;
+  logic         hrec_even_valid;
+  logic         hrec_even_ready;
+  edge_record_t hrec_even;
+  logic         hrec_odd_valid;
+  logic         hrec_odd_ready;
+  edge_record_t hrec_odd;
 
   dbf_strength u_strength (
     .clk                 (clk),
@@ -197,9 +200,12 @@ module dbf
     .vrec_valid          (vrec_valid),
     .vrec_ready          (vrec_ready),
     .vrec                (vrec),
-    .hrec_valid          (hrec_valid),
-    .hrec_ready          (hrec_ready),
-    .hrec                (hrec),
+    .hrec_even_valid     (hrec_even_valid),
+    .hrec_even_ready     (hrec_even_ready),
+    .hrec_even           (hrec_even),
+    .hrec_odd_valid      (hrec_odd_valid),
+    .hrec_odd_ready      (hrec_odd_ready),
+    .hrec_odd            (hrec_odd),
     .mismatch_valid      (mismatch_valid),
     .mismatch_expected_x (mismatch_expected_x),
     .mismatch_expected_y (mismatch_expected_y),
@@ -332,9 +338,12 @@ module dbf
     .clk            (clk),
     .rst_n          (reset_horizontal_n),
     .scan_en        (scan_en),
-    .hrec_valid     (hrec_valid),
-    .hrec_ready     (hrec_ready),
-    .hrec           (hrec),
+    .hrec_even_valid (hrec_even_valid),
+    .hrec_even_ready (hrec_even_ready),
+    .hrec_even       (hrec_even),
+    .hrec_odd_valid  (hrec_odd_valid),
+    .hrec_odd_ready  (hrec_odd_ready),
+    .hrec_odd        (hrec_odd),
     .hctx_valid     (hctx_valid),
     .hctx_ready     (hctx_ready),
     .hctx           (hctx),

@@ -41,11 +41,13 @@ module dbf_horizontal_input #(
   output logic [LANES-1:0][79:0]     chroma_first,
   output logic [LANES-1:0][79:0]     chroma_last,
 
-  // Unfiltered chroma of rows 1 to 3 and 12 to 14, which the chroma lanes
-  // do not cover; the rows of the two ports share w[1:0]
-  input  logic [1:0][3:0]            pass_pick,
-  input  logic [1:0]                 pass_outer,
-  output logic [1:0][79:0]           pass_chroma
+  input  logic                       stage_lines,
+
+  // Chroma staging register: rows 1 to 14 of both planes, loaded from one
+  // window in the cycle of its last Cb line
+  input  logic                       stage_load,
+  input  logic                       stage_parity,
+  output logic [1:0][3:0][13:0][9:0] staged
 );
 
   // ==========================================================================
@@ -200,6 +202,14 @@ module dbf_horizontal_input #(
           end
         end
       end
+      if (stage_lines) begin
+        line  = '0;
+        for (int c = 0; c < 4; c++) begin
+          line = line | ({80{chroma_pixel[n] == 2'(c)}} & staged[1][c][10:3]);
+        end
+        first = staged[1][0][10:3];
+        last  = staged[1][3][10:3];
+      end
       chroma_line[n]  = line;
       chroma_first[n] = first;
       chroma_last[n]  = last;
@@ -207,32 +217,32 @@ module dbf_horizontal_input #(
   end
 
   // ==========================================================================
-  // Unfiltered chroma for the write-back
+  // Chroma staging
   // ==========================================================================
 
-  // Row 4h + w[1:0] for h = 0 and 3, then the one of each port
+  logic                       stage_clk;
+  logic [1:0][3:0][13:0][9:0] stage_next;
+
   always_comb begin
-    logic [1:0][3:0][19:0] outer;
-    logic [3:0][19:0]      side;
-    logic [3:0]            pick;
-    outer = '0;
-    for (int h = 0; h < 2; h++) begin
-      side = '0;
-      for (int p = 0; p < 2; p++) begin
-        pick = pass_pick[p];
-        for (int l = 0; l < 4; l++) begin
-          if (12*h + l >= 1 && 12*h + l <= 14) begin
-            for (int k = 0; k < 4; k++) begin
-              side[k] = side[k] | ({20{pick[l]}} & rows[p][12*h + l][30*k + 10 +: 20]);
-            end
-          end
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int w = 1; w < 15; w++) begin
+          stage_next[plane][k][w - 1] = stage_parity ? rows[1][w][30*k + 10 + 10*plane +: 10]
+                                                     : rows[0][w][30*k + 10 + 10*plane +: 10];
         end
       end
-      outer[h] = side;
     end
-    for (int j = 0; j < 2; j++) begin
-      pass_chroma[j] = pass_outer[j] ? outer[1] : outer[0];
-    end
+  end
+
+  dbf_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged <= stage_next;
   end
 
 endmodule

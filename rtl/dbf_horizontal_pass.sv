@@ -11,9 +11,12 @@ module dbf_horizontal_pass
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         hrec_valid,
-  output logic         hrec_ready,
-  input  edge_record_t hrec,
+  input  logic         hrec_even_valid,
+  output logic         hrec_even_ready,
+  input  edge_record_t hrec_even,
+  input  logic         hrec_odd_valid,
+  output logic         hrec_odd_ready,
+  input  edge_record_t hrec_odd,
   input  logic         hctx_valid,
   output logic         hctx_ready,
   input  ctu_context_t hctx,
@@ -52,21 +55,22 @@ module dbf_horizontal_pass
   // cycles per window and two chroma lanes finish both planes in those four
   localparam int LANES       = (CHROMA_LANES >= 2) ? 2 : 1;
   localparam int FLIGHT      = 8;
-  localparam int LUMA_TAG    = 3;
-  localparam int CHROMA_TAG  = 5;
+  localparam int LUMA_TAG    = 4;
+  localparam int CHROMA_TAG  = 6;
 
   // The LATENCY of dbf_luma_lane and dbf_chroma_lane, which a constant
   // expression cannot read through the instance; the checks below stop a
   // simulation at the first result that arrives off these values. Results
-  // of one column must reach the filtered window in the same cycle, so the
-  // chroma lanes are fed one cycle late (the most that the window buffers
-  // allow) and the rest of any difference is made up at the lane outputs.
+  // of one column must reach the output buffer in the same cycle, so the
+  // chroma lanes are fed one cycle late and the rest of the difference is
+  // made up at the lane outputs. The staging load four cycles after the
+  // first luma line relies on that one cycle, so the luma lane must stay
+  // at least one cycle slower than the chroma lane.
   localparam int LUMA_LATENCY        = 6;
   localparam int CHROMA_LATENCY      = 3;
   localparam int SKEW                = LUMA_LATENCY - CHROMA_LATENCY;
-  localparam int CHROMA_FEED_DELAY   = (SKEW >= 1) ? 1 : 0;
   localparam int CHROMA_RESULT_DELAY = (SKEW >= 1) ? SKEW - 1 : 0;
-  localparam int LUMA_RESULT_DELAY   = (SKEW < 0) ? -SKEW : 0;
+  localparam int LUMA_RESULT_DELAY   = 0;
 
   typedef struct packed {
     logic       enable;
@@ -98,6 +102,12 @@ module dbf_horizontal_pass
     logic [3:0]   band_needed;
     logic         row_last;
     logic         window_last;
+    logic         stream_last;
+    logic [7:0]   position;
+    logic         first_row_end;
+    logic         needs_above;
+    logic [7:0]   wait_position;
+    logic [4:0]   column;
     logic         slot;
     logic [3:0]   group;
     logic [10:0]  lb_group;
@@ -107,15 +117,14 @@ module dbf_horizontal_pass
     logic         lb_write;
     logic         read_double;
     logic         write_double;
-    logic         feed_double;
-    logic         passthrough;
+    logic         chroma;
     logic         subsampled;
     lane_params_t params;
   } item_t;
 
   // A group window between issue and write-back
   typedef struct packed {
-    logic         parity;
+    logic [1:0]   buffer;
     logic         slot;
     logic [3:0]   group;
     logic [3:0]   unit_row;
@@ -123,7 +132,6 @@ module dbf_horizontal_pass
     logic         write_double;
     logic         lb_write;
     logic [10:0]  lb_group;
-    logic         passthrough;
     logic         subsampled;
     logic         row_last;
     logic         window_last;
@@ -183,112 +191,165 @@ module dbf_horizontal_pass
   end
 
   // ==========================================================================
-  // Window being decoded
+  // Windows of the two cursors
   // ==========================================================================
 
-  // verilator lint_off UNUSEDSIGNAL
-  ctu_context_t window;
-  // verilator lint_on UNUSEDSIGNAL
+  // Cursor 0 decodes the even unit rows of a window and cursor 1 the odd
+  // ones. The even cursor starts each window and the odd cursor takes a
+  // copy of its context when it has finished the window before.
   ctu_context_t next_context;
-  logic         window_active;
-  logic [2:0]   window_index;
   logic [2:0]   next_window;
-  logic [4:0]   window_groups;
-  logic [4:0]   unit_rows;
-  logic [10:0]  window_base;
-  logic [3:0]   unit_row;
-  logic [4:0]   window_group;
   logic [2:0]   copy_lag;
   logic         copy_ready;
   logic         window_start;
-  logic         decode_load;
-  logic         decode_last;
+  logic         odd_start;
 
-  assign next_context   = context_entry[context_read];
-  assign copy_lag       = next_window - copied_windows;
+  // verilator lint_off UNUSEDSIGNAL
+  ctu_context_t [1:0] window;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]         window_active;
+  logic [1:0][2:0]    window_index;
+  logic [1:0][4:0]    window_groups;
+  logic [1:0][4:0]    unit_rows;
+  logic [1:0][10:0]   window_base;
+  logic [1:0]         row_order;
+  logic [1:0][3:0]    unit_row;
+  logic [1:0][4:0]    window_group;
+  logic [1:0][7:0]    position;
+  logic [1:0]         decode_load;
+  logic [1:0]         decode_last;
+  logic [1:0]         row_end;
+
+  assign next_context = context_entry[context_read];
+  assign copy_lag     = next_window - copied_windows;
 
   // Rows 60 to 63 above must be in the line buffer: the window above is at
-  // least two windows back, or one when the picture is one CTU wide
+  // least two windows back, or one when the picture is one CTU wide. The
+  // even cursor stays at most one window ahead of the odd cursor.
   assign copy_ready     = next_context.first_row |
                           (copy_lag <= ((next_context.first_in_row & next_context.last_in_row) ? 3'd0 : 3'd1));
-  assign window_valid   = !window_active & (context_count != 2'd0) & copy_ready;
+  assign window_valid   = !window_active[0] & (context_count != 2'd0) & copy_ready &
+                          (window_index[1] == window_index[0]);
   assign window_context = next_context;
   assign window_start   = window_valid & window_ready;
   assign context_pop    = window_start;
-  assign decode_last    = (unit_row == 4'(unit_rows - 5'd1)) & (window_group == window_groups - 5'd1);
+  assign odd_start      = !window_active[1] & (window_index[1] != window_index[0]);
+
+  for (genvar s = 0; s < 2; s++) begin : gen_cursor
+    logic start;
+
+    assign start          = (s == 0) ? window_start : odd_start;
+    assign row_end[s]     = window_group[s] == window_groups[s] - 5'd1;
+    assign decode_last[s] = (unit_row[s] == 4'(unit_rows[s] - 5'd2 + 5'(s))) & row_end[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_active[s] <= 1'b0;
+        window_index[s]  <= '1;
+        window_groups[s] <= '0;
+        unit_rows[s]     <= '0;
+        row_order[s]     <= 1'b0;
+        unit_row[s]      <= '0;
+        window_group[s]  <= '0;
+        position[s]      <= '0;
+      end else if (start) begin
+        window_active[s] <= 1'b1;
+        unit_row[s]      <= 4'(s);
+        window_group[s]  <= '0;
+        position[s]      <= '0;
+        if (s == 0) begin
+          window_index[s]  <= next_window;
+          window_groups[s] <= (next_context.first_in_row ? 5'd0 : 5'd2) +
+                              (next_context.last_in_row ? next_context.groups : next_context.groups - 5'd2);
+          unit_rows[s]     <= 5'(next_context.rows[6:2]);
+          row_order[s]     <= (next_context.first_in_row ? 5'd0 : 5'd2) +
+                              (next_context.last_in_row ? next_context.groups : next_context.groups - 5'd2) < 5'd8;
+        end else begin
+          window_index[s]  <= window_index[0];
+          window_groups[s] <= window_groups[0];
+          unit_rows[s]     <= unit_rows[0];
+          row_order[s]     <= row_order[0];
+        end
+      end else if (decode_load[s]) begin
+        position[s] <= position[s] + 8'd1;
+        if (decode_last[s]) begin
+          window_active[s] <= 1'b0;
+        end
+        if (row_end[s]) begin
+          window_group[s] <= '0;
+          unit_row[s]     <= unit_row[s] + 4'd2;
+        end else begin
+          window_group[s] <= window_group[s] + 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        if (s == 0) begin
+          window[s]      <= next_context;
+          window_base[s] <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
+        end else begin
+          window[s]      <= window[0];
+          window_base[s] <= window_base[0];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_active <= 1'b0;
-      window_index  <= '0;
-      next_window   <= '0;
-      window_groups <= '0;
-      unit_rows     <= '0;
-      unit_row      <= '0;
-      window_group  <= '0;
+      next_window <= '0;
     end else if (window_start) begin
-      window_active <= 1'b1;
-      window_index  <= next_window;
-      next_window   <= next_window + 3'd1;
-      window_groups <= (next_context.first_in_row ? 5'd0 : 5'd2) +
-                       (next_context.last_in_row ? next_context.groups : next_context.groups - 5'd2);
-      unit_rows     <= 5'(next_context.rows[6:2]);
-      unit_row      <= '0;
-      window_group  <= '0;
-    end else if (decode_load) begin
-      if (decode_last) begin
-        window_active <= 1'b0;
-      end
-      if (window_group == window_groups - 5'd1) begin
-        window_group <= '0;
-        unit_row     <= unit_row + 4'd1;
+      next_window <= next_window + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Edge records, two entries for each stream
+  // ==========================================================================
+
+  logic [1:0]         stream_valid;
+  logic [1:0]         stream_ready;
+  edge_record_t [1:0] stream_record;
+  edge_record_t [1:0] record;
+  logic [1:0][1:0]    record_count;
+
+  assign stream_valid     = {hrec_odd_valid, hrec_even_valid};
+  assign stream_record    = {hrec_odd, hrec_even};
+  assign hrec_even_ready  = stream_ready[0];
+  assign hrec_odd_ready   = stream_ready[1];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_records
+    edge_record_t [1:0] entry;
+    logic               write;
+    logic               read;
+    logic               push;
+
+    assign stream_ready[s] = record_count[s] != 2'd2;
+    assign push            = stream_valid[s] & stream_ready[s];
+    assign record[s]       = entry[read];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_count[s] <= '0;
+        write           <= 1'b0;
+        read            <= 1'b0;
       end else begin
-        window_group <= window_group + 5'd1;
+        if (push) begin
+          write <= ~write;
+        end
+        if (decode_load[s]) begin
+          read <= ~read;
+        end
+        record_count[s] <= record_count[s] + 2'(push) - 2'(decode_load[s]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (window_start) begin
-      window      <= next_context;
-      window_base <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
-    end
-  end
-
-  // ==========================================================================
-  // Edge records
-  // ==========================================================================
-
-  edge_record_t [1:0] record_entry;
-  logic         [1:0] record_count;
-  logic               record_write;
-  logic               record_read;
-  logic               record_push;
-  edge_record_t       record;
-
-  assign hrec_ready  = record_count != 2'd2;
-  assign record_push = hrec_valid & hrec_ready;
-  assign record      = record_entry[record_read];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_count <= '0;
-      record_write <= 1'b0;
-      record_read  <= 1'b0;
-    end else begin
-      if (record_push) begin
-        record_write <= ~record_write;
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write] <= stream_record[s];
       end
-      if (decode_load) begin
-        record_read <= ~record_read;
-      end
-      record_count <= record_count + 2'(record_push) - 2'(decode_load);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_entry[record_write] <= hrec;
     end
   end
 
@@ -304,125 +365,189 @@ module dbf_horizontal_pass
     return mask;
   endfunction
 
-  item_t        decoded;
-  logic         decode_stray;
-  item_t        pending;
-  logic         pending_valid;
-  logic         pending_consume;
+  item_t [1:0]  candidate;
+  logic  [1:0]  candidate_valid;
+  logic  [1:0]  candidate_take;
+  logic  [1:0]  decode_stray;
 
-  always_comb begin
-    logic [2:0]  len_p;
-    logic [2:0]  reach_p;
-    logic [2:0]  reach_q;
-    logic [15:0] read_all;
-    logic [15:0] write_all;
-    logic [15:0] store_row;
-    logic [15:0] lb_row;
-    logic        previous;
-    logic [7:0]  y;
-    logic [3:0]  own_group;
+  for (genvar s = 0; s < 2; s++) begin : gen_decode
+    item_t decoded;
 
-    len_p   = (record.ctb_boundary && record.y_len_p > 3'd3) ? 3'd3 : record.y_len_p;
-    reach_p = (len_p < 3'd2) ? 3'd2 : len_p;
-    reach_q = (record.y_len_q < 3'd2) ? 3'd2 : record.y_len_q;
+    always_comb begin
+      logic [2:0]  len_p;
+      logic [2:0]  reach_p;
+      logic [2:0]  reach_q;
+      logic [15:0] read_all;
+      logic [15:0] write_all;
+      logic [15:0] store_row;
+      logic [15:0] lb_row;
+      logic        previous;
+      logic [7:0]  y;
+      logic [3:0]  own_group;
+      logic [7:0]  row_start;
 
-    read_all  = '0;
-    write_all = '0;
-    if (record.y_enable) begin
-      read_all  = read_all  | row_range(5'd7 - 5'(reach_p), 5'd8 + 5'(reach_q));
-      write_all = write_all | row_range(5'd8 - 5'(len_p), 5'd7 + 5'(record.y_len_q));
+      len_p   = (record[s].ctb_boundary && record[s].y_len_p > 3'd3) ? 3'd3 : record[s].y_len_p;
+      reach_p = (len_p < 3'd2) ? 3'd2 : len_p;
+      reach_q = (record[s].y_len_q < 3'd2) ? 3'd2 : record[s].y_len_q;
+
+      read_all  = '0;
+      write_all = '0;
+      if (record[s].y_enable) begin
+        read_all  = read_all  | row_range(5'd7 - 5'(reach_p), 5'd8 + 5'(reach_q));
+        write_all = write_all | row_range(5'd8 - 5'(len_p), 5'd7 + 5'(record[s].y_len_q));
+      end
+      if (record[s].cb_enable || record[s].cr_enable) begin
+        read_all  = read_all  | row_range(record[s].ctb_boundary ? 5'd6 : 5'd4, 5'd11);
+        write_all = write_all | row_range(record[s].ctb_boundary ? 5'd7 : 5'd5, 5'd10);
+      end
+
+      // Working-store rows lie inside the CTU; rows above it come from the
+      // line buffer at the first unit row
+      for (int w = 0; w < 16; w++) begin
+        y            = {2'b00, unit_row[s], 2'b00} - 8'd8 + 8'(w);
+        store_row[w] = !y[7] && (y < 8'(window[s].rows));
+        lb_row[w]    = (unit_row[s] == 4'd0) && !window[s].first_row && (w >= 4) && (w < 8);
+      end
+
+      previous  = !window[s].first_in_row && (window_group[s] < 5'd2);
+      own_group = 4'(window_group[s] - (window[s].first_in_row ? 5'd0 : 5'd2));
+      row_start = position[s] - 8'(window_group[s]);
+
+      decoded.active       = record[s].y_enable | record[s].cb_enable | record[s].cr_enable;
+      decoded.window       = window_index[s];
+      decoded.unit_row     = unit_row[s];
+      decoded.band_needed  = (5'(unit_row[s]) + 5'd1 < unit_rows[s]) ? unit_row[s] + 4'd1 : 4'(unit_rows[s] - 5'd1);
+      decoded.row_last     = row_end[s];
+      decoded.window_last  = decode_last[s] & (s == 1);
+      decoded.stream_last  = decode_last[s];
+      decoded.position     = position[s];
+      decoded.first_row_end = (s == 0) && (unit_row[s] == 4'd0) && row_end[s];
+      decoded.needs_above  = (s == 0) && (unit_row[s] != 4'd0);
+      if (s == 0) begin
+        decoded.wait_position = row_order[s] ? row_start : position[s] - 8'(window_groups[s]) + 8'd1;
+      end else begin
+        decoded.wait_position = row_order[s] ? row_start + 8'(window_groups[s]) - 8'd1 : position[s] + 8'd4;
+      end
+      decoded.column       = window_group[s];
+      decoded.slot         = previous ? ~window_index[s][0] : window_index[s][0];
+      decoded.group        = previous ? {3'b111, window_group[s][0]} : own_group;
+      decoded.lb_group     = window_base[s] + 11'(window_group[s]);
+      decoded.read_rows    = read_all & store_row;
+      decoded.write_rows   = write_all & store_row;
+      decoded.lb_read      = (read_all & lb_row) != '0;
+      decoded.lb_write     = (write_all & lb_row) != '0;
+      decoded.read_double  = ((read_all & store_row) & ((read_all & store_row) >> 8) & 16'h00FF) != '0;
+      decoded.write_double = ((write_all & store_row) & ((write_all & store_row) >> 8) & 16'h00FF) != '0;
+      decoded.chroma       = record[s].cb_enable | record[s].cr_enable;
+      decode_stray[s]      = (read_all & ~store_row & ~lb_row) != '0;
+      decoded.subsampled   = window[s].format_422;
+
+      decoded.params.ctb_boundary     = record[s].ctb_boundary;
+      decoded.params.y_enable         = record[s].y_enable;
+      decoded.params.y_len_p          = len_p;
+      decoded.params.y_len_q          = record[s].y_len_q;
+      decoded.params.y_beta           = record[s].y_beta;
+      decoded.params.y_tc             = record[s].y_tc;
+      decoded.params.y_no_p           = record[s].y_no_p;
+      decoded.params.y_no_q           = record[s].y_no_q;
+      decoded.params.chroma[0].enable = record[s].cb_enable;
+      decoded.params.chroma[0].long_p = record[s].cb_long_p;
+      decoded.params.chroma[0].long_q = record[s].cb_long_q;
+      decoded.params.chroma[0].beta   = record[s].cb_beta;
+      decoded.params.chroma[0].tc     = record[s].cb_tc;
+      decoded.params.chroma[0].no_p   = record[s].cb_no_p;
+      decoded.params.chroma[0].no_q   = record[s].cb_no_q;
+      decoded.params.chroma[1].enable = record[s].cr_enable;
+      decoded.params.chroma[1].long_p = record[s].cr_long_p;
+      decoded.params.chroma[1].long_q = record[s].cr_long_q;
+      decoded.params.chroma[1].beta   = record[s].cr_beta;
+      decoded.params.chroma[1].tc     = record[s].cr_tc;
+      decoded.params.chroma[1].no_p   = record[s].cr_no_p;
+      decoded.params.chroma[1].no_q   = record[s].cr_no_q;
     end
-    if (record.cb_enable || record.cr_enable) begin
-      read_all  = read_all  | row_range(record.ctb_boundary ? 5'd6 : 5'd4, 5'd11);
-      write_all = write_all | row_range(record.ctb_boundary ? 5'd7 : 5'd5, 5'd10);
+
+    assign decode_load[s] = window_active[s] & (record_count[s] != 2'd0) & (!candidate_valid[s] | candidate_take[s]);
+
+    // Only the line-buffer group and the filter parameters go without
+    // reset, because the flags, rows and positions steer the issue
+    always_ff @(posedge clk) begin
+      if (decode_load[s]) begin
+        candidate[s]       <= decoded;
+        candidate_valid[s] <= 1'b1;
+      end else if (candidate_take[s]) begin
+        candidate_valid[s] <= 1'b0;
+      end
+      if (!rst_n) begin
+        candidate_valid[s]            <= 1'b0;
+        candidate[s].active           <= 1'b0;
+        candidate[s].window           <= '0;
+        candidate[s].unit_row         <= '0;
+        candidate[s].band_needed      <= '0;
+        candidate[s].row_last         <= 1'b0;
+        candidate[s].window_last      <= 1'b0;
+        candidate[s].stream_last      <= 1'b0;
+        candidate[s].position         <= '0;
+        candidate[s].first_row_end    <= 1'b0;
+        candidate[s].needs_above      <= 1'b0;
+        candidate[s].wait_position    <= '0;
+        candidate[s].column           <= '0;
+        candidate[s].slot             <= 1'b0;
+        candidate[s].group            <= '0;
+        candidate[s].read_rows        <= '0;
+        candidate[s].write_rows       <= '0;
+        candidate[s].lb_read          <= 1'b0;
+        candidate[s].lb_write         <= 1'b0;
+        candidate[s].read_double      <= 1'b0;
+        candidate[s].write_double     <= 1'b0;
+        candidate[s].chroma           <= 1'b0;
+        candidate[s].subsampled       <= 1'b0;
+      end
     end
-
-    // Working-store rows lie inside the CTU; rows above it come from the
-    // line buffer at the first unit row
-    for (int w = 0; w < 16; w++) begin
-      y            = {2'b00, unit_row, 2'b00} - 8'd8 + 8'(w);
-      store_row[w] = !y[7] && (y < 8'(window.rows));
-      lb_row[w]    = (unit_row == 4'd0) && !window.first_row && (w >= 4) && (w < 8);
-    end
-
-    previous  = !window.first_in_row && (window_group < 5'd2);
-    own_group = 4'(window_group - (window.first_in_row ? 5'd0 : 5'd2));
-
-    decoded.active       = record.y_enable | record.cb_enable | record.cr_enable;
-    decoded.window       = window_index;
-    decoded.unit_row     = unit_row;
-    decoded.band_needed  = (5'(unit_row) + 5'd1 < unit_rows) ? unit_row + 4'd1 : 4'(unit_rows - 5'd1);
-    decoded.row_last     = window_group == window_groups - 5'd1;
-    decoded.window_last  = decode_last;
-    decoded.slot         = previous ? ~window_index[0] : window_index[0];
-    decoded.group        = previous ? {3'b111, window_group[0]} : own_group;
-    decoded.lb_group     = window_base + 11'(window_group);
-    decoded.read_rows    = read_all & store_row;
-    decoded.write_rows   = write_all & store_row;
-    decoded.lb_read      = (read_all & lb_row) != '0;
-    decoded.lb_write     = (write_all & lb_row) != '0;
-    decoded.read_double  = ((read_all & store_row) & ((read_all & store_row) >> 8) & 16'h00FF) != '0;
-    decoded.write_double = ((write_all & store_row) & ((write_all & store_row) >> 8) & 16'h00FF) != '0;
-    decoded.feed_double  = (LANES == 1) && !window.format_422;
-    decoded.passthrough  = (write_all & store_row & 16'hF00F) != '0;
-    decode_stray         = (read_all & ~store_row & ~lb_row) != '0;
-    decoded.subsampled   = window.format_422;
-
-    decoded.params.ctb_boundary     = record.ctb_boundary;
-    decoded.params.y_enable         = record.y_enable;
-    decoded.params.y_len_p          = len_p;
-    decoded.params.y_len_q          = record.y_len_q;
-    decoded.params.y_beta           = record.y_beta;
-    decoded.params.y_tc             = record.y_tc;
-    decoded.params.y_no_p           = record.y_no_p;
-    decoded.params.y_no_q           = record.y_no_q;
-    decoded.params.chroma[0].enable = record.cb_enable;
-    decoded.params.chroma[0].long_p = record.cb_long_p;
-    decoded.params.chroma[0].long_q = record.cb_long_q;
-    decoded.params.chroma[0].beta   = record.cb_beta;
-    decoded.params.chroma[0].tc     = record.cb_tc;
-    decoded.params.chroma[0].no_p   = record.cb_no_p;
-    decoded.params.chroma[0].no_q   = record.cb_no_q;
-    decoded.params.chroma[1].enable = record.cr_enable;
-    decoded.params.chroma[1].long_p = record.cr_long_p;
-    decoded.params.chroma[1].long_q = record.cr_long_q;
-    decoded.params.chroma[1].beta   = record.cr_beta;
-    decoded.params.chroma[1].tc     = record.cr_tc;
-    decoded.params.chroma[1].no_p   = record.cr_no_p;
-    decoded.params.chroma[1].no_q   = record.cr_no_q;
   end
 
-  assign decode_load = window_active & (record_count != 2'd0) & (!pending_valid | pending_consume);
+  // ==========================================================================
+  // Merge order
+  // ==========================================================================
 
-  // Only the line-buffer group and the filter parameters go without reset,
-  // because the flags, rows and positions steer the issue
-  always_ff @(posedge clk) begin
-    if (decode_load) begin
-      pending       <= decoded;
-      pending_valid <= 1'b1;
-    end else if (pending_consume) begin
-      pending_valid <= 1'b0;
+  // Each stream's last taken item: its window, its position plus one, and
+  // whether it was the stream's last item of that window. After reset the
+  // window before the first counts as finished.
+  logic [1:0][2:0] taken_window;
+  logic [1:0][7:0] taken_count;
+  logic [1:0]      taken_all;
+  logic [1:0]      order_ok;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_taken
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_window[s] <= '1;
+        taken_count[s]  <= '0;
+        taken_all[s]    <= 1'b1;
+      end else if (candidate_take[s]) begin
+        taken_window[s] <= candidate[s].window;
+        taken_count[s]  <= candidate[s].position + 8'd1;
+        taken_all[s]    <= candidate[s].stream_last;
+      end
     end
-    if (!rst_n) begin
-      pending_valid        <= 1'b0;
-      pending.active       <= 1'b0;
-      pending.window       <= '0;
-      pending.unit_row     <= '0;
-      pending.band_needed  <= '0;
-      pending.row_last     <= 1'b0;
-      pending.window_last  <= 1'b0;
-      pending.slot         <= 1'b0;
-      pending.group        <= '0;
-      pending.read_rows    <= '0;
-      pending.write_rows   <= '0;
-      pending.lb_read      <= 1'b0;
-      pending.lb_write     <= 1'b0;
-      pending.read_double  <= 1'b0;
-      pending.write_double <= 1'b0;
-      pending.feed_double  <= 1'b0;
-      pending.passthrough  <= 1'b0;
-      pending.subsampled   <= 1'b0;
-    end
+  end
+
+  // An odd item waits for the even cursor to pass its wait position or to
+  // take the window's last even item; an even item waits for the odd item
+  // of its group in the unit row above (or the whole row above in
+  // unit-row order), and the last even item of a window's first unit row
+  // for the odd cursor to finish the window before
+  always_comb begin
+    logic [2:0] window_even;
+    logic [2:0] window_odd;
+    window_even = candidate[0].window;
+    window_odd  = candidate[1].window;
+    order_ok[1] = (taken_window[0] == window_odd + 3'd1) ||
+                  ((taken_window[0] == window_odd) && (taken_all[0] || (taken_count[0] > candidate[1].wait_position)));
+    order_ok[0] = (!candidate[0].needs_above ||
+                   ((taken_window[1] == window_even) && (taken_count[1] >= candidate[0].wait_position))) &&
+                  (!candidate[0].first_row_end ||
+                   (taken_window[1] == window_even) ||
+                   ((taken_window[1] == window_even - 3'd1) && taken_all[1]));
   end
 
   // ==========================================================================
@@ -431,8 +556,7 @@ module dbf_horizontal_pass
 
   logic [2:0] vertical_count;
   logic [3:0] vertical_band;
-  logic [2:0] vertical_lead;
-  logic       gate_open;
+  logic [1:0] gate_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,9 +571,14 @@ module dbf_horizontal_pass
   end
 
   // The band that holds row y + 7 (or the CTU's last band) must be complete
-  assign vertical_lead = vertical_count - 3'd1 - pending.window;
-  assign gate_open     = ((vertical_lead != 3'd0) && (vertical_lead < 3'd4)) ||
-                         ((vertical_lead == 3'd0) && (vertical_band >= pending.band_needed));
+  always_comb begin
+    logic [2:0] lead;
+    for (int s = 0; s < 2; s++) begin
+      lead         = vertical_count - 3'd1 - candidate[s].window;
+      gate_open[s] = ((lead != 3'd0) && (lead < 3'd4)) ||
+                     ((lead == 3'd0) && (vertical_band >= candidate[s].band_needed));
+    end
+  end
 
   // ==========================================================================
   // Issue
@@ -465,19 +594,31 @@ module dbf_horizontal_pass
   flight_t              flight_entry;
 
   logic                 decision;
-  logic [1:0]           pace;
+  logic                 pace;
   logic                 issue_parity;
-  logic [1:0]           locked;
+  logic [1:0]           issue_buffer;
+  logic [1:0]           reserve;
+  logic [1:0]           lane_free;
   logic                 marker_full;
-  logic                 hazard;
+  logic [1:0]           hazard;
   logic                 choosing;
   logic                 choose_slot;
   logic [3:0]           choose_group;
   logic                 writing;
   logic                 write_slot;
   logic [3:0]           write_group;
+  logic [1:0]           can_issue;
+  logic [1:0]           can_skip;
+  logic                 issue_stream;
+  logic                 last_stream;
+  logic                 skip_stream;
+  logic                 skip_turn;
   logic                 item_issue;
   logic                 item_skip;
+  // verilator lint_off UNUSEDSIGNAL
+  item_t                pending;
+  item_t                skipped;
+  // verilator lint_on UNUSEDSIGNAL
 
   // Reads of a new window start at rotation 0 or 4, decided two cycles ahead
   assign decision = next_rotation[1:0] == 2'd3;
@@ -487,33 +628,88 @@ module dbf_horizontal_pass
     // verilator lint_off UNUSEDSIGNAL
     flight_t entry;
     // verilator lint_on UNUSEDSIGNAL
-    hazard = (choosing && (choose_slot == pending.slot) && (choose_group == pending.group)) ||
-             (writing && (write_slot == pending.slot) && (write_group == pending.group));
-    for (int e = 0; e < FLIGHT; e++) begin
-      entry = flight[e];
-      if (flight_valid[e] && entry.slot == pending.slot && entry.group == pending.group) begin
-        hazard = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      hazard[s] = (choosing && (choose_slot == candidate[s].slot) && (choose_group == candidate[s].group)) ||
+                  (writing && (write_slot == candidate[s].slot) && (write_group == candidate[s].group));
+      for (int e = 0; e < FLIGHT; e++) begin
+        entry = flight[e];
+        if (flight_valid[e] && entry.slot == candidate[s].slot && entry.group == candidate[s].group) begin
+          hazard[s] = 1'b1;
+        end
       end
     end
   end
 
-  assign item_issue      = pending_valid & pending.active & decision & (pace == 2'd0) & !hazard &
-                           (flight_count != 4'(FLIGHT)) & !locked[issue_parity] & gate_open;
-  assign item_skip       = pending_valid & !pending.active & gate_open & (!pending.row_last | !marker_full);
-  assign pending_consume = item_issue | item_skip;
+  // One lane in 4:4:4 takes an item's chroma lines in eight cycles, so the
+  // next item with chroma lines must start its lines eight cycles later.
+  // The choice is made between the heads that can issue in this slot, so
+  // that a held head never blocks the other stream.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      lane_free[s] = !candidate[s].chroma || (reserve <= {1'b0, candidate[s].read_double} + 2'd1);
+      can_issue[s] = candidate_valid[s] & candidate[s].active & order_ok[s] & !hazard[s] & lane_free[s] & gate_open[s];
+    end
+  end
 
-  // Pacing in frames of four cycles: reads, lane feed and write-back of a
-  // window take 4 or 8 cycles each, and the next window may start after
-  // their sum less 8, which keeps the two window buffers on each side apart
+  assign item_issue   = decision & !pace & (flight_count != 4'(FLIGHT)) & (can_issue != 2'b00);
+  assign issue_stream = (can_issue == 2'b11) ? !last_stream : can_issue[1];
+  assign pending      = candidate[issue_stream];
+
+  // Skipped items take their place in the order but need no slot
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      can_skip[s] = candidate_valid[s] & !candidate[s].active & order_ok[s] & gate_open[s] &
+                    (!candidate[s].row_last | !marker_full);
+    end
+  end
+
+  assign item_skip   = can_skip != 2'b00;
+  assign skip_stream = (can_skip == 2'b11) ? skip_turn : can_skip[1];
+  assign skipped     = candidate[skip_stream];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_take
+    assign candidate_take[s] = (item_issue & (issue_stream == 1'(s))) | (item_skip & (skip_stream == 1'(s)));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pace         <= '0;
+      last_stream <= 1'b1;
+      skip_turn   <= 1'b0;
+    end else begin
+      if (item_issue) begin
+        last_stream <= issue_stream;
+      end
+      if (item_skip) begin
+        skip_turn <= !skip_stream;
+      end
+    end
+  end
+
+  // Pacing in frames of four cycles: the next item may start when the
+  // reads of this one end. Write-backs queue behind, since no item writes
+  // a row that it does not read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace         <= 1'b0;
       issue_parity <= 1'b0;
+      issue_buffer <= '0;
     end else if (item_issue) begin
-      pace         <= 2'(pending.read_double) + 2'(pending.feed_double) + 2'(pending.write_double);
+      pace         <= pending.read_double;
       issue_parity <= ~issue_parity;
-    end else if (decision && pace != 2'd0) begin
-      pace <= pace - 2'd1;
+      issue_buffer <= issue_buffer + 2'd1;
+    end else if (decision) begin
+      pace <= 1'b0;
+    end
+  end
+
+  // Frames until the chroma lane is free, counted from the next decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve <= '0;
+    end else if (item_issue && pending.chroma && (LANES == 1) && !pending.subsampled) begin
+      reserve <= {1'b0, pending.read_double} + 2'd2;
+    end else if (decision && reserve != 2'd0) begin
+      reserve <= reserve - 2'd1;
     end
   end
 
@@ -525,7 +721,7 @@ module dbf_horizontal_pass
 
   always_comb begin
     flight_entry              = '0;
-    flight_entry.parity       = issue_parity;
+    flight_entry.buffer       = issue_buffer;
     flight_entry.slot         = pending.slot;
     flight_entry.group        = pending.group;
     flight_entry.unit_row     = pending.unit_row;
@@ -533,7 +729,6 @@ module dbf_horizontal_pass
     flight_entry.write_double = pending.write_double;
     flight_entry.lb_write     = pending.lb_write;
     flight_entry.lb_group     = pending.lb_group;
-    flight_entry.passthrough  = pending.passthrough;
     flight_entry.subsampled   = pending.subsampled;
     flight_entry.row_last     = pending.row_last;
     flight_entry.window_last  = pending.window_last;
@@ -567,14 +762,13 @@ module dbf_horizontal_pass
         flight[e] <= flight_entry;
       end
       if (!rst_n) begin
-        flight[e].parity       <= 1'b0;
+        flight[e].buffer       <= '0;
         flight[e].slot         <= 1'b0;
         flight[e].group        <= '0;
         flight[e].unit_row     <= '0;
         flight[e].write_rows   <= '0;
         flight[e].write_double <= 1'b0;
         flight[e].lb_write     <= 1'b0;
-        flight[e].passthrough  <= 1'b0;
         flight[e].subsampled   <= 1'b0;
         flight[e].row_last     <= 1'b0;
         flight[e].window_last  <= 1'b0;
@@ -589,6 +783,7 @@ module dbf_horizontal_pass
   logic         reading;
   logic [2:0]   read_step;
   logic         read_parity;
+  logic [1:0]   read_buffer;
   logic         read_slot;
   logic [3:0]   read_group;
   logic [3:0]   read_unit_row;
@@ -596,7 +791,7 @@ module dbf_horizontal_pass
   logic         read_double;
   logic         read_lb;
   logic [10:0]  read_lb_group;
-  logic         read_feed_double;
+  logic         read_chroma;
   logic         read_subsampled;
   lane_params_t read_params;
   logic         read_last;
@@ -608,23 +803,25 @@ module dbf_horizontal_pass
       reading          <= 1'b0;
       read_step        <= '0;
       read_parity      <= 1'b0;
+      read_buffer      <= '0;
       read_group       <= '0;
       read_unit_row    <= '0;
       read_rows        <= '0;
       read_double      <= 1'b0;
       read_lb          <= 1'b0;
-      read_feed_double <= 1'b0;
+      read_chroma      <= 1'b0;
       read_subsampled  <= 1'b0;
     end else if (item_issue) begin
       reading          <= 1'b1;
       read_step        <= '0;
       read_parity      <= issue_parity;
+      read_buffer      <= issue_buffer;
       read_group       <= pending.group;
       read_unit_row    <= pending.unit_row;
       read_rows        <= pending.read_rows;
       read_double      <= pending.read_double;
       read_lb          <= pending.lb_read;
-      read_feed_double <= pending.feed_double;
+      read_chroma      <= pending.chroma;
       read_subsampled  <= pending.subsampled;
     end else if (read_last) begin
       reading <= 1'b0;
@@ -757,24 +954,26 @@ module dbf_horizontal_pass
     end
   end
 
-  // Lane feed: four cycles (eight with one chroma lane in 4:4:4), starting
-  // when the last read has returned
+  // Luma feed: four cycles, starting when the last read has returned
   logic [4:0][1:0]    feed_start;
   lane_params_t [1:0] params;
-  logic [1:0]         params_double;
+  logic [1:0][1:0]    params_buffer;
+  logic [1:0]         params_chroma;
   logic [1:0]         params_subsampled;
   logic               feeding;
   logic               feed_parity;
-  logic [2:0]         feed_step;
+  logic [1:0]         feed_buffer;
+  logic [1:0]         feed_step;
   logic               feed_last;
   lane_params_t       feed_params;
-  logic               feed_double;
+  logic               feed_chroma;
   logic               feed_subsampled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_start        <= '0;
-      params_double     <= '0;
+      params_buffer     <= '0;
+      params_chroma     <= '0;
       params_subsampled <= '0;
     end else begin
       feed_start[0] <= {read_last, read_parity};
@@ -782,7 +981,8 @@ module dbf_horizontal_pass
         feed_start[s] <= feed_start[s - 1];
       end
       if (read_last) begin
-        params_double[read_parity]     <= read_feed_double;
+        params_buffer[read_parity]     <= read_buffer;
+        params_chroma[read_parity]     <= read_chroma;
         params_subsampled[read_parity] <= read_subsampled;
       end
     end
@@ -794,7 +994,7 @@ module dbf_horizontal_pass
     end
   end
 
-  assign feed_last = feeding & (feed_step == (feed_double ? 3'd7 : 3'd3));
+  assign feed_last = feeding & (feed_step == 2'd3);
 
   // The parameters are copied at the start, because the next window of the
   // same parity rewrites them before this feed ends
@@ -802,19 +1002,21 @@ module dbf_horizontal_pass
     if (!rst_n) begin
       feeding         <= 1'b0;
       feed_parity     <= 1'b0;
+      feed_buffer     <= '0;
       feed_step       <= '0;
-      feed_double     <= 1'b0;
+      feed_chroma     <= 1'b0;
       feed_subsampled <= 1'b0;
     end else if (feed_start[4][1]) begin
       feeding         <= 1'b1;
       feed_parity     <= feed_start[4][0];
+      feed_buffer     <= params_buffer[feed_start[4][0]];
       feed_step       <= '0;
-      feed_double     <= params_double[feed_start[4][0]];
+      feed_chroma     <= params_chroma[feed_start[4][0]];
       feed_subsampled <= params_subsampled[feed_start[4][0]];
     end else if (feed_last) begin
       feeding <= 1'b0;
     end else if (feeding) begin
-      feed_step <= feed_step + 3'd1;
+      feed_step <= feed_step + 2'd1;
     end
   end
 
@@ -824,36 +1026,53 @@ module dbf_horizontal_pass
     end
   end
 
+  // Chroma feed: one cycle behind the luma feed, four cycles, or eight with
+  // one lane in 4:4:4, where the Cr lines overlap the next item's luma lines
+  logic                 chroma_begin;
   logic                 chroma_feeding;
   logic                 chroma_parity;
+  logic [1:0]           chroma_buffer;
   logic [2:0]           chroma_step;
+  logic                 chroma_double;
+  logic                 chroma_final;
   chroma_params_t [1:0] chroma_params;
   logic                 chroma_ctb_boundary;
   logic                 chroma_subsampled;
+  logic                 stage_lines;
 
-  if (CHROMA_FEED_DELAY == 1) begin : gen_chroma_late
-    always_ff @(posedge clk) begin
-      chroma_feeding      <= feeding;
-      chroma_parity       <= feed_parity;
-      chroma_step         <= feed_step;
+  assign chroma_begin = feeding & (feed_step == 2'd0) & feed_chroma;
+  assign chroma_final = chroma_feeding & (chroma_step == (chroma_double ? 3'd7 : 3'd3));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chroma_feeding    <= 1'b0;
+      chroma_parity     <= 1'b0;
+      chroma_buffer     <= '0;
+      chroma_step       <= '0;
+      chroma_double     <= 1'b0;
+      chroma_subsampled <= 1'b0;
+    end else if (chroma_begin) begin
+      chroma_feeding    <= 1'b1;
+      chroma_parity     <= feed_parity;
+      chroma_buffer     <= feed_buffer;
+      chroma_step       <= '0;
+      chroma_double     <= (LANES == 1) && !feed_subsampled;
+      chroma_subsampled <= feed_subsampled;
+    end else if (chroma_final) begin
+      chroma_feeding <= 1'b0;
+    end else if (chroma_feeding) begin
+      chroma_step <= chroma_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_begin) begin
       chroma_params       <= feed_params.chroma;
       chroma_ctb_boundary <= feed_params.ctb_boundary;
-      chroma_subsampled   <= feed_subsampled;
-      if (!rst_n) begin
-        chroma_feeding    <= 1'b0;
-        chroma_parity     <= 1'b0;
-        chroma_step       <= '0;
-        chroma_subsampled <= 1'b0;
-      end
     end
-  end else begin : gen_chroma_aligned
-    assign chroma_feeding      = feeding;
-    assign chroma_parity       = feed_parity;
-    assign chroma_step         = feed_step;
-    assign chroma_params       = feed_params.chroma;
-    assign chroma_ctb_boundary = feed_params.ctb_boundary;
-    assign chroma_subsampled   = feed_subsampled;
   end
+
+  assign stage_lines = (LANES == 1) & chroma_double & chroma_step[2];
 
   // Chroma lines of each lane: with two lanes Cb and Cr side by side, with
   // one lane the planes in turn
@@ -867,12 +1086,12 @@ module dbf_horizontal_pass
       if (LANES == 2) begin
         chroma_plane[n]     = 1'(n);
         chroma_pixel[n]     = chroma_step[1:0];
-        chroma_feed[n]      = chroma_feeding && !chroma_step[2] && (!chroma_subsampled || !chroma_step[0]);
+        chroma_feed[n]      = chroma_feeding && (!chroma_subsampled || !chroma_step[0]);
         chroma_last_line[n] = chroma_step[1:0] == (chroma_subsampled ? 2'd2 : 2'd3);
       end else if (chroma_subsampled) begin
         chroma_plane[n]     = chroma_step[0];
         chroma_pixel[n]     = {chroma_step[1], 1'b0};
-        chroma_feed[n]      = chroma_feeding && !chroma_step[2];
+        chroma_feed[n]      = chroma_feeding;
         chroma_last_line[n] = chroma_step[1:0] == 2'd3;
       end else begin
         chroma_plane[n]     = chroma_step[2];
@@ -883,15 +1102,60 @@ module dbf_horizontal_pass
     end
   end
 
+  // Staging load in the cycle of the last Cb line, four cycles after the
+  // first luma line, and the copy into the output buffer two cycles later,
+  // when the first luma result lands there
+  logic [2:0]       stage_pipe;
+  logic [2:0]       stage_parity;
+  logic [2:0][1:0]  stage_buffer;
+  logic [2:0]       stage_inner;
+  logic             stage_cr;
+  logic [2:0]       stage_held;
+  logic             stage_load;
+  logic             copy_valid;
+  logic [1:0]       copy_buffer;
+  logic             copy_inner;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_pipe   <= '0;
+      stage_parity <= '0;
+      stage_buffer <= '0;
+      stage_inner  <= '0;
+      stage_cr     <= 1'b0;
+      stage_held   <= '0;
+    end else begin
+      stage_pipe[0]   <= feeding & (feed_step == 2'd3);
+      stage_cr        <= feed_chroma & (LANES == 1) & !feed_subsampled;
+      stage_parity[0] <= feed_parity;
+      stage_buffer[0] <= feed_buffer;
+      stage_inner[0]  <= !feed_chroma;
+      for (int s = 1; s < 3; s++) begin
+        stage_pipe[s]   <= stage_pipe[s - 1];
+        stage_parity[s] <= stage_parity[s - 1];
+        stage_buffer[s] <= stage_buffer[s - 1];
+        stage_inner[s]  <= stage_inner[s - 1];
+      end
+      if (stage_load) begin
+        stage_held <= stage_cr ? 3'd3 : 3'd1;
+      end else if (stage_held != 3'd0) begin
+        stage_held <= stage_held - 3'd1;
+      end
+    end
+  end
+
+  assign stage_load  = stage_pipe[0];
+  assign copy_valid  = stage_pipe[2];
+  assign copy_buffer = stage_buffer[2];
+  assign copy_inner  = stage_inner[2];
+
   logic [159:0]           luma_line;
   logic [159:0]           luma_first;
   logic [159:0]           luma_last;
   logic [LANES-1:0][79:0] chroma_line;
   logic [LANES-1:0][79:0] chroma_first;
   logic [LANES-1:0][79:0] chroma_last;
-  logic [1:0][3:0]        pass_pick;
-  logic [1:0]             pass_outer;
-  logic [1:0][79:0]       pass_chroma;
+  logic [1:0][3:0][13:0][9:0] staged;
 
   dbf_horizontal_input #(
     .LANES (LANES)
@@ -912,7 +1176,7 @@ module dbf_horizontal_pass
     .lb_word      (lb_read_word),
     .lb_chroma    (lb_read_chroma),
     .feed_parity  (feed_parity),
-    .luma_column  (feed_step[1:0]),
+    .luma_column  (feed_step),
     .chroma_parity (chroma_parity),
     .luma_line    (luma_line),
     .luma_first   (luma_first),
@@ -923,9 +1187,10 @@ module dbf_horizontal_pass
     .chroma_line  (chroma_line),
     .chroma_first (chroma_first),
     .chroma_last  (chroma_last),
-    .pass_pick    (pass_pick),
-    .pass_outer   (pass_outer),
-    .pass_chroma  (pass_chroma)
+    .stage_lines  (stage_lines),
+    .stage_load   (stage_load),
+    .stage_parity (stage_parity[0]),
+    .staged       (staged)
   );
 
   // ==========================================================================
@@ -953,7 +1218,7 @@ module dbf_horizontal_pass
   ) u_luma_lane (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (feeding & !feed_step[2]),
+    .in_valid  (feeding),
     .in_line   (luma_line),
     .in_first  (luma_first),
     .in_last   (luma_last),
@@ -964,7 +1229,7 @@ module dbf_horizontal_pass
     .in_tc     (feed_params.y_tc),
     .in_no_p   (feed_params.y_no_p),
     .in_no_q   (feed_params.y_no_q),
-    .in_tag    ({feed_parity, feed_step[1:0]}),
+    .in_tag    ({feed_buffer, feed_step}),
     .out_valid (luma_lane_valid),
     .out_line  (luma_lane_line),
     .out_tag   (luma_lane_tag)
@@ -1006,7 +1271,7 @@ module dbf_horizontal_pass
       .in_tc           (lane_params.tc),
       .in_no_p         (lane_params.no_p),
       .in_no_q         (lane_params.no_q),
-      .in_tag          ({chroma_parity, chroma_plane[n], chroma_pixel[n], chroma_last_line[n]}),
+      .in_tag          ({chroma_buffer, chroma_plane[n], chroma_pixel[n], chroma_last_line[n]}),
       .out_valid       (chroma_lane_valid[n]),
       .out_line        (chroma_lane_line[n]),
       .out_tag         (chroma_lane_tag[n])
@@ -1031,15 +1296,15 @@ module dbf_horizontal_pass
   // Filtered group windows
   // ==========================================================================
 
-  logic [LANES-1:0]      chroma_out_parity;
+  logic [LANES-1:0][1:0] chroma_out_buffer;
   logic [LANES-1:0]      chroma_out_plane;
   logic [LANES-1:0][1:0] chroma_out_pixel;
   logic [LANES-1:0]      chroma_out_last;
-  logic [1:0]            complete;
-  logic [1:0]            complete_clear;
-  logic                  write_parity;
-  logic [1:0]            write_window;
-  logic [1:0][3:0]       write_pick;
+  logic [3:0]            complete;
+  logic [3:0]            complete_clear;
+  logic [1:0]            write_buffer;
+  logic [3:0]            write_window;
+  logic [3:0][3:0]       write_pick;
   logic                  write_subsampled;
   logic [1:0][3:0]       write_request_row;
   logic [1:0][119:0]     write_beat;
@@ -1047,14 +1312,12 @@ module dbf_horizontal_pass
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      chroma_out_parity[n] = chroma_out_tag[n][4];
+      chroma_out_buffer[n] = chroma_out_tag[n][5:4];
       chroma_out_plane[n]  = chroma_out_tag[n][3];
       chroma_out_pixel[n]  = chroma_out_tag[n][2:1];
       chroma_out_last[n]   = chroma_out_tag[n][0];
     end
   end
-
-  assign pass_outer  = {write_request_row[1][3], write_request_row[0][3]};
 
   dbf_horizontal_output #(
     .LANES (LANES)
@@ -1064,21 +1327,24 @@ module dbf_horizontal_pass
     .scan_en       (scan_en),
     .luma_valid    (luma_out_valid),
     .luma_line     (luma_out_line),
-    .luma_parity   (luma_out_tag[2]),
+    .luma_buffer   (luma_out_tag[3:2]),
     .luma_column   (luma_out_tag[1:0]),
     .chroma_valid  (chroma_out_valid),
     .chroma_line   (chroma_out_line),
-    .chroma_parity (chroma_out_parity),
+    .chroma_buffer (chroma_out_buffer),
     .chroma_plane  (chroma_out_plane),
     .chroma_pixel  (chroma_out_pixel),
     .chroma_last   (chroma_out_last),
+    .copy_valid    (copy_valid),
+    .copy_buffer   (copy_buffer),
+    .copy_inner    (copy_inner),
+    .staged        (staged),
     .complete      (complete),
     .clear         (complete_clear),
     .write_window  (write_window),
     .write_pick    (write_pick),
     .subsampled    (write_subsampled),
     .write_high    ({write_request_row[1][3:2], write_request_row[0][3:2]}),
-    .pass_chroma   (pass_chroma),
     .write_beat    (write_beat),
     .lb_word       (write_lb_word)
   );
@@ -1096,13 +1362,12 @@ module dbf_horizontal_pass
   logic            write_start;
   logic            choose_final;
   logic [2:0]      choose_step;
-  logic            choose_parity;
+  logic [1:0]      choose_buffer;
   logic [3:0]      choose_unit_row;
   logic [15:0]     choose_rows;
   logic            choose_double;
   logic            choose_lb;
   logic [10:0]     choose_lb_group;
-  logic            choose_passthrough;
   logic            choose_subsampled;
   logic            choose_row_last;
   logic            choose_window_last;
@@ -1119,38 +1384,37 @@ module dbf_horizontal_pass
     end
   end
 
-  // A write-back must follow the previous one without a gap: the pacing
-  // lets the window two places behind refill this buffer right after it
-  assign write_start    = head_valid & complete[head.parity] & (!choosing | choose_final);
+  // A write-back starts as soon as its item is complete and the previous
+  // one has ended: the item four places behind may land its first result
+  // in this buffer in the last cycle of the write-back
+  assign write_start    = head_valid & complete[head.buffer] & !choosing;
   assign flight_pop     = write_start;
-  assign complete_clear = {write_start & head.parity, write_start & !head.parity};
+  assign complete_clear = {4{write_start}} & (4'd1 << head.buffer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choosing           <= 1'b0;
       choose_step        <= '0;
-      choose_parity      <= 1'b0;
+      choose_buffer      <= '0;
       choose_slot        <= 1'b0;
       choose_group       <= '0;
       choose_unit_row    <= '0;
       choose_rows        <= '0;
       choose_double      <= 1'b0;
       choose_lb          <= 1'b0;
-      choose_passthrough <= 1'b0;
       choose_subsampled  <= 1'b0;
       choose_row_last    <= 1'b0;
       choose_window_last <= 1'b0;
     end else if (write_start) begin
       choosing           <= 1'b1;
       choose_step        <= 3'd1;
-      choose_parity      <= head.parity;
+      choose_buffer      <= head.buffer;
       choose_slot        <= head.slot;
       choose_group       <= head.group;
       choose_unit_row    <= head.unit_row;
       choose_rows        <= head.write_rows;
       choose_double      <= head.write_double;
       choose_lb          <= head.lb_write;
-      choose_passthrough <= head.passthrough;
       choose_subsampled  <= head.subsampled;
       choose_row_last    <= head.row_last;
       choose_window_last <= head.window_last;
@@ -1181,7 +1445,7 @@ module dbf_horizontal_pass
       source_step = '0;
     end else begin
       source              = '0;
-      source.parity       = choose_parity;
+      source.buffer       = choose_buffer;
       source.slot         = choose_slot;
       source.group        = choose_group;
       source.unit_row     = choose_unit_row;
@@ -1189,7 +1453,6 @@ module dbf_horizontal_pass
       source.write_double = choose_double;
       source.lb_write     = choose_lb;
       source.lb_group     = choose_lb_group;
-      source.passthrough  = choose_passthrough;
       source.subsampled   = choose_subsampled;
       source.row_last     = choose_row_last;
       source.window_last  = choose_window_last;
@@ -1237,7 +1500,6 @@ module dbf_horizontal_pass
   logic             write_lb;
   logic             write_lb_pending;
   logic [10:0]      write_lb_group;
-  logic             write_passthrough;
   logic             write_row_last;
   logic             write_window_last;
   logic             write_last;
@@ -1249,13 +1511,12 @@ module dbf_horizontal_pass
     write_request_row     <= choice_row;
     write_request_address <= choice_address;
     write_step            <= source_step;
-    write_parity          <= source.parity;
-    write_window          <= {source.parity, !source.parity};
+    write_buffer          <= source.buffer;
+    write_window          <= 4'd1 << source.buffer;
     write_slot            <= source.slot;
     write_group           <= source.group;
     write_lb              <= source.lb_write;
     write_lb_group        <= source.lb_group;
-    write_passthrough     <= source.passthrough;
     write_subsampled      <= source.subsampled;
     write_row_last        <= source.row_last;
     write_window_last     <= source.window_last;
@@ -1264,22 +1525,20 @@ module dbf_horizontal_pass
       writing           <= 1'b0;
       write_request     <= '0;
       write_step        <= '0;
-      write_parity      <= 1'b0;
+      write_buffer      <= '0;
       write_slot        <= 1'b0;
       write_group       <= '0;
       write_lb          <= 1'b0;
-      write_passthrough <= 1'b0;
       write_row_last    <= 1'b0;
       write_window_last <= 1'b0;
       write_last        <= 1'b0;
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : gen_write_pick
+  for (genvar b = 0; b < 4; b++) begin : gen_write_pick
     always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
-        write_pick[p][l] <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
-        pass_pick[p][l]  <= (source.parity == 1'(p)) && (choice_row[0][1:0] == 2'(l));
+        write_pick[b][l] <= (source.buffer == 2'(b)) && (choice_row[0][1:0] == 2'(l));
       end
     end
   end
@@ -1314,21 +1573,6 @@ module dbf_horizontal_pass
 
   always_ff @(posedge lb_word_clk) begin
     lb_write_word <= write_lb_word;
-  end
-
-  // Unlock a window buffer that held unfiltered chroma for the write-back
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (item_issue && issue_parity == 1'(p) && pending.passthrough) begin
-          locked[p] <= 1'b1;
-        end else if (write_final && write_parity == 1'(p) && write_passthrough) begin
-          locked[p] <= 1'b0;
-        end
-      end
-    end
   end
 
   // ==========================================================================
@@ -1404,14 +1648,14 @@ module dbf_horizontal_pass
       issued_count  <= '0;
       retired_count <= '0;
     end else begin
-      if (item_skip && pending.row_last) begin
-        marker[marker_write] <= {pending.window_last, issued_count};
+      if (item_skip && skipped.row_last) begin
+        marker[marker_write] <= {skipped.window_last, issued_count};
         marker_write         <= marker_write + 3'd1;
       end
       if (marker_pop) begin
         marker_read <= marker_read + 3'd1;
       end
-      marker_count  <= marker_count + 4'(item_skip & pending.row_last) - 4'(marker_pop);
+      marker_count  <= marker_count + 4'(item_skip & skipped.row_last) - 4'(marker_pop);
       issued_count  <= issued_count + 5'(item_issue);
       retired_count <= retired_count + 5'(write_final);
     end
@@ -1450,6 +1694,15 @@ module dbf_horizontal_pass
   // Checks
   // ==========================================================================
 
+  logic chroma_into_write;
+
+  always_comb begin
+    chroma_into_write = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      chroma_into_write = chroma_into_write | (chroma_out_valid[n] & (chroma_out_buffer[n] == write_buffer));
+    end
+  end
+
   // Lane inputs as they should come out, LATENCY cycles later
   logic [LUMA_LATENCY:1][LUMA_TAG:0]     luma_expect;
   logic [CHROMA_LATENCY:1][CHROMA_TAG:0] chroma_expect;
@@ -1459,8 +1712,8 @@ module dbf_horizontal_pass
       luma_expect   <= '0;
       chroma_expect <= '0;
     end else begin
-      luma_expect[1]   <= {feeding & !feed_step[2], feed_parity, feed_step[1:0]};
-      chroma_expect[1] <= {chroma_feed[0], chroma_parity, chroma_plane[0], chroma_pixel[0], chroma_last_line[0]};
+      luma_expect[1]   <= {feeding, feed_buffer, feed_step};
+      chroma_expect[1] <= {chroma_feed[0], chroma_buffer, chroma_plane[0], chroma_pixel[0], chroma_last_line[0]};
       for (int s = 2; s <= LUMA_LATENCY; s++) begin
         luma_expect[s] <= luma_expect[s - 1];
       end
@@ -1483,8 +1736,10 @@ module dbf_horizontal_pass
     if (rst_n) begin
       assert (next_rotation == rotation + 3'd1)
         else $error("local rotation lost step with the crossbar");
-      assert (!(decode_load && decode_stray))
-        else $error("edge record at unit row %0d group %0d needs rows outside the CTU", unit_row, window_group);
+      for (int s = 0; s < 2; s++) begin
+        assert (!(decode_load[s] && decode_stray[s]))
+          else $error("edge record at unit row %0d group %0d needs rows outside the CTU", unit_row[s], window_group[s]);
+      end
       assert (luma_lane_valid == luma_expect[LUMA_LATENCY][LUMA_TAG] &&
               (!luma_lane_valid || luma_lane_tag == luma_expect[LUMA_LATENCY][LUMA_TAG-1:0]))
         else $error("luma lane latency differs from LUMA_LATENCY %0d", LUMA_LATENCY);
@@ -1492,11 +1747,64 @@ module dbf_horizontal_pass
               (!chroma_lane_valid[0] || chroma_lane_tag[0] == chroma_expect[CHROMA_LATENCY][CHROMA_TAG-1:0]))
         else $error("chroma lane latency differs from CHROMA_LATENCY %0d", CHROMA_LATENCY);
 
-      // A result must not land in the window buffer that is being written back
-      assert (!(writing && !write_final && luma_out_valid && luma_out_tag[2] == write_parity))
-        else $error("luma result overwrites a window during its write-back");
-      assert (!(writing && !write_final && (chroma_out_valid & ~(chroma_out_parity ^ {LANES{write_parity}})) != '0))
-        else $error("chroma result overwrites a window during its write-back");
+      // A result or copy must not land in the output buffer that is being
+      // written back
+      assert (!(writing && !write_final && luma_out_valid && luma_out_tag[3:2] == write_buffer))
+        else $error("luma result overwrites an output buffer during its write-back");
+      assert (!(writing && !write_final && chroma_into_write))
+        else $error("chroma result overwrites an output buffer during its write-back");
+      assert (!(writing && !write_final && copy_valid && copy_buffer == write_buffer))
+        else $error("chroma copy overwrites an output buffer during its write-back");
+
+      // One item's chroma lines at a time, and the staging register kept
+      // until its last Cr line or copy
+      assert (!(chroma_begin && chroma_feeding && !chroma_final))
+        else $error("chroma lines of two items meet in the chroma lane");
+      assert (!(stage_load && stage_held != 3'd0))
+        else $error("chroma staging register loaded while still in use");
+    end
+  end
+
+  // Items of one group are taken in unit-row order, in each of the two
+  // windows that the cursors can be in, and unit rows finish in order
+  // verilator lint_off UNUSEDSIGNAL
+  item_t      taken_item;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       taken_row_last;
+  logic [3:0] group_row [2][18];
+  logic [2:0] finish_window;
+  logic [3:0] finish_row;
+
+  always_comb begin
+    taken_item = candidate[0];
+    if (candidate_take[1] && candidate[1].row_last) begin
+      taken_item = candidate[1];
+    end
+    taken_row_last = (candidate_take[0] & candidate[0].row_last) | (candidate_take[1] & candidate[1].row_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_window <= '0;
+      finish_row    <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (candidate_take[s]) begin
+          assert (candidate[s].unit_row == 4'd0 ||
+                  group_row[candidate[s].window[0]][candidate[s].column] == candidate[s].unit_row - 4'd1)
+            else $error("item of unit row %0d group %0d taken before the unit row above",
+                        candidate[s].unit_row, candidate[s].column);
+          group_row[candidate[s].window[0]][candidate[s].column] <= candidate[s].unit_row;
+        end
+      end
+      assert (!(candidate_take == 2'b11 && candidate[0].row_last && candidate[1].row_last))
+        else $error("two unit rows finish in one cycle");
+      if (taken_row_last) begin
+        assert (taken_item.window == finish_window && taken_item.unit_row == finish_row)
+          else $error("unit row %0d of window %0d finishes out of order", taken_item.unit_row, taken_item.window);
+        finish_window <= taken_item.window_last ? finish_window + 3'd1 : finish_window;
+        finish_row    <= taken_item.window_last ? 4'd0 : finish_row + 4'd1;
+      end
     end
   end
 

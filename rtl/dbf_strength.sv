@@ -47,9 +47,12 @@ module dbf_strength
   input  logic                 vrec_ready,
   output edge_record_t         vrec,
 
-  output logic                 hrec_valid,
-  input  logic                 hrec_ready,
-  output edge_record_t         hrec,
+  output logic                 hrec_even_valid,
+  input  logic                 hrec_even_ready,
+  output edge_record_t         hrec_even,
+  output logic                 hrec_odd_valid,
+  input  logic                 hrec_odd_ready,
+  output edge_record_t         hrec_odd,
 
   output logic                 mismatch_valid,
   output logic [6:0]           mismatch_expected_x,
@@ -84,7 +87,7 @@ module dbf_strength
   logic [63:0]  beat_b;
   offsets_t     offsets [2];
   logic [8:0]   vertical_read;
-  logic [8:0]   horizontal_read;
+  logic [1:0][7:0] horizontal_read;
 
   dbf_strength_input u_input (
     .clk                 (clk),
@@ -805,13 +808,16 @@ module dbf_strength
     .out_record     (vrec)
   );
 
+  // Even unit rows in the lower half of the macro, odd ones in the upper
   // verilator lint_off UNUSEDSIGNAL
-  logic [127:0] horizontal_rdata;
+  logic [127:0]    horizontal_rdata;
+  logic [1:0][8:0] horizontal_position;
   // verilator lint_on UNUSEDSIGNAL
 
   dbf_strength_store #(
     .DEPTH_BITS (8),
-    .OWNER_PORT (1'b0)
+    .OWNER_PORT (1'b0),
+    .SPLIT      (1'b1)
   ) u_horizontal_store (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -826,10 +832,12 @@ module dbf_strength
     .owner_address  (8'd0),
     .owner_wdata    ('0),
     .read_data      (horizontal_rdata),
-    .read_position  (horizontal_read),
-    .out_valid      (hrec_valid),
-    .out_ready      (hrec_ready),
-    .out_record     (hrec)
+    .read_position  (horizontal_position),
+    .out_valid      ({hrec_odd_valid, hrec_even_valid}),
+    .out_ready      ({hrec_odd_ready, hrec_even_ready}),
+    .out_record     ({hrec_odd, hrec_even})
   );
+
+  assign horizontal_read = {horizontal_position[1][7:0], horizontal_position[0][7:0]};
 
 endmodule

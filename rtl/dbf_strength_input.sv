@@ -43,7 +43,7 @@ module dbf_strength_input
 
   // Record store positions for flow control
   input  logic [8:0]   vertical_read,
-  input  logic [8:0]   horizontal_read,
+  input  logic [1:0][7:0] horizontal_read,
 
   // Records, one cycle after their second beat
   output logic         record_valid,
@@ -54,7 +54,7 @@ module dbf_strength_input
 );
 
   localparam logic [8:0] VERTICAL_LIMIT   = 9'd126;
-  localparam logic [8:0] HORIZONTAL_LIMIT = 9'd255;
+  localparam logic [7:0] HORIZONTAL_LIMIT = 8'd127;
   localparam logic [2:0] WAIT_CYCLES      = 3'd4;
 
   typedef enum logic [2:0] {
@@ -295,14 +295,15 @@ module dbf_strength_input
   // A window row holds the previous CTU's last two groups, then the CTU's own
   // groups except its last two, in pairs. The last two groups of each row go
   // to the same row of the next window, whose base is known here because
-  // every CTU that is not last in its row is 64 samples wide.
-  logic       own_start;
-  logic [3:0] pairs_current;
-  logic [3:0] pairs_next;
-  logic [8:0] own_row_base;
-  logic [8:0] saved_row_base;
-  logic [8:0] write_bound;
-  logic       row_end;
+  // every CTU that is not last in its row is 64 samples wide. Even and odd
+  // unit rows go to the two halves of the queue, each with its own bases.
+  logic            own_start;
+  logic [3:0]      pairs_current;
+  logic [3:0]      pairs_next;
+  logic [1:0][7:0] own_row_base;
+  logic [1:0][7:0] saved_row_base;
+  logic [1:0][7:0] write_bound;
+  logic            row_end;
 
   assign row_end = take_b & (port_state == S_UNIT_B) & last_column;
 
@@ -313,12 +314,14 @@ module dbf_strength_input
       own_row_base   <= '0;
       saved_row_base <= '0;
     end else if ((state == S_WAIT) & (wait_count == 3'd2)) begin
-      pairs_current  <= {3'd0, !first_in_row} + groups[4:1] - {3'd0, !last_in_row};
-      pairs_next     <= next_last_in_row ? 4'd1 + next_half_groups : 4'd8;
-      saved_row_base <= own_row_base + {1'b0, unit_rows, 3'd0} - (first_in_row ? {4'd0, unit_rows} : 9'd0);
+      pairs_current <= {3'd0, !first_in_row} + groups[4:1] - {3'd0, !last_in_row};
+      pairs_next    <= next_last_in_row ? 4'd1 + next_half_groups : 4'd8;
+      for (int h = 0; h < 2; h++) begin
+        saved_row_base[h] <= own_row_base[h] + {1'b0, unit_rows, 2'b00} - (first_in_row ? {4'd0, unit_rows[4:1]} : 8'd0);
+      end
     end else if (row_end) begin
-      own_row_base   <= own_row_base + {5'd0, pairs_current};
-      saved_row_base <= saved_row_base + {5'd0, pairs_next};
+      own_row_base[row[0]]   <= own_row_base[row[0]] + {4'd0, pairs_current};
+      saved_row_base[row[0]] <= saved_row_base[row[0]] + {4'd0, pairs_next};
     end
   end
 
@@ -328,14 +331,16 @@ module dbf_strength_input
     end
   end
 
-  // Highest word that a record up to the next row can write
+  // Highest word of each half that a record up to the next row can write
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_bound <= '0;
-    end else if (last_in_row) begin
-      write_bound <= own_row_base + {4'd0, pairs_current, 1'b0};
-    end else begin
-      write_bound <= saved_row_base + {5'd0, pairs_next};
+    for (int h = 0; h < 2; h++) begin
+      if (!rst_n) begin
+        write_bound[h] <= '0;
+      end else if (last_in_row) begin
+        write_bound[h] <= own_row_base[h] + {4'd0, pairs_current};
+      end else begin
+        write_bound[h] <= saved_row_base[h] + {4'd0, pairs_next};
+      end
     end
   end
 
@@ -432,7 +437,8 @@ module dbf_strength_input
   // lags the port by up to two units, which the limit allows for.
   assign vertical_reserved_next = vertical_reserved + {8'd0, take_a & (port_state == S_UNIT_A) & column[0]};
   assign vertical_room          = ((vertical_reserved - vertical_read) < VERTICAL_LIMIT);
-  assign horizontal_room        = ((write_bound - horizontal_read) < HORIZONTAL_LIMIT);
+  assign horizontal_room        = ((write_bound[0] - horizontal_read[0]) < HORIZONTAL_LIMIT) &
+                                  ((write_bound[1] - horizontal_read[1]) < HORIZONTAL_LIMIT);
   assign ctx_valid_next         = ((state == S_WAIT) & (wait_count == 3'd2)) | (ctx_valid & !ctx_ready);
 
   // Ready for the kind of beat that a state takes, in the next cycle
@@ -509,7 +515,8 @@ module dbf_strength_input
     info.grid_h             = !row[0];
     info.ctb_boundary       = (row == '0) & !first_row;
     info.horizontal_own     = own_word;
-    info.horizontal_address = own_word ? own_row_base + {8'd0, own_start} + {6'd0, column[3:1]} : saved_row_base;
+    info.horizontal_address = {row[0], own_word ? own_row_base[row[0]] + {7'd0, own_start} + {5'd0, column[3:1]}
+                                                : saved_row_base[row[0]]};
   end
 
   // Valid with the beat in the port register, the info being taken in the

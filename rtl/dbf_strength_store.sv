@@ -8,13 +8,17 @@
 // horizontal records of the next window) wait until the stream reaches them.
 // A pair that meets an owner access waits in the pending register. The owner
 // never holds the port for more than two cycles in a row and pairs come at
-// least four cycles apart, so one such register is enough.
+// least four cycles apart, so one such register is enough. A split queue is
+// two queues in the two halves of the macro, chosen by address bit 8, each
+// with its own limit and read side; its positions count words within a half.
 module dbf_strength_store
   import dbf_pkg::*;
   import dbf_strength_pkg::*;
 #(
   parameter int DEPTH_BITS = 8,
-  parameter bit OWNER_PORT = 1'b1
+  parameter bit OWNER_PORT = 1'b1,
+  parameter bit SPLIT      = 1'b0,
+  localparam int SIDES     = SPLIT ? 2 : 1
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -35,12 +39,12 @@ module dbf_strength_store
   output logic [127:0]   read_data,
 
   // Words issued for reading, for flow control
-  output logic [8:0]     read_position,
+  output logic [SIDES-1:0][8:0]     read_position,
 
-  // Record stream
-  output logic           out_valid,
-  input  logic           out_ready,
-  output edge_record_t   out_record
+  // Record streams
+  output logic [SIDES-1:0]          out_valid,
+  input  logic [SIDES-1:0]          out_ready,
+  output edge_record_t [SIDES-1:0]  out_record
 );
 
   localparam int PAD_WIDTH = 128 - 2 * STORED_RECORD_WIDTH;
@@ -60,7 +64,7 @@ module dbf_strength_store
   stored_record_t write_record;
   logic [8:0]     write_address;
   logic           write_advance;
-  logic [8:0]     limit;
+  logic [8:0]     limit [SIDES];
 
   assign pair_arrives  = record_valid & record_second;
   assign write_now     = (pair_arrives | pending) & !owner_ce;
@@ -112,11 +116,13 @@ module dbf_strength_store
     assign pending         = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      limit <= '0;
-    end else if (write_now & write_advance) begin
-      limit <= write_address + 9'd1;
+  for (genvar side = 0; side < SIDES; side++) begin : gen_limit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        limit[side] <= '0;
+      end else if (write_now & write_advance & (!SPLIT | (write_address[8] == 1'(side)))) begin
+        limit[side] <= SPLIT ? {1'b0, write_address[7:0] + 8'd1} : write_address + 9'd1;
+      end
     end
   end
 
@@ -124,21 +130,46 @@ module dbf_strength_store
   // Macro port: owner, then pair write, then stream read
   // ==========================================================================
 
-  logic         take;
-  logic         read_go;
-  logic         read_in_flight;
-  logic [1:0]   pair_count;
-  logic         sram_ce;
-  logic         sram_we;
-  logic [7:0]   sram_address;
-  logic [127:0] sram_wdata;
+  logic [SIDES-1:0] take;
+  logic [SIDES-1:0] read_want;
+  logic [SIDES-1:0] read_go;
+  logic [SIDES-1:0] read_in_flight;
+  logic             read_turn;
+  logic [1:0]       pair_count [SIDES];
+  logic             sram_ce;
+  logic             sram_we;
+  logic [7:0]       sram_address;
+  logic [127:0]     sram_wdata;
+  logic [7:0]       read_address;
 
-  assign take    = (pair_count != 2'd0) & (!out_valid | out_ready);
-  assign read_go = !owner_ce
-                 & !write_now
-                 & !read_in_flight
-                 & (read_position != limit)
-                 & ((pair_count == 2'd0) | ((pair_count == 2'd1) & take));
+  // Reads of the two halves take the port in turn
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      take[side]      = (pair_count[side] != 2'd0) & (!out_valid[side] | out_ready[side]);
+      read_want[side] = !owner_ce
+                      & !write_now
+                      & (read_in_flight == '0)
+                      & (read_position[side] != limit[side])
+                      & ((pair_count[side] == 2'd0) | ((pair_count[side] == 2'd1) & take[side]));
+    end
+    for (int side = 0; side < SIDES; side++) begin
+      read_go[side] = read_want[side] & ((read_want != '1) | (SIDES == 1) | (read_turn == 1'(side)));
+    end
+    read_address = 8'(read_position[0][DEPTH_BITS-1:0]);
+    if (SPLIT && read_go[SIDES-1]) begin
+      read_address = {1'b1, read_position[SIDES-1][6:0]};
+    end else if (SPLIT) begin
+      read_address = {1'b0, read_position[0][6:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_turn <= 1'b0;
+    end else if (read_go != '0) begin
+      read_turn <= !read_go[SIDES-1];
+    end
+  end
 
   always_comb begin
     if (owner_ce) begin
@@ -149,12 +180,12 @@ module dbf_strength_store
     end else if (write_now) begin
       sram_ce      = 1'b1;
       sram_we      = 1'b1;
-      sram_address = 8'(write_address[DEPTH_BITS-1:0]);
+      sram_address = SPLIT ? {write_address[8], write_address[6:0]} : 8'(write_address[DEPTH_BITS-1:0]);
       sram_wdata   = {{PAD_WIDTH{1'b0}}, write_record, first_record};
     end else begin
-      sram_ce      = read_go;
+      sram_ce      = read_go != '0;
       sram_we      = 1'b0;
-      sram_address = 8'(read_position[DEPTH_BITS-1:0]);
+      sram_address = read_address;
       sram_wdata   = '0;
     end
   end
@@ -168,56 +199,21 @@ module dbf_strength_store
     .rdata   (read_data)
   );
 
-  // A pending pair is written before the next record arrives
+  // A pending pair is written before the next record arrives, and no pair
+  // overwrites a word that its read side has not read
+  logic [8:0] write_lead;
+  logic [8:0] write_side_read;
+
+  assign write_side_read = (SPLIT && write_address[8]) ? read_position[SIDES-1] : read_position[0];
+  assign write_lead      = SPLIT ? {1'b0, write_address[7:0] - write_side_read[7:0]}
+                                 : write_address - write_side_read;
+
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(pending & record_valid & (record_second | owner_ce)))
         else $error("record store: record arrives while a pair is pending");
-    end
-  end
-
-  // ==========================================================================
-  // Read side: one word of two records, then the output register
-  // ==========================================================================
-
-  logic           pair_clk;
-  logic           out_clk;
-  stored_record_t pair_low;
-  stored_record_t pair_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_position  <= '0;
-      read_in_flight <= 1'b0;
-    end else begin
-      read_position  <= read_position + {8'd0, read_go};
-      read_in_flight <= read_go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_count <= '0;
-    end else if (read_in_flight) begin
-      pair_count <= 2'd2;
-    end else if (take) begin
-      pair_count <= pair_count - 2'd1;
-    end
-  end
-
-  dbf_clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (read_in_flight | take),
-    .scan_en   (scan_en),
-    .gated_clk (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    if (read_in_flight) begin
-      pair_low  <= read_data[STORED_RECORD_WIDTH-1:0];
-      pair_high <= read_data[2*STORED_RECORD_WIDTH-1:STORED_RECORD_WIDTH];
-    end else begin
-      pair_low <= pair_high;
+      assert (!(write_now && write_lead >= (SPLIT ? 9'd128 : 9'(1 << DEPTH_BITS))))
+        else $error("record store: pair written over a word that is not yet read");
     end
   end
 
@@ -249,24 +245,76 @@ module dbf_strength_store
     return result;
   endfunction
 
-  dbf_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (take),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
+  // ==========================================================================
+  // Read sides: one word of two records, then the output register
+  // ==========================================================================
 
-  always_ff @(posedge out_clk) begin
-    out_record <= expand(pair_low);
-  end
+  for (genvar side = 0; side < SIDES; side++) begin : gen_side
+    logic           pair_clk;
+    logic           out_clk;
+    stored_record_t pair_low;
+    stored_record_t pair_high;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (take) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_position[side]  <= '0;
+        read_in_flight[side] <= 1'b0;
+      end else begin
+        read_position[side]  <= SPLIT ? {1'b0, read_position[side][7:0] + {7'd0, read_go[side]}}
+                                      : read_position[side] + {8'd0, read_go[side]};
+        read_in_flight[side] <= read_go[side];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_count[side] <= '0;
+      end else if (read_in_flight[side]) begin
+        pair_count[side] <= 2'd2;
+      end else if (take[side]) begin
+        pair_count[side] <= pair_count[side] - 2'd1;
+      end
+    end
+
+    dbf_clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (read_in_flight[side] | take[side]),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (read_in_flight[side]) begin
+        pair_low  <= read_data[STORED_RECORD_WIDTH-1:0];
+        pair_high <= read_data[2*STORED_RECORD_WIDTH-1:STORED_RECORD_WIDTH];
+      end else begin
+        pair_low <= pair_high;
+      end
+    end
+
+    dbf_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (take[side]),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    edge_record_t expanded;
+
+    always_ff @(posedge out_clk) begin
+      expanded <= expand(pair_low);
+    end
+
+    assign out_record[side] = expanded;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[side] <= 1'b0;
+      end else if (take[side]) begin
+        out_valid[side] <= 1'b1;
+      end else if (out_ready[side]) begin
+        out_valid[side] <= 1'b0;
+      end
     end
   end
 

@@ -17,18 +17,20 @@ module horizontal_tb;
   // Case files
   // ==========================================================================
 
-  logic [31:0]                  config_word  [5];
+  logic [31:0]                  config_word  [6];
   logic [31:0]                  context_word [MAX_CTUS];
-  logic [EDGE_RECORD_WIDTH-1:0] record_word  [MAX_RECORDS];
+  logic [EDGE_RECORD_WIDTH-1:0] record_even  [MAX_RECORDS];
+  logic [EDGE_RECORD_WIDTH-1:0] record_odd   [MAX_RECORDS];
   logic [BEAT_WIDTH-1:0]        store_word   [MAX_BEATS];
   logic [BEAT_WIDTH-1:0]        expected     [MAX_BEATS];
   logic [19:0]                  window_word  [MAX_CTUS];
 
   int    ctu_count;
-  int    record_count;
+  int    record_count [2];
   int    expected_count;
   int    picture_count;
   int    ready_percent;
+  int    band_gap;
   int    seed;
   int    dump_file;
   string case_directory;
@@ -41,6 +43,9 @@ module horizontal_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 100;
     end
+    if (!$value$plusargs("band_gap=%d", band_gap)) begin
+      band_gap = 0;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -50,12 +55,14 @@ module horizontal_tb;
     end
     $readmemh({case_directory, "/config.hex"}, config_word);
     $readmemh({case_directory, "/context.hex"}, context_word);
-    $readmemh({case_directory, "/record.hex"}, record_word);
+    $readmemh({case_directory, "/record_even.hex"}, record_even);
+    $readmemh({case_directory, "/record_odd.hex"}, record_odd);
     $readmemh({case_directory, "/store.hex"}, store_word);
     $readmemh({case_directory, "/expected.hex"}, expected);
     $readmemh({case_directory, "/window.hex"}, window_word);
     ctu_count      = int'(config_word[0]);
-    record_count   = int'(config_word[1]);
+    record_count[0] = int'(config_word[1]);
+    record_count[1] = int'(config_word[5]);
     expected_count = int'(config_word[3]);
     picture_count  = int'(config_word[4]);
     void'($urandom(seed));
@@ -99,9 +106,9 @@ module horizontal_tb;
   logic [PORTS*BEAT_WIDTH-1:0] xbar_rsp_data;
   logic [3:0]                  worst_latency;
 
-  logic               hrec_valid;
-  logic               hrec_ready;
-  edge_record_t       hrec;
+  logic [1:0]         hrec_valid;
+  logic [1:0]         hrec_ready;
+  edge_record_t       hrec [2];
   logic               hctx_valid;
   logic               hctx_ready;
   ctu_context_t       hctx;
@@ -187,9 +194,12 @@ module horizontal_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .hrec_valid     (hrec_valid),
-    .hrec_ready     (hrec_ready),
-    .hrec           (hrec),
+    .hrec_even_valid (hrec_valid[0]),
+    .hrec_even_ready (hrec_ready[0]),
+    .hrec_even       (hrec[0]),
+    .hrec_odd_valid  (hrec_valid[1]),
+    .hrec_odd_ready  (hrec_ready[1]),
+    .hrec_odd        (hrec[1]),
     .hctx_valid     (hctx_valid),
     .hctx_ready     (hctx_ready),
     .hctx           (hctx),
@@ -367,7 +377,7 @@ module horizontal_tb;
         end
 
         V_OWN: begin
-          if (!owned[v_ctu % 2][v_band]) begin
+          if (!owned[v_ctu % 2][v_band] && ($urandom % 100) >= band_gap) begin
             owned[v_ctu % 2][v_band] <= 1'b1;
             v_left                   <= band_words(v_ctu);
             v_issued                 <= '0;
@@ -434,23 +444,76 @@ module horizontal_tb;
   end
 
   // ==========================================================================
-  // Edge records
+  // Edge records: the even and odd streams, each with its own random gaps
+  // in the runs with back-pressure
   // ==========================================================================
 
-  int record_index;
+  int record_index [2];
+
+  for (genvar r = 0; r < 2; r++) begin : gen_record_driver
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hrec_valid[r]   <= 1'b0;
+        hrec[r]         <= '0;
+        record_index[r] <= 0;
+      end else if (!hrec_valid[r] || hrec_ready[r]) begin
+        if (record_index[r] < record_count[r] && ($urandom % 100) < ready_percent) begin
+          hrec_valid[r]   <= 1'b1;
+          hrec[r]         <= edge_record_t'(r == 0 ? record_even[record_index[r]] : record_odd[record_index[r]]);
+          record_index[r] <= record_index[r] + 1;
+        end else begin
+          hrec_valid[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pass cycles: four for every issue slot in which an item of the window
+  // could go but for the pass's own pacing, lanes, flight check and buffers
+  // ==========================================================================
+
+  int pass_frames [MAX_CTUS];
+  int windows_started;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hrec_valid   <= 1'b0;
-      hrec         <= '0;
-      record_index <= 0;
-    end else if (!hrec_valid || hrec_ready) begin
-      if (record_index < record_count) begin
-        hrec_valid   <= 1'b1;
-        hrec         <= edge_record_t'(record_word[record_index]);
-        record_index <= record_index + 1;
-      end else begin
-        hrec_valid <= 1'b0;
+      windows_started <= 0;
+      for (int k = 0; k < MAX_CTUS; k++) begin
+        pass_frames[k] <= 0;
+      end
+    end else begin
+      logic [1:0] ready;
+      int         stream;
+      int         lag;
+      if (u_horizontal.window_start) begin
+        windows_started <= windows_started + 1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        ready[s] = u_horizontal.candidate_valid[s] && u_horizontal.candidate[s].active &&
+                   u_horizontal.gate_open[s] && u_horizontal.order_ok[s];
+      end
+      if (u_horizontal.decision && ready != 2'b00) begin
+        stream = u_horizontal.item_issue ? int'(u_horizontal.issue_stream) : (ready[1] ? 1 : 0);
+        lag    = int'(3'(u_horizontal.window_index[0] - u_horizontal.candidate[stream].window));
+        pass_frames[windows_started - 1 - lag] <= pass_frames[windows_started - 1 - lag] + 1;
+      end
+    end
+  end
+
+  // Unit rows reported in order
+  logic [4:0] last_done_rows;
+  int         row_errors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_done_rows <= '0;
+      row_errors     <= 0;
+    end else begin
+      last_done_rows <= done_rows;
+      if (done_rows != last_done_rows && done_rows != last_done_rows + 5'd1 && done_rows != 5'd0) begin
+        $display("ERROR cycle %0d: done_rows steps from %0d to %0d", cycle, last_done_rows, done_rows);
+        row_errors <= row_errors + 1;
       end
     end
   end
@@ -544,6 +607,8 @@ module horizontal_tb;
   int full_worst;
   int full_sum;
   int pass_worst;
+  int cycles_full;
+  int cycles_any;
 
   initial begin
     int limit;
@@ -560,10 +625,20 @@ module horizontal_tb;
     end
 
     // Output cycles per full window, first in each row excluded
-    full_count = 0;
-    full_worst = 0;
-    full_sum   = 0;
-    pass_worst = 0;
+    full_count  = 0;
+    full_worst  = 0;
+    full_sum    = 0;
+    pass_worst  = 0;
+    cycles_full = 0;
+    cycles_any  = 0;
+    for (int k = 0; k < window_index; k++) begin
+      if (4 * pass_frames[k] > cycles_any) begin
+        cycles_any = 4 * pass_frames[k];
+      end
+      if (window_word[k][16] && 4 * pass_frames[k] > cycles_full) begin
+        cycles_full = 4 * pass_frames[k];
+      end
+    end
     for (int k = 1; k < window_index; k++) begin
       if (window_word[k][16] && !context_of(k).first_in_row && !context_of(k - 1).first_in_row) begin
         full_count += 1;
@@ -600,12 +675,14 @@ module horizontal_tb;
     if (errors != 0) begin
       failed += errors;
     end
+    failed += row_errors;
 
     $display("chroma lanes %0d, ready %0d%%: %0d windows, %0d full", CHROMA_LANES, ready_percent, window_index, full_count);
     if (full_count != 0) begin
       $display("output cycles per full window: worst %0d, mean %0d; horizontal pass worst %0d",
                full_worst, full_sum / full_count, pass_worst);
     end
+    $display("pass cycles per window: worst %0d, per full window: worst %0d", cycles_any, cycles_full);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

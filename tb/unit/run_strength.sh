@@ -59,13 +59,14 @@ from model import dbf_model as model
 cases_dir = os.path.join(root, 'tests', 'cases')
 for name in sorted(os.listdir(cases_dir)):
     source = os.path.join(cases_dir, name)
-    if name == 'strength' or not os.path.isfile(os.path.join(source, 'par_in.hex')):
+    if not os.path.isfile(os.path.join(source, 'par_in.hex')):
         continue
     config = model.read_hex(os.path.join(source, 'config.hex'))
     fmt, width, height, pictures = config[0], config[1], config[2], config[6]
     tables = model.parse_table_registers(model.read_hex(os.path.join(source, 'tables.hex')))
     beats = model.read_hex(os.path.join(source, 'par_in.hex'))
-    vertical, horizontal = [], []
+    vertical, horizontal = [], [[], []]
+    vertical_windows, horizontal_windows = [], []
     mismatches = 0
     index = 0
     for _ in range(pictures):
@@ -73,18 +74,46 @@ for name in sorted(os.listdir(cases_dir)):
         index += used
         mismatches += len(parameters.mismatches)
         v, h = model.edge_records(parameters, tables, fmt)
-        vertical += [model.pack_edge_record(r) for ctu in v for r in ctu]
-        horizontal += [model.pack_edge_record(r) for ctu in h for r in ctu]
+        v = [[model.pack_edge_record(r) for r in ctu] for ctu in v]
+        h = [[model.pack_edge_record(r) for r in ctu] for ctu in h]
+        if name == 'strength':
+            # The case's own record files, cut into the model's windows
+            v_flat = model.read_hex(os.path.join(source, 'vrec.hex'))
+            h_flat = model.read_hex(os.path.join(source, 'hrec.hex'))
+            v_first = sum(len(ctu) for ctu in vertical_windows)
+            h_first = sum(len(ctu) for ctu in horizontal_windows)
+            v_cut, h_cut = [], []
+            for ctu in v:
+                v_cut.append(v_flat[v_first:v_first + len(ctu)])
+                v_first += len(ctu)
+            for ctu in h:
+                h_cut.append(h_flat[h_first:h_first + len(ctu)])
+                h_first += len(ctu)
+            v, h = v_cut, h_cut
+        vertical_windows += v
+        horizontal_windows += h
+        vertical += [r for ctu in v for r in ctu]
+        # Each window's records split by unit row parity, as the two streams give them
+        columns, rows = model.ctu_grid(width, height)
+        for k, window in enumerate(h):
+            unit_rows = model.ctu_size(width, height, k % columns, k // columns)[1] // 4
+            groups = len(window) // unit_rows
+            for row in range(unit_rows):
+                horizontal[row % 2] += window[row * groups:(row + 1) * groups]
     target = os.path.join(out_dir, name)
     os.makedirs(target, exist_ok=True)
     for file in ('config.hex', 'tables.hex', 'par_in.hex'):
         shutil.copy(os.path.join(source, file), target)
     digits = (model.EDGE_RECORD_WIDTH + 3) // 4
     model.write_hex(os.path.join(target, 'vrec.hex'), vertical, digits)
-    model.write_hex(os.path.join(target, 'hrec.hex'), horizontal, digits)
+    model.write_hex(os.path.join(target, 'hrec_even.hex'), horizontal[0], digits)
+    model.write_hex(os.path.join(target, 'hrec_odd.hex'), horizontal[1], digits)
     with open(os.path.join(target, 'mismatches.txt'), 'w') as handle:
         handle.write('%d\n' % mismatches)
 EOF
+
+# The main case runs on its own records, split into the two streams above
+case_dir=$build_dir/cases/strength
 
 # Four-state build, in which the macros start unknown
 iverilog -g2012 -o "$build_dir/strength_tb.vvp" \
@@ -103,7 +132,7 @@ runs=(
   "icarus $case_dir 20 20 6 2500"
 )
 for extra in "$build_dir"/cases/*; do
-  [ -d "$extra" ] || continue
+  [ -d "$extra" ] && [ "$extra" != "$case_dir" ] || continue
   runs+=("verilator $extra 0 0 1 0" "verilator $extra 25 50 4 0")
 done
 

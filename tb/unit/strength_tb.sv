@@ -20,7 +20,8 @@ module strength_tb;
   logic [31:0]                  table_words  [TABLE_WORDS];
   logic [63:0]                  beats        [MAX_BEATS];
   logic [EDGE_RECORD_WIDTH-1:0] expected_v   [MAX_RECORDS];
-  logic [EDGE_RECORD_WIDTH-1:0] expected_h   [MAX_RECORDS];
+  logic [EDGE_RECORD_WIDTH-1:0] expected_he  [MAX_RECORDS];
+  logic [EDGE_RECORD_WIDTH-1:0] expected_ho  [MAX_RECORDS];
 
   string case_dir;
   int    beat_count;
@@ -51,9 +52,12 @@ module strength_tb;
   logic                 vrec_valid;
   logic                 vrec_ready;
   edge_record_t         vrec;
-  logic                 hrec_valid;
-  logic                 hrec_ready;
-  edge_record_t         hrec;
+  logic                 hrec_even_valid;
+  logic                 hrec_even_ready;
+  edge_record_t         hrec_even;
+  logic                 hrec_odd_valid;
+  logic                 hrec_odd_ready;
+  edge_record_t         hrec_odd;
   logic                 mismatch_valid;
   logic [6:0]           mismatch_expected_x;
   logic [6:0]           mismatch_expected_y;
@@ -78,9 +82,12 @@ module strength_tb;
     .vrec_valid          (vrec_valid),
     .vrec_ready          (vrec_ready),
     .vrec                (vrec),
-    .hrec_valid          (hrec_valid),
-    .hrec_ready          (hrec_ready),
-    .hrec                (hrec),
+    .hrec_even_valid     (hrec_even_valid),
+    .hrec_even_ready     (hrec_even_ready),
+    .hrec_even           (hrec_even),
+    .hrec_odd_valid      (hrec_odd_valid),
+    .hrec_odd_ready      (hrec_odd_ready),
+    .hrec_odd            (hrec_odd),
     .mismatch_valid      (mismatch_valid),
     .mismatch_expected_x (mismatch_expected_x),
     .mismatch_expected_y (mismatch_expected_y),
@@ -142,7 +149,8 @@ module strength_tb;
     $readmemh({case_dir, "/tables.hex"}, table_words);
     $readmemh({case_dir, "/par_in.hex"}, beats);
     $readmemh({case_dir, "/vrec.hex"}, expected_v);
-    $readmemh({case_dir, "/hrec.hex"}, expected_h);
+    $readmemh({case_dir, "/hrec_even.hex"}, expected_he);
+    $readmemh({case_dir, "/hrec_odd.hex"}, expected_ho);
 
     cfg_format_422 = config_words[0][0];
     cfg_width      = config_words[1][12:0];
@@ -196,7 +204,8 @@ module strength_tb;
       par_in_valid     <= 1'b0;
       par_in_data      <= '0;
       vrec_ready       <= 1'b0;
-      hrec_ready       <= 1'b0;
+      hrec_even_ready  <= 1'b0;
+      hrec_odd_ready   <= 1'b0;
       ctx_ready        <= 1'b0;
       beat_index       = 0;
       cycle            = 0;
@@ -225,7 +234,8 @@ module strength_tb;
         end
       end
       vrec_ready <= !chance(output_stalls);
-      hrec_ready <= !chance(output_stalls);
+      hrec_even_ready <= !chance(output_stalls);
+      hrec_odd_ready  <= !chance(output_stalls);
       ctx_ready  <= !chance(output_stalls);
     end
   end
@@ -236,6 +246,8 @@ module strength_tb;
 
   int vertical_seen;
   int horizontal_seen;
+  int even_seen;
+  int odd_seen;
   int context_errors;
   int passed;
   int failed;
@@ -304,6 +316,8 @@ module strength_tb;
     if (!rst_n) begin
       vertical_seen   = 0;
       horizontal_seen = 0;
+      even_seen       = 0;
+      odd_seen        = 0;
       passed          = 0;
       failed          = 0;
       reported        = 0;
@@ -316,8 +330,15 @@ module strength_tb;
         check_record("vertical", vertical_seen, vrec, expected_v[vertical_seen]);
         vertical_seen++;
       end
-      if (hrec_valid & hrec_ready) begin
-        check_record("horizontal", horizontal_seen, hrec, expected_h[horizontal_seen]);
+      // Unit rows are even in number, so each stream has half the records
+      if (hrec_even_valid & hrec_even_ready) begin
+        check_record("even horizontal", 2 * even_seen, hrec_even, expected_he[even_seen]);
+        even_seen++;
+        horizontal_seen++;
+      end
+      if (hrec_odd_valid & hrec_odd_ready) begin
+        check_record("odd horizontal", 2 * odd_seen + 1, hrec_odd, expected_ho[odd_seen]);
+        odd_seen++;
         horizontal_seen++;
       end
       if (ctx_valid & ctx_ready) begin
@@ -346,7 +367,7 @@ module strength_tb;
         break;
       end
       idle++;
-      if (vrec_valid | hrec_valid | (par_in_valid & par_in_ready)) begin
+      if (vrec_valid | hrec_even_valid | hrec_odd_valid | (par_in_valid & par_in_ready)) begin
         idle = 0;
       end
     end
@@ -355,9 +376,10 @@ module strength_tb;
       failed = failed + 1;
       $display("vertical stream: %0d records, expected %0d", vertical_seen, record_count);
     end
-    if (horizontal_seen != record_count) begin
+    if (even_seen != record_count / 2 || odd_seen != record_count / 2) begin
       failed = failed + 1;
-      $display("horizontal stream: %0d records, expected %0d", horizontal_seen, record_count);
+      $display("horizontal streams: %0d even and %0d odd records, expected %0d each",
+               even_seen, odd_seen, record_count / 2);
     end
     if ((context_count != ctu_count) | (accepted_count != ctu_count) | (context_errors != 0)) begin
       failed = failed + 1;
