@@ -1079,8 +1079,10 @@ in eight cycles, gave a 4:4:4 window whose groups all carry chroma edges 2,048
 cycles, as its unit bench measured on a window with an edge on every unit row
 (case ``dense_444``). The 4:4:4 and 4:2:2 workload runs of the bench, whose
 content is mixed, still reached 1,024.0 cycles per CTU. The schedule of
-section 4.8 alternates even and odd items and gives such a window 1,024
-cycles, which has not yet been measured on RTL. It adds the chroma staging
+section 4.8 alternates even and odd items. On the RTL that follows it, the
+unit bench gives 1,024 output cycles per full window at one lane for the
+cases ``dense_444``, ``dense_422_full`` and ``dual_tree_444``, and 248 pass
+cycles per full window for ``blocks32_444``. It adds the chroma staging
 register (1,120 flip-flops), two output buffers and the chroma of rows 1 to 3
 and 12 to 14 in every output buffer (4,320 together), and about 460 more in
 the second record stream, the second cursor and the horizontal queue's second

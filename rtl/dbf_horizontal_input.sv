@@ -54,6 +54,10 @@ module dbf_horizontal_input #(
   // Storage
   // ==========================================================================
 
+  logic [1119:0] stage_flat;
+
+  assign stage_flat = staged;
+
   // Row arrays are unpacked, because Icarus takes a variable index only in
   // unpacked dimensions and in the last packed one
   logic [119:0] rows [2][16];
@@ -205,10 +209,10 @@ module dbf_horizontal_input #(
       if (stage_lines) begin
         line  = '0;
         for (int c = 0; c < 4; c++) begin
-          line = line | ({80{chroma_pixel[n] == 2'(c)}} & staged[1][c][10:3]);
+          line = line | ({80{chroma_pixel[n] == 2'(c)}} & stage_flat[((4 + c) * 14 + 3) * 10 +: 80]);
         end
-        first = staged[1][0][10:3];
-        last  = staged[1][3][10:3];
+        first = stage_flat[(4 * 14 + 3) * 10 +: 80];
+        last  = stage_flat[(7 * 14 + 3) * 10 +: 80];
       end
       chroma_line[n]  = line;
       chroma_first[n] = first;
@@ -220,15 +224,17 @@ module dbf_horizontal_input #(
   // Chroma staging
   // ==========================================================================
 
-  logic                       stage_clk;
-  logic [1:0][3:0][13:0][9:0] stage_next;
+  // Flat vectors, with sample (plane, k, w) at ((4 plane + k) 14 + w - 1) 10,
+  // because Icarus takes a variable index only in the last packed dimension
+  logic          stage_clk;
+  logic [1119:0] stage_next;
 
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
       for (int k = 0; k < 4; k++) begin
         for (int w = 1; w < 15; w++) begin
-          stage_next[plane][k][w - 1] = stage_parity ? rows[1][w][30*k + 10 + 10*plane +: 10]
-                                                     : rows[0][w][30*k + 10 + 10*plane +: 10];
+          stage_next[((4 * plane + k) * 14 + w - 1) * 10 +: 10] = stage_parity ? rows[1][w][30*k + 10 + 10*plane +: 10]
+                                                                               : rows[0][w][30*k + 10 + 10*plane +: 10];
         end
       end
     end

@@ -1787,14 +1787,25 @@ module dbf_horizontal_pass
     if (!rst_n) begin
       finish_window <= '0;
       finish_row    <= '0;
-    end else begin
+    end else if (taken_row_last) begin
+      finish_window <= taken_item.window_last ? finish_window + 3'd1 : finish_window;
+      finish_row    <= taken_item.window_last ? 4'd0 : finish_row + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (candidate_take[s]) begin
+        group_row[candidate[s].window[0]][candidate[s].column] <= candidate[s].unit_row;
+      end
+    end
+    if (rst_n) begin
       for (int s = 0; s < 2; s++) begin
         if (candidate_take[s]) begin
           assert (candidate[s].unit_row == 4'd0 ||
                   group_row[candidate[s].window[0]][candidate[s].column] == candidate[s].unit_row - 4'd1)
             else $error("item of unit row %0d group %0d taken before the unit row above",
                         candidate[s].unit_row, candidate[s].column);
-          group_row[candidate[s].window[0]][candidate[s].column] <= candidate[s].unit_row;
         end
       end
       assert (!(candidate_take == 2'b11 && candidate[0].row_last && candidate[1].row_last))
@@ -1802,8 +1813,6 @@ module dbf_horizontal_pass
       if (taken_row_last) begin
         assert (taken_item.window == finish_window && taken_item.unit_row == finish_row)
           else $error("unit row %0d of window %0d finishes out of order", taken_item.unit_row, taken_item.window);
-        finish_window <= taken_item.window_last ? finish_window + 3'd1 : finish_window;
-        finish_row    <= taken_item.window_last ? 4'd0 : finish_row + 4'd1;
       end
     end
   end

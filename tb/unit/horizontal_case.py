@@ -44,7 +44,9 @@ def dense_records(fmt, width, height, kind='dense'):
     dual_tree: 32x32 luma blocks with 8x8 chroma blocks, so that every even
     item has chroma lines and unit row 8 reads and writes 14 rows.
     sparse: dense, with the chroma of every third even item and the luma of
-    every third odd item cleared, so that the merge meets skips."""
+    every third odd item cleared, so that the merge meets skips.
+    mixed: dense, with the longest luma filters on every fourth unit row, so
+    that items reading and writing in eight cycles meet short ones."""
     records = []
     for uy in range(height // 4):
         row = []
@@ -54,14 +56,15 @@ def dense_records(fmt, width, height, kind='dense'):
             boundary = y % model.CTU_SIZE == 0
             if boundary and y > 0:
                 record['ctb_boundary'] = 1
-            luma = y > 0 and (kind in ('dense', 'sparse') or uy % 8 == 0)
+            luma = y > 0 and (kind in ('dense', 'sparse', 'mixed') or uy % 8 == 0)
             chroma = y > 0 and model.on_chroma_grid(fmt, 'h', ux, uy) and (kind != 'blocks32' or uy % 8 == 0)
             if kind == 'sparse' and uy % 2 == 1 and (ux + uy) % 3 == 0:
                 luma = False
             if kind == 'sparse' and uy % 2 == 0 and (ux + uy) % 3 == 0:
                 chroma = False
             if luma:
-                length_p, length_q = (1, 1) if kind in ('dense', 'sparse') else (3 if boundary else 7, 7)
+                long_filter = kind in ('blocks32', 'dual_tree') or (kind == 'mixed' and uy % 4 == 0)
+                length_p, length_q = (3 if boundary else 7, 7) if long_filter else (1, 1)
                 record.update(y_enable=1, y_len_p=length_p, y_len_q=length_q, y_beta=160 + 8 * (ux % 5), y_tc=24)
             if chroma:
                 for prefix in ('cb', 'cr'):
@@ -179,7 +182,7 @@ def main():
     parser = argparse.ArgumentParser(description='Write horizontal pass bench inputs for one case.')
     parser.add_argument('case', help='case directory, for example tests/cases/workload_444')
     parser.add_argument('out', help='directory for the bench input files')
-    parser.add_argument('--records', choices=('dense', 'blocks32', 'dual_tree', 'sparse'),
+    parser.add_argument('--records', choices=('dense', 'blocks32', 'dual_tree', 'sparse', 'mixed'),
                         help='replace the edge records with written ones and expect the model result')
     parser.add_argument('--repeat', type=int, default=1, help='run the case this many times back to back')
     arguments = parser.parse_args()

@@ -7,7 +7,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build_dir=${BUILD_DIR:-$root/build/unit/horizontal}
 cases=${CASES-"workload_444 narrow_422 small_blocks"}
-written_cases=${WRITTEN-"dense_444 dense_422 dense_422_full dual_tree_444 blocks32_444 blocks32_422 sparse_444 dense_narrow repeat_422"}
+written_cases=${WRITTEN-"dense_444 dense_422 dense_422_full dual_tree_444 blocks32_444 blocks32_422 sparse_444"}
+written_cases+=" ${WRITTEN-"mixed_444 dense_narrow repeat_422"}"
 
 mkdir -p "$build_dir"
 
@@ -82,6 +83,7 @@ written dual_tree workload_444 dual_tree_444
 written blocks32 workload_444 blocks32_444
 written blocks32 workload_422 blocks32_422
 written sparse workload_444 sparse_444
+written mixed workload_444 mixed_444
 written dense dual_column dense_narrow
 
 # Pictures back to back

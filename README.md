@@ -75,7 +75,7 @@ ran with the scripts of commit d79f757. Runs are listed in
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps | -2.5 ps (TNS -8.6 ps), ideal clocks | met at placement | place_10, `build/flow/reports/place_detail.rpt` |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (105 endpoints, TNS -2.17 ns) after the change stage, worst on the register port's inputs through hold buffers on long wires; -182.3 ps (TNS -11.52 ns) before it | open | signoff_eco (`--only`), `runs/15_change_stage.rst`; signoff_2 |
 | Hold, port skew, clock slew | as the limits give | hold -11.5 ps at SS, -13.9 ps at TT, -16.3 ps at FF on 4 to 10 endpoints (-61.7 ps before the change stage); port registers up to 62.0 ps from the mean arrival at SS (limit 47.6 ps) and flip-flop clock-pin slew 129.2 ps at TT at 204 pins (limit 60 ps) in signoff_2; bank SRAM clock lead -2.8 to 60.3 ps at SS | open | signoff_eco, signoff_2; eco_route_1, `scripts/check_clocks.tcl` |
-| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 2,048 per window with chroma edges on every unit row | open | `tb/unit/run_horizontal.sh`, dense window |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 per full window with an edge on every unit row and with dual-tree chroma (2,048 before the merged schedule) | met in the unit bench | `tb/unit/run_horizontal.sh`, cases dense_444 and dual_tree_444 |
 | Cell count | about 48,000 (ceiling 144,000 in the size check) | 147,921 (buffers and ties aside; 162,338 in all) | open | `signoff run --only size` on synth_6; `runs/07_crossbar_roles.rst` |
 | Outline | 1.6 : 1, cells at 50% of the free area | 411.264 x 257.040 um, fixed at RTL freeze from synth_5 (49.8% before repair, also for synth_6); 53.0% of the free area in the final layout (52.4% in route_2) | open | eco_route_1, `scripts/check_layout.tcl` |
 | Static IR drop | at most 3% per rail | VSS 3.47% (24.3 mV at an SRAM clock buffer), VDD within the limit | open | signoff_2 |
