@@ -144,18 +144,18 @@ H1     high      The merge was chosen before the flight check.    The pass choos
                  even cursor ran a whole unit row ahead, and                                                           window at either lane count, and the same
                  every pair then met in the flight check: about                                                        case with gaps between the bands
                  4,100 cycles per window at one lane.                                                                  (``dense_444_gaps``)
-H2     high      "Has left the window" could mean "has entered    The rule reads "has taken the last even item of      Horizontal unit bench, case ``dense_narrow``
-                 the next window". The last four odd items of a   that window", and no rule waits for a later          (16 samples wide, nine CTU rows), which
-                 window then waited for the next window, so the   window (section 4.8).                                fails when a window does not finish
-                 last picture never completed, and a picture
+H2     high      "Has left the window" could mean "has entered    The rule reads "has taken the last even item of      Horizontal unit bench, case ``dense_one_ctu``
+                 the next window". The last four odd items of a   that window", and no rule waits for a later          (64 samples wide, three CTU rows), and the
+                 window then waited for the next window, so the   window (section 4.8).                                last window of every case, which fail when a
+                 last picture never completed, and a picture                                                           window does not finish
                  one CTU wide deadlocked at its first CTU row
                  boundary.
 H3     high      A dual-tree 4:4:4 CTU (32x32 luma, 8x8 chroma)   The pace counts read phases only, the chroma of      Horizontal unit bench, case ``dual_tree_444``,
                  has chroma lines on all 128 even items. The      written rows 1 to 3 and 12 to 14 is taken at the     which fails above 1,024 output cycles or
-                 12-cycle pace of unit row 8 and the input        staging load so that no input buffer stays locked,   pass cycles per full window at one lane
-                 buffers locked for write-backs gave 1,084 to     and a fourth output buffer keeps the results of
-                 1,344 cycles at one lane.                        the item four places later clear of the write-back
-                                                                  (section 4.8). One chroma lane is kept.
+                 12-cycle pace of unit row 8 and the input        staging load so that no input buffer stays locked,   pass cycles per full window at one lane,
+                 buffers locked for write-backs gave 1,084 to     and a fourth output buffer keeps the results of      and case ``mixed_444``, whose mix of long
+                 1,344 cycles at one lane.                        the item four places later clear of the write-back   and short filters overruns three output
+                                                                  (section 4.8). One chroma lane is kept.              buffers
 H4     medium    The all-32x32 rows of the bandwidth table left   The rows are derived again without the lock and      Horizontal unit bench, case ``blocks32_444``,
                  out the input-buffer lock and gave 320 and       with the new pace: 256 cycles at one lane in         which fails above 256 pass cycles per full
                  256 cycles where the lock gives 384 to 576.      4:4:4 and 192 otherwise (section 5).                 window at one lane and 192 at two

@@ -716,7 +716,10 @@ With one lane in 4:4:4 the horizontal chroma lane is therefore busy in every
 cycle of a CTU with all 4x4 transforms. The merge continues across windows,
 so a window takes 1,024 cycles in steady state. Only at the start of a
 picture, where the first four even items have no odd items to alternate with,
-does the luma lane wait, for 16 cycles. In the top CTU row unit row 0 has no
+does the luma lane wait, for 16 cycles. In a picture one CTU wide every window
+starts in this way, because it waits for the line-buffer copy of the window
+above, and the unit bench gives 1,052 pass cycles per window at one lane (case
+``dense_one_ctu``). In the top CTU row unit row 0 has no
 edge, so the even cursor starts a unit row ahead of the odd cursor. The
 choice between the heads that can issue (section 4.8) lets the odd items go
 while the even items wait in the flight check, and the odd cursor is back four

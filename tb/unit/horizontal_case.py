@@ -97,11 +97,22 @@ def window_beats(width, height, cx, cy):
     return (last_row - first_row + 1) * ((last_column + 1) // 4 - first_column // 4)
 
 
-def build(case_directory, out_directory, kind, repeat):
+def crop(picture, width, height):
+    """The top left of a picture, for written records on another geometry."""
+    part = model.Picture(picture.format, width, height)
+    chroma = model.chroma_width(picture.format, width)
+    part.luma = [list(row[:width]) for row in picture.luma[:height]]
+    part.cb = [list(row[:chroma]) for row in picture.cb[:height]]
+    part.cr = [list(row[:chroma]) for row in picture.cr[:height]]
+    return part
+
+
+def build(case_directory, out_directory, kind, repeat, size):
     case = model.read_case(case_directory)
     fmt = case['format']
-    width = case['width']
-    height = case['height']
+    source_width = case['width']
+    source_height = case['height']
+    width, height = size if size else (source_width, source_height)
     tables = case['tables']
     columns, rows = model.ctu_grid(width, height)
 
@@ -114,12 +125,14 @@ def build(case_directory, out_directory, kind, repeat):
     pixel_index = 0
     parameter_index = 0
     for _ in range(case['pictures']):
-        picture, used = model.parse_input_beats(case['pix_in'][pixel_index:], fmt, width, height)
+        picture, used = model.parse_input_beats(case['pix_in'][pixel_index:], fmt, source_width, source_height)
         pixel_index += used
-        parameters, used = model.parse_parameter_beats(case['par_in'][parameter_index:], width, height)
+        parameters, used = model.parse_parameter_beats(case['par_in'][parameter_index:], source_width, source_height)
         parameter_index += used
 
         vertical = model.deblock_vertical(picture, parameters, tables)
+        if size:
+            vertical = crop(vertical, width, height)
         if kind:
             edges = dense_records(fmt, width, height, kind)
             filtered = vertical.copy()
@@ -185,8 +198,12 @@ def main():
     parser.add_argument('--records', choices=('dense', 'blocks32', 'dual_tree', 'sparse', 'mixed'),
                         help='replace the edge records with written ones and expect the model result')
     parser.add_argument('--repeat', type=int, default=1, help='run the case this many times back to back')
+    parser.add_argument('--size', type=int, nargs=2, metavar=('WIDTH', 'HEIGHT'),
+                        help='with --records, take the top left of the picture at this size')
     arguments = parser.parse_args()
-    return build(arguments.case, arguments.out, arguments.records, arguments.repeat)
+    if arguments.size and not arguments.records:
+        parser.error('--size needs --records')
+    return build(arguments.case, arguments.out, arguments.records, arguments.repeat, arguments.size)
 
 
 if __name__ == '__main__':

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build_dir=${BUILD_DIR:-$root/build/unit/horizontal}
 cases=${CASES-"workload_444 narrow_422 small_blocks"}
 written_cases=${WRITTEN-"dense_444 dense_422 dense_422_full dual_tree_444 blocks32_444 blocks32_422 sparse_444"}
-written_cases+=" ${WRITTEN-"mixed_444 dense_narrow repeat_422"}"
+written_cases+=" ${WRITTEN-"mixed_444 dense_narrow dense_one_ctu repeat_422"}"
 
 mkdir -p "$build_dir"
 
@@ -72,8 +72,9 @@ done
 # Written edge records, for the throughput figures and the merge's limits
 written() {
   local kind=$1 source=$2 name=$3
+  shift 3
   [[ " $written_cases " == *" $name "* ]] || return 0
-  python3 "$root/tb/unit/horizontal_case.py" --records "$kind" "$root/tests/cases/$source" "$build_dir/cases/$name"
+  python3 "$root/tb/unit/horizontal_case.py" --records "$kind" "$@" "$root/tests/cases/$source" "$build_dir/cases/$name"
   case_list+=("$name")
 }
 written dense workload_444 dense_444
@@ -85,6 +86,7 @@ written blocks32 workload_422 blocks32_422
 written sparse workload_444 sparse_444
 written mixed workload_444 mixed_444
 written dense dual_column dense_narrow
+written dense workload_444 dense_one_ctu --size 64 192
 
 # Pictures back to back
 if [[ " $written_cases " == *" repeat_422 "* ]]; then
