@@ -511,7 +511,7 @@ whole unit row above it.
 
 An item is taken when it issues or, with nothing enabled, when it is skipped.
 A skipped item obeys the order rules like an issued one and needs no issue
-slot, and the pass takes at most one item a cycle. In each issue slot the pass
+slot, and the pass skips at most one item a cycle. In each issue slot the pass
 chooses between the heads of the two streams that can issue in that slot under
 every condition listed below. When both can, it takes the stream other than
 that of the last issued item. A head that is held, by the flight check or a
@@ -520,7 +520,9 @@ state the even cursor runs four items ahead of the odd cursor and enters the
 next window while the odd cursor finishes the last unit row of the window
 before it, so the alternation continues across windows. The pass starts a
 window (``window_valid``) when the even cursor enters it, and the odd cursor
-takes a copy of that context when it enters the same window.
+takes a copy of that context when it enters the same window. The even cursor
+enters a window only after the odd cursor has entered the one before, so the
+cursors are never more than one window apart.
 
 An item issues when ``rotation[1:0]`` is 2, if its order rules hold, no item of
 its slot and group is in flight, the eight-entry flight queue has room, the
