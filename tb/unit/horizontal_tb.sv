@@ -377,7 +377,9 @@ module horizontal_tb;
         end
 
         V_OWN: begin
-          if (!owned[v_ctu % 2][v_band] && ($urandom % 100) >= band_gap) begin
+          // Gaps only in the first CTU of each row, so that the windows
+          // after it show whether the pass recovers from waiting for bands
+          if (!owned[v_ctu % 2][v_band] && (!context_of(v_ctu).first_in_row || ($urandom % 100) >= band_gap)) begin
             owned[v_ctu % 2][v_band] <= 1'b1;
             v_left                   <= band_words(v_ctu);
             v_issued                 <= '0;

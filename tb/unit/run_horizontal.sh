@@ -120,7 +120,7 @@ limits() {
   local name=$1 lanes=$2
   case "$name:$lanes" in
     dense_444:*|dense_422_full:*|sparse_444:*) echo "1024 1024 0" ;;
-    dense_444_gaps:*)                          echo "0 1024 0" ;;
+    dense_444_gaps:*)                          echo "1024 1024 0" ;;
     dual_tree_444:*)                           echo "1024 1024 0" ;;
     blocks32_444:1)                            echo "1024 256 0" ;;
     blocks32_444:2|blocks32_422:*)             echo "1024 192 0" ;;
@@ -176,10 +176,11 @@ for name in "${case_list[@]}"; do
   run 2 "$name" 60 7
   run 1 "$name" 100 3
 done
-# Long waits for bands, which let the even cursor run ahead
+# Long waits for the bands of the first CTU in each row, which let the even
+# cursor run ahead; the windows after it must be back at full rate
 if [[ " $written_cases " == *" dense_444 "* ]]; then
-  run 2 dense_444 100 11 95
-  run 1 dense_444 100 13 95
+  run 2 dense_444 100 11 99
+  run 1 dense_444 100 13 99
 fi
 
 if [ "$status" -ne 0 ]; then
