@@ -142,8 +142,8 @@ H1     high      The merge was chosen before the flight check.    The pass choos
                  In the top CTU row, where unit row 0 is          in the slot under every issue condition, so a held   (three CTU rows), which fails above 1,024
                  skipped, and after any wait for a band, the      head never blocks the other stream (section 4.8).    output cycles or pass cycles per full
                  even cursor ran a whole unit row ahead, and                                                           window at either lane count, and the same
-                 every pair then met in the flight check: about                                                        case with gaps between the bands
-                 4,100 cycles per window at one lane.                                                                  (``dense_444_gaps``)
+                 every pair then met in the flight check: about                                                        case with long gaps between the bands of
+                 4,100 cycles per window at one lane.                                                                  each row's first CTU (``dense_444_gaps``)
 H2     high      "Has left the window" could mean "has entered    The rule reads "has taken the last even item of      Horizontal unit bench, case ``dense_one_ctu``
                  the next window". The last four odd items of a   that window", and no rule waits for a later          (64 samples wide, three CTU rows), and the
                  window then waited for the next window, so the   window (section 4.8).                                last window of every case, which fail when a
