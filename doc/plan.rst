@@ -79,15 +79,20 @@ elsewhere. In 4:4:4 the grid is every second unit column and every second unit
 row. In 4:2:2 it is every fourth unit column for vertical edges and every
 second unit row for horizontal edges.
 
-Two streams leave the mapper, each valid/ready.
+Three streams leave the mapper, each valid/ready.
 
 - Vertical stream, for each CTU, for each band (unit row) from the top, for
   each unit column from the left: the record of that unit's left edge.
-- Horizontal stream, in the order of the horizontal pass. For each CTU window,
-  for each unit row from the top, for each window group from the left: the
+- Even and odd horizontal streams, one for the even unit rows of every window
+  and one for the odd unit rows. For each CTU window, for each unit row of the
+  stream's parity from the top, for each window group from the left: the
   record of that unit's top edge. A window's groups are the last two groups of
   the previous CTU (when the CTU is not first in its row), then the CTU's own
   groups except its last two (all of them when the CTU is last in its row).
+  The horizontal pass merges the two streams (section 4.8).
+
+Every chroma edge of the horizontal streams lies on an even unit row, in both
+formats, so the odd stream carries luma edges only.
 
 2.4 CTU context
 ---------------
@@ -192,8 +197,9 @@ Stage               Work per full CTU                             Lag behind the
 Sample input        1,024 beats, one per cycle                    0
 Vertical pass       1,024 luma edge lines, 1,024 chroma edge      window and lane
                     lines, 1,152 writes, 128 left-edge reads      latency, under one band
-Horizontal pass     up to 1,024 luma edge lines of its window,    about two bands
-                    reads and write-back through two port pairs
+Horizontal pass     up to 1,024 luma and 1,024 chroma edge        about two bands
+                    lines of its window, reads and write-back
+                    through two port pairs
 Sample output       1,024 beats of the window, 992 reads          about four bands
 ==================  ============================================  ======================
 
@@ -336,6 +342,15 @@ previous CTU, so their horizontal records are written ahead of the stream, and
 a word becomes readable only when a write that advances the stream has passed
 it.
 
+The horizontal queue is two queues in one macro. Records of even unit rows
+take words 0 to 127 and those of odd unit rows words 128 to 255. Each half has
+its own write limit, read position, pair register and output register, so the
+even and odd streams are read independently. A window's group count is always
+even, so every unit row starts on a word. A unit's first beat is accepted only
+while the half that its horizontal record goes to has room, counted from that
+half's read position. The macro's single port takes a pair write first,
+then the reads of the two halves in turn.
+
 The unit uses the four 256x128 macros as listed below. The line store keeps 26
 bits per unit, four units to a word, so it fits in two macros, and the other
 two hold the edge-record queues.
@@ -347,7 +362,8 @@ Line macro 0      line store, even CTU columns     units of even unit rows
 Line macro 1      line store, odd CTU columns      units of odd unit rows and of
                                                    the row above
 Vertical queue    vertical records (0 to 127)      left column of the CTU
-Horizontal queue  horizontal records               horizontal records
+Horizontal queue  even unit rows (0 to 127), odd   odd unit rows
+                  unit rows (128 to 239)
 ================  ===============================  ===============================
 
 The queues are in macros because the schedule keeps about 128 records in
@@ -463,30 +479,124 @@ Rows outside the CTU are not read from the working store. At unit row 0 of a
 CTU below the top row, rows 4 to 7 are rows 60 to 63 of the CTU above and come
 from the line buffer. An item with nothing enabled is skipped.
 
-An item issues when ``rotation[1:0]`` is 2, if no item of its slot and group
-is in flight, the eight-entry flight queue has room, its window buffer is
-free, and the vertical pass has completed the band that holds row ``4u + 7``.
-Its reads take ports 2 and 6, offered banks ``r + 3`` and ``r + 7``, in four
-cycles, or eight when one bank holds two needed rows (``w`` and ``w + 8``).
-Once the last read has returned, the luma lane takes one column a cycle for
-four cycles and the chroma lanes follow one cycle later. Two chroma lanes take
-Cb and Cr side by side, and one lane takes the planes in turn, in eight cycles
-in 4:4:4. The write-back uses ports 3 and 7, offered banks ``r + 4`` and
-``r``, in four or eight cycles, in issue order and without a gap. The next
-item may issue ``4 (1 + n)`` cycles after the last, where ``n`` is the number
-of its read, feed and write phases that take eight cycles.
+An item has chroma lines when its record enables either chroma plane, which
+only an item of an even unit row (an even item) can do. Odd items have luma
+lines only. The pass therefore takes even items from the even stream and odd
+items from the odd stream (section 2.3) and merges them so that the two kinds
+alternate. Each stream has its own cursor with its window, unit row and
+group. The position of an item is ``k G + g`` for unit row ``2k`` or
+``2k + 1`` and group ``g`` of a window of ``G`` groups, and the merge follows
+three order rules.
 
-Two window buffers, selected by issue parity, hold an item's rows
-(``dbf_horizontal_input``, 16 beats each) and its results
-(``dbf_horizontal_output``, luma rows 1 to 14 and chroma rows 4 to 11 of four
-columns). Written rows outside rows 4 to 11 keep their unfiltered chroma, so
-an input buffer stays locked until such a write-back ends. The line-buffer
-rows of unit row 0 are read at ``rotation[1:0]`` = 1 and written back at 2. A
-window starts only after the line-buffer copy of the window above has
-finished. The pass reports finished unit rows and windows to the output. The
-RTL asserts that every read returns as issued, that no record needs rows
-outside the CTU, that both lanes have the latency set in the pass, and that no
-result lands in a window buffer during its write-back.
+- An odd item at position ``p`` waits until the even cursor has taken
+  position ``p + L`` of the same window, or the last even item of that
+  window, where ``L`` is the smaller of 4 and ``G - 1``. In steady state the
+  even item of its own group, at position ``p``, is then ``2L + 1`` items
+  back and its write-back has ended, so the flight check does not hold the
+  odd item.
+- An even item at position ``p`` of at least ``G`` waits until the odd item
+  at ``p - G``, in the unit row above, has been taken.
+- The last even item of a window's first unit row waits until the odd cursor
+  has taken the last odd item of the previous window, so that unit rows
+  finish in order.
+
+No rule makes an item wait for a later window, so the last items of a picture
+and of a picture one CTU wide always issue. Every wait points at an earlier
+item in raster order, so the merge cannot deadlock. In a window of fewer than
+eight groups the even and odd items of one group would meet in the flight
+check at nearly every step, and the pass takes such a window in unit-row
+order instead. An odd item then waits until the even cursor has taken the
+whole unit row above it, and an even item until the odd cursor has taken the
+whole unit row above it.
+
+An item is taken when it issues or, with nothing enabled, when it is skipped.
+A skipped item obeys the order rules like an issued one and needs no issue
+slot, and the pass skips at most one item a cycle. In each issue slot the pass
+chooses between the heads of the two streams that can issue in that slot under
+every condition listed below. When both can, it takes the stream other than
+that of the last issued item. A head that is held, by the flight check or a
+band of the vertical pass, therefore never blocks the other stream. In steady
+state the even cursor runs four items ahead of the odd cursor and enters the
+next window while the odd cursor finishes the last unit row of the window
+before it, so the alternation continues across windows. The pass starts a
+window (``window_valid``) when the even cursor enters it, and the odd cursor
+takes a copy of that context when it enters the same window. The even cursor
+enters a window only after the odd cursor has entered the one before, so the
+cursors are never more than one window apart.
+
+An item issues when ``rotation[1:0]`` is 2, if its order rules hold, no item of
+its slot and group is in flight, the eight-entry flight queue has room, the
+chroma lane can take its lines, and the vertical pass has completed the band
+that holds row ``4u + 7``. Its reads take ports 2 and 6, offered banks
+``r + 3`` and ``r + 7``, in four cycles, or eight when one bank holds two
+needed rows (``w`` and ``w + 8``). Once the last read has returned, the luma
+lane takes one column a cycle for four cycles, and an item's chroma lines
+start one cycle after its luma lines. The next item may issue four cycles
+after the last, or eight when the last read in eight cycles. Write-backs
+queue on their own ports and never take longer than the item's reads, because
+an item writes only rows that it reads.
+
+Two chroma lanes take Cb and Cr side by side in four cycles. One lane takes the
+planes in turn. In 4:2:2 the two lines of each plane fit in four cycles. In
+4:4:4 the four Cb lines run beside the item's luma lines and the four Cr lines
+in the next four cycles, beside the luma lines of the item after it. The chroma
+lane is reserved item by item, and an item with chroma lines waits until its
+first chroma line comes after the last line of the previous item with chroma
+lines. In 4:4:4 at one lane, items with chroma lines therefore start their
+lines at least eight cycles apart, and an odd item fills the frame between
+them.
+
+The chroma staging register holds the chroma of rows 1 to 14 of the item's
+four columns in both planes, 1,120 bits. It is loaded from the input buffer
+four cycles after the item's first luma line, in the cycle of its last Cb line,
+which is the last cycle in which that buffer still holds the item's rows. The
+Cr lines of one lane in 4:4:4 come from it. Two cycles later, in the cycle in
+which the item's first luma result lands, its chroma of rows 1 to 3 and 12 to
+14, and for an item without chroma lines also of rows 4 to 11, is copied into
+the item's output buffer, so that the write-back finds the chroma of every
+row that it writes. An item without chroma lines leaves the chroma lanes idle.
+The staging register is loaded again no earlier than four cycles later, after
+the last Cr line or the copy. No input buffer is therefore held after the
+staging load.
+
+The pass keeps its windows in the buffers listed below. The input buffers are
+selected by issue parity and the output buffers are used in turn.
+
+====================  ======  ===================================  =========
+Buffer                Count   Contents                             Bits each
+====================  ======  ===================================  =========
+Input buffer          2       rows 0 to 15 (``dbf_horizontal_      1,920
+                              input``)
+Output buffer         4       luma and chroma rows 1 to 14 of      1,680
+                              four columns
+                              (``dbf_horizontal_output``)
+Chroma staging        1       chroma rows 1 to 14, both planes     1,120
+====================  ======  ===================================  =========
+
+An item is complete when its luma and chroma results, or its copied chroma,
+are all in its output buffer. In 4:4:4 at one lane an item with chroma lines
+completes four cycles after its luma results. The write-back uses ports 3 and
+7, offered banks ``r + 4`` and ``r``, in four or eight cycles, in issue order.
+Each starts as soon as its item is complete and the previous write-back has
+ended. An item issued at ``t`` with reads of ``4R`` cycles is complete by
+``t + 4R + 20``, and since no write-back takes longer than its item's reads, each
+write-back starts by ``t + 28`` and ends by ``t + 28 + 4W``. The item four places
+later lands its first result no earlier than ``t + 4R + 28``, and no earlier
+than ``t + 36`` when ``W`` is 2, which is the last cycle of that write-back.
+Four output buffers are therefore needed, and three would be overrun by four
+cycles. The line-buffer rows of unit row 0 are read at ``rotation[1:0]`` = 1
+and written back at 2. A window starts only after the line-buffer copy of the
+window above has finished. The pass reports finished unit rows and windows to
+the output in order.
+
+The RTL asserts that every read returns as issued, that no record needs rows
+outside the CTU, that both lanes have the latency set in the pass, that no
+result or copy lands in an output buffer before or during its write-back, that
+an odd item is never taken before the even item of its group in the unit row
+above, nor an even item before the odd item of its group in the unit row
+above, that no two items' chroma lines meet in a lane, that the staging
+register is not loaded between an item's load and its last Cr line or copy,
+and that unit rows finish in order.
 
 4.9 Line buffer
 ---------------
@@ -571,16 +681,53 @@ Ports  Master                           All 4x4          All 32x32
 5      output reads                     992 (96.9%)      992 (96.9%)
 =====  ===============================  ===============  ===============
 
-The horizontal pass is limited by its items rather than its words. With all
-4x4 transforms all 256 items are active and none has an eight-cycle phase, so
-with two chroma lanes they take 1,024 cycles, every cycle of the CTU, and
-leave no margin. With one chroma lane a 4:4:4 item takes eight cycles and the
-same CTU 2,048 cycles. With all 32x32 blocks the 16 items of unit row 0 take
-four cycles each and the 16 of unit row 8 twelve, 256 cycles in all.
+The merge of section 4.8 leaves these words unchanged, because every item
+still reads and writes its own rows once, so the table holds for one and two
+chroma lanes.
 
-The chroma lanes of each pass filter 1,024 lines per CTU in 4:4:4 and 512 in
-4:2:2. Each of the line buffer's four users has 256 slots per CTU and uses 16.
-The parameter port takes a full CTU's 545 beats in about 550 cycles.
+The horizontal pass is limited by its items and its lanes rather than its
+words. With all 4x4 transforms all 256 items are active and none has an
+eight-cycle read or write phase. The 128 even items carry eight chroma lines
+each in 4:4:4 and four in 4:2:2, and the 128 odd items none. Even and odd
+items alternate, one every four cycles, so the items take 1,024 cycles, every
+cycle of the CTU, and leave no margin. With all 32x32 blocks both edge rows
+are even. The 16 items of unit row 0 take four cycles each, or eight with one
+lane in 4:4:4, where the chroma lane sets their pace, and the 16 of unit row 8
+take eight, since their reads take eight cycles. The other 224 items are
+skipped, at most one a cycle, and the skips are left out of the figures. The
+cycles per full CTU are given below.
+
+===================  ======  ======  ==========  ============  ======
+Content              Format  Lanes   Luma lines  Chroma lines  Cycles
+===================  ======  ======  ==========  ============  ======
+All 4x4 transforms   4:4:4   1       1,024       1,024         1,024
+All 4x4 transforms   4:4:4   2       1,024       1,024         1,024
+All 4x4 transforms   4:2:2   1 or 2  1,024       512           1,024
+All 32x32 blocks     4:4:4   1       128         256           256
+All 32x32 blocks     4:4:4   2       128         256           192
+All 32x32 blocks     4:2:2   1 or 2  128         128           192
+===================  ======  ======  ==========  ============  ======
+
+A dual-tree intra CTU in 4:4:4 with 32x32 luma blocks and 8x8 chroma blocks
+has chroma lines on all 128 even items. At one lane they take 1,024 cycles
+of the chroma lane, and the 16 items of unit row 8, whose reads take eight
+cycles, keep that pace because no input buffer stays locked for a
+write-back.
+
+With one lane in 4:4:4 the horizontal chroma lane is therefore busy in every
+cycle of a CTU with all 4x4 transforms. The merge continues across windows,
+so a window takes 1,024 cycles in steady state. Only at the start of a
+picture, where the first four even items have no odd items to alternate with,
+does the luma lane wait, for 16 cycles. In a picture one CTU wide every window
+starts in this way, because it waits for the line-buffer copy of the window
+above, and the unit bench gives 1,052 pass cycles per window at one lane (case
+``dense_one_ctu``). In the top CTU row unit row 0 has no
+edge, so the even cursor starts a unit row ahead of the odd cursor. The
+choice between the heads that can issue (section 4.8) lets the odd items go
+while the even items wait in the flight check, and the odd cursor is back four
+items behind within the first window. Each of the line buffer's four users
+has 256 slots per CTU and uses 16. The parameter port takes a full CTU's 545
+beats in about 550 cycles.
 
 6 Memories
 ==========
@@ -641,7 +788,7 @@ qp_cb and qp_cr after the table and the offset. A row of 7,680 samples has
 hold 240 each, by CTU column parity, at address ``{ctu_x[6:1], column[3:2]}``,
 and their other words are used as section 4.3 gives. The vertical queue uses
 words 0 to 127 (256 records, one CTU) and the horizontal queue all 256 words
-(512 records).
+(512 records), half for each unit row parity.
 
 7 Clocking
 ==========
@@ -904,7 +1051,9 @@ access stage is reported by ``scripts/check_bank_paths.tcl``.
 ``CHROMA_LANES`` is the parameter of ``dbf`` that sizes the chroma lanes. Each
 pass builds the smaller of ``CHROMA_LANES`` and 2 lanes, because two lanes
 finish both planes in step with the luma lane, so values of 3 and 4 build the
-same logic as 2. With one lane each pass filters the planes in turn.
+same logic as 2. With one lane each pass filters the planes in turn, the
+vertical pass one step apart and the horizontal pass beside the luma lines of
+two successive items (section 4.8).
 
 The value is the one whose full synthesis comes nearest 48,000 cells. The
 first full syntheses gave the totals in the following table, recorded in the
@@ -927,12 +1076,22 @@ the crossbar ports kept to their roles (section 4.2) and the outer samples
 dropped from the horizontal luma lane (section 4.5) it gives 162,034 cells,
 147,630 of them counted, which is still above the limit.
 
-With one lane the vertical pass keeps 1,024 cycles per CTU in both formats.
-The horizontal pass gives a 4:4:4 window whose groups all carry chroma edges
-2,048 cycles, as its unit bench measured on a window with an edge on every
-unit row. The 4:4:4 and 4:2:2 workload runs of the bench, whose content is
-mixed, still reach 1,024.0 cycles per CTU. The one-lane throughput of the
-requirements is therefore not met for dense 4:4:4 content.
+With one lane the vertical pass keeps 1,024 cycles per CTU in both formats,
+because its steps run at the input rate whatever the content, with the Cb
+lines of an edge step and the Cr lines in the step after it. The horizontal
+pass, in the schedule in which one lane took the planes of each item in turn
+in eight cycles, gave a 4:4:4 window whose groups all carry chroma edges 2,048
+cycles, as its unit bench measured on a window with an edge on every unit row
+(case ``dense_444``). The 4:4:4 and 4:2:2 workload runs of the bench, whose
+content is mixed, still reached 1,024.0 cycles per CTU. The schedule of
+section 4.8 alternates even and odd items. On the RTL that follows it, the
+unit bench gives 1,024 output cycles per full window at one lane for the
+cases ``dense_444``, ``dense_422_full`` and ``dual_tree_444``, and 248 pass
+cycles per full window for ``blocks32_444``. It adds the chroma staging
+register (1,120 flip-flops), two output buffers and the chroma of rows 1 to 3
+and 12 to 14 in every output buffer (4,320 together), and about 460 more in
+the second record stream, the second cursor and the horizontal queue's second
+read side.
 
 12 Results
 ==========
