@@ -37,21 +37,23 @@ set core_margin          0.54
 # It keeps taps and cells off the first via from each M4 pin.
 set pin_edge_halo        1.08
 
-# Narrowest rows in a pin channel, room for a VDD and VSS strap pair, and
-# the repeater that each macro signal pin is allowed in its channel
+# Narrowest rows in a pin channel that holds cells, room for a VDD and VSS
+# strap pair, and the repeater that each macro signal pin is allowed in its
+# channel
 set minimum_channel_rows 2.16
 set repeater_master      BUFx2_ASAP7_75t_L
 
-# Macro tiers, west to east; each entry is a role and its facing
+# Macro tiers, west to east; each entry is a role and its facing. The line
+# buffer stands east of the banks, next to its only users.
 set tier_roles {
   store  east
   store  west
+  bank   east
+  bank   west
+  bank   east
+  bank   west
   line   east
   line   west
-  bank   east
-  bank   west
-  bank   east
-  bank   west
   line   east
   line   west
   line   east
@@ -62,6 +64,22 @@ set role_units {
   store  {u_strength     fakeram_256x128}
   line   {u_line_buffer  fakeram7_256x256}
   bank   {u_xbar         fakeram_256x128}
+}
+
+# Pin channels whose cells are only the bank request and return registers.
+# These are held in their channel by a fence at this density, and the
+# channel is sized for them alone.
+set register_channel_roles {bank}
+set bank_register_density  0.45
+
+# Placement regions along the central channel, west to east, and the units
+# that stand in each. The west region is the west tier end with the store
+# macros' span, the east region the line buffer's span with the east tier
+# end. The two tier ends are sized so that these two reach one density.
+set region_units {
+  west     {u_pix_in u_strength u_vertical_pass u_sequencer u_reset_*}
+  crossbar {u_xbar}
+  east     {u_horizontal_pass u_line_buffer u_pix_out}
 }
 
 # ===========================================================================
@@ -77,9 +95,20 @@ set m7_reserved_phase    2
 # Pins
 # ===========================================================================
 
-set side_pin_layers      {M4 M6}
+# Side pins on one layer at one pitch per edge, a whole number of tracks,
+# centred on the central channel; north pins four M5 tracks apart
+set side_pin_layer       M4
 set north_pin_layer      M5
+set north_pin_tracks     4
 set pin_length           0.240
+
+# North edge, west to east: eight chains over the west tier end, the
+# register port with clock and reset over the rest of it, and eight chains
+# over the east tier end. Lengths from the core's west and east edges.
+set north_west_chains    8
+set north_chain_margin   4.0
+set north_chain_pitch    2.0
+set north_port_margin    4.0
 
 # ===========================================================================
 # Taps
@@ -98,6 +127,17 @@ set strap_width          1.600
 # One VDD and VSS pair of M9 straps over each such width of SRAM or of a
 # row span between the tiers' macros
 set pair_width           16.72
+
+# Via stacks between the tier ends: in the central channel the rails reach
+# the M9 straps only at column pairs about this far apart in each region,
+# wider over the crossbar, where the buses to and from the banks run east
+# and west and its cells stand at a third of the density. The tier ends and
+# the pin channels keep a stack on every rail.
+set channel_stack_pitch  {west 40.0 crossbar 60.0 east 40.0}
+
+# Drop estimate: the specification's SRAM power in mW, at the supply in V
+set sram_power           {fakeram7_256x256 3.0 fakeram_256x128 2.0}
+set supply_voltage       0.7
 
 # M8 straps run through the central channel on rails: two in every eight,
 # three rails apart, so that VDD and VSS alternate
@@ -164,14 +204,14 @@ set hold_margin          10
 # Routing
 # ===========================================================================
 
-# Global-route capacity kept back per layer. M2 holds the cells' pins and
-# M7 loses every third track to the top level. The horizontal layers keep
-# less back, since the buses between the passes and the crossbar run east
-# and west through the central channel, and the line buffer's read data
-# cross the south macros on M6 alone. On the clock tree of cts_3, one
-# round left 18,498 overflowed tracks with M4 at 0.20 and M6 at 0.15, and
-# 6,608 with 0.10 and 0.05 (runs/13).
-set route_adjustments {M2 0.35 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.25}
+# Global-route capacity kept back per layer, for what the detailed router
+# cannot use: the cells' pins and rail vias on M2, and on every layer the
+# vias that reach the layers above. The grid's pads and the macros'
+# obstructions are blockages that global routing already counts, and the
+# reserved M7 tracks have no track pattern. These figures state capacity;
+# lowering them to shrink an overflow count (groute_11, groute_12) only
+# moved the overflow into detailed routing (runs/13, runs/15).
+set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
 
 # Rounds of rerouting against overflow. On the clock tree of cts_3 one
 # round took under two minutes and left 18,498 overflowed tracks, most on

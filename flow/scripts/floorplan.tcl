@@ -23,19 +23,33 @@ set row_height [expr {double([$site getHeight]) / $microns}]
 # Cell area after the scan swap
 # ===========================================================================
 
+# Each cell's scanned area also counts to the region of its unit
 set cell_area  0.0
 set scan_extra 0.0
 set flop_count 0
+set region_area [dict create]
+foreach {region units} $region_units {
+  dict set region_area $region 0.0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set cell_area [expr {$cell_area + [master_area $master]}]
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
   set twin [scan_twin $master]
   if {$twin ne ""} {
-    set scan_extra [expr {$scan_extra + [master_area $twin] - [master_area $master]}]
+    set scan_extra [expr {$scan_extra + [master_area $twin] - $area}]
+    set area [master_area $twin]
     incr flop_count
+  }
+  set unit [lindex [split [$inst getName] /] 0]
+  foreach {region units} $region_units {
+    if {[lsearch -glob $units $unit] >= 0} {
+      dict set region_area $region [expr {[dict get $region_area $region] + $area * (1.0 + $repair_allowance)}]
+      break
+    }
   }
 }
 set scanned_area [expr {$cell_area + $scan_extra}]
@@ -217,6 +231,7 @@ proc flops_on_net {net depth} {
 # channel too narrow for them leaves buffers that cannot be legalized.
 set repeater_area [master_area [$db findMaster $repeater_master]]
 set weights {}
+set register_weights {}
 foreach members $channels {
   set flops [dict create]
   set pins 0
@@ -235,29 +250,79 @@ foreach members $channels {
       }
     }
   }
-  lappend weights [expr {[tcl::mathop::+ 0.0 {*}[dict values $flops]] + $pins * $repeater_area}]
+  lappend register_weights [tcl::mathop::+ 0.0 {*}[dict values $flops]]
+  lappend weights [expr {[lindex $register_weights end] + $pins * $repeater_area}]
 }
 
-# Each channel's rows hold its flip-flops of both tiers at the target
-# utilization, and never less than the minimum. What width is left over
-# goes to the ends of the tiers, half to the west for the input side and
-# half to the east for the output side.
-set free_width [expr {$core_high_x - $core_low_x - $tier_width}]
+# A channel's rows hold its weight in both tiers at the target utilization,
+# and never less than the minimum. A channel of bank registers holds those
+# alone, at the fence density, and a channel with no weight keeps its halos
+# only and no rows. The lone macro at the east end faces the east tier end,
+# which serves as its channel.
 set channel_widths {}
 set needed_rows {}
-foreach members $channels weight $weights {
-  set rows  [expr {$weight / ($target_utilization * 2 * $macro_height)}]
+set channel_regions {}
+foreach members $channels weight $weights registers $register_weights {
+  set role [lindex $tier_roles [expr {2 * [lindex $members 0]}]]
+  set unit [lindex [dict get $role_units $role] 0]
+  foreach {region units} $region_units {
+    if {$unit in $units} {
+      lappend channel_regions $region
+    }
+  }
+  if {$role in $register_channel_roles} {
+    set rows [expr {$registers / ($bank_register_density * 2 * $macro_height)}]
+  } else {
+    set rows [expr {$weight / ($target_utilization * 2 * $macro_height)}]
+  }
   lappend needed_rows $rows
-  set rows  [expr {ceil(max($rows, $minimum_channel_rows) / $site_width) * $site_width}]
+  if {$rows > 0} {
+    set rows [expr {ceil(max($rows, $minimum_channel_rows) / $site_width) * $site_width}]
+  }
+  if {[llength $members] == 1 && [lindex $south [lindex $members 0] 1] eq "east"} {
+    set rows 0.0
+  }
   lappend channel_widths [expr {[llength $members] * $pin_edge_halo + $rows}]
 }
-set end_width [expr {$free_width - [tcl::mathop::+ {*}$channel_widths]}]
+set free_width [expr {$core_high_x - $core_low_x - $tier_width}]
+set end_width  [expr {$free_width - [tcl::mathop::+ {*}$channel_widths]}]
 if {$end_width < 0} {
   error "floorplan: the tiers need [format %.2f [expr {$free_width - $end_width}]] um of the $free_width um that the core leaves"
 }
-set west_end [expr {floor($end_width / 2 / $site_width) * $site_width}]
+
+# Free area that each region holds without its tier end: the central
+# channel along its macros and the rows of its pin channels
+set core_height [expr {$core_high_y - $core_low_y}]
+set region_span [dict create]
+foreach {region units} $region_units {
+  dict set region_span $region 0.0
+}
+foreach members $channels width $channel_widths region $channel_regions {
+  set span $width
+  foreach position $members {
+    set master [[$block findInst [lindex $south $position 0]] getMaster]
+    set span [expr {$span + double([$master getWidth]) / $microns}]
+  }
+  set rows [expr {$width - [llength $members] * $pin_edge_halo}]
+  dict set region_span $region [expr {[dict get $region_span $region] + \
+    ($core_height - 2 * $macro_height) * $span + 2 * $macro_height * $rows}]
+}
+
+# The tier ends take the width that is left, split so that the west and east
+# regions reach one density: west area over west free area equals east area
+# over east free area, with the tier ends at the full core height.
+set west_cells [dict get $region_area west]
+set east_cells [dict get $region_area east]
+set west_span  [dict get $region_span west]
+set east_span  [dict get $region_span east]
+set west_end [expr {($west_cells * ($end_width * $core_height + $east_span) - $east_cells * $west_span) /
+                    ($core_height * ($west_cells + $east_cells))}]
+set west_end [expr {min(max($west_end, 0.0), $end_width)}]
+set west_end [expr {round($west_end / $site_width) * $site_width}]
+set east_end [expr {$end_width - $west_end}]
+set own_widths $channel_widths
 set last [expr {[llength $channel_widths] - 1}]
-lset channel_widths $last [expr {[lindex $channel_widths $last] + $end_width - $west_end}]
+lset channel_widths $last [expr {[lindex $channel_widths $last] + $east_end}]
 
 # ===========================================================================
 # Macro placement
@@ -415,59 +480,67 @@ proc port_bits {names} {
   return $bits
 }
 
-# West and east edges, south to north, within the central channel
+# West and east edges, south to north, in the central channel. Each edge has
+# one pitch, the widest whole number of tracks at which its pins fit, and
+# its pins are centred on the channel.
 set west_pins [port_bits {pix_in_valid pix_in_data pix_in_ready par_in_valid par_in_data par_in_ready}]
 set east_pins [port_bits {pix_out_valid pix_out_data pix_out_ready}]
 
-# North edge, west to east: eight chains, the register port around the
-# clock and reset at the centre, and the other eight chains
-set centre_pins [concat \
-  [port_bits {reg_wdata reg_addr reg_we reg_req}] \
-  [port_bits {clk rst_n scan_en}] \
-  [port_bits {reg_ack reg_rdata}]]
-
 set pin_report {}
+set layer [[$db getTech] findLayer $side_pin_layer]
+lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_offset count track_pitch
+set track_offset [expr {double($track_offset) / $microns}]
+set track_pitch  [expr {double($track_pitch) / $microns}]
+set pin_width    [expr {double([$layer getWidth]) / $microns}]
 set channel_low  [expr {$south_y + $macro_height + 1.0}]
 set channel_high [expr {$north_y - 1.0}]
 foreach edge {west east} {
-  set pins [set ${edge}_pins]
-  set pitch [expr {($channel_high - $channel_low) / [llength $pins]}]
+  set pins  [set ${edge}_pins]
+  set pitch [expr {floor(($channel_high - $channel_low) / [llength $pins] / $track_pitch) * $track_pitch}]
+  set first [expr {($channel_low + $channel_high - ([llength $pins] - 1) * $pitch) / 2}]
+  set first [expr {$track_offset + round(($first - $track_offset) / $track_pitch) * $track_pitch}]
   set x [expr {$edge eq "west" ? $pin_length / 2 : $die_width - $pin_length / 2}]
-  set index 0
+  set y $first
   foreach pin $pins {
-    set layer [[$db getTech] findLayer [lindex $side_pin_layers [expr {$index % [llength $side_pin_layers]}]]]
-    set grid  [$block findTrackGrid $layer]
-    lassign [$grid getGridPatternY 0] track_offset count track_pitch
-    set track_offset [expr {double($track_offset) / $microns}]
-    set track_pitch  [expr {double($track_pitch) / $microns}]
-    set y [expr {$channel_low + ($index + 0.5) * $pitch}]
-    set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $pin -layer [$layer getName] -location [list $x $y] \
-      -pin_size [list $pin_length [expr {double([$layer getWidth]) / $microns}]]
-    lappend pin_report [list $edge $pin [$layer getName] $y]
-    incr index
+    place_pin -pin_name $pin -layer $side_pin_layer -location [list $x $y] \
+      -pin_size [list $pin_length $pin_width]
+    lappend pin_report [list $edge $pin $side_pin_layer $y]
+    set y [expr {$y + $pitch}]
   }
 }
 
+# North edge, west to east: the first chains over the west tier end, the
+# register port with clock and reset beside them, and the other chains over
+# the east tier end. Each chain's input and output stand two tracks apart.
 set layer [[$db getTech] findLayer $north_pin_layer]
 lassign [[$block findTrackGrid $layer] getGridPatternX 0] north_offset count north_pitch
 set north_offset [expr {double($north_offset) / $microns}]
 set north_pitch  [expr {double($north_pitch) / $microns}]
 set north_y_pin  [expr {$die_height - $pin_length / 2}]
 
-# Register port at four tracks a pin, chains at the middle of their sixteenths
 set north_places {}
-set x [expr {$die_width / 2 - 2 * $north_pitch * ([llength $centre_pins] - 1)}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain < $north_west_chains} {
+    set x [expr {$core_low_x + $north_chain_margin + $chain * $north_chain_pitch}]
+  } else {
+    set x [expr {$core_high_x - $north_chain_margin - ($scan_chains - 1 - $chain) * $north_chain_pitch - 2 * $north_pitch}]
+  }
+  lappend north_places [list "scan_in\[$chain\]" $x] [list "scan_out\[$chain\]" [expr {$x + 2 * $north_pitch}]]
+}
+
+set centre_pins [concat \
+  [port_bits {reg_wdata reg_addr reg_we reg_req}] \
+  [port_bits {clk rst_n scan_en}] \
+  [port_bits {reg_ack reg_rdata}]]
+set x [expr {$core_low_x + $north_chain_margin + $north_west_chains * $north_chain_pitch + $north_port_margin}]
 foreach pin $centre_pins {
   lappend north_places [list $pin $x]
-  set x [expr {$x + 4 * $north_pitch}]
+  set x [expr {$x + $north_pin_tracks * $north_pitch}]
 }
-foreach bit [port_bits scan_in] {
-  regexp {\[(\d+)\]} $bit -> chain
-  set x [expr {($chain + 0.5) * $die_width / $scan_chains}]
-  lappend north_places [list "scan_in\[$chain\]" [expr {$x - 0.48}]]
-  lappend north_places [list "scan_out\[$chain\]" [expr {$x + 0.48}]]
+if {$x > $core_low_x + $west_end} {
+  error "floorplan: the register port reaches [format %.2f $x] um, past the west tier end"
 }
+
 set north_places [lsort -real -index 1 $north_places]
 set previous -1.0
 foreach place $north_places {
@@ -511,16 +584,29 @@ puts $report ""
 puts $report "Pin channels, west to east; rows and flip-flops of both tiers"
 puts $report [format "  %-7s %-12s %8s %8s %10s %10s %10s" channel macros width rows "rows um2" "cells um2" "needed um"]
 puts $report [format "  %-7s %-12s %8.2f %8.2f" "west" "(backs)" $west_end $west_end]
-foreach members $channels width $channel_widths weight $weights needed $needed_rows {
+foreach members $channels width $own_widths weight $weights needed $needed_rows {
   set row_width [expr {$width - [llength $members] * $pin_edge_halo}]
   set roles [join [lmap position $members {lindex $tier_roles [expr {2 * $position}]}] ","]
   puts $report [format "  %-7d %-12s %8.2f %8.2f %10.1f %10.1f %10.2f" \
     [lsearch $channels $members] $roles $width $row_width [expr {2 * $row_width * $macro_height}] $weight $needed]
 }
+puts $report [format "  %-7s %-12s %8.2f %8.2f" "east" "(end)" $east_end $east_end]
 puts $report ""
 puts $report [format "  %-34s %10.2f um" "width the tiers need" [expr {$free_width - $end_width + $tier_width}]]
 puts $report [format "  %-34s %10.2f um" "width the core gives" [expr {$core_high_x - $core_low_x}]]
 puts $report [format "  %-34s %10.2f um" "left to the tier ends" $end_width]
+puts $report ""
+puts $report "Regions, cells with repair allowance over free area"
+foreach {region units} $region_units {
+  set free [dict get $region_span $region]
+  if {$region eq "west"} {
+    set free [expr {$free + $west_end * $core_height}]
+  } elseif {$region eq "east"} {
+    set free [expr {$free + $east_end * $core_height}]
+  }
+  puts $report [format "  %-10s %10.1f um2 %10.1f um2 %8.1f %%" $region [dict get $region_area $region] $free \
+    [expr {100 * [dict get $region_area $region] / $free}]]
+}
 puts $report ""
 puts $report "Macros"
 foreach tier {south north} {
@@ -537,6 +623,6 @@ foreach entry $pin_report {
   puts $report [format "  %-6s %-18s %-3s %9.3f" {*}$entry]
 }
 close $report
-puts [exec head -40 $::env(FLOW_REPORTS)/floorplan.rpt]
+puts [exec head -45 $::env(FLOW_REPORTS)/floorplan.rpt]
 
 write_db $::env(FLOW_OUTPUT)
