@@ -13,6 +13,7 @@ set core_x  [expr {double([$core xMin]) / $microns}]
 set core_y  [expr {double([$core yMin]) / $microns}]
 set core_width  [expr {double([$core dx]) / $microns}]
 set core_height [expr {double([$core dy]) / $microns}]
+set row_height  [expr {double([[[lindex [$block getRows] 0] getBBox] dy]) / $microns}]
 
 # Supplies
 connect_supplies
@@ -34,6 +35,47 @@ foreach inst [$block getInsts] {
 set macros [lsort -real -index 0 $macros]
 set tier_low  [lindex $macros 0 2]
 set tier_high [lindex $macros 0 3]
+
+# Each region's span in x, from the macros of its units
+set region_spans [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] /] 0]
+  set box  [$inst getBBox]
+  foreach {region units} $region_units {
+    if {[lsearch -glob $units $unit] < 0} {
+      continue
+    }
+    set from [expr {double([$box xMin]) / $microns}]
+    set to   [expr {double([$box xMax]) / $microns}]
+    if {[dict exists $region_spans $region]} {
+      lassign [dict get $region_spans $region] low high
+      set from [expr {min($from, $low)}]
+      set to   [expr {max($to, $high)}]
+    }
+    dict set region_spans $region [list $from $to]
+  }
+}
+
+# The outer regions take in the tier ends
+set ordered [lsort -real -index 1 [lmap {region span} $region_spans {list $region [lindex $span 0]}]]
+set first [lindex $ordered 0 0]
+set last  [lindex $ordered end 0]
+dict set region_spans $first [list $core_x [lindex [dict get $region_spans $first] 1]]
+dict set region_spans $last [list [lindex [dict get $region_spans $last] 0] [expr {$core_x + $core_width}]]
+
+# A strap's centre on a defined M7 track, where its single-column stacks
+# pass M7 without a jog and none lands on a reserved track
+proc on_m7_track {centre} {
+  global m7_offset m7_pitch m7_reserved_phase
+  set track [expr {round(($centre - $m7_offset) / $m7_pitch)}]
+  if {$track % 3 == $m7_reserved_phase} {
+    incr track [expr {$centre > $m7_offset + $track * $m7_pitch ? 1 : -1}]
+  }
+  return [expr {$m7_offset + $track * $m7_pitch}]
+}
 
 # The pin channels and the tier ends are the row spans at mid-height of the
 # tier. Their rails reach no other strap, so each gets VDD and VSS straps
@@ -63,20 +105,54 @@ foreach row [$block getRows] {
       set width [expr {min($narrow_width, $span / 4)}]
     }
     set width [expr {floor($width / 0.004) * 0.004}]
-    lappend straps [list VDD [expr {$from + $width}] $width] [list VSS [expr {$to - 1.5 * $width}] $width]
+    lappend straps [list VDD [on_m7_track [expr {$from + $width}]] $width] \
+      [list VSS [on_m7_track [expr {$to - 1.5 * $width}]] $width]
   }
 }
 
 # Each SRAM gets pairs over its supply pins
+set sram_pairs {}
 foreach macro $macros {
   lassign $macro from to
   set pairs [expr {max(1, round(($to - $from) / $pair_width))}]
   for {set pair 0} {$pair < $pairs} {incr pair} {
+    set pair_straps {}
     foreach net {VDD VSS} quarter {1 3} {
-      set centre [expr {$from + ($to - $from) * (4 * $pair + $quarter) / (4.0 * $pairs)}]
+      set centre [on_m7_track [expr {$from + ($to - $from) * (4 * $pair + $quarter) / (4.0 * $pairs)}]]
       lappend straps [list $net $centre $strap_width]
+      lappend pair_straps $centre
+    }
+    lappend sram_pairs $pair_straps
+  }
+}
+
+# Column pairs that keep their stacks in the central channel. Walking west
+# to east from the last strap of the west tier end, a pair is kept when the
+# next one would leave a gap wider than the pitch of its region, so that no
+# two neighbouring columns stand further apart than that pitch.
+set tier_end_straps [lsort -real [lmap strap $straps {
+  set centre [lindex $strap 1]
+  if {$centre > [lindex $macros 0 0] && $centre < [lindex $macros end 1]} continue
+  set centre
+}]]
+set last_kept [lindex [lmap centre $tier_end_straps {if {$centre > [lindex $macros 0 0]} continue; set centre}] end]
+set east_start [lindex [lmap centre $tier_end_straps {if {$centre < [lindex $macros end 1]} continue; set centre}] 0]
+set kept_columns {}
+set previous {}
+foreach pair [concat [lsort -real -index 0 $sram_pairs] [list [list $east_start $east_start]]] {
+  set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+  set pitch [tcl::mathfunc::max {*}[dict values $channel_stack_pitch]]
+  dict for {region span} $region_spans {
+    if {$middle >= [lindex $span 0] && $middle <= [lindex $span 1] ||
+        $last_kept >= [lindex $span 0] && $last_kept <= [lindex $span 1]} {
+      set pitch [expr {min($pitch, [dict get $channel_stack_pitch $region])}]
     }
   }
+  if {$middle - $last_kept > $pitch && [llength $previous]} {
+    lappend kept_columns {*}$previous
+    set last_kept [expr {([lindex $previous 0] + [lindex $previous 1]) / 2}]
+  }
+  set previous $pair
 }
 
 # ===========================================================================
@@ -95,11 +171,6 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 # pass M7 without a jog.
 foreach strap $straps {
   lassign $strap net centre width
-  set track [expr {round(($centre - $m7_offset) / $m7_pitch)}]
-  if {$track % 3 == $m7_reserved_phase} {
-    incr track [expr {$centre > $m7_offset + $track * $m7_pitch ? 1 : -1}]
-  }
-  set centre [expr {$m7_offset + $track * $m7_pitch}]
   add_pdn_stripe -grid core -layer M9 -nets $net -width $width \
     -offset [expr {$centre - $core_x}] -pitch $core_width -number_of_straps 1
 }
@@ -119,6 +190,73 @@ add_pdn_connect -grid sram -layers {M4 M9} -ongrid {M5 M6 M7} -max_columns 1
 pdngen
 
 # ===========================================================================
+# Stack columns in the central channel
+# ===========================================================================
+
+# Stacks between the tiers stay only under the kept SRAM column pairs and
+# the straps of the tier ends. Their pads on M3 to M7 fence the east-west
+# buses on M4 and M6, and the rails carry the current between the columns.
+# The two rails next to each tier keep every stack, which joins the
+# straps of the pin channels to the rest of the grid.
+set north_low [expr {[$core yMax]}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > [$core yMin] + [$core dy] / 2} {
+    set north_low [expr {min($north_low, [$box yMin])}]
+  }
+}
+set channel_low  [expr {round(($tier_high + 2 * $row_height) * $microns)}]
+set channel_high [expr {round($north_low - 2 * $row_height * $microns)}]
+set west_column  [expr {round([lindex $macros 0 0] * $microns)}]
+set east_column  [expr {round([lindex $macros end 1] * $microns)}]
+set dropped_straps {}
+foreach strap $straps {
+  lassign $strap net centre width
+  set x [expr {round($centre * $microns)}]
+  if {$x < $west_column || $x > $east_column} {
+    continue
+  }
+  if {[lsearch -real $kept_columns $centre] >= 0} {
+    continue
+  }
+  lappend dropped_straps [list [expr {$x - round($width * $microns / 2)}] [expr {$x + round($width * $microns / 2)}]]
+}
+
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] in {M1}} {
+          continue
+        }
+      } elseif {[$layer getName] ni {M3 M4 M5 M6 M7 M8} || [$sbox getDX] > $microns || [$sbox getDY] > $microns} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {$y <= $channel_low || $y >= $channel_high} {
+        continue
+      }
+      foreach span $dropped_straps {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: [expr {[llength $kept_columns] / 2}] column pairs kept in the central channel, $removed stack shapes removed under [llength $dropped_straps] straps"
+puts "pdn: kept columns at [join [lmap centre $kept_columns {format %.2f $centre}] {, }] um"
+
+# ===========================================================================
 # M8 straps
 # ===========================================================================
 
@@ -127,13 +265,6 @@ pdngen
 # lies on a rail of its own net, narrow enough to clear the stacks on the
 # neighbouring rails, and joins every M9 strap through their stacks' pads.
 set m8 [[[ord::get_db] getTech] findLayer M8]
-set north_low [expr {[$core yMax]}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMin] > [$core yMin] + [$core dy] / 2} {
-    set north_low [expr {min($north_low, [$box yMin])}]
-  }
-}
 set half_height [expr {round($m8_strap_height * $microns / 2)}]
 set rows [lsort -integer -index 1 [lmap row [$block getRows] {
   set box [$row getBBox]
