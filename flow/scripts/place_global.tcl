@@ -17,6 +17,110 @@ global_placement \
   -density $place_density \
   -routability_driven
 
+# ===========================================================================
+# Bank register fences
+# ===========================================================================
+
+# The request and return registers of each bank stand in the rows of its
+# pin channel, beside the SRAM's pins. One fence holds both banks of a
+# channel in one tier. The placer diverged (GPL-0307) with the fences in
+# its run, so they are made after it, each register is moved to the height
+# of the SRAM pin that it drives or reads, and legalization keeps them in.
+source $::env(FLOW_ROOT)/scripts/xbar_registers.tcl
+
+set microns [$block getDbUnitsPerMicron]
+set fences [dict create]
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+  set sram_box [[lindex [dict get $xbar "sram $bank"] 0] getBBox]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$sram_box yMin] || [$box yMax] > [$sram_box yMax]} {
+      continue
+    }
+    set gap [expr {round($pin_edge_halo * $microns)}]
+    if {abs([$sram_box xMin] - $gap - [$box xMax]) < $microns / 10 ||
+        abs([$box xMin] - $gap - [$sram_box xMax]) < $microns / 10} {
+      lappend rows $box
+    }
+  }
+  if {![llength $rows]} {
+    error "place_global: bank $bank has no rows in its pin channel"
+  }
+  set xl [tcl::mathfunc::min {*}[lmap box $rows {$box xMin}]]
+  set xh [tcl::mathfunc::max {*}[lmap box $rows {$box xMax}]]
+  set yl [tcl::mathfunc::min {*}[lmap box $rows {$box yMin}]]
+  set yh [tcl::mathfunc::max {*}[lmap box $rows {$box yMax}]]
+  dict lappend fences [list $xl $yl $xh $yh] {*}[dict get $xbar "request $bank"] {*}[dict get $xbar "return $bank"]
+}
+
+# The SRAM pin that a register reaches through at most one buffer or
+# inverter, or none
+proc sram_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach level {0 1} {
+      set next {}
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} {
+          continue
+        }
+        if {[[$peer getMaster] isBlock]} {
+          return $other
+        }
+        if {$level == 0 && [regexp {^(BUF|INV)} [[$peer getMaster] getName]] && [$other isInputSignal]} {
+          set output [$peer getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {![llength $next] || [llength [$net getITerms]] > 16} {
+        break
+      }
+      set net [lindex $next 0]
+    }
+  }
+  return ""
+}
+
+set fence_index 0
+dict for {box insts} $fences {
+  set region [odb::dbRegion_create $block bank_registers_$fence_index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region bank_registers_$fence_index]
+  set area 0.0
+  lassign $box xl yl xh yh
+  set beside 0
+  foreach inst $insts {
+    $group addInst $inst
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set pin [sram_pin $inst]
+    if {$pin ne ""} {
+      set pin_box [$pin getBBox]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+      set x [expr {[$pin_box xMax] <= $xl ? $xl : $xh - [$master getWidth]}]
+      incr beside
+    } else {
+      set x [expr {($xl + $xh - [$master getWidth]) / 2}]
+    }
+    set y [expr {min(max($y, $yl), $yh - [$master getHeight])}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  set fence_area [expr {double($xh - $xl) * ($yh - $yl) / ($microns * $microns)}]
+  puts [format "place_global: fence %d at x %.2f to %.2f um, %d registers (%d beside their SRAM pins), %.1f of %.1f um2 (%.1f %%)" \
+    $fence_index [expr {double($xl) / $microns}] [expr {double($xh) / $microns}] [llength $insts] $beside \
+    $area $fence_area [expr {100 * $area / $fence_area}]]
+  incr fence_index
+}
+
 estimate_parasitics -placement
 report_stage place_global
 
