@@ -50,6 +50,33 @@ in which valid and ready are both high. Once valid is raised it must stay high,
 with the beat unchanged, until the transfer. Ready can rise and fall in any
 cycle and never depends combinationally on valid.
 
+The west and east pins stand in the central channel, south to north in the
+order of the following table, on M4 at one pitch per edge. A position is the
+pin's centre in um from the die's south-west corner, and the bits of a bus
+follow its first bit at the given step. Each pin is 0.24 um long, from the
+die edge inwards.
+
+======  ============================  =====  =========  ========
+Edge    Bits, south to north          Layer  First y    Step
+======  ============================  =====  =========  ========
+west    pix_in_valid                  M4     88.140
+west    pix_in_data[0] to [119]       M4     88.572     0.432
+west    pix_in_ready                  M4     140.412
+west    par_in_valid                  M4     140.844
+west    par_in_data[0] to [63]        M4     141.276    0.432
+west    par_in_ready                  M4     168.924
+east    pix_out_valid                 M4     87.852
+east    pix_out_data[0] to [119]      M4     88.524     0.672
+east    pix_out_ready                 M4     169.164
+======  ============================  =====  =========  ========
+
+The north pins are on M5, west to east: scan chains 0 to 7 above the west
+tier end, then ``reg_wdata``, ``reg_addr``, ``reg_we``, ``reg_req``,
+``clk``, ``rst_n``, ``scan_en``, ``reg_ack`` and ``reg_rdata`` (buses from
+bit 0), also above the west tier end, and scan chains 8 to 15 above the east
+tier end. Each chain's ``scan_in`` stands two tracks west of its
+``scan_out``. No north pin lies above a macro.
+
 3 Picture and CTU order
 =======================
 

@@ -67,6 +67,63 @@ verdict [expr {abs($ratio - $aspect_ratio) < 0.01}] "outline" \
 
 check_pin_sides
 
+# West and east pins against the pin order table of the interface
+# specification: one row a port or a bus, its first pin's centre in um from
+# the die's south-west corner and the step between bits
+set table_path [expr {[info exists ::env(FLOW_PIN_TABLE)] ? $::env(FLOW_PIN_TABLE) : "$::env(FLOW_ROOT)/doc/interface.rst"}]
+set channel [open $table_path]
+set table_lines [split [read $channel] "\n"]
+close $channel
+
+set expected {}
+foreach line $table_lines {
+  if {![regexp {^(west|east)\s+(\w+)(?:\[(\d+)\](?:\s+to\s+\[(\d+)\])?)?\s+(M\d)\s+([0-9.]+)(?:\s+([0-9.]+))?\s*$} \
+        $line -> edge port low high layer first step]} {
+    continue
+  }
+  if {$low eq ""} {
+    lappend expected [list $edge $port $layer $first]
+    continue
+  }
+  if {$high eq ""} {
+    set high $low
+  }
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend expected [list $edge "$port\[$bit\]" $layer [expr {$first + ($bit - $low) * ($step eq "" ? 0 : $step)}]]
+  }
+}
+
+set table_faults {}
+set previous [dict create west -1.0 east -1.0]
+foreach entry $expected {
+  lassign $entry edge bit layer place
+  if {$place <= [dict get $previous $edge]} {
+    lappend table_faults "$bit listed out of order"
+  }
+  dict set previous $edge $place
+  set bterm [$block findBTerm $bit]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    lappend table_faults "$bit has no pin"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+  if {[[$box getTechLayer] getName] ne $layer || abs($centre - $place) > 0.5 / $microns} {
+    lappend table_faults [format "%s on %s at %.3f um, table %s at %.3f um" $bit [[$box getTechLayer] getName] $centre $layer $place]
+  }
+}
+set side_ports 0
+foreach bterm [$block getBTerms] {
+  if {[port_edge [$bterm getName]] in {west east}} {
+    incr side_ports
+  }
+}
+if {$side_ports != [llength $expected]} {
+  lappend table_faults "[llength $expected] pins in the table, $side_ports on the west and east edges"
+}
+verdict [expr {![llength $table_faults]}] "pin order table" \
+  [expr {[llength $table_faults] ? [join [lrange $table_faults 0 4] "; "] : "[llength $expected] west and east pins at their places in [file tail $table_path]"}]
+
 # ===========================================================================
 # Routing layers and reserved M7 tracks
 # ===========================================================================
