@@ -739,8 +739,11 @@ chain.
 10 Floorplan and power grid
 ===========================
 
-The structure in this section is planned. The outline is derived below from an
-estimated cell area, and the floorplan run's figures will replace these.
+The outline was fixed at RTL freeze from the synthesized area (section
+10.1). The macro order, the pins, the tier ends, the fences of the bank
+registers and the power grid follow the data flow and are set by the
+floorplan, grid and placement stages from the flow's settings. Placement
+figures in this section come from run place_15 (``runs/17_routable_floorplan.rst``).
 
 10.1 Outline
 ------------
@@ -830,26 +833,59 @@ signal pins on one side edge, with address, control and clock pins at the end
 that faces the central channel. The south tier uses R0 and MY and the north
 tier MX and R180. Macros stand in pairs that face each other across a shared
 pin channel, and the backs of neighbouring pairs abut. Halos are kept only on
-pin edges. From west to east each tier holds two strength-unit macros, two
-line-buffer macros, four working-store banks and three line-buffer macros, so
-that the two tiers' banks face each other across the central channel near the
-die's centre. The last line-buffer macro faces east alone.
+pin edges.
 
-The logic follows the data flow from west to east along the central channel,
-from the input registers and the strength unit through the vertical pass, the
-crossbar at the centre and the horizontal pass to the line-buffer port and the
-output registers. The sequencer is below the register port at the north
-centre.
+Each tier holds, from west to east, the two parameter macros, the four
+working-store banks and the five line-buffer macros. The banks of the two
+tiers face each other across the central channel, with the crossbar between
+them. The line buffer's only users (the horizontal pass, the output and the
+line-buffer copy) stand east of the banks, so no line-buffer bus crosses the
+banks or the crossbar. The last line-buffer macro of each tier faces east
+into the east tier end, which serves as its pin channel. The macro positions
+are listed below (south tier, x of the west edge; the north tier has the
+same columns).
+
+==========================  ==========  ========  ==================
+Macros                      Role        x (um)    Orientation
+==========================  ==========  ========  ==================
+strength store 0, 1         parameters  75.006    MY, R0
+bank 0, 1 (north 4, 5)      banks       112.766   MY, R0
+bank 2, 3 (north 6, 7)      banks       153.226   MY, R0
+line buffer 0, 1 (5, 6)     line        193.686   MY, R0
+line buffer 2, 3 (7, 8)     line        264.506   MY, R0
+line buffer 4 (9)           line        336.190   MY
+==========================  ==========  ========  ==================
+
+The logic follows the data flow along the central channel: the input
+registers, the strength unit, the sequencer and the vertical pass in the west
+tier end and along the parameter macros, the crossbar between the bank
+groups, the horizontal pass and the line buffer's multiplexers along the
+line-buffer tiers, and the output with its registers in the east tier end.
 
 10.3 Pins and layers
 --------------------
 
-Pins are on the edges that the interface specification gives, with side pins
-on M4 and M6 and north pins on M5. Signals route on M1 to M7, and the macros block M1 to M4, so
-signals cross them on M5 to M7. Every third M7 track across the outline, at a
-pitch of 192 nm, is reserved for the top level. The flow defines M7 tracks
-only on the other two, the power grid places no M7 shape on a reserved track,
-and the LEF abstract leaves those tracks free.
+The west and east pins are on M4 in the central channel, each edge at one
+pitch of a whole number of M4 tracks, the widest at which its pins fit in the
+channel less 1 um at each end (0.432 um for the 188 west pins, 0.672 um for
+the 122 east pins). The order and positions are given in the interface
+specification, and the floorplan check compares every pin with that table.
+
+The north pins are on M5. Scan chains 0 to 7 stand above the west tier end
+from 4.5 um, at 2 um a chain, and the register port, ``clk``, ``rst_n`` and
+``scan_en`` follow at four tracks a pin, from 24.5 to 39.5 um. Scan chains 8
+to 15 stand above the east tier end. No north pin lies above a macro, so no
+port wire needs to cross one, and the sequencer and the register port's
+flip-flops stand under their pins. The scan chains are stitched by location
+after placement. Chains whose flip-flops lie between the tier ends reach
+their pins along the channel or over the north macros on M5 to M7, in shift
+mode only.
+
+Signals route on M1 to M7, and the macros block M1 to M4, so signals cross
+them on M5 to M7. Every third M7 track across the outline, at a pitch of
+192 nm, is reserved for the top level. The flow defines M7 tracks only on
+the other two, the power grid places no M7 shape on a reserved track, and
+the LEF abstract leaves those tracks free.
 
 10.4 Power grid
 ---------------
@@ -857,24 +893,81 @@ and the LEF abstract leaves those tracks free.
 The grid has M1 and M2 rails under every cell row and M8 and M9 straps, with
 via stacks from M9 to the rails and to the macros' M4 supply pins. The M9
 straps are the block's supply pins. Each macro has a VDD and VSS pair of M9
-straps for every 16.72 um of its width, and each pin channel has its own pair
-over its rows. M8 straps run along the central channel on two of every eight
-rails. No straps are planned on M3 to M7 unless the drop analysis shows that
-the via stacks alone miss the budget.
+straps for every 16.72 um of its width, each tier end a pair for every
+16.72 um, and each pin channel that holds cells its own pair over its rows,
+with a stack on every rail, because the macros on both sides block M1 to M4
+and the channel's rails reach no other strap. A channel that holds no cells
+keeps only its two halos and has no rows. M8 straps run along the central
+channel on two of every eight rails.
 
-The drop budget is 3% of the supply on each rail, 21 mV at 0.7 V. Each 256x256
-macro is taken as 3 mW and each 256x128 macro as 2 mW, in every cycle, so the
-macros draw 10 x 3 + 12 x 2 = 54 mW, 77 mA at 0.7 V. The cell power comes from
-the sustained workload's activity once a netlist exists.
+The stacks cost routing tracks: each one puts a pad on M3 to M7 at every rail
+of its net, and a column of them fences the east-west buses on M4 and M6. In
+the central channel the rails therefore reach the straps only at chosen
+column pairs. Walking east from the west tier end, a pair is kept where the
+next one would leave a gap wider than the region's pitch, 40 um along the
+parameter and line-buffer macros and 60 um over the crossbar, where the
+buses to and from the banks run east and west. The two rails next to each
+tier keep every stack, which joins the pin-channel straps to the rest of the
+grid. The tier ends keep a stack on every rail.
+
+The pitch follows from the drop along a rail between two columns. The cells
+drew 128.8 mW in signoff_2 (182.8 mW less the 54 mW of the macros) over
+30,097 um2 of cells, 4.3 uW for each um2 of cells. At 50% a rail feeds
+0.27 um of rows, 0.57 uW or 0.82 uA for each um of rail at 0.7 V. The M1 and
+M2 rails in parallel have 27.9 ohm/um (70.4 and 46.2 ohm/um). Fed from both
+ends, a span of length L drops ``i r L^2 / 8`` at its middle, which gives
+the figures below.
+
+===========  ==========  =========  ==========  ===========
+Region       Density     Pitch      Drop        Share
+===========  ==========  =========  ==========  ===========
+west, east   50%         40 um      4.6 mV      0.65%
+crossbar     29%         60 um      6.0 mV      0.86%
+===========  ==========  =========  ==========  ===========
+
+The rest of the 21 mV budget (3% of 0.7 V) is left to the stacks, the
+straps and the macros' pins. Each 256x256 macro is taken as 3 mW and each
+256x128 macro as 2 mW, in every cycle, so the macros draw 10 x 3 + 12 x 2 =
+54 mW, 77 mA at 0.7 V. ``flow/scripts/report_ir.tcl`` (``make place-ir``)
+gives a first figure with OpenROAD's drop analysis on the placed database,
+fed over the whole of the M9 straps, with the macros at these powers and the
+cells at the timer's default activity. On place_15 it gives 88.9 mV on VDD
+(12.7%) and 86.4 mV on VSS (12.3%) at 232 mW, worst in the west part of the
+central channel between the west tier end's last VDD strap and the first
+kept column, 42 um apart. The rail model above gives 5 mV there, so the
+model does not hold and the column pitch misses the budget. The grid is
+open on this item.
 
 10.5 Crossbar and bank wiring
 -----------------------------
 
-The bank request and return registers stand in the pin channel of their bank,
-so the wire between them and the SRAM pins is short, while the 8:1 multiplexers
-sit in the central channel. The routed lengths below come from the final layout
-of run route_2 (one round of detailed routing, 88,899 router violations left),
-measured by ``scripts/report_bank_routes.tcl``. Request nets run from the bank
+The bank request and return registers (stages 1 and 3 of a bank access) stand
+in the pin channel of their bank, so the wire between them and the SRAM pins
+is short, while the 8:1 multiplexers sit in the central channel at the
+channel's mouth. The placement holds them there by an exclusive fence over
+the rows of each bank pair's channel in each tier, four fences of 502
+registers each. A bank pair's channel is sized for its registers alone at
+45%: 183.0 um2 of scan flip-flops in each tier need 4.82 um of rows over the
+84 um of the macros, so the channel is 4.86 um of rows and 7.02 um with its
+two halos. The fences hold 45.5% of their rows.
+
+The long stages of a bank access are the lane address register to the bank
+request register (edge 0 to 1) and the bank return register to the lane data
+register (edge 3 to 4). Each has about 675 ps at SS for the 8:1 multiplexer
+and the wire: 952 ps less the 30 ps setup uncertainty, 80 ps of skew (the
+first trees gave 177 ps at SS, and the target is under 60 ps), about 110 ps
+for the flip-flops' clock-to-output and setup at SS, and about 55 ps of 5%
+derate on the data and the uncommon clock paths. A buffered wire of
+300 um takes about half of it. Each master's lane registers stand on its
+crossbar side. The output master needs no stage beyond the bank access:
+its lane data register is the crossbar's own (``lane_data`` of ports 1 and
+5), and the output's group buffer rows load from it in the next cycle, so the
+wire to the east tier end has a cycle of its own.
+
+The routed lengths below come from the final layout of run route_2, made on
+the earlier floorplan with the banks at the die's centre (one round of
+detailed routing, 88,899 router violations left), measured by
+``scripts/report_bank_routes.tcl``. Request nets run from the bank
 request registers to the SRAM inputs, return nets from the SRAM outputs to the
 bank return registers, repeaters included. The longest connection is the
 longest single path, with the nets on its way added.
@@ -893,10 +986,64 @@ Bank  Tier   x (um)   Request   Request    Longest     Return    Return     Long
 7     north  230.0    314       5,694.8    99.1        120       15,852.7   181.0
 ====  =====  =======  ========  =========  ==========  ========  =========  ==========
 
-The return side carries most of the wire, 61 to 132 um a net on average,
-against 6 to 18 um on the request side. Where the return registers stand
-against the SRAM output pins has not been examined yet. The slack of each
-access stage is reported by ``scripts/check_bank_paths.tcl``.
+In route_2 the return side carried most of the wire, 61 to 132 um a net on
+average, against 6 to 18 um on the request side, because the return
+registers were left to the placer. The slack of each access stage is
+reported by ``scripts/check_bank_paths.tcl``.
+
+10.6 Tier ends and regions
+--------------------------
+
+The width that the tiers leave is split between the two tier ends so that
+the west region (the west tier end with the parameter macros' span) and the
+east region (the line-buffer span with the east tier end) reach one density.
+The floorplan stage sums each unit's scanned cell area with the repair
+allowance, from the synthesized netlist, into its region, and solves for the
+west end. The pin channels are sized first, from their contents. The
+figures for synth_6 are listed below.
+
+=================  ==========  ========  ==========================================
+Channel            Width (um)  Rows     Contents
+=================  ==========  ========  ==========================================
+west tier end      74.47       74.47    input, strength, sequencer, vertical pass
+parameters         4.32        2.16     repeaters for 1,042 pins (minimum rows)
+banks 0, 1         7.02        4.86     bank registers at 45%
+banks 2, 3         7.02        4.86     bank registers at 45%
+line buffer 0, 1   4.32        2.16     repeaters and flip-flops (minimum rows)
+line buffer 2, 3   5.18        3.02     repeaters and flip-flops
+line buffer 4      1.08        none     faces the east tier end
+east tier end      40.20       40.20    output, part of the horizontal pass
+=================  ==========  ========  ==========================================
+
+The tiers need 295.51 um of the 410.18 um of core width, which leaves
+114.67 um to the tier ends. The regions then hold the cells below, with the
+repair allowance, against their free area.
+
+===========  ===========================================  ==========  ==========  =======
+Region       Units                                        Cells um2   Free um2    Density
+===========  ===========================================  ==========  ==========  =======
+west         u_pix_in, u_strength, u_sequencer,           12,159.5    22,744.6    53.5%
+             u_vertical_pass, resets
+crossbar     u_xbar                                       2,552.4     8,750.7     29.2%
+east         u_horizontal_pass, u_line_buffer, u_pix_out  14,276.8    26,715.8    53.4%
+===========  ===========================================  ==========  ==========  =======
+
+The crossbar region cannot reach the same density, since the banks' span is
+fixed by the macros. Its spare rows take cells of the passes beside it.
+Global placement runs at a target density of 0.60. A placement at 0.50,
+nearer the utilization, was made (place_16), but its global route stopped
+on a usage counter's overflow (GRT-0229), so it could not be judged.
+
+10.7 Routability
+----------------
+
+A floorplan is judged at global placement and with a global route of its
+detailed placement (``make place-congestion``), on the routing stage's layer
+adjustments, and the congestion map is drawn beside the placed picture
+(``doc/images/congestion.png``). Detailed routing starts only from a global
+route without overflow. The global placement of place_15 routed with 120
+overflowed tracks after five rounds (100 on M6, 18 on M4), against 3,465
+for the earlier floorplan's.
 
 11 Sizing
 =========

@@ -37,7 +37,7 @@ SHIFT_SDC      = flow/constraints/dbf_shift.sdc
 # line. DFFHQx4 has no scan twin, and the scan swap starts from DFFHQN.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place-global place place-congestion check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place-global place place-congestion place-ir check-floorplan flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
@@ -276,11 +276,19 @@ check-floorplan: $(CHECK_ODB)
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log
 
-# Global-route overflow of the placement, outside CI
+# Global-route overflow of the placement, outside CI, with its congestion
+# map beside the placed picture
 place-congestion: $(PLACED_ODB)
-	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_congestion.tcl 2>&1 \
+	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) FLOW_IMAGE=$(FLOW_BUILD)/congestion_full.png $(FLOW_ENV) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_congestion.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/report_congestion.log
+	convert $(FLOW_BUILD)/congestion_full.png -resize 1400x doc/images/congestion.png
+
+# Static drop of the placed grid, outside CI
+place-ir: $(PLACED_ODB)
+	set -o pipefail; FLOW_INPUT=$(PLACED_ODB) $(FLOW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_ir.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/report_ir.log
 
 # Picture of the placed block for the README, outside CI. Cells are drawn
 # only at a fine resolution, so the picture is scaled down afterwards.

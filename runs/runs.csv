@@ -37,3 +37,8 @@ route_2,detailed routing of groute_13 (one round),-182.3,-11.5158,-63.8,,88899,3
 signoff_2,whole sign-off run on the final layout of route_2,-182.3,-11.52,-61.7,,88899,,,runs/14_routed_layout.rst
 eco_8,repair on the routed database of route_2 (its routing stopped with DRT-1231),-11.8,-0.0393,2.1,,,30831.2,,runs/15_change_stage.rst
 eco_route_1,detailed routing of eco_8's repaired database (one round; every net afresh),-155.3,-2.1012,-16.3,,93225,30831.2,,runs/15_change_stage.rst
+place_14,global placement with bank register fences (GPL-0307 after 14 min),,,,,,,,runs/17_routable_floorplan.rst
+place_15,detailed placement of synth_6 on the revised floorplan,-0.8,-0.0013,-8.3,,,26614.8,,runs/17_routable_floorplan.rst
+place_16,global placement of place_15's scan-swapped database at density 0.50,,,,,,25373.3,,runs/17_routable_floorplan.rst
+groute_14,global route of place_15's global placement (five rounds),,,,120,,,,runs/17_routable_floorplan.rst
+groute_16,global route of place_16 (stopped with GRT-0229),,,,,,,,runs/17_routable_floorplan.rst

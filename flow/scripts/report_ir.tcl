@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------------------
+# report_ir.tcl : static drop estimate of the placed power grid
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/scripts/common.tcl
+
+open_stage $::env(FLOW_INPUT)
+read_constraints $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# The platform gives M8 and M9 no resistance, which stops the analysis, so
+# they take the extraction rules' figures
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# Macros at the specification's power, in every cycle
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $sram_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $sram_power $master] * 1e-3}]
+  }
+}
+
+# Fed over the whole of the M9 straps, which are the block's supply pins
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL \
+    -voltage_file $::env(FLOW_REPORTS)/ir_$net.csv \
+    -error_file $::env(FLOW_REPORTS)/ir_$net.rpt
+}
