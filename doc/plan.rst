@@ -1043,7 +1043,9 @@ adjustments, and the congestion map is drawn beside the placed picture
 (``doc/images/congestion.png``). Detailed routing starts only from a global
 route without overflow. The global placement of place_15 routed with 120
 overflowed tracks after five rounds (100 on M6, 18 on M4), against 3,465
-for the earlier floorplan's.
+for the earlier floorplan's, but its detailed placement with 14,079 (8,523
+on M5), since the fenced bank registers' connections run the length of the
+pin channels and over the macros. The floorplan is open on this item.
 
 11 Sizing
 =========

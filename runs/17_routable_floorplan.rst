@@ -117,7 +117,27 @@ The global placement of the earlier floorplan (groute_4, runs/11) overflowed
 by 3,465 tracks after three rounds, with more capacity kept back on M4 and
 M6.
 
-GROUTE15
+The global route of the detailed placement (groute_15, 16 min on 6
+threads, 4.4 GB) is far worse, with 14,079 overflowed tracks after five
+rounds, most on the vertical layers::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1222974        598622           48.95%             4 /  1 / 482
+   M3             1995155        958853           48.06%             1 /  5 / 1678
+   M4             1644686        849507           51.65%             4 /  1 / 433
+   M5             2191074        874891           39.93%             1 /  6 / 8523
+   M6             2222580        855533           38.49%             3 /  1 / 623
+   M7             1258755        312496           24.83%             2 /  4 / 2340
+   Total         10535224       4449902           42.24%            15 / 18 / 14079
+
+The difference from groute_14 is what the stages after global placement
+added: the 2,008 bank registers moved up to 84 um into their channels, so
+their connections to the multiplexers at the channel's mouth now run the
+length of the channel on M3 and over the macros on M5 and M7, and the 6,472
+cells moved to the channels' mouths before legalization (the wedges at the
+channel edges in ``doc/images/placed.png``). The congestion map
+(``doc/images/congestion.png``) shows the usage over the bank and
+line-buffer tiers. The placement is not routable as it stands.
 
 The drop analysis of the placed grid (``make place-ir``) gives 88.9 mV on
 VDD (12.7%) and 86.4 mV on VSS (12.3%), at 232 mW from the timer's default

@@ -42,3 +42,4 @@ place_15,detailed placement of synth_6 on the revised floorplan,-0.8,-0.0013,-8.
 place_16,global placement of place_15's scan-swapped database at density 0.50,,,,,,25373.3,,runs/17_routable_floorplan.rst
 groute_14,global route of place_15's global placement (five rounds),,,,120,,,,runs/17_routable_floorplan.rst
 groute_16,global route of place_16 (stopped with GRT-0229),,,,,,,,runs/17_routable_floorplan.rst
+groute_15,global route of place_15's detailed placement (five rounds),,,,14079,,,,runs/17_routable_floorplan.rst

@@ -15,7 +15,9 @@ made from the change stage's routed database), drawn by
 `flow/scripts/save_image.tcl` (`make routed-image`): the 22 macros in two
 tiers facing the central channel, inputs on the west edge, outputs on the
 east edge, clock, reset, register port and scan on the north edge. The
-detailed placement is in `doc/images/placed.png` (run place_10).
+detailed placement is in `doc/images/placed.png` (run place_15, on the
+revised floorplan), and its global-route congestion map in
+`doc/images/congestion.png`.
 
 The block is not signed off. The RTL and its bench are complete, every
 bench run passes against the reference model, and the RTL is frozen at
