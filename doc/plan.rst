@@ -1149,9 +1149,9 @@ allowance, from the synthesized netlist, into its region, and solves for the
 west end. The pin channels are sized first, from their contents. The
 figures for synth_6 are listed below.
 
-=================  ==========  ========  ==========================================
+=================  ==========  =======  ==========================================
 Channel            Width (um)  Rows     Contents
-=================  ==========  ========  ==========================================
+=================  ==========  =======  ==========================================
 west tier end      74.47       74.47    input, strength, sequencer, vertical pass
 parameters         4.32        2.16     repeaters for 1,042 pins (minimum rows)
 banks 0, 1         7.02        4.86     bank registers at 45%
@@ -1160,7 +1160,7 @@ line buffer 0, 1   4.32        2.16     repeaters and flip-flops (minimum rows)
 line buffer 2, 3   5.18        3.02     repeaters and flip-flops
 line buffer 4      1.08        none     faces the east tier end
 east tier end      40.20       40.20    output, part of the horizontal pass
-=================  ==========  ========  ==========================================
+=================  ==========  =======  ==========================================
 
 The tiers need 295.51 um of the 410.18 um of core width, which leaves
 114.67 um to the tier ends. The regions then hold the cells below, with the
