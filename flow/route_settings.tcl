@@ -40,14 +40,16 @@ set eco_clock_sizes {
 }
 
 # Hold misses that repair_timing leaves get delay cells on their own pin.
-# Each cell is listed with its delay taken low at the fast corner and high
-# at the slow one, in ps, so that the count errs towards hold and away from
-# setup (the kit's tables give 12 to 16 and 22 to 34 ps for HB1, 34 to 41
-# and 67 to 83 ps for HB4 at light loads).
+# Each cell is listed with the hold it adds and the setup it costs, in ps,
+# so that the count errs towards hold and away from setup. The hold figure
+# is the faster edge at FF with 10 ps of input slew and 0.6 fF of load, the
+# cost the slower edge at SS with 60 ps and 2 fF, each with the 5% derate
+# of the constraints (kit RVT tables: HB1 14.2 and 56.3 ps, HB4 37.0 and
+# 130.2 ps).
 set eco_hold_rounds      3
 set eco_delay_cells {
-  HB1xp67_ASAP7_75t_R 11 40
-  HB4xp67_ASAP7_75t_R 30 90
+  HB1xp67_ASAP7_75t_R 13  59
+  HB4xp67_ASAP7_75t_R 35 137
 }
 
 # ===========================================================================
