@@ -124,31 +124,46 @@ set asynchronous_ports   {rst_n}
 # Clock tree
 # ===========================================================================
 
-set clock_root_buffer    BUFx12f_ASAP7_75t_L
-set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Trunk from the clock pin to the middle of the central channel, with a
+# repeater at each step, and a binary spine along the channel whose leaves
+# serve stretches of at most the given width
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
+set clock_trunk_step       60
+set clock_spine_buffer     BUFx16f_ASAP7_75t_L
+set clock_spine_leaf_span  60
 
-# SRAM clock pins run ahead of the registers, which covers the macros'
-# 55 ps of derated input hold without delay cells. Each pin has a buffer of
-# its own, fed from a tree net within the reach, and the wire to it is
-# counted at the given delay.
-set sram_clock_lead      50
-set sram_clock_reach     160
-set sram_clock_ps_per_um 0.4
-set sram_clock_buffer    BUFx4f_ASAP7_75t_L
-# The buffer's delay into the macro's clock pin at SS: 52 to 58 ps in the
-# clock-tree database of cts_3
-set sram_buffer_delay    55
+# Branch buffers feed the gating level, a few gates or level buffers each
+set clock_branch_buffer    BUFx12f_ASAP7_75t_L
+set clock_branch_fanout    8
 
-# Registers on port paths further than the tolerance from the mean arrival
-# move to a tree net of their own gate within the reach, a few to a net
-set port_register_tolerance 15
-set port_register_reach     40
-set port_register_tap_loads 4
+# Registers are grouped by region in groups of at most this size, each
+# behind a group buffer. Ungated groups sit behind a level buffer as well,
+# one level below the branches as the gated ones are. A gate with several
+# groups takes the wider size.
+set clock_level_buffer     BUFx4f_ASAP7_75t_L
+set clock_group_buffer     BUFx4f_ASAP7_75t_L
+set clock_level_size       120
+set clock_gate_wide        ICGx4_ASAP7_75t_L
 
-# Registers still early after the moves get a buffer on their clock pin,
-# one a round, for at most the given rounds
-set port_register_delay_buffer BUFx2_ASAP7_75t_L
-set port_register_delay_rounds 12
+# Tree builder below the gating level
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+
+# Early subtrees are padded with buffers whose delay, midway between SS
+# and FF, starts at the given figure and is then measured, for at most the
+# given rounds. A gate or level buffer later than the median by more than
+# the margin takes the spine leaf instead of its branch.
+set clock_advance_margin   30
+set clock_pad_buffer       BUFx2_ASAP7_75t_L
+set clock_pad_delay        16
+set clock_balance_rounds   4
+
+# SRAM clock pins run ahead of their request registers, which covers the
+# macros' 55 ps of derated input hold without delay cells
+set sram_clock_lead        50
+set sram_clock_buffer      BUFx4f_ASAP7_75t_L
 
 # Scan enable tree, from the loads up: tile size in um, buffer, name
 set scan_enable_levels {

@@ -1,10 +1,20 @@
 # ---------------------------------------------------------------------------
-# check_clocks.tcl : clock arrival, skew and SRAM clock lead
+# check_clocks.tcl : clock skew, insertion, slew and SRAM lead
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_ROOT)/scripts/timing_session.tcl
 
 set block [ord::get_db_block]
+
+# Limits: skew between any two registers at SS, slew at every pin of the
+# tree at TT, and the port registers' distance from the mean arrival at
+# every corner, the larger of a share of the period and a floor
+set skew_limit       60.0
+set skew_corner      SS
+set clock_slew_limit 60.0
+set slew_corner      TT
+set port_share       0.05
+set port_floor       30.0
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
@@ -157,6 +167,134 @@ if {[llength $bank_leads] != 8} {
 }
 
 # ===========================================================================
+# Every pin of the tree
+# ===========================================================================
+
+# From the clock port through buffers, inverters and clock gates to the
+# registers and SRAMs, by the netlist. Each pin is read once.
+set tree_pins [dict create]
+set waiting [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+while {[llength $waiting]} {
+  set waiting [lassign $waiting net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      dict set tree_pins $name driver
+      continue
+    }
+    if {[$master isBlock]} {
+      dict set tree_pins $name sram
+    } elseif {[string match ICG* [$master getName]]} {
+      dict set tree_pins $name gate
+      lappend waiting [[$inst findITerm GCLK] getNet]
+    } elseif {[$master isSequential]} {
+      dict set tree_pins $name register
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      dict set tree_pins $name buffer
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          dict set tree_pins "[$inst getName]/[[$output getMTerm] getName]" driver
+          lappend waiting [$output getNet]
+        }
+      }
+    } else {
+      error "check_clocks: [plain_name $inst] ([$master getName]) on the clock tree is no buffer, gate, register or SRAM"
+    }
+  }
+}
+
+# Slew at each pin, the worst of rise and fall
+set slew_path $::env(FLOW_REPORTS)/clock_slew_${corner}_${mode}.txt
+set slew_list [open $slew_path w]
+set slew_worst [dict create]
+set slew_over {}
+dict for {name kind} $tree_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "check_clocks: tree pin $name not found by the timer"
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "check_clocks: no slew at $name"
+  }
+  puts $slew_list [format "%-9s %8.1f %s" $kind $slew [string map {\\ {}} $name]]
+  if {![dict exists $slew_worst $kind] || $slew > [lindex [dict get $slew_worst $kind] 1]} {
+    dict set slew_worst $kind [list [string map {\\ {}} $name] $slew]
+  }
+  dict lappend slew_counts $kind 1
+  if {$slew > $clock_slew_limit} {
+    lappend slew_over [list [string map {\\ {}} $name] $slew]
+  }
+}
+close $slew_list
+
+# ===========================================================================
+# Port registers
+# ===========================================================================
+
+# Registers at the ends of port paths, clock gates and SRAMs aside,
+# against the mean arrival of every register, as the port budgets count
+set ports_in {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk rst_n}} {
+    lappend ports_in $port
+  }
+}
+set port_pins [dict create]
+foreach path_end [find_timing_paths -from $ports_in -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_pins [get_full_name [get_property $path_end endpoint]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_pins [get_full_name [get_property $path_end startpoint]] 1
+}
+set mean_arrival [mean_clock_arrival clk]
+set port_offsets {}
+set port_registers [dict create]
+dict for {name found} $port_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq "" || [$pin instance] eq "NULL" || [$pin instance] eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $port_registers [$inst getName]]} {
+    continue
+  }
+  set clock [clock_pin_of $inst]
+  set times [::clock_arrival::at_vertex [lindex [$clock vertices] 0] rise]
+  set offset [expr {[sta::time_sta_ui [lindex [dict get $times clk] 1]] - $mean_arrival}]
+  dict set port_registers [$inst getName] $offset
+}
+if {![dict size $port_registers]} {
+  error "check_clocks: no register on a port path"
+}
+set port_offsets [lsort -real [dict values $port_registers]]
+set port_bar [expr {max($port_share * [get_property [get_clocks clk] period], $port_floor)}]
+set port_worst [tcl::mathfunc::max [expr {-[lindex $port_offsets 0]}] [lindex $port_offsets end]]
+
+# ===========================================================================
+# Hold buffers
+# ===========================================================================
+
+# Cells that hold repair added, by the names the resizer and the change
+# stage give them
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+
+# ===========================================================================
 # Report
 # ===========================================================================
 
@@ -192,12 +330,61 @@ foreach row $sram_rows {
 puts $report ""
 puts $report "Lead is the registers' mean arrival less the SRAM's, and least uses the"
 puts $report "earliest register. A macro with none takes its inputs through logic."
-puts $report "The plan gives no limit on skew, insertion delay or the exact lead, so"
-puts $report "these figures carry no verdict. Hold at the bank SRAM inputs is judged"
-puts $report "in the bank path stage slack."
+puts $report ""
+
+puts $report "Slew at the pins of the tree, ps (every pin in [file tail $slew_path])"
+puts $report [format "  %-10s %8s %8s  %s" kind pins worst "worst pin"]
+dict for {kind worst} $slew_worst {
+  puts $report [format "  %-10s %8d %8.1f  %s" $kind [llength [dict get $slew_counts $kind]] [lindex $worst 1] [lindex $worst 0]]
+}
+puts $report ""
+
+puts $report [format "Port registers against the mean arrival of %.1f ps" $mean_arrival]
+puts $report [format "  %-34s %8d" "registers" [llength $port_offsets]]
+puts $report [format "  %-34s %8.1f to %.1f" "offset from the mean" [lindex $port_offsets 0] [lindex $port_offsets end]]
+puts $report [format "  %-34s %8.1f" "bar" $port_bar]
+foreach name [dict keys $port_registers] {
+  set offset [dict get $port_registers $name]
+  if {abs($offset) > $port_bar} {
+    puts $report [format "  over: %-50s %8.1f" [string map {\\ {}} $name] $offset]
+  }
+}
+puts $report ""
+puts $report [format "%-36s %8d" "hold buffers in the layout" $hold_buffers]
+puts $report ""
+
+# ===========================================================================
+# Verdict
+# ===========================================================================
+
+set failures {}
+set skew [expr {$late_max - $late_min}]
+if {$corner eq $skew_corner && $skew >= $skew_limit} {
+  lappend failures [format "skew %.1f ps, limit under %.1f ps" $skew $skew_limit]
+}
+if {$corner eq $slew_corner && [llength $slew_over]} {
+  set worst [lindex [lsort -real -decreasing -index 1 $slew_over] 0]
+  lappend failures [format "%d tree pins over %.1f ps of slew, worst %.1f ps at %s" \
+    [llength $slew_over] $clock_slew_limit [lindex $worst 1] [lindex $worst 0]]
+  foreach over [lsort -real -decreasing -index 1 $slew_over] {
+    puts $report [format "  slew over: %-60s %8.1f" {*}$over]
+  }
+}
+if {$port_worst > $port_bar} {
+  lappend failures [format "port registers up to %.1f ps from the mean, bar %.1f ps" $port_worst $port_bar]
+}
+foreach failure $failures {
+  puts $report "FAIL: $failure"
+}
 close $report
 puts [exec cat $path]
 
-puts [format "check_clocks %s %s: FIGURES, arrival %.1f / %.1f / %.1f ps, skew %.1f ps (local %.1f setup, %.1f hold), bank SRAM lead %.1f to %.1f ps, no limit in the plan" \
-  $corner $mode $late_min $late_mean $late_max [expr {$late_max - $late_min}] $local_setup $local_hold \
-  [tcl::mathfunc::min {*}$bank_leads] [tcl::mathfunc::max {*}$bank_leads]]
+set figures [format "skew %.1f ps, insertion %.1f to %.1f ps, slew up to %.1f ps, port registers %.1f to %.1f ps (bar %.1f), bank SRAM lead %.1f to %.1f ps, %d hold buffers" \
+  $skew $early_min $late_max [tcl::mathfunc::max {*}[lmap worst [dict values $slew_worst] {lindex $worst 1}]] \
+  [lindex $port_offsets 0] [lindex $port_offsets end] $port_bar \
+  [tcl::mathfunc::min {*}$bank_leads] [tcl::mathfunc::max {*}$bank_leads] $hold_buffers]
+if {[llength $failures]} {
+  puts "check_clocks $corner $mode: FAIL, $figures"
+  error "check_clocks $corner $mode: [join $failures {, }]"
+}
+puts "check_clocks $corner $mode: PASS, $figures"

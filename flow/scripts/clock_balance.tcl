@@ -1,9 +1,107 @@
 # ---------------------------------------------------------------------------
-# clock_balance.tcl : clock arrival offsets at SRAMs and port registers
+# clock_balance.tcl : clock tree placement, grouping and delay padding
 # ---------------------------------------------------------------------------
 
-# Sourced by cts.tcl once the register tree is built. The procedures share
-# the stage's block through ::block.
+# Sourced by cts.tcl. The procedures share the stage's block through
+# ::block, and lengths are in database units unless named in um.
+
+# ===========================================================================
+# Database edits
+# ===========================================================================
+
+# A clock buffer at a point, driven from a net, with a clock net of its own
+# on its output. Instance and net names differ, since a netlist holds both
+# in one scope.
+proc add_clock_buffer {master name x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "clock buffer $name could not be created"
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Buffers in series in front of one input pin, at the pin. Returns the
+# number of buffers added.
+proc pad_clock_input {iterm count master prefix} {
+  global clock_pad_index
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [add_clock_buffer $master ${prefix}_$clock_pad_index $x $y $net]
+    incr clock_pad_index
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return $count
+}
+set clock_pad_index 0
+
+# ===========================================================================
+# Grouping
+# ===========================================================================
+
+# Splits items {x y payload} at the median of the longer side of their box
+# until no group holds more than the given number
+proc split_groups {items most} {
+  if {[llength $items] <= $most} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most] \
+                 [split_groups [lrange $sorted $half end] $most]]
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  set count [llength $items]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# ===========================================================================
+# Arrival times
+# ===========================================================================
+
+# Arrival of a rising clock at a pin, in ps, midway between the early and
+# late latency at one corner, as the port budgets count it
+proc clock_arrival_at {pin_name corner} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Timing is brought up to date after database edits
+proc update_clock_timing {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# ===========================================================================
+# SRAM request registers
+# ===========================================================================
 
 # Registers that drive an SRAM's address and controls, found through the
 # netlist: each input's driver, through buffers, inverters and delay
@@ -40,66 +138,4 @@ proc request_registers {inst} {
     }
   }
   return [lsort -unique $names]
-}
-
-# Registers whose clock arrives more than the tolerance before the mean
-# get a buffer on their clock pin, one a round for the registers that share
-# a clock net, until none is early or the rounds run out. Returns the
-# number of buffers.
-proc delay_early_registers {names mean tolerance master rounds prefix} {
-  set count 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    # Arrivals are read from the timer's paths. After database edits the
-    # clock network is found again and a full search brings them up to date.
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set groups [dict create]
-    foreach name $names {
-      set inst [$::block findInst $name]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set clock [$inst findITerm CLK]
-      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-      }
-      set arrival [clock_arrival_at "$name/CLK" slow]
-      if {$arrival >= $mean - $tolerance} {
-        continue
-      }
-      set net [$clock getNet]
-      dict lappend groups [$net getName] $name
-    }
-    if {[dict size $groups] == 0} {
-      break
-    }
-    # Database edits only: the resizer's own insertion refuses a design
-    # whose nets were edited this way before (EST-0104).
-    dict for {net_name group} $groups {
-      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$count]
-      # Instance and net names differ, since a netlist holds both in one scope
-      set net [odb::dbNet_create $::block ${prefix}_net_$count]
-      $net setSigType CLOCK
-      set sum_x 0
-      set sum_y 0
-      foreach name $group {
-        set clock [[$::block findInst $name] findITerm CLK]
-        lassign [$clock getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        $clock disconnect
-        $clock connect $net
-      }
-      set size [llength $group]
-      $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [$::block findNet $net_name]
-      [$buffer findITerm Y] connect $net
-      incr count
-    }
-  }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  return $count
 }

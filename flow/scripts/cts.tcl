@@ -57,228 +57,571 @@ foreach {tile master prefix} $scan_enable_levels {
   set count [buffer_by_tiles $scan_net $tile $master $prefix]
   puts "scan enable tree: $count buffers of $master on tiles of $tile um"
 }
-
 # Clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
+set microns [$block getDbUnitsPerMicron]
+
 # ===========================================================================
-# Register tree
+# Floorplan
 # ===========================================================================
 
-# The tree builder would put the SRAMs on a macro tree of their own, ahead
-# of every register. Their clock pins leave the net while the register tree
-# is built and join it at a chosen level afterwards.
-set sram_clock_pins {}
+# Macros stand in a south and a north tier. The central channel lies
+# between them, the tier ends beyond them, and each gap between two
+# macros of a tier is a pin channel.
+set core [$block getCoreArea]
+set core_west  [$core xMin]
+set core_east  [$core xMax]
+set core_south [$core yMin]
+set core_north [$core yMax]
+set middle_y [expr {($core_south + $core_north) / 2}]
+
+set macros {}
+set tiers [dict create south {} north {}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm
+  lappend macros $inst
+  set box [$inst getBBox]
+  set tier [expr {([$box yMin] + [$box yMax]) / 2 < $middle_y ? "south" : "north"}]
+  dict lappend tiers $tier [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {![llength [dict get $tiers south]] || ![llength [dict get $tiers north]]} {
+  error "clock tree: macros do not stand in a south and a north tier"
+}
+
+set channel_low  [tcl::mathfunc::max {*}[lmap box [dict get $tiers south] {lindex $box 3}]]
+set channel_high [tcl::mathfunc::min {*}[lmap box [dict get $tiers north] {lindex $box 1}]]
+set all_boxes [concat [dict get $tiers south] [dict get $tiers north]]
+set tiers_west [tcl::mathfunc::min {*}[lmap box $all_boxes {lindex $box 0}]]
+set tiers_east [tcl::mathfunc::max {*}[lmap box $all_boxes {lindex $box 2}]]
+
+set pin_channels {}
+dict for {tier boxes} $tiers {
+  set boxes [lsort -integer -index 0 $boxes]
+  set tier_low  [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set tier_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    if {[lindex $right 0] - [lindex $left 2] >= $microns} {
+      lappend pin_channels [list ${tier}_[llength $pin_channels] \
+        [lindex $left 2] [lindex $right 0] $tier_low $tier_high]
+    }
+  }
+}
+
+# The spine runs along the middle of the central channel over the whole
+# core width, so that the tier ends get branches of the same depth
+set spine_y [expr {($channel_low + $channel_high) / 2}]
+set spine_x [expr {($core_west + $core_east) / 2}]
+set core_width [expr {$core_east - $core_west}]
+set spine_levels [expr {max(1, int(ceil(log($core_width / ($clock_spine_leaf_span * $microns)) / log(2))))}]
+set leaf_count [expr {1 << $spine_levels}]
+set leaf_width [expr {double($core_width) / $leaf_count}]
+
+proc leaf_of {x} {
+  global core_west leaf_width leaf_count
+  return [expr {min($leaf_count - 1, max(0, int(($x - $core_west) / $leaf_width)))}]
+}
+
+# Tier end, pin channel or stretch of the central channel under a spine leaf
+proc region_of {x y} {
+  global tiers_west tiers_east channel_low channel_high pin_channels
+  if {$x < $tiers_west} {
+    return west_end
+  }
+  if {$x > $tiers_east} {
+    return east_end
+  }
+  if {$y < $channel_low || $y > $channel_high} {
+    foreach channel $pin_channels {
+      lassign $channel name west east low high
+      if {$x >= $west && $x <= $east && $y >= $low && $y <= $high} {
+        return pin_channel_$name
+      }
+    }
+  }
+  return channel_[leaf_of $x]
+}
+
+puts [format "clock tree floorplan: %d macros, central channel %.1f to %.1f um, tier ends west of %.1f and east of %.1f um, %d pin channels, spine of %d leaves at %.1f um" \
+  [llength $macros] [expr {$channel_low / double($microns)}] [expr {$channel_high / double($microns)}] \
+  [expr {$tiers_west / double($microns)}] [expr {$tiers_east / double($microns)}] \
+  [llength $pin_channels] $leaf_count [expr {$leaf_width / $microns}]]
+
+# ===========================================================================
+# Clock sinks
+# ===========================================================================
+
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set gates {}
+set sram_clock_pins {}
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend sram_clock_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[$master isSequential]} {
+    lappend free_registers $iterm
+  } else {
+    error "clock tree: [$inst getName] ([$master getName]) on the clock net is no register, gate or SRAM"
+  }
+}
+
+# The SRAMs leave the net until their early branch is built
+foreach iterm $sram_clock_pins {
   $iterm disconnect
 }
 
+# ===========================================================================
+# Gating level
+# ===========================================================================
+
+# Every register sits one level below a branch: behind its clock gate, or
+# behind a level buffer that stands in for a gate. Below that level the
+# registers are grouped by region and place, and the tree builder makes
+# one subtree for each group.
+set elements {}
+set groups {}
+
+# Registers {x y iterm} of a clock net
+proc register_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y $iterm]
+    }
+  }
+  return $items
+}
+
+proc region_groups {items} {
+  global clock_level_size
+  set regions [dict create]
+  foreach item $items {
+    dict lappend regions [region_of [lindex $item 0] [lindex $item 1]] $item
+  }
+  set found {}
+  dict for {region members} $regions {
+    set found [concat $found [split_groups $members $clock_level_size]]
+  }
+  return $found
+}
+
+proc register_names {items} {
+  return [lmap item $items {[[lindex $item 2] getInst] getName}]
+}
+
+# Clock gates move to the centre of their registers, and each group of a
+# gate's registers gets a group buffer at its centre. A gate with several
+# groups takes a stronger size, which drives them without another level.
+set wide_gates 0
+set group_buffers 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  $output setSigType CLOCK
+  set items [register_items $output]
+  lassign [centroid $items] x y
+  set gate_groups [region_groups $items]
+  if {[llength $gate_groups] > 1} {
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_wide]
+    incr wide_gates
+  }
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  $gate setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  set element [llength $elements]
+  lappend elements [list [$gate getName] [$gate findITerm CLK] $x $y]
+
+  foreach group $gate_groups {
+    lassign [centroid $group] group_x group_y
+    set name clock_group_$group_buffers
+    set net [add_clock_buffer $clock_group_buffer $name $group_x $group_y $output]
+    foreach item $group {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $net
+    }
+    lappend groups [list [[$block findInst $name] findITerm A] [register_names $group] $net $element]
+    incr group_buffers
+  }
+}
+
+# Ungated registers behind a level buffer and a group buffer, so that
+# they are as deep as the gated ones
+set level_count 0
+foreach group [region_groups [lmap iterm $free_registers {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y $iterm
+  }]] {
+  lassign [centroid $group] x y
+  set name clock_level_$level_count
+  set level_net [add_clock_buffer $clock_level_buffer $name $x $y $clock_net]
+  lappend elements [list $name [[$block findInst $name] findITerm A] $x $y]
+  set name clock_group_$group_buffers
+  set net [add_clock_buffer $clock_group_buffer $name $x $y $level_net]
+  foreach item $group {
+    [lindex $item 2] disconnect
+    [lindex $item 2] connect $net
+  }
+  lappend groups [list [[$block findInst $name] findITerm A] [register_names $group] $net [expr {[llength $elements] - 1}]]
+  incr group_buffers
+  incr level_count
+}
+puts "gating level: [llength $gates] clock gates ($wide_gates with several groups), $level_count level buffers for [llength $free_registers] ungated registers, $group_buffers groups"
+
+# ===========================================================================
+# Trunk
+# ===========================================================================
+
+# From the clock pin straight towards the channel's middle line, then
+# along it to the spine's root, with a repeater at each step. No buffer
+# stands on a macro, so the first one after a macro is placed where the
+# macro ends.
+proc on_macro {x y} {
+  global all_boxes microns
+  foreach box $all_boxes {
+    lassign $box west south east north
+    if {$x > $west - $microns && $x < $east + $microns && $y > $south - $microns && $y < $north + $microns} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {min(([$pin_box yMin] + [$pin_box yMax]) / 2, $core_north - $microns)}]
+set pin_y [expr {max($pin_y, $core_south + $microns)}]
+set trunk_step [expr {$clock_trunk_step * $microns}]
+set trunk_points {}
+set since $trunk_step
+set blocked 0
+foreach {x0 y0 x1 y1} [list $pin_x $pin_y $pin_x $spine_y $pin_x $spine_y $spine_x $spine_y] {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  for {set distance 0} {$distance < $length} {incr distance $microns} {
+    set x [expr {$x0 + ($x1 > $x0 ? $distance : ($x1 < $x0 ? -$distance : 0))}]
+    set y [expr {$y0 + ($y1 > $y0 ? $distance : ($y1 < $y0 ? -$distance : 0))}]
+    incr since $microns
+    if {[on_macro $x $y]} {
+      set blocked 1
+      continue
+    }
+    if {$since >= $trunk_step || ($blocked && $since >= $trunk_step / 3)} {
+      lappend trunk_points [list $x $y]
+      set since 0
+    }
+    set blocked 0
+  }
+}
+
+# A repeater closer to the root than half a step is left out
+if {[llength $trunk_points]} {
+  lassign [lindex $trunk_points end] x y
+  if {abs($x - $spine_x) + abs($y - $spine_y) < $trunk_step / 2} {
+    set trunk_points [lrange $trunk_points 0 end-1]
+  }
+}
+
+set net $clock_net
+set index 0
+foreach point $trunk_points {
+  set net [add_clock_buffer $clock_trunk_buffer clock_trunk_$index {*}$point $net]
+  incr index
+}
+
+# ===========================================================================
+# Spine
+# ===========================================================================
+
+# A binary tree along the channel's middle line: each level halves the
+# stretch that a buffer serves, so every path from the root to a leaf has
+# the same buffers and the same wire.
+set root_net [add_clock_buffer $clock_spine_buffer clock_spine_0_0 $spine_x $spine_y $net]
+set level_nets [list $root_net]
+set spine_nets [list $root_net]
+for {set level 1} {$level <= $spine_levels} {incr level} {
+  set count [expr {1 << $level}]
+  set width [expr {double($core_width) / $count}]
+  set next {}
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$core_west + ($index + 0.5) * $width}]
+    set parent [lindex $level_nets [expr {$index / 2}]]
+    lappend next [add_clock_buffer $clock_spine_buffer clock_spine_${level}_$index $x $spine_y $parent]
+  }
+  set level_nets $next
+  set spine_nets [concat $spine_nets $next]
+}
+set leaf_nets $level_nets
+
+# ===========================================================================
+# Branches
+# ===========================================================================
+
+# Each region's gates and level buffers are fed by branch buffers at
+# their centre, a few to a buffer, and each branch buffer by the spine
+# leaf above it
+set element_regions [dict create]
+set index 0
+foreach element $elements {
+  lassign $element name iterm x y
+  dict lappend element_regions [region_of $x $y] [list $x $y $index]
+  incr index
+}
+set branches {}
+set element_branch [dict create]
+dict for {region items} $element_regions {
+  foreach group [split_groups $items $clock_branch_fanout] {
+    lassign [centroid $group] x y
+    set net [add_clock_buffer $clock_branch_buffer clock_branch_[llength $branches] $x $y \
+      [lindex $leaf_nets [leaf_of $x]]]
+    foreach item $group {
+      set iterm [lindex [lindex $elements [lindex $item 2]] 1]
+      $iterm disconnect
+      $iterm connect $net
+      dict set element_branch [lindex $item 2] [llength $branches]
+    }
+    lappend branches [list $net $x $y $region [leaf_of $x]]
+  }
+}
+puts "trunk: [llength $trunk_points] repeaters, spine: [llength $spine_nets] buffers on $spine_levels levels, branches: [llength $branches]"
+
+# Trunk and spine carry the whole tree's load over long wires, so they
+# get wider wires at double spacing
+set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set width [[[ord::get_db_tech] findLayer M5] getWidth]
+create_ndr -name clock_trunk -width [expr {2.0 * $width / $microns}] \
+  -spacing [expr {2.0 * ($pitch - $width) / $microns}]
+foreach net $spine_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+for {set index 0} {$index < [llength $trunk_points]} {incr index} {
+  assign_ndr -ndr clock_trunk -net clock_trunk_${index}_net
+}
+
+# ===========================================================================
+# Subtrees
+# ===========================================================================
+
+# The tree builder works only below the gating level, one subtree for each
+# group of registers
 clock_tree_synthesis \
+  -clk_nets [join [lmap group $groups {[lindex $group 2] getName}] " "] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+update_clock_timing
 
 # ===========================================================================
-# Tree nets
+# Balance at the gating level
 # ===========================================================================
 
-# Arrival of a rising clock at a pin, in ps, at one corner
-proc clock_arrival_at {pin_name corner} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  return [sta::time_sta_ui [dict get $times clk $corner]]
+# Subtrees differ in depth with their register count and spread, and a
+# clock gate's delay differs from a level buffer's. Arrivals are taken
+# midway between the slow and the fast corner, since pads scale with the
+# corner as cells do and the long wires of a spread subtree do not, and
+# the pad delay is measured again after each round. Gates and level
+# buffers whose registers arrive more than the margin after the median
+# skip their branch buffer and take the spine leaf above them. Every group
+# that is then earlier than the latest gets buffers in front of it, one
+# for each pad delay of the difference, placed at the highest point that
+# all the groups needing them share: the branch, the gate or the group.
+proc group_means {} {
+  global groups
+  set means {}
+  foreach group $groups {
+    set arrivals {}
+    foreach register [lindex $group 1] {
+      lappend arrivals [expr {([clock_arrival_at "$register/CLK" slow] + [clock_arrival_at "$register/CLK" fast]) / 2}]
+    }
+    lappend means [mean $arrivals]
+  }
+  return $means
 }
 
-# The clock gate above a clock net, or "free" for the ungated tree. A pin
-# moves only between nets of the same gate.
-proc gating_domain {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return free
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return free
-    }
-    set net [$input getNet]
+proc least_in {table key value} {
+  upvar $table found
+  if {![dict exists $found $key] || $value < [dict get $found $key]} {
+    dict set found $key $value
   }
-  return free
 }
 
-set register_mean [mean_clock_arrival clk slow]
-set microns [$block getDbUnitsPerMicron]
-
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match "clkbuf*" [$inst getName]]} {
-    continue
+set means [group_means]
+set element_means [dict create]
+foreach group $groups group_mean $means {
+  dict lappend element_means [lindex $group 3] $group_mean
+}
+set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+set advanced 0
+dict for {index values} $element_means {
+  if {[mean $values] > $median + $clock_advance_margin} {
+    set iterm [lindex [lindex $elements $index] 1]
+    set branch [lindex $branches [dict get $element_branch $index]]
+    $iterm disconnect
+    $iterm connect [lindex $leaf_nets [lindex $branch 4]]
+    dict unset element_branch $index
+    incr advanced
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] found x y
-  set arrival [clock_arrival_at "[$inst getName]/Y" slow]
-  lappend taps [list $net $x $y $arrival [gating_domain $net]]
+}
+puts [format "gating level: group means %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved onto the spine leaves" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
+if {$advanced} {
+  update_clock_timing
 }
 
-# Tree net within reach of a point whose arrival, with the wire to the
-# point and an added delay, comes nearest the target
-proc nearest_tap {x y domain target added reach} {
-  global taps microns sram_clock_ps_per_um
-  set best ""
-  set best_cost 1e12
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival tap_domain
-    if {$tap_domain ne $domain} {
-      continue
-    }
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($microns)}]
-    if {$distance > $reach} {
-      continue
-    }
-    set cost [expr {abs($arrival + $distance * $sram_clock_ps_per_um + $added - $target)}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
+set group_pads 0
+set pad_delay $clock_pad_delay
+set means [group_means]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set target [tcl::mathfunc::max {*}$means]
+  set needs {}
+  set element_needs [dict create]
+  foreach group $groups group_mean $means {
+    set need [expr {int(($target - $group_mean) / $pad_delay + 0.25)}]
+    lappend needs $need
+    least_in element_needs [lindex $group 3] $need
+  }
+  set branch_needs [dict create]
+  dict for {index branch} $element_branch {
+    least_in branch_needs $branch [dict get $element_needs $index]
+  }
+
+  set added 0
+  dict for {branch count} $branch_needs {
+    if {$count > 0} {
+      set input [[$block findInst clock_branch_$branch] findITerm A]
+      incr added [pad_clock_input $input $count $clock_pad_buffer clock_pad]
     }
   }
-  return [list $best $best_cost]
+  dict for {index count} $element_needs {
+    if {[dict exists $element_branch $index]} {
+      set count [expr {$count - [dict get $branch_needs [dict get $element_branch $index]]}]
+    }
+    if {$count > 0} {
+      incr added [pad_clock_input [lindex [lindex $elements $index] 1] $count $clock_pad_buffer clock_pad]
+    }
+  }
+  foreach group $groups need $needs {
+    set element [lindex $group 3]
+    set count [expr {$need - [dict get $element_needs $element]}]
+    if {$count > 0 && [lindex $group 0] ne [lindex [lindex $elements $element] 1]} {
+      incr added [pad_clock_input [lindex $group 0] $count $clock_pad_buffer clock_pad]
+    }
+  }
+  puts [format "balance round %d: group means %.1f to %.1f ps, pad delay %.1f ps, %d pad buffers added" \
+    $round [tcl::mathfunc::min {*}$means] $target $pad_delay $added]
+  incr group_pads $added
+  if {!$added} {
+    break
+  }
+  update_clock_timing
+
+  set before $means
+  set means [group_means]
+  set gained 0.0
+  set counted 0
+  foreach need $needs old $before new $means {
+    if {$need > 0} {
+      set gained [expr {$gained + $new - $old}]
+      incr counted $need
+    }
+  }
+  if {$gained > 0} {
+    set pad_delay [expr {$gained / $counted}]
+  }
 }
+set group_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "gating level balanced: group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
 # ===========================================================================
 # SRAM clock pins
 # ===========================================================================
 
-# Each SRAM gets a buffer of its own at its clock pin, which keeps the pin's
-# slew low, fed from the tree net that puts the pin the planned lead ahead
-# of the registers that drive its address and controls.
-set sram_targets [dict create]
-set sram_request_counts {}
+# Each SRAM gets a buffer of its own at its clock pin, fed from the nearest
+# branch, one subtree ahead of the registers. Pad buffers in front of it
+# then set its arrival the planned lead before the mean of the registers
+# that drive its address and controls.
+set sram_buffers {}
 set index 0
 foreach iterm $sram_clock_pins {
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  set arrivals {}
-  foreach register [request_registers $inst] {
-    lappend arrivals [clock_arrival_at "$register/CLK" slow]
-  }
-  if {[llength $arrivals]} {
-    set request_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  } else {
-    # No direct request register: the lead counts from the mean
-    set request_mean $register_mean
-  }
-  lappend sram_request_counts $name [llength $arrivals]
-  set target [expr {$request_mean - $sram_clock_lead}]
-  dict set sram_targets $name [list $request_mean $target]
-
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [nearest_tap $pin_x $pin_y free $target $sram_buffer_delay $sram_clock_reach] net cost
-  if {$net eq ""} {
-    error "no clock tree net within $sram_clock_reach um of $name"
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach branch $branches {
+    lassign $branch net branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block sram_clock_$index]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
+  set name sram_clock_buffer_$index
+  $iterm connect [add_clock_buffer $sram_clock_buffer $name $x $y $nearest]
+  lappend sram_buffers [[$block findInst $name] findITerm A]
   incr index
 }
+update_clock_timing
 
-estimate_parasitics -placement
-
-# ===========================================================================
-# Port registers
-# ===========================================================================
-
-# Port budgets count from the mean arrival, so each register on a port path
-# whose arrival strays from the mean moves to a tree net of its own gate
-# that comes nearer.
-set port_registers [dict create]
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_name $port] ni {clk rst_n scan_en}} {
-    lappend inputs $port
+set register_mean [mean_clock_arrival clk slow]
+set sram_targets {}
+foreach iterm $sram_clock_pins {
+  set registers [request_registers [$iterm getInst]]
+  if {[llength $registers]} {
+    set request_mean [mean [lmap register $registers {clock_arrival_at "$register/CLK" slow}]]
+  } else {
+    # Inputs through logic only: the lead counts from the mean
+    set request_mean $register_mean
   }
-}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
-  }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path startpoint]
-  if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
-  }
+  lappend sram_targets [list $request_mean [llength $registers]]
 }
 
+# An SRAM whose branch was padded for its registers arrives late, and its
+# buffer takes the spine leaf above it instead
 set moved 0
-set tap_loads [dict create]
-foreach name [dict keys $port_registers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "port register $name is not in the database"
+foreach iterm $sram_clock_pins buffer_input $sram_buffers target $sram_targets {
+  set arrival [clock_arrival_at "[[$iterm getInst] getName]/clk" slow]
+  if {$arrival > [lindex $target 0] - $sram_clock_lead + $clock_pad_delay / 2} {
+    lassign [$buffer_input getAvgXY] found x y
+    $buffer_input disconnect
+    $buffer_input connect [lindex $leaf_nets [leaf_of $x]]
+    incr moved
   }
-  # A clock gate stays, since its registers follow it by their own branch
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  set arrival [clock_arrival_at "$name/CLK" slow]
-  set error [expr {abs($arrival - $register_mean)}]
-  if {$error <= $port_register_tolerance} {
-    continue
-  }
-  lassign [$clock getAvgXY] found x y
-  lassign [nearest_tap $x $y [gating_domain [$clock getNet]] $register_mean 0 $port_register_reach] net cost
-  if {$net eq "" || $cost >= $error - 5} {
-    continue
-  }
-  set key [$net getName]
-  if {[dict exists $tap_loads $key] && [dict get $tap_loads $key] >= $port_register_tap_loads} {
-    continue
-  }
-  dict incr tap_loads $key
-  $clock disconnect
-  $clock connect $net
-  incr moved
 }
-puts "port registers: [dict size $port_registers], moved nearer the mean: $moved"
+puts "SRAM clock buffers moved onto the spine leaves: $moved"
+if {$moved} {
+  update_clock_timing
+}
 
-# Registers still early by more than the tolerance get delay on their
-# clock pin; a late one can only move, above.
-set port_delays [delay_early_registers [dict keys $port_registers] $register_mean \
-  $port_register_tolerance $port_register_delay_buffer $port_register_delay_rounds port_clock_delay]
-puts "port registers: clock delay buffers added: $port_delays"
-
-estimate_parasitics -placement
+set sram_pads 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set added 0
+  foreach iterm $sram_clock_pins buffer_input $sram_buffers target $sram_targets {
+    set arrival [clock_arrival_at "[[$iterm getInst] getName]/clk" slow]
+    set short [expr {[lindex $target 0] - $sram_clock_lead - $arrival}]
+    set count [expr {int($short / $clock_pad_delay + 0.3)}]
+    if {$count > 0} {
+      incr added [pad_clock_input $buffer_input $count $clock_pad_buffer sram_clock_pad]
+    }
+  }
+  puts "SRAM lead round $round: $added pad buffers added"
+  incr sram_pads $added
+  if {!$added} {
+    break
+  }
+  update_clock_timing
+}
 
 # ===========================================================================
 # Repair with the tree's latencies
@@ -286,20 +629,22 @@ estimate_parasitics -placement
 
 # Port budgets follow the built tree, so the constraints are read again
 read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+update_clock_timing
 
 set cells_before [llength [$block getInsts]]
 
 repair_timing -setup -repair_tns 20
+set cells_setup [llength [$block getInsts]]
+
 # Delay cells serve hold repair only
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
 
 detailed_placement
 connect_supplies
-estimate_parasitics -placement
+update_clock_timing
 
 # ===========================================================================
 # Reports
@@ -307,46 +652,90 @@ estimate_parasitics -placement
 
 set path $::env(FLOW_REPORTS)/cts_clock.rpt
 set channel [open $path w]
-puts $channel [format "%-36s %8.1f ps" "register mean arrival, slow" $register_mean]
-puts $channel [format "%-36s %8.1f ps" "register mean arrival, fast" [mean_clock_arrival clk fast]]
-puts $channel [format "%-36s %8d" "cells added by repair" [expr {[llength [$block getInsts]] - $cells_before}]]
+
+puts $channel "Tree structure"
+puts $channel [format "  %-34s %8d" "trunk repeaters" [llength $trunk_points]]
+puts $channel [format "  %-34s %8d" "spine buffers" [llength $spine_nets]]
+puts $channel [format "  %-34s %8d" "branch buffers" [llength $branches]]
+puts $channel [format "  %-34s %8d" "clock gates" [llength $gates]]
+puts $channel [format "  %-34s %8d" "gates of the wider size" $wide_gates]
+puts $channel [format "  %-34s %8d" "group buffers" $group_buffers]
+puts $channel [format "  %-34s %8d" "level buffers" $level_count]
+puts $channel [format "  %-34s %8d" "subtrees" [llength $groups]]
+puts $channel [format "  %-34s %8d" "balance pad buffers" $group_pads]
+puts $channel [format "  %-34s %8d" "SRAM clock and pad buffers" [expr {[llength $sram_clock_pins] + $sram_pads}]]
 puts $channel ""
-puts $channel "SRAM clock pins: arrival and lead on their request registers, ps"
-puts $channel [format "  %-40s %8s %8s %8s %8s %9s" macro "request" "pin" "lead" "slew" "registers"]
-foreach iterm $sram_clock_pins {
-  set inst_name [[$iterm getInst] getName]
-  set name "$inst_name/clk"
-  lassign [dict get $sram_targets $inst_name] request_mean target
-  set slow [clock_arrival_at $name slow]
-  set slew [get_property [get_pins $name] slew_max]
-  puts $channel [format "  %-40s %8.1f %8.1f %8.1f %8.1f %9d" $inst_name \
-    $request_mean $slow [expr {$request_mean - $slow}] $slew \
-    [dict get $sram_request_counts $inst_name]]
-}
-puts $channel ""
-set offsets {}
-set final_mean [mean_clock_arrival clk slow]
-# Clock gates are no sinks of the tree and are left out, as sign-off does
-foreach name [dict keys $port_registers] {
-  if {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
-    continue
-  }
-  if {[catch {clock_arrival_at "$name/CLK" slow} arrival]} {
-    continue
-  }
-  lappend offsets [expr {$arrival - $final_mean}]
-}
-set offsets [lsort -real $offsets]
-puts $channel [format "%-36s %8d" "port registers" [llength $offsets]]
-puts $channel [format "%-36s %8.1f to %.1f ps" "port register offset from mean" [lindex $offsets 0] [lindex $offsets end]]
-puts $channel [format "%-36s %8d" "port registers moved" $moved]
-puts $channel [format "%-36s %8d" "port register delay buffers" $port_delays]
-puts $channel ""
+
+puts $channel "Register clock arrival, ps"
+puts $channel [format "  %-10s %9s %9s %9s %9s" corner min mean max spread]
 foreach corner {slow fast} {
-  puts $channel [format "%-36s %8.1f ps" "worst setup slack, $corner" \
-    [worst_slack -corner $corner -max]]
-  puts $channel [format "%-36s %8.1f ps" "worst hold slack, $corner" \
-    [worst_slack -corner $corner -min]]
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend arrivals [clock_arrival_at [get_full_name $pin] $corner]
+  }
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  puts $channel [format "  %-10s %9.1f %9.1f %9.1f %9.1f" $corner $least [mean $arrivals] $most [expr {$most - $least}]]
+}
+puts $channel [format "  %-34s %8.1f" "group mean spread after balance" $group_spread]
+puts $channel ""
+
+puts $channel "SRAM clock pins against their request registers, slow corner, ps"
+puts $channel [format "  %-46s %8s %8s %8s %8s %9s" macro request pin lead slew registers]
+foreach iterm $sram_clock_pins target $sram_targets {
+  set name "[[$iterm getInst] getName]/clk"
+  lassign $target request_mean count
+  set arrival [clock_arrival_at $name slow]
+  puts $channel [format "  %-46s %8.1f %8.1f %8.1f %8.1f %9d" [[$iterm getInst] getName] \
+    $request_mean $arrival [expr {$request_mean - $arrival}] [get_property [get_pins $name] slew_max] $count]
+}
+puts $channel ""
+
+# Registers at the ends of port paths, clock gates aside, against the mean
+set port_registers [dict create]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk rst_n scan_en}} {
+    lappend inputs $port
+  }
+}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_property $path_end endpoint]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_property $path_end startpoint]] 1
+}
+set bar [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
+puts $channel "Port registers against the mean arrival, ps (bar $bar)"
+foreach corner {slow fast} {
+  set mean_arrival [mean_clock_arrival clk $corner]
+  set offsets {}
+  dict for {pin_name found} $port_registers {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin "[$inst getName]/CLK"
+    lappend offsets [expr {[clock_arrival_at $clock_pin $corner] - $mean_arrival}]
+  }
+  set offsets [lsort -real $offsets]
+  puts $channel [format "  %-10s %6d registers, %8.1f to %.1f" $corner [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+}
+puts $channel ""
+
+puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
+puts $channel [format "%-36s %8d" "cells added by hold repair" $hold_cells]
+foreach corner {slow fast} {
+  puts $channel [format "%-36s %8.1f ps" "worst setup slack, $corner" [worst_slack -corner $corner -max]]
+  puts $channel [format "%-36s %8.1f ps" "worst hold slack, $corner" [worst_slack -corner $corner -min]]
 }
 close $channel
 puts [exec cat $path]
