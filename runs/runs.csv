@@ -37,3 +37,6 @@ route_2,detailed routing of groute_13 (one round),-182.3,-11.5158,-63.8,,88899,3
 signoff_2,whole sign-off run on the final layout of route_2,-182.3,-11.52,-61.7,,88899,,,runs/14_routed_layout.rst
 eco_8,repair on the routed database of route_2 (its routing stopped with DRT-1231),-11.8,-0.0393,2.1,,,30831.2,,runs/15_change_stage.rst
 eco_route_1,detailed routing of eco_8's repaired database (one round; every net afresh),-155.3,-2.1012,-16.3,,93225,30831.2,,runs/15_change_stage.rst
+cts_5,clock tree with trunk and spine and one subtree per gate or level buffer (place_10),-13.1,-0.0416,-19.1,,,30126.4,,runs/17_designed_clock_tree.rst
+cts_6,clock tree with gate registers split by region (report stopped with STA-0341; no database),,,,,,,,runs/17_designed_clock_tree.rst
+cts_7,clock tree with every register one gate or level buffer and one group buffer deep and midway balance,-74.6,-0.3321,-11.4,,,30364.9,,runs/17_designed_clock_tree.rst
