@@ -44,3 +44,6 @@ place_16,global placement of place_15's scan-swapped database at density 0.50,,,
 groute_14,global route of place_15's global placement (five rounds),,,,120,,,,runs/19_routable_floorplan.rst
 groute_16,global route of place_16 (stopped with GRT-0229),,,,,,,,runs/19_routable_floorplan.rst
 groute_15,global route of place_15's detailed placement (five rounds),,,,14079,,,,runs/19_routable_floorplan.rst
+cts_5,clock tree with trunk and spine and one subtree per gate or level buffer (place_10),-13.1,-0.0416,-19.1,,,30126.4,,runs/20_designed_clock_tree.rst
+cts_6,clock tree with gate registers split by region (report stopped with STA-0341; no database),,,,,,,,runs/20_designed_clock_tree.rst
+cts_7,clock tree with every register one gate or level buffer and one group buffer deep and midway balance,-74.6,-0.3321,-11.4,,,30364.9,,runs/20_designed_clock_tree.rst
