@@ -271,10 +271,13 @@ $(FINAL_GDS): $(FINAL_ODB)
 # the keep-outs, which legalization moves out.
 CHECK_ODB ?= $(PLACED_ODB)
 
+# A miss listed in signoff/pending under check_floorplan/ITEM leaves the
+# check open rather than failed
 check-floorplan: $(CHECK_ODB)
-	set -o pipefail; FLOW_INPUT=$(CHECK_ODB) $(FLOW_ENV) \
+	set -o pipefail; status=0; FLOW_INPUT=$(CHECK_ODB) $(FLOW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_LOGS)/check_floorplan.log
+	  | tee $(FLOW_LOGS)/check_floorplan.log || status=$$?; \
+	$(FLOW_PYTHON) scripts/own_verdict.py check_floorplan $(FLOW_LOGS)/check_floorplan.log $$status
 
 # Global-route overflow of the placement, outside CI, with its congestion
 # map beside the placed picture

@@ -49,10 +49,18 @@ check_layout           copy with bank 5 turned from MX to R0, an M7           FA
 check_clocks,          SPEF path that does not exist                          stops, "no parasitics at ..."
 check_bank_paths
 report_bank_routes     database without wires                                 stops, "net ... is not routed"
+own_verdict            check_floorplan log with the utilization item          FAIL, not listed; OPEN once
+                       failed, and the same log with a pending row            listed; FAIL on the passing log
+                                                                              with the row left in; FAIL on a
+                                                                              log cut before its verdict
 =====================  =====================================================  ================================
 
 The copy with planted faults was written by a short OpenROAD script under
-``build/``, which is not committed.
+``build/``, which is not committed. ``scripts/own_verdict.py`` lets a miss of
+the floorplan check that stands in ``signoff/pending`` under
+``check_floorplan/ITEM`` leave the check open, as the sign-off command
+treats its own listed misses. Its bad inputs were edited copies of the
+place_15 log of that check.
 
 4 Not checked
 =============
