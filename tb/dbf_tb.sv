@@ -57,6 +57,7 @@ module dbf_tb;
   localparam int REGISTERS_FIRST   = 3;
   localparam int REGISTERS_RANDOM  = 4;
   localparam int REGISTERS_PROBE   = 5;
+  localparam int REGISTERS_GROUPS  = 6;
 
   // Picture at the reset values
   localparam string REFERENCE_CASE = "workload_444";
@@ -70,6 +71,12 @@ module dbf_tb;
   localparam int PROBE_SIZE     = 16;
   localparam int PROBE_PICTURES = 8;
   localparam int PROBE_DELAYS   = 17;
+
+  // Group probes on the same pictures
+  localparam int GROUP_PICTURES       = 2;
+  localparam int GROUP_BEATS          = 4;
+  localparam int GROUP_SETTLE_CYCLES  = 1000;
+  localparam int GROUP_QUIET_CYCLES   = 32;
 
   // ==========================================================================
   // Design under test
@@ -174,6 +181,8 @@ module dbf_tb;
   int          long_stall_input;
   int          probe_delay;
   int          probes_with_reads;
+  int          group_probes;
+  int          group_probes_with_reads;
 
   // Totals since the last reset
   int          ctus_since_reset;
@@ -1197,6 +1206,65 @@ module dbf_tb;
     end
   endtask
 
+  // Each group probe clears BANK_LATENCY while the output is held and no
+  // read is in flight, then takes four beats. Four beats in output order
+  // empty at least one group buffer, which is read again while the window
+  // has unread groups, so every probe of a picture reads 4 until the last
+  // group has been read and 0 from then on.
+  task automatic registers_group_probe();
+    logic [31:0] data;
+    bit          completed;
+    bit          reads_ended;
+    int          probe;
+    string       values;
+
+    reads_ended = 1'b0;
+    probe       = 0;
+    values      = "";
+    while (!(pixels_done && parameters_done) && !session_finished && !session_abort) begin
+      @(posedge clk);
+    end
+    wait_cycles(GROUP_SETTLE_CYCLES);
+
+    while (output_beats_received < case_output_beats && !session_finished && !session_abort) begin
+      write_register(ADDR_BANK_LATENCY, random_word());
+      check_register(ADDR_BANK_LATENCY, 32'd0, 32'hF, "BANK_LATENCY cleared with the output held");
+      for (int i = 0; i < GROUP_BEATS && output_beats_received < case_output_beats; i++) begin
+        trickle_grant = 1'b1;
+        while (trickle_grant && !session_finished && !session_abort) begin
+          @(posedge clk);
+        end
+      end
+      wait_cycles(GROUP_QUIET_CYCLES);
+      read_register(ADDR_BANK_LATENCY, data, completed);
+      if (!completed) begin
+        return;
+      end
+
+      if (data[3:0] == 4'd4) begin
+        if (reads_ended) begin
+          fail($sformatf("BANK_LATENCY reads 4 at group probe %0d after one without a read (%s4)",
+                         probe, values));
+        end
+        group_probes_with_reads++;
+      end
+      else if (data[3:0] == 4'd0) begin
+        if (probe == 0) begin
+          fail("BANK_LATENCY reads 0 at the first group probe, which empties a group buffer");
+        end
+        reads_ended = 1'b1;
+      end
+      else begin
+        fail($sformatf("BANK_LATENCY reads %0d at group probe %0d, expected 0 or 4", data[3:0],
+                       probe));
+      end
+      values = {values, $sformatf("%0d", data[3:0])};
+      probe++;
+      group_probes++;
+    end
+    $display("group probes of %s: %s", case_name, values);
+  endtask
+
   task automatic drive_register_traffic();
     if (register_mode == REGISTERS_MEET) begin
       registers_meet_traffic();
@@ -1212,6 +1280,9 @@ module dbf_tb;
     end
     else if (register_mode == REGISTERS_PROBE) begin
       registers_probe();
+    end
+    else if (register_mode == REGISTERS_GROUPS) begin
+      registers_group_probe();
     end
   endtask
 
@@ -1393,7 +1464,7 @@ module dbf_tb;
     check_register(ADDR_PIC_COUNT, 32'(pictures_since_reset), ALL_BITS, "PIC_COUNT");
 
     // Latency probes leave the register cleared
-    if (register_mode != REGISTERS_PROBE) begin
+    if (register_mode != REGISTERS_PROBE && register_mode != REGISTERS_GROUPS) begin
       check_register_range(ADDR_BANK_LATENCY, 32'hF, 1, 4, "BANK_LATENCY");
     end
   endtask
@@ -1564,6 +1635,20 @@ module dbf_tb;
       fail("no latency probe saw a working-store read");
     end
     $display("latency probes: %0d of them saw a read", probes_with_reads);
+
+    group_probes            = 0;
+    group_probes_with_reads = 0;
+    for (int picture = 0; picture < GROUP_PICTURES; picture++) begin
+      trickle_enabled = 1'b1;
+      register_mode   = REGISTERS_GROUPS;
+      play_case();
+      check_after_case();
+      clear_session_settings();
+    end
+    if (group_probes_with_reads == 0) begin
+      fail("no group probe saw a working-store read");
+    end
+    $display("group probes: %0d of %0d saw a read", group_probes_with_reads, group_probes);
   endtask
 
   task automatic test_reset_mid_traffic();
