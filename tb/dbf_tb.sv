@@ -1112,7 +1112,7 @@ module dbf_tb;
                    "PIC_SIZE written during a picture");
 
     wait_for_pixels(picture_beats / 2);
-    check_register_range(ADDR_BANK_LATENCY, 32'hF, 1, 4, "BANK_LATENCY after a clear in traffic");
+    check_register(ADDR_BANK_LATENCY, 32'd4, 32'hF, "BANK_LATENCY after a clear in traffic");
     for (int i = 0; i < 8; i++) begin
       check_register(ADDR_ID, ID_VALUE, ALL_BITS, "ID, back-to-back reads");
     end
@@ -1463,9 +1463,10 @@ module dbf_tb;
     check_register(ADDR_CTU_COUNT, 32'(ctus_since_reset),     ALL_BITS, "CTU_COUNT");
     check_register(ADDR_PIC_COUNT, 32'(pictures_since_reset), ALL_BITS, "PIC_COUNT");
 
-    // Latency probes leave the register cleared
+    // Every read takes four cycles, and latency probes leave the register
+    // cleared
     if (register_mode != REGISTERS_PROBE && register_mode != REGISTERS_GROUPS) begin
-      check_register_range(ADDR_BANK_LATENCY, 32'hF, 1, 4, "BANK_LATENCY");
+      check_register(ADDR_BANK_LATENCY, 32'd4, 32'hF, "BANK_LATENCY");
     end
   endtask
 
