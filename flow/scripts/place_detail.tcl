@@ -70,14 +70,17 @@ foreach inst [$block getInsts] {
 }
 puts "place_detail: $moved cells moved out of macros, halos and fences to the central channel"
 
-detailed_placement
+# At 52% of the free area the channel's edge fills, and the default search
+# of 27 um left 6 cells unplaced (place_17, DPL-0036). The search reaches
+# 60 um, less than a tier's height.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 
 # Legalization moves cells off the repaired positions, which stretches a
 # few long wires from weak gates. Those are repaired and legalized again.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 # Every cell on the grid, repair buffers included
