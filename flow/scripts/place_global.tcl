@@ -9,23 +9,13 @@ read_constraints $::env(FLOW_SDC)
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The scan inputs are open until stitching, which follows the placement.
-# The placer runs without its timing mode: at 180,000 cells its resizer,
-# kept or virtual, ran one thread for over 20 minutes in rebuffering before
-# its first net weights. The resize stage repairs timing afterwards.
-global_placement \
-  -density $place_density \
-  -routability_driven
-
 # ===========================================================================
-# Bank register fences
+# Bank register channels
 # ===========================================================================
 
 # The request and return registers of each bank stand in the rows of its
 # pin channel, beside the SRAM's pins. One fence holds both banks of a
-# channel in one tier. The placer diverged (GPL-0307) with the fences in
-# its run, so they are made after it, each register is moved to the height
-# of the SRAM pin that it drives or reads, and legalization keeps them in.
+# channel in one tier.
 source $::env(FLOW_ROOT)/scripts/xbar_registers.tcl
 
 set microns [$block getDbUnitsPerMicron]
@@ -54,6 +44,37 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   dict lappend fences [list $xl $yl $xh $yh] {*}[dict get $xbar "request $bank"] {*}[dict get $xbar "return $bank"]
 }
 
+# ===========================================================================
+# Global placement
+# ===========================================================================
+
+# The placer diverged (GPL-0307) with the fences in its run, and without
+# them it filled the channels with other cells, which legalization then
+# pushed out to the channels' mouths. The channels are therefore blocked
+# while it runs and opened for the registers afterwards.
+set channel_blockages {}
+dict for {box insts} $fences {
+  lappend channel_blockages [odb::dbBlockage_create $block {*}$box]
+}
+
+# The scan inputs are open until stitching, which follows the placement.
+# The placer runs without its timing mode: at 180,000 cells its resizer,
+# kept or virtual, ran one thread for over 20 minutes in rebuffering before
+# its first net weights. The resize stage repairs timing afterwards.
+global_placement \
+  -density $place_density \
+  -routability_driven
+
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# ===========================================================================
+# Bank register fences
+# ===========================================================================
+
+# Each register is moved to the height of the SRAM pin that it drives or
+# reads, and legalization keeps it in its fence.
 # The SRAM pin that a register reaches through at most one buffer or
 # inverter, or none
 proc sram_pin {inst} {
