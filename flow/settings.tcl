@@ -125,15 +125,17 @@ set rail_width           0.018
 set strap_width          1.600
 
 # One VDD and VSS pair of M9 straps over each such width of SRAM or of a
-# row span between the tiers' macros
-set pair_width           16.72
+# row span between the tiers' macros. Half a narrow macro's width, since at
+# 16.72 um the stacks and rails of the densest rows dropped twice the
+# budget.
+set pair_width           8.36
 
 # Via stacks between the tier ends: in the central channel the rails reach
 # the M9 straps only at column pairs about this far apart in each region,
 # wider over the crossbar, where the buses to and from the banks run east
 # and west and its cells stand at a third of the density. The tier ends and
 # the pin channels keep a stack on every rail.
-set channel_stack_pitch  {west 40.0 crossbar 60.0 east 40.0}
+set channel_stack_pitch  {west 10.0 crossbar 20.0 east 10.0}
 
 # Drop estimate: the specification's SRAM power in mW, at the supply in V
 set sram_power           {fakeram7_256x256 3.0 fakeram_256x128 2.0}

@@ -79,7 +79,9 @@ proc on_m7_track {centre} {
 
 # The pin channels and the tier ends are the row spans at mid-height of the
 # tier. Their rails reach no other strap, so each gets VDD and VSS straps
-# over its rows, a pair for each pair width.
+# over its rows, a pair for each pair width, at its first and third
+# quarter, so that no rail end lies more than three quarters of a pair
+# width from a strap of its net.
 # Straps are listed by net, centre and width. M9 wider than 0.5 um needs
 # 0.5 um to its neighbour, and wider than 1 um needs 1 um, so a narrow
 # channel takes straps under 0.5 um.
@@ -100,13 +102,13 @@ foreach row [$block getRows] {
     set from  [expr {$row_from + ($row_to - $row_from) * $pair / $pairs}]
     set to    [expr {$row_from + ($row_to - $row_from) * ($pair + 1) / $pairs}]
     set span  [expr {$to - $from}]
-    set width [expr {min($strap_width, ($span - $wide_spacing) / 3.5)}]
+    set width [expr {min($strap_width, $span / 2 - $wide_spacing)}]
     if {$width < $wide_width} {
       set width [expr {min($narrow_width, $span / 4)}]
     }
     set width [expr {floor($width / 0.004) * 0.004}]
-    lappend straps [list VDD [on_m7_track [expr {$from + $width}]] $width] \
-      [list VSS [on_m7_track [expr {$to - 1.5 * $width}]] $width]
+    lappend straps [list VDD [on_m7_track [expr {$from + $span / 4}]] $width] \
+      [list VSS [on_m7_track [expr {$from + 3 * $span / 4}]] $width]
   }
 }
 
@@ -176,7 +178,8 @@ foreach strap $straps {
 }
 
 # Single-column stacks keep their M7 pads on the defined M7 tracks, so none
-# lands on a reserved one.
+# lands on a reserved one. Stacks of two or more columns put their M7
+# pads on reserved tracks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -ongrid {M3 M4 M5 M6 M7} -max_columns 1
 

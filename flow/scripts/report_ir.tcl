@@ -21,7 +21,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Fed over the whole of the M9 straps, which are the block's supply pins
+# The analysis feeds a net that has block pins at their shapes, the M9
+# straps, as sign-off does, and takes the source type only for a net
+# without pins
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
