@@ -890,7 +890,8 @@ The outline was fixed at RTL freeze from the synthesized area (section
 10.1). The macro order, the pins, the tier ends, the fences of the bank
 registers and the power grid follow the data flow and are set by the
 floorplan, grid and placement stages from the flow's settings. Placement
-figures in this section come from run place_15 (``runs/19_routable_floorplan.rst``).
+figures in this section come from runs place_15 and place_17
+(``runs/19_routable_floorplan.rst``, ``runs/21_placement_repair_and_grid.rst``).
 
 10.1 Outline
 ------------
@@ -1040,50 +1041,67 @@ the LEF abstract leaves those tracks free.
 The grid has M1 and M2 rails under every cell row and M8 and M9 straps, with
 via stacks from M9 to the rails and to the macros' M4 supply pins. The M9
 straps are the block's supply pins. Each macro has a VDD and VSS pair of M9
-straps for every 16.72 um of its width, each tier end a pair for every
-16.72 um, and each pin channel that holds cells its own pair over its rows,
+straps for every 8.36 um of its width, each tier end a pair for every
+8.36 um, and each pin channel that holds cells its own pair over its rows,
 with a stack on every rail, because the macros on both sides block M1 to M4
-and the channel's rails reach no other strap. A channel that holds no cells
-keeps only its two halos and has no rows. M8 straps run along the central
-channel on two of every eight rails.
+and the channel's rails reach no other strap. In the tier ends and pin
+channels the two straps of a pair stand at its first and third quarter. A
+channel that holds no cells keeps only its two halos and has no rows. M8
+straps run along the central channel on two of every eight rails.
 
 The stacks cost routing tracks: each one puts a pad on M3 to M7 at every rail
 of its net, and a column of them fences the east-west buses on M4 and M6. In
 the central channel the rails therefore reach the straps only at chosen
 column pairs. Walking east from the west tier end, a pair is kept where the
-next one would leave a gap wider than the region's pitch, 40 um along the
-parameter and line-buffer macros and 60 um over the crossbar, where the
+next one would leave a gap wider than the region's pitch, 10 um along the
+parameter and line-buffer macros and 20 um over the crossbar, where the
 buses to and from the banks run east and west. The two rails next to each
 tier keep every stack, which joins the pin-channel straps to the rest of the
-grid. The tier ends keep a stack on every rail.
+grid. The tier ends keep a stack on every rail. Each stack has one cut per
+via layer, since stacks of two or more cuts side by side put their M7 pads
+on reserved tracks.
 
-The pitch follows from the drop along a rail between two columns. The cells
-drew 128.8 mW in signoff_2 (182.8 mW less the 54 mW of the macros) over
-30,097 um2 of cells, 4.3 uW for each um2 of cells. At 50% a rail feeds
-0.27 um of rows, 0.57 uW or 0.82 uA for each um of rail at 0.7 V. The M1 and
-M2 rails in parallel have 27.9 ohm/um (70.4 and 46.2 ohm/um). Fed from both
-ends, a span of length L drops ``i r L^2 / 8`` at its middle, which gives
-the figures below.
+The pitch follows from the drop along a rail between two stacks and in the
+stack itself. A VDD rail feeds the two rows on its sides, 0.54 um of rows.
+The drop estimate of place_15 fits a current of about 19 uA for each um of
+rail on its worst rows (the luma lanes and the east tier end) at the
+timer's default activity, eight times the mean of 2.4 uA/um. The M1 and M2
+rails in parallel have 27.9 ohm/um (70.4 and 46.2 ohm/um), and a stack from
+M2 to M9 has 81 ohm in its seven cuts. Fed from both ends, a span of length
+L drops ``i r L^2 / 8`` at its middle, and each stack carries ``i L``,
+which gives the figures below for the worst rows.
 
-===========  ==========  =========  ==========  ===========
-Region       Density     Pitch      Drop        Share
-===========  ==========  =========  ==========  ===========
-west, east   50%         40 um      4.6 mV      0.65%
-crossbar     29%         60 um      6.0 mV      0.86%
-===========  ==========  =========  ==========  ===========
+===========  ==========  ============  =============  ==========
+Pitch        Rail        Stack         Sum            Share
+===========  ==========  ============  =============  ==========
+16.72 um     18.5 mV     25.7 mV       44.2 mV        6.3%
+8.36 um      4.6 mV      12.8 mV       17.5 mV        2.5%
+===========  ==========  ============  =============  ==========
 
-The rest of the 21 mV budget (3% of 0.7 V) is left to the stacks, the
-straps and the macros' pins. Each 256x256 macro is taken as 3 mW and each
-256x128 macro as 2 mW, in every cycle, so the macros draw 10 x 3 + 12 x 2 =
-54 mW, 77 mA at 0.7 V. ``flow/scripts/report_ir.tcl`` (``make place-ir``)
-gives a first figure with OpenROAD's drop analysis on the placed database,
-fed over the whole of the M9 straps, with the macros at these powers and the
-cells at the timer's default activity. On place_15 it gives 88.9 mV on VDD
-(12.7%) and 86.4 mV on VSS (12.3%) at 232 mW, worst in the west part of the
-central channel between the west tier end's last VDD strap and the first
-kept column, 42 um apart. The rail model above gives 5 mV there, so the
-model does not hold and the column pitch misses the budget. The grid is
-open on this item.
+Each 256x256 macro is taken as 3 mW and each 256x128 macro as 2 mW, in every
+cycle, so the macros draw 10 x 3 + 12 x 2 = 54 mW, 77 mA at 0.7 V.
+``flow/scripts/report_ir.tcl`` (``make place-ir``) gives the estimate with
+OpenROAD's drop analysis on the placed database, with the macros at these
+powers and the cells at the timer's default activity at the slow corner.
+The analysis feeds each net at its block pins, the M9 straps, as sign-off
+does. The estimate's figures are listed below.
+
+=========  ==========================================  ==========  ==========
+Run        Grid                                        VDD         VSS
+=========  ==========================================  ==========  ==========
+place_15   pairs every 16.72 um, columns 40 and 60 um  88.9 mV     86.4 mV
+place_15   pairs every 8.36 um, columns 10 and 20 um   40.6 mV     not run
+place_17   pairs every 8.36 um, columns 10 and 20 um   44.9 mV     38.5 mV
+=========  ==========================================  ==========  ==========
+
+On place_17 the worst drop lies in the vertical pass's luma lane (x 77 um,
+y 160 um), where the grid keeps a column pair every 10 um, and on place_15
+with every column kept at the east die edge, where a rail end stands about
+14 um from the last VDD strap. Both are above the rail model, and the grid
+is open on this item. The sign-off check takes the workload's
+activity at the typical corner, and on route_2, whose grid kept every stack,
+it gave 24.3 mV on VSS where the estimate gives about three times as much
+for such a grid (``runs/21_placement_repair_and_grid.rst``).
 
 10.5 Crossbar and bank wiring
 -----------------------------
@@ -1097,6 +1115,15 @@ registers each. A bank pair's channel is sized for its registers alone at
 45%: 183.0 um2 of scan flip-flops in each tier need 4.82 um of rows over the
 84 um of the macros, so the channel is 4.86 um of rows and 7.02 um with its
 two halos. The fences hold 45.5% of their rows.
+
+The placer diverged with the fences in its run, so the channels' rows are
+blocked while it runs, which keeps every other cell out of them, and the
+fences are made afterwards. Each register then moves to the height of the
+SRAM pin that it drives or reads. Repair places buffers on the lines over
+the macros, since the resizer knows no placement blockage. Before
+legalization such a cell moves along its row to the nearest rows that it
+may use within 20 um, and joins a bank channel's fence where that is
+nearest, and only the rest move to the central channel's edge.
 
 The long stages of a bank access are the lane address register to the bank
 request register (edge 0 to 1) and the bank return register to the lane data
@@ -1181,6 +1208,15 @@ Global placement runs at a target density of 0.60. A placement at 0.50,
 nearer the utilization, was made (place_16), but its global route stopped
 on a usage counter's overflow (GRT-0229), so it could not be judged.
 
+The netlist after the frozen RTL (189,499 cells, 25,880 um2), whose
+horizontal pass holds a chroma staging register and four output buffers,
+moves the split. Its floorplan report gives a west tier end of 62.10 um and
+an east tier end of 52.57 um, with the west, crossbar and east regions at
+62.6%, 28.6% and 62.5% of their free area with the repair allowance, and
+cells with the allowance at 57.5% of the whole free area. Its detailed
+placement (place_17) uses 52.4% of the free area against the 50% target,
+which the locked outline cannot meet without a cut of logic.
+
 10.7 Routability
 ----------------
 
@@ -1189,10 +1225,16 @@ detailed placement (``make place-congestion``), on the routing stage's layer
 adjustments, and the congestion map is drawn beside the placed picture
 (``doc/images/congestion.png``). Detailed routing starts only from a global
 route without overflow. The global placement of place_15 routed with 120
-overflowed tracks after five rounds (100 on M6, 18 on M4), against 3,465
-for the earlier floorplan's, but its detailed placement with 14,079 (8,523
-on M5), since the fenced bank registers' connections run the length of the
-pin channels and over the macros. The floorplan is open on this item.
+overflowed tracks after five rounds, and its stitched database, with the
+bank registers in their fences, with 135. Its detailed placement routed
+with 14,079, because 6,472 cells that stood in the bank channels, over the
+macros or in their halos had been moved to the central channel's edge
+before legalization. The detailed placement of the
+current netlist (place_17), with the channels blocked for the placer and
+cells moved along their rows, routed with 8,412, about 6,500 of them over
+the line-buffer tiers and the east tier end on the horizontal pass's input
+and output nets, and 8,938 with the grid of section 10.4. The floorplan is
+open on this item.
 
 11 Sizing
 =========

@@ -47,3 +47,8 @@ groute_15,global route of place_15's detailed placement (five rounds),,,,14079,,
 cts_5,clock tree with trunk and spine and one subtree per gate or level buffer (place_10),-13.1,-0.0416,-19.1,,,30126.4,,runs/20_designed_clock_tree.rst
 cts_6,clock tree with gate registers split by region (report stopped with STA-0341; no database),,,,,,,,runs/20_designed_clock_tree.rst
 cts_7,clock tree with every register one gate or level buffer and one group buffer deep and midway balance,-74.6,-0.3321,-11.4,,,30364.9,,runs/20_designed_clock_tree.rst
+groute_17,global route of place_15's stitched database before resize (five rounds),,,,135,,,,runs/21_placement_repair_and_grid.rst
+resize_15,resize of place_15's stitched database with scan_en held out of repair,1.1,0.0,-8.3,,,26614.5,,runs/21_placement_repair_and_grid.rst
+place_17,detailed placement of the current netlist with the bank channels blocked for the placer,-2.8,-0.0099,-8.4,,,30490.6,,runs/21_placement_repair_and_grid.rst
+groute_18,global route of place_17's detailed placement (five rounds),,,,8412,,,,runs/21_placement_repair_and_grid.rst
+groute_19,global route of place_17 with the grid of pairs every 8.36 um built on it (five rounds),,,,8938,,,,runs/21_placement_repair_and_grid.rst
