@@ -15,7 +15,7 @@ made from the change stage's routed database), drawn by
 `flow/scripts/save_image.tcl` (`make routed-image`): the 22 macros in two
 tiers facing the central channel, inputs on the west edge, outputs on the
 east edge, clock, reset, register port and scan on the north edge. The
-detailed placement is in `doc/images/placed.png` (run place_15, on the
+detailed placement is in `doc/images/placed.png` (run place_17, on the
 revised floorplan), and its global-route congestion map in
 `doc/images/congestion.png`.
 
