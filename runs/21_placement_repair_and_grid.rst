@@ -46,7 +46,9 @@ the edge of the central channel before legalization. The cells that stood
 in a fence that was not theirs, over a macro or in a halo after resize were
 counted by kind on place_15's resized database, as listed below (in or
 beside a bank channel means that one of their nets reaches a fenced
-register).
+register). The count took 1.08 um on both sides of each macro, so cells
+just beside a macro's back are included, and it totals 6,657 against the
+6,472 that the stage moved.
 
 =================================================  ========
 Cells outside their rows after resize (place_15)   Count
