@@ -10,10 +10,11 @@
 
 FLOW_BUILD    ?= build/flow
 FLOW_CORES    ?= 8
-# Detailed routing, in its stage and in the change stage, scales further
-# than the other stages, so it has a thread count of its own, pinned like
-# FLOW_CORES since a result can depend on it
-ROUTE_CORES   ?= 12
+# Detailed routing, in its stage and in the change stage, has a thread
+# count of its own, pinned like FLOW_CORES since a result can depend on it.
+# route_2 peaked at 47.6 GB on 12 threads, at the machine's limit, so the
+# count is lower, for a peak well inside the 48 GB.
+ROUTE_CORES   ?= 8
 FLOW_PYTHON   ?= python3
 OPENROAD      ?= openroad
 FLOW_HOME     ?= /opt/orfs/flow
