@@ -185,20 +185,34 @@ set clock_group_buffer     BUFx4f_ASAP7_75t_L
 set clock_level_size       120
 set clock_gate_wide        ICGx4_ASAP7_75t_L
 
+# Groups smaller than this join the nearest group of their gate or of the
+# ungated registers
+set clock_group_least      3
+
+# A gate with more groups than this drives them through
+# a fanout level, each buffer feeding at most this many nearby groups
+set clock_fanout_buffer    BUFx4f_ASAP7_75t_L
+set clock_fanout_size      4
+
+# A gate whose enable an input port reaches through at most this many
+# cells keeps its placed location beside that logic
+set clock_port_depth       3
+
 # Tree builder below the gating level
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
-# Early subtrees are padded with buffers whose delay, midway between SS
-# and FF, starts at the given figure and is then measured, for at most the
-# given rounds. A gate or level buffer later than the median by more than
+# Early subtrees are padded with buffers whose delay, the mean over the
+# balance corners, starts at the given figure and is then measured, for at
+# most the given rounds. A gate or level buffer later than the median by more than
 # the margin takes the spine leaf instead of its branch.
 set clock_advance_margin   30
 set clock_pad_buffer       BUFx2_ASAP7_75t_L
 set clock_pad_delay        16
 set clock_balance_rounds   4
+set clock_balance_corners  {slow}
 
 # SRAM clock pins run ahead of their request registers, which covers the
 # macros' 55 ps of derated input hold without delay cells

@@ -65,6 +65,43 @@ proc split_groups {items most} {
                  [split_groups [lrange $sorted $half end] $most]]
 }
 
+# Groups under the given size join the group with the nearest centre, so
+# that a lone register needs no deep padding
+proc merge_small_groups {groups least} {
+  if {[llength $groups] < 2} {
+    return $groups
+  }
+  set kept {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= $least} {
+      lappend kept $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $kept]} {
+    return $groups
+  }
+  foreach group $small {
+    lassign [centroid $group] x y
+    set nearest 0
+    set nearest_distance 1e12
+    set index 0
+    foreach other $kept {
+      lassign [centroid $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    lset kept $nearest [concat [lindex $kept $nearest] $group]
+  }
+  return $kept
+}
+
 proc centroid {items} {
   set sum_x 0.0
   set sum_y 0.0
@@ -93,6 +130,11 @@ proc update_clock_timing {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Elapsed time of the stage, in the log
+proc stage_time {label} {
+  puts [format "stage time: %s at %.1f min" $label [expr {([clock milliseconds] - $::stage_start) / 60000.0}]]
 }
 
 proc mean {values} {

@@ -10,6 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
 source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
+set stage_start [clock milliseconds]
 
 
 # ===========================================================================
@@ -44,12 +45,36 @@ proc buffer_by_tiles {net tile master prefix} {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set count [llength $iterms]
+    lassign [off_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
     insert_buffer -buffer_cell $master -load_pins $pins \
-      -location [list [expr {$sum_x / $count / $microns}] [expr {$sum_y / $count / $microns}]] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_$index
     incr index
   }
   return $index
+}
+
+# A point over a macro moves to the macro's edge on the central channel's
+# side, since the legalizer searches 27 um and a tier is 84 um tall
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc off_macros {x y} {
+  global block macro_boxes
+  set microns [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  foreach box $macro_boxes {
+    lassign $box west south east north
+    if {$x > $west && $x < $east && $y > $south && $y < $north} {
+      set y [expr {$north < $middle ? $north + $microns : $south - $microns}]
+    }
+  }
+  return [list $x $y]
 }
 
 set scan_net [[$block findBTerm scan_en] getNet]
@@ -201,7 +226,7 @@ proc register_items {net} {
 }
 
 proc region_groups {items} {
-  global clock_level_size
+  global clock_level_size clock_group_least
   set regions [dict create]
   foreach item $items {
     dict lappend regions [region_of [lindex $item 0] [lindex $item 1]] $item
@@ -210,46 +235,110 @@ proc region_groups {items} {
   dict for {region members} $regions {
     set found [concat $found [split_groups $members $clock_level_size]]
   }
-  return $found
+  return [merge_small_groups $found $clock_group_least]
 }
 
 proc register_names {items} {
   return [lmap item $items {[[lindex $item 2] getInst] getName}]
 }
 
+# Enable of a gate that an input port reaches through a few cells
+proc port_fed {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk rst_n scan_en}} {
+      return 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$depth == 0 || $driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [port_fed $input [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock gates move to the centre of their registers, and each group of a
-# gate's registers gets a group buffer at its centre. A gate with several
-# groups takes a stronger size, which drives them without another level.
+# gate's registers gets a group buffer at its centre. A gate whose enable
+# comes from a port stays beside its enable logic, since a long enable
+# wire cost that check more than the clock wire saves.
+#
+# A gate with several groups takes the wider size. A gate with more
+# groups than a fanout buffer takes drives fanout buffers, each at the
+# centre of a few nearby groups, so that the gate's net carries only a
+# few loads.
 set wide_gates 0
+set fanout_buffers 0
+set kept_gates {}
 set group_buffers 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   $output setSigType CLOCK
   set items [register_items $output]
-  lassign [centroid $items] x y
   set gate_groups [region_groups $items]
   if {[llength $gate_groups] > 1} {
     $gate swapMaster [[ord::get_db] findMaster $clock_gate_wide]
     incr wide_gates
   }
-  set width [[$gate getMaster] getWidth]
-  set height [[$gate getMaster] getHeight]
-  $gate setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  if {[port_fed [$gate findITerm ENA] $clock_port_depth]} {
+    lappend kept_gates [$gate getName]
+    lassign [$gate getLocation] x y
+    set x [expr {$x + [[$gate getMaster] getWidth] / 2}]
+    set y [expr {$y + [[$gate getMaster] getHeight] / 2}]
+  } else {
+    lassign [off_macros {*}[centroid $items]] x y
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    $gate setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  }
   set element [llength $elements]
   lappend elements [list [$gate getName] [$gate findITerm CLK] $x $y]
 
+  # Group centres, then the fanout buffers above them
+  set centres {}
   foreach group $gate_groups {
     lassign [centroid $group] group_x group_y
-    set name clock_group_$group_buffers
-    set net [add_clock_buffer $clock_group_buffer $name $group_x $group_y $output]
-    foreach item $group {
-      [lindex $item 2] disconnect
-      [lindex $item 2] connect $net
+    lappend centres [list $group_x $group_y $group]
+  }
+  if {[llength $centres] <= $clock_fanout_size} {
+    set clusters [list [list $output $centres]]
+  } else {
+    set clusters [split_groups $centres $clock_fanout_size]
+    set clusters [lmap cluster $clusters {
+      lassign [off_macros {*}[centroid $cluster]] cluster_x cluster_y
+      set name clock_fanout_$fanout_buffers
+      incr fanout_buffers
+      list [add_clock_buffer $clock_fanout_buffer $name $cluster_x $cluster_y $output] $cluster
+    }]
+  }
+
+  foreach cluster $clusters {
+    lassign $cluster driver_net members
+    foreach centre $members {
+      lassign $centre group_x group_y group
+      set name clock_group_$group_buffers
+      set net [add_clock_buffer $clock_group_buffer $name $group_x $group_y $driver_net]
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $net
+      }
+      lappend groups [list [[$block findInst $name] findITerm A] [register_names $group] $net $element]
+      incr group_buffers
     }
-    lappend groups [list [[$block findInst $name] findITerm A] [register_names $group] $net $element]
-    incr group_buffers
   }
 }
+puts "clock gates kept beside their port-fed enables: [llength $kept_gates]"
 
 # Ungated registers behind a level buffer and a group buffer, so that
 # they are as deep as the gated ones
@@ -272,7 +361,8 @@ foreach group [region_groups [lmap iterm $free_registers {
   incr group_buffers
   incr level_count
 }
-puts "gating level: [llength $gates] clock gates ($wide_gates with several groups), $level_count level buffers for [llength $free_registers] ungated registers, $group_buffers groups"
+puts "gating level: [llength $gates] clock gates ($wide_gates with several groups, $fanout_buffers fanout buffers), $level_count level buffers for [llength $free_registers] ungated registers, $group_buffers groups"
+stage_time "gating level"
 
 # ===========================================================================
 # Trunk
@@ -427,9 +517,8 @@ update_clock_timing
 # ===========================================================================
 
 # Subtrees differ in depth with their register count and spread, and a
-# clock gate's delay differs from a level buffer's. Arrivals are taken
-# midway between the slow and the fast corner, since pads scale with the
-# corner as cells do and the long wires of a spread subtree do not, and
+# clock gate's delay differs from a level buffer's. Arrivals are the mean
+# over the balance corners (the skew limit holds at the slow corner), and
 # the pad delay is measured again after each round. Gates and level
 # buffers whose registers arrive more than the margin after the median
 # skip their branch buffer and take the spine leaf above them. Every group
@@ -442,7 +531,7 @@ proc group_means {} {
   foreach group $groups {
     set arrivals {}
     foreach register [lindex $group 1] {
-      lappend arrivals [expr {([clock_arrival_at "$register/CLK" slow] + [clock_arrival_at "$register/CLK" fast]) / 2}]
+      lappend arrivals [mean [lmap corner $::clock_balance_corners {clock_arrival_at "$register/CLK" $corner}]]
     }
     lappend means [mean $arrivals]
   }
@@ -542,6 +631,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 }
 set group_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts [format "gating level balanced: group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+stage_time "subtrees and balance"
 
 # ===========================================================================
 # SRAM clock pins
@@ -623,6 +713,289 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   update_clock_timing
 }
 
+stage_time "SRAM clock pins"
+
+# ===========================================================================
+# Scan chains in clock order
+# ===========================================================================
+
+# The chains are stitched again on the built tree. Chains take whole
+# groups in the order of their x, cut to lengths that differ by one at
+# most, in the order of their ports on the north edge. Within a chain the
+# groups follow from the latest to the earliest at the fast corner, and
+# within a group its tree's leaf nets likewise, so that a shift link
+# either shares its leaf net or runs from a later clock to an earlier one
+# and meets hold without delay cells. Flip-flops of one leaf net follow
+# their nearest neighbour.
+set first_stages {}
+foreach port $asynchronous_ports {
+  set waiting [list [[$block findBTerm $port] getNet]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend first_stages [$inst getName]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend waiting [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+}
+
+proc scan_link_length {order} {
+  set total 0.0
+  set longest 0.0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::microns)}]
+    set total [expr {$total + $length}]
+    set longest [expr {max($longest, $length)}]
+  }
+  return [list $total $longest]
+}
+
+proc nearest_order {flops} {
+  set order {}
+  set left $flops
+  set current [lindex $left 0]
+  while {[llength $left]} {
+    lassign [$current getLocation] x y
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    lappend order $current
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Present links, each from the flip-flop that drives a scan input through
+# buffers, for the link length before
+set old_total 0.0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      set old_total [expr {$old_total + [lindex [scan_link_length [list $source $inst]] 0]}]
+      break
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+
+# Scan flip-flops by group and leaf net, with the leaf net's fast arrival
+set group_of [dict create]
+set index 0
+foreach group $groups {
+  foreach name [lindex $group 1] {
+    dict set group_of $name $index
+  }
+  incr index
+}
+set scan_leaves [dict create]
+set leaf_arrival [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $group_of $name]} {
+    error "scan chains: $name is in no clock group"
+  }
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  if {![dict exists $leaf_arrival $leaf]} {
+    dict set leaf_arrival $leaf [clock_arrival_at "$name/CLK" fast]
+  }
+  dict lappend scan_leaves [list [dict get $group_of $name] $leaf] $inst
+}
+set scan_groups [dict create]
+dict for {key flops} $scan_leaves {
+  lassign $key index leaf
+  dict set scan_groups $index $leaf $flops
+}
+
+# Groups by x, each a list of leaf nets {arrival flops}, latest first
+set group_list {}
+dict for {index leaves} $scan_groups {
+  set flops [concat {*}[dict values $leaves]]
+  set sum_x 0.0
+  foreach inst $flops {
+    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+  }
+  set leaf_list [lmap {leaf members} $leaves {list [dict get $leaf_arrival $leaf] $members}]
+  set leaf_list [lsort -real -decreasing -index 0 $leaf_list]
+  set arrival [mean [concat {*}[lmap leaf $leaf_list {lrepeat [llength [lindex $leaf 1]] [lindex $leaf 0]}]]]
+  lappend group_list [list [expr {$sum_x / [llength $flops]}] $arrival $leaf_list]
+}
+set group_list [lsort -real -index 0 $group_list]
+set total [tcl::mathop::+ 0 {*}[lmap group $group_list {llength [concat {*}[lmap leaf [lindex $group 2] {lindex $leaf 1}]]}]]
+
+set ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+  lappend ports [list $chain [[$pin getBBox] xMin]]
+}
+set ports [lsort -integer -index 1 $ports]
+
+# Leaf nets in chain order, cut at the chain lengths
+set leaf_stream {}
+foreach group $group_list {
+  foreach leaf [lindex $group 2] {
+    lappend leaf_stream [list [lindex $group 1] [lindex $leaf 0] [lindex $leaf 1]]
+  }
+}
+set chain_members [dict create]
+set position 0
+set stream_index 0
+set taken {}
+foreach entry $ports {
+  set chain [lindex $entry 0]
+  set length [expr {$total / $scan_chains + ($position < $total % $scan_chains)}]
+  incr position
+  set members {}
+  while {$length > 0} {
+    if {$stream_index >= [llength $leaf_stream]} {
+      error "scan chains: flip-flops run out before chain $chain is full"
+    }
+    lassign [lindex $leaf_stream $stream_index] group_arrival arrival flops
+    if {[llength $flops] <= $length} {
+      lappend members [list $group_arrival $arrival $flops]
+      incr length -[llength $flops]
+      incr stream_index
+    } else {
+      lappend members [list $group_arrival $arrival [lrange $flops 0 [expr {$length - 1}]]]
+      lset leaf_stream $stream_index 2 [lrange $flops $length end]
+      set length 0
+    }
+  }
+  dict set chain_members $chain $members
+}
+
+set new_total 0.0
+set new_longest 0.0
+set moved_ends 0
+set chain_orders [dict create]
+dict for {chain members} $chain_members {
+  set members [lsort -real -decreasing -index 0 [lsort -real -decreasing -index 1 $members]]
+  set order {}
+  foreach member $members {
+    set order [concat $order [nearest_order [lindex $member 2]]]
+  }
+
+  # Both ends in the northern half, and no first stage at the end
+  set first [lsearch -exact [lmap inst $order {expr {[lindex [$inst getLocation] 1] >= $middle_y}}] 1]
+  if {$first > 0} {
+    set inst [lindex $order $first]
+    set order [linsert [lreplace $order $first $first] 0 $inst]
+    incr moved_ends
+  }
+  set last -1
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[lindex [$inst getLocation] 1] >= $middle_y && [$inst getName] ni $first_stages} {
+      set last $index
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan chains: chain $chain has no flip-flop to end on in the northern half"
+  }
+  if {$last < [llength $order] - 1} {
+    set inst [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $inst]]
+    incr moved_ends
+  }
+  dict set chain_orders $chain $order
+  lassign [scan_link_length $order] length longest
+  set new_total [expr {$new_total + $length}]
+  set new_longest [expr {max($new_longest, $longest)}]
+}
+
+# Rewiring: scan_in, SI through QN to SI, and QN to scan_out
+dict for {chain order} $chain_orders {
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+}
+dict for {chain order} $chain_orders {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  $out_port disconnect
+  $out_port connect $net
+
+  # A net left with the port's name but not the port would be written as
+  # the port in the netlist, so it is renamed
+  set stale [$block findNet "scan_out\[$chain\]"]
+  if {$stale ne "NULL" && $stale ne $net} {
+    $stale rename "scan_out_${chain}_released"
+  }
+}
+
+# Buffers of the old links that now drive nothing
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+set lengths [lmap {chain order} $chain_orders {llength $order}]
+puts [format "scan chains: %d flip-flops in %d chains of %d to %d, %d ends moved, %d link buffers removed, links %.0f um before and %.0f um after, longest %.1f um" \
+  $total $scan_chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $moved_ends $removed $old_total $new_total $new_longest]
+update_clock_timing
+stage_time "scan chains"
+
 # ===========================================================================
 # Repair with the tree's latencies
 # ===========================================================================
@@ -635,16 +1008,46 @@ set cells_before [llength [$block getInsts]]
 
 repair_timing -setup -repair_tns 20
 set cells_setup [llength [$block getInsts]]
+stage_time "setup repair"
 
 # Delay cells serve hold repair only
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
+stage_time "hold repair"
+
+# The bank registers stand in exclusive fences, and the legalizer keeps
+# every other cell out of them. Tree and repair cells that were placed
+# inside or across a fence, beside the registers they serve, join its
+# group.
+set fence_joined 0
+foreach region [$block getRegions] {
+  set fence_group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    set fence_boxes([$fence_group getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach {name box} [array get fence_boxes] {
+    lassign $box west south east north
+    if {[$cell xMax] > $west && [$cell xMin] < $east && [$cell yMax] > $south && [$cell yMin] < $north} {
+      [$block findGroup $name] addInst $inst
+      incr fence_joined
+      break
+    }
+  }
+}
+puts "cells joined to the bank fences: $fence_joined"
 
 detailed_placement
 connect_supplies
 update_clock_timing
+stage_time "legalization"
 
 # ===========================================================================
 # Reports
@@ -659,6 +1062,8 @@ puts $channel [format "  %-34s %8d" "spine buffers" [llength $spine_nets]]
 puts $channel [format "  %-34s %8d" "branch buffers" [llength $branches]]
 puts $channel [format "  %-34s %8d" "clock gates" [llength $gates]]
 puts $channel [format "  %-34s %8d" "gates of the wider size" $wide_gates]
+puts $channel [format "  %-34s %8d" "fanout buffers" $fanout_buffers]
+puts $channel [format "  %-34s %8d" "gates kept beside their enables" [llength $kept_gates]]
 puts $channel [format "  %-34s %8d" "group buffers" $group_buffers]
 puts $channel [format "  %-34s %8d" "level buffers" $level_count]
 puts $channel [format "  %-34s %8d" "subtrees" [llength $groups]]
@@ -731,6 +1136,14 @@ foreach corner {slow fast} {
 }
 puts $channel ""
 
+puts $channel "Scan chains"
+puts $channel [format "  %-34s %8.0f um" "links before stitching again" $old_total]
+puts $channel [format "  %-34s %8.0f um" "links after" $new_total]
+puts $channel [format "  %-34s %8.1f um" "longest link after" $new_longest]
+puts $channel [format "  %-34s %8d" "link buffers removed" $removed]
+puts $channel [format "  %-34s %8d" "cells joined to the bank fences" $fence_joined]
+puts $channel ""
+
 puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
 puts $channel [format "%-36s %8d" "cells added by hold repair" $hold_cells]
 foreach corner {slow fast} {
@@ -741,5 +1154,6 @@ close $channel
 puts [exec cat $path]
 
 report_stage cts
+stage_time "reports"
 
 write_db $::env(FLOW_OUTPUT)

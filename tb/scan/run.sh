@@ -77,6 +77,7 @@ timeout 300 yosys -q -l "$build_dir/models.log" \
 model_files=(
   "$models"
   tb/cells/ICGx1_ASAP7_75t_L.sv
+  tb/cells/ICGx4_ASAP7_75t_L.sv
   tb/cells/fakeram_256x128.sv
   tb/cells/fakeram7_256x256.sv
 )
