@@ -47,3 +47,6 @@ groute_15,global route of place_15's detailed placement (five rounds),,,,14079,,
 cts_5,clock tree with trunk and spine and one subtree per gate or level buffer (place_10),-13.1,-0.0416,-19.1,,,30126.4,,runs/20_designed_clock_tree.rst
 cts_6,clock tree with gate registers split by region (report stopped with STA-0341; no database),,,,,,,,runs/20_designed_clock_tree.rst
 cts_7,clock tree with every register one gate or level buffer and one group buffer deep and midway balance,-74.6,-0.3321,-11.4,,,30364.9,,runs/20_designed_clock_tree.rst
+cts_8,clock tree of place_15 with scan chains stitched in clock order (stopped in legalization with DPL-0036; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_9,clock tree of place_15 as cts_8 with the scan output net renamed (stopped by hand),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_10,clock tree of place_15 with every cell in a bank fence joined to it (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst

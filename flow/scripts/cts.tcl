@@ -1018,10 +1018,13 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
 stage_time "hold repair"
 
 # The bank registers stand in exclusive fences, and the legalizer keeps
-# every other cell out of them. Tree and repair cells that were placed
-# inside or across a fence, beside the registers they serve, join its
-# group.
+# every other cell out of them. Clock cells placed inside or across a
+# fence, beside the registers they serve, join its group. Other cells
+# there (repair buffers, scan-enable buffers) move to the central
+# channel's edge at the same x, since a fence runs the tier's height and
+# the legalizer searches 27 um.
 set fence_joined 0
+set fence_moved 0
 foreach region [$block getRegions] {
   set fence_group [lindex [$region getGroups] 0]
   foreach box [$region getBoundaries] {
@@ -1029,20 +1032,28 @@ foreach region [$block getRegions] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
     continue
   }
   set cell [$inst getBBox]
   foreach {name box} [array get fence_boxes] {
     lassign $box west south east north
     if {[$cell xMax] > $west && [$cell xMin] < $east && [$cell yMax] > $south && [$cell yMin] < $north} {
-      [$block findGroup $name] addInst $inst
-      incr fence_joined
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        [$block findGroup $name] addInst $inst
+        incr fence_joined
+      } else {
+        set y [expr {[$cell yMin] < $middle_y ? $channel_low : $channel_high - [$cell getDY]}]
+        $inst setLocation [$cell xMin] $y
+        incr fence_moved
+      }
       break
     }
   }
 }
-puts "cells joined to the bank fences: $fence_joined"
+puts "bank fences: $fence_joined clock cells joined, $fence_moved other cells moved to the central channel"
+
 
 detailed_placement
 connect_supplies
@@ -1141,7 +1152,8 @@ puts $channel [format "  %-34s %8.0f um" "links before stitching again" $old_tot
 puts $channel [format "  %-34s %8.0f um" "links after" $new_total]
 puts $channel [format "  %-34s %8.1f um" "longest link after" $new_longest]
 puts $channel [format "  %-34s %8d" "link buffers removed" $removed]
-puts $channel [format "  %-34s %8d" "cells joined to the bank fences" $fence_joined]
+puts $channel [format "  %-34s %8d" "clock cells joined to bank fences" $fence_joined]
+puts $channel [format "  %-34s %8d" "cells moved out of bank fences" $fence_moved]
 puts $channel ""
 
 puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
