@@ -136,10 +136,9 @@ hold repair                  23.8 min
 Reading the database and libraries takes about half a minute before the
 first line. Each timing update after an edit to the tree costs about a
 minute, and the balance and SRAM steps make eight of them. Setup repair
-takes six minutes. In cts_7 the stage ran 38.6 minutes in all, so the
-remaining 15 minutes went to legalization and the reports, of which the
-port-register search (every path from an input and to an output) is the
-largest.
+takes six minutes and hold repair, with about 3,500 cells, under two.
+cts_7 ran 38.6 minutes in all with 21,667 hold cells. The time of
+legalization and of the reports was not measured in these runs.
 
 3 Diagnosis
 ===========
@@ -173,7 +172,12 @@ branch load the nets above it.
 5 Not checked
 =============
 
-No run was routed or extracted. ``scripts/check_clocks.tcl``,
-``scripts/check_floorplan.tcl`` and the scan flush were not run on a
-database of the full stage by the end of this work, unless section 2.4
-says otherwise.
+No run was routed or extracted. No run of the full stage has written a
+database yet, so ``scripts/check_clocks.tcl``, ``scripts/check_floorplan.tcl``
+and the scan flush were not run on one, and the skew, slew, port-register
+and SRAM-lead figures of the new tree are not known. The fanout level,
+the port-fed gates and the slow-corner balance are therefore untested
+against the check's limits. The fence handling of cts_11 was tried only
+on the test copy's database, where 44 clock cells joined, 42 other cells
+moved and legalization failed only on two scan-enable buffers over a
+macro that the test copy had placed before they were moved off macros.
