@@ -54,7 +54,11 @@ The runs differ as follows.
 * cts_10 let every cell inside or across a fence join it. 3,027 cells
   joined, the fences overfilled, and legalization stopped with DPL-0017
   on a bank request register. No database was written.
-* cts_11 joins only the clock cells and moves the others out.
+* cts_11 joins only the clock cells and moves the others out. 505 clock
+  cells joined and 42 other cells moved, and legalization again stopped
+  with DPL-0017 on a bank request register, so the fences cannot take
+  their tree's buffers either. No database was written. Its figures up
+  to hold repair equal those of cts_10.
 
 The scan flush bench (``tb/scan``) had no model of ICGx4, which the
 stage uses for gates with several groups since cts_7, so it stopped
@@ -166,6 +170,11 @@ branch load the nets above it.
   fewer leaf nets by cutting chains along the tree rather than by x.
 * The scan-input setup checks in the functional mode need a decision in
   the constraints, with a proof, since scan_en is held low there.
+* The tree builder places the buffers of the bank registers' subtrees
+  inside their exclusive fences, which neither legalize as outsiders
+  (cts_8) nor fit as members (cts_10, cts_11). Those subtrees need their
+  buffers kept beside the fences, or the fences need room for them, before
+  the stage can write a database on place_15.
 * The latest groups before padding (up to 578.8 ps) should be found and
   shortened rather than matched with pads.
 
@@ -177,7 +186,4 @@ database yet, so ``scripts/check_clocks.tcl``, ``scripts/check_floorplan.tcl``
 and the scan flush were not run on one, and the skew, slew, port-register
 and SRAM-lead figures of the new tree are not known. The fanout level,
 the port-fed gates and the slow-corner balance are therefore untested
-against the check's limits. The fence handling of cts_11 was tried only
-on the test copy's database, where 44 clock cells joined, 42 other cells
-moved and legalization failed only on two scan-enable buffers over a
-macro that the test copy had placed before they were moved off macros.
+against the check's limits.

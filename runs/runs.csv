@@ -50,3 +50,4 @@ cts_7,clock tree with every register one gate or level buffer and one group buff
 cts_8,clock tree of place_15 with scan chains stitched in clock order (stopped in legalization with DPL-0036; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
 cts_9,clock tree of place_15 as cts_8 with the scan output net renamed (stopped by hand),,,,,,,,runs/22_scan_ordered_clock_tree.rst
 cts_10,clock tree of place_15 with every cell in a bank fence joined to it (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_11,clock tree of place_15 with only clock cells joined to the bank fences (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
