@@ -52,3 +52,7 @@ resize_15,resize of place_15's stitched database with scan_en held out of repair
 place_17,detailed placement of the current netlist with the bank channels blocked for the placer,-2.8,-0.0099,-8.4,,,30490.6,,runs/21_placement_repair_and_grid.rst
 groute_18,global route of place_17's detailed placement (five rounds),,,,8412,,,,runs/21_placement_repair_and_grid.rst
 groute_19,global route of place_17 with the grid of pairs every 8.36 um built on it (five rounds),,,,8938,,,,runs/21_placement_repair_and_grid.rst
+cts_8,clock tree of place_15 with scan chains stitched in clock order (stopped in legalization with DPL-0036; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_9,clock tree of place_15 as cts_8 with the scan output net renamed (stopped by hand),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_10,clock tree of place_15 with every cell in a bank fence joined to it (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+cts_11,clock tree of place_15 with only clock cells joined to the bank fences (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
