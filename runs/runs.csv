@@ -56,3 +56,8 @@ cts_8,clock tree of place_15 with scan chains stitched in clock order (stopped i
 cts_9,clock tree of place_15 as cts_8 with the scan output net renamed (stopped by hand),,,,,,,,runs/22_scan_ordered_clock_tree.rst
 cts_10,clock tree of place_15 with every cell in a bank fence joined to it (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
 cts_11,clock tree of place_15 with only clock cells joined to the bank fences (stopped in legalization with DPL-0017; no database),,,,,,,,runs/22_scan_ordered_clock_tree.rst
+synth_8,synthesis of the one-lane horizontal schedule and the merged registers,,,,,,25880,188692,runs/23_current_rtl_placement.rst
+place_18,detailed placement of synth_8 with the first round's placement stages (DPL-0036 on 6 cells),,,,,,30494.3,,runs/23_current_rtl_placement.rst
+place_19,detailed placement of synth_8 with both floorplan rounds (8 threads),-1.4,-0.0023,-8.2,,,30419.3,,runs/23_current_rtl_placement.rst
+groute_20,global route of place_19's detailed placement (five rounds),,,,8138,,,,runs/23_current_rtl_placement.rst
+cts_12,clock tree of place_19 with the bank fences removed before legalization (stage run outside make on 6 threads),-45.3,-0.158,-75.2,,,32599.5,,runs/23_current_rtl_placement.rst

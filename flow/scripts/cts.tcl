@@ -1017,45 +1017,25 @@ set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASA
 set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
 stage_time "hold repair"
 
-# The bank registers stand in exclusive fences, and the legalizer keeps
-# every other cell out of them. Clock cells placed inside or across a
-# fence, beside the registers they serve, join its group. Other cells
-# there (repair buffers, scan-enable buffers) move to the central
-# channel's edge at the same x, since a fence runs the tier's height and
-# the legalizer searches 27 um.
-set fence_joined 0
-set fence_moved 0
+# The bank registers stood in exclusive fences through placement. The
+# tree and its repair put buffers beside them, which the legalizer can
+# neither place in a fence that is not theirs nor fit into a full one
+# (cts_8 to cts_11, DPL-0036 and DPL-0017). The registers are placed, so
+# the fences end here and the registers keep their places.
+set fence_registers 0
 foreach region [$block getRegions] {
-  set fence_group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    set fence_boxes([$fence_group getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
-    continue
-  }
-  set cell [$inst getBBox]
-  foreach {name box} [array get fence_boxes] {
-    lassign $box west south east north
-    if {[$cell xMax] > $west && [$cell xMin] < $east && [$cell yMax] > $south && [$cell yMin] < $north} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        [$block findGroup $name] addInst $inst
-        incr fence_joined
-      } else {
-        set y [expr {[$cell yMin] < $middle_y ? $channel_low : $channel_high - [$cell getDY]}]
-        $inst setLocation [$cell xMin] $y
-        incr fence_moved
-      }
-      break
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr fence_registers
     }
+    odb::dbGroup_destroy $group
   }
+  odb::dbRegion_destroy $region
 }
-puts "bank fences: $fence_joined clock cells joined, $fence_moved other cells moved to the central channel"
+puts "bank fences: removed, $fence_registers cells released in place"
 
-
-detailed_placement
+detailed_placement -max_displacement {60 60}
 connect_supplies
 update_clock_timing
 stage_time "legalization"
@@ -1152,8 +1132,7 @@ puts $channel [format "  %-34s %8.0f um" "links before stitching again" $old_tot
 puts $channel [format "  %-34s %8.0f um" "links after" $new_total]
 puts $channel [format "  %-34s %8.1f um" "longest link after" $new_longest]
 puts $channel [format "  %-34s %8d" "link buffers removed" $removed]
-puts $channel [format "  %-34s %8d" "clock cells joined to bank fences" $fence_joined]
-puts $channel [format "  %-34s %8d" "cells moved out of bank fences" $fence_moved]
+puts $channel [format "  %-34s %8d" "cells released from bank fences" $fence_registers]
 puts $channel ""
 
 puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
