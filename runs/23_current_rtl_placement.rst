@@ -101,15 +101,16 @@ register arrival spread, SS / FF            115.6 / 65.4 ps
 group mean spread after balance             23.3 ps
 port registers from the mean, SS            -17.9 to +95.1 ps
 SRAM lead over request registers, SS        -27.5 to +53.0 ps
-hold buffers from hold repair               624
+hold buffers (repair's count / cell count)   624 / 4,402
 worst setup / hold slack, SS                -45.3 / -75.2 ps
 standard cell area                          32,599.5 um2
 stage time                                  31.3 minutes
 ==========================================  =====================
 
-Hold repair met its margin before legalization (+0.5 ps with 624 buffers
-against 21,667 on the first floorplan), and legalization then left -75.2
-ps at SS. The spread of 115.6 ps at SS and the port registers beyond the
+Hold repair met its margin before legalization (+0.5 ps). It reports 624
+hold buffers, while the instance count grew by 4,402 over the same step;
+the difference was not traced. Either figure is far below the 21,667 of
+the first floorplan. Legalization then left -75.2 ps of hold at SS. The spread of 115.6 ps at SS and the port registers beyond the
 bar show that the balance, made on group means, leaves single registers
 late; the paths were not read further. Two line-buffer macros are clocked
 after their request registers.
