@@ -115,7 +115,22 @@ bar show that the balance, made on group means, leaves single registers
 late; the paths were not read further. Two line-buffer macros are clocked
 after their request registers.
 
-6 Not run
+6 The rtl check
+===============
+
+rtl_1 ran the sign-off command's rtl check alone (``signoff run
+signoff/dbf.toml --only rtl -D layout=FOLDER``, with place_17's detailed
+placement of the same netlist standing in for the final layout), on 4
+threads in 19 minutes. Five of its six items passed. Of 40,549 registers,
+one next state differs (``u_horizontal_pass.feed_buffer``), 161 are
+unmatched, 390 undecided and 53 stand on one side only. The unmatched ones
+are horizontal-pass registers (74 bits of ``feed_params``, 20 of
+``candidate``) and 40 bank request address bits; the undecided ones lie
+mostly in the luma lanes' stages. signoff_2 found 15 differing and 5,890
+unmatched registers on the frozen RTL. The 26 flip-flop merges that
+runs/17 left in the horizontal pass are the next place to look.
+
+7 Not run
 =========
 
 The grid's drop estimate, the scan flush and the bank-path and route
