@@ -818,10 +818,16 @@ The hold check then needs only 5 ps from the register's clock-to-output and
 wire. The short request path in the bank's pin channel gives up 50 ps of
 setup, and the return path gains it.
 
-The clock enters at the north centre and is buffered to the centre of the die,
-from where the tree is built (planned). The clock-pin slew target is 60 ps at
-the typical corner. The project's scripts measure skew, insertion delay and
-the slew at every clock pin at each corner.
+The clock enters on the north edge above the west tier end, beside the
+register port. A trunk of repeaters carries it to the centre of the central
+channel, and a balanced spine along the channel feeds branches into each
+pin channel and tier end. Below the branches every register sits one clock
+gate or level buffer and one group buffer deep, and the tree builder works
+only below the group buffers. The skew target is 60 ps between any two
+registers at the slow corner, and the clock-pin slew target is 60 ps at the
+typical corner, with the tree built to about 45 ps there. The project's
+scripts measure skew, insertion delay and the slew at every pin of the tree
+at each corner.
 
 8 Reset
 =======
