@@ -15,7 +15,9 @@ module dbf_chroma_lane #(
   input  logic                 in_long_p,
   input  logic                 in_long_q,
   input  logic                 in_ctb_boundary,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]           in_beta,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [8:0]           in_tc,
   input  logic                 in_no_p,
   input  logic                 in_no_q,
@@ -157,7 +159,7 @@ module dbf_chroma_lane #(
     logic                 long_p;
     logic                 long_q;
     logic                 ctb_boundary;
-    logic [8:0]           beta;
+    logic [8:2]           beta;
     logic [8:0]           tc;
     logic                 no_p;
     logic                 no_q;
@@ -177,7 +179,7 @@ module dbf_chroma_lane #(
     s0.long_p       <= in_long_p;
     s0.long_q       <= in_long_q;
     s0.ctb_boundary <= in_ctb_boundary;
-    s0.beta         <= in_beta;
+    s0.beta         <= in_beta[8:2];
     s0.tc           <= in_tc;
     s0.no_p         <= in_no_p;
     s0.no_q         <= in_no_q;
@@ -197,7 +199,7 @@ module dbf_chroma_lane #(
     logic                 enable;
     logic                 long_sides;
     logic                 ctb_boundary;
-    logic [8:0]           beta;
+    logic [8:2]           beta;
     logic [8:0]           tc;
     logic                 no_p;
     logic                 no_q;
@@ -299,7 +301,6 @@ module dbf_chroma_lane #(
     side_t              q;
     side_t              new_p;
     side_t              new_q;
-    logic [13:0]        total_margin;
     logic [13:0]        first_margin;
     logic [13:0]        last_margin;
     logic [11:0]        flat_first;
@@ -314,16 +315,15 @@ module dbf_chroma_lane #(
     new_p = p;
     new_q = q;
 
-    // Decision, each comparison as the sign of one sum
-    total_margin  = {5'd0, s1.beta} - {3'd0, s1.first.dp} - {3'd0, s1.first.dq} - {3'd0, s1.last.dp}
-                  - {3'd0, s1.last.dq} - 14'd1;
+    // Decision, each comparison as the sign of one sum. The activity check
+    // d < beta is left out: it follows from 2 dpq < beta >> 2 on both lines.
     first_margin  = {7'd0, s1.beta[8:2]} - {2'd0, s1.first.dp, 1'b0} - {2'd0, s1.first.dq, 1'b0} - 14'd1;
     last_margin   = {7'd0, s1.beta[8:2]} - {2'd0, s1.last.dp, 1'b0} - {2'd0, s1.last.dq, 1'b0} - 14'd1;
     flat_first    = {6'd0, s1.beta[8:3]} - {2'd0, s1.first.sp} - {2'd0, s1.first.sq} - 12'd1;
     flat_last     = {6'd0, s1.beta[8:3]} - {2'd0, s1.last.sp} - {2'd0, s1.last.sq} - 12'd1;
     strong_first  = !first_margin[13] && !flat_first[11] && ({1'b0, s1.first.step} < s1.step_limit);
     strong_last   = !last_margin[13] && !flat_last[11] && ({1'b0, s1.last.step} < s1.step_limit);
-    strong_filter = s1.long_sides && !total_margin[13] && strong_first && strong_last;
+    strong_filter = s1.long_sides && strong_first && strong_last;
 
     // Weak filter
     delta    = {{2{s1.weak_delta[9]}}, s1.weak_delta};

@@ -94,20 +94,21 @@ module dbf_horizontal_pass
     chroma_params_t [1:0]      chroma;
   } lane_params_t;
 
-  // One group window: a unit row of one column group
+  // One group window: a unit row of one column group. The column's bit 0
+  // is the bank group's bit 0, and the odd stream's last item ends the
+  // window, so neither is held twice.
   typedef struct packed {
     logic         active;
     logic [2:0]   window;
     logic [3:0]   unit_row;
     logic [3:0]   band_needed;
     logic         row_last;
-    logic         window_last;
     logic         stream_last;
     logic [7:0]   position;
     logic         first_row_end;
     logic         needs_above;
     logic [7:0]   wait_position;
-    logic [4:0]   column;
+    logic [4:1]   column;
     logic         slot;
     logic [3:0]   group;
     logic [10:0]  lb_group;
@@ -211,6 +212,7 @@ module dbf_horizontal_pass
   logic [1:0][2:0]    window_index;
   logic [1:0][4:0]    window_groups;
   logic [1:0][4:0]    unit_rows;
+  logic [1:0][6:0]    window_ctu;
   logic [1:0][10:0]   window_base;
   logic [1:0]         row_order;
   logic [1:0][3:0]    unit_row;
@@ -241,6 +243,10 @@ module dbf_horizontal_pass
     assign start          = (s == 0) ? window_start : odd_start;
     assign row_end[s]     = window_group[s] == window_groups[s] - 5'd1;
     assign decode_last[s] = (unit_row[s] == 4'(unit_rows[s] - 5'd2 + 5'(s))) & row_end[s];
+
+    // A window that is not the first in its row starts two groups left of
+    // its CTU, at group 14 of the CTU before
+    assign window_base[s] = {window_ctu[s], {3{!window[s].first_in_row}}, 1'b0};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -288,10 +294,10 @@ module dbf_horizontal_pass
       if (start) begin
         if (s == 0) begin
           window[s]      <= next_context;
-          window_base[s] <= next_context.first_in_row ? 11'd0 : {next_context.ctu_x, 4'd0} - 11'd2;
+          window_ctu[s]  <= next_context.first_in_row ? 7'd0 : next_context.ctu_x - 7'd1;
         end else begin
           window[s]      <= window[0];
-          window_base[s] <= window_base[0];
+          window_ctu[s]  <= window_ctu[0];
         end
       end
     end
@@ -418,7 +424,6 @@ module dbf_horizontal_pass
       decoded.unit_row     = unit_row[s];
       decoded.band_needed  = (5'(unit_row[s]) + 5'd1 < unit_rows[s]) ? unit_row[s] + 4'd1 : 4'(unit_rows[s] - 5'd1);
       decoded.row_last     = row_end[s];
-      decoded.window_last  = decode_last[s] & (s == 1);
       decoded.stream_last  = decode_last[s];
       decoded.position     = position[s];
       decoded.first_row_end = (s == 0) && (unit_row[s] == 4'd0) && row_end[s];
@@ -428,7 +433,7 @@ module dbf_horizontal_pass
       end else begin
         decoded.wait_position = row_order[s] ? row_start + 8'(window_groups[s]) - 8'd1 : position[s] + 8'd4;
       end
-      decoded.column       = window_group[s];
+      decoded.column       = window_group[s][4:1];
       decoded.slot         = previous ? ~window_index[s][0] : window_index[s][0];
       decoded.group        = previous ? {3'b111, window_group[s][0]} : own_group;
       decoded.lb_group     = window_base[s] + 11'(window_group[s]);
@@ -484,7 +489,6 @@ module dbf_horizontal_pass
         candidate[s].unit_row         <= '0;
         candidate[s].band_needed      <= '0;
         candidate[s].row_last         <= 1'b0;
-        candidate[s].window_last      <= 1'b0;
         candidate[s].stream_last      <= 1'b0;
         candidate[s].position         <= '0;
         candidate[s].first_row_end    <= 1'b0;
@@ -731,7 +735,7 @@ module dbf_horizontal_pass
     flight_entry.lb_group     = pending.lb_group;
     flight_entry.subsampled   = pending.subsampled;
     flight_entry.row_last     = pending.row_last;
-    flight_entry.window_last  = pending.window_last;
+    flight_entry.window_last  = pending.stream_last & issue_stream;
   end
 
   always_ff @(posedge clk) begin
@@ -843,7 +847,7 @@ module dbf_horizontal_pass
   // the rows w + 8 of banks that hold two
   logic [1:0]       read_request;
   logic [1:0][3:0]  read_request_row;
-  logic [1:0][7:0]  read_request_address;
+  logic [1:0][2:0]  read_request_octet;
 
   always_comb begin
     logic [2:0] bank;
@@ -865,13 +869,13 @@ module dbf_horizontal_pass
       read_request[j]     = reading && (take_low || take_high);
       read_request_row[j] = {take_high, k};
       y                   = {2'b00, read_unit_row, 2'b00} - 8'd8 + 8'(read_request_row[j]);
-      read_request_address[j] = {read_slot, y[5:3], read_group};
+      read_request_octet[j] = y[5:3];
     end
   end
 
   // Tags of reads in flight: valid and row bits 3 and 2 per port, whose
   // first stage is the port's valid register. Row bits 1 and 0 are the same
-  // for both ports, and the parity travels in lb_parity_tag.
+  // for both ports, and the parity travels in read_parity_tag.
   logic [1:0][4:0][2:0] read_tag;
   logic [4:0][1:0]      read_tag_row;
 
@@ -903,17 +907,18 @@ module dbf_horizontal_pass
   // Line-buffer read held at rotation 1 mod 4. Its rows arrive six cycles
   // after the frame starts, no earlier than the first crossbar rows, so they
   // never overwrite the previous window of this parity before its last
-  // chroma line; the parity of each read travels alongside it
+  // chroma line. The parity of each read travels alongside it, and the feed
+  // takes it from the same delay line.
   logic       lb_parity;
-  logic [6:1] lb_parity_tag;
+  logic [6:1] read_parity_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lb_read_valid <= 1'b0;
-      lb_parity_tag <= '0;
+      lb_read_valid   <= 1'b0;
+      read_parity_tag <= '0;
     end else begin
-      lb_read_valid <= reading & (read_step == 3'd1) & read_lb;
-      lb_parity_tag <= {lb_parity_tag[5:1], read_parity};
+      lb_read_valid   <= reading & (read_step == 3'd1) & read_lb;
+      read_parity_tag <= {read_parity_tag[5:1], read_parity};
     end
   end
 
@@ -923,7 +928,7 @@ module dbf_horizontal_pass
     end
   end
 
-  assign lb_parity = lb_parity_tag[6];
+  assign lb_parity = read_parity_tag[6];
 
   // ==========================================================================
   // Group windows
@@ -945,8 +950,8 @@ module dbf_horizontal_pass
     // verilator lint_off UNUSEDSIGNAL
     logic [5:0] tag_b;
     // verilator lint_on UNUSEDSIGNAL
-    tag_a = {read_tag[0][4][2], lb_parity_tag[5], read_tag[0][4][1:0], read_tag_row[4]};
-    tag_b = {read_tag[1][4][2], lb_parity_tag[5], read_tag[1][4][1:0], read_tag_row[4]};
+    tag_a = {read_tag[0][4][2], read_parity_tag[5], read_tag[0][4][1:0], read_tag_row[4]};
+    tag_b = {read_tag[1][4][2], read_parity_tag[5], read_tag[1][4][1:0], read_tag_row[4]};
     if (tag_a[2]) begin
       high_valid  = tag_a[5];
       high_parity = tag_a[4];
@@ -969,7 +974,7 @@ module dbf_horizontal_pass
   end
 
   // Luma feed: four cycles, starting when the last read has returned
-  logic [4:0][1:0]    feed_start;
+  logic [4:0]         feed_start;
   lane_params_t [1:0] params;
   logic [1:0][1:0]    params_buffer;
   logic [1:0]         params_chroma;
@@ -990,7 +995,7 @@ module dbf_horizontal_pass
       params_chroma     <= '0;
       params_subsampled <= '0;
     end else begin
-      feed_start[0] <= {read_last, read_parity};
+      feed_start[0] <= read_last;
       for (int s = 1; s < 5; s++) begin
         feed_start[s] <= feed_start[s - 1];
       end
@@ -1020,13 +1025,13 @@ module dbf_horizontal_pass
       feed_step       <= '0;
       feed_chroma     <= 1'b0;
       feed_subsampled <= 1'b0;
-    end else if (feed_start[4][1]) begin
+    end else if (feed_start[4]) begin
       feeding         <= 1'b1;
-      feed_parity     <= feed_start[4][0];
-      feed_buffer     <= params_buffer[feed_start[4][0]];
+      feed_parity     <= read_parity_tag[5];
+      feed_buffer     <= params_buffer[read_parity_tag[5]];
       feed_step       <= '0;
-      feed_chroma     <= params_chroma[feed_start[4][0]];
-      feed_subsampled <= params_subsampled[feed_start[4][0]];
+      feed_chroma     <= params_chroma[read_parity_tag[5]];
+      feed_subsampled <= params_subsampled[read_parity_tag[5]];
     end else if (feed_last) begin
       feeding <= 1'b0;
     end else if (feeding) begin
@@ -1035,8 +1040,8 @@ module dbf_horizontal_pass
   end
 
   always_ff @(posedge clk) begin
-    if (feed_start[4][1]) begin
-      feed_params <= params[feed_start[4][0]];
+    if (feed_start[4]) begin
+      feed_params <= params[read_parity_tag[5]];
     end
   end
 
@@ -1320,7 +1325,7 @@ module dbf_horizontal_pass
   logic [3:0]            write_window;
   logic [3:0][3:0]       write_pick;
   logic                  write_subsampled;
-  logic [1:0][3:0]       write_request_row;
+  logic [1:0][1:0]       write_request_high;
   logic [1:0][119:0]     write_beat;
   logic [239:0]          write_lb_word;
 
@@ -1358,7 +1363,7 @@ module dbf_horizontal_pass
     .write_window  (write_window),
     .write_pick    (write_pick),
     .subsampled    (write_subsampled),
-    .write_high    ({write_request_row[1][3:2], write_request_row[0][3:2]}),
+    .write_high    (write_request_high),
     .write_beat    (write_beat),
     .lb_word       (write_lb_word)
   );
@@ -1479,7 +1484,7 @@ module dbf_horizontal_pass
   // Bank for the cycle in which the request is held, two cycles ahead
   logic [1:0]      choice_request;
   logic [1:0][3:0] choice_row;
-  logic [1:0][7:0] choice_address;
+  logic [1:0][2:0] choice_octet;
 
   always_comb begin
     logic [15:0] rows;
@@ -1503,13 +1508,13 @@ module dbf_horizontal_pass
       choice_request[j] = source_active && (take_low || take_high);
       choice_row[j]     = {take_high, k};
       y                 = {2'b00, source.unit_row, 2'b00} - 8'd8 + 8'(choice_row[j]);
-      choice_address[j] = {source.slot, y[5:3], source.group};
+      choice_octet[j]   = y[5:3];
     end
   end
 
   // Data stage
   logic [1:0]       write_request;
-  logic [1:0][7:0]  write_request_address;
+  logic [1:0][2:0]  write_request_octet;
   logic [2:0]       write_step;
   logic             write_lb;
   logic             write_lb_pending;
@@ -1522,8 +1527,9 @@ module dbf_horizontal_pass
   always_ff @(posedge clk) begin
     writing               <= source_active;
     write_request         <= choice_request;
-    write_request_row     <= choice_row;
-    write_request_address <= choice_address;
+    write_request_high[0] <= choice_row[0][3:2];
+    write_request_high[1] <= choice_row[1][3:2];
+    write_request_octet   <= choice_octet;
     write_step            <= source_step;
     write_buffer          <= source.buffer;
     write_window          <= 4'd1 << source.buffer;
@@ -1593,16 +1599,26 @@ module dbf_horizontal_pass
   // Crossbar port registers
   // ==========================================================================
 
-  logic [1:0][7:0]   read_port_address;
+  // Each port's address is {slot, row bits 5 to 3, group}, and both ports
+  // of a pass share the slot and the group
+  logic              read_port_slot;
+  logic [3:0]        read_port_group;
+  logic [1:0][2:0]   read_port_octet;
   logic [1:0]        write_port_valid;
-  logic [1:0][7:0]   write_port_address;
+  logic              write_port_slot;
+  logic [3:0]        write_port_group;
+  logic [1:0][2:0]   write_port_octet;
   logic [1:0][119:0] write_port_data;
   logic [1:0]        write_data_clk;
 
   always_ff @(posedge clk) begin
-    read_port_address  <= read_request_address;
-    write_port_valid   <= write_request;
-    write_port_address <= write_request_address;
+    read_port_slot   <= read_slot;
+    read_port_group  <= read_group;
+    read_port_octet  <= read_request_octet;
+    write_port_valid <= write_request;
+    write_port_slot  <= write_slot;
+    write_port_group <= write_group;
+    write_port_octet <= write_request_octet;
     if (!rst_n) begin
       write_port_valid <= '0;
     end
@@ -1623,7 +1639,10 @@ module dbf_horizontal_pass
 
   assign req_valid   = {write_port_valid[1], read_tag[1][0][2], write_port_valid[0], read_tag[0][0][2]};
   assign req_write   = 4'b1010;
-  assign req_address = {write_port_address[1], read_port_address[1], write_port_address[0], read_port_address[0]};
+  assign req_address = {write_port_slot, write_port_octet[1], write_port_group,
+                        read_port_slot, read_port_octet[1], read_port_group,
+                        write_port_slot, write_port_octet[0], write_port_group,
+                        read_port_slot, read_port_octet[0], read_port_group};
   assign req_data    = {write_port_data[1], 120'd0, write_port_data[0], 120'd0};
 
   // ==========================================================================
@@ -1660,7 +1679,7 @@ module dbf_horizontal_pass
       retired_count <= '0;
     end else begin
       if (item_skip && skipped.row_last) begin
-        marker[marker_write] <= {skipped.window_last, issued_count};
+        marker[marker_write] <= {skipped.stream_last & skip_stream, issued_count};
         marker_write         <= marker_write + 3'd1;
       end
       if (marker_pop) begin
@@ -1782,6 +1801,8 @@ module dbf_horizontal_pass
   item_t      taken_item;
   // verilator lint_on UNUSEDSIGNAL
   logic       taken_row_last;
+  logic       taken_window_last;
+  logic [4:0] taken_column [2];
   logic [3:0] group_row [2][18];
   logic [2:0] finish_window;
   logic [3:0] finish_row;
@@ -1791,7 +1812,11 @@ module dbf_horizontal_pass
     if (candidate_take[1] && candidate[1].row_last) begin
       taken_item = candidate[1];
     end
-    taken_row_last = (candidate_take[0] & candidate[0].row_last) | (candidate_take[1] & candidate[1].row_last);
+    taken_row_last    = (candidate_take[0] & candidate[0].row_last) | (candidate_take[1] & candidate[1].row_last);
+    taken_window_last = candidate_take[1] & candidate[1].row_last & candidate[1].stream_last;
+    for (int s = 0; s < 2; s++) begin
+      taken_column[s] = {candidate[s].column, candidate[s].group[0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1799,24 +1824,24 @@ module dbf_horizontal_pass
       finish_window <= '0;
       finish_row    <= '0;
     end else if (taken_row_last) begin
-      finish_window <= taken_item.window_last ? finish_window + 3'd1 : finish_window;
-      finish_row    <= taken_item.window_last ? 4'd0 : finish_row + 4'd1;
+      finish_window <= taken_window_last ? finish_window + 3'd1 : finish_window;
+      finish_row    <= taken_window_last ? 4'd0 : finish_row + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (candidate_take[s]) begin
-        group_row[candidate[s].window[0]][candidate[s].column] <= candidate[s].unit_row;
+        group_row[candidate[s].window[0]][taken_column[s]] <= candidate[s].unit_row;
       end
     end
     if (rst_n) begin
       for (int s = 0; s < 2; s++) begin
         if (candidate_take[s]) begin
           assert (candidate[s].unit_row == 4'd0 ||
-                  group_row[candidate[s].window[0]][candidate[s].column] == candidate[s].unit_row - 4'd1)
+                  group_row[candidate[s].window[0]][taken_column[s]] == candidate[s].unit_row - 4'd1)
             else $error("item of unit row %0d group %0d taken before the unit row above",
-                        candidate[s].unit_row, candidate[s].column);
+                        candidate[s].unit_row, taken_column[s]);
         end
       end
       assert (!(candidate_take == 2'b11 && candidate[0].row_last && candidate[1].row_last))

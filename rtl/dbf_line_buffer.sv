@@ -133,17 +133,22 @@ module dbf_line_buffer (
   // Macro request registers
   // ==========================================================================
 
+  // B words start at macro 7, so macros 0 to 6 share one A address
   logic [MACROS-1:0]       macro_enable;
   logic                    macro_write;
   logic                    shared_select_b;
-  logic [MACROS-1:0][7:0]  macro_address;
+  logic [7:0]              a_address;
+  logic [MACROS-1:7][7:0]  b_address;
   logic [MACROS-1:0][255:0] macro_rdata;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      macro_enable[m]  <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
-      macro_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
+      macro_enable[m] <= ((request_read | request_write) & (a_macro == 4'(m))) | (uses_b & (b_macro == 4'(m)));
     end
+    for (int m = 7; m < MACROS; m++) begin
+      b_address[m] <= (uses_b & (b_macro == 4'(m))) ? b_index[7:0] : address_group[7:0];
+    end
+    a_address       <= address_group[7:0];
     macro_write     <= request_write;
     shared_select_b <= uses_b & (b_macro == 4'd7);
     if (!rst_n) begin
@@ -204,20 +209,24 @@ module dbf_line_buffer (
   // Macros 0 to 6 hold only A words and 8 and 9 only B words
   for (genvar m = 0; m < MACROS; m++) begin : gen_macro
     logic [239:0] wdata;
+    logic [7:0]   address;
 
     if (m < 7) begin : gen_a
-      assign wdata = word_a;
+      assign wdata   = word_a;
+      assign address = a_address;
     end else if (m > 7) begin : gen_b
-      assign wdata = word_b;
+      assign wdata   = word_b;
+      assign address = b_address[m];
     end else begin : gen_both
-      assign wdata = shared_select_b ? word_b : word_a;
+      assign wdata   = shared_select_b ? word_b : word_a;
+      assign address = b_address[m];
     end
 
     dbf_sram_256x256 u_sram (
       .clk     (clk),
       .ce      (macro_enable[m]),
       .we      (macro_write),
-      .address (macro_address[m]),
+      .address (address),
       .wdata   ({16'd0, wdata}),
       .rdata   (macro_rdata[m])
     );

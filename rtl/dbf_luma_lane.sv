@@ -318,7 +318,7 @@ module dbf_luma_lane #(
     logic [6:0]           side_limit;
     logic [10:0]          step_limit;
     logic [12:3]          weak_limit;
-    logic [2:0][13:0]     middle_rows;
+    logic [2:0][13:1]     middle_rows;
     logic [9:0]           outer_p;
     logic [9:0]           outer_q;
     logic [11:0]          delta;
@@ -433,10 +433,12 @@ module dbf_luma_lane #(
       level_5[2 * g]      = pair[0];
       level_5[2 * g + 1]  = pair[1];
     end
+    // Only the first row can have bit 0 set, so bit 0 never carries into
+    // the bits used and is not held
     pair                   = compress(level_5[0], level_5[1], level_5[2]);
-    s1_next.middle_rows[0] = pair[0];
-    s1_next.middle_rows[1] = pair[1];
-    s1_next.middle_rows[2] = level_5[3];
+    s1_next.middle_rows[0] = pair[0][13:1];
+    s1_next.middle_rows[1] = pair[1][13:1];
+    s1_next.middle_rows[2] = level_5[3][13:1];
 
     // refP and refQ
     inner_p         = (code_p == 2'd3) ? p[6] : (code_p == 2'd2) ? p[4] : p[2];
@@ -534,7 +536,7 @@ module dbf_luma_lane #(
     s2_next.dq_total = {1'b0, magnitude12(s1.first.dq)} + {1'b0, magnitude12(s1.last.dq)};
 
     // refMiddle - refP and refMiddle - refQ
-    middle               = s1.middle_rows[0] + s1.middle_rows[1] + s1.middle_rows[2] + 14'd8;
+    middle               = {s1.middle_rows[0], 1'b0} + {s1.middle_rows[1], 1'b0} + {s1.middle_rows[2], 1'b0} + 14'd8;
     s2_next.difference_p = {1'b0, middle[13:4]} - {1'b0, s1.outer_p};
     s2_next.difference_q = {1'b0, middle[13:4]} - {1'b0, s1.outer_q};
 

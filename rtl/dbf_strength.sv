@@ -519,7 +519,7 @@ module dbf_strength
       engine_ctb_boundary <= 1'b0;
       engine_tag          <= stage1_info.tag;
       engine_second       <= stage1_info.column[0];
-      engine_address      <= stage1_info.horizontal_address;
+      engine_address      <= {stage1_info.row[0], stage1_info.horizontal_address};
       engine_own          <= stage1_info.horizontal_own;
     end else begin
       engine_p            <= top_side;
@@ -529,7 +529,7 @@ module dbf_strength
       engine_ctb_boundary <= stage2_info.ctb_boundary;
       engine_tag          <= stage2_info.tag;
       engine_second       <= stage2_info.column[0];
-      engine_address      <= stage2_info.horizontal_address;
+      engine_address      <= {stage2_info.row[0], stage2_info.horizontal_address};
       engine_own          <= stage2_info.horizontal_own;
     end
   end
@@ -792,8 +792,11 @@ module dbf_strength
   // Record stores
   // ==========================================================================
 
+  // A vertical edge never lies on a CTU row boundary, so the vertical
+  // stream carries no such flag
   dbf_strength_store #(
-    .DEPTH_BITS (7)
+    .DEPTH_BITS   (7),
+    .ROW_BOUNDARY (1'b0)
   ) u_vertical_store (
     .clk            (clk),
     .rst_n          (rst_n),

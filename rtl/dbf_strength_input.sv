@@ -522,8 +522,8 @@ module dbf_strength_input
     info.grid_h             = !row[0];
     info.ctb_boundary       = (row == '0) & !first_row;
     info.horizontal_own     = own_word;
-    info.horizontal_address = {row[0], own_word ? own_row_base[row[0]] + {7'd0, own_start} + {5'd0, column[3:1]}
-                                                : saved_row_base[row[0]]};
+    info.horizontal_address = own_word ? own_row_base[row[0]] + {7'd0, own_start} + {5'd0, column[3:1]}
+                                       : saved_row_base[row[0]];
   end
 
   // Valid with the beat in the port register, the info being taken in the

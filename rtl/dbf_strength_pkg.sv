@@ -103,8 +103,8 @@ package dbf_strength_pkg;
     logic       grid_v;
     logic       grid_h;
     logic       ctb_boundary;
-    logic [8:0] horizontal_address;
-    logic       horizontal_own;  // own window word, else next window
+    logic [7:0] horizontal_address;  // word in the half that row[0] selects
+    logic       horizontal_own;      // own window word, else next window
   } record_info_t;
 
   // ==========================================================================

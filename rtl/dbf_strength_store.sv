@@ -11,14 +11,17 @@
 // least four cycles apart, so one such register is enough. A split queue is
 // two queues in the two halves of the macro, chosen by address bit 8, each
 // with its own limit and read side; its positions count words within a half.
+// Without ROW_BOUNDARY every record leaves with its CTU row boundary flag
+// clear.
 module dbf_strength_store
   import dbf_pkg::*;
   import dbf_strength_pkg::*;
 #(
-  parameter int DEPTH_BITS = 8,
-  parameter bit OWNER_PORT = 1'b1,
-  parameter bit SPLIT      = 1'b0,
-  localparam int SIDES     = SPLIT ? 2 : 1
+  parameter int DEPTH_BITS   = 8,
+  parameter bit OWNER_PORT   = 1'b1,
+  parameter bit SPLIT        = 1'b0,
+  parameter bit ROW_BOUNDARY = 1'b1,
+  localparam int SIDES       = SPLIT ? 2 : 1
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -220,7 +223,7 @@ module dbf_strength_store
   // Scale beta' and clear the flags of disabled components
   function automatic edge_record_t expand(input stored_record_t stored);
     edge_record_t result;
-    result.ctb_boundary = stored.ctb_boundary;
+    result.ctb_boundary = stored.ctb_boundary & ROW_BOUNDARY;
     result.cr_no_q      = stored.no_q & stored.cr_enable;
     result.cr_no_p      = stored.no_p & stored.cr_enable;
     result.cr_tc        = stored.cr_tc;
@@ -257,12 +260,32 @@ module dbf_strength_store
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        read_position[side]  <= '0;
         read_in_flight[side] <= 1'b0;
       end else begin
-        read_position[side]  <= SPLIT ? {1'b0, read_position[side][7:0] + {7'd0, read_go[side]}}
-                                      : read_position[side] + {8'd0, read_go[side]};
         read_in_flight[side] <= read_go[side];
+      end
+    end
+
+    // A split queue counts words within a half, so bit 8 stays zero
+    if (SPLIT) begin : gen_half
+      logic [7:0] half_position;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          half_position <= '0;
+        end else begin
+          half_position <= half_position + {7'd0, read_go[side]};
+        end
+      end
+
+      assign read_position[side] = {1'b0, half_position};
+    end else begin : gen_whole
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_position[side] <= '0;
+        end else begin
+          read_position[side] <= read_position[side] + {8'd0, read_go[side]};
+        end
       end
     end
 

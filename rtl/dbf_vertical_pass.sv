@@ -84,7 +84,6 @@ module dbf_vertical_pass
 
   typedef struct packed {
     logic       cr;
-    logic       deferred;
     logic [1:0] row;
   } chroma_tag_t;
 
@@ -742,9 +741,8 @@ module dbf_vertical_pass
       end
     end
 
-    assign lane_tag.cr       = lane_cr;
-    assign lane_tag.deferred = lane_deferred;
-    assign lane_tag.row      = line;
+    assign lane_tag.cr  = lane_cr;
+    assign lane_tag.row = line;
 
     dbf_chroma_lane #(
       .TAG_WIDTH (CHROMA_TAG_WIDTH)
@@ -839,12 +837,13 @@ module dbf_vertical_pass
     chroma_tag_t tag;
     // verilator lint_on UNUSEDSIGNAL
 
+    // The shared lane filters only deferred Cr lines
     assign tag         = aligned_tag[0];
     assign cb_valid    = aligned_valid[0] & !tag.cr;
     assign cb_deferred = 1'b0;
     assign cb_line     = aligned_line[0];
     assign cr_valid    = aligned_valid[0] & tag.cr;
-    assign cr_deferred = tag.deferred;
+    assign cr_deferred = tag.cr;
     assign cr_line     = aligned_line[0];
   end
 
