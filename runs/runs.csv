@@ -61,4 +61,8 @@ place_18,detailed placement of synth_8 with the first round's placement stages (
 place_19,detailed placement of synth_8 with both floorplan rounds (8 threads),-1.4,-0.0023,-8.2,,,30419.3,,runs/23_current_rtl_placement.rst
 groute_20,global route of place_19's detailed placement (five rounds),,,,8138,,,,runs/23_current_rtl_placement.rst
 cts_12,clock tree of place_19 with the bank fences removed before legalization (stage run outside make on 6 threads),-45.3,-0.158,-75.2,,,32599.5,,runs/23_current_rtl_placement.rst
-rtl_1,rtl check alone on place_17's detailed placement of synth_8 (1 differing 161 unmatched 390 undecided),,,,,,,,,runs/23_current_rtl_placement.rst
+rtl_1,rtl check alone on place_17's detailed placement of synth_8 (1 differing 161 unmatched 390 undecided),,,,,,,,runs/23_current_rtl_placement.rst
+synth_9,synthesis of the RTL without merged or idle register copies,,,,,,25875.6,188561,runs/24_rtl_check_cleanup.rst
+place_20,detailed placement of synth_9 with make place (8 threads),-2.7,-0.0166,-8.4,,,30453.0,,runs/24_rtl_check_cleanup.rst
+rtl_2,rtl check alone on synth_9's synthesized database (every compare item passes; 98 of 40406 registers on random runs),,,,,,,,runs/24_rtl_check_cleanup.rst
+rtl_3,rtl check alone on place_20's detailed placement (every compare item passes; 182 of 40535 registers on random runs),,,,,,,,runs/24_rtl_check_cleanup.rst

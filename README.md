@@ -95,7 +95,7 @@ figures measured and are not figures of the current design.
 | Electrical limits | slew and capacitance limits | 31 pins over the slew limit at SS | open | signoff_eco | d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
-| Netlist against the RTL | rtl check passes | 1 register differs, 161 unmatched and 390 undecided of 40,549, most in the horizontal pass and the luma lanes | open | rtl_1, the check alone on place_17 | ffac765 |
+| Netlist against the RTL | rtl check passes | every compare item passes on the detailed placement; 182 of 40,535 registers rest on random runs; no final layout of this RTL yet | open | rtl_3, the check alone on place_20 | 2ade3f6 |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Mutant survivors and other gaps of the bench are listed in
