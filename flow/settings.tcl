@@ -208,9 +208,11 @@ set clock_cluster_diameter 40
 
 # Early subtrees are padded with buffers whose delay, the mean over the
 # balance corners, starts at the given figure and is then measured, for at
-# most the given rounds. A gate or level buffer later than the median by more than
-# the margin takes the spine leaf instead of its branch.
+# most the given rounds. A gate or level buffer later than the median by
+# more than the margin takes the spine leaf instead of its branch, and in
+# further rounds the spine buffer above, for at most the given steps.
 set clock_advance_margin   30
+set clock_advance_levels   1
 set clock_pad_buffer       BUFx2_ASAP7_75t_L
 set clock_pad_delay        16
 set clock_balance_rounds   4
@@ -228,8 +230,10 @@ set scan_enable_levels {
   180 BUFx12f_ASAP7_75t_L scan_enable_trunk
 }
 
-# Hold repair aims this far past zero at the fast corner
+# Hold repair aims this far past zero at the fast corner, and is repeated
+# on the legalized layout for at most the given rounds
 set hold_margin          10
+set hold_rounds          3
 
 # ===========================================================================
 # Routing

@@ -285,11 +285,11 @@ set port_worst [tcl::mathfunc::max [expr {-[lindex $port_offsets 0]}] [lindex $p
 # Hold buffers
 # ===========================================================================
 
-# Cells that hold repair added, by the names the resizer and the change
-# stage give them
+# Cells that hold repair added, by the names that the resizer and the
+# change stage give them in any hierarchy
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
+  if {[regexp {(^|/)(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
     incr hold_buffers
   }
 }

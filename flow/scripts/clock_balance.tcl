@@ -28,13 +28,23 @@ proc add_clock_buffer {master name x y input} {
   return $output
 }
 
-# Buffers in series in front of one input pin, at the pin. Returns the
-# number of buffers added.
+# Buffers in series in front of one input pin, spread evenly from the
+# net's driver to the pin. Stacked on one spot, the legalizer scattered
+# them along narrow pin channels and added tens of ps to a padded branch
+# after it was balanced (cts_12). Returns the number of buffers added.
 proc pad_clock_input {iterm count master prefix} {
   global clock_pad_index
-  lassign [$iterm getAvgXY] found x y
+  lassign [$iterm getAvgXY] found x1 y1
   set net [$iterm getNet]
+  set x0 $x1
+  set y0 $y1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x0 y0
+  }
   for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
     set net [add_clock_buffer $master ${prefix}_$clock_pad_index $x $y $net]
     incr clock_pad_index
   }
@@ -130,6 +140,26 @@ proc update_clock_timing {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Placed cells are legalized before arrivals are measured, so that a
+# balance holds on the positions that the layout keeps
+proc legalize_and_update {} {
+  detailed_placement -max_displacement {60 60}
+  update_clock_timing
+}
+
+# Cells that hold repair added, by the resizer's names in any hierarchy.
+# The resizer's own count (RSZ-0032) left out most of them in cts_12 (624
+# against 4,402).
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Elapsed time of the stage, in the log

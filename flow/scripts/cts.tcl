@@ -434,6 +434,7 @@ foreach point $trunk_points {
 set root_net [add_clock_buffer $clock_spine_buffer clock_spine_0_0 $spine_x $spine_y $net]
 set level_nets [list $root_net]
 set spine_nets [list $root_net]
+set spine_by_level [list $level_nets]
 for {set level 1} {$level <= $spine_levels} {incr level} {
   set count [expr {1 << $level}]
   set width [expr {double($core_width) / $count}]
@@ -445,6 +446,7 @@ for {set level 1} {$level <= $spine_levels} {incr level} {
   }
   set level_nets $next
   set spine_nets [concat $spine_nets $next]
+  lappend spine_by_level $next
 }
 set leaf_nets $level_nets
 
@@ -510,18 +512,39 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set ::clock_tree_built 1
-update_clock_timing
+
+# The bank registers stood in exclusive fences through placement. The
+# tree's buffers beside them can neither legalize in a fence that is not
+# theirs nor fit into a full one (cts_8 to cts_11, DPL-0036 and DPL-0017).
+# The registers are placed, so the fences end here, before the first
+# legalization, and the registers keep their places.
+set fence_registers 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr fence_registers
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "bank fences: removed, $fence_registers cells released in place"
+legalize_and_update
 
 # ===========================================================================
 # Balance at the gating level
 # ===========================================================================
 
 # Subtrees differ in depth with their register count and spread, and a
-# clock gate's delay differs from a level buffer's. Arrivals are the mean
-# over the balance corners (the skew limit holds at the slow corner), and
-# the pad delay is measured again after each round. Gates and level
+# clock gate's delay differs from a level buffer's. A group's arrival is
+# the midpoint of its earliest and latest register over the balance
+# corners (the skew limit holds at the slow corner), so that no register
+# of a spread group is left late, and the pad delay is measured again
+# after each round. Gates and level
 # buffers whose registers arrive more than the margin after the median
-# skip their branch buffer and take the spine leaf above them. Every group
+# skip their branch buffer and take the spine leaf above them, and then
+# the spine buffer above that if they are still late. Every group
 # that is then earlier than the latest gets buffers in front of it, one
 # for each pad delay of the difference, placed at the highest point that
 # all the groups needing them share: the branch, the gate or the group.
@@ -533,7 +556,7 @@ proc group_means {} {
     foreach register [lindex $group 1] {
       lappend arrivals [mean [lmap corner $::clock_balance_corners {clock_arrival_at "$register/CLK" $corner}]]
     }
-    lappend means [mean $arrivals]
+    lappend means [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
   }
   return $means
 }
@@ -545,26 +568,45 @@ proc least_in {table key value} {
   }
 }
 
-set means [group_means]
-set element_means [dict create]
-foreach group $groups group_mean $means {
-  dict lappend element_means [lindex $group 3] $group_mean
-}
-set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
-set advanced 0
-dict for {index values} $element_means {
-  if {[mean $values] > $median + $clock_advance_margin} {
+# Each round moves the late gates and level buffers one step up: from
+# their branch to the spine leaf above it, and from a spine buffer's net
+# to its parent's
+set element_spine [dict create]
+for {set round 0} {$round < $clock_advance_levels} {incr round} {
+  set means [group_means]
+  set element_means [dict create]
+  foreach group $groups group_mean $means {
+    dict lappend element_means [lindex $group 3] $group_mean
+  }
+  set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+  set advanced 0
+  dict for {index values} $element_means {
+    if {[mean $values] <= $median + $clock_advance_margin} {
+      continue
+    }
+    if {[dict exists $element_branch $index]} {
+      set level $spine_levels
+      set position [lindex [lindex $branches [dict get $element_branch $index]] 4]
+      dict unset element_branch $index
+    } else {
+      lassign [dict get $element_spine $index] level position
+      if {$level == 0} {
+        continue
+      }
+      incr level -1
+      set position [expr {$position / 2}]
+    }
     set iterm [lindex [lindex $elements $index] 1]
-    set branch [lindex $branches [dict get $element_branch $index]]
     $iterm disconnect
-    $iterm connect [lindex $leaf_nets [lindex $branch 4]]
-    dict unset element_branch $index
+    $iterm connect [lindex [lindex $spine_by_level $level] $position]
+    dict set element_spine $index [list $level $position]
     incr advanced
   }
-}
-puts [format "gating level: group means %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved onto the spine leaves" \
-  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
-if {$advanced} {
+  puts [format "gating level round %d: group arrivals %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved one step up the spine" \
+    $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
+  if {!$advanced} {
+    break
+  }
   update_clock_timing
 }
 
@@ -613,7 +655,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   if {!$added} {
     break
   }
-  update_clock_timing
+  legalize_and_update
 
   set before $means
   set means [group_means]
@@ -658,11 +700,11 @@ foreach iterm $sram_clock_pins {
     }
   }
   set name sram_clock_buffer_$index
-  $iterm connect [add_clock_buffer $sram_clock_buffer $name $x $y $nearest]
+  $iterm connect [add_clock_buffer $sram_clock_buffer $name {*}[off_macros $x $y] $nearest]
   lappend sram_buffers [[$block findInst $name] findITerm A]
   incr index
 }
-update_clock_timing
+legalize_and_update
 
 set register_mean [mean_clock_arrival clk slow]
 set sram_targets {}
@@ -710,7 +752,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   if {!$added} {
     break
   }
-  update_clock_timing
+  legalize_and_update
 }
 
 stage_time "SRAM clock pins"
@@ -1010,35 +1052,28 @@ repair_timing -setup -repair_tns 20
 set cells_setup [llength [$block getInsts]]
 stage_time "setup repair"
 
+# Hold is repaired on legalized positions, and again after its own cells
+# are legalized. In cts_12 one repair ahead of legalization met +0.5 ps,
+# and the legalized layout had -75.2 ps.
+legalize_and_update
+set hold_before [hold_cell_count]
+
 # Delay cells serve hold repair only
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
-stage_time "hold repair"
-
-# The bank registers stood in exclusive fences through placement. The
-# tree and its repair put buffers beside them, which the legalizer can
-# neither place in a fence that is not theirs nor fit into a full one
-# (cts_8 to cts_11, DPL-0036 and DPL-0017). The registers are placed, so
-# the fences end here and the registers keep their places.
-set fence_registers 0
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-      incr fence_registers
-    }
-    odb::dbGroup_destroy $group
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  legalize_and_update
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold round %d: %d hold cells, worst hold %.1f ps after legalization" \
+    $round [expr {[hold_cell_count] - $hold_before}] $worst_hold]
+  if {$worst_hold >= 0} {
+    break
   }
-  odb::dbRegion_destroy $region
 }
-puts "bank fences: removed, $fence_registers cells released in place"
-
-detailed_placement -max_displacement {60 60}
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set hold_cells [expr {[hold_cell_count] - $hold_before}]
 connect_supplies
-update_clock_timing
-stage_time "legalization"
+stage_time "hold repair and legalization"
 
 # ===========================================================================
 # Reports
@@ -1136,7 +1171,8 @@ puts $channel [format "  %-34s %8d" "cells released from bank fences" $fence_reg
 puts $channel ""
 
 puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
-puts $channel [format "%-36s %8d" "cells added by hold repair" $hold_cells]
+puts $channel [format "%-36s %8d" "hold cells added" $hold_cells]
+puts $channel [format "%-36s %8d" "hold cells in the layout" [hold_cell_count]]
 foreach corner {slow fast} {
   puts $channel [format "%-36s %8.1f ps" "worst setup slack, $corner" [worst_slack -corner $corner -max]]
   puts $channel [format "%-36s %8.1f ps" "worst hold slack, $corner" [worst_slack -corner $corner -min]]
