@@ -170,7 +170,7 @@ set asynchronous_ports   {rst_n}
 # repeater at each step, and a binary spine along the channel whose leaves
 # serve stretches of at most the given width
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
-set clock_trunk_step       60
+set clock_trunk_step       120
 set clock_spine_buffer     BUFx16f_ASAP7_75t_L
 set clock_spine_leaf_span  60
 
@@ -193,7 +193,7 @@ set clock_group_least      3
 
 # A gate with more groups than this drives them through
 # a fanout level, each buffer feeding at most this many nearby groups
-set clock_fanout_buffer    BUFx4f_ASAP7_75t_L
+set clock_fanout_buffer    BUFx12f_ASAP7_75t_L
 set clock_fanout_size      4
 
 # A gate whose enable an input port reaches through at most this many
@@ -206,16 +206,18 @@ set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
-# Early subtrees are padded with buffers whose delay, the mean over the
-# balance corners, starts at the given figure and is then measured, for at
-# most the given rounds. A gate or level buffer later than the median by
-# more than the margin takes the spine leaf instead of its branch, and in
-# further rounds the spine buffer above, for at most the given steps.
+# Early subtrees are padded with buffers for at most the given rounds. A
+# pad's delay is modelled at the balance corners as its own delay and a
+# share of the wire that it repeats, per um; the model is scaled by what
+# each round measures. At SS with the late derate a BUFx2 took 16 to 18 ps
+# stacked on one spot and 25 to 27 ps repeating about 10 um of clock wire.
+# A gate or level buffer later than the median by more than the margin
+# takes the spine leaf instead of its branch.
 set clock_advance_margin   30
-set clock_advance_levels   1
 set clock_pad_buffer       BUFx2_ASAP7_75t_L
-set clock_pad_delay        16
-set clock_balance_rounds   4
+set clock_pad_delay        17
+set clock_pad_wire_delay   0.8
+set clock_balance_rounds   6
 set clock_balance_corners  {slow}
 
 # SRAM clock pins run ahead of their request registers, which covers the

@@ -28,11 +28,22 @@ proc add_clock_buffer {master name x y input} {
   return $output
 }
 
+# Delay in ps of a chain of pads spread over a wire of the given length in
+# um: each pad's own delay and its share of the wire that it repeats,
+# scaled by what the last balance round measured
+proc pad_chain_delay {count length} {
+  global clock_pad_delay clock_pad_wire_delay clock_pad_scale
+  return [expr {$clock_pad_scale * ($count * $clock_pad_delay
+    + $clock_pad_wire_delay * $length * $count / ($count + 1.0))}]
+}
+
 # Buffers in series in front of one input pin, spread evenly from the
-# net's driver to the pin. Stacked on one spot, the legalizer scattered
-# them along narrow pin channels and added tens of ps to a padded branch
-# after it was balanced (cts_12). Returns the number of buffers added.
-proc pad_clock_input {iterm count master prefix} {
+# net's driver to the pin, as many as add at most the given delay. Long
+# chains stacked on one spot were scattered by the legalizer along narrow
+# pin channels and added tens of ps to a padded branch after it was
+# balanced (cts_12). Returns the number of buffers and the delay expected
+# of them.
+proc pad_clock_input {iterm delay master prefix} {
   global clock_pad_index
   lassign [$iterm getAvgXY] found x1 y1
   set net [$iterm getNet]
@@ -42,17 +53,37 @@ proc pad_clock_input {iterm count master prefix} {
   if {$driver ne "NULL"} {
     lassign [$driver getAvgXY] found x0 y0
   }
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+  set count 0
+  while {[pad_chain_delay [expr {$count + 1}] $length] <= $delay} {
+    incr count
+  }
+
+  # A delay shorter than one pad halfway along the wire takes pads
+  # beside the pin, which leave the wire to its driver
+  set spread 1
+  if {!$count} {
+    set spread 0
+    set length 0.0
+    while {[pad_chain_delay [expr {$count + 1}] $length] <= $delay} {
+      incr count
+    }
+  }
+  if {!$count} {
+    return [list 0 0.0]
+  }
   for {set index 0} {$index < $count} {incr index} {
-    set share [expr {($index + 1.0) / ($count + 1)}]
+    set share [expr {$spread ? ($index + 1.0) / ($count + 1) : 1.0}]
     lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
     set net [add_clock_buffer $master ${prefix}_$clock_pad_index $x $y $net]
     incr clock_pad_index
   }
   $iterm disconnect
   $iterm connect $net
-  return $count
+  return [list $count [pad_chain_delay $count $length]]
 }
 set clock_pad_index 0
+set clock_pad_scale 1.0
 
 # ===========================================================================
 # Grouping

@@ -434,7 +434,6 @@ foreach point $trunk_points {
 set root_net [add_clock_buffer $clock_spine_buffer clock_spine_0_0 $spine_x $spine_y $net]
 set level_nets [list $root_net]
 set spine_nets [list $root_net]
-set spine_by_level [list $level_nets]
 for {set level 1} {$level <= $spine_levels} {incr level} {
   set count [expr {1 << $level}]
   set width [expr {double($core_width) / $count}]
@@ -446,7 +445,6 @@ for {set level 1} {$level <= $spine_levels} {incr level} {
   }
   set level_nets $next
   set spine_nets [concat $spine_nets $next]
-  lappend spine_by_level $next
 }
 set leaf_nets $level_nets
 
@@ -540,14 +538,13 @@ legalize_and_update
 # clock gate's delay differs from a level buffer's. A group's arrival is
 # the midpoint of its earliest and latest register over the balance
 # corners (the skew limit holds at the slow corner), so that no register
-# of a spread group is left late, and the pad delay is measured again
-# after each round. Gates and level
+# of a spread group is left late, and the pads' delay model is measured
+# again after each round. Gates and level
 # buffers whose registers arrive more than the margin after the median
-# skip their branch buffer and take the spine leaf above them, and then
-# the spine buffer above that if they are still late. Every group
-# that is then earlier than the latest gets buffers in front of it, one
-# for each pad delay of the difference, placed at the highest point that
-# all the groups needing them share: the branch, the gate or the group.
+# skip their branch buffer and take the spine leaf above them. Every group
+# that is then earlier than the latest gets buffers in front of it for
+# the difference, placed at the highest point that all the groups needing
+# them share: the branch, the gate or the group.
 proc group_means {} {
   global groups
   set means {}
@@ -568,57 +565,37 @@ proc least_in {table key value} {
   }
 }
 
-# Each round moves the late gates and level buffers one step up: from
-# their branch to the spine leaf above it, and from a spine buffer's net
-# to its parent's
-set element_spine [dict create]
-for {set round 0} {$round < $clock_advance_levels} {incr round} {
-  set means [group_means]
-  set element_means [dict create]
-  foreach group $groups group_mean $means {
-    dict lappend element_means [lindex $group 3] $group_mean
-  }
-  set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
-  set advanced 0
-  dict for {index values} $element_means {
-    if {[mean $values] <= $median + $clock_advance_margin} {
-      continue
-    }
-    if {[dict exists $element_branch $index]} {
-      set level $spine_levels
-      set position [lindex [lindex $branches [dict get $element_branch $index]] 4]
-      dict unset element_branch $index
-    } else {
-      lassign [dict get $element_spine $index] level position
-      if {$level == 0} {
-        continue
-      }
-      incr level -1
-      set position [expr {$position / 2}]
-    }
+set means [group_means]
+set element_means [dict create]
+foreach group $groups group_mean $means {
+  dict lappend element_means [lindex $group 3] $group_mean
+}
+set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+set advanced 0
+dict for {index values} $element_means {
+  if {[mean $values] > $median + $clock_advance_margin} {
     set iterm [lindex [lindex $elements $index] 1]
+    set branch [lindex $branches [dict get $element_branch $index]]
     $iterm disconnect
-    $iterm connect [lindex [lindex $spine_by_level $level] $position]
-    dict set element_spine $index [list $level $position]
+    $iterm connect [lindex $leaf_nets [lindex $branch 4]]
+    dict unset element_branch $index
     incr advanced
   }
-  puts [format "gating level round %d: group arrivals %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved one step up the spine" \
-    $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
-  if {!$advanced} {
-    break
-  }
+}
+puts [format "gating level: group arrivals %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved onto the spine leaves" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
+if {$advanced} {
   update_clock_timing
 }
 
 set group_pads 0
-set pad_delay $clock_pad_delay
 set means [group_means]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set target [tcl::mathfunc::max {*}$means]
   set needs {}
   set element_needs [dict create]
   foreach group $groups group_mean $means {
-    set need [expr {int(($target - $group_mean) / $pad_delay + 0.25)}]
+    set need [expr {$target - $group_mean}]
     lappend needs $need
     least_in element_needs [lindex $group 3] $need
   }
@@ -627,52 +604,68 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     least_in branch_needs $branch [dict get $element_needs $index]
   }
 
+  # Pads by delay, branch first, then gate or level buffer, then group
   set added 0
-  dict for {branch count} $branch_needs {
-    if {$count > 0} {
-      set input [[$block findInst clock_branch_$branch] findITerm A]
-      incr added [pad_clock_input $input $count $clock_pad_buffer clock_pad]
-    }
+  set branch_delays [dict create]
+  dict for {branch need} $branch_needs {
+    set input [[$block findInst clock_branch_$branch] findITerm A]
+    lassign [pad_clock_input $input $need $clock_pad_buffer clock_pad] count delay
+    dict set branch_delays $branch $delay
+    incr added $count
   }
-  dict for {index count} $element_needs {
+  set element_delays [dict create]
+  dict for {index need} $element_needs {
+    set above 0.0
     if {[dict exists $element_branch $index]} {
-      set count [expr {$count - [dict get $branch_needs [dict get $element_branch $index]]}]
+      set above [dict get $branch_delays [dict get $element_branch $index]]
     }
-    if {$count > 0} {
-      incr added [pad_clock_input [lindex [lindex $elements $index] 1] $count $clock_pad_buffer clock_pad]
-    }
+    set input [lindex [lindex $elements $index] 1]
+    lassign [pad_clock_input $input [expr {$need - $above}] $clock_pad_buffer clock_pad] count delay
+    dict set element_delays $index [expr {$above + $delay}]
+    incr added $count
   }
+  set expected {}
   foreach group $groups need $needs {
     set element [lindex $group 3]
-    set count [expr {$need - [dict get $element_needs $element]}]
-    if {$count > 0 && [lindex $group 0] ne [lindex [lindex $elements $element] 1]} {
-      incr added [pad_clock_input [lindex $group 0] $count $clock_pad_buffer clock_pad]
+    set above [dict get $element_delays $element]
+    set delay 0.0
+    if {[lindex $group 0] ne [lindex [lindex $elements $element] 1]} {
+      lassign [pad_clock_input [lindex $group 0] [expr {$need - $above}] $clock_pad_buffer clock_pad] count delay
+      incr added $count
     }
+    lappend expected [expr {$above + $delay}]
   }
-  puts [format "balance round %d: group means %.1f to %.1f ps, pad delay %.1f ps, %d pad buffers added" \
-    $round [tcl::mathfunc::min {*}$means] $target $pad_delay $added]
+  puts [format "balance round %d: group arrivals %.1f to %.1f ps, pad scale %.2f, %d pad buffers added" \
+    $round [tcl::mathfunc::min {*}$means] $target $clock_pad_scale $added]
   incr group_pads $added
   if {!$added} {
     break
   }
   legalize_and_update
 
+  # The model is scaled by the upper quartile of measured over expected
+  # delay, so that the groups approach the target from below. The shift of
+  # the groups without pads is the whole tree's and is taken out first.
   set before $means
   set means [group_means]
-  set gained 0.0
-  set counted 0
-  foreach need $needs old $before new $means {
-    if {$need > 0} {
-      set gained [expr {$gained + $new - $old}]
-      incr counted $need
+  set shifts {}
+  foreach old $before new $means delay $expected {
+    if {$delay == 0} {
+      lappend shifts [expr {$new - $old}]
     }
   }
-  if {$gained > 0} {
-    set pad_delay [expr {$gained / $counted}]
+  set common [expr {[llength $shifts] ? [mean $shifts] : 0.0}]
+  set ratios {}
+  foreach old $before new $means delay $expected {
+    if {$delay > 0} {
+      lappend ratios [expr {($new - $old - $common) / $delay}]
+    }
   }
+  set ratios [lsort -real $ratios]
+  set clock_pad_scale [expr {$clock_pad_scale * max(0.5, [lindex $ratios [expr {3 * [llength $ratios] / 4}]])}]
 }
 set group_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-puts [format "gating level balanced: group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+puts [format "gating level balanced: group arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 stage_time "subtrees and balance"
 
 # ===========================================================================
@@ -742,10 +735,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   foreach iterm $sram_clock_pins buffer_input $sram_buffers target $sram_targets {
     set arrival [clock_arrival_at "[[$iterm getInst] getName]/clk" slow]
     set short [expr {[lindex $target 0] - $sram_clock_lead - $arrival}]
-    set count [expr {int($short / $clock_pad_delay + 0.3)}]
-    if {$count > 0} {
-      incr added [pad_clock_input $buffer_input $count $clock_pad_buffer sram_clock_pad]
-    }
+    lassign [pad_clock_input $buffer_input $short $clock_pad_buffer sram_clock_pad] count delay
+    incr added $count
   }
   puts "SRAM lead round $round: $added pad buffers added"
   incr sram_pads $added
@@ -1112,7 +1103,7 @@ foreach corner {slow fast} {
   set most [tcl::mathfunc::max {*}$arrivals]
   puts $channel [format "  %-10s %9.1f %9.1f %9.1f %9.1f" $corner $least [mean $arrivals] $most [expr {$most - $least}]]
 }
-puts $channel [format "  %-34s %8.1f" "group mean spread after balance" $group_spread]
+puts $channel [format "  %-34s %8.1f" "group arrival spread after balance" $group_spread]
 puts $channel ""
 
 puts $channel "SRAM clock pins against their request registers, slow corner, ps"
