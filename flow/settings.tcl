@@ -191,8 +191,9 @@ set clock_gate_wide        ICGx4_ASAP7_75t_L
 # ungated registers
 set clock_group_least      3
 
-# A gate with more groups than this drives them through
-# a fanout level, each buffer feeding at most this many nearby groups
+# A gate with more groups than this drives them through a fanout level,
+# each buffer feeding at most this many nearby groups, and a gate with
+# more such buffers than this through a second level above them
 set clock_fanout_buffer    BUFx12f_ASAP7_75t_L
 set clock_fanout_size      4
 
@@ -221,9 +222,10 @@ set clock_balance_rounds   6
 set clock_balance_corners  {slow}
 
 # SRAM clock pins run ahead of their request registers, which covers the
-# macros' 55 ps of derated input hold without delay cells
+# macros' 55 ps of derated input hold without delay cells. A BUFx4f gave
+# 82 ps of slew at SS into the macro's clock pin (cts_13).
 set sram_clock_lead        50
-set sram_clock_buffer      BUFx4f_ASAP7_75t_L
+set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 
 # Scan enable tree, from the loads up: tile size in um, buffer, name
 set scan_enable_levels {

@@ -315,11 +315,31 @@ foreach gate $gates {
     set clusters [list [list $output $centres]]
   } else {
     set clusters [split_groups $centres $clock_fanout_size]
-    set clusters [lmap cluster $clusters {
+
+    # More clusters than a fanout buffer takes get a second fanout level
+    # between them and the gate, since a gate that drove them all across
+    # its region had over 200 ps of slew at their inputs (cts_13)
+    if {[llength $clusters] > $clock_fanout_size} {
+      set fed {}
+      set items [lmap cluster $clusters {concat [centroid $cluster] [list $cluster]}]
+      foreach top [split_groups $items $clock_fanout_size] {
+        lassign [off_macros {*}[centroid $top]] top_x top_y
+        set name clock_fanout_$fanout_buffers
+        incr fanout_buffers
+        set net [add_clock_buffer $clock_fanout_buffer $name $top_x $top_y $output]
+        foreach item $top {
+          lappend fed [list $net [lindex $item 2]]
+        }
+      }
+    } else {
+      set fed [lmap cluster $clusters {list $output $cluster}]
+    }
+    set clusters [lmap pair $fed {
+      lassign $pair driver cluster
       lassign [off_macros {*}[centroid $cluster]] cluster_x cluster_y
       set name clock_fanout_$fanout_buffers
       incr fanout_buffers
-      list [add_clock_buffer $clock_fanout_buffer $name $cluster_x $cluster_y $output] $cluster
+      list [add_clock_buffer $clock_fanout_buffer $name $cluster_x $cluster_y $driver] $cluster
     }]
   }
 
