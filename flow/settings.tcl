@@ -184,7 +184,7 @@ set clock_branch_fanout    8
 # groups takes the wider size.
 set clock_level_buffer     BUFx4f_ASAP7_75t_L
 set clock_group_buffer     BUFx4f_ASAP7_75t_L
-set clock_level_size       120
+set clock_level_size       60
 set clock_gate_wide        ICGx4_ASAP7_75t_L
 
 # Groups smaller than this join the nearest group of their gate or of the
