@@ -197,6 +197,10 @@ set clock_group_least      3
 set clock_fanout_buffer    BUFx12f_ASAP7_75t_L
 set clock_fanout_size      4
 
+# Wires below a gate or fanout buffer take a repeater of the fanout
+# buffer's size for each such length in um
+set clock_repeat_length    50
+
 # A gate whose enable an input port reaches through at most this many
 # cells keeps its placed location beside that logic
 set clock_port_depth       3
@@ -213,8 +217,11 @@ set clock_cluster_diameter 40
 # each round measures. At SS with the late derate a BUFx2 took 16 to 18 ps
 # stacked on one spot and 25 to 27 ps repeating about 10 um of clock wire.
 # A gate or level buffer later than the median by more than the margin
-# takes the spine leaf instead of its branch.
+# takes the spine leaf instead of its branch, if it stands within the
+# given reach of the leaf. Without the reach the west leaf drove 81 loads
+# up to 126 um away, with 171 ps of slew at SS (cts_16).
 set clock_advance_margin   30
+set clock_advance_reach    50
 set clock_pad_buffer       BUFx2_ASAP7_75t_L
 set clock_pad_delay        17
 set clock_pad_wire_delay   0.8

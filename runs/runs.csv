@@ -62,3 +62,13 @@ place_19,detailed placement of synth_8 with both floorplan rounds (8 threads),-1
 groute_20,global route of place_19's detailed placement (five rounds),,,,8138,,,,runs/23_current_rtl_placement.rst
 cts_12,clock tree of place_19 with the bank fences removed before legalization (stage run outside make on 6 threads),-45.3,-0.158,-75.2,,,32599.5,,runs/23_current_rtl_placement.rst
 rtl_1,rtl check alone on place_17's detailed placement of synth_8 (1 differing 161 unmatched 390 undecided),,,,,,,,,runs/23_current_rtl_placement.rst
+cts_13,clock tree of place_19 legalized before each balance measurement with hold repaired after legalization (pads counted at 16 ps),-41.8,-0.3925,-2.6,,,32947.0,,runs/25_clock_tree_round_3.rst
+cts_14,clock tree of place_19 as cts_13 with late gates moved up to three spine steps (stopped by hand in balance),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_15,clock tree of place_19 with pads counted at the measured upper quartile (stopped by hand after the chains),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_16,clock tree of place_19 with pads by a delay model of pad and repeated wire,-42.9,-0.2203,-38.2,,,32535.5,,runs/25_clock_tree_round_3.rst
+cts_17,clock tree of place_19 as cts_16 with pads beside the pin where one spread pad is too much,-48.9,-0.1504,-4.1,,,32485.8,,runs/25_clock_tree_round_3.rst
+cts_18,clock tree of place_19 as cts_17 with a second fanout level and BUFx12f SRAM clock buffers,-68.1,-0.1695,1.4,,,32566.2,,runs/25_clock_tree_round_3.rst
+cts_19,clock tree of place_19 as cts_18 with the tree builder's characterization slew limited (same subtrees; stopped by hand),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_20,clock tree of place_19 as cts_18 with groups of at most 60 registers,-55.7,-0.102,9.4,,,32570.9,,runs/25_clock_tree_round_3.rst
+cts_21,clock tree of place_19 as cts_20 with late gates taking a spine leaf only within 50 um,-15.3,-0.0158,9.5,,,32652.9,,runs/25_clock_tree_round_3.rst
+cts_22,clock tree of place_19 as cts_21 with repeaters every 50 um below gates and fanout buffers,-44.6,-0.0823,9.8,,,32698.5,,runs/25_clock_tree_round_3.rst

@@ -6,6 +6,15 @@ source $::env(FLOW_ROOT)/scripts/timing_session.tcl
 
 set block [ord::get_db_block]
 
+# Without an extraction, clock wires are estimated on M5, as the
+# clock-tree stage estimates them. The platform's default clock wire has
+# 2.7 times M5's resistance, and the tree is routed on M4 to M7.
+if {$estimate} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set session "$session, clock wires on M5"
+}
+
 # Limits: skew between any two registers at SS, slew at every pin of the
 # tree at TT, and the port registers' distance from the mean arrival at
 # every corner, the larger of a share of the period and a floor

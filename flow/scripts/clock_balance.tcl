@@ -82,6 +82,34 @@ proc pad_clock_input {iterm delay master prefix} {
   $iterm connect $net
   return [list $count [pad_chain_delay $count $length]]
 }
+
+# Repeaters in front of one input pin, evenly along the wire from the
+# net's driver, one for each given length in um. Returns the number added.
+proc repeat_clock_input {iterm length master prefix} {
+  global clock_repeater_index
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x0 y0
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+  set count [expr {int($distance / $length)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
+    set net [add_clock_buffer $master ${prefix}_$clock_repeater_index $x $y $net]
+    incr clock_repeater_index
+  }
+  if {$count} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $count
+}
+set clock_repeater_index 0
+
 set clock_pad_index 0
 set clock_pad_scale 1.0
 

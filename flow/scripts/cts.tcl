@@ -381,6 +381,28 @@ foreach group [region_groups [lmap iterm $free_registers {
   incr group_buffers
   incr level_count
 }
+
+# Wires from a gate or a fanout buffer to the buffers below it are
+# repeated, since a wide gate's wires ran over 120 um with over 150 ps of
+# slew at its fanout buffers (cts_18)
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] && ![string match clock_fanout_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ([string match clock_fanout_* $name] || [string match clock_group_* $name])} {
+      incr repeaters [repeat_clock_input $iterm $clock_repeat_length $clock_fanout_buffer clock_repeater]
+    }
+  }
+}
+puts "gating level: $repeaters repeaters on the wires below gates and fanout buffers"
+
 puts "gating level: [llength $gates] clock gates ($wide_gates with several groups, $fanout_buffers fanout buffers), $level_count level buffers for [llength $free_registers] ungated registers, $group_buffers groups"
 stage_time "gating level"
 
@@ -593,9 +615,11 @@ foreach group $groups group_mean $means {
 set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
 set advanced 0
 dict for {index values} $element_means {
-  if {[mean $values] > $median + $clock_advance_margin} {
-    set iterm [lindex [lindex $elements $index] 1]
-    set branch [lindex $branches [dict get $element_branch $index]]
+  lassign [lindex $elements $index] name iterm x y
+  set branch [lindex $branches [dict get $element_branch $index]]
+  set leaf_x [expr {$core_west + ([lindex $branch 4] + 0.5) * $leaf_width}]
+  set reach [expr {abs($x - $leaf_x) + abs($y - $spine_y)}]
+  if {[mean $values] > $median + $clock_advance_margin && $reach <= $clock_advance_reach * $microns} {
     $iterm disconnect
     $iterm connect [lindex $leaf_nets [lindex $branch 4]]
     dict unset element_branch $index
