@@ -185,6 +185,11 @@ set clock_branch_fanout    8
 set clock_level_buffer     BUFx4f_ASAP7_75t_L
 set clock_group_buffer     BUFx4f_ASAP7_75t_L
 set clock_level_size       60
+
+# Groups are split further until none spans more than this in um. A group
+# of the east tier end over 108 um of height left one leaf net of the tree
+# builder with 96.5 ps of slew at TT (cts_22).
+set clock_group_extent     40
 set clock_gate_wide        ICGx4_ASAP7_75t_L
 
 # Groups smaller than this join the nearest group of their gate or of the

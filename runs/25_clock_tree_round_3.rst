@@ -1,5 +1,5 @@
 =====================================================================
-Runs cts_13 to cts_22: clock tree round 3 on the current placement
+Runs cts_13 to cts_23: clock tree round 3 on the current placement
 =====================================================================
 
 1 What was run
@@ -119,6 +119,8 @@ advance reach          a late gate or level buffer takes the spine leaf
                        only within 50 um of it (cts_21)
 repeaters              a BUFx12f for every 50 um of wire from a gate or
                        fanout buffer to the buffers below it (cts_22)
+group extent           groups split further until none spans more than
+                       40 um (cts_23)
 own check              clock wires estimated on M5 without an
                        extraction (section 5)
 =====================  ================================================
@@ -146,6 +148,7 @@ cts_19   cts_18 with the tree builder's characterization limited to 45   stopped
 cts_20   groups of at most 60 registers                                  database
 cts_21   advance reach                                                   database
 cts_22   repeaters below gates and fanout buffers                        database
+cts_23   group extent                                                    database
 =======  ==============================================================  ==============
 
 cts_13 measured every balance on legalized positions, but its pads,
@@ -181,6 +184,7 @@ cts_18   558.7     40.1 / 36.9   24.8      -18.9 to 10.6   -12.9 to 23.3   2,098
 cts_20   507.9     34.9 / 39.4   25.0      -10.8 to 13.0   -10.9 to 15.0   1,984   3,265   +9.4         -55.7     36.8
 cts_21   550.1     34.0 / 44.2   22.3      -10.4 to 10.6   -8.2 to 22.1    2,266   3,861   +9.5         -15.3     35.8
 cts_22   547.6     35.6 / 44.7   23.5      -11.3 to 14.9   -8.6 to 22.5    2,151   4,111   +9.8         -44.6     36.1
+cts_23   554.8     30.6 / 26.1   24.5      -13.9 to 10.7   -10.0 to 14.6   2,975   4,299   +8.7         -29.3     35.2
 =======  ========  ============  ========  ==============  ==============  ======  ======  ===========  ========  =======
 
 All times are in ps except the stage time, in minutes on 4 threads
@@ -189,11 +193,10 @@ spread of the group arrivals after balance (for cts_12 before its
 final legalization), and hold is the worst of both corners after the
 last legalization. Each stage peaked at 4.8 to 5.0 GB.
 
-cts_22 is the best database of the round. It passes the own check at SS
-and FF in both modes, fails it at TT on 21 register clock pins only, and
-meets hold at both corners with 4,111 hold cells. Its worst setup path
-(-44.6 ps) is a scan input; cts_21 had -15.3 ps on the same kind of
-path.
+cts_23 is the best database of the round. It passes the own check at SS
+and FF in both modes, fails it at TT on 14 tree pins at 60.4 to 67.1 ps,
+and meets hold at both corners with 4,299 hold cells. Its worst setup
+path (-29.3 ps) is a scan input.
 
 5 Own check
 ===========
@@ -227,6 +230,9 @@ cts_21   FF      47.6     294.5 - 384.5  112.1    -8.2 to 22.1    26.5 - 42.3  P
 cts_22   SS      40.0     496.9 - 611.9  101.8    -11.3 to 14.9   55.1 - 67.9  PASS
 cts_22   TT      44.1     367.9 - 466.2  96.5     -9.6 to 16.3    37.8 - 48.5  FAIL
 cts_22   FF      47.9     293.3 - 383.9  95.3     -8.6 to 22.5    28.8 - 37.3  PASS
+cts_23   SS      32.5     502.4 - 611.1  94.1     -13.9 to 10.7   56.1 - 69.1  PASS
+cts_23   TT      25.9     371.3 - 451.7  67.1     -11.4 to 11.1   41.5 - 47.7  FAIL
+cts_23   FF      27.9     296.0 - 366.5  54.0     -10.0 to 14.6   32.1 - 36.6  PASS
 =======  ======  =======  =============  =======  ==============  ===========  =======
 
 The skew limit (under 60 ps) holds at SS and the slew limit (60 ps) at
@@ -241,7 +247,11 @@ under 60 ps at TT. Its 21 pins over the limit are all clock pins of
 one group of the east tier end whose registers stand both in the central
 channel and over 100 um north of it (y = 130 to 238 um), and the tree
 builder gave one of its leaf nets 13 pins over that whole height. A
-group needs a bound on its extent as well as on its register count.
+group needs a bound on its extent as well as on its register count, and
+cts_23 splits groups until none spans more than 40 um. No register pin
+is then over the limit at TT. 14 pins are, at 60.4 to 67.1 ps: inputs of
+repeaters and fanout buffers below the wide gates, of which the 50 um
+repeater spacing leaves the longest wires at up to 50 um.
 
 The runs that were read with the platform's clock wire are listed below
 for the record.
@@ -299,9 +309,9 @@ far gates on their branches (cts_21) costs about 40 ps of that again.
 7 Open and not checked
 ======================
 
-* The slew limit at TT fails on every database of this round, on cts_22
-  only at the 21 ``read_chroma`` clock pins described in section 5. The
-  own check therefore fails at TT in both modes on the best database.
+* The slew limit at TT fails on every database of this round, on cts_23
+  at 14 repeater and fanout-buffer inputs (up to 67.1 ps). The own check
+  therefore fails at TT in both modes on the best database.
 * No database was routed or extracted. Every figure rests on placement
   estimates, and the own check now estimates clock wires on M5; the
   extraction may give other figures.

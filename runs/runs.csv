@@ -72,3 +72,4 @@ cts_19,clock tree of place_19 as cts_18 with the tree builder's characterization
 cts_20,clock tree of place_19 as cts_18 with groups of at most 60 registers,-55.7,-0.102,9.4,,,32570.9,,runs/25_clock_tree_round_3.rst
 cts_21,clock tree of place_19 as cts_20 with late gates taking a spine leaf only within 50 um,-15.3,-0.0158,9.5,,,32652.9,,runs/25_clock_tree_round_3.rst
 cts_22,clock tree of place_19 as cts_21 with repeaters every 50 um below gates and fanout buffers,-44.6,-0.0823,9.8,,,32698.5,,runs/25_clock_tree_round_3.rst
+cts_23,clock tree of place_19 as cts_22 with groups split until none spans more than 40 um,-29.3,-0.078,8.7,,,32915.6,,runs/25_clock_tree_round_3.rst

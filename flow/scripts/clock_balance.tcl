@@ -118,20 +118,24 @@ set clock_pad_scale 1.0
 # ===========================================================================
 
 # Splits items {x y payload} at the median of the longer side of their box
-# until no group holds more than the given number
-proc split_groups {items most} {
-  if {[llength $items] <= $most} {
+# until no group holds more than the given number, nor spans more than the
+# given extent where one is given
+proc split_groups {items most {extent 0}} {
+  if {[llength $items] < 2} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $most && ($extent <= 0 || max($width, $height) <= $extent)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most] \
-                 [split_groups [lrange $sorted $half end] $most]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most $extent] \
+                 [split_groups [lrange $sorted $half end] $most $extent]]
 }
 
 # Groups under the given size join the group with the nearest centre, so

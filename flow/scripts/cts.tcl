@@ -226,14 +226,14 @@ proc register_items {net} {
 }
 
 proc region_groups {items} {
-  global clock_level_size clock_group_least
+  global clock_level_size clock_group_least clock_group_extent microns
   set regions [dict create]
   foreach item $items {
     dict lappend regions [region_of [lindex $item 0] [lindex $item 1]] $item
   }
   set found {}
   dict for {region members} $regions {
-    set found [concat $found [split_groups $members $clock_level_size]]
+    set found [concat $found [split_groups $members $clock_level_size [expr {$clock_group_extent * $microns}]]]
   }
   return [merge_small_groups $found $clock_group_least]
 }
