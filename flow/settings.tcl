@@ -189,7 +189,7 @@ set asynchronous_ports   {rst_n}
 # repeater at each step, and a binary spine along the channel whose leaves
 # serve stretches of at most the given width
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
-set clock_trunk_step       60
+set clock_trunk_step       120
 set clock_spine_buffer     BUFx16f_ASAP7_75t_L
 set clock_spine_leaf_span  60
 
@@ -203,17 +203,27 @@ set clock_branch_fanout    8
 # groups takes the wider size.
 set clock_level_buffer     BUFx4f_ASAP7_75t_L
 set clock_group_buffer     BUFx4f_ASAP7_75t_L
-set clock_level_size       120
+set clock_level_size       60
+
+# Groups are split further until none spans more than this in um. A group
+# of the east tier end over 108 um of height left one leaf net of the tree
+# builder with 96.5 ps of slew at TT (cts_22).
+set clock_group_extent     40
 set clock_gate_wide        ICGx4_ASAP7_75t_L
 
 # Groups smaller than this join the nearest group of their gate or of the
 # ungated registers
 set clock_group_least      3
 
-# A gate with more groups than this drives them through
-# a fanout level, each buffer feeding at most this many nearby groups
-set clock_fanout_buffer    BUFx4f_ASAP7_75t_L
+# A gate with more groups than this drives them through a fanout level,
+# each buffer feeding at most this many nearby groups, and a gate with
+# more such buffers than this through a second level above them
+set clock_fanout_buffer    BUFx12f_ASAP7_75t_L
 set clock_fanout_size      4
+
+# Wires below a gate or fanout buffer take a repeater of the fanout
+# buffer's size for each such length in um
+set clock_repeat_length    50
 
 # A gate whose enable an input port reaches through at most this many
 # cells keeps its placed location beside that logic
@@ -225,20 +235,28 @@ set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
-# Early subtrees are padded with buffers whose delay, the mean over the
-# balance corners, starts at the given figure and is then measured, for at
-# most the given rounds. A gate or level buffer later than the median by more than
-# the margin takes the spine leaf instead of its branch.
+# Early subtrees are padded with buffers for at most the given rounds. A
+# pad's delay is modelled at the balance corners as its own delay and a
+# share of the wire that it repeats, per um; the model is scaled by what
+# each round measures. At SS with the late derate a BUFx2 took 16 to 18 ps
+# stacked on one spot and 25 to 27 ps repeating about 10 um of clock wire.
+# A gate or level buffer later than the median by more than the margin
+# takes the spine leaf instead of its branch, if it stands within the
+# given reach of the leaf. Without the reach the west leaf drove 81 loads
+# up to 126 um away, with 171 ps of slew at SS (cts_16).
 set clock_advance_margin   30
+set clock_advance_reach    50
 set clock_pad_buffer       BUFx2_ASAP7_75t_L
-set clock_pad_delay        16
-set clock_balance_rounds   4
+set clock_pad_delay        17
+set clock_pad_wire_delay   0.8
+set clock_balance_rounds   6
 set clock_balance_corners  {slow}
 
 # SRAM clock pins run ahead of their request registers, which covers the
-# macros' 55 ps of derated input hold without delay cells
+# macros' 55 ps of derated input hold without delay cells. A BUFx4f gave
+# 82 ps of slew at SS into the macro's clock pin (cts_13).
 set sram_clock_lead        50
-set sram_clock_buffer      BUFx4f_ASAP7_75t_L
+set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 
 # Scan enable tree, from the loads up: tile size in um, buffer, name
 set scan_enable_levels {
@@ -247,8 +265,10 @@ set scan_enable_levels {
   180 BUFx12f_ASAP7_75t_L scan_enable_trunk
 }
 
-# Hold repair aims this far past zero at the fast corner
+# Hold repair aims this far past zero at the fast corner, and is repeated
+# on the legalized layout for at most the given rounds
 set hold_margin          10
+set hold_rounds          3
 
 # ===========================================================================
 # Routing

@@ -66,3 +66,14 @@ synth_9,synthesis of the RTL without merged or idle register copies,,,,,,25875.6
 place_20,detailed placement of synth_9 with make place (8 threads),-2.7,-0.0166,-8.4,,,30453.0,,runs/24_rtl_check_cleanup.rst
 rtl_2,rtl check alone on synth_9's synthesized database (every compare item passes; 98 of 40406 registers on random runs),,,,,,,,runs/24_rtl_check_cleanup.rst
 rtl_3,rtl check alone on place_20's detailed placement (every compare item passes; 182 of 40535 registers on random runs),,,,,,,,runs/24_rtl_check_cleanup.rst
+cts_13,clock tree of place_19 legalized before each balance measurement with hold repaired after legalization (pads counted at 16 ps),-41.8,-0.3925,-2.6,,,32947.0,,runs/25_clock_tree_round_3.rst
+cts_14,clock tree of place_19 as cts_13 with late gates moved up to three spine steps (stopped by hand in balance),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_15,clock tree of place_19 with pads counted at the measured upper quartile (stopped by hand after the chains),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_16,clock tree of place_19 with pads by a delay model of pad and repeated wire,-42.9,-0.2203,-38.2,,,32535.5,,runs/25_clock_tree_round_3.rst
+cts_17,clock tree of place_19 as cts_16 with pads beside the pin where one spread pad is too much,-48.9,-0.1504,-4.1,,,32485.8,,runs/25_clock_tree_round_3.rst
+cts_18,clock tree of place_19 as cts_17 with a second fanout level and BUFx12f SRAM clock buffers,-68.1,-0.1695,1.4,,,32566.2,,runs/25_clock_tree_round_3.rst
+cts_19,clock tree of place_19 as cts_18 with the tree builder's characterization slew limited (same subtrees; stopped by hand),,,,,,,,runs/25_clock_tree_round_3.rst
+cts_20,clock tree of place_19 as cts_18 with groups of at most 60 registers,-55.7,-0.102,9.4,,,32570.9,,runs/25_clock_tree_round_3.rst
+cts_21,clock tree of place_19 as cts_20 with late gates taking a spine leaf only within 50 um,-15.3,-0.0158,9.5,,,32652.9,,runs/25_clock_tree_round_3.rst
+cts_22,clock tree of place_19 as cts_21 with repeaters every 50 um below gates and fanout buffers,-44.6,-0.0823,9.8,,,32698.5,,runs/25_clock_tree_round_3.rst
+cts_23,clock tree of place_19 as cts_22 with groups split until none spans more than 40 um,-29.3,-0.078,8.7,,,32915.6,,runs/25_clock_tree_round_3.rst

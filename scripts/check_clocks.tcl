@@ -6,6 +6,15 @@ source $::env(FLOW_ROOT)/scripts/timing_session.tcl
 
 set block [ord::get_db_block]
 
+# Without an extraction, clock wires are estimated on M5, as the
+# clock-tree stage estimates them. The platform's default clock wire has
+# 2.7 times M5's resistance, and the tree is routed on M4 to M7.
+if {$estimate} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set session "$session, clock wires on M5"
+}
+
 # Limits: skew between any two registers at SS, slew at every pin of the
 # tree at TT, and the port registers' distance from the mean arrival at
 # every corner, the larger of a share of the period and a floor
@@ -285,11 +294,11 @@ set port_worst [tcl::mathfunc::max [expr {-[lindex $port_offsets 0]}] [lindex $p
 # Hold buffers
 # ===========================================================================
 
-# Cells that hold repair added, by the names the resizer and the change
-# stage give them
+# Cells that hold repair added, by the names that the resizer and the
+# change stage give them in any hierarchy
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
+  if {[regexp {(^|/)(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
     incr hold_buffers
   }
 }

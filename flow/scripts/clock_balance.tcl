@@ -28,41 +28,114 @@ proc add_clock_buffer {master name x y input} {
   return $output
 }
 
-# Buffers in series in front of one input pin, at the pin. Returns the
-# number of buffers added.
-proc pad_clock_input {iterm count master prefix} {
+# Delay in ps of a chain of pads spread over a wire of the given length in
+# um: each pad's own delay and its share of the wire that it repeats,
+# scaled by what the last balance round measured
+proc pad_chain_delay {count length} {
+  global clock_pad_delay clock_pad_wire_delay clock_pad_scale
+  return [expr {$clock_pad_scale * ($count * $clock_pad_delay
+    + $clock_pad_wire_delay * $length * $count / ($count + 1.0))}]
+}
+
+# Buffers in series in front of one input pin, spread evenly from the
+# net's driver to the pin, as many as add at most the given delay. Long
+# chains stacked on one spot were scattered by the legalizer along narrow
+# pin channels and added tens of ps to a padded branch after it was
+# balanced (cts_12). Returns the number of buffers and the delay expected
+# of them.
+proc pad_clock_input {iterm delay master prefix} {
   global clock_pad_index
-  lassign [$iterm getAvgXY] found x y
+  lassign [$iterm getAvgXY] found x1 y1
   set net [$iterm getNet]
+  set x0 $x1
+  set y0 $y1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x0 y0
+  }
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+  set count 0
+  while {[pad_chain_delay [expr {$count + 1}] $length] <= $delay} {
+    incr count
+  }
+
+  # A delay shorter than one pad halfway along the wire takes pads
+  # beside the pin, which leave the wire to its driver
+  set spread 1
+  if {!$count} {
+    set spread 0
+    set length 0.0
+    while {[pad_chain_delay [expr {$count + 1}] $length] <= $delay} {
+      incr count
+    }
+  }
+  if {!$count} {
+    return [list 0 0.0]
+  }
   for {set index 0} {$index < $count} {incr index} {
+    set share [expr {$spread ? ($index + 1.0) / ($count + 1) : 1.0}]
+    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
     set net [add_clock_buffer $master ${prefix}_$clock_pad_index $x $y $net]
     incr clock_pad_index
   }
   $iterm disconnect
   $iterm connect $net
+  return [list $count [pad_chain_delay $count $length]]
+}
+
+# Repeaters in front of one input pin, evenly along the wire from the
+# net's driver, one for each given length in um. Returns the number added.
+proc repeat_clock_input {iterm length master prefix} {
+  global clock_repeater_index
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x1 y1
+  lassign [$driver getAvgXY] found x0 y0
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+  set count [expr {int($distance / $length)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
+    set net [add_clock_buffer $master ${prefix}_$clock_repeater_index $x $y $net]
+    incr clock_repeater_index
+  }
+  if {$count} {
+    $iterm disconnect
+    $iterm connect $net
+  }
   return $count
 }
+set clock_repeater_index 0
+
 set clock_pad_index 0
+set clock_pad_scale 1.0
 
 # ===========================================================================
 # Grouping
 # ===========================================================================
 
 # Splits items {x y payload} at the median of the longer side of their box
-# until no group holds more than the given number
-proc split_groups {items most} {
-  if {[llength $items] <= $most} {
+# until no group holds more than the given number, nor spans more than the
+# given extent where one is given
+proc split_groups {items most {extent 0}} {
+  if {[llength $items] < 2} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $most && ($extent <= 0 || max($width, $height) <= $extent)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most] \
-                 [split_groups [lrange $sorted $half end] $most]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most $extent] \
+                 [split_groups [lrange $sorted $half end] $most $extent]]
 }
 
 # Groups under the given size join the group with the nearest centre, so
@@ -130,6 +203,26 @@ proc update_clock_timing {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Placed cells are legalized before arrivals are measured, so that a
+# balance holds on the positions that the layout keeps
+proc legalize_and_update {} {
+  detailed_placement -max_displacement {60 60}
+  update_clock_timing
+}
+
+# Cells that hold repair added, by the resizer's names in any hierarchy.
+# The resizer's own count (RSZ-0032) left out most of them in cts_12 (624
+# against 4,402).
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Elapsed time of the stage, in the log

@@ -226,14 +226,14 @@ proc register_items {net} {
 }
 
 proc region_groups {items} {
-  global clock_level_size clock_group_least
+  global clock_level_size clock_group_least clock_group_extent microns
   set regions [dict create]
   foreach item $items {
     dict lappend regions [region_of [lindex $item 0] [lindex $item 1]] $item
   }
   set found {}
   dict for {region members} $regions {
-    set found [concat $found [split_groups $members $clock_level_size]]
+    set found [concat $found [split_groups $members $clock_level_size [expr {$clock_group_extent * $microns}]]]
   }
   return [merge_small_groups $found $clock_group_least]
 }
@@ -315,11 +315,31 @@ foreach gate $gates {
     set clusters [list [list $output $centres]]
   } else {
     set clusters [split_groups $centres $clock_fanout_size]
-    set clusters [lmap cluster $clusters {
+
+    # More clusters than a fanout buffer takes get a second fanout level
+    # between them and the gate, since a gate that drove them all across
+    # its region had over 200 ps of slew at their inputs (cts_13)
+    if {[llength $clusters] > $clock_fanout_size} {
+      set fed {}
+      set items [lmap cluster $clusters {concat [centroid $cluster] [list $cluster]}]
+      foreach top [split_groups $items $clock_fanout_size] {
+        lassign [off_macros {*}[centroid $top]] top_x top_y
+        set name clock_fanout_$fanout_buffers
+        incr fanout_buffers
+        set net [add_clock_buffer $clock_fanout_buffer $name $top_x $top_y $output]
+        foreach item $top {
+          lappend fed [list $net [lindex $item 2]]
+        }
+      }
+    } else {
+      set fed [lmap cluster $clusters {list $output $cluster}]
+    }
+    set clusters [lmap pair $fed {
+      lassign $pair driver cluster
       lassign [off_macros {*}[centroid $cluster]] cluster_x cluster_y
       set name clock_fanout_$fanout_buffers
       incr fanout_buffers
-      list [add_clock_buffer $clock_fanout_buffer $name $cluster_x $cluster_y $output] $cluster
+      list [add_clock_buffer $clock_fanout_buffer $name $cluster_x $cluster_y $driver] $cluster
     }]
   }
 
@@ -361,6 +381,28 @@ foreach group [region_groups [lmap iterm $free_registers {
   incr group_buffers
   incr level_count
 }
+
+# Wires from a gate or a fanout buffer to the buffers below it are
+# repeated, since a wide gate's wires ran over 120 um with over 150 ps of
+# slew at its fanout buffers (cts_18)
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] && ![string match clock_fanout_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ([string match clock_fanout_* $name] || [string match clock_group_* $name])} {
+      incr repeaters [repeat_clock_input $iterm $clock_repeat_length $clock_fanout_buffer clock_repeater]
+    }
+  }
+}
+puts "gating level: $repeaters repeaters on the wires below gates and fanout buffers"
+
 puts "gating level: [llength $gates] clock gates ($wide_gates with several groups, $fanout_buffers fanout buffers), $level_count level buffers for [llength $free_registers] ungated registers, $group_buffers groups"
 stage_time "gating level"
 
@@ -510,21 +552,41 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set ::clock_tree_built 1
-update_clock_timing
+
+# The bank registers stood in exclusive fences through placement. The
+# tree's buffers beside them can neither legalize in a fence that is not
+# theirs nor fit into a full one (cts_8 to cts_11, DPL-0036 and DPL-0017).
+# The registers are placed, so the fences end here, before the first
+# legalization, and the registers keep their places.
+set fence_registers 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr fence_registers
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "bank fences: removed, $fence_registers cells released in place"
+legalize_and_update
 
 # ===========================================================================
 # Balance at the gating level
 # ===========================================================================
 
 # Subtrees differ in depth with their register count and spread, and a
-# clock gate's delay differs from a level buffer's. Arrivals are the mean
-# over the balance corners (the skew limit holds at the slow corner), and
-# the pad delay is measured again after each round. Gates and level
+# clock gate's delay differs from a level buffer's. A group's arrival is
+# the midpoint of its earliest and latest register over the balance
+# corners (the skew limit holds at the slow corner), so that no register
+# of a spread group is left late, and the pads' delay model is measured
+# again after each round. Gates and level
 # buffers whose registers arrive more than the margin after the median
 # skip their branch buffer and take the spine leaf above them. Every group
-# that is then earlier than the latest gets buffers in front of it, one
-# for each pad delay of the difference, placed at the highest point that
-# all the groups needing them share: the branch, the gate or the group.
+# that is then earlier than the latest gets buffers in front of it for
+# the difference, placed at the highest point that all the groups needing
+# them share: the branch, the gate or the group.
 proc group_means {} {
   global groups
   set means {}
@@ -533,7 +595,7 @@ proc group_means {} {
     foreach register [lindex $group 1] {
       lappend arrivals [mean [lmap corner $::clock_balance_corners {clock_arrival_at "$register/CLK" $corner}]]
     }
-    lappend means [mean $arrivals]
+    lappend means [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
   }
   return $means
 }
@@ -553,30 +615,31 @@ foreach group $groups group_mean $means {
 set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
 set advanced 0
 dict for {index values} $element_means {
-  if {[mean $values] > $median + $clock_advance_margin} {
-    set iterm [lindex [lindex $elements $index] 1]
-    set branch [lindex $branches [dict get $element_branch $index]]
+  lassign [lindex $elements $index] name iterm x y
+  set branch [lindex $branches [dict get $element_branch $index]]
+  set leaf_x [expr {$core_west + ([lindex $branch 4] + 0.5) * $leaf_width}]
+  set reach [expr {abs($x - $leaf_x) + abs($y - $spine_y)}]
+  if {[mean $values] > $median + $clock_advance_margin && $reach <= $clock_advance_reach * $microns} {
     $iterm disconnect
     $iterm connect [lindex $leaf_nets [lindex $branch 4]]
     dict unset element_branch $index
     incr advanced
   }
 }
-puts [format "gating level: group means %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved onto the spine leaves" \
+puts [format "gating level: group arrivals %.1f to %.1f ps, median %.1f ps, %d gates and level buffers moved onto the spine leaves" \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $median $advanced]
 if {$advanced} {
   update_clock_timing
 }
 
 set group_pads 0
-set pad_delay $clock_pad_delay
 set means [group_means]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set target [tcl::mathfunc::max {*}$means]
   set needs {}
   set element_needs [dict create]
   foreach group $groups group_mean $means {
-    set need [expr {int(($target - $group_mean) / $pad_delay + 0.25)}]
+    set need [expr {$target - $group_mean}]
     lappend needs $need
     least_in element_needs [lindex $group 3] $need
   }
@@ -585,52 +648,68 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     least_in branch_needs $branch [dict get $element_needs $index]
   }
 
+  # Pads by delay, branch first, then gate or level buffer, then group
   set added 0
-  dict for {branch count} $branch_needs {
-    if {$count > 0} {
-      set input [[$block findInst clock_branch_$branch] findITerm A]
-      incr added [pad_clock_input $input $count $clock_pad_buffer clock_pad]
-    }
+  set branch_delays [dict create]
+  dict for {branch need} $branch_needs {
+    set input [[$block findInst clock_branch_$branch] findITerm A]
+    lassign [pad_clock_input $input $need $clock_pad_buffer clock_pad] count delay
+    dict set branch_delays $branch $delay
+    incr added $count
   }
-  dict for {index count} $element_needs {
+  set element_delays [dict create]
+  dict for {index need} $element_needs {
+    set above 0.0
     if {[dict exists $element_branch $index]} {
-      set count [expr {$count - [dict get $branch_needs [dict get $element_branch $index]]}]
+      set above [dict get $branch_delays [dict get $element_branch $index]]
     }
-    if {$count > 0} {
-      incr added [pad_clock_input [lindex [lindex $elements $index] 1] $count $clock_pad_buffer clock_pad]
-    }
+    set input [lindex [lindex $elements $index] 1]
+    lassign [pad_clock_input $input [expr {$need - $above}] $clock_pad_buffer clock_pad] count delay
+    dict set element_delays $index [expr {$above + $delay}]
+    incr added $count
   }
+  set expected {}
   foreach group $groups need $needs {
     set element [lindex $group 3]
-    set count [expr {$need - [dict get $element_needs $element]}]
-    if {$count > 0 && [lindex $group 0] ne [lindex [lindex $elements $element] 1]} {
-      incr added [pad_clock_input [lindex $group 0] $count $clock_pad_buffer clock_pad]
+    set above [dict get $element_delays $element]
+    set delay 0.0
+    if {[lindex $group 0] ne [lindex [lindex $elements $element] 1]} {
+      lassign [pad_clock_input [lindex $group 0] [expr {$need - $above}] $clock_pad_buffer clock_pad] count delay
+      incr added $count
     }
+    lappend expected [expr {$above + $delay}]
   }
-  puts [format "balance round %d: group means %.1f to %.1f ps, pad delay %.1f ps, %d pad buffers added" \
-    $round [tcl::mathfunc::min {*}$means] $target $pad_delay $added]
+  puts [format "balance round %d: group arrivals %.1f to %.1f ps, pad scale %.2f, %d pad buffers added" \
+    $round [tcl::mathfunc::min {*}$means] $target $clock_pad_scale $added]
   incr group_pads $added
   if {!$added} {
     break
   }
-  update_clock_timing
+  legalize_and_update
 
+  # The model is scaled by the upper quartile of measured over expected
+  # delay, so that the groups approach the target from below. The shift of
+  # the groups without pads is the whole tree's and is taken out first.
   set before $means
   set means [group_means]
-  set gained 0.0
-  set counted 0
-  foreach need $needs old $before new $means {
-    if {$need > 0} {
-      set gained [expr {$gained + $new - $old}]
-      incr counted $need
+  set shifts {}
+  foreach old $before new $means delay $expected {
+    if {$delay == 0} {
+      lappend shifts [expr {$new - $old}]
     }
   }
-  if {$gained > 0} {
-    set pad_delay [expr {$gained / $counted}]
+  set common [expr {[llength $shifts] ? [mean $shifts] : 0.0}]
+  set ratios {}
+  foreach old $before new $means delay $expected {
+    if {$delay > 0} {
+      lappend ratios [expr {($new - $old - $common) / $delay}]
+    }
   }
+  set ratios [lsort -real $ratios]
+  set clock_pad_scale [expr {$clock_pad_scale * max(0.5, [lindex $ratios [expr {3 * [llength $ratios] / 4}]])}]
 }
 set group_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-puts [format "gating level balanced: group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+puts [format "gating level balanced: group arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 stage_time "subtrees and balance"
 
 # ===========================================================================
@@ -658,11 +737,11 @@ foreach iterm $sram_clock_pins {
     }
   }
   set name sram_clock_buffer_$index
-  $iterm connect [add_clock_buffer $sram_clock_buffer $name $x $y $nearest]
+  $iterm connect [add_clock_buffer $sram_clock_buffer $name {*}[off_macros $x $y] $nearest]
   lappend sram_buffers [[$block findInst $name] findITerm A]
   incr index
 }
-update_clock_timing
+legalize_and_update
 
 set register_mean [mean_clock_arrival clk slow]
 set sram_targets {}
@@ -700,17 +779,15 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   foreach iterm $sram_clock_pins buffer_input $sram_buffers target $sram_targets {
     set arrival [clock_arrival_at "[[$iterm getInst] getName]/clk" slow]
     set short [expr {[lindex $target 0] - $sram_clock_lead - $arrival}]
-    set count [expr {int($short / $clock_pad_delay + 0.3)}]
-    if {$count > 0} {
-      incr added [pad_clock_input $buffer_input $count $clock_pad_buffer sram_clock_pad]
-    }
+    lassign [pad_clock_input $buffer_input $short $clock_pad_buffer sram_clock_pad] count delay
+    incr added $count
   }
   puts "SRAM lead round $round: $added pad buffers added"
   incr sram_pads $added
   if {!$added} {
     break
   }
-  update_clock_timing
+  legalize_and_update
 }
 
 stage_time "SRAM clock pins"
@@ -1010,35 +1087,28 @@ repair_timing -setup -repair_tns 20
 set cells_setup [llength [$block getInsts]]
 stage_time "setup repair"
 
+# Hold is repaired on legalized positions, and again after its own cells
+# are legalized. In cts_12 one repair ahead of legalization met +0.5 ps,
+# and the legalized layout had -75.2 ps.
+legalize_and_update
+set hold_before [hold_cell_count]
+
 # Delay cells serve hold repair only
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
-stage_time "hold repair"
-
-# The bank registers stood in exclusive fences through placement. The
-# tree and its repair put buffers beside them, which the legalizer can
-# neither place in a fence that is not theirs nor fit into a full one
-# (cts_8 to cts_11, DPL-0036 and DPL-0017). The registers are placed, so
-# the fences end here and the registers keep their places.
-set fence_registers 0
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-      incr fence_registers
-    }
-    odb::dbGroup_destroy $group
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  legalize_and_update
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold round %d: %d hold cells, worst hold %.1f ps after legalization" \
+    $round [expr {[hold_cell_count] - $hold_before}] $worst_hold]
+  if {$worst_hold >= 0} {
+    break
   }
-  odb::dbRegion_destroy $region
 }
-puts "bank fences: removed, $fence_registers cells released in place"
-
-detailed_placement -max_displacement {60 60}
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set hold_cells [expr {[hold_cell_count] - $hold_before}]
 connect_supplies
-update_clock_timing
-stage_time "legalization"
+stage_time "hold repair and legalization"
 
 # ===========================================================================
 # Reports
@@ -1077,7 +1147,7 @@ foreach corner {slow fast} {
   set most [tcl::mathfunc::max {*}$arrivals]
   puts $channel [format "  %-10s %9.1f %9.1f %9.1f %9.1f" $corner $least [mean $arrivals] $most [expr {$most - $least}]]
 }
-puts $channel [format "  %-34s %8.1f" "group mean spread after balance" $group_spread]
+puts $channel [format "  %-34s %8.1f" "group arrival spread after balance" $group_spread]
 puts $channel ""
 
 puts $channel "SRAM clock pins against their request registers, slow corner, ps"
@@ -1136,7 +1206,8 @@ puts $channel [format "  %-34s %8d" "cells released from bank fences" $fence_reg
 puts $channel ""
 
 puts $channel [format "%-36s %8d" "cells added by setup repair" [expr {$cells_setup - $cells_before}]]
-puts $channel [format "%-36s %8d" "cells added by hold repair" $hold_cells]
+puts $channel [format "%-36s %8d" "hold cells added" $hold_cells]
+puts $channel [format "%-36s %8d" "hold cells in the layout" [hold_cell_count]]
 foreach corner {slow fast} {
   puts $channel [format "%-36s %8.1f ps" "worst setup slack, $corner" [worst_slack -corner $corner -max]]
   puts $channel [format "%-36s %8.1f ps" "worst hold slack, $corner" [worst_slack -corner $corner -min]]
