@@ -10,16 +10,27 @@ source $::env(FLOW_ROOT)/scripts/layout_rules.tcl
 
 check_macro_orientation
 
-# A halo strip of the keep-out width on the pin edge, none elsewhere
+# A halo strip of the keep-out width on the pin edge, none elsewhere. A
+# macro that faces the back of its neighbour across a channel of its own
+# has its halo against that back, which is no halo of the neighbour's.
 set missing_halo {}
 set extra_halo 0
 set halo [expr {round($pin_edge_halo * $microns)}]
+set pin_edges {}
+set pin_edges_all {}
 foreach inst $macros {
   set box [$inst getBBox]
   set clock_box [[$inst findITerm clk] getBBox]
   set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
   set pin_west [expr {$clock_x - [$box xMin] < [$box xMax] - $clock_x}]
   set expected [expr {$pin_west ? [list [expr {[$box xMin] - $halo}] [$box xMin]] : [list [$box xMax] [expr {[$box xMax] + $halo}]]}]
+  dict set pin_edges $inst [list $pin_west $expected]
+  lappend pin_edges_all [list [lindex $expected 0] [$box yMin] [lindex $expected 1] [$box yMax]]
+}
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [dict get $pin_edges $inst] pin_west expected
   set found 0
   foreach strip $blockages {
     if {[$strip yMin] != [$box yMin] || [$strip yMax] != [$box yMax]} {
@@ -28,7 +39,9 @@ foreach inst $macros {
     if {[$strip xMin] == [lindex $expected 0] && [$strip xMax] == [lindex $expected 1]} {
       set found 1
     } elseif {[$strip xMax] == [$box xMin] && !$pin_west || [$strip xMin] == [$box xMax] && $pin_west} {
-      incr extra_halo
+      if {[list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]] ni $pin_edges_all} {
+        incr extra_halo
+      }
     }
   }
   if {!$found} {
