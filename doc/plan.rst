@@ -896,8 +896,9 @@ The outline was fixed at RTL freeze from the synthesized area (section
 10.1). The macro order, the pins, the tier ends, the fences of the bank
 registers and the power grid follow the data flow and are set by the
 floorplan, grid and placement stages from the flow's settings. Placement
-figures in this section come from runs place_15 and place_17
-(``runs/19_routable_floorplan.rst``, ``runs/21_placement_repair_and_grid.rst``).
+figures in this section come from runs place_15 to place_23 (the run
+records of the routable floorplan, of placement repair and grid, and of
+the line-buffer channels).
 
 10.1 Outline
 ------------
@@ -994,10 +995,22 @@ working-store banks and the five line-buffer macros. The banks of the two
 tiers face each other across the central channel, with the crossbar between
 them. The line buffer's only users (the horizontal pass, the output and the
 line-buffer copy) stand east of the banks, so no line-buffer bus crosses the
-banks or the crossbar. The last line-buffer macro of each tier faces east
-into the east tier end, which serves as its pin channel. The macro positions
-are listed below (south tier, x of the west edge; the north tier has the
-same columns).
+banks or the crossbar. The line buffer's read select takes each data bit
+from eight macros of both tiers, and its write data go to the same macros,
+with a bit's pins at one height on every macro of a tier. The first four
+line-buffer macros of each tier face each other in pairs, and the fifth
+faces west into a channel of its own against the back of the fourth, so
+that a bit's pins stand in three channels 72 and 39 um apart. When it faced
+east into the tier end, its read data ran 70 um back across two macros on
+M6 (groute_20). The line-buffer channels hold no rows, only the two halos or
+the one halo, so the read select and the write-data drivers stand in the
+central channel, and the buses leave the pins upright over the macros on
+M5 and M7, which carry far less than the horizontal layers. With rows in the
+channels the select's gates stood at pin height between the pins that they
+join, and the wires between channels could only run across the macros on M6
+(groute_22). The macro positions of the first floorplan are listed below
+(south tier, x of the west edge; the north tier has the same columns). The
+current positions are in the floorplan report of each run.
 
 ==========================  ==========  ========  ==================
 Macros                      Role        x (um)    Orientation
@@ -1053,7 +1066,19 @@ with a stack on every rail, because the macros on both sides block M1 to M4
 and the channel's rails reach no other strap. In the tier ends and pin
 channels the two straps of a pair stand at its first and third quarter. A
 channel that holds no cells keeps only its two halos and has no rows. M8
-straps run along the central channel on two of every eight rails.
+straps run along the central channel on two of every eight rails. A pair
+at a die edge spans half a pair width, since the rails end there and carry
+their current one way only. With full pairs there, the estimate of place_21
+dropped most at the rail ends by the die edges (49.0 mV on VDD at the east
+edge, 58.5 mV on VSS at the west edge), where a rail ran 6.6 um from the
+edge to the first strap of its net.
+
+pdngen drops a stack from each M9 strap to every supply stripe of an SRAM
+below it, one every 0.384 um, whose pads on M5 to M8 lie in the paths of
+the buses over the macros. A macro draws 3 to 4 mA, so only one stripe pair
+in eight keeps its stack, one every 6.1 um under each strap. The global
+router's M6 capacity rose by 0.6% with the thinning, so the pads were not
+what overflowed groute_20; it is kept for the detailed router's sake.
 
 The stacks cost routing tracks: each one puts a pad on M3 to M7 at every rail
 of its net, and a column of them fences the east-west buses on M4 and M6. In
@@ -1098,6 +1123,7 @@ Run        Grid                                        VDD         VSS
 place_15   pairs every 16.72 um, columns 40 and 60 um  88.9 mV     86.4 mV
 place_15   pairs every 8.36 um, columns 10 and 20 um   40.6 mV     not run
 place_17   pairs every 8.36 um, columns 10 and 20 um   44.9 mV     38.5 mV
+place_21   as place_17, SRAM stacks thinned            49.0 mV     58.5 mV
 =========  ==========================================  ==========  ==========
 
 On place_17 the worst drop lies in the vertical pass's luma lane (x 77 um,
@@ -1107,7 +1133,8 @@ with every column kept at the east die edge, where a rail end stands about
 is open on this item. The sign-off check takes the workload's
 activity at the typical corner, and on route_2, whose grid kept every stack,
 it gave 24.3 mV on VSS where the estimate gives about three times as much
-for such a grid (``runs/21_placement_repair_and_grid.rst``).
+for such a grid (run record of place_15 to place_17, section 4). The grid
+with half pairs at the die edges has not been estimated on a placement.
 
 10.5 Crossbar and bank wiring
 -----------------------------
@@ -1297,7 +1324,7 @@ The figures of this section come from the runs named with them. Those
 that need a layout come from the final layout of run eco_route_1, which is
 not signed off, timed with the parasitics of its sign-off extraction
 (signoff_eco). No newer layout exists, and they will be replaced by those
-of the next one. The runs are recorded in ``runs/18_hand_off_views.rst``.
+of the next one. The runs are recorded in the run record of the hand-off views.
 
 12.1 Bank access latency
 ------------------------

@@ -12,7 +12,7 @@
 # The router's last round, counted from zero. It ends sooner when no
 # violation is left. Its first rounds on the congested layouts of the
 # frozen RTL took 74 to 87 minutes each on 12 threads and peaked at 47.6
-# GB (runs/13, runs/14); from a global route without overflow the later
+# GB (route_1, route_2); from a global route without overflow the later
 # rounds only repair the windows that still hold violations.
 set route_iterations     39
 set antenna_rounds       3

@@ -166,11 +166,14 @@ set m8_rail_phases       {0 3}
 # Placement
 # ===========================================================================
 
-# Target density of global placement, a little over the utilization. At
-# 0.60 the central channel filled to 58 to 62% and the tier ends and the
-# crossbar's channel stayed at 41 to 52% (place_19), and its horizontal
-# layers overflowed.
-set place_density        0.56
+# Target density of global placement. At 0.60 the central channel filled
+# to 58 to 62% and the tier ends and the crossbar's channel stayed at 41 to
+# 52% (place_19). At 0.56 the central channel's horizontal overflow fell
+# from 2,626 to 916 tracks, but the placer spread the horizontal pass's
+# item select over its region, setup after detailed placement fell from
+# -1.4 to -196.5 ps and the resize stage's setup repair ran for over 45
+# minutes (place_21, place_23), so 0.60 holds until that path is shortened.
+set place_density        0.60
 set signal_layers        {M2 M7}
 set clock_layers         {M4 M7}
 
@@ -280,11 +283,11 @@ set hold_rounds          3
 # obstructions are blockages that global routing already counts, and the
 # reserved M7 tracks have no track pattern. These figures state capacity;
 # lowering them to shrink an overflow count (groute_11, groute_12) only
-# moved the overflow into detailed routing (runs/13, runs/15).
+# moved the overflow into detailed routing (route_2, eco_route_1).
 set route_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.25}
 
 # Rounds of rerouting against overflow before the stage gives up. On the
 # congested layouts of the frozen RTL one round took under two minutes and
-# five had not ended after 67 minutes (runs/13), so a layout that needs
+# five had not ended after 67 minutes (groute_10), so a layout that needs
 # more than a few rounds goes back to placement rather than on to routing.
 set route_congestion_iterations 20
