@@ -44,10 +44,7 @@ set minimum_channel_rows 2.16
 set repeater_master      BUFx2_ASAP7_75t_L
 
 # Macro tiers, west to east; each entry is a role and its facing. The line
-# buffer stands east of the banks, next to its only users. Its last macro
-# faces west into a channel of its own, so that its read and write data
-# meet the others' 39 um away rather than 70 um away over two macros
-# (groute_20).
+# buffer stands east of the banks, next to its only users.
 set tier_roles {
   store  east
   store  west
@@ -59,7 +56,7 @@ set tier_roles {
   line   west
   line   east
   line   west
-  line   west
+  line   east
 }
 
 # Macro roles: the unit that owns the macros and their master
@@ -68,14 +65,6 @@ set role_units {
   line   {u_line_buffer  fakeram7_256x256}
   bank   {u_xbar         fakeram_256x128}
 }
-
-# Pin channels that keep their halos and no rows. The line buffer's read
-# select and write data then stand in the central channel, so that its
-# buses leave the pins upright over the macros on M5 and M7, at 37% and 21%
-# of their capacity, rather than across the macros on M6 to gates at pin
-# height in the channels (groute_22: 2,850 overflowed tracks over the
-# second and third line-buffer macros).
-set bare_channel_roles {line}
 
 # Pin channels whose cells are only the bank request and return registers.
 # These are held in their channel by a fence at this density, and the
@@ -148,10 +137,6 @@ set pair_width           8.36
 # the pin channels keep a stack on every rail.
 set channel_stack_pitch  {west 10.0 crossbar 20.0 east 10.0}
 
-# Over the SRAMs one supply stripe pair in this many keeps its stack to the
-# M9 straps (a stack every 6.1 um under each strap)
-set sram_stack_stride    8
-
 # Drop estimate: the specification's SRAM power in mW, at the supply in V
 set sram_power           {fakeram7_256x256 3.0 fakeram_256x128 2.0}
 set supply_voltage       0.7
@@ -166,13 +151,11 @@ set m8_rail_phases       {0 3}
 # Placement
 # ===========================================================================
 
-# Target density of global placement. At 0.60 the central channel filled
-# to 58 to 62% and the tier ends and the crossbar's channel stayed at 41 to
-# 52% (place_19). At 0.56 the central channel's horizontal overflow fell
-# from 2,626 to 916 tracks, but the placer spread the horizontal pass's
-# item select over its region, setup after detailed placement fell from
-# -1.4 to -196.5 ps and the resize stage's setup repair ran for over 45
-# minutes (place_21, place_23), so 0.60 holds until that path is shortened.
+# Target density of global placement. At 0.60 the central channel fills
+# to 58 to 62% and the tier ends and the crossbar's channel stay at 41 to
+# 52% (place_19). At 0.56 the placer spread the horizontal pass's item
+# select over its region, and setup after detailed placement fell from -1.4
+# to -196.5 ps (place_21).
 set place_density        0.60
 set signal_layers        {M2 M7}
 set clock_layers         {M4 M7}

@@ -183,7 +183,7 @@ while {$position < $tier_size} {
   } elseif {$facing eq "east" && $position == $tier_size - 1} {
     lappend channels [list $position]
     incr position
-  } elseif {$facing eq "west"} {
+  } elseif {$facing eq "west" && $position == 0} {
     lappend channels [list $position]
     incr position
   } else {
@@ -229,15 +229,11 @@ proc flops_on_net {net depth} {
 # data, address and control pins, each counted once, and of one repeater
 # for every such pin. Repair buffers the long wires from the pins, and a
 # channel too narrow for them leaves buffers that cannot be legalized.
-# Where the macros' data meet in gates rather than registers, as the line
-# buffer's read select does, those gates are drawn to the pins too and
-# count as well.
 set repeater_area [master_area [$db findMaster $repeater_master]]
 set weights {}
 set register_weights {}
 foreach members $channels {
   set flops [dict create]
-  set gates [dict create]
   set pins 0
   foreach position $members {
     foreach tier [list $south $north] {
@@ -251,24 +247,15 @@ foreach members $channels {
         foreach flop [flops_on_net $net 2] {
           dict set flops [$flop getName] [master_area [scan_twin [$flop getMaster]]]
         }
-        if {[llength [$net getITerms]] > 16} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set peer [$other getInst]
-          if {![[$peer getMaster] isBlock] && [scan_twin [$peer getMaster]] eq ""} {
-            dict set gates [$peer getName] [master_area [$peer getMaster]]
-          }
-        }
       }
     }
   }
   lappend register_weights [tcl::mathop::+ 0.0 {*}[dict values $flops]]
-  lappend weights [expr {[lindex $register_weights end] + [tcl::mathop::+ 0.0 {*}[dict values $gates]] + $pins * $repeater_area}]
+  lappend weights [expr {[lindex $register_weights end] + $pins * $repeater_area}]
 }
 
 # A channel's rows hold its weight in both tiers at the target utilization,
-# and never less than the minimum, unless its role keeps bare channels. A channel of bank registers holds those
+# and never less than the minimum. A channel of bank registers holds those
 # alone, at the fence density, and a channel with no weight keeps its halos
 # only and no rows. The lone macro at the east end faces the east tier end,
 # which serves as its channel.
@@ -289,9 +276,6 @@ foreach members $channels weight $weights registers $register_weights {
     set rows [expr {$weight / ($target_utilization * 2 * $macro_height)}]
   }
   lappend needed_rows $rows
-  if {$role in $bare_channel_roles} {
-    set rows 0.0
-  }
   if {$rows > 0} {
     set rows [expr {ceil(max($rows, $minimum_channel_rows) / $site_width) * $site_width}]
   }
@@ -338,10 +322,7 @@ set west_end [expr {round($west_end / $site_width) * $site_width}]
 set east_end [expr {$end_width - $west_end}]
 set own_widths $channel_widths
 set last [expr {[llength $channel_widths] - 1}]
-set last_members [lindex $channels $last]
-if {[llength $last_members] == 1 && [lindex $south [lindex $last_members 0] 1] eq "east"} {
-  lset channel_widths $last [expr {[lindex $channel_widths $last] + $east_end}]
-}
+lset channel_widths $last [expr {[lindex $channel_widths $last] + $east_end}]
 
 # ===========================================================================
 # Macro placement

@@ -80,10 +80,8 @@ proc on_m7_track {centre} {
 # The pin channels and the tier ends are the row spans at mid-height of the
 # tier. Their rails reach no other strap, so each gets VDD and VSS straps
 # over its rows, a pair for each pair width, at its first and third
-# quarter. A pair at a die edge spans half a pair width, since its rails
-# end there and carry their current one way only: with full pairs the
-# rail ends at the edges dropped most in the estimate (place_21, 49.0 mV on
-# VDD at the east edge and 58.5 mV on VSS at the west edge).
+# quarter, so that no rail end lies more than three quarters of a pair
+# width from a strap of its net.
 # Straps are listed by net, centre and width. M9 wider than 0.5 um needs
 # 0.5 um to its neighbour, and wider than 1 um needs 1 um, so a narrow
 # channel takes straps under 0.5 um.
@@ -99,26 +97,10 @@ foreach row [$block getRows] {
   }
   set row_from [expr {double([$box xMin]) / $microns}]
   set row_to   [expr {double([$box xMax]) / $microns}]
-  set spans {}
-  if {$row_from - $core_x < 1.0} {
-    lappend spans [list $row_from [expr {$row_from + $pair_width / 2}]]
-    set row_from [expr {$row_from + $pair_width / 2}]
-  }
-  set last_span {}
-  if {$core_x + $core_width - $row_to < 1.0} {
-    set last_span [list [expr {$row_to - $pair_width / 2}] $row_to]
-    set row_to [expr {$row_to - $pair_width / 2}]
-  }
-  set pairs [expr {max(1, round(($row_to - $row_from) / $pair_width))}]
+  set pairs    [expr {max(1, round(($row_to - $row_from) / $pair_width))}]
   for {set pair 0} {$pair < $pairs} {incr pair} {
-    lappend spans [list [expr {$row_from + ($row_to - $row_from) * $pair / $pairs}] \
-      [expr {$row_from + ($row_to - $row_from) * ($pair + 1) / $pairs}]]
-  }
-  if {[llength $last_span]} {
-    lappend spans $last_span
-  }
-  foreach span_ends $spans {
-    lassign $span_ends from to
+    set from  [expr {$row_from + ($row_to - $row_from) * $pair / $pairs}]
+    set to    [expr {$row_from + ($row_to - $row_from) * ($pair + 1) / $pairs}]
     set span  [expr {$to - $from}]
     set width [expr {min($strap_width, $span / 2 - $wide_spacing)}]
     if {$width < $wide_width} {
@@ -276,52 +258,6 @@ foreach net {VDD VSS} {
 }
 puts "pdn: [expr {[llength $kept_columns] / 2}] column pairs kept in the central channel, $removed stack shapes removed under [llength $dropped_straps] straps"
 puts "pdn: kept columns at [join [lmap centre $kept_columns {format %.2f $centre}] {, }] um"
-
-# ===========================================================================
-# Stacks over the SRAMs
-# ===========================================================================
-
-# pdngen drops a stack from each M9 strap to every supply stripe of an SRAM
-# below it, one every 0.384 um, whose pads on M5 to M8 take the tracks of
-# the buses that cross the macros. A macro draws a few mA, so only one
-# stripe pair in each stride keeps its stack.
-set sram_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getBBox
-}]
-set stripe_pitch [expr {round(0.384 * $microns)}]
-set thinned 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        if {[[$via getBottomLayer] getName] ni {M4 M5 M6 M7 M8}} {
-          continue
-        }
-      } elseif {[[$sbox getTechLayer] getName] ni {M5 M6 M7 M8} || [$sbox getDX] > $microns || [$sbox getDY] > $microns} {
-        continue
-      }
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach box $sram_boxes {
-        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
-          continue
-        }
-        set stripe [expr {($y - [$box yMin]) / $stripe_pitch}]
-        if {($stripe / 2) % $sram_stack_stride != 0} {
-          odb::dbSBox_destroy $sbox
-          incr thinned
-        }
-        break
-      }
-    }
-  }
-}
-puts "pdn: $thinned stack shapes removed over the SRAMs, one stripe pair in $sram_stack_stride kept"
 
 # ===========================================================================
 # M8 straps

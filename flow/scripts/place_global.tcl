@@ -58,23 +58,12 @@ dict for {box insts} $fences {
 }
 
 # The scan inputs are open until stitching, which follows the placement.
-# scan_en is constant in the functional mode and gets its own tree in the
-# clock-tree stage, so the placer sees it as a special net, as the resize
-# stage does. The placer runs without its timing mode: at 180,000 cells its
-# resizer, kept or virtual, ran one thread for over 20 minutes before its
-# first net weights, and with scan_en held the second pass of its first
-# timing round had repaired 52,500 of 176,000 nets after 14 minutes
-# (place_22). The resize stage repairs timing afterwards.
-set scan_net [$block findNet scan_en]
-$scan_net setSpecial
-set_dont_touch [get_nets scan_en]
-
+# The placer runs without its timing mode: at 180,000 cells its resizer,
+# kept or virtual, ran one thread for over 20 minutes in rebuffering before
+# its first net weights. The resize stage repairs timing afterwards.
 global_placement \
   -density $place_density \
   -routability_driven
-
-unset_dont_touch [get_nets scan_en]
-$scan_net clearSpecial
 
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
