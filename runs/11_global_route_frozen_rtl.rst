@@ -52,7 +52,7 @@ groute_5   place_11   7,470     2.55 m      4.7 min
    M7             1254043        185505           14.79%             0 /  2 / 17
    Total         10550747       3852484           36.51%            11 /  7 / 3465
 
-On synth_4 (groute_1, runs/09) the placement had overflowed by 37,961
+On synth_4 (groute_1) the placement had overflowed by 37,961
 tracks after eight rounds in 36 minutes; the crossbar's port roles of the
 frozen RTL took that to 3,465 after three rounds in 5.5 minutes.
 

@@ -5,8 +5,8 @@ Runs groute_10 and route_1: global routing and a first detailed route
 1 What was run
 ==============
 
-The flow's stages on the frozen RTL, from the clock tree of cts_3
-(runs/12), with the flow of commit e9a8f6e:
+The flow's stages on the frozen RTL, from the clock tree of cts_3,
+with the flow of commit e9a8f6e:
 
 * groute_10: ``make global-route``, FastRoute on M2 to M7 with the stage's
   layer adjustments and one round against overflow.

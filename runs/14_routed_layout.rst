@@ -5,7 +5,7 @@ Run route_2: the first routed layout, GDS and a whole sign-off run
 1 What was run
 ==============
 
-From the global route of groute_13 (runs/13), with the flow of commit
+From the global route of groute_13, with the flow of commit
 98582e4:
 
 * route_2: ``make route`` with ``route_iterations`` set to 0, one round of

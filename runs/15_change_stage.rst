@@ -5,8 +5,8 @@ Runs eco_5 to eco_8 and eco_route_1: repair on the routed layout
 1 What was run
 ==============
 
-The change stage (``make eco``) on the routed database of route_2
-(runs/14), with the parasitics that the routing stage extracted from it.
+The change stage (``make eco``) on the routed database of route_2,
+with the parasitics that the routing stage extracted from it.
 eco_5 to eco_8 were successive forms of ``flow/scripts/eco.tcl``, each
 stopped and mended. eco_8 completed the repair, and its repaired database
 is the one that ``flow/scripts/eco_route.tcl`` then routed (eco_route_1),

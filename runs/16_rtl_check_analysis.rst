@@ -5,7 +5,7 @@ Analysis of the rtl check's register differences
 1 What was run
 ==============
 
-The rtl check of signoff_2 (runs/14) failed with 15 registers whose next
+The rtl check of signoff_2 failed with 15 registers whose next
 states differ from the RTL, 5,890 unmatched, 218 undecided, 472 registers
 on one side only and the write enables of nine line-buffer macros
 unmatched. Its list of unproved points was read against the RTL and the

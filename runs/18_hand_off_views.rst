@@ -5,7 +5,7 @@ Runs views_1, bank_routes_1 and bank_paths_1: views and crossbar data
 1 What was run
 ==============
 
-Every run took the final layout of eco_route_1 (runs/15) as it stood in
+Every run took the final layout of eco_route_1 as it stood in
 the flow's build folder. The timing runs read the parasitics of its
 sign-off extraction (signoff_eco).
 
@@ -111,7 +111,7 @@ east of x = 260 um.
 =================================
 
 Each corner took about 9 min 40 s and 4.7 GB. Every stage passes at every
-corner, as in runs/15::
+corner, as in the sign-off of eco_route_1::
 
    check_bank_paths SS func: PASS, worst 15.0 ps, stage 4 hold, port 6, bank 6
    check_bank_paths TT func: PASS, worst 13.2 ps, stage 4 hold, port 1, bank 5

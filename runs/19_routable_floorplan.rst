@@ -113,7 +113,7 @@ overflowed tracks after five rounds in 6 min 54 s, on 2 threads::
    M7             1258755        160882           12.78%             0 /  0 /  0
    Total         10569782       3469342           32.82%             4 /  1 / 120
 
-The global placement of the earlier floorplan (groute_4, runs/11) overflowed
+The global placement of the earlier floorplan (groute_4) overflowed
 by 3,465 tracks after three rounds, with more capacity kept back on M4 and
 M6.
 

@@ -128,7 +128,7 @@ are horizontal-pass registers (74 bits of ``feed_params``, 20 of
 ``candidate``) and 40 bank request address bits; the undecided ones lie
 mostly in the luma lanes' stages. signoff_2 found 15 differing and 5,890
 unmatched registers on the frozen RTL. The 26 flip-flop merges that
-runs/17 left in the horizontal pass are the next place to look.
+the merged-register change left in the horizontal pass are the next place to look.
 
 7 Not run
 =========

@@ -77,3 +77,13 @@ cts_20,clock tree of place_19 as cts_18 with groups of at most 60 registers,-55.
 cts_21,clock tree of place_19 as cts_20 with late gates taking a spine leaf only within 50 um,-15.3,-0.0158,9.5,,,32652.9,,runs/25_clock_tree_round_3.rst
 cts_22,clock tree of place_19 as cts_21 with repeaters every 50 um below gates and fanout buffers,-44.6,-0.0823,9.8,,,32698.5,,runs/25_clock_tree_round_3.rst
 cts_23,clock tree of place_19 as cts_22 with groups split until none spans more than 40 um,-29.3,-0.078,8.7,,,32915.6,,runs/25_clock_tree_round_3.rst
+groute_21,global route of place_19 with the SRAM stacks thinned on its database (five rounds),,,,8180,,,,runs/26_line_buffer_channels.rst
+place_21,detailed placement of synth_8 with a fifth line-buffer channel and density 0.56 (8 threads),-196.5,-6.663,-9.9,,,30715.6,,runs/26_line_buffer_channels.rst
+groute_22,global route of place_21 (five rounds),,,,6222,,,,runs/26_line_buffer_channels.rst
+place_22,global placement of synth_9 in the timing mode with bare line-buffer channels (stopped after 43 minutes),,,,,,,,runs/26_line_buffer_channels.rst
+place_23,placement of synth_9 with bare line-buffer channels at density 0.56 (stopped in detailed placement; resize -244.7 ps),-244.7,-54.343,,,,30724.6,,runs/26_line_buffer_channels.rst
+place_24,detailed placement of synth_9 with bare line-buffer channels at density 0.60 (8 threads),-34.3,-0.0454,-8.3,,,30298.3,,runs/26_line_buffer_channels.rst
+groute_24,global route of place_24 (five rounds),,,,70940,,,,runs/26_line_buffer_channels.rst
+size_3,size check alone on synth_9 (172260 cells counted),,,,,,,188560,runs/26_line_buffer_channels.rst
+early_20,early sign-off on place_20 (placement exceptions constrained sdc pass),,,,,,,,runs/26_line_buffer_channels.rst
+check_20,floorplan check on place_20 (every item but utilization passes; 52.3%),,,,,,,,runs/26_line_buffer_channels.rst

@@ -11,52 +11,63 @@ ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 ![Placed dbf on the revised floorplan: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
 The picture is the detailed placement of the current RTL on the revised
-floorplan (run place_19, `make image`). Each tier holds, from west to
-east, the two parameter macros, the four working-store banks and the five
-line-buffer macros, so no line-buffer bus crosses the banks. Inputs are on
-the west edge, outputs on the east edge, and clk, rst_n, the register port
-and scan_en on the north edge above the west tier end. Its global-route
-congestion map is `doc/images/congestion.png`. No routed layout of the
-current RTL exists yet. The last one, of the frozen RTL on the first
-floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
+floorplan (run place_20, synth_9, drawn as `make image` draws it). Each
+tier holds, from west to east, the two parameter macros, the four
+working-store banks and the five line-buffer macros, so no line-buffer bus
+crosses the banks. Inputs are on the west edge, outputs on the east edge,
+and clk, rst_n, the register port and scan_en on the north edge above the
+west tier end. The global-route congestion map of the placement is
+`doc/images/congestion.png` (run named in the table below). No routed
+layout of the current RTL exists yet. The last one, of the frozen RTL on
+the first floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
 ## Status
 
-The block is not signed off. The RTL changed after the first routed
-layouts for four reasons, each recorded with its run or review:
+The block is not signed off. Its RTL, bench and placement pass CI, and
+every routed-layout class is open. The RTL changed after the first routed
+layouts for five reasons, each recorded with its run or review:
 
 - The horizontal pass merges the even and odd unit rows and paces items by
   their reads, so that its one chroma lane takes a new edge line in every
-  cycle (section 4.8 of `doc/plan.rst`; findings H1 to H5 of
-  `doc/design_review.rst`). A dense 4:4:4 picture now takes 1,024 cycles
-  per CTU, where the same bench run gave 2,023. The change costs 5,955 flip-flops and
-  3,467 um2 of synthesized cell area (synth_8).
-- One register stands for each set of equal copies that synthesis merged,
-  and the dead context copies are gone (`runs/17_merged_registers.rst`).
-- par_in_ready stays steady while the block waits for a header
-  (`doc/interface.rst`, section 5.7).
+  cycle (design specification, section 4.8; design review record, findings
+  H1 to H5). A dense 4:4:4 picture takes 1,024 cycles per CTU, where the
+  same bench run gave 2,023. The change cost 5,955 flip-flops and 3,467 um2
+  of synthesized cell area (synth_8).
+- One register stands for each set of equal copies, and no register
+  without a function remains, so synthesis merges no flip-flop (31 merges
+  before synth_9). The rtl check passes every compare item on synth_9 and
+  on its detailed placement (runs rtl_2 and rtl_3).
+- par_in_ready stays steady while the block waits for a header (interface
+  specification, section 5.7).
 - The top-level reset runs start from random register values.
 
 The floorplan, the power grid and the clock tree were redesigned from the
-faults of the first layouts (`doc/design_review.rst`, section 4;
-`runs/19` to `runs/23`). The placement of the current RTL meets its
-placed timing and every floorplan target but utilization, which is 52.3%
-of the free area against 50% because the outline was locked before the
-horizontal pass grew. Its global route still overflows, mostly over the
-line-buffer tiers where the horizontal pass now stands at 62.5% of its
-region (place_17), and the estimated static drop is 6.4% against 3%. The designed
-clock tree now completes on this placement with 624 hold buffers, but its
-register spread (115.6 ps at SS) and port registers are over their
-targets. Routing, the change stage and a whole sign-off run on the
-current RTL are the next work. What
-is closed and what is open is listed below.
+faults of the first layouts (design review record, section 4). The
+placement of the current RTL (place_20) meets its placed timing and every
+floorplan target but utilization, which is 52.3% of the free area against
+50% because the outline was locked before the horizontal pass grew. Its
+global route still overflows, mostly over and beside the line-buffer
+macros, where the line buffer's read select and write data meet pins of
+eight macros at one height. Four changes were tried against that overflow
+(run record of the line-buffer channels): a fifth line-buffer channel with
+a lower placement density cut it from 8,138 to 6,222 tracks but lost
+195 ps of setup in the horizontal pass's item select, line-buffer channels
+without rows overflowed by 70,940 tracks, and thinning the grid's stacks
+over the SRAMs and the placer's timing mode gave nothing usable. The flow
+keeps the floorplan of place_19. The static drop estimate is 6.4% on VDD
+and 5.5% on VSS for the committed grid (place_17), against 3%. The clock tree, rebuilt
+on place_19 (cts_23), meets its skew, port-register and hold targets in
+the placement estimate, with 14 tree pins just over the slew bar at TT
+and 4,299 hold cells. A routable placement, routing, the change stage and
+a whole sign-off run are the next work. What is closed and what is open is
+listed below.
 
 ## RTL freeze
 
 The RTL was frozen at synth_6, and the outline was fixed from it in the
 flow's setting `frozen_outline`, which the locked limits now hold. Each
 change since then names its reason (a review finding, a report or a failing
-test) in its commit message. The current RTL synthesizes as synth_8.
+test) in its commit message. The current RTL synthesizes as synth_9.
 
 ## Targets and results
 
@@ -77,18 +88,18 @@ figures measured and are not figures of the current design.
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | CI run ci_dfe9c8f | dfe9c8f |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_dfe9c8f | dfe9c8f |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_dfe9c8f | dfe9c8f |
-| Cell count | at most 1.5 times the planned 300,000 | 172,369 counted (188,692 in all) | met | `signoff run --only size`, synth_8 | dfe9c8f |
-| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_19, `make early` | dfe9c8f |
-| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_19, `make check-floorplan` | dfe9c8f |
-| Utilization | 50% of the free area | 52.3% of 58,211 um2 at placement | open | place_19, `make check-floorplan` | dfe9c8f |
-| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_19, `make check-floorplan` | dfe9c8f |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -1.4 ps (TNS -2.3 ps) | met at placement | place_19, `build/flow/reports/place_detail.rpt` | dfe9c8f |
+| Cell count | at most 1.5 times the planned 300,000 | 172,260 counted (188,560 in all, 40,449 registers) | met | `signoff run --only size` on synth_9 (run size_3) | b77eadb |
+| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_20, `signoff run --early` (run early_20) | b77eadb |
+| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_20, the floorplan check (run check_20) | b77eadb |
+| Utilization | 50% of the free area | 52.3% of 58,211 um2 at placement | open | place_20, the floorplan check (run check_20) | b77eadb |
+| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_20, the floorplan check (run check_20) | b77eadb |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.7 ps (TNS -16.6 ps) | met at placement | place_20, `build/flow/reports/place_detail.rpt` | 2ade3f6 |
 | Global routing | no overflow | 8,138 overflowed tracks on the detailed placement, most over the line-buffer tiers | open | groute_20 on place_19, `make place-congestion` | dfe9c8f |
-| Static IR drop | at most 3% per rail | estimate 6.4% on VDD and 5.5% on VSS with the current grid; 3.47% on VSS in signoff_2 | open | place_17, `make place-ir`; signoff_2 | 0f1b3b8; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | 115.6 ps at SS and 65.4 ps at FF in the stage report, placement estimates (182.9 ps on the first floorplan) | open | cts_12 on place_19 | 20dea91 |
-| Clock slew | at most 60 ps at register clock pins at TT | 3 pins over (60.7 ps) on the first floorplan; not measured on cts_12 | open | cts_7 | 65c3732 |
-| Port-register skew | within 47.6 ps of the mean arrival | -17.9 to +95.1 ps at SS, -18.9 to +45.3 ps at FF | open | cts_12 on place_19 | 20dea91 |
-| Hold repair | hundreds of cells | 624 hold buffers by the repair's count, 4,402 cells added over the step (21,667 on the first floorplan); hold -75.2 ps at SS after legalization | open | cts_12 on place_19 | 20dea91 |
+| Static IR drop | at most 3% per rail | estimate 6.4% on VDD and 5.5% on VSS with the committed grid (7.0% and 8.4% on place_21, with the SRAM stacks thinned, worst at rail ends by the die edges); 3.47% on VSS in signoff_2 | open | place_17 and place_21, `make place-ir`; signoff_2 | 0f1b3b8; 7b2d663; 95a8d88 |
+| Clock skew | under 60 ps between any two registers at SS | 32.5 ps at SS, 25.9 ps at TT, 27.9 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
+| Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over; 14 repeater and fanout-buffer inputs at 60.4 to 67.1 ps, which the own check bars too | open (own check) | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
+| Port-register skew | within 47.6 ps of the mean arrival | -13.9 to +14.6 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_23 on place_19 | 54fb04e |
+| Hold repair | hundreds of cells | 4,299 hold cells (21,667 on the first floorplan); hold +8.7 ps at SS after legalization | open | cts_23 on place_19 | 54fb04e |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
 | DRC, LVS, router check | clean | 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | eco_route_1, signoff_eco, signoff_2 | d79f757 |
