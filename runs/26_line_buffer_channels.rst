@@ -35,7 +35,7 @@ groute_24   global route of place_24                                        70,9
 size_3      ``signoff run --only size`` on synth_9                          172,260 cells counted
 early_20    ``signoff run --early`` on place_20                             passes
 check_20    the floorplan check on place_20                                 utilization open
-groute_25   global route of place_20 (synth_9 with the committed flow,      see section 7
+groute_25   global route of place_20 (synth_9 with the committed flow,      7,536 overflowed tracks
             run record of the rtl check cleanup), 6 threads
 ==========  ==============================================================  =============================
 
@@ -186,7 +186,24 @@ place_20 the early sign-off passes placement, exceptions, constrained and
 sdc (early_20), and the floorplan check passes every item but utilization
 (check_20, 52.3% of the free area, pending). The size check counts
 172,260 cells of synth_9, buffers and ties aside, and 40,449 registers
-(size_3). groute_25 is the global route of place_20.
+(size_3). groute_25, the global route of place_20, took 16 minutes on 6
+threads and 5.0 GB and left 7,536 overflowed tracks::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1203533        658554           54.72%             4 /  0 / 1633
+   M3             1988664       1034784           52.03%             0 /  2 / 73
+   M4             1644330        936816           56.97%             3 /  0 / 1486
+   M5             2183879        840184           38.47%             0 /  5 / 862
+   M6             2199815        906903           41.23%             4 /  0 / 3152
+   M7             1237606        247163           19.97%             0 /  2 / 330
+   Total         10457827       4624404           44.22%            11 /  9 / 7536
+
+The report puts 3,141 tracks in the central channel beside the line
+buffer and 4,042 over the line-buffer macros (3,128 of them horizontal),
+as in groute_20. The map is ``doc/images/congestion.png``. The next step
+that these runs point to is the fifth channel at density 0.60 with the
+read select's gates kept off pin height, judged at global route, and a
+shorter item select in the horizontal pass for a lower density.
 
 8 Grid at the die edges
 =======================
@@ -210,3 +227,5 @@ is not in the committed flow.
 * The drop estimate of the die-edge half pairs, and of any grid on place_20.
 * place_21's configuration at density 0.60 (the fifth channel and the
   gate-sized channels alone) was not placed.
+* No clock tree was built on place_20; cts_23 (run record of clock tree
+  round 3) was built on place_19.

@@ -46,8 +46,8 @@ faults of the first layouts (design review record, section 4). The
 placement of the current RTL (place_20) meets its placed timing and every
 floorplan target but utilization, which is 52.3% of the free area against
 50% because the outline was locked before the horizontal pass grew. Its
-global route still overflows, mostly over and beside the line-buffer
-macros, where the line buffer's read select and write data meet pins of
+global route still overflows (7,536 tracks, groute_25), mostly over and
+beside the line-buffer macros, where the line buffer's read select and write data meet pins of
 eight macros at one height. Four changes were tried against that overflow
 (run record of the line-buffer channels): a fifth line-buffer channel with
 a lower placement density cut it from 8,138 to 6,222 tracks but lost
@@ -94,7 +94,7 @@ figures measured and are not figures of the current design.
 | Utilization | 50% of the free area | 52.3% of 58,211 um2 at placement | open | place_20, the floorplan check (run check_20) | b77eadb |
 | Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_20, the floorplan check (run check_20) | b77eadb |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.7 ps (TNS -16.6 ps) | met at placement | place_20, `build/flow/reports/place_detail.rpt` | 2ade3f6 |
-| Global routing | no overflow | 8,138 overflowed tracks on the detailed placement, most over the line-buffer tiers | open | groute_20 on place_19, `make place-congestion` | dfe9c8f |
+| Global routing | no overflow | 7,536 overflowed tracks on the detailed placement, most over and beside the line-buffer macros (6,222 with a fifth line-buffer channel at density 0.56, at -196.5 ps of setup) | open | groute_25 on place_20; groute_22 on place_21 | b77eadb; 7b2d663 |
 | Static IR drop | at most 3% per rail | estimate 6.4% on VDD and 5.5% on VSS with the committed grid (7.0% and 8.4% on place_21, with the SRAM stacks thinned, worst at rail ends by the die edges); 3.47% on VSS in signoff_2 | open | place_17 and place_21, `make place-ir`; signoff_2 | 0f1b3b8; 7b2d663; 95a8d88 |
 | Clock skew | under 60 ps between any two registers at SS | 32.5 ps at SS, 25.9 ps at TT, 27.9 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
 | Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over; 14 repeater and fanout-buffer inputs at 60.4 to 67.1 ps, which the own check bars too | open (own check) | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
