@@ -1124,6 +1124,7 @@ place_15   pairs every 16.72 um, columns 40 and 60 um  88.9 mV     86.4 mV
 place_15   pairs every 8.36 um, columns 10 and 20 um   40.6 mV     not run
 place_17   pairs every 8.36 um, columns 10 and 20 um   44.9 mV     38.5 mV
 place_21   as place_17, SRAM stacks thinned            49.0 mV     58.5 mV
+place_20   as place_17 (the committed grid)            29.0 mV     28.7 mV
 =========  ==========================================  ==========  ==========
 
 On place_17 the worst drop lies in the vertical pass's luma lane (x 77 um,

@@ -37,6 +37,7 @@ early_20    ``signoff run --early`` on place_20                             pass
 check_20    the floorplan check on place_20                                 utilization open
 groute_25   global route of place_20 (synth_9 with the committed flow,      7,536 overflowed tracks
             run record of the rtl check cleanup), 6 threads
+ir_20       drop estimate of the committed grid on place_20, 4 threads      4.1% on each rail
 ==========  ==============================================================  =============================
 
 2 Where groute_20 overflowed
@@ -220,11 +221,16 @@ on a placed database for the estimate left eight rail pieces at the ends of
 two pin channels unconnected, so no estimate of it exists, and the change
 is not in the committed flow.
 
+The committed grid on place_20 (ir_20, 13 minutes on 4 threads, 3.7 GB)
+gives 29.0 mV on VDD, worst in the vertical pass's luma lane (x 78.7 um,
+y 151.5 um), and 28.7 mV on VSS, worst at the west die edge (x 3.6 um,
+y 155.5 um), 4.1% of the supply on each rail against 3%.
+
 9 Not run
 =========
 
 * No clock tree, routing or sign-off was run from any of these placements.
-* The drop estimate of the die-edge half pairs, and of any grid on place_20.
+* The drop estimate of the die-edge half pairs.
 * place_21's configuration at density 0.60 (the fifth channel and the
   gate-sized channels alone) was not placed.
 * No clock tree was built on place_20; cts_23 (run record of clock tree

@@ -54,8 +54,8 @@ a lower placement density cut it from 8,138 to 6,222 tracks but lost
 195 ps of setup in the horizontal pass's item select, line-buffer channels
 without rows overflowed by 70,940 tracks, and thinning the grid's stacks
 over the SRAMs and the placer's timing mode gave nothing usable. The flow
-keeps the floorplan of place_19. The static drop estimate is 6.4% on VDD
-and 5.5% on VSS for the committed grid (place_17), against 3%. The clock tree, rebuilt
+keeps the floorplan of place_19. The static drop estimate of place_20 is
+4.1% on both rails against 3% (ir_20). The clock tree, rebuilt
 on place_19 (cts_23), meets its skew, port-register and hold targets in
 the placement estimate, with 14 tree pins just over the slew bar at TT
 and 4,299 hold cells. A routable placement, routing, the change stage and
@@ -95,7 +95,7 @@ figures measured and are not figures of the current design.
 | Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_20, the floorplan check (run check_20) | b77eadb |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.7 ps (TNS -16.6 ps) | met at placement | place_20, `build/flow/reports/place_detail.rpt` | 2ade3f6 |
 | Global routing | no overflow | 7,536 overflowed tracks on the detailed placement, most over and beside the line-buffer macros (6,222 with a fifth line-buffer channel at density 0.56, at -196.5 ps of setup) | open | groute_25 on place_20; groute_22 on place_21 | b77eadb; 7b2d663 |
-| Static IR drop | at most 3% per rail | estimate 6.4% on VDD and 5.5% on VSS with the committed grid (7.0% and 8.4% on place_21, with the SRAM stacks thinned, worst at rail ends by the die edges); 3.47% on VSS in signoff_2 | open | place_17 and place_21, `make place-ir`; signoff_2 | 0f1b3b8; 7b2d663; 95a8d88 |
+| Static IR drop | at most 3% per rail | estimate 4.1% on VDD (29.0 mV, vertical pass luma lane) and 4.1% on VSS (28.7 mV, west die edge) with the committed grid on place_20, at the timer's default activity; 3.47% on VSS in signoff_2 | open | ir_20 on place_20, `make place-ir`; signoff_2 | b77eadb; 95a8d88 |
 | Clock skew | under 60 ps between any two registers at SS | 32.5 ps at SS, 25.9 ps at TT, 27.9 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
 | Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over; 14 repeater and fanout-buffer inputs at 60.4 to 67.1 ps, which the own check bars too | open (own check) | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
 | Port-register skew | within 47.6 ps of the mean arrival | -13.9 to +14.6 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_23 on place_19 | 54fb04e |
