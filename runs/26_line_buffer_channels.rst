@@ -226,8 +226,17 @@ gives 29.0 mV on VDD, worst in the vertical pass's luma lane (x 78.7 um,
 y 151.5 um), and 28.7 mV on VSS, worst at the west die edge (x 3.6 um,
 y 155.5 um), 4.1% of the supply on each rail against 3%.
 
-9 Not run
-=========
+9 CI
+====
+
+``bash .ci/run`` on a clean clone of commit b77eadb with an empty HOME
+(ci_b77eadb) passed the model's self-checks, the unit benches, the
+four-state run and the sign-off bench, coverage (99.78% of lines, 99.62%
+of branches) and mutants (30 of 30, 18 of 20 in control) in about 22
+minutes. Its placement steps had not ended when this record was written.
+
+10 Not run
+==========
 
 * No clock tree, routing or sign-off was run from any of these placements.
 * The drop estimate of the die-edge half pairs.

@@ -79,15 +79,15 @@ figures measured and are not figures of the current design.
 
 | Target | Specification | Measured | Status | Run | Commit |
 |---|---|---|---|---|---|
-| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 | met | bench run `workload`, CI run ci_dfe9c8f | dfe9c8f |
-| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, CI run ci_dfe9c8f | dfe9c8f |
-| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, CI run ci_dfe9c8f; unit cases dense_444 and dual_tree_444 | dfe9c8f |
-| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, CI run ci_dfe9c8f | dfe9c8f |
+| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 | met | bench run `workload`, CI run ci_b77eadb | b77eadb |
+| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, CI run ci_b77eadb | b77eadb |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, CI run ci_b77eadb; unit cases dense_444 and dual_tree_444 | b77eadb |
+| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, CI run ci_b77eadb | b77eadb |
 | Bank access latency in timing | 4 stages meet setup and hold at every corner | every stage passes at SS, TT and FF (worst +3.9 ps, stage 2 hold at FF) | met on eco_route_1 only | eco_route_1, `scripts/check_bank_paths.tcl` | 900cfae |
-| Bench against the model | every run passes | 15 of 15 items | met | CI run ci_dfe9c8f | dfe9c8f |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | CI run ci_dfe9c8f | dfe9c8f |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_dfe9c8f | dfe9c8f |
-| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_dfe9c8f | dfe9c8f |
+| Bench against the model | every run passes | 15 of 15 items | met | CI run ci_b77eadb | b77eadb |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | CI run ci_b77eadb | b77eadb |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_b77eadb | b77eadb |
+| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_b77eadb | b77eadb |
 | Cell count | at most 1.5 times the planned 300,000 | 172,260 counted (188,560 in all, 40,449 registers) | met | `signoff run --only size` on synth_9 (run size_3) | b77eadb |
 | Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_20, `signoff run --early` (run early_20) | b77eadb |
 | Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_20, the floorplan check (run check_20) | b77eadb |
@@ -143,7 +143,11 @@ check open rather than failed. A clean clone with an empty HOME ran it in
 73 minutes on 8 threads (commit dfe9c8f, run ci_dfe9c8f, beside other
 runs on the machine), against the 20 minutes that the requirements aim at.
 The flow to detailed placement takes 45 minutes of it and the bench with
-coverage and mutants 17.
+coverage and mutants 17. On commit b77eadb a clean clone (run ci_b77eadb)
+passed the model, unit, four-state and bench steps in about 22 minutes;
+its placement steps had not ended when this was written. The same flow's
+placement of synth_9 (place_20) passed the early sign-off and the
+floorplan check, with utilization open as listed.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
