@@ -23,9 +23,10 @@ the first floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
 ## Status
 
-The block is not signed off. Its RTL, bench and placement pass CI, and
+The block is not signed off. Its RTL and bench pass CI, its placement
+passes the early sign-off and every floorplan item but utilization, and
 every routed-layout class is open. The RTL changed after the first routed
-layouts for five reasons, each recorded with its run or review:
+layouts for four reasons, each recorded with its run or review:
 
 - The horizontal pass merges the even and odd unit rows and paces items by
   their reads, so that its one chroma lane takes a new edge line in every
@@ -47,8 +48,8 @@ placement of the current RTL (place_20) meets its placed timing and every
 floorplan target but utilization, which is 52.3% of the free area against
 50% because the outline was locked before the horizontal pass grew. Its
 global route still overflows (7,536 tracks, groute_25), mostly over and
-beside the line-buffer macros, where the line buffer's read select and write data meet pins of
-eight macros at one height. Four changes were tried against that overflow
+beside the line-buffer macros, where the line buffer's read select and
+write data meet pins of eight macros at one height. Four changes were tried against that overflow
 (run record of the line-buffer channels): a fifth line-buffer channel with
 a lower placement density cut it from 8,138 to 6,222 tracks but lost
 195 ps of setup in the horizontal pass's item select, line-buffer channels
