@@ -233,7 +233,8 @@ y 155.5 um), 4.1% of the supply on each rail against 3%.
 (ci_b77eadb) passed the model's self-checks, the unit benches, the
 four-state run and the sign-off bench, coverage (99.78% of lines, 99.62%
 of branches) and mutants (30 of 30, 18 of 20 in control) in about 22
-minutes. Its placement steps had not ended when this record was written.
+minutes, and the whole run, placement, early sign-off and floorplan check
+included, in 77 minutes, with the floorplan check open on utilization.
 
 10 Not run
 ==========

@@ -89,4 +89,4 @@ early_20,early sign-off on place_20 (placement exceptions constrained sdc pass),
 check_20,floorplan check on place_20 (every item but utilization passes; 52.3%),,,,,,,,runs/26_line_buffer_channels.rst
 groute_25,global route of place_20 (synth_9 with the committed flow; five rounds; 6 threads),,,,7536,,,,runs/26_line_buffer_channels.rst
 ir_20,drop estimate of the committed grid on place_20 (VDD 29.0 mV; VSS 28.7 mV),,,,,,,,runs/26_line_buffer_channels.rst
-ci_b77eadb,.ci/run on a clean clone of b77eadb (model unit four-state and bench steps pass; placement steps not ended at the stop),,,,,,,,runs/26_line_buffer_channels.rst
+ci_b77eadb,.ci/run on a clean clone of b77eadb (passes in 77 minutes; floorplan check open on utilization),,,,,,,,runs/26_line_buffer_channels.rst

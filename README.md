@@ -145,10 +145,8 @@ check open rather than failed. A clean clone with an empty HOME ran it in
 runs on the machine), against the 20 minutes that the requirements aim at.
 The flow to detailed placement takes 45 minutes of it and the bench with
 coverage and mutants 17. On commit b77eadb a clean clone (run ci_b77eadb)
-passed the model, unit, four-state and bench steps in about 22 minutes;
-its placement steps had not ended when this was written. The same flow's
-placement of synth_9 (place_20) passed the early sign-off and the
-floorplan check, with utilization open as listed.
+passed the whole of it in 77 minutes, with the floorplan check open on
+utilization as listed.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
