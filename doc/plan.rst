@@ -1066,19 +1066,20 @@ with a stack on every rail, because the macros on both sides block M1 to M4
 and the channel's rails reach no other strap. In the tier ends and pin
 channels the two straps of a pair stand at its first and third quarter. A
 channel that holds no cells keeps only its two halos and has no rows. M8
-straps run along the central channel on two of every eight rails. A pair
-at a die edge spans half a pair width, since the rails end there and carry
-their current one way only. With full pairs there, the estimate of place_21
+straps run along the central channel on two of every eight rails. The
+pairs at the die edges are full pairs. With them, the estimate of place_21
 dropped most at the rail ends by the die edges (49.0 mV on VDD at the east
 edge, 58.5 mV on VSS at the west edge), where a rail ran 6.6 um from the
-edge to the first strap of its net.
+edge to the first strap of its net. Half pairs at the die edges were tried
+in place_24 and are not in the committed grid, since no drop estimate of
+them was made (section 8 of the run record of the line-buffer channels).
 
 pdngen drops a stack from each M9 strap to every supply stripe of an SRAM
 below it, one every 0.384 um, whose pads on M5 to M8 lie in the paths of
-the buses over the macros. A macro draws 3 to 4 mA, so only one stripe pair
-in eight keeps its stack, one every 6.1 um under each strap. The global
-router's M6 capacity rose by 0.6% with the thinning, so the pads were not
-what overflowed groute_20; it is kept for the detailed router's sake.
+the buses over the macros. A macro draws 3 to 4 mA, so one stripe pair in
+eight would be enough. Thinning the stacks to that (groute_21) raised the
+global router's M6 capacity by 0.6%, so the pads were not what overflowed
+groute_20, and the committed grid keeps every stack.
 
 The stacks cost routing tracks: each one puts a pad on M3 to M7 at every rail
 of its net, and a column of them fences the east-west buses on M4 and M6. In

@@ -89,9 +89,9 @@ pads on M5 to M8 lie in the paths of the buses that cross the macros. On a
 copy of place_19 all but one stripe pair in eight lost their stacks
 (103,904 shapes), and both nets stayed connected. The global router's M6
 capacity rose by 0.6% and the overflow did not fall (8,180 tracks), so the
-pads were not the cause. The thinning was kept in the grid stage
-(``sram_stack_stride``), since each SRAM draws a few mA and the detailed
-router has fewer obstacles over the macros.
+pads were not the cause. The thinning (a ``sram_stack_stride`` setting of
+the grid stage in place_21 to place_24) is not in the committed grid stage,
+which keeps every stack over the SRAMs.
 
 4 Density and a fifth channel (place_21, groute_22)
 ===================================================
