@@ -984,11 +984,16 @@ fill 49.8% of the free area of the same outline.
 
 The macros stand upright in two tiers, one along the south edge and one along
 the north edge, with the central channel between them. Each macro has its
-signal pins on one side edge, with address, control and clock pins at the end
-that faces the central channel. The south tier uses R0 and MY and the north
-tier MX and R180. Macros stand in pairs that face each other across a shared
-pin channel, and the backs of neighbouring pairs abut. Halos are kept only on
-pin edges.
+signal pins on one side edge: from one end, the read data (0 to 37 um), the
+write data (39 to 76 um), then address, control and clock. The parameter
+macros and the banks turn their address, control and clock pins to the
+central channel: the south tier uses R0 and MY and the north tier MX and
+R180. The line-buffer macros are mirrored in y (south MX and R180, north R0
+and MY) and turn their read-data pins to the channel, so that their clock
+pins stand at the die edge; a mirrored macro stands 0.024 um off the tier's
+row, which keeps its pins on M4 tracks. Macros stand in pairs that face each
+other across a shared pin channel, and the backs of neighbouring pairs abut.
+Halos are kept only on pin edges.
 
 Each tier holds, from west to east, the two parameter macros, the four
 working-store banks and the five line-buffer macros. The banks of the two
@@ -1000,17 +1005,24 @@ from eight macros of both tiers, and its write data go to the same macros,
 with a bit's pins at one height on every macro of a tier. The first four
 line-buffer macros of each tier face each other in pairs, and the fifth
 faces west into a channel of its own against the back of the fourth, so
-that a bit's pins stand in three channels 72 and 39 um apart. When it faced
-east into the tier end, its read data ran 70 um back across two macros on
-M6 (groute_20). The line-buffer channels hold no rows, only the two halos or
-the one halo, so the read select and the write-data drivers stand in the
-central channel, and the buses leave the pins upright over the macros on
-M5 and M7, which carry far less than the horizontal layers. With rows in the
-channels the select's gates stood at pin height between the pins that they
-join, and the wires between channels could only run across the macros on M6
-(groute_22). The macro positions of the first floorplan are listed below
-(south tier, x of the west edge; the north tier has the same columns). The
-current positions are in the floorplan report of each run.
+that a bit's pins stand in three channels rather than 70 um back across two
+macros from the tier end (groute_20).
+
+With the read-data pins at the far end, the select's wires between channels
+ran across the macros on M6 inside the 37 um band of those pins, the only
+horizontal layer over a macro, and most of the global-route overflow lay
+there and in the channel beside it (groute_25: 3,032 and 3,141 of 7,536
+tracks). Turned to the channel, the read pins lie at most 37 um from it, and
+the wires between channels reach its horizontal layers M2, M4 and M6. The
+write data, which fan out from the users' write registers to seven or three
+macros, keep the band over the macros. The overflow fell from 7,536 to
+2,697 tracks (groute_26 on place_26), and to 1,413 with the bank fences'
+inverters (groute_28 on place_28, section 10.5). With the fifth macro
+facing east again it rose to 3,743 (groute_29). The run record of the
+read-pin orientation gives these runs. The macro
+positions of the first floorplan are listed below (south tier, x of the west
+edge; the north tier has the same columns). The current positions are in the
+floorplan report of each run.
 
 ==========================  ==========  ========  ==================
 Macros                      Role        x (um)    Orientation
@@ -1149,7 +1161,11 @@ the rows of each bank pair's channel in each tier, four fences of 502
 registers each. A bank pair's channel is sized for its registers alone at
 45%: 183.0 um2 of scan flip-flops in each tier need 4.82 um of rows over the
 84 um of the macros, so the channel is 4.86 um of rows and 7.02 um with its
-two halos. The fences hold 45.5% of their rows.
+two halos. A register that drives its SRAM pin through an inverter, as a
+QN output does, or reads it through a buffer, keeps that cell in its fence
+beside the pin, so that the bit does not leave the channel: each fence then
+holds 760 cells, 48.3% of its rows (place_28). Left to the placer, these
+cells stood partly in the central channel (place_26).
 
 The placer diverged with the fences in its run, so the channels' rows are
 blocked while it runs, which keeps every other cell out of them, and the
@@ -1208,8 +1224,11 @@ the west region (the west tier end with the parameter macros' span) and the
 east region (the line-buffer span with the east tier end) reach one density.
 The floorplan stage sums each unit's scanned cell area with the repair
 allowance, from the synthesized netlist, into its region, and solves for the
-west end. The pin channels are sized first, from their contents. The
-figures for synth_6 are listed below.
+west end. The pin channels are sized first, from their contents: the
+flip-flops wired to their macros' pins, the gates on those pins' nets and
+one repeater per pin, at 50%, or the bank registers alone at 45%. The
+figures for synth_6, before the line-buffer macros were turned, are listed
+below; those of the current floorplan follow the regions.
 
 =================  ==========  =======  ==========================================
 Channel            Width (um)  Rows     Contents
@@ -1251,6 +1270,30 @@ an east tier end of 52.57 um, with the west, crossbar and east regions at
 cells with the allowance at 57.5% of the whole free area. Its detailed
 placement (place_17) uses 52.4% of the free area against the 50% target,
 which the locked outline cannot meet without a cut of logic.
+
+The current floorplan (synth_9, place_28) counts the gates on the macros'
+pins in the channel widths, and its fifth line-buffer macro faces west into
+a channel of its own. Without the gates the line-buffer channels held the
+select's gates at over their density, and the resize stage's setup repair
+took 28 minutes or more against 12 (run record of the read-pin
+orientation).
+
+=================  ==========  =======  ==========================================
+Channel            Width (um)  Rows     Contents
+=================  ==========  =======  ==========================================
+west tier end      61.83       61.83    input, strength, sequencer, vertical pass
+parameters         4.75        2.59     flip-flops, gates and repeaters
+banks 0, 1         7.02        4.86     bank registers at 45%
+banks 2, 3         7.02        4.86     bank registers at 45%
+line buffer 0, 1   5.83        3.67     flip-flops, gates and repeaters
+line buffer 2, 3   7.45        5.29     flip-flops, gates and repeaters
+line buffer 4      4.75        3.67     faces west, against line buffer 3
+east tier end      44.96       44.96    output, part of the horizontal pass
+=================  ==========  =======  ==========================================
+
+The tiers need 303.40 um of the core width, which leaves 106.79 um to the
+tier ends. The west, crossbar and east regions hold 62.5%, 28.7% and 62.5%
+of their free area with the repair allowance.
 
 10.7 Routability
 ----------------

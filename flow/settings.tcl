@@ -44,7 +44,10 @@ set minimum_channel_rows 2.16
 set repeater_master      BUFx2_ASAP7_75t_L
 
 # Macro tiers, west to east; each entry is a role and its facing. The line
-# buffer stands east of the banks, next to its only users.
+# buffer stands east of the banks, next to its only users. Its last macro
+# faces west into a channel of its own, so that its data pins stand 39 um
+# from those of the macros before it rather than 70 um away across two
+# macros (groute_20, run record of the line-buffer channels).
 set tier_roles {
   store  east
   store  west
@@ -56,8 +59,16 @@ set tier_roles {
   line   west
   line   east
   line   west
-  line   east
+  line   west
 }
+
+# Roles whose macros turn their read-data pins, rather than their address
+# and clock pins, to the central channel. The line buffer's read select
+# joins the same data bit of eight macros; with the read pins at the far
+# end its wires crossed the macros on M6 within the 37 um band of those
+# pins, where the most overflow lay (groute_25). Next to the channel they
+# reach its layers after at most 37 um.
+set read_edge_roles {line}
 
 # Macro roles: the unit that owns the macros and their master
 set role_units {

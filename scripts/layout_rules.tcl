@@ -53,9 +53,16 @@ set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
 # ===========================================================================
 
 # The pin edge is the side of the clock pin. Address and clock pins sit at
-# the end that faces the central channel.
+# the end that faces the central channel, except on the macros of the roles
+# that turn their read-data pins to it, whose clock pin sits at the far end.
 proc check_macro_orientation {} {
-  global macros middle_y
+  global macros middle_y role_units read_edge_roles
+  set read_edge_masters {}
+  foreach {role owner} $role_units {
+    if {$role in $read_edge_roles} {
+      lappend read_edge_masters [lindex $owner 1]
+    }
+  }
   set wrong_orient {}
   set wrong_pins {}
   foreach inst $macros {
@@ -64,19 +71,28 @@ proc check_macro_orientation {} {
     set clock_box [[$inst findITerm clk] getBBox]
     set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set allowed [dict get {south {R0 MY} north {MX R180}} $tier]
+    set read_edge [expr {[[$inst getMaster] getName] in $read_edge_masters}]
+    if {$read_edge} {
+      set allowed [dict get {south {MX R180} north {R0 MY}} $tier]
+    } else {
+      set allowed [dict get {south {R0 MY} north {MX R180}} $tier]
+    }
     if {[$inst getOrient] ni $allowed} {
       lappend wrong_orient "[$inst getName] [$inst getOrient]"
     }
-    if {$tier eq "south" && $clock_y < $centre_y || $tier eq "north" && $clock_y > $centre_y} {
+    set clock_north [expr {$clock_y > $centre_y}]
+    set clock_near  [expr {$tier eq "south" ? $clock_north : !$clock_north}]
+    if {$clock_near == $read_edge} {
       lappend wrong_pins [$inst getName]
     }
   }
   verdict [expr {[llength $macros] == 22}] "macro count" "[llength $macros] macros"
   verdict [expr {![llength $wrong_orient]}] "macro orientation" \
-    [expr {[llength $wrong_orient] ? [join $wrong_orient ", "] : "south R0 or MY, north MX or R180"}]
-  verdict [expr {![llength $wrong_pins]}] "address and clock pins" \
-    [expr {[llength $wrong_pins] ? "away from the channel: $wrong_pins" : "all face the central channel"}]
+    [expr {[llength $wrong_orient] ? [join $wrong_orient ", "] : \
+      "south R0 or MY, north MX or R180; [join $read_edge_roles ,] macros south MX or R180, north R0 or MY"}]
+  verdict [expr {![llength $wrong_pins]}] "pins facing the channel" \
+    [expr {[llength $wrong_pins] ? "wrong end toward the channel: $wrong_pins" : \
+      "address and clock pins, or read-data pins where the role turns them, face the central channel"}]
 }
 
 # ===========================================================================

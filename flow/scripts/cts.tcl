@@ -736,8 +736,21 @@ foreach iterm $sram_clock_pins {
       set nearest_distance $distance
     }
   }
+  # A clock pin at the macro's far end, as on the macros that turn their
+  # read pins to the channel, gets its buffer beside it in the pin
+  # channel's rows. Moved to the central channel instead, the buffer drove
+  # 84 um of wire, with 165 ps of slew at the pin (cts_24).
+  set location [off_macros $x $y]
+  set macro_box [[$iterm getInst] getBBox]
+  set channel_distance [expr {min(abs($y - $channel_low), abs($y - $channel_high))}]
+  if {$channel_distance > 20 * $microns} {
+    set gap [expr {round(($pin_edge_halo + 1.0) * $microns)}]
+    set beside [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? \
+      [$macro_box xMin] - $gap : [$macro_box xMax] + $gap}]
+    set location [list $beside $y]
+  }
   set name sram_clock_buffer_$index
-  $iterm connect [add_clock_buffer $sram_clock_buffer $name {*}[off_macros $x $y] $nearest]
+  $iterm connect [add_clock_buffer $sram_clock_buffer $name {*}$location $nearest]
   lappend sram_buffers [[$block findInst $name] findITerm A]
   incr index
 }

@@ -183,7 +183,7 @@ while {$position < $tier_size} {
   } elseif {$facing eq "east" && $position == $tier_size - 1} {
     lappend channels [list $position]
     incr position
-  } elseif {$facing eq "west" && $position == 0} {
+  } elseif {$facing eq "west"} {
     lappend channels [list $position]
     incr position
   } else {
@@ -226,14 +226,20 @@ proc flops_on_net {net depth} {
 }
 
 # Channel weight: area of the scan flip-flops wired to the facing macros'
-# data, address and control pins, each counted once, and of one repeater
-# for every such pin. Repair buffers the long wires from the pins, and a
-# channel too narrow for them leaves buffers that cannot be legalized.
+# data, address and control pins, and of the gates on those pins' nets,
+# each counted once, and of one repeater for every such pin. Repair buffers
+# the long wires from the pins, and a channel too narrow for them leaves
+# buffers that cannot be legalized. Gates count because the line buffer's
+# read select and write drivers are drawn to its pins: with the line-buffer
+# channels sized for registers alone, the resize stage took 28 minutes on
+# place_27 (and had not ended after 33 on place_25) against 12 minutes on
+# place_26 with the gates counted.
 set repeater_area [master_area [$db findMaster $repeater_master]]
 set weights {}
 set register_weights {}
 foreach members $channels {
   set flops [dict create]
+  set gates [dict create]
   set pins 0
   foreach position $members {
     foreach tier [list $south $north] {
@@ -247,11 +253,20 @@ foreach members $channels {
         foreach flop [flops_on_net $net 2] {
           dict set flops [$flop getName] [master_area [scan_twin [$flop getMaster]]]
         }
+        if {[llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {![[$peer getMaster] isBlock] && [scan_twin [$peer getMaster]] eq ""} {
+            dict set gates [$peer getName] [master_area [$peer getMaster]]
+          }
+        }
       }
     }
   }
   lappend register_weights [tcl::mathop::+ 0.0 {*}[dict values $flops]]
-  lappend weights [expr {[lindex $register_weights end] + $pins * $repeater_area}]
+  lappend weights [expr {[lindex $register_weights end] + [tcl::mathop::+ 0.0 {*}[dict values $gates]] + $pins * $repeater_area}]
 }
 
 # A channel's rows hold its weight in both tiers at the target utilization,
@@ -322,15 +337,27 @@ set west_end [expr {round($west_end / $site_width) * $site_width}]
 set east_end [expr {$end_width - $west_end}]
 set own_widths $channel_widths
 set last [expr {[llength $channel_widths] - 1}]
-lset channel_widths $last [expr {[lindex $channel_widths $last] + $east_end}]
+set last_members [lindex $channels $last]
+if {[llength $last_members] == 1 && [lindex $south [lindex $last_members 0] 1] eq "east"} {
+  lset channel_widths $last [expr {[lindex $channel_widths $last] + $east_end}]
+}
 
 # ===========================================================================
 # Macro placement
 # ===========================================================================
 
 # South tier R0 and MY, north tier MX and R180, so that address and clock
-# pins face the central channel
+# pins face the central channel. The macros of the roles that turn their
+# read-data pins to the channel are mirrored in y: south MX and R180, north
+# R0 and MY.
 set orientations {south,west R0 south,east MY north,west MX north,east R180}
+set flipped      {south,west MX south,east R180 north,west R0 north,east MY}
+set flipped_macros {}
+foreach {role owner} $role_units {
+  if {$role in $read_edge_roles} {
+    lappend flipped_macros {*}[dict get $macros_of $role]
+  }
+}
 
 set cursor [expr {$core_low_x + $west_end}]
 set macro_x {}
@@ -353,8 +380,15 @@ foreach members $channels width $channel_widths {
 foreach tier {south north} y [list $south_y $north_y] {
   foreach entry [set $tier] x $macro_x {
     lassign $entry name facing
-    place_macro -macro_name $name -location [list $x $y] \
-      -orientation [dict get $orientations $tier,$facing] -exact
+    # A mirrored macro moves 0.024 um, which keeps its pins on M4 tracks
+    set table $orientations
+    set macro_y $y
+    if {$name in $flipped_macros} {
+      set table $flipped
+      set macro_y [expr {$tier eq "south" ? $y + 0.024 : $y - 0.024}]
+    }
+    place_macro -macro_name $name -location [list $x $macro_y] \
+      -orientation [dict get $table $tier,$facing] -exact
     [$block findInst $name] setPlacementStatus FIRM
   }
 }

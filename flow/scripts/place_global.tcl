@@ -44,6 +44,53 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   dict lappend fences [list $xl $yl $xh $yh] {*}[dict get $xbar "request $bank"] {*}[dict get $xbar "return $bank"]
 }
 
+# A register that drives its SRAM pin through an inverter, as a QN output
+# does, or reads it through a buffer, keeps that cell in its fence. Left to
+# the placer, 400 or so of these cells stood in the central channel, and
+# each such bit crossed the tier edge twice (place_26: the bank request data
+# overflowed 1,083 vertical tracks over the banks at the channel's edge).
+proc sram_repeaters {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![is_repeater [$peer getMaster]]} {
+        continue
+      }
+      foreach far [$peer getITerms] {
+        set far_net [$far getNet]
+        if {$far eq $other || $far_net eq "NULL" || [[$far getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach end [$far_net getITerms] {
+          if {[[[$end getInst] getMaster] isBlock]} {
+            lappend found $peer
+            break
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set repeaters 0
+dict for {box insts} $fences {
+  set extra {}
+  foreach inst $insts {
+    foreach repeater [sram_repeaters $inst] {
+      lappend extra $repeater
+    }
+  }
+  incr repeaters [llength $extra]
+  dict lappend fences $box {*}$extra
+}
+puts "place_global: $repeaters inverters and buffers between bank registers and SRAM pins join the fences"
+
 # ===========================================================================
 # Global placement
 # ===========================================================================
@@ -136,7 +183,7 @@ dict for {box insts} $fences {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
   }
   set fence_area [expr {double($xh - $xl) * ($yh - $yl) / ($microns * $microns)}]
-  puts [format "place_global: fence %d at x %.2f to %.2f um, %d registers (%d beside their SRAM pins), %.1f of %.1f um2 (%.1f %%)" \
+  puts [format "place_global: fence %d at x %.2f to %.2f um, %d registers and repeaters (%d beside their SRAM pins), %.1f of %.1f um2 (%.1f %%)" \
     $fence_index [expr {double($xl) / $microns}] [expr {double($xh) / $microns}] [llength $insts] $beside \
     $area $fence_area [expr {100 * $area / $fence_area}]]
   incr fence_index

@@ -1,0 +1,169 @@
+=====================================================================
+Runs place_25 to place_29: line-buffer read pins turned to the channel
+=====================================================================
+
+1 What was run
+==============
+
+The overflow of groute_25 (7,536 tracks on place_20, the committed flow's
+placement of synth_9) lay over the line-buffer macros (3,032 horizontal
+tracks) and in the central channel beside them (3,141), between x 260 and
+340 um (run record of the line-buffer channels). Over a macro the only
+horizontal routing layer is M6, and the line buffer's read select joins the
+same data bit of eight macros, whose read-data pins all lie in one 37 um
+band at the macro's far end, away from the channel. Every wire between two
+pin channels therefore crossed the macro between them on M6 inside that
+band. Turning the line-buffer macros over in y brings that band next to the
+central channel, so that the select's wires reach the channel's M2, M4 and
+M6 after at most 37 um. The write data, which fan out from the users' write
+registers to seven or three macros, take the band over the macros instead.
+
+Each placement ran the committed flow's stages from the floorplan with the
+change named, on synth_9, and was judged by the global route of its
+detailed placement (five rounds, ``make place-congestion``), read by region
+with the congestion report.
+
+==========  ==============================================================  ==============================
+Run         What                                                            End
+==========  ==============================================================  ==============================
+place_25    place_20's floorplan with the line-buffer macros mirrored in y  stopped in the resize stage's
+            (south MX and R180, north R0 and MY, 0.024 um off the tier's    setup repair after 33 minutes
+            row to keep their pins on M4 tracks), 8 threads                 in its first round
+place_26    as place_25, with the fifth line-buffer macro facing west into  setup -2.4 ps (TNS -9.2 ps),
+            a channel of its own and pin channels sized for the gates on    30,483.5 um2
+            the macros' pins as well as the registers (as place_21, at
+            density 0.60), 8 threads
+groute_26   global route of place_26, 8 threads                             2,697 overflowed tracks
+place_27    as place_26 with the channels sized for registers only,         stopped in detailed placement
+            8 threads                                                       after 35 minutes of repair
+cts_24      the committed clock-tree stage on place_26, 4 threads           see section 4
+groute_27   the global-route stage (20 rounds) on cts_24, 6 threads         see section 5
+place_28    as place_26, with the inverters and buffers between the bank    see section 3
+            registers and their SRAM pins kept in the bank fences
+groute_28   global route of place_28                                        see section 3
+place_29    as place_28 with the fifth macro facing east again, 6 threads   setup -2.7 ps, 30,520.9 um2
+groute_29   global route of place_29, 6 threads                             3,743 overflowed tracks
+==========  ==============================================================  ==============================
+
+2 Read pins at the channel (place_25 to place_27, groute_26)
+============================================================
+
+On place_26 the global route overflowed by 2,697 tracks against 7,536 on
+place_20, and the total wire length fell from 3.10 to 2.96 m::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1199184        673306           56.15%             2 /  0 / 192
+   M3             1985992       1035932           52.16%             0 /  3 / 254
+   M4             1641174        876888           53.43%             3 /  0 / 382
+   M5             2183265        755260           34.59%             0 /  4 / 811
+   M6             2200439        884985           40.22%             2 /  0 / 737
+   M7             1237604        205473           16.60%             0 /  4 / 321
+   Total         10447658       4431844           42.42%             7 / 11 / 2697
+
+By region, from the congestion report:
+
+===================================  ===========  ========  ========
+Region                               Direction    place_20  place_26
+===================================  ===========  ========  ========
+over the line-buffer macros          horizontal   3,032     634
+central channel, line-buffer span    horizontal   3,141     643
+over the banks, by the channel       vertical     158       1,083
+over the line-buffer macros          vertical     910       96
+other                                             295       241
+===================================  ===========  ========  ========
+
+What is left over the line-buffer macros lies over the fourth macro of each
+tier (x 280 to 330 um), in the read band: the read data of the fifth macro
+cross it to the select's gates in the channel of the third and fourth. In
+the central channel it lies at x 305 to 325 um among the horizontal pass's
+output nets.
+
+The line-buffer channels matter for the resize stage. With the channels
+sized for their registers alone (4.3 and 5.2 um, and the last macro facing
+the east tier end), place_25's setup repair had not ended its first round
+after 33 minutes and was stopped. place_27, with the fifth channel but the
+same sizing, took 28 minutes in the resize stage (0.0 ps after it), and its
+detailed placement started its repair at -410.1 ps on the horizontal pass's
+item select (``params``) and had not ended after 35 minutes, when it was
+stopped.
+With the gates on the macros' pins counted as well (5.8, 7.5 and 4.8 um),
+place_26's resize stage took 12 minutes and its detailed placement 8, and
+setup after detailed placement was -2.4 ps, as on place_20 (-2.7 ps). The
+floorplan therefore sizes the channels for their gates.
+
+3 Bank fences (place_28, groute_28)
+===================================
+
+The vertical overflow over the banks rose from 158 to 1,083 tracks on
+place_26, at y 70 to 90 and 170 to 190 um, the edge of the tiers over the
+banks. Its nets are the crossbar's request data. A bank request register
+drives its SRAM pin through an inverter from its QN output. The placement
+script moves the registers into their bank's fence after global placement,
+but not these inverters, which stay where the global placement left them.
+Those left over a macro are moved along their rows by the detailed
+placement script and join a fence that they reach (932 cells of all kinds
+on place_20, 553 on place_26); the others stay in the central channel, so
+that such a bit crosses the tier edge twice. For bank 1, bit 100 of
+place_26 the register stands at (121.7, 68.6) um, its inverter at (133.3,
+88.0) um and the SRAM pin at (124.3, 68.6) um, where place_20 had the
+inverter at (122.9, 68.0) um. The mean half-perimeter of bank 1's 120
+request-data nets from register to SRAM pin is 36.1 um on place_26 and
+22.3 um on place_20. The placement script now puts such an inverter or
+buffer into its register's fence beside the SRAM pin (1,032 cells on
+place_28, 760 cells in each fence, 48.3% of its rows).
+
+place_28 ran the stages from global placement on place_26's floorplan and
+grid. Setup after detailed placement is -2.4 ps (TNS -9.2 ps) and the cell
+area 30,480.3 um2. Its global route (groute_28, 8 threads) overflowed by
+1,413 tracks, with 2.83 m of wire::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1199182        669416           55.82%             3 /  0 / 169
+   M3             1985992       1030703           51.90%             0 /  4 / 68
+   M4             1641174        862720           52.57%             3 /  0 / 351
+   M5             2183265        733235           33.58%             0 /  4 / 90
+   M6             2200439        792881           36.03%             3 /  0 / 699
+   M7             1237604        126051           10.19%             0 /  2 / 36
+   Total         10447656       4215006           40.34%             9 / 10 / 1413
+
+The vertical overflow over the banks is gone. All that is left lies between
+x 275 and 345 um: 647 horizontal tracks in the central channel, most at x
+305 to 315 um among the horizontal pass's output nets (``u_output``) in
+the channel's north half, 572 horizontal tracks over the fourth and fifth
+line-buffer macros in their read bands (``macro_rdata``, the select's
+gates, and the B words' write data ``held_first`` and ``held_second``),
+and 194 vertical tracks at the channels' mouths by the fourth macro
+(x 280 to 295 um, y 80 to 90 um).
+
+4 Clock tree on the new floorplan (cts_24)
+==========================================
+
+The committed tree stage ran on place_26 in 42 minutes on 4 threads. It
+gives a register spread of 29.0 ps at SS and 22.1 ps at FF, port registers
+-13.7 to +11.1 ps from the mean at SS, SRAM leads of 49.8 to 67.3 ps, 3,522
+hold cells and -21.0 ps of setup. The clock pins of the turned line-buffer
+macros lie at the die edge, and the stage put each one's buffer at the edge
+of the central channel, 84 um away, with 165 ps of slew at the pin. The
+stage now puts the buffer of a clock pin that lies more than 20 um from the
+channel beside the pin, in the pin channel's rows.
+
+5 Global route stage (groute_27)
+================================
+
+6 East-facing fifth macro (place_29, groute_29)
+===============================================
+
+With the read pins at the channel, the fifth macro's read data might reach
+the select through the channel from the east tier end as well as across the
+fourth macro from a channel of its own. place_29 faced it east again, with
+the gate-sized channels and the bank fences of place_28 (6 threads, so its
+placement is not comparable bit for bit). Setup after detailed placement was
+-2.7 ps and the global route overflowed by 3,743 tracks (M6 1,534, M4 975,
+M2 801), 2,598 of them horizontal in the central channel between x 280 and
+360 um, where the fifth macros' read data of both tiers now met the
+horizontal pass. The fifth channel stays.
+
+7 Not run
+=========
+
+* No detailed routing, change stage or sign-off of any of these layouts.
