@@ -150,6 +150,33 @@ channel beside the pin, in the pin channel's rows.
 5 Global route stage (groute_27)
 ================================
 
+The flow's global-route stage (20 rounds, stopping with an error where
+overflow is left) ran on cts_24 on 6 threads. It prints nothing between its
+start and its final report, and after 64 minutes at 6.3 GB it had not ended;
+it was stopped to free the machine for the placements and CI above, so it
+gives no figure. A layout is judged by the five rounds of the congestion
+report until that report shows no overflow.
+
+Checks of place_28
+==================
+
+* ``signoff run --early`` (early_28) passes lock, placement, exceptions,
+  constrained and sdc, as on place_20.
+* The floorplan check (check_21) passes every item but utilization (52.4%
+  of the free area, pending). Its orientation items now take the turned
+  roles from the flow's settings; on place_20's database they fail, on
+  every line-buffer macro.
+* The drop estimate (``make place-ir``, ir_21, 17 minutes on 3 threads,
+  3.7 GB) gives 45.9 mV on VDD (6.6%), worst at the east die edge (x 408,
+  y 221 um) and in the horizontal pass by the line-buffer channels' mouths
+  (x 287, y 106 um), and 35.1 mV on VSS (5.0%), worst in the horizontal
+  pass at x 217, y 99 um, by the mouth of the first line-buffer channel,
+  against 29.0 and 28.7 mV on place_20 (ir_20). The points over 3% cluster
+  at x 200 to 240 and 280 to 300 um by the tiers' channel edge, where the
+  channel mouths moved with the new channel widths, and at the east die
+  edge. The estimate uses the timer's default activity and was about three
+  times the sign-off figure on the first layouts.
+
 6 East-facing fifth macro (place_29, groute_29)
 ===============================================
 

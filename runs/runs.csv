@@ -90,3 +90,16 @@ check_20,floorplan check on place_20 (every item but utilization passes; 52.3%),
 groute_25,global route of place_20 (synth_9 with the committed flow; five rounds; 6 threads),,,,7536,,,,runs/26_line_buffer_channels.rst
 ir_20,drop estimate of the committed grid on place_20 (VDD 29.0 mV; VSS 28.7 mV),,,,,,,,runs/26_line_buffer_channels.rst
 ci_b77eadb,.ci/run on a clean clone of b77eadb (passes in 77 minutes; floorplan check open on utilization),,,,,,,,runs/26_line_buffer_channels.rst
+place_25,stopped in the resize stage (line-buffer macros turned; 33 minutes in its first setup round),,,,,,,,runs/27_read_pin_orientation.rst
+place_26,detailed placement (line-buffer macros turned; fifth line-buffer channel; gate-sized channels),-2.4,-0.0092,-8.2,,,30483.5,,runs/27_read_pin_orientation.rst
+groute_26,global route of place_26 (five rounds; 8 threads),,,,2697,,,,runs/27_read_pin_orientation.rst
+place_27,stopped in detailed placement (as place_26 with register-sized channels; resize 28 minutes),,,,,,,,runs/27_read_pin_orientation.rst
+cts_24,clock tree of place_26 (skew 29.0 ps SS; 3522 hold cells; turned macros' clock pins at 165 ps slew),-21.0,,8.2,,,,,runs/27_read_pin_orientation.rst
+groute_27,stopped in the global-route stage on cts_24 after 64 minutes (6 threads; no overflow figure),,,,,,,,runs/27_read_pin_orientation.rst
+place_28,detailed placement (place_26 with the bank fences' inverters; the flow of 0d5c4b0),-2.4,-0.0092,-8.2,,,30480.3,,runs/27_read_pin_orientation.rst
+groute_28,global route of place_28 (five rounds; 8 threads),,,,1413,,,,runs/27_read_pin_orientation.rst
+early_28,signoff run --early on place_28 (passes),,,,,,,,runs/27_read_pin_orientation.rst
+check_21,floorplan check on place_28 (every item but utilization passes; 52.4%),,,,,,,,runs/27_read_pin_orientation.rst
+ir_21,drop estimate of the committed grid on place_28 (VDD 45.9 mV; VSS 35.1 mV),,,,,,,,runs/27_read_pin_orientation.rst
+place_29,detailed placement (as place_28 with the fifth line-buffer macro facing east; 6 threads),-2.7,-0.0163,-8.3,,,30520.9,,runs/27_read_pin_orientation.rst
+groute_29,global route of place_29 (five rounds; 6 threads),,,,3743,,,,runs/27_read_pin_orientation.rst

@@ -8,18 +8,21 @@ the filtered samples to the SAO/ALF stage. It is one flat block, `dbf`, in
 ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 1,024 cycles in either format, with one chroma lane per pass.
 
-![Placed dbf on the revised floorplan: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
+![Placed dbf: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
-The picture is the detailed placement of the current RTL on the revised
-floorplan (run place_20, synth_9, drawn as `make image` draws it). Each
-tier holds, from west to east, the two parameter macros, the four
-working-store banks and the five line-buffer macros, so no line-buffer bus
-crosses the banks. Inputs are on the west edge, outputs on the east edge,
+The picture is the detailed placement of the current RTL (run place_28,
+synth_9, drawn as `make image` draws it), made by the flow of commit
+0d5c4b0 (the run's scripts differ from it in comments only). Each tier
+holds, from west to east, the two parameter macros, the four working-store
+banks and the five line-buffer macros, so no line-buffer bus crosses the
+banks. The line-buffer macros are mirrored so that their read-data pins
+face the central channel, and the fifth of each tier faces west into a
+channel of its own. Inputs are on the west edge, outputs on the east edge,
 and clk, rst_n, the register port and scan_en on the north edge above the
 west tier end. The global-route congestion map of the placement is
-`doc/images/congestion.png` (run named in the table below). No routed
-layout of the current RTL exists yet. The last one, of the frozen RTL on
-the first floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
+`doc/images/congestion.png` (run groute_28). No routed layout of the
+current RTL exists yet. The last one, of the frozen RTL on the first
+floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
 ## Status
 
@@ -44,23 +47,28 @@ layouts for four reasons, each recorded with its run or review:
 
 The floorplan, the power grid and the clock tree were redesigned from the
 faults of the first layouts (design review record, section 4). The
-placement of the current RTL (place_20) meets its placed timing and every
-floorplan target but utilization, which is 52.3% of the free area against
-50% because the outline was locked before the horizontal pass grew. Its
-global route still overflows (7,536 tracks, groute_25), mostly over and
-beside the line-buffer macros, where the line buffer's read select and
-write data meet pins of eight macros at one height. Four changes were tried against that overflow
-(run record of the line-buffer channels): a fifth line-buffer channel with
-a lower placement density cut it from 8,138 to 6,222 tracks but lost
-195 ps of setup in the horizontal pass's item select, line-buffer channels
-without rows overflowed by 70,940 tracks, and thinning the grid's stacks
-over the SRAMs and the placer's timing mode gave nothing usable. The flow
-keeps the floorplan of place_19. The static drop estimate of place_20 is
-4.1% on both rails against 3% (ir_20). The clock tree, rebuilt
-on place_19 (cts_23), meets its skew, port-register and hold targets in
-the placement estimate, with 14 tree pins just over the slew bar at TT
-and 4,299 hold cells. A routable placement, routing, the change stage and
-a whole sign-off run are the next work. What is closed and what is open is
+placement of the current RTL (place_28) meets its placed timing (-2.4 ps
+against the 48 ps allowance) and every floorplan target but utilization,
+which is 52.4% of the free area against 50% because the outline was locked
+before the horizontal pass grew. Its global route still overflows, by
+1,413 tracks (groute_28), down from 7,536 on place_20 (groute_25), after
+three changes (run record of the read-pin orientation): the line-buffer
+macros turn their read-data pins to the central channel, so that the read
+select's wires no longer cross the macros on M6 in a 37 um band; the fifth
+line-buffer macro faces west into a channel of its own, with every pin
+channel sized for its gates as well as its registers; and the inverters
+between the bank registers and their SRAM pins stay in the bank fences.
+What is left lies between x 275 and 345 um, beside and over the fourth and
+fifth line-buffer macros, in the central channel among the horizontal
+pass's output nets and over the macros in their read bands. The static
+drop estimate of place_28 is 6.6% on VDD and 5.0% on VSS against 3%
+(ir_21; 4.1% on place_20), worst at the east die edge and at the mouths of
+the line-buffer channels. The clock tree of the committed flow on the
+earlier placement place_26 (cts_24) gives 29.0 ps of register spread at SS
+and 3,522 hold cells, and put the turned macros' clock buffers 84 um from
+their pins (165 ps of slew); the stage now places those buffers beside the
+pins. Zero global-route overflow, then routing, the change stage and a
+whole sign-off run are the next work. What is closed and what is open is
 listed below.
 
 ## RTL freeze
@@ -90,13 +98,13 @@ figures measured and are not figures of the current design.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_b77eadb | b77eadb |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_b77eadb | b77eadb |
 | Cell count | at most 1.5 times the planned 300,000 | 172,260 counted (188,560 in all, 40,449 registers) | met | `signoff run --only size` on synth_9 (run size_3) | b77eadb |
-| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_20, `signoff run --early` (run early_20) | b77eadb |
-| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_20, the floorplan check (run check_20) | b77eadb |
-| Utilization | 50% of the free area | 52.3% of 58,211 um2 at placement | open | place_20, the floorplan check (run check_20) | b77eadb |
-| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_20, the floorplan check (run check_20) | b77eadb |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.7 ps (TNS -16.6 ps) | met at placement | place_20, `build/flow/reports/place_detail.rpt` | 2ade3f6 |
-| Global routing | no overflow | 7,536 overflowed tracks on the detailed placement, most over and beside the line-buffer macros (6,222 with a fifth line-buffer channel at density 0.56, at -196.5 ps of setup) | open | groute_25 on place_20; groute_22 on place_21 | b77eadb; 7b2d663 |
-| Static IR drop | at most 3% per rail | estimate 4.1% on VDD (29.0 mV, vertical pass luma lane) and 4.1% on VSS (28.7 mV, west die edge) with the committed grid on place_20, at the timer's default activity; 3.47% on VSS in signoff_2 | open | ir_20 on place_20, `make place-ir`; signoff_2 | b77eadb; 95a8d88 |
+| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_28, `signoff run --early` (run early_28) | 0d5c4b0 |
+| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_28, the floorplan check (run check_21) | 0d5c4b0 |
+| Utilization | 50% of the free area | 52.4% of 58,211 um2 at placement | open | place_28, the floorplan check (run check_21) | 0d5c4b0 |
+| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_28, the floorplan check (run check_21) | 0d5c4b0 |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.4 ps (TNS -9.2 ps) | met at placement | place_28, `build/flow/reports/place_detail.rpt` | 0d5c4b0 |
+| Global routing | no overflow | 1,413 overflowed tracks on the detailed placement (five rounds), between x 275 and 345 um beside and over the fourth and fifth line-buffer macros (7,536 on place_20 before the line-buffer macros were turned) | open | groute_28 on place_28; groute_25 on place_20 | 0d5c4b0; b77eadb |
+| Static IR drop | at most 3% per rail | estimate 6.6% on VDD (45.9 mV, east die edge at x 408 um and the horizontal pass by the line-buffer channels' mouths) and 5.0% on VSS (35.1 mV, horizontal pass at x 217, y 99 um) with the committed grid on place_28, at the timer's default activity (4.1% on both rails on place_20); 3.47% on VSS in signoff_2 | open | ir_21 on place_28, `make place-ir`; ir_20; signoff_2 | 0d5c4b0; b77eadb; 95a8d88 |
 | Clock skew | under 60 ps between any two registers at SS | 32.5 ps at SS, 25.9 ps at TT, 27.9 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
 | Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over; 14 repeater and fanout-buffer inputs at 60.4 to 67.1 ps, which the own check bars too | open (own check) | cts_23 on place_19, `scripts/check_clocks.tcl` | 54fb04e |
 | Port-register skew | within 47.6 ps of the mean arrival | -13.9 to +14.6 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_23 on place_19 | 54fb04e |
