@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs place_25 to place_29: line-buffer read pins turned to the channel
-=====================================================================
+======================================================================
 
 1 What was run
 ==============
@@ -36,7 +36,10 @@ place_26    as place_25, with the fifth line-buffer macro facing west into  setu
 groute_26   global route of place_26, 8 threads                             2,697 overflowed tracks
 place_27    as place_26 with the channels sized for registers only,         stopped in detailed placement
             8 threads                                                       after 35 minutes of repair
-cts_24      the committed clock-tree stage on place_26, 4 threads           see section 4
+cts_24      the committed clock-tree stage on place_26, 4 threads           skew 29.0 ps at SS, 3,522 hold
+                                                                            cells, SRAM clock slew 165 ps
+cts_25      the tree stage of 0d5c4b0 on place_28, 4 threads                skew 30.2 ps at SS, 4,021 hold
+                                                                            cells, setup -16.4 ps
 groute_27   the global-route stage (20 rounds) on cts_24, 6 threads         see section 5
 place_28    as place_26, with the inverters and buffers between the bank    see section 3
             registers and their SRAM pins kept in the bank fences
@@ -146,6 +149,29 @@ macros lie at the die edge, and the stage put each one's buffer at the edge
 of the central channel, 84 um away, with 165 ps of slew at the pin. The
 stage now puts the buffer of a clock pin that lies more than 20 um from the
 channel beside the pin, in the pin channel's rows.
+
+cts_25 ran the committed tree stage (commit 0d5c4b0) on place_28 in 52
+minutes on 4 threads beside other runs, at 4.9 GB. The turned macros'
+clock pins now see 25.5 to 26.2 ps of slew at SS, and their leads are 43.9
+to 68.0 ps ahead of their request registers (banks and parameter macros as
+before). The register spread is 30.2 ps at SS and 22.5 ps at FF, the port
+registers lie -13.7 to +16.4 ps from the mean at SS, hold repair added
+4,021 cells (hold +9.4 ps at FF and +12.4 ps at SS after legalization), and
+the cell area is 32,998.1 um2. The worst setup path, -16.4 ps, is the
+functional mode's timing of scan_in[7] to the scan input of its chain's
+first flip-flop in the horizontal pass, an unbuffered port wire with 650 ps
+of slew at the pin, as on cts_23 (-29.3 ps).
+
+The clock check (``scripts/check_clocks.tcl`` with placement estimates and
+clock wires on M5, 2 threads a corner) passes at SS (spread 31.9 ps, port
+registers -13.7 to +16.4 ps) and FF (24.5 ps, -8.8 to +12.3 ps) in both
+modes and fails at TT (spread 23.8 ps) on 7 tree pins over 60 ps of slew:
+the input of sram_clock_pad_2886 (78.1 ps) and output of sram_clock_pad_2881
+(67.4 ps), pads in front of the turned macros' clock buffers, which now
+drive the wire from the branch in the channel to the buffer at the die
+edge, and four clock repeaters and a fanout buffer at 60.4 to 65.4 ps. No
+register clock pin is over (28.5 ps at most). The pads' wire needs a
+repeater of its own, as the branches below gates have.
 
 5 Global route stage (groute_27)
 ================================
