@@ -216,7 +216,18 @@ M2 801), 2,598 of them horizontal in the central channel between x 280 and
 360 um, where the fifth macros' read data of both tiers now met the
 horizontal pass. The fifth channel stays.
 
-7 Not run
+7 CI
+====
+
+``bash .ci/run`` on a clean clone of commit 0d5c4b0 with an empty HOME
+(ci_0d5c4b0) passed in 84 minutes, beside cts_25, cts_26 and the global
+route stage on the machine: the bench steps as before (bench 15 of 15,
+coverage, mutants), the placement, whose report equals place_28's (setup
+-2.4 ps, TNS -9.2 ps, 30,480.3 um2, 1,032 inverters and buffers in the
+fences), the early sign-off, and the floorplan check, open on utilization
+as listed.
+
+8 Not run
 =========
 
 * No detailed routing, change stage or sign-off of any of these layouts.

@@ -104,3 +104,4 @@ ir_21,drop estimate of the committed grid on place_28 (VDD 45.9 mV; VSS 35.1 mV)
 place_29,detailed placement (as place_28 with the fifth line-buffer macro facing east; 6 threads),-2.7,-0.0163,-8.3,,,30520.9,,runs/27_read_pin_orientation.rst
 groute_29,global route of place_29 (five rounds; 6 threads),,,,3743,,,,runs/27_read_pin_orientation.rst
 cts_25,clock tree of place_28 with the flow of 0d5c4b0 (skew 31.9 ps SS; 4021 hold cells; clock check fails at TT on 7 tree pins),-16.4,-0.0165,9.4,,,32998.1,,runs/27_read_pin_orientation.rst
+ci_0d5c4b0,.ci/run on a clean clone of 0d5c4b0 (passes in 84 minutes; placement equals place_28; floorplan check open on utilization),,,,,,,,runs/27_read_pin_orientation.rst

@@ -156,7 +156,10 @@ runs on the machine), against the 20 minutes that the requirements aim at.
 The flow to detailed placement takes 45 minutes of it and the bench with
 coverage and mutants 17. On commit b77eadb a clean clone (run ci_b77eadb)
 passed the whole of it in 77 minutes, with the floorplan check open on
-utilization as listed.
+utilization as listed. On commit 0d5c4b0 a clean clone with an empty HOME
+(run ci_0d5c4b0) passed in 84 minutes beside clock-tree and global-route
+runs on the machine; its placement is place_28 to the last figure (setup
+-2.4 ps, TNS -9.2 ps, 30,480.3 um2).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
