@@ -37,6 +37,37 @@ proc pad_chain_delay {count length} {
     + $clock_pad_wire_delay * $length * $count / ($count + 1.0))}]
 }
 
+# The point at the given share of the way along a wire from (x0, y0) to
+# (x1, y1). An end beside a macro, outside the central channel, is reached
+# along its pin channel: the wire runs along the channel first and turns up
+# the pin channel at that end's x. A straight line would cross the macro,
+# and its points would move to the channel's edge, so that the last buffer
+# drove the whole pin channel's height (cts_25: 78.1 ps of slew at TT at the
+# pads in front of the turned line-buffer macros' clock buffers).
+proc wire_point {x0 y0 x1 y1 share} {
+  set outside1 [expr {$y1 < $::channel_low || $y1 > $::channel_high}]
+  set outside0 [expr {$y0 < $::channel_low || $y0 > $::channel_high}]
+  if {$outside1 == $outside0} {
+    return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  }
+  if {$outside0} {
+    lassign [wire_point $x1 $y1 $x0 $y0 [expr {1.0 - $share}]] x y
+    return [list $x $y]
+  }
+  set along [expr {abs($x1 - $x0)}]
+  set up    [expr {abs($y1 - $y0)}]
+  set total [expr {$along + $up}]
+  if {$total == 0} {
+    return [list $x0 $y0]
+  }
+  set run [expr {$share * $total}]
+  if {$run <= $along} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $run : -$run)}] $y0]
+  }
+  set run [expr {$run - $along}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]]
+}
+
 # Buffers in series in front of one input pin, spread evenly from the
 # net's driver to the pin, as many as add at most the given delay. Long
 # chains stacked on one spot were scattered by the legalizer along narrow
@@ -74,7 +105,7 @@ proc pad_clock_input {iterm delay master prefix} {
   }
   for {set index 0} {$index < $count} {incr index} {
     set share [expr {$spread ? ($index + 1.0) / ($count + 1) : 1.0}]
-    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
+    lassign [off_macros {*}[wire_point $x0 $y0 $x1 $y1 $share]] x y
     set net [add_clock_buffer $master ${prefix}_$clock_pad_index $x $y $net]
     incr clock_pad_index
   }
@@ -98,7 +129,7 @@ proc repeat_clock_input {iterm length master prefix} {
   set count [expr {int($distance / $length)}]
   for {set index 0} {$index < $count} {incr index} {
     set share [expr {($index + 1.0) / ($count + 1)}]
-    lassign [off_macros [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] x y
+    lassign [off_macros {*}[wire_point $x0 $y0 $x1 $y1 $share]] x y
     set net [add_clock_buffer $master ${prefix}_$clock_repeater_index $x $y $net]
     incr clock_repeater_index
   }
