@@ -814,6 +814,10 @@ The macros' Liberty models are typical only and give a clock-to-output time of
 by 10% each way, to 240 ps and 55 ps, and these figures are estimates. With
 balanced clocks every macro input would need 55 ps of hold delay, so the clock
 tree clocks each SRAM about 50 ps ahead of its request registers (planned).
+Each SRAM has a clock buffer of its own beside its clock pin: at the central
+channel's edge where the pin faces the channel, and in the pin channel's
+rows at the die edge for the turned line-buffer macros, whose pads and
+repeaters follow the pin channel up from the central channel.
 The hold check then needs only 5 ps from the register's clock-to-output and
 wire. The short request path in the bank's pin channel gives up 50 ps of
 setup, and the return path gains it.

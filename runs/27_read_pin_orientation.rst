@@ -40,6 +40,8 @@ cts_24      the committed clock-tree stage on place_26, 4 threads           skew
                                                                             cells, SRAM clock slew 165 ps
 cts_25      the tree stage of 0d5c4b0 on place_28, 4 threads                skew 30.2 ps at SS, 4,021 hold
                                                                             cells, setup -16.4 ps
+cts_26      as cts_25 with pads and repeaters along the wire's path         skew 30.9 ps at SS, 4,126 hold
+            4 threads                                                       cells, setup -23.5 ps
 groute_27   the global-route stage (20 rounds) on cts_24, 6 threads         see section 5
 place_28    as place_26, with the inverters and buffers between the bank    see section 3
             registers and their SRAM pins kept in the bank fences
@@ -170,8 +172,22 @@ the input of sram_clock_pad_2886 (78.1 ps) and output of sram_clock_pad_2881
 (67.4 ps), pads in front of the turned macros' clock buffers, which now
 drive the wire from the branch in the channel to the buffer at the die
 edge, and four clock repeaters and a fanout buffer at 60.4 to 65.4 ps. No
-register clock pin is over (28.5 ps at most). The pads' wire needs a
-repeater of its own, as the branches below gates have.
+register clock pin is over (28.5 ps at most).
+
+The pads and repeaters in front of a pin were spread along the straight
+line from the wire's driver, and a point over a macro moved to the central
+channel's edge, so that the last pad drove the whole height of the pin
+channel. They now follow the wire's path: along the central channel and up
+the pin channel of an end that lies beside a macro (commit 5e50c70). cts_26 ran the stage so
+changed on place_28 (54 minutes on 4 threads, 4.9 GB). The clock check
+passes at SS (spread 32.1 ps, slew at most 90.2 ps) and FF (26.1 ps, 53.4
+ps) and fails at TT (spread 24.4 ps) on 8 tree pins at 60.4 to 65.3 ps,
+clock repeaters 2, 42 to 44 and 50 to 52 and fanout buffer 39; no SRAM
+clock pad is over any more, and the worst pin fell from 78.1 to 65.3 ps.
+Hold repair added 4,126 cells, port registers lie -13.6 to +10.0 ps from
+the mean at SS, the turned macros' leads are 52.6 to 66.4 ps, and the worst
+setup paths are again the functional mode's scan inputs (scan_in[8],
+-23.5 ps).
 
 5 Global route stage (groute_27)
 ================================

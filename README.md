@@ -64,10 +64,10 @@ pass's output nets and over the macros in their read bands. The static
 drop estimate of place_28 is 6.6% on VDD and 5.0% on VSS against 3%
 (ir_21; 4.1% on place_20), worst at the east die edge and at the mouths of
 the line-buffer channels. The clock tree of the committed flow on place_28
-(cts_25) gives 31.9 ps of register spread at SS, port registers within
-16.4 ps of the mean and 4,021 hold cells in the placement estimate, with 7
-tree pins over the slew bar at TT and -16.4 ps of setup on a scan input in
-the functional mode. On place_26 (cts_24) the stage had put the turned
+(cts_26) gives 32.1 ps of register spread at SS, port registers within
+13.6 ps of the mean and 4,126 hold cells in the placement estimate, with 8
+tree pins up to 65.3 ps against the 60 ps slew bar at TT and -23.5 ps of
+setup on scan inputs in the functional mode. On place_26 (cts_24) the stage had put the turned
 macros' clock buffers 84 um from their pins (165 ps of slew); it now places
 them beside the pins. Zero global-route overflow, then routing, the change stage and a
 whole sign-off run are the next work. What is closed and what is open is
@@ -107,10 +107,10 @@ figures measured and are not figures of the current design.
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -2.4 ps (TNS -9.2 ps) | met at placement | place_28, `build/flow/reports/place_detail.rpt` | 0d5c4b0 |
 | Global routing | no overflow | 1,413 overflowed tracks on the detailed placement (five rounds), between x 275 and 345 um beside and over the fourth and fifth line-buffer macros (7,536 on place_20 before the line-buffer macros were turned) | open | groute_28 on place_28; groute_25 on place_20 | 0d5c4b0; b77eadb |
 | Static IR drop | at most 3% per rail | estimate 6.6% on VDD (45.9 mV, east die edge at x 408 um and the horizontal pass by the line-buffer channels' mouths) and 5.0% on VSS (35.1 mV, horizontal pass at x 217, y 99 um) with the committed grid on place_28, at the timer's default activity (4.1% on both rails on place_20); 3.47% on VSS in signoff_2 | open | ir_21 on place_28, `make place-ir`; ir_20; signoff_2 | 0d5c4b0; b77eadb; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | 31.9 ps at SS, 23.8 ps at TT, 24.5 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_25 on place_28, `scripts/check_clocks.tcl` | 0d5c4b0 |
-| Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over (28.5 ps at most); 7 tree pins at 60.4 to 78.1 ps, the turned line-buffer macros' SRAM clock pads and clock repeaters, which the own check bars too | open (own check) | cts_25 on place_28, `scripts/check_clocks.tcl` | 0d5c4b0 |
-| Port-register skew | within 47.6 ps of the mean arrival | -13.7 to +16.4 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_25 on place_28 | 0d5c4b0 |
-| Hold repair | hundreds of cells | 4,021 hold cells (21,667 on the first floorplan); hold +12.4 ps at SS and +9.4 ps at FF after legalization; setup -16.4 ps on a scan input in the functional mode | open | cts_25 on place_28 | 0d5c4b0 |
+| Clock skew | under 60 ps between any two registers at SS | 32.1 ps at SS, 24.4 ps at TT, 26.1 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_26 on place_28, `scripts/check_clocks.tcl` | 5e50c70 |
+| Clock slew | at most 60 ps at register clock pins at TT | no register clock pin over; 8 tree pins at 60.4 to 65.3 ps, clock repeaters and a fanout buffer, which the own check bars too (78.1 ps at an SRAM clock pad on cts_25) | open (own check) | cts_26 on place_28, `scripts/check_clocks.tcl`; cts_25 | 5e50c70; 0d5c4b0 |
+| Port-register skew | within 47.6 ps of the mean arrival | -13.6 to +12.9 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_26 on place_28 | 5e50c70 |
+| Hold repair | hundreds of cells | 4,126 hold cells (21,667 on the first floorplan); hold +12.0 ps at SS and +9.5 ps at FF after legalization; setup -23.5 ps on scan inputs in the functional mode | open | cts_26 on place_28 | 5e50c70 |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
 | DRC, LVS, router check | clean | 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | eco_route_1, signoff_eco, signoff_2 | d79f757 |
