@@ -43,6 +43,7 @@ cts_25      the tree stage of 0d5c4b0 on place_28, 4 threads                skew
 cts_26      as cts_25 with pads and repeaters along the wire's path         skew 30.9 ps at SS, 4,126 hold
             4 threads                                                       cells, setup -23.5 ps
 groute_27   the global-route stage (20 rounds) on cts_24, 6 threads         see section 5
+groute_30   the global-route stage (20 rounds) on cts_25, 8 threads         stopped after 100 minutes
 place_28    as place_26, with the inverters and buffers between the bank    see section 3
             registers and their SRAM pins kept in the bank fences
 groute_28   global route of place_28                                        see section 3
@@ -196,8 +197,12 @@ The flow's global-route stage (20 rounds, stopping with an error where
 overflow is left) ran on cts_24 on 6 threads. It prints nothing between its
 start and its final report, and after 64 minutes at 6.3 GB it had not ended;
 it was stopped to free the machine for the placements and CI above, so it
-gives no figure. A layout is judged by the five rounds of the congestion
-report until that report shows no overflow.
+gives no figure. groute_30 ran the same stage on cts_25 (place_28) on 8
+threads; it used little more than one core and 6.2 GB, printed nothing, and
+had not ended after 100 minutes, when it was stopped at the end of the
+session. A layout is judged by the five rounds of the congestion report
+until that report shows no overflow, and the stage now routes with
+``-verbose``, so that its rounds are printed as they end.
 
 Checks of place_28
 ==================

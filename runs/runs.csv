@@ -106,3 +106,4 @@ groute_29,global route of place_29 (five rounds; 6 threads),,,,3743,,,,runs/27_r
 cts_25,clock tree of place_28 with the flow of 0d5c4b0 (skew 31.9 ps SS; 4021 hold cells; clock check fails at TT on 7 tree pins),-16.4,-0.0165,9.4,,,32998.1,,runs/27_read_pin_orientation.rst
 ci_0d5c4b0,.ci/run on a clean clone of 0d5c4b0 (passes in 84 minutes; placement equals place_28; floorplan check open on utilization),,,,,,,,runs/27_read_pin_orientation.rst
 cts_26,clock tree of place_28 with pads and repeaters along the wire's path (skew 30.9 ps SS; 4126 hold cells; clock check fails at TT on 8 tree pins up to 65.3 ps),-23.5,-0.0435,9.5,,,,,runs/27_read_pin_orientation.rst
+groute_30,stopped in the global-route stage on cts_25 after 100 minutes (8 threads; no overflow figure),,,,,,,,runs/27_read_pin_orientation.rst

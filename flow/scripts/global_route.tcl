@@ -18,7 +18,9 @@ foreach {layer adjustment} $route_adjustments {
 # Detailed routing starts only from a global route without overflow. Where
 # overflow is left after the rounds, the stage fails, and the congested
 # routes are kept beside the output for the congestion map.
-if {[catch {global_route -congestion_iterations $route_congestion_iterations \
+# The rounds are printed as they end: without -verbose the stage printed
+# nothing for over an hour on cts_24 and cts_25 (groute_27, groute_30).
+if {[catch {global_route -verbose -congestion_iterations $route_congestion_iterations \
               -congestion_report_file $::env(FLOW_REPORTS)/global_route_congestion.rpt} message]} {
   global_route -allow_congestion -congestion_iterations 0
   write_db $::env(FLOW_OUTPUT).congested
