@@ -69,8 +69,9 @@ the line-buffer channels. The clock tree of the committed flow on place_28
 tree pins up to 65.3 ps against the 60 ps slew bar at TT and -23.5 ps of
 setup on scan inputs in the functional mode. On place_26 (cts_24) the stage had put the turned
 macros' clock buffers 84 um from their pins (165 ps of slew); it now places
-them beside the pins. Zero global-route overflow, then routing, the change stage and a
-whole sign-off run are the next work. What is closed and what is open is
+them beside the pins. The flow's 20-round global-route stage on that tree had not
+ended after 100 minutes (groute_30). Zero global-route overflow, then
+routing, the change stage and a whole sign-off run are the next work. What is closed and what is open is
 listed below.
 
 ## RTL freeze
