@@ -12,6 +12,7 @@
     "rtl/dbf_horizontal_pass.sv",
     "rtl/dbf_line_buffer.sv",
     "rtl/dbf_line_buffer_address.sv",
+    "rtl/dbf_line_buffer_select.sv",
     "rtl/dbf_luma_lane.sv",
     "rtl/dbf_pix_in.sv",
     "rtl/dbf_pix_out.sv",

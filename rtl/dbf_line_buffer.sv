@@ -139,7 +139,10 @@ module dbf_line_buffer (
   logic                    shared_select_b;
   logic [7:0]              a_address;
   logic [MACROS-1:7][7:0]  b_address;
+  // Bits 255:240 of each word are written as zero and never read
+  // verilator lint_off UNUSEDSIGNAL
   logic [MACROS-1:0][255:0] macro_rdata;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
@@ -244,10 +247,6 @@ module dbf_line_buffer (
   logic [7:0]   data_a_select;
   logic [9:7]   data_b_select;
   logic [2:0]   data_position_select;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [255:0] selected_a;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [255:0] selected_b;
   logic         return_clk;
 
   // Kind bit 0 is a read by the horizontal pass, bit 1 a read by the output
@@ -281,16 +280,54 @@ module dbf_line_buffer (
     end
   end
 
-  always_comb begin
-    selected_a = '0;
-    selected_b = '0;
-    for (int m = 0; m < 8; m++) begin
-      selected_a = selected_a | ({256{data_a_select[m]}} & macro_rdata[m]);
-    end
-    for (int m = 7; m < MACROS; m++) begin
-      selected_b = selected_b | ({256{data_b_select[m]}} & macro_rdata[m]);
+  // The select is joined per pin channel of the floorplan first (floorplan
+  // plan, tier layout): macros 0, 1, 5 and 6 face the first line-buffer
+  // channel, 2, 3, 7 and 8 the second, 4 and 9 the third. Joined as one
+  // AND-OR, synthesis paired macros of different channels in each gate, a
+  // different pair for each bit, and their read wires crossed the macros
+  // between the channels (global route of place_30). Chroma words are
+  // joined with their position, so that 80 wires leave a channel, not 240.
+  logic [2:0][239:0] channel_word;
+  logic [1:0][79:0]  channel_chroma;
+  logic [2:0][79:0]  chroma_slice [MACROS-1:7];
+  logic [2:0]        chroma_select [MACROS-1:7];
+
+  dbf_line_buffer_select #(.WORDS(4), .WIDTH(240)) u_select_a0 (
+    .select   ({data_a_select[6], data_a_select[5], data_a_select[1], data_a_select[0]}),
+    .word     ({macro_rdata[6][239:0], macro_rdata[5][239:0], macro_rdata[1][239:0], macro_rdata[0][239:0]}),
+    .selected (channel_word[0])
+  );
+
+  dbf_line_buffer_select #(.WORDS(3), .WIDTH(240)) u_select_a1 (
+    .select   ({data_a_select[7], data_a_select[3], data_a_select[2]}),
+    .word     ({macro_rdata[7][239:0], macro_rdata[3][239:0], macro_rdata[2][239:0]}),
+    .selected (channel_word[1])
+  );
+
+  dbf_line_buffer_select #(.WORDS(1), .WIDTH(240)) u_select_a2 (
+    .select   (data_a_select[4]),
+    .word     (macro_rdata[4][239:0]),
+    .selected (channel_word[2])
+  );
+
+  for (genvar m = 7; m < MACROS; m++) begin : gen_chroma
+    for (genvar k = 0; k < 3; k++) begin : gen_position
+      assign chroma_slice[m][k]  = macro_rdata[m][80*k+79:80*k];
+      assign chroma_select[m][k] = data_b_select[m] & data_position_select[k];
     end
   end
+
+  dbf_line_buffer_select #(.WORDS(6), .WIDTH(80)) u_select_b1 (
+    .select   ({chroma_select[8], chroma_select[7]}),
+    .word     ({chroma_slice[8], chroma_slice[7]}),
+    .selected (channel_chroma[0])
+  );
+
+  dbf_line_buffer_select #(.WORDS(3), .WIDTH(80)) u_select_b2 (
+    .select   (chroma_select[9]),
+    .word     (chroma_slice[9]),
+    .selected (channel_chroma[1])
+  );
 
   dbf_clock_gate u_return_gate (
     .clk       (clk),
@@ -300,10 +337,8 @@ module dbf_line_buffer (
   );
 
   always_ff @(posedge return_clk) begin
-    read_word   <= selected_a[239:0];
-    read_chroma <= ({80{data_position_select[0]}} & selected_b[79:0]) |
-                   ({80{data_position_select[1]}} & selected_b[159:80]) |
-                   ({80{data_position_select[2]}} & selected_b[239:160]);
+    read_word   <= channel_word[0] | channel_word[1] | channel_word[2];
+    read_chroma <= channel_chroma[0] | channel_chroma[1];
   end
 
   // ==========================================================================

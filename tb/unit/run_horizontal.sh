@@ -18,6 +18,7 @@ unit_files=(
   "$root/rtl/dbf_horizontal_output.sv"
   "$root/rtl/dbf_horizontal_pass.sv"
   "$root/rtl/dbf_line_buffer_address.sv"
+  "$root/rtl/dbf_line_buffer_select.sv"
   "$root/rtl/dbf_line_buffer.sv"
   "$root/rtl/dbf_pix_out_copy.sv"
   "$root/rtl/dbf_pix_out.sv"
