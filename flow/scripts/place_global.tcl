@@ -108,9 +108,21 @@ dict for {box insts} $fences {
 # The placer runs without its timing mode: at 180,000 cells its resizer,
 # kept or virtual, ran one thread for over 20 minutes in rebuffering before
 # its first net weights. The resize stage repairs timing afterwards.
+#
+# The routability rounds judge congestion with the global router, at the
+# capacities of the routing stage. Their default estimate (RUDY) counts no
+# layer, blockage or grid pad. With it, one netlist placed on four and on
+# eight threads ended at -137.5 and -515.1 ps of setup and 159 and 48,698
+# overflowed tracks (place_32, place_31); with the router, 95 tracks at
+# -1.5 ps (place_34). The run record of the line buffer's read select has
+# these runs.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement \
   -density $place_density \
-  -routability_driven
+  -routability_driven \
+  -routability_use_grt
 
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
