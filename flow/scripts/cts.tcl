@@ -540,8 +540,13 @@ for {set index 0} {$index < [llength $trunk_points]} {incr index} {
 # ===========================================================================
 
 # The tree builder works only below the gating level, one subtree for each
-# group of registers
+# group of registers. Its root nets take no non-default rule of its own:
+# with overflow left after its rounds, the global router took that rule off
+# one such net at a time and began its rounds again, about 90 minutes each
+# time, so that the stage did not end (groute_27, groute_30, groute_31).
+# The trunk and spine keep their rule from above.
 clock_tree_synthesis \
+  -apply_ndr none \
   -clk_nets [join [lmap group $groups {[lindex $group 2] getName}] " "] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
