@@ -100,13 +100,13 @@ is accepted. After the last CTU of a picture the expected position returns to
 A beat carries four horizontally adjacent pixels of one row. The pixel in
 column ``4j + k`` uses bits ``30k + 29`` to ``30k`` of the beat as follows.
 
-============  =================  ============================================
-Bits          Component          Note
-============  =================  ============================================
-30k+9..30k    Y                  luma sample
-30k+19..30k+10  Cb               4:4:4: sample of column 4j+k
-30k+29..30k+20  Cr               4:4:4: sample of column 4j+k
-============  =================  ============================================
+==============  =================  ============================================
+Bits            Component          Note
+==============  =================  ============================================
+30k+9..30k      Y                  luma sample
+30k+19..30k+10  Cb                 4:4:4: sample of column 4j+k
+30k+29..30k+20  Cr                 4:4:4: sample of column 4j+k
+==============  =================  ============================================
 
 In 4:2:2 the chroma of pixel 0 is chroma column ``2j`` and the chroma of
 pixel 2 is chroma column ``2j + 1``. The chroma bits of pixels 1 and 3 are

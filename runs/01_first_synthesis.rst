@@ -22,22 +22,22 @@ Synthesis took 18 minutes on one thread.
 The cells of each unit are counted from the synthesized database by the
 top-level instance that holds them. Figures are before the scan swap.
 
-==================  ===========  =========  =========  =========  ==========
-Unit                Plan         synth_1    synth_2    Sequential Area um2
-                    estimate     cells      cells      synth_2    synth_2
-==================  ===========  =========  =========  =========  ==========
-u_horizontal_pass   see lanes    74,364     59,138     11,155     7,962.2
-u_vertical_pass     see lanes    63,005     55,580     10,008     7,352.8
-u_pix_out           2,000        25,266     22,552     5,628      3,217.5
-u_xbar              11,000       21,211     21,255     3,223      2,859.8
-u_strength          11,500       13,611     13,687     2,196      1,716.3
-u_sequencer         4,000        6,315      6,315      1,851      907.3
-u_line_buffer       2,000        5,262      5,299      668        653.8
-u_pix_in            1,000        1,400      1,400      391        201.1
-u_reset_sync        (none)       4          4          2          0.7
-top                 (none)       18         21         0          1.6
-total               about 48,000 210,456    185,251    35,122     24,873.0
-==================  ===========  =========  =========  =========  ==========
+==================  ============  =========  =========  ==========  ==========
+Unit                Plan          synth_1    synth_2    Sequential  Area um2
+                    estimate      cells      cells      synth_2     synth_2
+==================  ============  =========  =========  ==========  ==========
+u_horizontal_pass   see lanes     74,364     59,138     11,155      7,962.2
+u_vertical_pass     see lanes     63,005     55,580     10,008      7,352.8
+u_pix_out           2,000         25,266     22,552     5,628       3,217.5
+u_xbar              11,000        21,211     21,255     3,223       2,859.8
+u_strength          11,500        13,611     13,687     2,196       1,716.3
+u_sequencer         4,000         6,315      6,315      1,851       907.3
+u_line_buffer       2,000         5,262      5,299      668         653.8
+u_pix_in            1,000         1,400      1,400      391         201.1
+u_reset_sync        (none)        4          4          2           0.7
+top                 (none)        18         21         0           1.6
+total               about 48,000  210,456    185,251    35,122      24,873.0
+==================  ============  =========  =========  ==========  ==========
 
 Sequential cells are flip-flops and clock gates; synth_2 has 34,882
 flip-flops and 240 clock gates. The plan counts the luma lanes (10,000) and chroma lanes (7,200) apart;

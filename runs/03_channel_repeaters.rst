@@ -55,17 +55,17 @@ west end   (backs)      64.85                   63.50
 The figures at the slow corner, with ideal clocks and placement parasitics,
 are as follows.
 
-==============================  ==================  ==================
-Figure                          place_3             place_4
-==============================  ==================  ==================
-stage reached                   resize              detailed placement
-repair buffers                  5,009 in 1,672 nets 4,880 in 1,602 nets
-cells that could not be placed  84                  0
-worst setup slack               -450.5 ps (resize)  -427.2 ps
-total negative slack            -188.1 ns (resize)  -620.5 ns
-worst hold slack                -8.9 ps             -7.0 ps
-standard cell area              28,886.9 um2        28,869.5 um2
-==============================  ==================  ==================
+==============================  ===================  ==================
+Figure                          place_3              place_4
+==============================  ===================  ==================
+stage reached                   resize               detailed placement
+repair buffers                  5,009 in 1,672 nets  4,880 in 1,602 nets
+cells that could not be placed  84                   0
+worst setup slack               -450.5 ps (resize)   -427.2 ps
+total negative slack            -188.1 ns (resize)   -620.5 ns
+worst hold slack                -8.9 ps              -7.0 ps
+standard cell area              28,886.9 um2         28,869.5 um2
+==============================  ===================  ==================
 
 The total negative slack of the two runs is not comparable: the outline
 and placement moved, and 7,306 of the 7,789 failing endpoints of place_4

@@ -10,20 +10,20 @@ the slow corner, with ideal clocks and placement parasitics. Of its 7,789
 failing endpoints, 7,306 start at the output flip-flop of the reset
 synchronizer. The endpoints are grouped below by start and end unit.
 
-==================================  =========  ==================
-Start, end                          Endpoints  Worst slack (ps)
-==================================  =========  ==================
-reset synchronizer, u_sequencer     1,555      -427.2
-reset synchronizer, u_strength      1,294      -416.7
-reset synchronizer, u_pix_out       3,682      -344.9
-reset synchronizer, par_in_ready    1          -335.8
-u_line_buffer, u_line_buffer        179        -334.6
-reset synchronizer, u_line_buffer   128        -319.3
-u_xbar, u_pix_in                    4          -213.3
-u_horizontal_pass, itself           240        -197.4
-reset synchronizer, u_vertical_pass 537        -172.4
-u_xbar, u_vertical_pass             55         -163.8
-==================================  =========  ==================
+===================================  =========  ==================
+Start, end                           Endpoints  Worst slack (ps)
+===================================  =========  ==================
+reset synchronizer, u_sequencer      1,555      -427.2
+reset synchronizer, u_strength       1,294      -416.7
+reset synchronizer, u_pix_out        3,682      -344.9
+reset synchronizer, par_in_ready     1          -335.8
+u_line_buffer, u_line_buffer         179        -334.6
+reset synchronizer, u_line_buffer    128        -319.3
+u_xbar, u_pix_in                     4          -213.3
+u_horizontal_pass, itself            240        -197.4
+reset synchronizer, u_vertical_pass  537        -172.4
+u_xbar, u_vertical_pass              55         -163.8
+===================================  =========  ==================
 
 The worst path runs from the synchronizer through four BUFx16f repeaters
 across the die and into the register read multiplexer:

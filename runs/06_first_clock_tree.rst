@@ -49,15 +49,15 @@ Hold repair inserted 24,834 buffers (2.5% of area) and stopped short:
 The stage's report (``build/flow/reports/cts_clock.rpt``) gives the
 figures below, after the final detailed placement.
 
-==================================  ===============  ===============
-Figure                              slow (SS)        fast (FF)
-==================================  ===============  ===============
-register mean clock arrival         500.6 ps         303.4 ps
-worst setup slack                   -31.0 ps         102.5 ps
-worst hold slack                    -139.4 ps        -94.5 ps
-SRAM clock lead on the mean         -6.4 to 34.4 ps  -8.6 to 27.5 ps
-SRAM clock-pin slew                 33.1 to 154.3 ps not read
-==================================  ===============  ===============
+==================================  ================  ===============
+Figure                              slow (SS)         fast (FF)
+==================================  ================  ===============
+register mean clock arrival         500.6 ps          303.4 ps
+worst setup slack                   -31.0 ps          102.5 ps
+worst hold slack                    -139.4 ps         -94.5 ps
+SRAM clock lead on the mean         -6.4 to 34.4 ps   -8.6 to 27.5 ps
+SRAM clock-pin slew                 33.1 to 154.3 ps  not read
+==================================  ================  ===============
 
 Total negative setup slack is -60.9 ps, and the cell area 30,646.7 um2.
 The SRAM pins reach at most 34 ps of the planned 50 ps lead, because no

@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run route_2: the first routed layout, GDS and a whole sign-off run
-=================================================================
+==================================================================
 
 1 What was run
 ==============
@@ -51,45 +51,45 @@ run's start (from its log). The rows that say "pending row" passed, and
 failed only because signoff/pending still held a row for them, which is
 now removed.
 
-============  ==========  =======  =============================================================
-Check         Verdict     Time     Finding
-============  ==========  =======  =============================================================
-size          open        66 s     147,921 cells against 144,000
-design        pass        100 s
-antenna       pending row 132 s    no antenna violation
-bench         pass        134 s    14 of 14 items
-structure     open        137 s    reg_wdata[15] and [31] unread; no register holds these bits
-coverage      pass        306 s
-equiv         pending row 341 s    final netlist equal to the synthesis netlist
-placement     pending row 534 s
-mutants       pass        791 s
-lvs           open        1168 s   4,554 shorts
-grid          pending row 1452 s
-rtl           open        2260 s   15 registers differ, 5,890 unmatched, 218 undecided;
-                                   write enables of nine line-buffer macros unmatched
-gatesim       pending row 2310 s   every gate-level run passes
-drc           open        3356 s   15 of 18 items fail, on a sample of 219 of 1,092 windows
-power         pending row 4104 s
-macros        pending row 4108 s
-parasitics    pending row 6226 s
-electrical    open        6230 s   30,227 pins over slew at SS, worst 1.029 ns on the
-                                   scan-enable trunk; one pin 0.31 fF over capacitance
-slack         open        6241 s   setup -182.3 ps at SS; hold -61.4 / -61.7 / -59.5 ps
-                                   at SS / TT / FF on scan inputs
-corners       pending row 6241 s
-crossings     fail        6299 s   the shift-mode reset entry matches nothing, since shift
-                                   mode is not searched; the entry is removed
-ir            open        6826 s   VSS 3.47% (24.3 mV) against 3%, VDD passes
-exceptions    pass        9522 s
-clocks        open        9525 s   port skew 62.0 ps at SS and 52.5 ps at TT against 47.6 ps;
-                                   flip-flop clock-pin slew 129.2 ps at TT at 204 pins
-constrained   pass        9525 s
-sdc           pass        9526 s
-routing       open        12624 s  64,692 violations in the router's own check, 8,749 shorts;
-                                   no open net, none above M7
-goals         pass        12624 s
-record        pending row 12624 s  16 figures written to runs/signoff.csv
-============  ==========  =======  =============================================================
+============  ===========  =======  =============================================================
+Check         Verdict      Time     Finding
+============  ===========  =======  =============================================================
+size          open         66 s     147,921 cells against 144,000
+design        pass         100 s
+antenna       pending row  132 s    no antenna violation
+bench         pass         134 s    14 of 14 items
+structure     open         137 s    reg_wdata[15] and [31] unread; no register holds these bits
+coverage      pass         306 s
+equiv         pending row  341 s    final netlist equal to the synthesis netlist
+placement     pending row  534 s
+mutants       pass         791 s
+lvs           open         1168 s   4,554 shorts
+grid          pending row  1452 s
+rtl           open         2260 s   15 registers differ, 5,890 unmatched, 218 undecided;
+                                    write enables of nine line-buffer macros unmatched
+gatesim       pending row  2310 s   every gate-level run passes
+drc           open         3356 s   15 of 18 items fail, on a sample of 219 of 1,092 windows
+power         pending row  4104 s
+macros        pending row  4108 s
+parasitics    pending row  6226 s
+electrical    open         6230 s   30,227 pins over slew at SS, worst 1.029 ns on the
+                                    scan-enable trunk; one pin 0.31 fF over capacitance
+slack         open         6241 s   setup -182.3 ps at SS; hold -61.4 / -61.7 / -59.5 ps
+                                    at SS / TT / FF on scan inputs
+corners       pending row  6241 s
+crossings     fail         6299 s   the shift-mode reset entry matches nothing, since shift
+                                    mode is not searched; the entry is removed
+ir            open         6826 s   VSS 3.47% (24.3 mV) against 3%, VDD passes
+exceptions    pass         9522 s
+clocks        open         9525 s   port skew 62.0 ps at SS and 52.5 ps at TT against 47.6 ps;
+                                    flip-flop clock-pin slew 129.2 ps at TT at 204 pins
+constrained   pass         9525 s
+sdc           pass         9526 s
+routing       open         12624 s  64,692 violations in the router's own check, 8,749 shorts;
+                                    no open net, none above M7
+goals         pass         12624 s
+record        pending row  12624 s  16 figures written to runs/signoff.csv
+============  ===========  =======  =============================================================
 
 The run ended ``SIGNOFF FAIL`` after 3 h 30 min. Every check that failed
 did so only on a stale pending row; the others that missed are open.
@@ -145,11 +145,11 @@ The change stage did not complete in four attempts, each stopped inside
 ==========  ==========================================================  ====================================
 Attempt     Parasitics during repair                                    Stop
 ==========  ==========================================================  ====================================
-eco_1       extracted, ``global_route -start_incremental`` first         RSZ-0074, net of 10 pins found 1
-eco_2       placement estimate set before the incremental start          RSZ-0074, net of 3 pins found 1
-eco_3       placement estimate, no incremental start                     signal 11 in the global router's
+eco_1       extracted, ``global_route -start_incremental`` first        RSZ-0074, net of 10 pins found 1
+eco_2       placement estimate set before the incremental start         RSZ-0074, net of 3 pins found 1
+eco_3       placement estimate, no incremental start                    signal 11 in the global router's
                                                                         database callback (addDirtyNet)
-eco_4       placement estimate set after the incremental start           RSZ-0074, as eco_2
+eco_4       placement estimate set after the incremental start          RSZ-0074, as eco_2
 ==========  ==========================================================  ====================================
 
 The global routes loaded from the routed database do not reach every pin

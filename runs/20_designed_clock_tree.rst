@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Runs cts_5 to cts_7: the clock tree as a built structure
-=======================================================
+========================================================
 
 1 What was run
 ==============
@@ -82,26 +82,26 @@ placement parasitics, slow and fast corners loaded) and from
 session. The old tree is the clock-tree database of cts_4 read with the
 same script.
 
-=================================  ==============  ============  ============  ============
-Figure                             old tree        cts_5         cts_6         cts_7
-=================================  ==============  ============  ============  ============
-register spread, SS, stage         not read        100.0 ps      not written   62.7 ps
-register spread, FF, stage         not read        68.4 ps       not written   40.9 ps
-late spread, SS, own check         182.9 ps        not run       not run       79.7 ps
-late spread, TT, own check         not run         85.3 ps       not run       65.3 ps
-late spread, FF, own check         not run         not run       not run       64.4 ps
-subtree mean spread                not built       24.9 ps       26.6 ps       17.5 ps
-pad buffers, subtrees              none            621           1,080         1,273
-pad buffers, SRAMs                 none            2             80            110
-port registers from the mean, SS   -42.1 to 85.9   -33.1 to 20.2 not written   -16.7 to 15.5
-register clock-pin slew, TT        not run         147.0 ps      not run       60.7 ps
-worst tree pin slew, TT            not run         175.5 ps      not run       259.2 ps
-bank SRAM lead, SS                 -135.7 to 127.6 9.5 to 54.5   not written   42.2 to 49.3
-hold endpoints before repair       22,826 (cts_2)  21,902        22,389        23,047
-hold buffers (RSZ-0032)            18,916 in db    8,751         21,204        21,667
-worst setup, SS                    -38.9 ps        -13.1 ps      not written   -74.6 ps
-worst hold, FF                     -52.8 ps        -9.1 ps       not written   -11.4 ps
-=================================  ==============  ============  ============  ============
+=================================  ===============  =============  ============  ============
+Figure                             old tree         cts_5          cts_6         cts_7
+=================================  ===============  =============  ============  ============
+register spread, SS, stage         not read         100.0 ps       not written   62.7 ps
+register spread, FF, stage         not read         68.4 ps        not written   40.9 ps
+late spread, SS, own check         182.9 ps         not run        not run       79.7 ps
+late spread, TT, own check         not run          85.3 ps        not run       65.3 ps
+late spread, FF, own check         not run          not run        not run       64.4 ps
+subtree mean spread                not built        24.9 ps        26.6 ps       17.5 ps
+pad buffers, subtrees              none             621            1,080         1,273
+pad buffers, SRAMs                 none             2              80            110
+port registers from the mean, SS   -42.1 to 85.9    -33.1 to 20.2  not written   -16.7 to 15.5
+register clock-pin slew, TT        not run          147.0 ps       not run       60.7 ps
+worst tree pin slew, TT            not run          175.5 ps       not run       259.2 ps
+bank SRAM lead, SS                 -135.7 to 127.6  9.5 to 54.5    not written   42.2 to 49.3
+hold endpoints before repair       22,826 (cts_2)   21,902         22,389        23,047
+hold buffers (RSZ-0032)            18,916 in db     8,751          21,204        21,667
+worst setup, SS                    -38.9 ps         -13.1 ps       not written   -74.6 ps
+worst hold, FF                     -52.8 ps         -9.1 ps        not written   -11.4 ps
+=================================  ===============  =============  ============  ============
 
 The stage's spread uses the arrival midway between early and late, as
 the port budgets do. The own check reads the late arrival alone, one

@@ -75,17 +75,17 @@ The stage's log gives the figures below for the re-stitching. Link
 length is the sum of the Manhattan distances between consecutive
 flip-flops of a chain.
 
-========================================  ==========  ==========
-Figure                                    cts_8       cts_10
-========================================  ==========  ==========
-scan flip-flops                           34,478      34,478
-chain lengths                             2,154-2,155 2,154-2,155
-ends moved to the northern half           17          15
-link buffers removed                      888         888
-link length before                        165,680 um  165,680 um
-link length after                         162,836 um  162,908 um
-longest link after                        248.2 um    235.4 um
-========================================  ==========  ==========
+========================================  ===========  ==========
+Figure                                    cts_8        cts_10
+========================================  ===========  ==========
+scan flip-flops                           34,478       34,478
+chain lengths                             2,154-2,155  2,154-2,155
+ends moved to the northern half           17           15
+link buffers removed                      888          888
+link length before                        165,680 um   165,680 um
+link length after                         162,836 um   162,908 um
+longest link after                        248.2 um     235.4 um
+========================================  ===========  ==========
 
 The same section, run on place_15 without the tree builder (a test copy
 of the stage that stops after the chains), wrote a database on which

@@ -1,7 +1,6 @@
-=======================================================================
-Runs groute_31 to groute_37: the channel's supply stacks and the drop
-estimate's power
-=======================================================================
+======================================================================================
+Runs groute_31 to groute_37: the channel's supply stacks and the drop estimate's power
+======================================================================================
 
 1 What was run
 ==============

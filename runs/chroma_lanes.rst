@@ -1,6 +1,6 @@
-==================================================
+===================================================
 First full synthesis and the choice of CHROMA_LANES
-==================================================
+===================================================
 
 Two full syntheses of the RTL were made with the flow's synthesis settings
 (``make synth``, OpenROAD-flow-scripts, ASAP7, corner WC, hierarchy kept). The
