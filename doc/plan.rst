@@ -1016,7 +1016,13 @@ them. The line buffer's only users (the horizontal pass, the output and the
 line-buffer copy) stand east of the banks, so no line-buffer bus crosses the
 banks or the crossbar. The line buffer's read select takes each data bit
 from eight macros of both tiers, and its write data go to the same macros,
-with a bit's pins at one height on every macro of a tier. The first four
+with a bit's pins at one height on every macro of a tier. The select joins
+the macros of each pin channel first, in an instance of its own that
+synthesis keeps (macros 0, 1, 5 and 6, then 2, 3 and 7, then 4), so that
+each channel sends one partial word along the central channel. Joined as
+one AND-OR, its gates paired macros of different channels, a different
+pair for each bit, and 725 of the 1,538 tracks that overflowed in groute_35
+lay over the macros between those channels. The first four
 line-buffer macros of each tier face each other in pairs, and the fifth
 faces west into a channel of its own against the back of the fourth, so
 that a bit's pins stand in three channels rather than 70 um back across two
@@ -1287,12 +1293,12 @@ cells with the allowance at 57.5% of the whole free area. Its detailed
 placement (place_17) uses 52.4% of the free area against the 50% target,
 which the locked outline cannot meet without a cut of logic.
 
-The current floorplan (synth_9, place_28) counts the gates on the macros'
-pins in the channel widths, and its fifth line-buffer macro faces west into
-a channel of its own. Without the gates the line-buffer channels held the
+The current floorplan (synth_10) counts the gates on the macros' pins in
+the channel widths, and its fifth line-buffer macro faces west into a
+channel of its own. Without the gates the line-buffer channels held the
 select's gates at over their density, and the resize stage's setup repair
 took 28 minutes or more against 12 (run record of the read-pin
-orientation).
+orientation). Its channels are given below.
 
 =================  ==========  =======  ==========================================
 Channel            Width (um)  Rows     Contents
@@ -1301,13 +1307,13 @@ west tier end      61.83       61.83    input, strength, sequencer, vertical pas
 parameters         4.75        2.59     flip-flops, gates and repeaters
 banks 0, 1         7.02        4.86     bank registers at 45%
 banks 2, 3         7.02        4.86     bank registers at 45%
-line buffer 0, 1   5.83        3.67     flip-flops, gates and repeaters
-line buffer 2, 3   7.45        5.29     flip-flops, gates and repeaters
-line buffer 4      4.75        3.67     faces west, against line buffer 3
-east tier end      44.96       44.96    output, part of the horizontal pass
+line buffer 0, 1   5.40        3.24     flip-flops, gates and repeaters
+line buffer 2, 3   6.80        4.64     flip-flops, gates and repeaters
+line buffer 4      4.32        3.24     faces west, against line buffer 3
+east tier end      46.47       46.47    output, part of the horizontal pass
 =================  ==========  =======  ==========================================
 
-The tiers need 303.40 um of the core width, which leaves 106.79 um to the
+The tiers need 301.89 um of the core width, which leaves 108.30 um to the
 tier ends. The west, crossbar and east regions hold 62.5%, 28.7% and 62.5%
 of their free area with the repair allowance.
 
@@ -1327,8 +1333,18 @@ before legalization. The detailed placement of the
 current netlist (place_17), with the channels blocked for the placer and
 cells moved along their rows, routed with 8,412, about 6,500 of them over
 the line-buffer tiers and the east tier end on the horizontal pass's input
-and output nets, and 8,938 with the grid of section 10.4. The floorplan is
-open on this item.
+and output nets, and 8,938 with the grid of section 10.4.
+
+The density target (0.60) stands just above the cells' own share of the
+free area (0.56), so the placer spreads the cells over nearly all of it.
+Its routability rounds judge congestion with the global router at the
+routing stage's layer adjustments. With the placer's default estimate,
+which counts no layer, macro blockage or grid pad, one netlist placed on
+four and on eight threads ended at 159 and 48,698 overflowed tracks and
+-137.5 and -515.1 ps of setup (place_32, place_31). With the router it
+ended at 95 tracks and -1.5 ps (place_34). The run record of the read
+select and the routability rounds gives these runs. The floorplan is open
+on this item until a global route ends without overflow.
 
 11 Sizing
 =========

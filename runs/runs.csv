@@ -136,3 +136,26 @@ cts_30,clock tree of place_30 with the flow of 83a0d54 (skew 44.0 ps SS; 3698 ho
 ir_35,drop estimate at 0.25 per cycle on cts_30 (VDD 17.2 mV; VSS 20.0 mV),,,,,,,,runs/29_channel_stacks.rst
 ci_83a0d54,.ci/run on a clean clone of 83a0d54 (passes in 91 minutes beside other runs; placement equals place_30; floorplan check open on utilization),,,,,,,,runs/29_channel_stacks.rst
 groute_37,global route of place_30 (20 rounds; 4 threads; 1 h 41 min; more overflow than five rounds),,,,2036,,,,runs/29_channel_stacks.rst
+synth_10,synthesis with the line buffer's read select per pin channel,,,,,,25881.9,188546,runs/30_read_select_and_routability.rst
+place_31,detailed placement of synth_10 with the flow of d7cbda0 (8 threads; 87 minutes),-515.1,-6.9607,,,,30950.4,,runs/30_read_select_and_routability.rst
+groute_38,global route of place_31 (five rounds),,,,48698,,,,runs/30_read_select_and_routability.rst
+place_32,as place_31 on 4 threads (64 minutes),-137.5,-5.9735,,,,30796.7,,runs/30_read_select_and_routability.rst
+groute_39,global route of place_32 (five rounds),,,,159,,,,runs/30_read_select_and_routability.rst
+place_33,as place_32 with the fifth line-buffer macro of each tier facing east,-143.0,-0.6939,,,,30935.2,,runs/30_read_select_and_routability.rst
+groute_40,global route of place_33 (five rounds),,,,16019,,,,runs/30_read_select_and_routability.rst
+place_34,as place_32 with the routability rounds on the global router at the routing stage's adjustments (4 threads; 32 minutes),-1.5,-0.0017,-8.3,,,30652.1,,runs/30_read_select_and_routability.rst
+groute_41,global route of place_34 (five rounds),,,,95,,,,runs/30_read_select_and_routability.rst
+place_35,as place_32 with the placer's timing mode (stopped in global placement),,,,,,,,runs/30_read_select_and_routability.rst
+cts_31,clock tree of place_30 without the builder's non-default rule (4 threads; 40 minutes; 5.0 GB; figures of cts_30),-0.3,-0.0004,9.1,,,,,runs/30_read_select_and_routability.rst
+groute_42,global route of cts_31 (five rounds),,,,1144,,,,runs/30_read_select_and_routability.rst
+groute_43,global-route stage on cts_31 (20 rounds; ends with overflow after 58 minutes; 6.3 GB),,,,2364,,,,runs/30_read_select_and_routability.rst
+size_4,signoff run --only size on synth_10 (172267 counted; passes),,,,,,,188546,runs/30_read_select_and_routability.rst
+place_36,detailed placement with the flow of 8c53e88 (8 threads; 36 minutes from the floorplan; database byte-identical to place_34),-1.5,-0.0017,-8.3,,,30652.1,,runs/30_read_select_and_routability.rst
+groute_45,global route of place_36 (five rounds; 8 threads),,,,95,,,,runs/30_read_select_and_routability.rst
+ci_8c53e88,.ci/run on a clean clone of 8c53e88 (passes in 61 minutes beside other runs; placement equals place_36; floorplan check open on utilization),,,,,,,,runs/30_read_select_and_routability.rst
+early_30,signoff run --early on the placement of ci_8c53e88 (passes),,,,,,,,runs/30_read_select_and_routability.rst
+check_23,floorplan check on the placement of ci_8c53e88 (every item but utilization passes; 52.7%),,,,,,,,runs/30_read_select_and_routability.rst
+cts_32,clock tree of place_34 with the flow of 8c53e88 (skew 37.9 ps SS; 3027 hold cells; clock check passes at every corner and mode; 4 threads; 40 minutes; 4.9 GB),0.3,0.0000,9.1,,,33097.4,,runs/30_read_select_and_routability.rst
+ir_36,drop estimate at 0.25 per cycle on cts_32 (VDD 15.7 mV; VSS 19.3 mV),,,,,,,,runs/30_read_select_and_routability.rst
+groute_46,global-route stage on cts_32 (ends without overflow after 13 rounds; 20 minutes; 6.8 GB; 4 threads),-169.9,-4.9546,-12.1,0,,,,runs/30_read_select_and_routability.rst
+rtl_4,rtl check alone with place_36 standing in for the final layout (every compare item passes; 188 of 40537 registers on random runs; 16 minutes),,,,,,,,runs/30_read_select_and_routability.rst

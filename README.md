@@ -10,9 +10,9 @@ ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
 
 ![Placed dbf: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
-The picture is the detailed placement of the current RTL (run place_30,
-synth_9, drawn as `make image` draws it), made by the flow of commit
-ad3adfd (the run's settings differ from it in comments only). Each tier
+The picture is the detailed placement of the current RTL (run place_36,
+synth_10, drawn as `make image` draws it), made by the flow of commit
+8c53e88. Each tier
 holds, from west to east, the two parameter macros, the four working-store
 banks and the five line-buffer macros, so no line-buffer bus crosses the
 banks. The line-buffer macros are mirrored so that their read-data pins
@@ -20,7 +20,7 @@ face the central channel, and the fifth of each tier faces west into a
 channel of its own. Inputs are on the west edge, outputs on the east edge,
 and clk, rst_n, the register port and scan_en on the north edge above the
 west tier end. The global-route congestion map of the placement is
-`doc/images/congestion.png` (run groute_35). No routed layout of the
+`doc/images/congestion.png` (run groute_45). No routed layout of the
 current RTL exists yet. The last one, of the frozen RTL on the first
 floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
@@ -29,7 +29,7 @@ floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 The block is not signed off. Its RTL and bench pass CI, its placement
 passes the early sign-off and every floorplan item but utilization, and
 every routed-layout class is open. The RTL changed after the first routed
-layouts for four reasons, each recorded with its run or review:
+layouts for five reasons, each recorded with its run or review:
 
 - The horizontal pass merges the even and odd unit rows and paces items by
   their reads, so that its one chroma lane takes a new edge line in every
@@ -44,44 +44,48 @@ layouts for four reasons, each recorded with its run or review:
 - par_in_ready stays steady while the block waits for a header (interface
   specification, section 5.7).
 - The top-level reset runs start from random register values.
+- The line buffer's read select joins the macros of each pin channel
+  first, in an instance that synthesis keeps, as the floorplan plan asks
+  (synth_10). Joined as one AND-OR, its gates had paired macros of
+  different channels, and their wires held 725 of the 1,538 tracks that
+  overflowed over the tiers and beside them in groute_35.
 
 The floorplan, the power grid and the clock tree were redesigned from the
 faults of the first layouts (design review record, section 4). The
-placement of the current RTL with the committed grid (place_30) meets its
-placed timing (-3.1 ps against the 48 ps allowance) and every floorplan
-target but utilization, which is 52.3% of the free area against 50%
-because the outline was locked before the horizontal pass grew.
+placement of the current RTL (place_36) meets its placed timing (-1.5 ps
+against the 48 ps allowance) and every floorplan target but utilization,
+which is 52.7% of the free area against 50% because the outline was
+locked before the horizontal pass grew.
 
-Its global route still overflows, by 1,538 tracks (groute_35). In the
-central channel most of the overflow had lain under the M9 straps, whose
-stacks put pads across the east-west tracks at every rail, so the east
-region's columns now feed every second rail and the SRAMs keep one stack
-per stripe pair in four. On place_28's own placement that cut the
-overflow from 1,413 to 1,048 tracks (groute_32), but the new placement
-left more overflow over the line-buffer macros' pin bands next to the
-fourth pin channel and at that channel's mouth. What is left lies at x
-280 to 320 um there and among the horizontal pass's output nets (run
-record of the channel's stacks). The flow's
-global-route stage on a clock tree does not end while overflow is left,
-because the router then takes the non-default rule off one clock net at a
-time and starts its rounds again (groute_31, stopped after 3 h 15 min).
-On place_30, 20 rounds left more overflow than five (2,036 tracks,
-groute_37), so the placement, not the router's effort, has to clear it.
+Its global route leaves 95 overflowed tracks after five rounds
+(groute_45), against 1,538 for place_30 with the old read select. Two
+changes gave that. The read select per pin channel took the overflow of
+one placement to 159 tracks (groute_39). The placer's routability rounds
+now judge congestion with the global router at the routing stage's
+capacities: with their default estimate the same netlist ended at 159
+tracks on four threads and 48,698 on eight, and -137.5 against -515.1 ps
+of setup, while with the router it ends at 95 tracks and -1.5 ps on both
+thread counts (place_34 and place_36 are equal to the last figure). The
+tree builder no longer puts a non-default rule on its subtree roots, so
+the global-route stage ends after its rounds (groute_43, 58 minutes),
+where it had restarted its rounds about every 90 minutes (groute_31).
+On the clock tree of this placement the stage ends with no overflow after
+13 rounds in 20 minutes (groute_46), the first global route of this block
+without overflow. Its timing estimate misses setup by 169.9 ps (TNS
+-4.95 ns) on a clock gate's enable net and on SRAM write data, whose long
+wires the stage does not repair, and hold by 12.1 ps, so a repair at
+global route comes before detailed routing.
 
-The grid's drop estimate now runs at 0.25 toggles per cycle with the
-macros' Liberty power added, on the clock tree's database, and reads 2.46%
-on VDD and 2.86% on VSS on the committed flow's tree (ir_35); on route_2
-that estimate reads 1.27 and 1.05 times the sign-off's drop, where the
-timer's default activity read 10 and 4 times. VSS has little margin at
-the clock buffers by the fourth line-buffer channel's mouth. Die-edge
-half pairs and full-height straps for close pairs fixed two grid faults
-found on the way. The clock tree of 83a0d54 on place_30 (cts_30) passes
-the clock check at every corner and mode in the placement estimate, with
-the worst tree pin at 46.4 ps at TT (wide gates are now ICGx8DC), register
-spread 44.0 ps at SS, port registers within 18.8 ps, the scan port wires
-buffered and 3,698 hold cells, which is still thousands. Zero
-global-route overflow and a bounded global-route stage, then routing, the
-change stage and a whole sign-off run are the next work.
+The clock tree on this placement (cts_32) passes the clock check at every
+corner and mode in the placement estimate, with register spread 37.9 ps at
+SS, the worst tree pin at 46.7 ps at TT, port registers within 16.3 ps and
+3,027 hold cells, still thousands. The grid's drop estimate on it reads
+2.24% on VDD and 2.76% on VSS (ir_36), worst at clock buffers by the
+second and third line-buffer channels' mouths; on route_2 that estimate
+read 1.27 and 1.05 times the sign-off's drop, so VSS has little margin.
+Zero overflow after the global-route stage, then routing, the change stage
+and a whole sign-off run are the next work (run record of the read select
+and routability).
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -89,7 +93,7 @@ What is closed and what is open is listed below.
 The RTL was frozen at synth_6, and the outline was fixed from it in the
 flow's setting `frozen_outline`, which the locked limits now hold. Each
 change since then names its reason (a review finding, a report or a failing
-test) in its commit message. The current RTL synthesizes as synth_9.
+test) in its commit message. The current RTL synthesizes as synth_10.
 
 ## Targets and results
 
@@ -110,25 +114,25 @@ figures measured and are not figures of the current design.
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | CI run ci_b77eadb | b77eadb |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_b77eadb | b77eadb |
 | Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_b77eadb | b77eadb |
-| Cell count | at most 1.5 times the planned 300,000 | 172,260 counted (188,560 in all, 40,449 registers) | met | `signoff run --only size` on synth_9 (run size_3) | b77eadb |
-| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_30, `signoff run --early` (run early_29) | ad3adfd |
-| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_30, the floorplan check (run check_22) | ad3adfd |
-| Utilization | 50% of the free area | 52.3% of 58,211 um2 at placement | open | place_30, the floorplan check (run check_22) | ad3adfd |
-| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_30, the floorplan check (run check_22) | ad3adfd |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -3.1 ps (TNS -21.0 ps) | met at placement | place_30, `build/flow/reports/place_detail.rpt` | ad3adfd |
-| Global routing | no overflow | 1,538 overflowed tracks on the detailed placement (five rounds), 569 in the channel at x 309 to 317 um, 725 over the fourth line-buffer macros' pin bands and 242 at their pin channel's mouth; on place_28 the new grid's stacks cut 1,413 to 1,048 (groute_32); 20 rounds leave 2,036 (groute_37); the 20-round stage on a tree does not end while overflow is left (groute_31) | open | groute_35 and groute_37 on place_30; groute_32 and groute_28 on place_28; groute_31 on cts_26 | ad3adfd; 0d5c4b0 |
-| Static IR drop | at most 3% per rail | estimate 2.46% on VDD (17.2 mV) and 2.86% on VSS (20.0 mV) on the committed flow's clock tree cts_30, at 0.25 toggles per cycle with the macros' Liberty power added, worst on clock buffers at the fourth line-buffer channel's mouth (x 292 to 297 um); that estimate reads 1.27 and 1.05 times the sign-off on route_2, so VSS has little margin; 3.47% on VSS in signoff_2 | met in the estimate, open at sign-off | ir_35 on cts_30, `make ir-estimate`; ir_32; signoff_2 | 83a0d54; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | 44.0 ps at SS, 33.2 ps at TT, 30.9 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_30 on place_30, `scripts/check_clocks.tcl` | 83a0d54 |
-| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 46.4 ps at TT, a clock gate's clock pin (65.3 ps on cts_26, at wide ICGx4 gates); the own check bars every tree pin | met in the placement estimate | cts_30 on place_30, `scripts/check_clocks.tcl`; cts_26 | 83a0d54; 5e50c70 |
-| Port-register skew | within 47.6 ps of the mean arrival | -14.7 to +18.8 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_30 on place_30 | 83a0d54 |
-| Hold repair | hundreds of cells | 3,698 hold cells (3,539 on cts_28 and 4,126 on cts_26 on place_28, 21,667 on the first floorplan); hold +9.1 ps and setup -0.3 ps at SS after legalization; scan inputs buffered | open | cts_30 on place_30; cts_28 | 83a0d54 |
+| Cell count | at most 1.5 times the planned 300,000 | 172,267 counted (188,546 in all, 40,449 registers) | met | `signoff run --only size` on synth_10 (run size_4) | bf94f95 |
+| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_36 (CI run ci_8c53e88), `signoff run --early` (run early_30) | 8c53e88 |
+| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
+| Utilization | 50% of the free area | 52.7% of 58,211 um2 at placement | open | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
+| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -1.5 ps (TNS -1.7 ps) | met at placement | place_36, `build/flow/reports/place_detail.rpt` | 8c53e88 |
+| Global routing | no overflow | 95 overflowed tracks on the detailed placement (five rounds), none more than 6 in one cell; 1,538 on place_30 with the old read select (groute_35); the global-route stage on the tree ends with none after 13 rounds in 20 minutes (groute_46), with setup -169.9 ps and hold -12.1 ps at its estimate | open | groute_45 on place_36; groute_46 on cts_32; groute_35 | 8c53e88; ad3adfd |
+| Static IR drop | at most 3% per rail | estimate 2.24% on VDD (15.7 mV) and 2.76% on VSS (19.3 mV) on the committed flow's clock tree cts_32, at 0.25 toggles per cycle with the macros' Liberty power added, worst on clock buffers by the second and third line-buffer channels' mouths (x 284 and 338 um); that estimate reads 1.27 and 1.05 times the sign-off on route_2, so VSS has little margin; 3.47% on VSS in signoff_2 | met in the estimate, open at sign-off | ir_36 on cts_32, `make ir-estimate`; ir_32; signoff_2 | 8c53e88; 95a8d88 |
+| Clock skew | under 60 ps between any two registers at SS | 37.9 ps at SS, 29.9 ps at TT, 28.3 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl` | 8c53e88 |
+| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 46.7 ps at TT (65.3 ps on cts_26, at wide ICGx4 gates); the own check bars every tree pin | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl`; cts_26 | 8c53e88; 5e50c70 |
+| Port-register skew | within 47.6 ps of the mean arrival | -13.2 to +16.3 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_32 on place_34 | 8c53e88 |
+| Hold repair | hundreds of cells | 3,027 hold cells (3,698 on cts_30 with the old read select, 21,667 on the first floorplan); hold +9.1 ps and setup +0.3 ps at SS after legalization; scan inputs buffered | open | cts_32 on place_34; cts_30 | 8c53e88; 83a0d54 |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
 | DRC, LVS, router check | clean | 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | eco_route_1, signoff_eco, signoff_2 | d79f757 |
 | Electrical limits | slew and capacitance limits | 31 pins over the slew limit at SS | open | signoff_eco | d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
-| Netlist against the RTL | rtl check passes | every compare item passes on the detailed placement; 182 of 40,535 registers rest on random runs; no final layout of this RTL yet | open | rtl_3, the check alone on place_20 | 2ade3f6 |
+| Netlist against the RTL | rtl check passes | every compare item passes on place_36's detailed placement standing in for the final layout; 188 of 40,537 registers rest on 64 random runs of 20,000 cycles (lane arithmetic); no final layout of this RTL yet | met on the placement | rtl_4, the check alone on place_36 | 8c53e88 |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Mutant survivors and other gaps of the bench are listed in
@@ -173,7 +177,10 @@ runs on the machine; its placement is place_28 to the last figure (setup
 -2.4 ps, TNS -9.2 ps, 30,480.3 um2). On commit 83a0d54 a clean clone with
 an empty HOME (run ci_83a0d54) passed in 91 minutes beside clock-tree and
 global-route runs; its placement is place_30 to the last figure (setup
--3.1 ps, TNS -21.0 ps, 30,472.5 um2).
+-3.1 ps, TNS -21.0 ps, 30,472.5 um2). On commit 8c53e88 a clean clone with
+an empty HOME (run ci_8c53e88) passed in 61 minutes beside clock-tree,
+routing and sign-off runs; its detailed placement database is
+byte-identical to place_36 (8 threads) and place_34 (4 threads).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
