@@ -27,6 +27,35 @@ if {[catch {global_route -verbose -congestion_iterations $route_congestion_itera
   error "global route left overflow: $message"
 }
 
+# ===========================================================================
+# Repair on the routes
+# ===========================================================================
+
+# The tree stage times wires by placement, and on groute_46 a clock gate's
+# enable net reached it at 628 ps of slew over its route (-169.9 ps of
+# setup). Slew and setup are repaired here on the routes' parasitics, and
+# the moved and added cells are routed again. Hold waits for the extracted
+# routes of the change stage. The scan enable keeps its own tree.
+set scan_net [[ord::get_db_block] findNet scan_en]
+$scan_net setSpecial
+set_dont_touch [get_nets scan_en]
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/global_route_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 20
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/global_route_timing.rpt
+
+unset_dont_touch [get_nets scan_en]
+$scan_net clearSpecial
+connect_supplies
+
 estimate_parasitics -global_routing
 report_stage global_route
 
