@@ -50,6 +50,8 @@ cts_32      the clock-tree stage of 8c53e88 on place_34, 4 threads           set
 ir_36       drop estimate at 0.25 on cts_32                                  VDD 15.7 mV, VSS 19.3 mV
 groute_46   the global-route stage on cts_32, 4 threads                      no overflow after 13 rounds,
                                                                              setup -169.9 ps, 20 min
+groute_47   the global-route stage with repair on cts_32, 4 threads          no overflow, setup +0.1 ps,
+                                                                             53 min
 route_3     the detailed-routing stage on groute_46, 8 threads               see section 8
 ==========  ===============================================================  ==============================
 
@@ -205,10 +207,19 @@ Its timing at the global-route estimate is -169.9 ps of setup (TNS
 -4.95 ns) and -12.1 ps of hold. The worst path ends at the enable of the
 horizontal pass's line-buffer word gate, an ICGx8DC, whose enable net
 reaches it with 628 ps of slew from a BUFx4f driving 63.5 fF, and the next
-at SRAM write data behind a 239 ps wire. The stage repairs nothing, so
-these long wires go to detailed routing unrepaired. A repair at global
-route (repair_design and repair_timing on its parasitics, then an
-incremental route) comes next.
+at SRAM write data behind a 239 ps wire. The tree stage had timed these
+wires by placement, and the global-route stage repaired nothing.
+
+The stage now runs repair_design and repair_timing on the global routes'
+parasitics, each followed by legalization and an incremental route, with
+the scan enable's tree held as in the resize stage. On cts_32 (groute_47)
+the route again ended without overflow after 13 rounds, repair_design
+fixed 595 slew violations with 1,045 buffers in 597 nets, and
+repair_timing took setup to +0.1 ps (250 endpoints, 233 cells resized,
+two buffers removed). Hold stays at -12.1 ps for the change stage, and the
+cell area is 33,297.0 um2. The stage took 53 minutes on 4 threads at
+7.3 GB, the route 17 of them and repair_design most of the rest. The
+incremental routes wrote no congestion report.
 
 8 First detailed route (route_3)
 ================================
@@ -225,5 +236,9 @@ figures are entered here as its rounds end.
   round once place_34 had met timing; its effect is not known.
 - The clock tree and its global route ran on place_34, which equals the
   committed flow's place_36; the committed flow has not run its own tree.
-- No repair at global route has been tried, and route_3 starts from a
-  layout that misses setup by 169.9 ps at the global-route estimate.
+- route_3 started from groute_46, before the repair at global route was
+  written, so it routes a layout that misses setup by 169.9 ps at the
+  global-route estimate. No layout from groute_47 has been routed in
+  detail.
+- The router gives no congestion figures after its incremental routes;
+  the overflow after the repair was not counted separately.

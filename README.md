@@ -71,10 +71,12 @@ the global-route stage ends after its rounds (groute_43, 58 minutes),
 where it had restarted its rounds about every 90 minutes (groute_31).
 On the clock tree of this placement the stage ends with no overflow after
 13 rounds in 20 minutes (groute_46), the first global route of this block
-without overflow. Its timing estimate misses setup by 169.9 ps (TNS
--4.95 ns) on a clock gate's enable net and on SRAM write data, whose long
-wires the stage does not repair, and hold by 12.1 ps, so a repair at
-global route comes before detailed routing.
+without overflow. Its timing estimate missed setup by 169.9 ps on a clock
+gate's enable net and on SRAM write data, whose long wires the tree stage
+had timed by placement. The stage now repairs slew and setup on the
+routes' parasitics and routes the moved cells again. On the same tree
+that took setup to +0.1 ps with 1,045 buffers (groute_47, 53 minutes);
+hold, at -12.1 ps, is left to the change stage.
 
 The clock tree on this placement (cts_32) passes the clock check at every
 corner and mode in the placement estimate, with register spread 37.9 ps at
@@ -83,9 +85,9 @@ SS, the worst tree pin at 46.7 ps at TT, port registers within 16.3 ps and
 2.24% on VDD and 2.76% on VSS (ir_36), worst at clock buffers by the
 second and third line-buffer channels' mouths; on route_2 that estimate
 read 1.27 and 1.05 times the sign-off's drop, so VSS has little margin.
-Zero overflow after the global-route stage, then routing, the change stage
-and a whole sign-off run are the next work (run record of the read select
-and routability).
+Detailed routing of the repaired global route, the change stage and a
+whole sign-off run are the next work (run record of the read select and
+routability).
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -120,7 +122,7 @@ figures measured and are not figures of the current design.
 | Utilization | 50% of the free area | 52.7% of 58,211 um2 at placement | open | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
 | Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -1.5 ps (TNS -1.7 ps) | met at placement | place_36, `build/flow/reports/place_detail.rpt` | 8c53e88 |
-| Global routing | no overflow | 95 overflowed tracks on the detailed placement (five rounds), none more than 6 in one cell; 1,538 on place_30 with the old read select (groute_35); the global-route stage on the tree ends with none after 13 rounds in 20 minutes (groute_46), with setup -169.9 ps and hold -12.1 ps at its estimate | open | groute_45 on place_36; groute_46 on cts_32; groute_35 | 8c53e88; ad3adfd |
+| Global routing | no overflow | 95 overflowed tracks on the detailed placement (five rounds), none more than 6 in one cell; 1,538 on place_30 with the old read select (groute_35); the global-route stage on the tree ends with none after 13 rounds in 20 minutes (groute_46); with its repair, setup +0.1 ps and hold -12.1 ps at its estimate (groute_47) | met on the tree, before detailed routing | groute_45 on place_36; groute_46 and groute_47 on cts_32; groute_35 | a214238; 8c53e88; ad3adfd |
 | Static IR drop | at most 3% per rail | estimate 2.24% on VDD (15.7 mV) and 2.76% on VSS (19.3 mV) on the committed flow's clock tree cts_32, at 0.25 toggles per cycle with the macros' Liberty power added, worst on clock buffers by the second and third line-buffer channels' mouths (x 284 and 338 um); that estimate reads 1.27 and 1.05 times the sign-off on route_2, so VSS has little margin; 3.47% on VSS in signoff_2 | met in the estimate, open at sign-off | ir_36 on cts_32, `make ir-estimate`; ir_32; signoff_2 | 8c53e88; 95a8d88 |
 | Clock skew | under 60 ps between any two registers at SS | 37.9 ps at SS, 29.9 ps at TT, 28.3 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl` | 8c53e88 |
 | Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 46.7 ps at TT (65.3 ps on cts_26, at wide ICGx4 gates); the own check bars every tree pin | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl`; cts_26 | 8c53e88; 5e50c70 |
