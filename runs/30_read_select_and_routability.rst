@@ -224,10 +224,25 @@ incremental routes wrote no congestion report.
 8 First detailed route (route_3)
 ================================
 
-route_3 runs the detailed-routing stage of 8c53e88 on groute_46 on 8
+route_3 ran the detailed-routing stage of 8c53e88 on groute_46 on 8
 threads, to measure the router's time, memory and violations from a global
-route without overflow before the repair at global route is written. Its
-figures are entered here as its rounds end.
+route without overflow while the repair at global route was written. Pin
+access took 15 minutes, and each of the first two rounds 43 minutes
+at a peak of 26.5 GB. The violations fell as follows.
+
+=====  ==========  ======  =====  ======  ======  =======  =======
+Round  Violations  Short   EOL    Keep    Space   Wire, m  Elapsed
+=====  ==========  ======  =====  ======  ======  =======  =======
+0      92,902      11,099  6,515  34,699  13,162  2.556    43 min
+1      17,701      1,225   1,728  7,720   3,926   2.553    43 min
+=====  ==========  ======  =====  ======  ======  =======  =======
+
+Keep counts the end-of-line keep-out markers and Space the metal spacing
+markers, both on every layer. In round 1, 8,559 of the 17,701 lie on M2
+(5,227 keep-out, 1,133 end-of-line, 1,120 to be checked again, 741
+shorts) and 4,049 on M3. The run was still in its third round when the
+work of this record was committed, and its layout is not used further,
+since its global route misses setup by 169.9 ps.
 
 9 Not run or not checked
 ========================

@@ -21,7 +21,7 @@ channel of its own. Inputs are on the west edge, outputs on the east edge,
 and clk, rst_n, the register port and scan_en on the north edge above the
 west tier end. The global-route congestion map of the placement is
 `doc/images/congestion.png` (run groute_45). No routed layout of the
-current RTL exists yet. The last one, of the frozen RTL on the first
+current RTL has been finished yet. The last one, of the frozen RTL on the first
 floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
 ## Status
@@ -85,6 +85,9 @@ SS, the worst tree pin at 46.7 ps at TT, port registers within 16.3 ps and
 2.24% on VDD and 2.76% on VSS (ir_36), worst at clock buffers by the
 second and third line-buffer channels' mouths; on route_2 that estimate
 read 1.27 and 1.05 times the sign-off's drop, so VSS has little margin.
+A first detailed route of the unrepaired groute_46 (route_3, 8 threads)
+went from 92,902 violations after its first round to 17,701 after its
+second, 43 minutes and 26.5 GB a round, most of them on M2 and M3.
 Detailed routing of the repaired global route, the change stage and a
 whole sign-off run are the next work (run record of the read select and
 routability).
@@ -102,8 +105,9 @@ test) in its commit message. The current RTL synthesizes as synth_10.
 The figures come from the runs and commits named in the last two columns
 (sign-off command `signoff` 1.6d). Figures of routed layouts come from the
 frozen RTL of the first floorplan (eco_route_1, signoff_2), since no
-layout of the current RTL has been routed; they are kept as the best
-figures measured and are not figures of the current design.
+layout of the current RTL has been routed to the end (route_3 gives the
+router's count after two rounds); they are kept as the best figures
+measured and are not figures of the current design.
 
 | Target | Specification | Measured | Status | Run | Commit |
 |---|---|---|---|---|---|
@@ -130,7 +134,7 @@ figures measured and are not figures of the current design.
 | Hold repair | hundreds of cells | 3,027 hold cells (3,698 on cts_30 with the old read select, 21,667 on the first floorplan); hold +9.1 ps and setup +0.3 ps at SS after legalization; scan inputs buffered | open | cts_32 on place_34; cts_30 | 8c53e88; 83a0d54 |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
-| DRC, LVS, router check | clean | 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | eco_route_1, signoff_eco, signoff_2 | d79f757 |
+| DRC, LVS, router check | clean | current RTL: 17,701 router violations after the second round of route_3 on the unrepaired groute_46 (92,902 after the first), not finished; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_3; eco_route_1, signoff_eco, signoff_2 | 8c53e88; d79f757 |
 | Electrical limits | slew and capacitance limits | 31 pins over the slew limit at SS | open | signoff_eco | d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
@@ -199,11 +203,13 @@ synthesis, and the routing and change stages run on `ROUTE_CORES`,
 default 8, since detailed routing of the first layouts peaked at 47.6 GB
 on 12 threads. Global routing fails where overflow is left after its
 rounds, so detailed routing starts only from a route without overflow.
+It then repairs slew and setup on the routes' parasitics and routes the
+moved cells again.
 `make signoff` builds the layout to GDS, writes its hand-off views, runs
 the whole sign-off with `--record` and then the project's own checks
 (`make own-checks`). It runs outside CI. Its time and peak memory on the
 current flow have not been measured, because no layout of the current
-RTL has been routed; the last whole sign-off run alone took 3 h 30 min
+RTL has been routed to the end; the last whole sign-off run alone took 3 h 30 min
 (signoff_2). `make final gds FINAL_INPUT=build/flow/5_2_route.odb` makes
 the final layout from the routed database without the change stage, and
 `signoff run signoff/dbf.toml -D layout=FOLDER` judges a copy of a final
