@@ -161,3 +161,4 @@ groute_46,global-route stage on cts_32 (ends without overflow after 13 rounds; 2
 rtl_4,rtl check alone with place_36 standing in for the final layout (every compare item passes; 188 of 40537 registers on random runs; 16 minutes),,,,,,,,runs/30_read_select_and_routability.rst
 groute_47,global-route stage with repair on cts_32 (no overflow after 13 rounds; 1045 buffers for 595 slew violations; 53 minutes; 7.3 GB; 4 threads),0.1,0.0000,-12.1,0,,33297.0,,runs/30_read_select_and_routability.rst
 route_3,detailed routing of groute_46 (8 threads; round 0 92902 and round 1 17701 violations; 43 minutes a round; 26.5 GB; still routing when recorded),,,,,17701,,,runs/30_read_select_and_routability.rst
+ci_653cd6c,.ci/run on a clean clone of 653cd6c (passes in 61 minutes beside detailed routing; placement database equals place_36; floorplan check open on utilization),,,,,,,,runs/30_read_select_and_routability.rst

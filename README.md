@@ -186,7 +186,10 @@ global-route runs; its placement is place_30 to the last figure (setup
 -3.1 ps, TNS -21.0 ps, 30,472.5 um2). On commit 8c53e88 a clean clone with
 an empty HOME (run ci_8c53e88) passed in 61 minutes beside clock-tree,
 routing and sign-off runs; its detailed placement database is
-byte-identical to place_36 (8 threads) and place_34 (4 threads).
+byte-identical to place_36 (8 threads) and place_34 (4 threads). On
+commit 653cd6c, which adds the repair at global route, a clean clone with
+an empty HOME (run ci_653cd6c) passed in 61 minutes with the same
+placement database.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
