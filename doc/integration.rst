@@ -101,7 +101,7 @@ four shapes of 0.8 by 84.3 um over the south tier. The top level joins
 them to the chip grid and must not cut them. The nominal supply is 0.7 V.
 
 The block's own static drop, from its M9 pins to every rail, is held to 3%
-of the supply on each rail (21 mV). The drop that the top level's grid
+of the supply at the slow corner (0.63 V) on each rail (18.9 mV). The drop that the top level's grid
 adds before the M9 pins comes on top, because the drops of the levels add,
 so the chip's budget must leave the block its 3%. In signoff_2 (route_2)
 the block's drop was 3.47% on VSS (24.3 mV at an SRAM clock buffer), over

@@ -162,8 +162,10 @@ set channel_rail_stride  {west 1 crossbar 1 east 2}
 set sram_stack_stride    4
 
 # Drop estimate: the specification's SRAM power in mW, at the supply in V
+# of the slow corner, where the drop is judged. The cells' power comes
+# from the slow libraries.
 set sram_power           {fakeram7_256x256 3.0 fakeram_256x128 2.0}
-set supply_voltage       0.7
+set supply_voltage       0.63
 
 # Drop estimate: transitions per clock cycle on every net but the clock.
 # The sustained 4:4:4 workload of signoff_2 toggled a net 0.083 times a

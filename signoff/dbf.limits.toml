@@ -1,7 +1,7 @@
 # Encaustic-DBF deblocking filter, flat block: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 300000                 # ceiling: twice the planned 150,000 cells (48,000 before the first synthesis)
+cells = 300000                 # twice the planned 150,000 cells (48,000 before the first synthesis); the ceiling is 1.5 times this
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -11,6 +11,7 @@ top_layer = "M7"               # M8 and M9 carry power only
 top_supply_layer = "M9"
 
 [power]
+corner = "SS"                     # every target at SS, 0.63 V, 100 C: the drop is judged there
 macro_mw.fakeram7_256x256 = 3.0   # line buffers, every cycle
 macro_mw.fakeram_256x128 = 2.0    # working store and parameter line store, every cycle
 

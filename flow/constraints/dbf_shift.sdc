@@ -19,11 +19,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so their delays take 10% each way.
+# The SRAM views are typical only, so their delays and their setup and
+# hold checks take 10% each way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # ===========================================================================
 # Mode
