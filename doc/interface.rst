@@ -343,7 +343,7 @@ reg_req with reg_we, reg_addr and reg_wdata and holds them until the cycle in
 which reg_ack is high. reg_ack follows within four cycles and lasts one cycle,
 with reg_rdata valid in it for a read. reg_req must be low in the cycle after
 reg_ack. Addresses that the table does not list read as zero and ignore
-writes.
+writes, and so do the bits that a listed register does not define.
 
 =========  ============  ====  ============================================
 Address    Name          Type  Fields
@@ -352,19 +352,31 @@ Address    Name          Type  Fields
 0x01       CONFIG        RW    [0] format, 0 for 4:4:4, 1 for 4:2:2
 0x02       PIC_SIZE      RW    [12:0] width W, [28:16] height H;
                                reset value 7680 x 4320
-0x03       STATUS        RW    [0] busy, a picture is in progress (RO);
+0x03       STATUS        RW    [0] busy (RO), 1 while a picture is open,
+                               from 4 cycles after its first header is
+                               taken until 1 cycle after its last output
+                               beat is taken (a stalled last beat keeps
+                               it open);
                                [1] position mismatch, write 1 to clear
 0x04       MISMATCH_POS  RO    [6:0] expected cx, [14:8] expected cy,
                                [22:16] received cx, [30:24] received cy,
                                of the first mismatch after a clear
 0x05       BANK_LATENCY  RW    [3:0] worst working-store read latency in
                                cycles since reset; a write clears it
-0x06       CTU_COUNT     RO    CTUs accepted since reset, modulo 2^32
-0x07       PIC_COUNT     RO    pictures completed at the output
+0x06       CTU_COUNT     RO    headers taken since reset, mismatched ones
+                               included, modulo 2^32, with a delay of
+                               2 cycles
+0x07       PIC_COUNT     RO    pictures whose last output beat has been
+                               taken since reset, modulo 2^32, with a
+                               delay of 1 cycle
 0x40-0x52  CQP_TABLE0    RW    Cb chroma QP table
 0x60-0x72  CQP_TABLE1    RW    Cr chroma QP table
 0x80-0x92  CQP_TABLE2    RW    joint Cb-Cr chroma QP table
 =========  ============  ====  ============================================
+
+CONFIG, STATUS, MISMATCH_POS, BANK_LATENCY, CTU_COUNT and PIC_COUNT reset to
+zero. Cycle counts in the table run from the cycle of the event to the cycle
+in which reg_req rises for the first read that returns the new value.
 
 A chroma QP table maps ``qPi`` from -12 to 63 (76 entries) to a chroma QP in
 seven-bit two's complement. Entry ``qPi`` is byte ``(qPi + 12) mod 4`` of the
@@ -383,8 +395,8 @@ header position differs from the expected   STATUS[1] set, MISMATCH_POS
                                             records the first one; the CTU is
                                             processed at the expected position
                                             with the size that position gives
-STATUS[1] write-1-to-clear in the cycle of  the bit stays set
-a new mismatch
+STATUS[1] write-1-to-clear in the cycle of  the bit stays set and MISMATCH_POS
+a new mismatch                              keeps the position that it holds
 write to CONFIG or PIC_SIZE during a        takes effect at the next picture
 picture
 write to CONFIG or PIC_SIZE in the cycle    the order is free; write them
