@@ -66,7 +66,7 @@
       "+test=reset_minimum +cases=narrow_422 +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +cases=qp_offsets,narrow_422 +seed=6",
       "+test=sequence +cases=odd_size,dual_column,misorder,narrow_422",
-      "+test=sequence +cases=small_blocks,slices",
+      "+test=sequence +cases=small_blocks,slices,two_wide_444,two_wide_422",
       "+test=backpressure +cases=odd_size +seed=10",
       "+test=backpressure +cases=misorder +seed=12",
       "+test=latency +seed=7"

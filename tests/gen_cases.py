@@ -963,7 +963,64 @@ def build_dense(fmt, width, height, rng):
     return scene, picture
 
 
+def build_two_wide(fmt, width, height, rng):
+    """Three pictures two CTUs wide with one coding structure.
+
+    Units are 8x8 intra CUs, with 4x4 CUs in luma rows 48 to 63 of CTU
+    (1, 0). Around each CTU row boundary, the 8x8 CUs of groups 0 to 11 in
+    CTU column 0 are inter CUs with one motion vector and no residual, so the
+    horizontal pass skips those items of the window's first unit row and
+    reaches groups 12 and 13, whose chroma row 62 shares a line-buffer word
+    with group 14 of the next window, as early as it can. Header offsets and
+    CU chroma QP offsets are drawn within +-12. The first picture has every
+    sample at 1023, the second every sample at 0, and the third smooth
+    blocks with steps.
+    """
+    assert 72 <= width <= 128 and height > model.CTU_SIZE
+    scene = Scene(fmt, width, height)
+    columns, rows = model.ctu_grid(width, height)
+    still = dict(pred_l0=1, pred_l1=0, ref_l0=0, ref_l1=0, mv0=(16, 0), mv1=(0, 0))
+    units = []
+    for cy in range(rows):
+        for cx in range(columns):
+            x0 = model.CTU_SIZE * cx
+            y0 = model.CTU_SIZE * cy
+            header = dict(disable=0, left_enable=1, top_enable=1)
+            for key in ('beta_offset_y', 'tc_offset_y', 'beta_offset_cb', 'tc_offset_cb',
+                        'beta_offset_cr', 'tc_offset_cr'):
+                header[key] = rng.randint(-12, 12)
+            scene.headers[(cx, cy)] = header
+            for y in range(y0, min(y0 + model.CTU_SIZE, height), 8):
+                for x in range(x0, min(x0 + model.CTU_SIZE, width), 8):
+                    size = 4 if (cx, cy) == (1, 0) and y >= 48 else 8
+                    near_boundary = (y + 8) % model.CTU_SIZE == 0 or (y > 0 and y % model.CTU_SIZE == 0)
+                    for sy in range(y, y + 8, size):
+                        for sx in range(x, x + 8, size):
+                            unit = intra_unit(sx, sy, size, size, rng.randint(30, 40),
+                                              offset_cb=rng.randint(-12, 12))
+                            unit.offset_cr = rng.randint(-12, 12)
+                            if cx == 0 and x < 48 and near_boundary:
+                                unit.mode = model.MODE_INTER
+                                unit.motion = lambda ux, uy: still
+                                for tu in unit.transforms:
+                                    tu.cbf_y = tu.cbf_cb = tu.cbf_cr = 0
+                            units.append(unit)
+    place_units(scene, units, None)
+
+    pictures = []
+    for level in (1023, 0):
+        picture = model.Picture(fmt, width, height)
+        for plane in (picture.luma, picture.cb, picture.cr):
+            for row in plane:
+                row[:] = [level] * len(row)
+        pictures.append((scene, picture))
+    pictures.append((scene, paint_scene(rng, scene, PROFILES['small'])))
+    return pictures
+
 BUILDERS = {'dual_column': build_dual_column, 'dense_444': build_dense}
+
+# Builders of every picture of a case at once
+SERIES = {'two_wide_444': build_two_wide, 'two_wide_422': build_two_wide}
 
 
 # ---------------------------------------------------------------------------
@@ -997,6 +1054,8 @@ CASES = [
     ('narrow_422',    model.FORMAT_422,   136,   72,  'mixed',    19,  1),
     ('dual_column',   model.FORMAT_444,    16,  576,  'built',    20,  1),
     ('dense_444',     model.FORMAT_444,   320,  192,  'built',    21,  1),
+    ('two_wide_444',  model.FORMAT_444,   128,   96,  'built',    22,  3),
+    ('two_wide_422',  model.FORMAT_422,   128,   96,  'built',    23,  3),
 ]
 
 # Header of CTU (1, 1) carries the position of CTU (2, 1)
@@ -1009,8 +1068,11 @@ def make_case(name, fmt, width, height, profile_name, seed, pictures):
 
     pixel_beats = []
     parameter_stream = []
+    series = SERIES[name](fmt, width, height, rng) if name in SERIES else None
     for index in range(pictures):
-        if name in BUILDERS:
+        if series:
+            scene, picture = series[index]
+        elif name in BUILDERS:
             scene, picture = BUILDERS[name](fmt, width, height, rng)
         else:
             profile = PROFILES[profile_name]

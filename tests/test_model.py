@@ -16,7 +16,8 @@ from model import dbf_model as model            # noqa: E402
 
 CASES_DIR = os.path.join(HERE, 'cases')
 CASE_NAMES = ['workload_444', 'workload_422', 'odd_size', 'long_filters', 'small_blocks',
-              'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column', 'dense_444']
+              'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column', 'dense_444',
+              'two_wide_444', 'two_wide_422']
 
 
 # ---------------------------------------------------------------------------
@@ -488,6 +489,27 @@ def test_dense_case_edges():
                 assert record['y_enable'], (direction, ux, uy)
                 if model.on_chroma_grid(case['format'], direction, ux, uy):
                     assert record['cb_enable'] and record['cr_enable'], (direction, ux, uy)
+
+
+@pytest.mark.parametrize('name', ['two_wide_444', 'two_wide_422'])
+def test_two_wide_case_edges(name):
+    # At the CTU row boundary groups 0 to 11 of CTU column 0 have no edge, and
+    # groups 12 and 13 filter both chroma planes with row 62 as p1
+    case = load_case(name)
+    assert model.ctu_grid(case['width'], case['height']) == (2, 2)
+    assert case['pictures'] == 3
+    frames = model.input_beat_count(case['width'], case['height'])
+    pictures = [model.parse_input_beats(case['pix_in'][k * frames:], case['format'], case['width'],
+                                        case['height'])[0] for k in range(3)]
+    assert pictures[0].cb[62][0] == 1023 and pictures[1].cb[62][0] == 0
+    parameters, _ = model.parse_parameter_beats(case['par_in'], case['width'], case['height'])
+    _, horizontal = model.edge_maps(parameters, case['tables'], case['format'])
+    for ux in range(16):
+        record = horizontal[16][ux]
+        if ux < 12:
+            assert not (record['y_enable'] or record['cb_enable'] or record['cr_enable']), ux
+        else:
+            assert record['cb_enable'] and record['cr_enable'], ux
 
 
 def test_strength_records():
