@@ -10,6 +10,14 @@
 // 20j+19:20j+10). The 1,920 A words and 640 B words fill the 2,560 words.
 // A and B of one group never share a macro, so one request reaches both.
 //
+// Word B is written when the copy reaches the third group of its triple, and
+// the chroma of the first two waits in the held registers until then. Where
+// a window boundary splits a triple, the readers of the next CTU row can
+// reach the first groups before that write (group 14 begins the second
+// window, which in a picture two CTUs wide is the window just before the
+// next row's first). A read of a position that is held and not yet written
+// therefore takes the held register instead of the macro.
+//
 // Each user keeps its own phase of rotation[1:0], so at most one request
 // arrives per cycle. A request reaches the macros three cycles later and
 // read data returns five cycles after the request. A writer holds its data
@@ -71,6 +79,9 @@ module dbf_line_buffer (
   logic        request_write;
   logic        b_complete;
   logic        uses_b;
+  logic [9:0]  pending_triple;
+  logic [1:0]  pending_count;
+  logic [1:0]  held_hit;
 
   // Requests are registered first, so that the address arithmetic starts
   // from a local register; kind bits are horizontal read, output read,
@@ -128,6 +139,27 @@ module dbf_line_buffer (
   assign request_write = address_kind[1] | address_kind[0];
   assign b_complete    = address_kind[0] & ((position == 2'd2) | address_flush);
   assign uses_b        = request_read | b_complete;
+
+  // Positions of the last triple that are held but not yet in word B
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else if (b_complete) begin
+      pending_count <= '0;
+    end else if (address_kind[0]) begin
+      pending_count <= position + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_kind[0]) begin
+      pending_triple <= triple;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_held_hit
+    assign held_hit[k] = request_read & (position == 2'(k)) & (pending_count > 2'(k)) & (triple == pending_triple);
+  end
 
   // ==========================================================================
   // Macro request registers
@@ -247,6 +279,8 @@ module dbf_line_buffer (
   logic [7:0]   data_a_select;
   logic [9:7]   data_b_select;
   logic [2:0]   data_position_select;
+  logic [1:0]   access_held;
+  logic [1:0]   data_held;
   logic         return_clk;
 
   // Kind bit 0 is a read by the horizontal pass, bit 1 a read by the output
@@ -255,12 +289,16 @@ module dbf_line_buffer (
     access_a_macro  <= a_macro;
     access_b_macro  <= b_macro;
     access_position <= position;
+    access_held     <= held_hit;
+    data_held       <= access_held;
     data_kind       <= access_kind;
     hread_return    <= data_kind[0];
     oread_return    <= data_kind[1];
     if (!rst_n) begin
       access_kind  <= '0;
       data_kind    <= '0;
+      access_held  <= '0;
+      data_held    <= '0;
       hread_return <= 1'b0;
       oread_return <= 1'b0;
     end
@@ -276,7 +314,7 @@ module dbf_line_buffer (
       data_b_select[m] <= access_b_macro == 4'(m);
     end
     for (int k = 0; k < 3; k++) begin
-      data_position_select[k] <= access_position == 2'(k);
+      data_position_select[k] <= (access_position == 2'(k)) & (access_held == 2'b00);
     end
   end
 
@@ -338,7 +376,8 @@ module dbf_line_buffer (
 
   always_ff @(posedge return_clk) begin
     read_word   <= channel_word[0] | channel_word[1] | channel_word[2];
-    read_chroma <= channel_chroma[0] | channel_chroma[1];
+    read_chroma <= channel_chroma[0] | channel_chroma[1] |
+                   ({80{data_held[0]}} & held_first) | ({80{data_held[1]}} & held_second);
   end
 
   // ==========================================================================
@@ -353,6 +392,8 @@ module dbf_line_buffer (
         else $error("line buffer words A and B of group %0d share a macro", address_group);
       assert ((request_kind == 4'd0) || request_group < 11'd1920)
         else $error("line buffer group %0d beyond 7,680 samples", request_group);
+      assert (!(address_kind[0] && position < 2'd2 && ((access_held | data_held) & (2'b01 << position)) != 2'b00))
+        else $error("line buffer held chroma %0d replaced under a read that takes it", position);
     end
   end
 
