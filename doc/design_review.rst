@@ -242,3 +242,25 @@ order. Merging the unit rows makes the pass wait for band ``2k + 2`` while
 it works on unit row ``2k``, which adds about one band to its lag and has not
 been measured against the margin of section 3.2. The merge is checked by
 assertions and unit-bench cases, and no Murphi model was written for it.
+
+6 Line-buffer word B of a split triple
+======================================
+
+A bench case that sends pictures two CTUs wide back to back showed a fault in
+the line buffer's order of writes and reads (specification, section 4.9).
+The fix adds a read path in the line buffer and leaves its memories, words,
+writes and the schedule as they were. The finding is listed in the following
+table.
+
+=====  ========  ===============================================  ===================================================  ==========================================
+Item   Severity  Failing case                                     Fix                                                  Covered by
+=====  ========  ===============================================  ===================================================  ==========================================
+W1     high      Word B of groups 12 to 14 is written only by     A read of a triple's position that is held in the    Bench run ``sequence/small_blocks`` (cases
+                 the copy of window ``(1, y)``, which in a        line buffer's registers and not yet written          ``two_wide_444`` and ``two_wide_422``, three
+                 picture two CTUs wide comes just before window   returns the held register, for the horizontal pass   pictures each, at one and two chroma lanes),
+                 ``(0, y + 1)``. That window reads chroma row 62  and the output alike (section 4.9). A partial        which checks every output beat against the
+                 of groups 12 and 13 from the unwritten word:     write of word B at the end of a window's copy        model; test_model check
+                 a 4:2:2 picture of zeros after one of 1023 gave  would need a write mask, which the macros lack,      ``test_two_wide_case_edges``
+                 Cb 80 and Cr 112 at beat row 61, column 48 of    and would replace the third group's old chroma
+                 CTU (0, 1).                                      before the output reads it.
+=====  ========  ===============================================  ===================================================  ==========================================

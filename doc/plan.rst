@@ -618,9 +618,24 @@ Copy              write of word A, and of word B at the third      3
 The request is registered before the macros, and read data is registered three
 cycles after the request. Write data stays in the users' own registers through
 the cycle after the request. The chroma of row 62 of a triple's first two
-groups is held in two 80-bit registers until word B is written. The RTL
+groups is held in two 80-bit registers until word B is written.
+
+A window boundary can split a triple. The boundary at group 14 splits the
+triple of groups 12 to 14, so groups 12 and 13 are copied with window
+``(0, y)`` and group 14 with window ``(1, y)``. In a picture two CTUs wide
+window ``(1, y)`` is the one just before window ``(0, y + 1)``, which the
+horizontal pass may start once the copy of the window above has finished
+(section 4.8), so the readers of window ``(0, y + 1)`` can reach groups 12
+and 13 before word B is written. The line buffer therefore keeps the triple
+and the number of its positions that are held and not yet written. A read of
+such a position, by the horizontal pass or the output, returns the held
+register instead of the macro's word, in the same cycle as a macro read.
+Every other split, in wider pictures, is served in the same way. The copy
+writes its groups in order and at most one every four cycles, so a held
+register is not replaced before a read that takes it returns. The RTL
 asserts that requests never meet, that words A and B of one group lie in
-different macros, and that no group lies beyond 7,680 samples.
+different macros, that no group lies beyond 7,680 samples, and that no held
+register is replaced under a read that takes it.
 
 4.10 Sample output
 ------------------
@@ -728,6 +743,42 @@ while the even items wait in the flight check, and the odd cursor is back four
 items behind within the first window. Each of the line buffer's four users
 has 256 slots per CTU and uses 16. The parameter port takes a full CTU's 545
 beats in about 550 cycles.
+
+The rate at the ports depends on the picture width, as the following table
+gives for one chroma lane. The figures are cycles per 1,024 input beats in
+the top-level bench with pix_out_ready held high, counted from the first beat
+of CTU row 1 to the first beat of the last CTU row at the input, and over the
+same window rows at the output. The pictures are 640 to 2,048 rows tall, with
+mixed content as in the workload cases or with an edge of bS 2 on every luma
+4-sample and chroma 8-sample grid line (dense), in both formats.
+
+=========  =============  ==================  ==================
+Width      Content        Input               Output
+=========  =============  ==================  ==================
+64         mixed          1,024.0             1,027.1 to 1,027.7
+64         dense, 4:2:2   1,304               1,304
+64         dense, 4:4:4   1,332               1,332
+72         both           1,397.3             1,395.2 to 1,399.5
+80         both           1,264.0             1,263.3 to 1,266.0
+88         both           1,067.6 to 1,082.0  1,066.7 to 1,082.5
+96 to 128  both           1,024.0             1,024.0 to 1,025.9
+192        both           1,024.0             1,024.4 to 1,025.1
+320        both           1,024.0             1,024.3 to 1,024.6
+=========  =============  ==================  ==================
+
+One CTU per 1,024 cycles therefore holds at the input from 96 samples wide.
+In steady state the output then takes 1,024 cycles per CTU as well, except
+for occasional waits of 4 to 44 cycles, which it cannot make up within a
+picture because it already emits a beat in every cycle. A picture one CTU
+wide keeps the rate with mixed content. With every edge filtered it waits in
+each window for the line-buffer copy of the window above, and once the
+working store has filled, after about eight CTUs, the input falls to the
+output's rate. The table gives that steady figure, which is 1,304 in both
+formats at two lanes. Pictures 72 to 88 samples wide, whose second CTU is 8
+to 24 samples wide, take 1,468 to 1,580 cycles per CTU row whatever the
+content. The cause of that limit has not been analysed. Two chroma lanes
+give the same figures within 3.2 cycles, apart from the dense 4:4:4 picture
+one CTU wide.
 
 6 Memories
 ==========
