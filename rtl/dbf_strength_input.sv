@@ -54,8 +54,8 @@ module dbf_strength_input
   output offsets_t     offsets [2]
 );
 
-  localparam logic [8:0] VERTICAL_LIMIT   = 9'd126;
-  localparam logic [7:0] HORIZONTAL_LIMIT = 8'd127;
+  localparam logic [8:0] VERTICAL_WORDS   = 9'd128;
+  localparam logic [7:0] HORIZONTAL_WORDS = 8'd128;
   localparam logic [2:0] WAIT_CYCLES      = 3'd4;
 
   typedef enum logic [2:0] {
@@ -301,7 +301,7 @@ module dbf_strength_input
   logic [3:0]      pairs_next;
   logic [1:0][7:0] own_row_base;
   logic [1:0][7:0] saved_row_base;
-  logic [1:0][7:0] write_bound;
+  logic [1:0][7:0] row_limit;
   logic            row_end;
 
   assign row_end = take_b & (port_state == S_UNIT_B) & last_column;
@@ -330,15 +330,17 @@ module dbf_strength_input
     end
   end
 
-  // Highest word of each half that a record up to the next row can write
+  // End of the words that the next unit row of each half writes. Unless the
+  // CTU is last in its row, the highest of them is the word carried to the
+  // next window.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (!rst_n) begin
-        write_bound[h] <= '0;
+        row_limit[h] <= '0;
       end else if (last_in_row) begin
-        write_bound[h] <= own_row_base[h] + {4'd0, pairs_current};
+        row_limit[h] <= own_row_base[h] + {4'd0, pairs_current};
       end else begin
-        write_bound[h] <= saved_row_base[h] + {4'd0, pairs_next};
+        row_limit[h] <= saved_row_base[h] + 8'd1;
       end
     end
   end
@@ -349,8 +351,11 @@ module dbf_strength_input
 
   logic [8:0] vertical_reserved;
   logic [8:0] vertical_reserved_next;
-  logic       vertical_room;
+  logic       vertical_space;
+  logic [1:0] horizontal_fits;
   logic       horizontal_room;
+  logic       room_taken;
+  logic       room_held;
   logic       ctx_valid_next;
   logic       ready_next;
 
@@ -431,14 +436,24 @@ module dbf_strength_input
     end
   end
 
-  // Flow control: a unit is accepted only while both stores can take the
-  // records that it and the units in flight will write. The vertical count
-  // lags the port by up to two units, which the limit allows for.
-  assign vertical_reserved_next = vertical_reserved + {8'd0, take_a & (port_state == S_UNIT_A) & column[0]};
-  assign vertical_room          = ((vertical_reserved - vertical_read) < VERTICAL_LIMIT);
-  assign horizontal_room        = ((write_bound[0] - horizontal_read[0]) < HORIZONTAL_LIMIT) &
-                                  ((write_bound[1] - horizontal_read[1]) < HORIZONTAL_LIMIT);
-  assign ctx_valid_next         = ((state == S_WAIT) & (wait_count == 3'd2)) | (ctx_valid & !ctx_ready);
+  // Flow control. A unit's first beat is taken only while both stores can
+  // hold every word that it and the units before it write, without a word
+  // that is not yet read being overwritten. A store may fill completely,
+  // because a CTU's whole parameter stream must pass while its samples wait.
+  // Only the first unit of a pair needs vertical space, as it reserves the
+  // word of both. When the port takes a second beat, the next unit's column
+  // parity is the opposite of the counter's.
+  assign vertical_reserved_next = vertical_reserved + {8'd0, take_a & (port_state == S_UNIT_A) & !column[0]};
+  assign vertical_space         = ((vertical_reserved_next - vertical_read) < VERTICAL_WORDS);
+
+  // Each half is checked for the unit row that it writes next. In the last
+  // unit row the other half waits for the next CTU and is not checked.
+  for (genvar h = 0; h < 2; h++) begin : gen_fits
+    assign horizontal_fits[h] = ((row_limit[h] - horizontal_read[h]) <= HORIZONTAL_WORDS);
+  end
+
+  assign horizontal_room = horizontal_fits[row[0]] & (horizontal_fits[!row[0]] | last_unit_row);
+  assign ctx_valid_next  = ((state == S_WAIT) & (wait_count == 3'd2)) | (ctx_valid & !ctx_ready);
 
   // Ready for the kind of beat that a state takes, in the next cycle
   function automatic logic ready_for(input state_t next, input logic phase_now, input logic header_room,
@@ -453,8 +468,10 @@ module dbf_strength_input
     endcase
   endfunction
 
-  assign ready_next = accept ? ready_for(state_taken, phase, !ctx_valid_next, vertical_room & horizontal_room)
-                             : ready_for(state_held, phase, !ctx_valid_next, vertical_room & horizontal_room);
+  assign room_taken = (vertical_space | !column[0]) & horizontal_room;
+  assign room_held  = (vertical_space | column[0]) & horizontal_room;
+  assign ready_next = accept ? ready_for(state_taken, phase, !ctx_valid_next, room_taken)
+                             : ready_for(state_held, phase, !ctx_valid_next, room_held);
 
   // The ready register resets to 1, so that a header beat is taken in the
   // first cycle after reset; par_in_ready is held low by rst_n until then
