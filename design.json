@@ -65,8 +65,8 @@
       "+test=reset_mid_traffic +cases=long_filters +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_minimum +cases=narrow_422 +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +cases=qp_offsets,narrow_422 +seed=6",
-      "+test=sequence +cases=odd_size,dual_column,misorder,narrow_422",
-      "+test=sequence +cases=small_blocks,slices,two_wide_444,two_wide_422",
+      "+test=sequence +cases=odd_size,dual_column,misorder,narrow_422,small_blocks,slices,two_wide_444,two_wide_422",
+      "+test=parameters_first +cases=two_ctu_444,two_ctu_422,long_filters,workload_422,narrow_422",
       "+test=backpressure +cases=odd_size +seed=10",
       "+test=backpressure +cases=misorder +seed=12",
       "+test=latency +seed=7"

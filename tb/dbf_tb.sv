@@ -152,6 +152,7 @@ module dbf_tb;
   bit          long_stall_enabled;
   bit          trickle_enabled;
   bit          trickle_grant;
+  bit          ctu_order_enabled;
   bit          expect_reset;
   int          register_mode;
   int          reset_trigger;
@@ -183,6 +184,12 @@ module dbf_tb;
   int          probes_with_reads;
   int          group_probes;
   int          group_probes_with_reads;
+
+  // Host position in CTU order
+  int          host_ctu_x;
+  int          host_ctu_y;
+  string       host_stream;
+  int          host_stream_beats;
 
   // Totals since the last reset
   int          ctus_since_reset;
@@ -221,8 +228,15 @@ module dbf_tb;
       fail($sformatf("watchdog: no result after %0d cycles", cycle));
     end
     if (session_active && cycle - last_progress_cycle > PROGRESS_LIMIT) begin
-      fail($sformatf("no transfer on any stream for %0d cycles (%0d of %0d output beats)",
-                     PROGRESS_LIMIT, output_beats_received, case_output_beats));
+      if (ctu_order_enabled) begin
+        fail($sformatf("hang: no transfer on any stream for %0d cycles, host at %s (%0d of %0d %s)",
+                       PROGRESS_LIMIT, host_position(), output_beats_received, case_output_beats,
+                       "output beats"));
+      end
+      else begin
+        fail($sformatf("no transfer on any stream for %0d cycles (%0d of %0d output beats)",
+                       PROGRESS_LIMIT, output_beats_received, case_output_beats));
+      end
     end
   end
 
@@ -887,7 +901,7 @@ module dbf_tb;
 
   // Nonblocking assignments in initial-block threads run as blocking ones
   // in Verilator, so the threads drive inputs on the falling edge.
-  task automatic send_pixels(input int first, input int count);
+  task automatic stream_pixels(input int first, input int count);
     int next;
     int last;
     int gap;
@@ -922,6 +936,7 @@ module dbf_tb;
         end
         next++;
         pixel_beats_accepted++;
+        host_stream_beats++;
         last_progress_cycle = cycle;
         gap = draw_gap();
       end
@@ -930,10 +945,9 @@ module dbf_tb;
         pix_in_valid = 1'b0;
       end
     end
-    pixels_done = 1'b1;
   endtask
 
-  task automatic send_parameters(input int first, input int count);
+  task automatic stream_parameters(input int first, input int count);
     int next;
     int last;
     int gap;
@@ -962,6 +976,7 @@ module dbf_tb;
       if (transfer) begin
         next++;
         parameter_beats_accepted++;
+        host_stream_beats++;
         last_progress_cycle = cycle;
         gap = draw_gap();
       end
@@ -970,7 +985,85 @@ module dbf_tb;
         par_in_valid = 1'b0;
       end
     end
+  endtask
+
+  task automatic send_pixels(input int first, input int count);
+    stream_pixels(first, count);
+    if (!session_abort) begin
+      pixels_done = 1'b1;
+    end
+  endtask
+
+  task automatic send_parameters(input int first, input int count);
+    stream_parameters(first, count);
+    if (!session_abort) begin
+      parameters_done = 1'b1;
+    end
+  endtask
+
+  function automatic string host_position();
+    int beats;
+    beats = (host_stream == "parameter") ? ctu_parameter_beats(host_ctu_x, host_ctu_y)
+                                         : ctu_pixel_beats(host_ctu_x, host_ctu_y);
+    return $sformatf("CTU (%0d,%0d) with %0d of its %0d %s beats taken, %s %b, %s %b",
+                     host_ctu_x, host_ctu_y, host_stream_beats, beats, host_stream,
+                     "par_in_ready", par_in_ready, "pix_in_ready", pix_in_ready);
+  endfunction
+
+  // A decoder has a CTU's coding parameters before its reconstructed
+  // samples, so this host sends each CTU's whole parameter stream and only
+  // then its sample beats.
+  task automatic send_in_ctu_order(input int pixel_first, input int pixel_count,
+                                   input int parameter_first, input int parameter_count);
+    int pixel_next;
+    int parameter_next;
+
+    pixel_next     = pixel_first;
+    parameter_next = parameter_first;
+    for (int picture = 0; picture < case_pictures; picture++) begin
+      for (int cy = 0; cy < ctu_rows(); cy++) begin
+        for (int cx = 0; cx < ctu_columns(); cx++) begin
+          host_ctu_x        = cx;
+          host_ctu_y        = cy;
+          host_stream       = "parameter";
+          host_stream_beats = 0;
+          stream_parameters(parameter_next, ctu_parameter_beats(cx, cy));
+          if (session_abort) begin
+            return;
+          end
+          parameter_next += ctu_parameter_beats(cx, cy);
+
+          host_stream       = "sample";
+          host_stream_beats = 0;
+          stream_pixels(pixel_next, ctu_pixel_beats(cx, cy));
+          if (session_abort) begin
+            return;
+          end
+          pixel_next += ctu_pixel_beats(cx, cy);
+        end
+      end
+    end
+    if (pixel_next != pixel_first + pixel_count
+        || parameter_next != parameter_first + parameter_count) begin
+      fail($sformatf("CTU order sent %0d sample and %0d parameter beats of %0d and %0d",
+                     pixel_next - pixel_first, parameter_next - parameter_first, pixel_count,
+                     parameter_count));
+    end
+    pixels_done     = 1'b1;
     parameters_done = 1'b1;
+  endtask
+
+  task automatic send_input(input int pixel_first, input int pixel_count,
+                            input int parameter_first, input int parameter_count);
+    if (ctu_order_enabled) begin
+      send_in_ctu_order(pixel_first, pixel_count, parameter_first, parameter_count);
+    end
+    else begin
+      fork
+        send_pixels(pixel_first, pixel_count);
+        send_parameters(parameter_first, parameter_count);
+      join
+    end
   endtask
 
   task automatic check_output_beat(input int index, input logic [119:0] data);
@@ -1366,6 +1459,7 @@ module dbf_tb;
     long_stall_enabled     = 1'b0;
     trickle_enabled        = 1'b0;
     trickle_grant          = 1'b0;
+    ctu_order_enabled      = 1'b0;
     expect_reset           = 1'b0;
     register_mode          = REGISTERS_NONE;
     reset_trigger          = TRIGGER_NONE;
@@ -1405,8 +1499,7 @@ module dbf_tb;
     end
 
     fork
-      send_pixels(pixel_first, pixel_count);
-      send_parameters(parameter_first, parameter_count);
+      send_input(pixel_first, pixel_count, parameter_first, parameter_count);
       receive_output(output_first, output_count);
       drive_register_traffic();
       control_reset();
@@ -1526,6 +1619,17 @@ module dbf_tb;
       gaps_enabled       = 1'b1;
       stalls_enabled     = 1'b1;
       long_stall_enabled = 1'b1;
+      play_case();
+      clear_session_settings();
+      check_after_case();
+    end
+  endtask
+
+  task automatic test_parameters_first();
+    for (int i = 0; i < case_total; i++) begin
+      prepare_case(case_list[i]);
+      program_case(1'b1);
+      ctu_order_enabled = 1'b1;
       play_case();
       clear_session_settings();
       check_after_case();
@@ -1858,6 +1962,9 @@ module dbf_tb;
     end
     else if (test_name == "backpressure") begin
       test_backpressure();
+    end
+    else if (test_name == "parameters_first") begin
+      test_parameters_first();
     end
     else if (test_name == "registers") begin
       test_registers();

@@ -1056,6 +1056,8 @@ CASES = [
     ('dense_444',     model.FORMAT_444,   320,  192,  'built',    21,  1),
     ('two_wide_444',  model.FORMAT_444,   128,   96,  'built',    22,  3),
     ('two_wide_422',  model.FORMAT_422,   128,   96,  'built',    23,  3),
+    ('two_ctu_444',   model.FORMAT_444,   128,  128,  'mixed',    22,  1),
+    ('two_ctu_422',   model.FORMAT_422,   128,  128,  'mixed',    23,  1),
 ]
 
 # Header of CTU (1, 1) carries the position of CTU (2, 1)

@@ -17,7 +17,7 @@ from model import dbf_model as model            # noqa: E402
 CASES_DIR = os.path.join(HERE, 'cases')
 CASE_NAMES = ['workload_444', 'workload_422', 'odd_size', 'long_filters', 'small_blocks',
               'qp_offsets', 'slices', 'misorder', 'narrow_422', 'dual_column', 'dense_444',
-              'two_wide_444', 'two_wide_422']
+              'two_wide_444', 'two_wide_422', 'two_ctu_444', 'two_ctu_422']
 
 
 # ---------------------------------------------------------------------------
