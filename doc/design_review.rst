@@ -255,7 +255,7 @@ table.
 =====  ========  ===============================================  ===================================================  ==========================================
 Item   Severity  Failing case                                     Fix                                                  Covered by
 =====  ========  ===============================================  ===================================================  ==========================================
-W1     high      Word B of groups 12 to 14 is written only by     A read of a triple's position that is held in the    Bench run ``sequence/small_blocks`` (cases
+W1     high      Word B of groups 12 to 14 is written only by     A read of a triple's position that is held in the    Bench run ``sequence`` (cases
                  the copy of window ``(1, y)``, which in a        line buffer's registers and not yet written          ``two_wide_444`` and ``two_wide_422``, three
                  picture two CTUs wide comes just before window   returns the held register, for the horizontal pass   pictures each, at one and two chroma lanes),
                  ``(0, y + 1)``. That window reads chroma row 62  and the output alike (section 4.9). A partial        which checks every output beat against the
@@ -263,4 +263,32 @@ W1     high      Word B of groups 12 to 14 is written only by     A read of a tr
                  a 4:2:2 picture of zeros after one of 1023 gave  would need a write mask, which the macros lack,      ``test_two_wide_case_edges``
                  Cb 80 and Cr 112 at beat row 61, column 48 of    and would replace the third group's old chroma
                  CTU (0, 1).                                      before the output reads it.
+=====  ========  ===============================================  ===================================================  ==========================================
+
+7 Parameter stream ahead of the samples
+=======================================
+
+The flow control of the record queues was changed after a host that sends each
+CTU's whole parameter stream before the CTU's samples stopped the block. The
+interface allows that order, and a decoder has a CTU's coding parameters
+before its reconstructed samples. The fault and its fix are item P1 below,
+and P2 corrects the specification's account of the header slot. The findings are
+listed in the following table.
+
+=====  ========  ===============================================  ===================================================  ==========================================
+Item   Severity  Failing case                                     Fix                                                  Covered by
+=====  ========  ===============================================  ===================================================  ==========================================
+P1     high      A host that sends each CTU's whole parameter     The queues count their words exactly and may fill.   Bench run ``parameters_first``
+                 stream before its samples stops the block in     The vertical count includes the reservation of the   (both formats, two to five CTUs wide),
+                 unit row 15, of the first CTU in a 128 x 64      same cycle, and each horizontal half is held to the  which hangs at its first case on the
+                 picture after 485 of 513 beats and of the        end of the words of its next unit row, at most 128   earlier RTL; strength unit bench with 80%
+                 second CTU in pictures 184 samples wide or       words past its read position (specification,         record stalls
+                 more. The horizontal bound ran a whole row of    section 4.3, and interface specification, section
+                 the next window past the carried word and        5.7).
+                 stopped 127 words past the read position, the
+                 vertical count stopped at 126 of 128 words, and
+                 both read positions wait for the CTU's samples.
+P2     low       The specification gave headers the even slots    Section 4.3 gives first beats the even cycles,       RTL assertion that par_in_ready follows
+                 of first beats, where the RTL takes a header in  second beats the odd ones and headers any cycle.     the waiting context while a header is
+                 any cycle.                                                                                            awaited, in every bench run
 =====  ========  ===============================================  ===================================================  ==========================================

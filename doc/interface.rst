@@ -48,7 +48,9 @@ scan_out           out   16     north  scan chain outputs
 The three streams use valid/ready handshakes. A beat is transferred in a cycle
 in which valid and ready are both high. Once valid is raised it must stay high,
 with the beat unchanged, until the transfer. Ready can rise and fall in any
-cycle and never depends combinationally on valid.
+cycle and never depends combinationally on valid. The parameter stream can run
+ahead of the samples, and a CTU's whole parameter stream can be sent before
+its first sample beat (section 5.7).
 
 The west and east pins stand in the central channel, south to north in the
 order of the following table, on M4 at one pitch per edge. A position is the
@@ -285,17 +287,27 @@ points below settle what the records leave to the block.
 5.7 Flow control
 ----------------
 
-par_in_ready never depends on par_in_valid. While the block waits for the
-header of the next CTU, par_in_ready is low only as long as the context of
-the previous CTU waits for the sample input. Once it rises it stays high
-until a header is taken, and a header is taken in any cycle.
+Every parameter beat of CTU ``n`` is taken once every sample beat of the CTUs
+before ``n`` has been taken, as long as the output beats are taken. A host may
+therefore send each CTU's whole parameter stream before the CTU's first sample
+beat. The stream can also run further ahead, up to the limits below.
+
+par_in_ready never depends on par_in_valid. The sample input holds the
+contexts of two CTUs, so the header of CTU ``n`` waits for the last sample beat
+of CTU ``n - 3``. While the block waits for that header, par_in_ready is low
+only until the second cycle after the one in which that sample beat is taken.
+Once it rises it stays high until a header is taken, and a header is taken in
+any cycle.
 
 Within a CTU the two beats of a record are taken in fixed slots. Beat A is
 taken only in even cycles, counting the first cycle after a reset as cycle 0,
 and beat B only in odd cycles, so par_in_ready alternates while records are
-sent. It stays low in the slots of beat A while the record stores cannot take
-another unit. The first record of a CTU is taken no earlier than the sixth
-cycle after its header.
+sent. The first record of a CTU is taken no earlier than the sixth cycle after
+its header. par_in_ready is low in the slots of beat A while the record stores
+are full. They hold the records of one CTU beyond those that the filter passes
+have read, so a unit of CTU ``n`` can wait until CTU ``n - 1`` and the CTUs
+before it have been filtered, which needs their sample beats and an output
+that moves. It never waits for a sample beat of CTU ``n`` or of a later CTU.
 
 6 Sample output
 ===============

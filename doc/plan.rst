@@ -302,14 +302,15 @@ that no port requests a write or a read outside its role.
 ``dbf_strength`` contains the parameter input (``dbf_strength_input``), a unit
 pipeline with the parameter line store, an edge engine with the motion compare
 (``dbf_strength_motion``) and the chroma grid mapper (``dbf_chroma_map``), and
-two record queues (``dbf_strength_store``). The parameter input takes header
-and first beats in even cycles of a free-running phase and second beats in odd
-ones, so every record reaches the pipeline on the same cycle parity. A header
-takes three two-cycle slots, in which the CTU geometry, the next expected
-position and the CTU context are computed. The header offsets are kept in two
-sets by CTU parity, so that two CTUs in the pipeline use their own. A unit's
-first beat is accepted only while both queues have room for the records that
-it and the units in flight will write.
+two record queues (``dbf_strength_store``). The parameter input takes first
+beats in even cycles of a free-running phase, second beats in odd ones and
+headers in any cycle, so every record reaches the pipeline on the same cycle
+parity. After a header it waits five cycles, in which the CTU geometry, the
+next expected position and the CTU context are computed, and then takes the
+first record in the next even cycle. The header offsets are kept in two sets by
+CTU parity, so that two CTUs in the pipeline use their own. A unit's first beat
+is accepted only while both queues can hold every record that it and the units
+before it write, as described below.
 
 A record is in stage 0 in the cycle after its second beat, when the line store
 (row above) and the left column are read. Stage 1 registers the unit's fields,
@@ -346,10 +347,30 @@ The horizontal queue is two queues in one macro. Records of even unit rows
 take words 0 to 127 and those of odd unit rows words 128 to 255. Each half has
 its own write limit, read position, pair register and output register, so the
 even and odd streams are read independently. A window's group count is always
-even, so every unit row starts on a word. A unit's first beat is accepted only
-while the half that its horizontal record goes to has room, counted from that
-half's read position. The macro's single port takes a pair write first,
-then the reads of the two halves in turn.
+even, so every unit row starts on a word. The macro's single port takes a pair
+write first, then the reads of the two halves in turn.
+
+The flow control counts the words of each queue exactly and lets a queue fill
+to its last word. A host can send a CTU's whole parameter stream before its
+samples (interface specification, section 5.7), and the passes then read the
+records of the earlier CTUs without any sample of that CTU, so the queues
+must hold every record of that CTU at once. A read position counts the
+words read into the pair register, which are free to be written again.
+
+- The vertical queue holds one CTU, 128 words. The first unit of each pair
+  reserves the word of both, and a unit's first beat is taken while the words
+  reserved, including a reservation made in the same cycle, less the read
+  position stay below 128. The second unit of a pair needs no space.
+- A half of the horizontal queue holds one window, 64 words for a CTU in the
+  middle of a row, and the carried words of the next window. The rows of the
+  next window are up to 9 words apart, when its CTU is the last of the row and
+  64 samples wide, so the last carried word lies 127 words past the window's
+  first (64 + 7 x 9). Each half keeps the end of the words that its next unit
+  row writes, which is the row's base plus its words in the last CTU of a row
+  and the carried word's address plus one in any other CTU. A unit's first
+  beat is taken while this end lies at most 128 words past the read position,
+  in the half of the current unit row and, except in the last unit row, in the
+  other half as well.
 
 The unit uses the four 256x128 macros as listed below. The line store keeps 26
 bits per unit, four units to a word, so it fits in two macros, and the other
