@@ -770,36 +770,49 @@ gives for one chroma lane. The figures are cycles per 1,024 input beats in
 the top-level bench with pix_out_ready held high, counted from the first beat
 of CTU row 1 to the first beat of the last CTU row at the input, and over the
 same window rows at the output. The pictures are 640 to 2,048 rows tall, with
-mixed content as in the workload cases or with an edge of bS 2 on every luma
-4-sample and chroma 8-sample grid line (dense), in both formats.
+the content profiles of the case generator (mixed, long filters, small
+blocks, QP offsets and slices, five seeds each at 64 and 128 samples wide)
+or with an edge of bS 2 on every luma 4-sample and chroma 8-sample grid line
+(dense), in both formats.
 
-=========  =============  ==================  ==================
-Width      Content        Input               Output
-=========  =============  ==================  ==================
-64         mixed          1,024.0             1,027.1 to 1,027.7
-64         dense, 4:2:2   1,304               1,304
-64         dense, 4:4:4   1,332               1,332
-72         both           1,397.3             1,395.2 to 1,399.5
-80         both           1,264.0             1,263.3 to 1,266.0
-88         both           1,067.6 to 1,082.0  1,066.7 to 1,082.5
-96 to 128  both           1,024.0             1,024.0 to 1,025.9
-192        both           1,024.0             1,024.4 to 1,025.1
-320        both           1,024.0             1,024.3 to 1,024.6
-=========  =============  ==================  ==================
+=========  ==========================  ==================  ==================
+Width      Content                     Input               Output
+=========  ==========================  ==================  ==================
+64         mixed, long filters, QP     1,024.0             1,024.0 to 1,034.3
+           offsets, slices
+64         small blocks, 4:2:2         1,024.0             1,024.4 to 1,027.3
+64         small blocks, 4:4:4         1,029.9 to 1,050.3  1,082.3 to 1,102.7
+64         dense, 4:2:2                1,304               1,304
+64         dense, 4:4:4                1,332               1,332
+72         mixed and dense             1,397.3             1,395.2 to 1,399.5
+80         mixed and dense             1,264.0             1,263.3 to 1,266.0
+88         mixed and dense             1,067.6 to 1,082.0  1,066.7 to 1,082.5
+96 to 128  every profile and dense     1,024.0             1,024.0 to 1,025.9
+192        mixed and dense             1,024.0             1,024.4 to 1,025.1
+320        mixed and dense             1,024.0             1,024.3 to 1,024.6
+=========  ==========================  ==================  ==================
 
 One CTU per 1,024 cycles therefore holds at the input from 96 samples wide.
 In steady state the output then takes 1,024 cycles per CTU as well, except
 for occasional waits of 4 to 44 cycles, which it cannot make up within a
-picture because it already emits a beat in every cycle. A picture one CTU
-wide keeps the rate with mixed content. With every edge filtered it waits in
-each window for the line-buffer copy of the window above, and once the
+picture because it already emits a beat in every cycle.
+
+A picture one CTU wide has no next window to overlap the line-buffer copy,
+so the horizontal pass starts a window only when the copy of the window
+above has ended. The copy starts when the pass ends that window and takes
+255 to 258 cycles, one write every four cycles, so a window takes its pass
+time plus about 256 cycles. A pass of up to about 768 cycles keeps the rate,
+as with most content. Small blocks in 4:4:4 keep the one chroma lane busy
+longer (590 to 981 cycles a window in one traced picture), and with every
+edge filtered the pass takes 1,076 cycles. Once the
 working store has filled, after about eight CTUs, the input falls to the
-output's rate. The table gives that steady figure, which is 1,304 in both
-formats at two lanes. Pictures 72 to 88 samples wide, whose second CTU is 8
-to 24 samples wide, take 1,468 to 1,580 cycles per CTU row whatever the
-content. The cause of that limit has not been analysed. Two chroma lanes
-give the same figures within 3.2 cycles, apart from the dense 4:4:4 picture
-one CTU wide.
+output's rate, which the table gives. With two lanes the small-block
+pictures keep the rate and the dense ones take 1,304 in both formats.
+
+Pictures 72 to 88 samples wide, whose second CTU is 8 to 24 samples wide,
+take 1,468 to 1,580 cycles per CTU row whatever the content. The cause of
+that limit has not been analysed. Apart from the cases above, two chroma
+lanes give the same figures within 3.2 cycles.
 
 6 Memories
 ==========
