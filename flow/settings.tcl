@@ -153,8 +153,11 @@ set channel_stack_pitch  {west 10.0 crossbar 20.0 east 10.0}
 # stack at every rail, 589 of the 647 overflowed horizontal tracks in the
 # channel of place_28 lay under the straps, whose pads on M4 and M6 fence
 # the east-west buses. Together with the SRAM stride below, the overflow
-# on place_28 fell from 1,413 to 1,048 tracks (groute_32).
-set channel_rail_stride  {west 1 crossbar 1 east 2}
+# on place_28 fell from 1,413 to 1,048 tracks (groute_32). The east
+# region feeds every rail again, since with one rail in two its cells
+# dropped 21.4 mV on VSS at the slow corner, over the 18.9 mV budget, and
+# 14.8 mV with every rail fed (ir_37 and ir_38 on cts_33).
+set channel_rail_stride  {west 1 crossbar 1 east 1}
 
 # Over the SRAMs one supply stripe pair in this many keeps its stack. A
 # macro draws a few mA, and every stack's pads lie in the paths of the

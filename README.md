@@ -5,8 +5,13 @@ one 8K stream, 4:4:4 or 4:2:2 at 10 bits. It takes reconstructed samples and
 per-4x4 coding parameters one 64x64 CTU at a time, filters every vertical and
 then every horizontal edge as ITU-T H.266 section 8.8.3 specifies, and passes
 the filtered samples to the SAO/ALF stage. It is one flat block, `dbf`, in
-ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros, and sustains one CTU per
-1,024 cycles in either format, with one chroma lane per pass.
+ASAP7 at 1.05 GHz (952 ps), with 22 SRAM macros. In pictures 96 samples
+wide or wider it sustains one CTU per 1,024 cycles in either format, with
+one chroma lane per pass. At the output, pictures one CTU wide take 1,024
+to 1,035 cycles per CTU with most content, up to 1,103 with small blocks
+in 4:4:4 and 1,304 to 1,332 with every edge filtered, and pictures 72 to 88 samples
+wide take 1,068 to 1,397 cycles per 1,024 input beats (design
+specification, section 5).
 
 ![Placed dbf: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
