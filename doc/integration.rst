@@ -101,11 +101,15 @@ four shapes of 0.8 by 84.3 um over the south tier. The top level joins
 them to the chip grid and must not cut them. The nominal supply is 0.7 V.
 
 The block's own static drop, from its M9 pins to every rail, is held to 3%
-of the supply at the slow corner (0.63 V) on each rail (18.9 mV). The drop that the top level's grid
-adds before the M9 pins comes on top, because the drops of the levels add,
-so the chip's budget must leave the block its 3%. In signoff_2 (route_2)
-the block's drop was 3.47% on VSS (24.3 mV at an SRAM clock buffer), over
-its share, and within it on VDD. The analysis assumes 3 mW for each
+of the supply at the slow corner (0.63 V) on each rail (18.9 mV). The drop
+that the top level's grid adds before the M9 pins comes on top, because
+the drops of the levels add, so the chip's budget must leave the block its
+3%. No routed layout of the
+current grid has been judged. At 0.63 V the estimate on the clock tree of
+the committed flow (cts_35) gives 14.8 mV on VDD and 14.9 mV on VSS. In
+signoff_2 (route_2), judged at the typical corner on the first grid, the
+block's drop was 3.47% on VSS (24.3 mV at an SRAM clock buffer), over its
+share, and within it on VDD. The analysis assumes 3 mW for each
 256x256 macro and 2 mW for each 256x128 macro in every cycle (54 mW for
 the 22 macros). The whole block drew 182.8 mW at the sign-off run's
 default corner, from a zero-delay activity run of the sustained workload.

@@ -162,3 +162,21 @@ rtl_4,rtl check alone with place_36 standing in for the final layout (every comp
 groute_47,global-route stage with repair on cts_32 (no overflow after 13 rounds; 1045 buffers for 595 slew violations; 53 minutes; 7.3 GB; 4 threads),0.1,0.0000,-12.1,0,,33297.0,,runs/30_read_select_and_routability.rst
 route_3,detailed routing of groute_46 (8 threads; round 0 92902 and round 1 17701 violations; 43 minutes a round; 26.5 GB; still routing when recorded),,,,,17701,,,runs/30_read_select_and_routability.rst
 ci_653cd6c,.ci/run on a clean clone of 653cd6c (passes in 61 minutes beside detailed routing; placement database equals place_36; floorplan check open on utilization),,,,,,,,runs/30_read_select_and_routability.rst
+bench_s16,signoff run --only lock design bench coverage mutants on the repaired RTL 39c86f6 (15 of 15 bench items; mutants 30 of 30 and 17 of 20 in control; 10 minutes),,,,,,,,runs/31_repairs_and_slow_corner.rst
+synth_11,synthesis of synth_10's RTL with the SRAM check derates (equal to synth_10),,,,,,25881.9,188546,runs/31_repairs_and_slow_corner.rst
+place_37,detailed placement of synth_11 (8 threads; equal to place_36),-1.5,-0.0017,-8.3,,,30652.1,,runs/31_repairs_and_slow_corner.rst
+cts_33,clock tree of place_37 (8 threads; equal to cts_32; 3027 hold cells),0.3,0.0000,9.1,,,33097.4,,runs/31_repairs_and_slow_corner.rst
+ir_37,drop estimate at 0.63 V on cts_33 (VDD 17.4 mV; VSS 21.4 mV),,,,,,,,runs/31_repairs_and_slow_corner.rst
+ir_38,drop estimate at 0.63 V on cts_33 with the grid drawn again and every east-channel rail fed (VDD 14.9 mV; VSS 14.8 mV),,,,,,,,runs/31_repairs_and_slow_corner.rst
+ir_39,drop estimate at 0.63 V on cts_33 with the grid drawn again and M8 rails 6 apart (VDD 17.7 mV; VSS not run),,,,,,,,runs/31_repairs_and_slow_corner.rst
+synth_12,synthesis of the repaired RTL 39c86f6 (40465 registers),,,,,,25899.9,188631,runs/31_repairs_and_slow_corner.rst
+size_5,signoff run --only size on synth_12 (172372 cells counted; passes),,,,,,,,runs/31_repairs_and_slow_corner.rst
+place_38,detailed placement of synth_12 on the grid of 39c86f6 (8 threads),-46.7,-1.7501,-11.4,,,30715.9,,runs/31_repairs_and_slow_corner.rst
+place_39,detailed placement of synth_12 with the flow of 651c142 (every east-channel rail fed; 8 threads; 94 minutes from the floorplan beside other runs),-25.8,-0.8814,-9.7,,,30575.0,,runs/31_repairs_and_slow_corner.rst
+cts_35,clock tree of place_39 (8 threads; 37 minutes; 3242 hold cells),-79.5,-3.2124,9.7,,,33118.3,,runs/31_repairs_and_slow_corner.rst
+ir_40,drop estimate at 0.63 V on cts_35 (VDD 14.8 mV; VSS 14.9 mV),,,,,,,,runs/31_repairs_and_slow_corner.rst
+clocks_1,clock check on cts_35 in the placement estimate (passes at SS TT and FF in both modes; skew 40.4 ps SS; tree slew 55.9 ps TT),,,,,,,,runs/31_repairs_and_slow_corner.rst
+ci_651c142,.ci/run on a clean clone of 651c142 (passes in 120 minutes beside clock-tree and global-route runs; placement database equals place_39; floorplan check open on utilization),,,,,,,,runs/31_repairs_and_slow_corner.rst
+early_31,signoff run --early on the placement of ci_651c142 (placement exceptions constrained and sdc pass),,,,,,,,runs/31_repairs_and_slow_corner.rst
+check_24,floorplan check on the placement of ci_651c142 (every item but utilization at 52.5%),,,,,,,,runs/31_repairs_and_slow_corner.rst
+groute_48,global-route stage on cts_35 (no overflow after 20 rounds; 33 minutes; 8 threads; repair still running when recorded),,,,0,,,,runs/31_repairs_and_slow_corner.rst

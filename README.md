@@ -15,26 +15,27 @@ specification, section 5).
 
 ![Placed dbf: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
-The picture is the detailed placement of the current RTL (run place_36,
-synth_10, drawn as `make image` draws it), made by the flow of commit
-8c53e88. Each tier
+The picture is the detailed placement of the current RTL (run place_39,
+synth_12, drawn as `make image` draws it), made by the flow of commit
+651c142. Each tier
 holds, from west to east, the two parameter macros, the four working-store
 banks and the five line-buffer macros, so no line-buffer bus crosses the
 banks. The line-buffer macros are mirrored so that their read-data pins
 face the central channel, and the fifth of each tier faces west into a
 channel of its own. Inputs are on the west edge, outputs on the east edge,
 and clk, rst_n, the register port and scan_en on the north edge above the
-west tier end. The global-route congestion map of the placement is
-`doc/images/congestion.png` (run groute_45). No routed layout of the
-current RTL has been finished yet. The last one, of the frozen RTL on the first
-floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
+west tier end. The global-route congestion map in
+`doc/images/congestion.png` is of place_36, synth_10's placement on the
+grid before its east rails were all fed (run groute_45). No routed layout
+of the current RTL has been made yet. The last one, of the frozen RTL on
+the first floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 
 ## Status
 
 The block is not signed off. Its RTL and bench pass CI, its placement
 passes the early sign-off and every floorplan item but utilization, and
 every routed-layout class is open. The RTL changed after the first routed
-layouts for five reasons, each recorded with its run or review:
+layouts for seven reasons, each recorded with its run or review:
 
 - The horizontal pass merges the even and odd unit rows and paces items by
   their reads, so that its one chroma lane takes a new edge line in every
@@ -54,48 +55,49 @@ layouts for five reasons, each recorded with its run or review:
   (synth_10). Joined as one AND-OR, its gates had paired macros of
   different channels, and their wires held 725 of the 1,538 tracks that
   overflowed over the tiers and beside them in groute_35.
+- The record queues count their words exactly and may fill, so a host can
+  send each CTU's whole parameter stream before its samples, which had
+  stopped the block in unit row 15 (design review record, finding P1;
+  bench run parameters_first).
+- A read of line-buffer chroma that the copy holds but has not yet written
+  takes the held register. In pictures two CTUs wide the first window of a
+  CTU row had read it from the macro before the write and filtered the
+  CTU-row edge with the previous picture's row (finding W1; cases
+  two_wide_444 and two_wide_422).
 
 The floorplan, the power grid and the clock tree were redesigned from the
-faults of the first layouts (design review record, section 4). The
-placement of the current RTL (place_36) meets its placed timing (-1.5 ps
-against the 48 ps allowance) and every floorplan target but utilization,
-which is 52.7% of the free area against 50% because the outline was
-locked before the horizontal pass grew.
+faults of the first layouts (design review record, section 4). Both mode
+SDCs derate the SRAMs' setup and hold checks by 10%, and the static drop
+is judged at the slow corner, 0.63 V, where 3% is 18.9 mV. At that
+corner the east region of the central channel dropped 21.4 mV on VSS with
+one rail in two fed by each stack column (ir_37), so every rail there is
+now fed (14.8 mV in the same estimate, ir_38).
 
-Its global route leaves 95 overflowed tracks after five rounds
-(groute_45), against 1,538 for place_30 with the old read select. Two
-changes gave that. The read select per pin channel took the overflow of
-one placement to 159 tracks (groute_39). The placer's routability rounds
-now judge congestion with the global router at the routing stage's
-capacities: with their default estimate the same netlist ended at 159
-tracks on four threads and 48,698 on eight, and -137.5 against -515.1 ps
-of setup, while with the router it ends at 95 tracks and -1.5 ps on both
-thread counts (place_34 and place_36 are equal to the last figure). The
-tree builder no longer puts a non-default rule on its subtree roots, so
-the global-route stage ends after its rounds (groute_43, 58 minutes),
-where it had restarted its rounds about every 90 minutes (groute_31).
-On the clock tree of this placement the stage ends with no overflow after
-13 rounds in 20 minutes (groute_46), the first global route of this block
-without overflow. Its timing estimate missed setup by 169.9 ps on a clock
-gate's enable net and on SRAM write data, whose long wires the tree stage
-had timed by placement. The stage now repairs slew and setup on the
-routes' parasitics and routes the moved cells again. On the same tree
-that took setup to +0.1 ps with 1,045 buffers (groute_47, 53 minutes);
-hold, at -12.1 ps, is left to the change stage.
+The placement of the repaired RTL on that grid (place_39) ends at -25.8 ps
+against the 48 ps allowance, worst from the output's copy through the
+horizontal pass's window compare back to the output. Its routability
+rounds ended at their least-wire snapshot at an overflow of 0.184. On the
+old grid the same netlist reached -46.7 ps (place_38), and synth_10's
+placement -1.5 ps (place_36). Utilization is 52.5% of the
+free area against 50%, because the outline was locked before the
+horizontal pass grew.
 
-The clock tree on this placement (cts_32) passes the clock check at every
-corner and mode in the placement estimate, with register spread 37.9 ps at
-SS, the worst tree pin at 46.7 ps at TT, port registers within 16.3 ps and
-3,027 hold cells, still thousands. The grid's drop estimate on it reads
-2.24% on VDD and 2.76% on VSS (ir_36), worst at clock buffers by the
-second and third line-buffer channels' mouths; on route_2 that estimate
-read 1.27 and 1.05 times the sign-off's drop, so VSS has little margin.
-A first detailed route of the unrepaired groute_46 (route_3, 8 threads)
-went from 92,902 violations after its first round to 17,701 after its
-second, 43 minutes and 26.5 GB a round, most of them on M2 and M3.
-Detailed routing of the repaired global route, the change stage and a
-whole sign-off run are the next work (run record of the read select and
-routability).
+The clock tree on place_39 (cts_35) passes the clock check at every
+corner and mode in the placement estimate, with register spread 40.4 ps at
+SS, the worst tree pin at 55.9 ps at TT, port registers within 15.4 ps and
+3,242 hold cells, still thousands. Its setup is -79.5 ps on the same path
+as the placement's, and the drop estimate on it reads 14.8 mV on VDD and
+14.9 mV on VSS at 0.63 V (ir_40). The global-route stage on that tree
+ends with no overflow after its 20 rounds, in 33 minutes (groute_48),
+where synth_10's tree needed 13 (groute_46).
+Its repair on the routes' parasitics had not finished when this was
+written, so the -79.5 ps of the tree stands unrepaired.
+
+The figures of the repaired RTL in this section come from the flow of
+commit 651c142. Detailed routing, the change stage and a whole sign-off
+run of this RTL are the next work (run record of the repairs and the slow corner). The
+last routed layout, of the frozen RTL on the first floorplan, dates from
+eco_route_1.
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -103,7 +105,7 @@ What is closed and what is open is listed below.
 The RTL was frozen at synth_6, and the outline was fixed from it in the
 flow's setting `frozen_outline`, which the locked limits now hold. Each
 change since then names its reason (a review finding, a report or a failing
-test) in its commit message. The current RTL synthesizes as synth_10.
+test) in its commit message. The current RTL synthesizes as synth_12.
 
 ## Targets and results
 
@@ -111,39 +113,39 @@ The figures come from the runs and commits named in the last two columns
 (sign-off command `signoff` 1.6d). Figures of routed layouts come from the
 frozen RTL of the first floorplan (eco_route_1, signoff_2), since no
 layout of the current RTL has been routed to the end (route_3 gives the
-router's count after two rounds); they are kept as the best figures
-measured and are not figures of the current design.
+router's count after two rounds on synth_10); they are kept as the best
+figures measured and are not figures of the current design.
 
 | Target | Specification | Measured | Status | Run | Commit |
 |---|---|---|---|---|---|
-| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 | met | bench run `workload`, CI run ci_b77eadb | b77eadb |
-| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, CI run ci_b77eadb | b77eadb |
-| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, CI run ci_b77eadb; unit cases dense_444 and dual_tree_444 | b77eadb |
-| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, CI run ci_b77eadb | b77eadb |
+| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 in pictures 96 samples wide or wider (design specification, section 5) | met | bench run `workload`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`); unit cases dense_444 and dual_tree_444 | 39c86f6 |
+| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
 | Bank access latency in timing | 4 stages meet setup and hold at every corner | every stage passes at SS, TT and FF (worst +3.9 ps, stage 2 hold at FF) | met on eco_route_1 only | eco_route_1, `scripts/check_bank_paths.tcl` | 900cfae |
-| Bench against the model | every run passes | 15 of 15 items | met | CI run ci_b77eadb | b77eadb |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | CI run ci_b77eadb | b77eadb |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | CI run ci_b77eadb | b77eadb |
-| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state`, CI run ci_b77eadb | b77eadb |
-| Cell count | at most 1.5 times the planned 300,000 | 172,267 counted (188,546 in all, 40,449 registers) | met | `signoff run --only size` on synth_10 (run size_4) | bf94f95 |
-| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_36 (CI run ci_8c53e88), `signoff run --early` (run early_30) | 8c53e88 |
-| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
-| Utilization | 50% of the free area | 52.7% of 58,211 um2 at placement | open | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
-| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_36 (CI run ci_8c53e88), the floorplan check (run check_23) | 8c53e88 |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -1.5 ps (TNS -1.7 ps) | met at placement | place_36, `build/flow/reports/place_detail.rpt` | 8c53e88 |
-| Global routing | no overflow | 95 overflowed tracks on the detailed placement (five rounds), none more than 6 in one cell; 1,538 on place_30 with the old read select (groute_35); the global-route stage on the tree ends with none after 13 rounds in 20 minutes (groute_46); with its repair, setup +0.1 ps and hold -12.1 ps at its estimate (groute_47) | met on the tree, before detailed routing | groute_45 on place_36; groute_46 and groute_47 on cts_32; groute_35 | a214238; 8c53e88; ad3adfd |
-| Static IR drop | at most 3% per rail | estimate 2.24% on VDD (15.7 mV) and 2.76% on VSS (19.3 mV) on the committed flow's clock tree cts_32, at 0.25 toggles per cycle with the macros' Liberty power added, worst on clock buffers by the second and third line-buffer channels' mouths (x 284 and 338 um); that estimate reads 1.27 and 1.05 times the sign-off on route_2, so VSS has little margin; 3.47% on VSS in signoff_2 | met in the estimate, open at sign-off | ir_36 on cts_32, `make ir-estimate`; ir_32; signoff_2 | 8c53e88; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | 37.9 ps at SS, 29.9 ps at TT, 28.3 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl` | 8c53e88 |
-| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 46.7 ps at TT (65.3 ps on cts_26, at wide ICGx4 gates); the own check bars every tree pin | met in the placement estimate | cts_32 on place_34, `scripts/check_clocks.tcl`; cts_26 | 8c53e88; 5e50c70 |
-| Port-register skew | within 47.6 ps of the mean arrival | -13.2 to +16.3 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_32 on place_34 | 8c53e88 |
-| Hold repair | hundreds of cells | 3,027 hold cells (3,698 on cts_30 with the old read select, 21,667 on the first floorplan); hold +9.1 ps and setup +0.3 ps at SS after legalization; scan inputs buffered | open | cts_32 on place_34; cts_30 | 8c53e88; 83a0d54 |
+| Bench against the model | every run passes | 15 of 15 items, the parameters_first run and the two_wide cases among them | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 17 of 20 (`tb/README.rst` shows that the three left change no output) | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state` on the repaired RTL | 04d2cd1 |
+| Cell count | at most 1.5 times the planned 300,000 | 172,372 counted (188,631 in all, 40,465 registers) | met | `signoff run --only size` on synth_12 (run size_5) | 39c86f6 |
+| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_39 (CI run ci_651c142), `signoff run --early` (run early_31) | 651c142 |
+| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
+| Utilization | 50% of the free area | 52.5% of 58,211 um2 at placement | open | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
+| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -25.8 ps (TNS -0.88 ns); -46.7 ps on the grid before (place_38) | met at placement | place_39, `build/flow/reports/place_detail.rpt` | 651c142 |
+| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_35 (groute_48, 33 minutes); the stage's repair not finished, so no timing figure | met on the tree, before detailed routing | groute_48 on cts_35 | 651c142 |
+| Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_35 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_40 on cts_35, `make ir-estimate`; ir_37; signoff_2 | 651c142; 97b5b83; 95a8d88 |
+| Clock skew | under 60 ps between any two registers at SS | 40.4 ps at SS, 32.7 ps at TT, 32.1 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_35 on place_39, `scripts/check_clocks.tcl` (clocks_1) | 651c142 |
+| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 55.9 ps at TT (68.9 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_35 on place_39, `scripts/check_clocks.tcl` (clocks_1) | 651c142 |
+| Port-register skew | within 47.6 ps of the mean arrival | -10.4 to +15.4 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_35 on place_39 (clocks_1) | 651c142 |
+| Hold repair | hundreds of cells | 3,242 hold cells (3,027 on cts_32 with synth_10, 21,667 on the first floorplan); hold +9.7 ps and setup -79.5 ps at SS after legalization | open | cts_35 on place_39; cts_32 | 651c142; 8c53e88 |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
-| DRC, LVS, router check | clean | current RTL: 17,701 router violations after the second round of route_3 on the unrepaired groute_46 (92,902 after the first), not finished; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_3; eco_route_1, signoff_eco, signoff_2 | 8c53e88; d79f757 |
+| DRC, LVS, router check | clean | current RTL: not routed; synth_10: 17,701 router violations after the second round of route_3 on the unrepaired groute_46 (92,902 after the first), not finished; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_3; eco_route_1, signoff_eco, signoff_2 | 8c53e88; d79f757 |
 | Electrical limits | slew and capacitance limits | 31 pins over the slew limit at SS | open | signoff_eco | d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
-| Netlist against the RTL | rtl check passes | every compare item passes on place_36's detailed placement standing in for the final layout; 188 of 40,537 registers rest on 64 random runs of 20,000 cycles (lane arithmetic); no final layout of this RTL yet | met on the placement | rtl_4, the check alone on place_36 | 8c53e88 |
+| Netlist against the RTL | rtl check passes | not run on the repaired RTL; on synth_10 every compare item passed with place_36 standing in for the final layout (188 of 40,537 registers rest on 64 random runs of 20,000 cycles) | open | rtl_4 on place_36 | 8c53e88 |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Mutant survivors and other gaps of the bench are listed in
@@ -194,7 +196,12 @@ routing and sign-off runs; its detailed placement database is
 byte-identical to place_36 (8 threads) and place_34 (4 threads). On
 commit 653cd6c, which adds the repair at global route, a clean clone with
 an empty HOME (run ci_653cd6c) passed in 61 minutes with the same
-placement database.
+placement database. On commit 651c142, which holds the repaired RTL, the
+SRAM check derates and the grid with every east-channel rail fed, a clean
+clone with an empty HOME (run ci_651c142) passed in 120 minutes beside
+clock-tree and global-route runs; its detailed placement database is
+byte-identical to place_39, whose detailed-placement repair alone took
+about an hour, and the floorplan check is open on utilization only.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
