@@ -222,8 +222,21 @@ module dbf_horizontal_pass
   logic [1:0]         decode_last;
   logic [1:0]         row_end;
 
+  // The copy's window count comes from the output unit at the far side of
+  // the floorplan and is registered here first. It only counts up, so the
+  // registered count is at most one behind and the wait only lengthens.
+  logic [2:0] copied_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copied_seen <= '0;
+    end else begin
+      copied_seen <= copied_windows;
+    end
+  end
+
   assign next_context = context_entry[context_read];
-  assign copy_lag     = next_window - copied_windows;
+  assign copy_lag     = next_window - copied_seen;
 
   // Rows 60 to 63 above must be in the line buffer: the window above is at
   // least two windows back, or one when the picture is one CTU wide. The
