@@ -292,3 +292,25 @@ P2     low       The specification gave headers the even slots    Section 4.3 gi
                  of first beats, where the RTL takes a header in  second beats the odd ones and headers any cycle.     the waiting context while a header is
                  any cycle.                                                                                            awaited, in every bench run
 =====  ========  ===============================================  ===================================================  ==========================================
+
+8 Window start after the copy, registered
+=========================================
+
+The worst setup path of the repaired RTL, at placement, after the clock tree
+and after the global-route stage's repair on the routes' parasitics, ran
+from the copy's window count in the output at the east end of the
+floorplan, through the horizontal pass's start compare placed beside the
+pass at the west end, and back to the output's context registers. The count
+is now registered in the horizontal pass before the compare. The schedule
+changes by one cycle at most, as below.
+
+=====  ========  ===============================================  ===================================================  ==========================================
+Item   Severity  Failing case                                     Fix                                                  Covered by
+=====  ========  ===============================================  ===================================================  ==========================================
+T1     medium    Setup at SS misses on ``copied_windows`` to      The horizontal pass registers the copy's count of    Bench run bench_s17 (every item, every
+                 ``context_entry`` by 79.5 ps after the clock     finished windows before the start compare. The       beat against the model); unit benches;
+                 tree (cts_35) and by 141.4 ps after the          count only rises, so the registered count is at      the rate table of section 5, measured
+                 global-route stage's repair (groute_49): about   most one window behind and a window waits at most    again at widths 64 and 128 in both
+                 300 um of wire each way around the compare,      one cycle longer, never less (section 4.8).          formats and at one and two chroma lanes
+                 with 196.5 ps in one buffered wire alone.                                                             with the same figures
+=====  ========  ===============================================  ===================================================  ==========================================

@@ -607,7 +607,10 @@ than ``t + 36`` when ``W`` is 2, which is the last cycle of that write-back.
 Four output buffers are therefore needed, and three would be overrun by four
 cycles. The line-buffer rows of unit row 0 are read at ``rotation[1:0]`` = 1
 and written back at 2. A window starts only after the line-buffer copy of the
-window above has finished. The pass reports finished unit rows and windows to
+window above has finished. The copy's count of finished windows comes from
+the output at the far end of the floorplan and is registered in the pass
+before the start compare, so a window starts at the earliest in the second
+cycle after that copy has finished. The pass reports finished unit rows and windows to
 the output in order.
 
 The RTL asserts that every read returns as issued, that no record needs rows
