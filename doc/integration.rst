@@ -106,7 +106,7 @@ that the top level's grid adds before the M9 pins comes on top, because
 the drops of the levels add, so the chip's budget must leave the block its
 3%. No routed layout of the
 current grid has been judged. At 0.63 V the estimate on the clock tree of
-the committed flow (cts_35) gives 14.8 mV on VDD and 14.9 mV on VSS. In
+the current RTL (cts_37) gives 14.8 mV on VDD and 14.9 mV on VSS. In
 signoff_2 (route_2), judged at the typical corner on the first grid, the
 block's drop was 3.47% on VSS (24.3 mV at an SRAM clock buffer), over its
 share, and within it on VDD. The analysis assumes 3 mW for each

@@ -795,6 +795,10 @@ Width      Content                     Input               Output
 320        mixed and dense             1,024.0             1,024.3 to 1,024.6
 =========  ==========================  ==================  ==================
 
+The 240 runs at 64 and 128 samples wide were made again once the horizontal
+pass registered the copy's window count (section 4.8) and gave the same
+figures. The other widths were measured only on the RTL before that change.
+
 One CTU per 1,024 cycles therefore holds at the input from 96 samples wide.
 In steady state the output then takes 1,024 cycles per CTU as well, except
 for occasional waits of 4 to 44 cycles, which it cannot make up within a

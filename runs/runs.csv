@@ -180,3 +180,18 @@ ci_651c142,.ci/run on a clean clone of 651c142 (passes in 120 minutes beside clo
 early_31,signoff run --early on the placement of ci_651c142 (placement exceptions constrained and sdc pass),,,,,,,,runs/31_repairs_and_slow_corner.rst
 check_24,floorplan check on the placement of ci_651c142 (every item but utilization at 52.5%),,,,,,,,runs/31_repairs_and_slow_corner.rst
 groute_48,global-route stage on cts_35 (no overflow after 20 rounds; 33 minutes; 8 threads; repair still running when recorded),,,,0,,,,runs/31_repairs_and_slow_corner.rst
+groute_49,global-route stage with repair on cts_35 (no overflow after 20 rounds in 24.5 minutes; 1363 buffers for 757 slew and 6 capacitance violations; 69 minutes in all; 8 threads),-141.4,-5.3864,-12.7,0,,33403.5,,runs/32_registered_copy_count.rst
+cts_36,clock-tree stage on place_39 with -skip_buffer_removal on its setup repair (not kept; 8 threads),-81.9,,9.7,,,33119.4,,runs/32_registered_copy_count.rst
+rtl_5,rtl check alone with place_39 standing in for the final layout (7 of 7 items pass; 184 of 125865 compare points on 20000 random cycles; 10 minutes on 4 jobs),,,,,,,,runs/32_registered_copy_count.rst
+bench_s17,bench coverage and mutants of the RTL with the registered copy count (every item passes; mutants 30 of 30 and control 18 of 20),,,,,,,,runs/32_registered_copy_count.rst
+rates_2,240 rate runs at widths 64 and 128 on the RTL with the registered copy count (same table as on a59e7ee),,,,,,,,runs/32_registered_copy_count.rst
+synth_13,synthesis of the RTL with the registered copy count,,,,,,25992.8,189278,runs/32_registered_copy_count.rst
+size_6,signoff run --only size on synth_13 (173017 cells counted; passes),,,,,,,,runs/32_registered_copy_count.rst
+place_40,detailed placement of synth_13 with make place (27 minutes from synthesis; 8 threads),0.1,0.0000,-8.3,,,30708.3,,runs/32_registered_copy_count.rst
+early_32,signoff run --early on place_40 (placement exceptions constrained and sdc pass),,,,,,,,runs/32_registered_copy_count.rst
+check_25,floorplan check on place_40 (every item but utilization at 52.8%),,,,,,,,runs/32_registered_copy_count.rst
+rtl_6,rtl check alone with place_40 standing in for the final layout (7 of 7 items pass; 191 of 125878 compare points on 20000 random cycles; 14 minutes on 4 jobs),,,,,,,,runs/32_registered_copy_count.rst
+cts_37,clock-tree stage on place_40 (3842 hold cells; 27 minutes; 8 threads),0.5,0.0000,9.3,,,33332.9,,runs/32_registered_copy_count.rst
+clocks_2,clock check on cts_37 in the placement estimate (passes at SS TT and FF in both modes; skew 42.9 ps SS; tree slew 51.3 ps TT),,,,,,,,runs/32_registered_copy_count.rst
+ir_41,drop estimate at 0.63 V on cts_37 (VDD 14.8 mV; VSS 14.9 mV),,,,,,,,runs/32_registered_copy_count.rst
+groute_50,global-route stage on cts_37 (no overflow after 20 rounds in 19.8 minutes; 3.04 m of wire; 8 threads; repair still running when recorded),,,,0,,,,runs/32_registered_copy_count.rst

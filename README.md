@@ -15,10 +15,9 @@ specification, section 5).
 
 ![Placed dbf: parameter macros, banks and line-buffer macros from west to east in both tiers, the crossbar between the banks, the register port above the west tier end](doc/images/placed.png)
 
-The picture is the detailed placement of the current RTL (run place_39,
-synth_12, drawn as `make image` draws it), made by the flow of commit
-651c142. Each tier
-holds, from west to east, the two parameter macros, the four working-store
+The picture is the detailed placement of the current RTL (run place_40,
+synth_13, drawn as `make image` draws it), made by commit 5b11f67. Each
+tier holds, from west to east, the two parameter macros, the four working-store
 banks and the five line-buffer macros, so no line-buffer bus crosses the
 banks. The line-buffer macros are mirrored so that their read-data pins
 face the central channel, and the fifth of each tier faces west into a
@@ -35,7 +34,7 @@ the first floorplan (run eco_route_1), is kept in `doc/images/routed.png`.
 The block is not signed off. Its RTL and bench pass CI, its placement
 passes the early sign-off and every floorplan item but utilization, and
 every routed-layout class is open. The RTL changed after the first routed
-layouts for seven reasons, each recorded with its run or review:
+layouts for eight reasons, each recorded with its run or review:
 
 - The horizontal pass merges the even and odd unit rows and paces items by
   their reads, so that its one chroma lane takes a new edge line in every
@@ -64,6 +63,13 @@ layouts for seven reasons, each recorded with its run or review:
   CTU row had read it from the macro before the write and filtered the
   CTU-row edge with the previous picture's row (finding W1; cases
   two_wide_444 and two_wide_422).
+- The horizontal pass registers the output copy's count of finished
+  windows before its start compare, so a window starts at most one cycle
+  later. The path from the count at the east end of the floorplan through
+  the compare at the west end and back to the output had missed setup by
+  141.4 ps after the global-route stage's repair (groute_49; finding T1).
+  The bench and the rate runs at 64 and 128 samples wide of design
+  specification section 5 gave the same results and figures.
 
 The floorplan, the power grid and the clock tree were redesigned from the
 faults of the first layouts (design review record, section 4). Both mode
@@ -73,31 +79,31 @@ corner the east region of the central channel dropped 21.4 mV on VSS with
 one rail in two fed by each stack column (ir_37), so every rail there is
 now fed (14.8 mV in the same estimate, ir_38).
 
-The placement of the repaired RTL on that grid (place_39) ends at -25.8 ps
-against the 48 ps allowance, worst from the output's copy through the
-horizontal pass's window compare back to the output. Its routability
-rounds ended at their least-wire snapshot at an overflow of 0.184. On the
-old grid the same netlist reached -46.7 ps (place_38), and synth_10's
-placement -1.5 ps (place_36). Utilization is 52.5% of the
-free area against 50%, because the outline was locked before the
-horizontal pass grew.
+The placement of the current RTL (place_40) ends at +0.1 ps of setup
+with no negative slack, and the flow took 27 minutes from synthesis to
+it. Before the copy count was registered, the same grid's placement
+(place_39) ended at -25.8 ps, its clock tree (cts_35) at -79.5 ps and its
+global-route stage (groute_49) at -141.4 ps after repair, each worst on
+the path around the start compare. Utilization is 52.8% of the free area
+against 50%, because the outline was locked before the horizontal pass
+grew.
 
-The clock tree on place_39 (cts_35) passes the clock check at every
-corner and mode in the placement estimate, with register spread 40.4 ps at
-SS, the worst tree pin at 55.9 ps at TT, port registers within 15.4 ps and
-3,242 hold cells, still thousands. Its setup is -79.5 ps on the same path
-as the placement's, and the drop estimate on it reads 14.8 mV on VDD and
-14.9 mV on VSS at 0.63 V (ir_40). The global-route stage on that tree
-ends with no overflow after its 20 rounds, in 33 minutes (groute_48),
-where synth_10's tree needed 13 (groute_46).
-Its repair on the routes' parasitics had not finished when this was
-written, so the -79.5 ps of the tree stands unrepaired.
+The clock tree on place_40 (cts_37) ends at +0.5 ps of setup and +9.3 ps
+of hold with 3,842 hold cells, still thousands. It passes the clock check
+at every corner and mode in the placement estimate (clocks_2), with
+register spread 42.9 ps at SS, tree pins up to 51.3 ps of slew at TT and
+port registers within 22.5 ps of the mean, and the drop estimate on it
+reads 14.8 mV on VDD and 14.9 mV on VSS at 0.63 V (ir_41).
+The global-route stage on that tree routes it without overflow after its
+20 rounds, in 20 minutes (groute_50). Its repair on the routes' parasitics
+was still running when this was written, so the stage has no timing
+figure yet.
 
-The figures of the repaired RTL in this section come from the flow of
-commit 651c142. Detailed routing, the change stage and a whole sign-off
-run of this RTL are the next work (run record of the repairs and the slow corner). The
-last routed layout, of the frozen RTL on the first floorplan, dates from
-eco_route_1.
+The figures of the current RTL in this section come from commit 5b11f67,
+whose flow files are those of 651c142. Detailed routing, the change stage
+and a whole sign-off run of this RTL are the next work (run record of the
+registered copy count). The last routed layout, of the frozen RTL on the
+first floorplan, dates from eco_route_1.
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -105,7 +111,7 @@ What is closed and what is open is listed below.
 The RTL was frozen at synth_6, and the outline was fixed from it in the
 flow's setting `frozen_outline`, which the locked limits now hold. Each
 change since then names its reason (a review finding, a report or a failing
-test) in its commit message. The current RTL synthesizes as synth_12.
+test) in its commit message. The current RTL synthesizes as synth_13.
 
 ## Targets and results
 
@@ -118,34 +124,34 @@ figures measured and are not figures of the current design.
 
 | Target | Specification | Measured | Status | Run | Commit |
 |---|---|---|---|---|---|
-| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 in pictures 96 samples wide or wider (design specification, section 5) | met | bench run `workload`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
-| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
-| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`); unit cases dense_444 and dual_tree_444 | 39c86f6 |
-| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
+| Throughput, 4:4:4 | at most 1,024 cycles per CTU | 1,024 in pictures 96 samples wide or wider (design specification, section 5) | met | bench run `workload`, bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
+| Throughput, 4:2:2 | at most 1,024 cycles per CTU | 1,024 | met | bench run `throughput_422`, bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
+| Throughput with one chroma lane, dense 4:4:4 | at most 1,024 cycles per CTU | 1,024 (2,023 before the merged schedule) | met | bench run `dense`, bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`); unit cases dense_444 and dual_tree_444 | 5b11f67 |
+| Bank access latency in simulation | at most 4 cycles | 4, read from BANK_LATENCY after each case and checked on every read | met | bench runs `workload` and `latency`, bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
 | Bank access latency in timing | 4 stages meet setup and hold at every corner | every stage passes at SS, TT and FF (worst +3.9 ps, stage 2 hold at FF) | met on eco_route_1 only | eco_route_1, `scripts/check_bank_paths.tcl` | 900cfae |
-| Bench against the model | every run passes | 15 of 15 items, the parameters_first run and the two_wide cases among them | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 17 of 20 (`tb/README.rst` shows that the three left change no output) | met | bench run bench_s16 (`signoff run --only lock,design,bench,coverage,mutants`) | 39c86f6 |
-| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state` on the repaired RTL | 04d2cd1 |
-| Cell count | at most 1.5 times the planned 300,000 | 172,372 counted (188,631 in all, 40,465 registers) | met | `signoff run --only size` on synth_12 (run size_5) | 39c86f6 |
-| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_39 (CI run ci_651c142), `signoff run --early` (run early_31) | 651c142 |
-| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
-| Utilization | 50% of the free area | 52.5% of 58,211 um2 at placement | open | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
-| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_39 (CI run ci_651c142), the floorplan check (run check_24) | 651c142 |
-| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | -25.8 ps (TNS -0.88 ns); -46.7 ps on the grid before (place_38) | met at placement | place_39, `build/flow/reports/place_detail.rpt` | 651c142 |
-| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_35 (groute_48, 33 minutes); the stage's repair not finished, so no timing figure | met on the tree, before detailed routing | groute_48 on cts_35 | 651c142 |
-| Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_35 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_40 on cts_35, `make ir-estimate`; ir_37; signoff_2 | 651c142; 97b5b83; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | 40.4 ps at SS, 32.7 ps at TT, 32.1 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_35 on place_39, `scripts/check_clocks.tcl` (clocks_1) | 651c142 |
-| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 55.9 ps at TT (68.9 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_35 on place_39, `scripts/check_clocks.tcl` (clocks_1) | 651c142 |
-| Port-register skew | within 47.6 ps of the mean arrival | -10.4 to +15.4 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_35 on place_39 (clocks_1) | 651c142 |
-| Hold repair | hundreds of cells | 3,242 hold cells (3,027 on cts_32 with synth_10, 21,667 on the first floorplan); hold +9.7 ps and setup -79.5 ps at SS after legalization | open | cts_35 on place_39; cts_32 | 651c142; 8c53e88 |
+| Bench against the model | every run passes | 15 of 15 items, the parameters_first run and the two_wide cases among them | met | bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met | bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 18 of 20 (`tb/README.rst` shows that the two left change no output) | met | bench run bench_s17 (`signoff run --only lock,design,bench,coverage,mutants`) | 5b11f67 |
+| Four-state run | no control output unknown after reset | 0 unknown over 7,725 clock edges | met | `make four-state` on the current RTL | 5b11f67 |
+| Cell count | at most 1.5 times the planned 300,000 | 173,017 counted (189,278 in all, 40,468 registers) | met | `signoff run --only size` on synth_13 (run size_6) | 5b11f67 |
+| Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_40, `signoff run --early` (run early_32) | 5b11f67 |
+| Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_40, the floorplan check (run check_25) | 5b11f67 |
+| Utilization | 50% of the free area | 52.8% of 58,211 um2 at placement | open | place_40, the floorplan check (run check_25) | 5b11f67 |
+| Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_40, the floorplan check (run check_25) | 5b11f67 |
+| Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | +0.1 ps (TNS 0); -25.8 ps before the copy count was registered (place_39) | met at placement | place_40, `build/flow/reports/place_detail.rpt`; place_39 | 5b11f67; 651c142 |
+| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_37 (groute_50, 20 minutes); its repair not finished, so no timing figure; on cts_35 before the copy count was registered, none after 20 rounds and -141.4 ps after repair (groute_49) | met on the tree, before detailed routing | groute_50 on cts_37; groute_49 on cts_35 | 5b11f67; 651c142 |
+| Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_37 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_41 on cts_37, `make ir-estimate`; ir_37; signoff_2 | 5b11f67; 97b5b83; 95a8d88 |
+| Clock skew | under 60 ps between any two registers at SS | 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF (placement estimates, clock wires on M5) | met in the placement estimate | cts_37 on place_40, `scripts/check_clocks.tcl` (clocks_2) | 5b11f67 |
+| Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 51.3 ps at TT (65.5 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_37 on place_40, `scripts/check_clocks.tcl` (clocks_2) | 5b11f67 |
+| Port-register skew | within 47.6 ps of the mean arrival | -14.1 to +22.5 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_37 on place_40 (clocks_2) | 5b11f67 |
+| Hold repair | hundreds of cells | 3,842 hold cells (3,242 on cts_35 with synth_12, 21,667 on the first floorplan); hold +9.3 ps and setup +0.5 ps at SS after legalization | open | cts_37 on place_40; cts_35 | 5b11f67; 651c142 |
 | Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | -157.8 ps (TNS -2.17 ns) | open | signoff_eco | d79f757 |
 | Hold at SS, TT and FF | no negative slack | -11.5, -13.9 and -16.3 ps | open | signoff_eco | d79f757 |
 | DRC, LVS, router check | clean | current RTL: not routed; synth_10: 17,701 router violations after the second round of route_3 on the unrepaired groute_46 (92,902 after the first), not finished; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_3; eco_route_1, signoff_eco, signoff_2 | 8c53e88; d79f757 |
 | Electrical limits | slew and capacitance limits | 31 pins over the slew limit at SS | open | signoff_eco | d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
-| Netlist against the RTL | rtl check passes | not run on the repaired RTL; on synth_10 every compare item passed with place_36 standing in for the final layout (188 of 40,537 registers rest on 64 random runs of 20,000 cycles) | open | rtl_4 on place_36 | 8c53e88 |
+| Netlist against the RTL | rtl check passes | every compare item passes with the detailed placement standing in for the final layout (191 of 125,878 compare points rest on 20,000 random cycles); the final layout not yet made | open until the final layout | rtl_6 on place_40 (`signoff run --only rtl -D layout=FOLDER`); rtl_5 on place_39 | 5b11f67; 651c142 |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 Mutant survivors and other gaps of the bench are listed in
@@ -201,7 +207,11 @@ SRAM check derates and the grid with every east-channel rail fed, a clean
 clone with an empty HOME (run ci_651c142) passed in 120 minutes beside
 clock-tree and global-route runs; its detailed placement database is
 byte-identical to place_39, whose detailed-placement repair alone took
-about an hour, and the floorplan check is open on utilization only.
+about an hour, and the floorplan check is open on utilization only. On
+commit 5b11f67, which registers the copy count, `make place` ran from
+synthesis to detailed placement in 27 minutes in a clone of the commit
+(place_40, 8 threads, beside other runs); no clean-clone run of `.ci/run`
+with an empty HOME has been made on it.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
