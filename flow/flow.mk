@@ -12,9 +12,11 @@ FLOW_BUILD    ?= build/flow
 FLOW_CORES    ?= 8
 # Detailed routing, in its stage and in the change stage, has a thread
 # count of its own, pinned like FLOW_CORES since a result can depend on it.
-# route_2 peaked at 47.6 GB on 12 threads, at the machine's limit, so the
-# count is lower, for a peak well inside the 48 GB.
-ROUTE_CORES   ?= 8
+# route_2 peaked at 47.6 GB on 12 threads on a congested global route,
+# at the machine's limit; route_4, from a global route without overflow,
+# peaked at 26.7 GB on 8 threads and took 3 h 11 min, so ten threads
+# leave room in the 48 GB and shorten the stage.
+ROUTE_CORES   ?= 10
 FLOW_PYTHON   ?= python3
 OPENROAD      ?= openroad
 FLOW_HOME     ?= /opt/orfs/flow

@@ -71,6 +71,54 @@ global_route -start_incremental -allow_congestion \
 log_step "global routes made"
 
 # ---------------------------------------------------------------------------
+# Port buffers. Sign-off asks for a buffer at each port that switches; in
+# final_4 eight ports met logic directly (AND gates on the ready and valid
+# outputs, several loads on the valid inputs, and the reset synchronizer).
+# A port whose net reaches any cell other than one buffer, inverter or
+# delay cell gets a buffer of its own, beside its pin. The clock keeps its
+# tree, and scan_en its six trunk buffers.
+# ---------------------------------------------------------------------------
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+proc is_port_buffer {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]
+                || [string match HB* [$master getName]]}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || [$bterm getName] in {clk scan_en}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [is_port_buffer [lindex $iterms 0]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm $iterms {
+      lappend loads [get_pins [$iterm getName]]
+    }
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -location $location \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  }
+  puts "port buffer $port_buffers on $name ([$bterm getIoType])"
+  incr port_buffers
+}
+puts "ports buffered: $port_buffers"
+log_step "ports buffered"
+
+# ---------------------------------------------------------------------------
 # Slew and capacitance. The functional constraints hold scan_en at zero,
 # which hides its tree from repair; sign-off judges its slew all the same.
 # ---------------------------------------------------------------------------
@@ -230,6 +278,63 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "nets routed again: $rerouted"
+
+# The detailed router then keeps every other wire. Around the kept wires,
+# pins of untouched flip-flops next to a cell that the repair had added
+# were left with no access point (DRT-1231, eco_8): the nets of every cell
+# within a micron of a new or resized cell in its row are routed again too.
+# The clock nets among them keep their wires. Routed again, they would
+# follow this stage's global routes: in a run of this stage on route_4
+# (eco_9), which removed the wires of 2,019 clock nets, 7 of them had
+# global routes over 30 um out of their way (clock_fanout_67_net 128 um).
+set neighbour_reach 1000
+set bin_width 2000
+set bins [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins "[$box yMin],$bin" $inst
+  }
+}
+set neighbour_nets 0
+set neighbour_clock_nets [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $neighbour_reach}]
+  set high [expr {[$box xMax] + $neighbour_reach}]
+  for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
+    if {![dict exists $bins "[$box yMin],$bin"]} {
+      continue
+    }
+    foreach other [dict get $bins "[$box yMin],$bin"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $low || [$other_box xMin] > $high} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          dict set neighbour_clock_nets [$net getName] 1
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+puts "new or resized cells: [llength $changed]; nets of their neighbours routed again: $neighbour_nets; clock nets beside them that keep their wires: [dict size $neighbour_clock_nets]"
 log_step "wires of changed nets removed"
 
 # The router takes the overflow flag and the round count at each call, 50

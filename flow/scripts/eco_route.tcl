@@ -15,22 +15,25 @@ if {![grt::have_routes]} {
   error "the input database holds no global routes"
 }
 
-# Routing around the kept wires stopped with DRT-1231 (pins of untouched
-# flip-flops with no access point), so every signal net is routed afresh
-# along the global routes of the change stage.
+# The change stage removed the wires of every net whose pins it changed or
+# moved, and of the nets of the cells beside them. Every other net keeps
+# its wires, the clock nets among them: routed in the global-route stage
+# before the signal nets, they would take the change stage's global
+# routes, and their detours, if routed again. The router's first round
+# routes the nets without wires; later rounds rip up only where violations
+# lie. An earlier form of this stage removed every signal wire and routed
+# all nets again (eco_route_1), which takes as long as the routing stage.
 set block [ord::get_db_block]
-set removed 0
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
   }
 }
-puts "signal wires removed: $removed"
+puts "nets without wires, to route: $unrouted"
 
 # The layers come from set_routing_layers above
 detailed_route \
