@@ -205,3 +205,12 @@ final_4,final stage and stream on route_4's database (4.5 minutes),,,,,,,,runs/3
 clockroute_1,clock nets routed alone (global and detailed) on cts_37 before the signal nets (experiment; 6 threads; 53 clock router violations; register clock arrivals 461.1 to 612.1 ps at SS with none over the mean by 50 ps; signal global route around them without overflow after 19 extra rounds),,,,0,53,,,runs/33_routed_current_rtl.rst
 so_route4_phys,signoff run --only routing and lvs on final_4 (2 jobs; lvs 1 short u_xbar/_08799_ to u_xbar/_08863_ in 382 s; routing check not ended at landing),,,,,,,,runs/33_routed_current_rtl.rst
 so_route4_timing,signoff run --only parasitics slack clocks and electrical on final_4 (4 jobs; setup -101.3 ps at SS; hold -49.1 -54.0 -59.3 ps at SS TT FF; 33518 pins over slew at SS on the unrepaired scan-enable trunk; 8 ports without buffer; clocks check not ended at landing),-101.3,-12.13,-59.3,,,,,runs/33_routed_current_rtl.rst
+groute_54,global-route stage with the clock routed first on cts_37 (8 threads; clock part as clockroute_1: 53 clock router violations and register clock arrivals 461.1 to 612.1 ps at SS; ended by the machine's shutdown in the signal global route),,,,,53,,,runs/34_clock_first_global_route.rst
+eco_9,change-stage repair with port buffers and the neighbour rule on a copy of route_4 (experiment; 4 threads; 8 ports buffered; setup -17.7 ps and hold +5.0 ps after repair; 2019 clock nets left without wires),-17.7,-0.350,5.0,,,34041.9,,runs/34_clock_first_global_route.rst
+eco_10,as eco_9 with the clock nets beside changed cells keeping their wires (experiment; ended by the machine's shutdown),,,,,,,,runs/34_clock_first_global_route.rst
+place_41,make global-route from synthesis on a new machine to detailed placement (place_40's figures; 8 threads),0.1,0.0000,-8.3,,,30708.3,,runs/34_clock_first_global_route.rst
+cts_38,clock-tree stage on place_41 (cts_37's figures; 3842 hold cells; 8 threads),0.5,0.0000,9.3,,,33332.9,,runs/34_clock_first_global_route.rst
+ci_1b0bc53,.ci/run in a clean clone of 1b0bc53 with an empty HOME (passed in 43 minutes; placement byte-identical to place_41),,,,,,,,runs/34_clock_first_global_route.rst
+groute_55,global-route stage with the clock routed first on cts_38 (stopped in the repair with RSZ-3006 at a dont-touch register pin; no output),,,,0,53,,,runs/34_clock_first_global_route.rst
+groute_56,global-route stage with the clock routed first on cts_38 (no overflow; 1509 buffers for slew and capacitance; 253 clock nets lost their wires in the repair; 2 h 7 min; 8 threads),-8.6,-0.0086,-28.4,0,53,33635.6,,runs/34_clock_first_global_route.rst
+route_5,routing stage on groute_56 (10 threads; failed with DRT-0206 on the kept clock net clock_pad_487_net at the end of its first round after 45 minutes),,,,,,,,runs/34_clock_first_global_route.rst

@@ -104,9 +104,22 @@ the signal nets then routed globally around that clock without overflow,
 and their timing has not been read yet. The change stage, which repairs hold, has not been run on route_4, and there
 is no whole sign-off run of this RTL.
 
+The global-route stage now routes the clock first (groute_56, on the
+same placement and tree rebuilt as place_41 and cts_38): the register
+clock pins arrive from 461.1 to 612.1 ps at SS with none over the mean
+by 50 ps, the signal nets route without overflow, and after its repair
+setup is -8.6 ps and hold -28.4 ps (run record of the clock-first global
+route). The routing stage on it (route_5) failed at the end of its first
+round with DRT-0206, a connectivity error on a clock net whose wires the
+stage had kept, so this flow has no routed layout yet. The change stage
+now also buffers the ports and routes again only the nets beside the
+cells that it changes; it ran once as a trial on route_4 (eco_9) and has
+not run in the flow.
+
 The figures of the current RTL in this section come from commit 5b11f67,
-whose flow files are those of 651c142, and the routed figures from the
-flow of 34e3990, whose flow files are the same.
+whose flow files are those of 651c142, the routed figures from the flow
+of 34e3990, whose flow files are the same, and the clock-first figures
+(groute_56, route_5) from the flow of 434bf54.
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -143,7 +156,7 @@ design.
 | Utilization | 50% of the free area | 52.8% of 58,211 um2 at placement | open | place_40, the floorplan check (run check_25) | 5b11f67 |
 | Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_40, the floorplan check (run check_25) | 5b11f67 |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | +0.1 ps (TNS 0); -25.8 ps before the copy count was registered (place_39) | met at placement | place_40, `build/flow/reports/place_detail.rpt`; place_39 | 5b11f67; 651c142 |
-| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_37; after its repair setup -1.1 ps and hold -63.3 ps, the hold from clock nets that the congestion rounds routed around the east central channel | met, with the clock detours open | groute_51 on cts_37 | 34e3990 |
+| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_37; after its repair setup -1.1 ps and hold -63.3 ps, the hold from clock nets that the congestion rounds routed around the east central channel | met, with the clock detours open | groute_51 on cts_37; groute_56 (clock routed first: no overflow, setup -8.6 ps, hold -28.4 ps) | 34e3990; 434bf54 |
 | Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_37 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_41 on cts_37, `make ir-estimate`; ir_37; signoff_2 | 5b11f67; 97b5b83; 95a8d88 |
 | Clock skew | under 60 ps between any two registers at SS | routed and extracted (route_4): flip-flop clock arrivals 594.7 to 719.4 ps at SS, 124.7 ps of spread, the late end at the horizontal pass's input staging registers behind detoured clock nets; placement estimate on cts_37: 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF | open | route_4 (`build/flow/reports/route.spef`); cts_37 (clocks_2) | 34e3990; 5b11f67 |
 | Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 51.3 ps at TT (65.5 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_37 on place_40, `scripts/check_clocks.tcl` (clocks_2) | 5b11f67 |
@@ -214,8 +227,12 @@ byte-identical to place_39, whose detailed-placement repair alone took
 about an hour, and the floorplan check is open on utilization only. On
 commit 5b11f67, which registers the copy count, `make place` ran from
 synthesis to detailed placement in 27 minutes in a clone of the commit
-(place_40, 8 threads, beside other runs); no clean-clone run of `.ci/run`
-with an empty HOME has been made on it.
+(place_40, 8 threads, beside other runs). On commit 1b0bc53, whose flow
+to placement is that of 5b11f67, a clean clone with an empty HOME (run
+ci_1b0bc53) passed in 43 minutes beside a global-route run, and its
+detailed placement database is byte-identical to the one that `make
+global-route` built from synthesis in the working tree on the same
+machine (place_41, with place_40's figures).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -229,8 +246,9 @@ runs the change stage's repair and then its routing, as two stages with a
 database each. Each stage is redone only when its inputs' content changes.
 The thread count `FLOW_CORES`, default 8, counts as an input of
 synthesis, and the routing and change stages run on `ROUTE_CORES`,
-default 8, since detailed routing of the first layouts peaked at 47.6 GB
-on 12 threads. Global routing fails where overflow is left after its
+default 10: detailed routing of the first, congested layouts peaked at
+47.6 GB on 12 threads, and that of the current RTL at 26.7 GB on 8
+(route_4). Global routing fails where overflow is left after its
 rounds, so detailed routing starts only from a route without overflow.
 It then repairs slew and setup on the routes' parasitics and routes the
 moved cells again.
