@@ -27,9 +27,9 @@ set block [ord::get_db_block]
 # central channel, one of them 128 um out of its way, and the routed
 # layout (route_4) spread the flip-flops' clock arrivals over 124.7 ps at
 # SS. Alone, the clock nets take their short routes; the signal nets are
-# then routed around their wires. The detailed router keeps a net's
-# existing wires in its first round and rips them up later only where a
-# violation lies.
+# then routed around their wires, and the clock's global routes are the
+# guides by which the routing stage routes it again (see the end of the
+# stage).
 set clock_route_iterations 20
 
 proc report_clock_arrivals {label} {
@@ -122,11 +122,11 @@ set scan_net [$block findNet scan_en]
 $scan_net setSpecial
 set_dont_touch [get_nets scan_en]
 
-# The clock's wires stay valid only while its cells and their pins stay
+# The clock's routes stay valid only while its cells and their pins stay
 # where they are: every cell on a clock net keeps its place through the
-# repair, the tree's own cells (those with clock and supply pins only)
-# keep their size as well, and a clock net whose pins change all the same
-# loses its wires, to be routed again from its global route. Registers and
+# repair, and the tree's own cells (those with clock and supply pins only)
+# keep their size as well. The clock nets whose pins change all the same
+# are counted at the end of the stage. Registers and
 # clock gates stay open to sizing, since a dont-touch load pin stops the
 # repair buffering the signal net that it reads (RSZ-3006 on a lane
 # register of the horizontal pass, groute_55).
@@ -192,23 +192,35 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The clock's detailed wires leave the stage; its global routes stay. The
+# detailed router of the routing stage stopped at the end of its first
+# round with DRT-0206 on a clock net that kept its wires from here
+# (clock_pad_487_net, route_5). Its global route, made before any signal
+# net, and the signal routes laid around its wires both stay, so the
+# routing stage routes every net from guides, the clock nets along their
+# own short routes.
 set unrouted 0
+set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $clock_signatures $name]
-      && [dict get $clock_signatures $name] eq [clock_net_signature $net]} {
-    continue
+  if {![dict exists $clock_signatures $name]
+      || [dict get $clock_signatures $name] ne [clock_net_signature $net]} {
+    incr changed
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
-  incr unrouted
 }
-puts "clock nets whose pins changed in the repair, wires removed: $unrouted"
+puts "clock nets whose pins changed in the repair: $changed"
+puts "clock nets whose detailed wires were removed, to route from their guides: $unrouted"
+if {[grt::have_detailed_routes]} {
+  error "a net still holds detailed wires at the end of the global-route stage"
+}
 connect_supplies
 
 estimate_parasitics -global_routing
