@@ -189,15 +189,24 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts $(SEQ_LIBERTY_FAST)
 # Routing
 # ===========================================================================
 
+# The global-route stage routes the clock, globally and in detail, and
+# then the signal nets; the repair on those routes is a stage of its own,
+# in a process without the detailed router's state (see
+# global_route_repair.tcl).
+GROUTE_UNREPAIRED_ODB = $(FLOW_BUILD)/5_1_global_route_unrepaired.odb
 GROUTE_ODB = $(FLOW_BUILD)/5_1_global_route.odb
 
 $(eval $(call content_stamp,global_route,$(CTS_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,global_route_repair,$(GROUTE_UNREPAIRED_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route_repair.tcl $(FUNC_SDC)))
 
 .PHONY: global-route
 global-route: $(GROUTE_ODB)
 
-$(GROUTE_ODB): $(FLOW_STAMPS)/global_route
+$(GROUTE_UNREPAIRED_ODB): $(FLOW_STAMPS)/global_route
 	$(call run_stage,global_route,$(CTS_ODB))
+
+$(GROUTE_ODB): $(FLOW_STAMPS)/global_route_repair
+	$(call run_stage,global_route_repair,$(GROUTE_UNREPAIRED_ODB))
 
 ROUTE_ODB     = $(FLOW_BUILD)/5_2_route.odb
 ECO_REPAIR_ODB = $(FLOW_BUILD)/5_3_eco_repair.odb
