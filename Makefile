@@ -38,6 +38,15 @@ scan-flush:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench
 
+# Port rates of the one- and two-lane builds, outside CI. RATES_ARGS can
+# narrow the matrix (see scripts/rates.py --help).
+RATES_DIR  ?= build/rates
+RATES_ARGS ?=
+
+.PHONY: rates
+rates:
+	$(PYTHON) scripts/rates.py --out $(RATES_DIR) $(RATES_ARGS)
+
 # Flow stages (synthesis, floorplan, power grid, placement)
 include flow/flow.mk
 

@@ -814,12 +814,19 @@ therefore take 1,024 to 1,332 cycles per CTU at the output depending on
 content, and 1,332 with every edge filtered. Once the working store has
 filled, after about eight CTUs, the input falls to the output's rate. The
 table's rows at 64 samples wide are measurements of the named profiles, not
-bounds. With two lanes the dense pictures take 1,304 in both formats.
+bounds.
 
 Pictures 72 to 88 samples wide, whose second CTU is 8 to 24 samples wide,
 take 1,468 to 1,580 cycles per CTU row whatever the content. The cause of
-that limit has not been analysed. Apart from the dense pictures one CTU
-wide, two chroma lanes give the same figures within 4.5 cycles.
+that limit has not been analysed.
+
+The table is measured at one chroma lane. With two lanes, pictures one CTU
+wide in 4:4:4 take fewer cycles wherever the chroma edges set the pass,
+down to 1,024 per CTU, and 1,304 with every edge filtered. At 72 and 80
+samples wide the two lane counts differ by at most 2.5 cycles, and at 88
+by up to 14.4 in 4:4:4, where two lanes give 1,067.6 in every picture. In
+4:2:2 the second lane changes no figure at these widths. These figures
+come from run rates_5.
 
 6 Memories
 ==========

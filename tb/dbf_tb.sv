@@ -138,6 +138,8 @@ module dbf_tb;
   int unsigned random_state;
   real         period_ns;
   int          cycle_limit;
+  string       case_dir;
+  bit          row_cycles_enabled;
 
   // Cycle count and monitors
   bit          failed               = 1'b0;
@@ -179,6 +181,8 @@ module dbf_tb;
   int          session_start_cycle;
   int          measure_begin_cycle;
   int          measure_end_cycle;
+  int          input_row_next;
+  int          output_row_next;
   int          long_stall_input;
   int          probe_delay;
   int          probes_with_reads;
@@ -374,7 +378,7 @@ module dbf_tb;
     string path;
     int    lines;
 
-    path = {"tests/cases/", name, "/config.hex"};
+    path = {case_dir, name, "/config.hex"};
     require_file(path);
     if (failed) begin
       return;
@@ -422,7 +426,7 @@ module dbf_tb;
     string directory;
     int    lines;
 
-    directory = {"tests/cases/", case_name, "/"};
+    directory = {case_dir, case_name, "/"};
     require_file({directory, "tables.hex"});
     require_file({directory, "pix_in.hex"});
     require_file({directory, "par_in.hex"});
@@ -533,6 +537,22 @@ module dbf_tb;
     columns = (window_last_column(cx) - window_first_column(cx) + 1) / 4;
     rows    = window_last_row(cy) - window_first_row(cy) + 1;
     return columns * rows;
+  endfunction
+
+  // First beat of each CTU row and window row in the first picture
+  function automatic int input_row_start(input int cy);
+    return case_width / 4 * 64 * cy;
+  endfunction
+
+  function automatic int output_row_start(input int cy);
+    int beats;
+    beats = 0;
+    for (int row = 0; row < cy; row++) begin
+      for (int cx = 0; cx < ctu_columns(); cx++) begin
+        beats += window_beats(cx, row);
+      end
+    end
+    return beats;
   endfunction
 
   // Output beat position
@@ -934,6 +954,11 @@ module dbf_tb;
         if (next == measure_end_beat) begin
           measure_end_cycle = cycle;
         end
+        if (row_cycles_enabled && input_row_next < ctu_rows()
+            && next == input_row_start(input_row_next)) begin
+          $display("ROW input %0d %0d", input_row_next, cycle);
+          input_row_next++;
+        end
         next++;
         pixel_beats_accepted++;
         host_stream_beats++;
@@ -1107,6 +1132,11 @@ module dbf_tb;
                          case_name));
         end
         check_output_beat(next, pix_out_data);
+        if (row_cycles_enabled && output_row_next < ctu_rows()
+            && next == output_row_start(output_row_next)) begin
+          $display("ROW output %0d %0d", output_row_next, cycle);
+          output_row_next++;
+        end
         next++;
         output_beats_received++;
         trickle_grant = 1'b0;
@@ -1485,6 +1515,8 @@ module dbf_tb;
     output_mismatches        = 0;
     measure_begin_cycle      = -1;
     measure_end_cycle        = -1;
+    input_row_next           = 0;
+    output_row_next          = 0;
     session_start_cycle      = cycle;
     last_progress_cycle      = cycle;
     output_idle_check        = 1'b0;
@@ -1889,6 +1921,10 @@ module dbf_tb;
     if (!$value$plusargs("max_cycles=%d", cycle_limit)) begin
       cycle_limit = DEFAULT_CYCLES;
     end
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = "tests/cases/";
+    end
+    row_cycles_enabled = $test$plusargs("row_cycles");
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0) begin
       random_state = 1;

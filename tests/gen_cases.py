@@ -332,6 +332,19 @@ PROFILES = {
         qp=(24, 44), qp_delta=0.3, texture=0.1, bdpcm=0.5, joint=0.15,
         steps=((0.35, 0, 6), (0.30, 6, 30), (0.20, 30, 120), (0.15, 120, 500)),
         dual_tree=0.0, chroma_offsets=True, slices=True, extreme=0.05, low_qp=0.0, curvature=0.0),
+    'dual_tree': dict(
+        split={64: 1.0, 32: 0.0}, binary=0.0,
+        chroma_split={64: 1.0, 32: 1.0, 16: 1.0}, chroma_binary=0.0,
+        modes=(1.0, 0.0, 0.0, 0.0), subblock=0.0, transform_split=0.0, sbt=0.0,
+        qp=(30, 63), qp_limits=(30, 63), qp_outliers=0.0, qp_delta=0.3, texture=0.0, bdpcm=0.0,
+        joint=0.1, steps=((0.70, 0, 8), (0.30, 8, 20)),
+        dual_tree=1.0, chroma_offsets=False, slices=False, extreme=0.0, low_qp=0.0, curvature=0.0),
+    'small_units': dict(
+        split={64: 0.95, 32: 0.95, 16: 0.95}, binary=0.3,
+        modes=(0.5, 0.5, 0.0, 0.0), subblock=0.0, transform_split=0.0, sbt=0.0,
+        qp=(30, 63), qp_limits=(30, 63), qp_outliers=0.0, qp_delta=0.3, texture=0.0, bdpcm=0.0,
+        joint=0.1, steps=((0.70, 0, 8), (0.30, 8, 20)),
+        dual_tree=0.0, chroma_offsets=False, slices=False, extreme=0.0, low_qp=0.0, curvature=0.0),
 }
 
 MODE_WEIGHTS = (model.MODE_INTRA, model.MODE_INTER, model.MODE_IBC, model.MODE_PALETTE)
@@ -483,8 +496,10 @@ def build_scene(rng, fmt, width, height, profile):
                                  and rng.random() < profile['bdpcm'])
                 cu.bdpcm_c = int(cu.mode == model.MODE_INTRA and w <= 32 and h <= 32
                                  and rng.random() < profile['bdpcm'])
-                cu.qp = filters.clip3(-12, 63, base_qp + (rng.randint(-6, 6) if rng.random() < profile['qp_delta'] else 0))
-                if rng.random() < 0.02:
+                qp_low, qp_high = profile.get('qp_limits', (-12, 63))
+                cu.qp = filters.clip3(qp_low, qp_high,
+                                      base_qp + (rng.randint(-6, 6) if rng.random() < profile['qp_delta'] else 0))
+                if rng.random() < profile.get('qp_outliers', 0.02):
                     cu.qp = rng.choice([-12, 0, 10, 63])
                 cu_cb = rng.randint(-12, 12) if profile['chroma_offsets'] and rng.random() < 0.6 else 0
                 cu_cr = rng.randint(-12, 12) if profile['chroma_offsets'] and rng.random() < 0.6 else 0
@@ -514,8 +529,9 @@ def build_scene(rng, fmt, width, height, profile):
 
             # Chroma tree
             if dual:
-                chroma_split = {64: 0.9, 32: 0.5, 16: 0.3}
-                for x, y, w, h in partition(rng, x0, y0, 64, 64, width, height, chroma_split, 0.3):
+                chroma_split = profile.get('chroma_split', {64: 0.9, 32: 0.5, 16: 0.3})
+                chroma_binary = profile.get('chroma_binary', 0.3)
+                for x, y, w, h in partition(rng, x0, y0, 64, 64, width, height, chroma_split, chroma_binary):
                     unit = CodingUnit(x, y, w, h)
                     unit.bdpcm_c = int(w <= 32 and h <= 32 and rng.random() < profile['bdpcm'])
                     centre = scene.luma_cu[(y + h // 2) // 4][(x + w // 2) // 4]
@@ -1064,7 +1080,7 @@ CASES = [
 MISORDER_POSITIONS = {(1, 1): (2, 1)}
 
 
-def make_case(name, fmt, width, height, profile_name, seed, pictures):
+def make_case(name, fmt, width, height, profile_name, seed, pictures, cases_dir=CASES_DIR):
     rng = random.Random(seed)
     tables = mapped_tables() if name == 'qp_offsets' else model.identity_tables()
 
@@ -1090,7 +1106,7 @@ def make_case(name, fmt, width, height, profile_name, seed, pictures):
     assert len(parameter_stream) == pictures * model.parameter_beat_count(width, height)
     assert len(out) == pictures * model.output_beat_count(width, height)
 
-    directory = os.path.join(CASES_DIR, name)
+    directory = os.path.join(cases_dir, name)
     os.makedirs(directory, exist_ok=True)
     config = [fmt, width, height, len(pixel_beats), len(parameter_stream), len(out), pictures, 0]
     model.write_hex(os.path.join(directory, 'config.hex'), config, 8)
@@ -1133,7 +1149,20 @@ def write_strength(fmt, width, height, parameter_stream, tables):
 def main():
     parser = argparse.ArgumentParser(description='Generate the test cases in tests/cases.')
     parser.add_argument('names', nargs='*', help='cases to generate (default: all)')
+    parser.add_argument('--picture', nargs=6, metavar=('NAME', 'FORMAT', 'WIDTH', 'HEIGHT', 'PROFILE', 'SEED'),
+                        help='one picture of a content profile instead of the committed cases')
+    parser.add_argument('--out', default=CASES_DIR, help='folder for --picture')
     arguments = parser.parse_args()
+
+    # Single picture outside tests/cases
+    if arguments.picture:
+        name, fmt, width, height, profile_name, seed = arguments.picture
+        if arguments.names or profile_name not in PROFILES or fmt not in ('444', '422'):
+            parser.error('--picture takes no case names, a profile of %s and format 444 or 422'
+                         % ', '.join(PROFILES))
+        fmt = model.FORMAT_444 if fmt == '444' else model.FORMAT_422
+        make_case(name, fmt, int(width), int(height), profile_name, int(seed), 1, arguments.out)
+        return
 
     known = ['lanes'] + [case[0] for case in CASES] + ['strength']
     names = arguments.names or known
