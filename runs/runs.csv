@@ -214,3 +214,15 @@ ci_1b0bc53,.ci/run in a clean clone of 1b0bc53 with an empty HOME (passed in 43 
 groute_55,global-route stage with the clock routed first on cts_38 (stopped in the repair with RSZ-3006 at a dont-touch register pin; no output),,,,0,53,,,runs/34_clock_first_global_route.rst
 groute_56,global-route stage with the clock routed first on cts_38 (no overflow; 1509 buffers for slew and capacitance; 253 clock nets lost their wires in the repair; 2 h 7 min; 8 threads),-8.6,-0.0086,-28.4,0,53,33635.6,,runs/34_clock_first_global_route.rst
 route_5,routing stage on groute_56 (10 threads; failed with DRT-0206 on the kept clock net clock_pad_487_net at the end of its first round after 45 minutes),,,,,,,,runs/34_clock_first_global_route.rst
+place_42,make cts from synthesis on a new machine to detailed placement (place_41's figures; 8 threads),0.1,0.0000,-8.3,,,30708.3,,runs/35_repair_stage_of_its_own.rst
+cts_39,clock-tree stage on place_42 (cts_38's figures; 3842 hold cells; 8 threads),0.5,0.0000,9.3,,,33332.9,,runs/35_repair_stage_of_its_own.rst
+ci_a5c000f,.ci/run in a clean clone of a5c000f with an empty HOME (passed in 36 min 30 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
+groute_57,global-route stage of a5c000f on cts_39 (clock part as groute_56: 53 clock router violations and arrivals 461.1 to 612.1 ps at SS; signal nets without overflow; segmentation fault in the detailed router's pin-access update at the first incremental route of the repair; 8 threads),,,,0,53,,,runs/35_repair_stage_of_its_own.rst
+groute_58,repair stage of eb3e230 in its own process on groute_57's database before the repair (1634 buffers for slew and capacitance; 11055 clock nets' detailed wires removed; 17 minutes; 8 threads),-12.3,-0.0203,-31.5,0,,33658.8,,runs/35_repair_stage_of_its_own.rst
+ci_eb3e230,.ci/run in a clean clone of eb3e230 with an empty HOME (passed in 47 min 41 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
+route_6,routing stage on groute_58 (39 rounds; 3 h 17 min; 12 threads; 29.8 GB peak; 505 router violations mostly on clock spines; extracted timing),-95.4,-2.8292,-21.2,,505,33658.8,,runs/35_repair_stage_of_its_own.rst
+clocks_3,check_clocks.tcl on route_6 with its extracted parasitics at SS in functional mode (fails: flip-flop clock arrivals 576.6 to 686.7 ps; skew 110.2 ps; port registers up to 50.3 ps from the mean),,,,,,,,runs/35_repair_stage_of_its_own.rst
+eco_11,change-stage repair on route_6 (8 ports buffered; 1207 buffers for slew; 417 hold buffers; 9.7 minutes; 12 threads),5.6,0.0000,5.0,,,33949.5,,runs/35_repair_stage_of_its_own.rst
+eco_route_2,change-stage routing on eco_11 (failed in its first round with DRT-1231 at the scan input of u_xbar/gen_bank[6].bank_request_data[87]),,,,,,,,runs/35_repair_stage_of_its_own.rst
+rates_5,make rates: port rates of the one- and two-lane builds on the same 48 pictures at widths 64 to 88 in both formats (96 runs; all pass against the model; 7 min 35 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
+ci_e3632ca,.ci/run in a clean clone of e3632ca with an empty HOME (passed in 42 min 57 s),,,,,,,,runs/35_repair_stage_of_its_own.rst

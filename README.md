@@ -84,42 +84,46 @@ mode in the placement estimate (clocks_2), with register spread 42.9 ps
 at SS, and the drop estimate on it reads 14.8 mV on VDD and 14.9 mV on
 VSS at 0.63 V (ir_41).
 
-The global-route stage on that tree (groute_51) routes without overflow
-and ends its repair at -1.1 ps of setup, but at -63.3 ps of hold. Detailed
-routing (route_4, 39 rounds, 3 h 11 min on 8 threads) leaves 686 router
-violations, and after extraction setup is -101.3 ps (402 endpoints, TNS
--12.14 ns) and hold -59.3 ps (485 endpoints). The worst setup paths run
-through the horizontal pass's select trees, where weak buffers drive
-routed wires. The hold misses come from the clock: the global router's congestion rounds sent about 20 clock nets
-around the crowded east end of the central channel, one of them 128 um
-out of its way, so the horizontal pass's input staging registers are
-clocked up to 126 ps after their neighbours. Routed and extracted, the
-flip-flops' clock arrivals spread from 594.7 to 719.4 ps at SS, against
-the 60 ps target. With the clock nets routed alone in detail on the
-same tree (clockroute_1), the register clock pins arrive from 461.1 ps
-(the SRAMs) to 612.1 ps at SS and none more than 50 ps after the mean, so
-the next step is to route the clock before the signal nets in the
-global-route stage (run record of the routed current RTL, section 5);
-the signal nets then routed globally around that clock without overflow,
-and their timing has not been read yet. The change stage, which repairs hold, has not been run on route_4, and there
-is no whole sign-off run of this RTL.
+The flow routes the clock before the signal nets. The global-route stage
+routes the clock nets alone, globally and then in detail, and the signal
+nets globally around their wires. The repair stage, in a process of its
+own, repairs slew, capacitance and setup on those routes, keeping every
+cell on a clock net in place, and then removes the clock's detailed
+wires, so that the routing stage routes every net from its global route
+and the clock follows its own short routes. On the current tree (cts_39,
+with cts_37's figures) the extracted clock wires put the register clock
+pins between 461.1 and 612.1 ps at SS, none more than 50 ps after the
+mean, and the signal nets route without overflow (groute_57). The repair
+ends at -12.3 ps of setup and -31.5 ps of hold on the routes' estimate
+(groute_58). Detailed routing on it (route_6) leaves 505 router
+violations, almost all on the clock's wide spines and trunks, and after extraction setup is
+-95.4 ps (TNS -2.83 ns) and hold -21.2 ps. Routed again among the signal
+nets, the clock spreads the flip-flops' arrivals from 576.6 to 686.7 ps at
+SS (110.2 ps, clocks_3), far wider than it did routed alone. The change
+stage, which buffers the ports and repairs slew and hold on the extracted
+routes, ends its repair at +5.6 ps of setup and +5.0 ps of hold (eco_11),
+but its routing stops in the first round at a flip-flop pin beside an
+added cell that has no access point (DRT-1231, eco_route_2). There is no
+change-stage layout and no whole sign-off run of this RTL (run record of
+the repair stage).
 
-The global-route stage now routes the clock first (groute_56, on the
-same placement and tree rebuilt as place_41 and cts_38): the register
-clock pins arrive from 461.1 to 612.1 ps at SS with none over the mean
-by 50 ps, the signal nets route without overflow, and after its repair
-setup is -8.6 ps and hold -28.4 ps (run record of the clock-first global
-route). The routing stage on it (route_5) failed at the end of its first
-round with DRT-0206, a connectivity error on a clock net whose wires the
-stage had kept, so this flow has no routed layout yet. The change stage
-now also buffers the ports and routes again only the nets beside the
-cells that it changes; it ran once as a trial on route_4 (eco_9) and has
-not run in the flow.
+The table gives route_6's figures beside those of route_4, the current
+RTL routed with the clock among the signal nets, and of final_4, its
+final layout without the change stage, on which the sign-off runs so far
+were made. In route_4 the global router's congestion rounds sent
+about 20 clock nets around the crowded east end of the central channel,
+and the flip-flops' clock arrivals spread over 124.7 ps at SS. Detailed
+routing left 686 router violations, and after extraction setup is
+-101.3 ps (402 endpoints) and hold -59.3 ps (485 endpoints).
 
-The figures of the current RTL in this section come from commit 5b11f67,
-whose flow files are those of 651c142, the routed figures from the flow
-of 34e3990, whose flow files are the same, and the clock-first figures
-(groute_56, route_5) from the flow of 434bf54.
+The placement and tree figures in this section come from commit 5b11f67,
+whose flow files are those of 651c142, and were rebuilt with the same
+figures by the flow of a5c000f (place_42, cts_39). The route_4 figures
+come from the flow of 34e3990, whose flow files are the same, and the
+clock-first figures (groute_57, groute_58, route_6, clocks_3, eco_11,
+eco_route_2) from the flow of eb3e230; groute_57 ran the global-route
+stage of a5c000f, whose commands up to the repair are those of
+eb3e230's.
 What is closed and what is open is listed below.
 
 ## RTL freeze
@@ -156,15 +160,15 @@ design.
 | Utilization | 50% of the free area | 52.8% of 58,211 um2 at placement | open | place_40, the floorplan check (run check_25) | 5b11f67 |
 | Outline | 411.264 x 257.040 um, 1.6 : 1 | 411.264 x 257.040 um | met | place_40, the floorplan check (run check_25) | 5b11f67 |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | +0.1 ps (TNS 0); -25.8 ps before the copy count was registered (place_39) | met at placement | place_40, `build/flow/reports/place_detail.rpt`; place_39 | 5b11f67; 651c142 |
-| Global routing | no overflow | none after the global-route stage's 20 rounds on cts_37; after its repair setup -1.1 ps and hold -63.3 ps, the hold from clock nets that the congestion rounds routed around the east central channel | met, with the clock detours open | groute_51 on cts_37; groute_56 (clock routed first: no overflow, setup -8.6 ps, hold -28.4 ps) | 34e3990; 434bf54 |
+| Global routing | no overflow | none: the clock nets routed alone, then the signal nets around them in 20 rounds on cts_39; after the repair stage setup -12.3 ps and hold -31.5 ps on the routes' estimate | met | groute_57 and groute_58 on cts_39 | eb3e230 |
 | Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_37 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_41 on cts_37, `make ir-estimate`; ir_37; signoff_2 | 5b11f67; 97b5b83; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | routed and extracted (route_4): flip-flop clock arrivals 594.7 to 719.4 ps at SS, 124.7 ps of spread, the late end at the horizontal pass's input staging registers behind detoured clock nets; placement estimate on cts_37: 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF | open | route_4 (`build/flow/reports/route.spef`); cts_37 (clocks_2) | 34e3990; 5b11f67 |
+| Clock skew | under 60 ps between any two registers at SS | clock routed first (route_6, clocks_3): flip-flop clock arrivals 576.6 to 686.7 ps at SS, 110.2 ps of spread; routed and extracted with the clock among the signal nets (route_4): flip-flop clock arrivals 594.7 to 719.4 ps at SS, 124.7 ps of spread, the late end at the horizontal pass's input staging registers behind detoured clock nets; placement estimate on cts_37: 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF | open | route_6 (clocks_3); route_4 (`build/flow/reports/route.spef`); cts_37 (clocks_2) | eb3e230; 34e3990; 5b11f67 |
 | Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 51.3 ps at TT (65.5 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_37 on place_40, `scripts/check_clocks.tcl` (clocks_2) | 5b11f67 |
 | Port-register skew | within 47.6 ps of the mean arrival | -14.1 to +22.5 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_37 on place_40 (clocks_2) | 5b11f67 |
-| Hold repair | hundreds of cells | 3,842 hold cells in the tree stage (3,242 on cts_35, 21,667 on the first floorplan); hold +9.3 ps and setup +0.5 ps at SS after legalization; the change stage has not run on route_4 | open | cts_37 on place_40; cts_35 | 5b11f67; 651c142 |
-| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | current RTL routed and extracted, before the change stage: -101.3 ps (TNS -12.14 ns, 402 endpoints) in the flow's own timing (route_4) and in `signoff run --only parasitics,slack,clocks,electrical` on final_4 (so_route4_timing, 401 endpoints); first floorplan: -157.8 ps in a whole sign-off run (signoff_eco) | open | route_4; signoff_eco | 34e3990; d79f757 |
-| Hold at SS, TT and FF | no negative slack | current RTL routed, before the change stage: -49.1, -54.0 and -59.3 ps at SS, TT and FF (210, 244 and 487 endpoints) behind detoured clock nets (so_route4_timing on final_4); first floorplan: -11.5, -13.9 and -16.3 ps (signoff_eco) | open | route_4; signoff_eco | 34e3990; d79f757 |
-| DRC, LVS, router check | clean | current RTL (final_4, route_4 made final without the change stage): 686 router violations after 39 rounds, 1 LVS short (u_xbar/_08799_ to u_xbar/_08863_, `signoff run --only routing,lvs`, run so_route4_phys); its routing check and DRC not finished or not run; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_4, so_route4_phys; eco_route_1, signoff_eco, signoff_2 | 34e3990; d79f757 |
+| Hold repair | hundreds of cells | 3,842 hold cells in the tree stage (3,242 on cts_35, 21,667 on the first floorplan); hold +9.3 ps and setup +0.5 ps at SS after legalization; the change stage on route_6 (eco_11) ends its repair at +5.0 ps of hold with 417 hold buffers, and its routing stops with DRT-1231 (eco_route_2) | open | cts_37 on place_40; cts_35; eco_11 | 5b11f67; 651c142; eb3e230 |
+| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | clock routed first, before the change stage: -95.4 ps (TNS -2.83 ns) in the flow's own timing (route_6); current RTL routed and extracted, before the change stage: -101.3 ps (TNS -12.14 ns, 402 endpoints) in the flow's own timing (route_4) and in `signoff run --only parasitics,slack,clocks,electrical` on final_4 (so_route4_timing, 401 endpoints); first floorplan: -157.8 ps in a whole sign-off run (signoff_eco) | open | route_6; route_4; signoff_eco | eb3e230; 34e3990; d79f757 |
+| Hold at SS, TT and FF | no negative slack | clock routed first, before the change stage: -21.2 ps in the flow's own timing (route_6); current RTL routed, before the change stage: -49.1, -54.0 and -59.3 ps at SS, TT and FF (210, 244 and 487 endpoints) behind detoured clock nets (so_route4_timing on final_4); first floorplan: -11.5, -13.9 and -16.3 ps (signoff_eco) | open | route_6; route_4; signoff_eco | eb3e230; 34e3990; d79f757 |
+| DRC, LVS, router check | clean | clock routed first (route_6): 505 router violations after 39 rounds, 490 of them on the clock's spines and trunks; current RTL (final_4, route_4 made final without the change stage): 686 router violations after 39 rounds, 1 LVS short (u_xbar/_08799_ to u_xbar/_08863_, `signoff run --only routing,lvs`, run so_route4_phys); its routing check and DRC not finished or not run; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_6; route_4, so_route4_phys; eco_route_1, signoff_eco, signoff_2 | eb3e230; 34e3990; d79f757 |
 | Electrical limits | slew and capacitance limits | current RTL before the change stage (final_4): 33,518 pins over the slew limit at SS, worst 2.208 ns on the scan-enable trunk, which the change stage repairs; 8 ports meet logic with no buffer; first floorplan after the change stage: 31 pins (signoff_eco) | open | so_route4_timing; signoff_eco | 34e3990; d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
@@ -232,9 +236,14 @@ to placement is that of 5b11f67, a clean clone with an empty HOME (run
 ci_1b0bc53) passed in 43 minutes beside a global-route run, and its
 detailed placement database is byte-identical to the one that `make
 global-route` built from synthesis in the working tree on the same
-machine (place_41, with place_40's figures).
+machine (place_41, with place_40's figures). On commit eb3e230, which
+makes the repair a stage of its own, a clean clone with an empty HOME
+(run ci_eb3e230) passed in 48 minutes beside the repair and routing
+stages.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
+`make rates` measures the port rates of the one- and two-lane builds on
+the same pictures (`tb/README.rst`, section 1.2),
 `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route`, `make eco`, `make final` and `make gds`
 run the flow stages. `make place-congestion` judges a placement by its
@@ -246,12 +255,12 @@ runs the change stage's repair and then its routing, as two stages with a
 database each. Each stage is redone only when its inputs' content changes.
 The thread count `FLOW_CORES`, default 8, counts as an input of
 synthesis, and the routing and change stages run on `ROUTE_CORES`,
-default 10: detailed routing of the first, congested layouts peaked at
-47.6 GB on 12 threads, and that of the current RTL at 26.7 GB on 8
-(route_4). Global routing fails where overflow is left after its
+default 12: detailed routing of the current RTL peaked at 29.8 GB on 12
+threads (route_6, 3 h 17 min), where that of the first, congested layouts had
+reached 47.6 GB. `make global-route` runs two stages, the global route
+(clock nets, then signal nets) and the repair on its routes, each with
+a database. Global routing fails where overflow is left after its
 rounds, so detailed routing starts only from a route without overflow.
-It then repairs slew and setup on the routes' parasitics and routes the
-moved cells again.
 `make signoff` builds the layout to GDS, writes its hand-off views, runs
 the whole sign-off with `--record` and then the project's own checks
 (`make own-checks`). It runs outside CI. Its time and peak memory on the
