@@ -224,7 +224,7 @@ ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl
 $(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/route.tcl $(FUNC_SDC)))
 ROUTE_SPEF    = $(FLOW_REPORTS)/route.spef
 $(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SPEF) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
-$(eval $(call content_stamp,eco_route,$(ECO_REPAIR_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco_route.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco_route,$(ECO_REPAIR_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco_access.py flow/scripts/eco_route.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,final,$(FINAL_INPUT) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
 
 .PHONY: route eco final gds
@@ -242,8 +242,31 @@ $(ECO_REPAIR_ODB): export FLOW_ROUTE_SPEF = $(ROUTE_SPEF)
 $(ECO_REPAIR_ODB): $(FLOW_STAMPS)/eco
 	$(call run_stage,eco,$(ROUTE_ODB),$(ROUTE_CORES))
 
+# The router can still stop (DRT-1231) on a pin that eco_access.py did not
+# count at risk. Each such stop adds the pin to the list that the next
+# attempt routes again, up to ECO_ATTEMPTS attempts.
+ECO_ACCESS    = $(FLOW_REPORTS)/eco_access.txt
+ECO_RETRY     = $(FLOW_REPORTS)/eco_route_retry.txt
+ECO_ATTEMPTS ?= 4
+
 $(ECO_ODB): $(FLOW_STAMPS)/eco_route
-	$(call run_stage,eco_route,$(ECO_REPAIR_ODB),$(ROUTE_CORES))
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	set -o pipefail; $(OPENROAD) -exit -no_init -python flow/scripts/eco_access.py \
+	  $(ECO_REPAIR_ODB) $(ECO_ACCESS) 2>&1 | tee $(FLOW_LOGS)/eco_access.log
+	rm -f $(ECO_RETRY)
+	set -o pipefail; for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  if FLOW_INPUT=$(ECO_REPAIR_ODB) FLOW_OUTPUT=$@.part FLOW_ECO_ACCESS=$(ECO_ACCESS) \
+	       FLOW_ECO_RETRY=$(ECO_RETRY) $(FLOW_ENV) \
+	       $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) flow/scripts/eco_route.tcl 2>&1 \
+	       | tee $(FLOW_LOGS)/eco_route.log; then \
+	    mv $@.part $@; exit 0; \
+	  fi; \
+	  cp $(FLOW_LOGS)/eco_route.log $(FLOW_LOGS)/eco_route_attempt_$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_LOGS)/eco_route.log); \
+	  if [ -z "$$pin" ]; then exit 1; fi; \
+	  echo "eco_route: attempt $$attempt stopped at $$pin"; \
+	  echo "$$pin" >> $(ECO_RETRY); \
+	done; exit 1
 
 $(FINAL_ODB): export FLOW_DEF = $(FINAL_DEF)
 $(FINAL_ODB): export FLOW_NETLIST = $(FINAL_NETLIST)

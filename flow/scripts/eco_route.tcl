@@ -24,6 +24,69 @@ if {![grt::have_routes]} {
 # lie. An earlier form of this stage removed every signal wire and routed
 # all nets again (eco_route_1), which takes as long as the routing stage.
 set block [ord::get_db_block]
+
+# Kept wires that the router would stop on, from eco_access.py, and pins
+# on which an earlier attempt of this stage stopped
+set access_nets 0
+set stream [open $::env(FLOW_ECO_ACCESS)]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_access.py named a net that the database lacks: $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr access_nets
+  }
+}
+close $stream
+
+set retry_nets 0
+if {[file exists $::env(FLOW_ECO_RETRY)]} {
+  set stream [open $::env(FLOW_ECO_RETRY)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no connected pin $name in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr retry_nets
+    }
+  }
+  close $stream
+}
+puts "wires removed: $access_nets nets at risk of DRT-1231, $retry_nets nets of pins that stopped an earlier attempt"
+
+# Clock trunk and spine at the layers' own width
+# The router leaves Rect Only violations where the wide rule's wires meet
+# vias and bends (426 of route_6's 505, on M4 to M7), so these nets are
+# routed again with double spacing alone.
+set microns [$block getDbUnitsPerMicron]
+set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set width [[[ord::get_db_tech] findLayer M5] getWidth]
+create_ndr -name clock_trunk_spaced -spacing [expr {2.0 * ($pitch - $width) / $microns}]
+set spaced 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk_spaced -net [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr spaced
+}
+if {!$spaced} {
+  error "no net carries the clock_trunk rule"
+}
+puts "clock trunk and spine nets routed again with double spacing: $spaced"
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
