@@ -62,6 +62,37 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Cells that overlap in the input
+# The global-route repair resized flip-flops while every cell on a clock
+# net was locked, so 55 of them overlap their neighbours in route_6 and
+# legalize here with the new and resized cells.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[string match CORE* [[$inst getMaster] getType]]} {
+    dict lappend rows [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+  }
+}
+set overlapping [dict create]
+dict for {row cells} $rows {
+  set reach -1
+  set previous ""
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell low high inst
+    if {$low < $reach} {
+      foreach cell [list $inst $previous] {
+        if {[[$cell getMaster] getType] eq "CORE"} {
+          dict set overlapping [$cell getName] 1
+        }
+      }
+    }
+    if {$high > $reach} {
+      set reach $high
+      set previous $inst
+    }
+  }
+}
+puts "cells that overlap another in the input: [dict size $overlapping]"
+
 # The guides stored in the routed database do not reach every pin of
 # every net (RSZ-0074 on u_sequencer/_2440_: a route to 1 of 3 pins), so
 # the global routes are made again before the incremental start.
@@ -246,12 +277,12 @@ puts "delay cells inserted on single pins: $inserted"
 log_step "delay cells inserted"
 set_dont_use [get_lib_cells $delay_cells]
 
-# Only new and resized cells move while they are legalized
+# Only new, resized and overlapping cells move while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && ![dict exists $overlapping $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
