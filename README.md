@@ -25,8 +25,9 @@ and clk, rst_n, the register port and scan_en on the north edge above the
 west tier end. The global-route congestion map in
 `doc/images/congestion.png` is of place_36, synth_10's placement on the
 grid before its east rails were all fed (run groute_45). The routed
-layout of the current RTL before the change stage (route_4, made final as
-final_4 from the routed database) is drawn in `doc/images/routed.png`.
+database of the change stage's routing (eco_route_3, which has no final
+layout yet) is drawn in `doc/images/routed.png` by
+`flow/scripts/save_image.tcl`.
 
 ## Status
 
@@ -101,13 +102,26 @@ violations, almost all on the clock's wide spines and trunks, and after extracti
 nets, the clock spreads the flip-flops' arrivals from 576.6 to 686.7 ps at
 SS (110.2 ps, clocks_3), far wider than it did routed alone. The change
 stage, which buffers the ports and repairs slew and hold on the extracted
-routes, ends its repair at +5.6 ps of setup and +5.0 ps of hold (eco_11),
-but its routing stops in the first round at a flip-flop pin beside an
-added cell that has no access point (DRT-1231, eco_route_2). There is no
-change-stage layout and no whole sign-off run of this RTL (run record of
-the repair stage).
+routes, ends its repair at +5.6 ps of setup and +5.0 ps of hold (eco_11).
+Its routing now routes again the nets whose kept wires would stop the
+router on a pin (DRT-1231, which stopped eco_route_2), and the clock's
+trunk and spines at the layers' own width with double spacing, since the
+wide rule's wire ends gave most of route_6's violations. It leaves one
+router violation, an M1 spacing marker between a clock leaf net and a
+signal net of the line buffer that route_6 had too (eco_route_3). After
+extraction hold is +1.4 ps, but setup is -172.0 ps (TNS -3.60 ns), worst
+on the buffer tree that carries the horizontal pass's stage parity into
+its input registers, launched by a register whose clock arrives 91 ps
+after the capturing one's. The final
+stage stops on 55 overlapping cells (DPL-0033): the repair stage resized
+flip-flops in place while every cell on a clock net was locked, and the
+change stage kept them locked. The change stage now legalizes every cell
+that overlaps another in its input (83 cells, eco_12, after which
+`check_placement` passes); that version has not yet been run through
+routing. There is no final layout and no whole sign-off run of
+this RTL (run records of the repair stage and of the change-stage routing).
 
-The table gives route_6's figures beside those of route_4, the current
+The table gives route_6's and eco_route_3's figures beside those of route_4, the current
 RTL routed with the clock among the signal nets, and of final_4, its
 final layout without the change stage, on which the sign-off runs so far
 were made. In route_4 the global router's congestion rounds sent
@@ -121,7 +135,8 @@ whose flow files are those of 651c142, and were rebuilt with the same
 figures by the flow of a5c000f (place_42, cts_39). The route_4 figures
 come from the flow of 34e3990, whose flow files are the same, and the
 clock-first figures (groute_57, groute_58, route_6, clocks_3, eco_11,
-eco_route_2) from the flow of eb3e230; groute_57 ran the global-route
+eco_route_2) from the flow of eb3e230, and eco_route_3 from the flow of
+1f7ea85 on eco_11's database; groute_57 ran the global-route
 stage of a5c000f, whose commands up to the repair are those of
 eb3e230's.
 What is closed and what is open is listed below.
@@ -162,13 +177,13 @@ design.
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | +0.1 ps (TNS 0); -25.8 ps before the copy count was registered (place_39) | met at placement | place_40, `build/flow/reports/place_detail.rpt`; place_39 | 5b11f67; 651c142 |
 | Global routing | no overflow | none: the clock nets routed alone, then the signal nets around them in 20 rounds on cts_39; after the repair stage setup -12.3 ps and hold -31.5 ps on the routes' estimate | met | groute_57 and groute_58 on cts_39 | eb3e230 |
 | Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on cts_37 at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; 21.4 mV on VSS with one east-channel rail in two fed (ir_37 on cts_33); 3.47% on VSS in signoff_2, judged at TT | met in the estimate, open at sign-off | ir_41 on cts_37, `make ir-estimate`; ir_37; signoff_2 | 5b11f67; 97b5b83; 95a8d88 |
-| Clock skew | under 60 ps between any two registers at SS | clock routed first (route_6, clocks_3): flip-flop clock arrivals 576.6 to 686.7 ps at SS, 110.2 ps of spread; routed and extracted with the clock among the signal nets (route_4): flip-flop clock arrivals 594.7 to 719.4 ps at SS, 124.7 ps of spread, the late end at the horizontal pass's input staging registers behind detoured clock nets; placement estimate on cts_37: 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF | open | route_6 (clocks_3); route_4 (`build/flow/reports/route.spef`); cts_37 (clocks_2) | eb3e230; 34e3990; 5b11f67 |
+| Clock skew | under 60 ps between any two registers at SS | clock routed first, after the change stage's routing (eco_route_3, clocks_4): register clock arrivals 585.4 to 678.8 ps at SS, 93.4 ps of spread, port registers -43.1 to +37.6 ps from the mean against 47.6 ps; before the change stage (route_6, clocks_3): flip-flop clock arrivals 576.6 to 686.7 ps at SS, 110.2 ps of spread; routed and extracted with the clock among the signal nets (route_4): flip-flop clock arrivals 594.7 to 719.4 ps at SS, 124.7 ps of spread, the late end at the horizontal pass's input staging registers behind detoured clock nets; placement estimate on cts_37: 42.9 ps at SS, 31.3 ps at TT, 26.5 ps at FF | open | eco_route_3 (clocks_4); route_6 (clocks_3); route_4 (`build/flow/reports/route.spef`); cts_37 (clocks_2) | 1f7ea85; eb3e230; 34e3990; 5b11f67 |
 | Clock slew | at most 60 ps at register clock pins at TT | worst tree pin 51.3 ps at TT (65.5 ps at SS); the own check bars every tree pin | met in the placement estimate | cts_37 on place_40, `scripts/check_clocks.tcl` (clocks_2) | 5b11f67 |
 | Port-register skew | within 47.6 ps of the mean arrival | -14.1 to +22.5 ps over SS, TT and FF (placement estimates) | met in the placement estimate | cts_37 on place_40 (clocks_2) | 5b11f67 |
 | Hold repair | hundreds of cells | 3,842 hold cells in the tree stage (3,242 on cts_35, 21,667 on the first floorplan); hold +9.3 ps and setup +0.5 ps at SS after legalization; the change stage on route_6 (eco_11) ends its repair at +5.0 ps of hold with 417 hold buffers, and its routing stops with DRT-1231 (eco_route_2) | open | cts_37 on place_40; cts_35; eco_11 | 5b11f67; 651c142; eb3e230 |
-| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | clock routed first, before the change stage: -95.4 ps (TNS -2.83 ns) in the flow's own timing (route_6); current RTL routed and extracted, before the change stage: -101.3 ps (TNS -12.14 ns, 402 endpoints) in the flow's own timing (route_4) and in `signoff run --only parasitics,slack,clocks,electrical` on final_4 (so_route4_timing, 401 endpoints); first floorplan: -157.8 ps in a whole sign-off run (signoff_eco) | open | route_6; route_4; signoff_eco | eb3e230; 34e3990; d79f757 |
-| Hold at SS, TT and FF | no negative slack | clock routed first, before the change stage: -21.2 ps in the flow's own timing (route_6); current RTL routed, before the change stage: -49.1, -54.0 and -59.3 ps at SS, TT and FF (210, 244 and 487 endpoints) behind detoured clock nets (so_route4_timing on final_4); first floorplan: -11.5, -13.9 and -16.3 ps (signoff_eco) | open | route_6; route_4; signoff_eco | eb3e230; 34e3990; d79f757 |
-| DRC, LVS, router check | clean | clock routed first (route_6): 505 router violations after 39 rounds, 490 of them on the clock's spines and trunks; current RTL (final_4, route_4 made final without the change stage): 686 router violations after 39 rounds, 1 LVS short (u_xbar/_08799_ to u_xbar/_08863_, `signoff run --only routing,lvs`, run so_route4_phys); its routing check and DRC not finished or not run; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | route_6; route_4, so_route4_phys; eco_route_1, signoff_eco, signoff_2 | eb3e230; 34e3990; d79f757 |
+| Clock 1.05 GHz at SS with OCV, sign-off | WNS 0 after extraction | clock routed first, after the change stage's routing: -172.0 ps (TNS -3.60 ns) in the flow's own timing (eco_route_3); before the change stage: -95.4 ps (TNS -2.83 ns) (route_6); current RTL routed and extracted, before the change stage: -101.3 ps (TNS -12.14 ns, 402 endpoints) in the flow's own timing (route_4) and in `signoff run --only parasitics,slack,clocks,electrical` on final_4 (so_route4_timing, 401 endpoints); first floorplan: -157.8 ps in a whole sign-off run (signoff_eco) | open | eco_route_3; route_6; route_4; signoff_eco | 1f7ea85; eb3e230; 34e3990; d79f757 |
+| Hold at SS, TT and FF | no negative slack | clock routed first, after the change stage's routing: +1.4 ps in the flow's own timing at SS and FF (eco_route_3); before the change stage: -21.2 ps (route_6); current RTL routed, before the change stage: -49.1, -54.0 and -59.3 ps at SS, TT and FF (210, 244 and 487 endpoints) behind detoured clock nets (so_route4_timing on final_4); first floorplan: -11.5, -13.9 and -16.3 ps (signoff_eco) | open | eco_route_3; route_6; route_4; signoff_eco | 1f7ea85; eb3e230; 34e3990; d79f757 |
+| DRC, LVS, router check | clean | clock routed first, after the change stage's routing (eco_route_3): 1 router violation (M1 spacing, clknet_2_2__leaf_clock_group_528_net to u_line_buffer/_0767_), no final layout because of 55 overlapping cells; before the change stage (route_6): 505 router violations after 39 rounds, 490 of them on the clock's spines and trunks; current RTL (final_4, route_4 made final without the change stage): 686 router violations after 39 rounds, 1 LVS short (u_xbar/_08799_ to u_xbar/_08863_, `signoff run --only routing,lvs`, run so_route4_phys); its routing check and DRC not finished or not run; first floorplan: 93,225 router violations, 4,899 LVS shorts, DRC markers in 15 of 18 items | open | eco_route_3; route_6; route_4, so_route4_phys; eco_route_1, signoff_eco, signoff_2 | 1f7ea85; eb3e230; 34e3990; d79f757 |
 | Electrical limits | slew and capacitance limits | current RTL before the change stage (final_4): 33,518 pins over the slew limit at SS, worst 2.208 ns on the scan-enable trunk, which the change stage repairs; 8 ports meet logic with no buffer; first floorplan after the change stage: 31 pins (signoff_eco) | open | so_route4_timing; signoff_eco | 34e3990; d79f757 |
 | Vt mix | SLVT at most 35% of cells | 23.6% of cells at synthesis, 18.2% in eco_route_1 | met | synth_8; eco_route_1 | dfe9c8f; d79f757 |
 | Power | no limit | 182.8 mW at the default corner | figure only | signoff_2 | 95a8d88 |
@@ -252,7 +267,10 @@ drop on the clock tree's database. The thread count of a stage must not
 be changed by setting `FLOW_CORES` on one of these targets alone, since it
 is an input of synthesis and reruns it. `make eco`
 runs the change stage's repair and then its routing, as two stages with a
-database each. Each stage is redone only when its inputs' content changes.
+database each. Its routing takes about as long as the routing stage
+(eco_route_3, 3 h 15 min, 29.2 GB on 12 threads), and is tried again, up
+to `ECO_ATTEMPTS` times (default 4), when the router stops on a pin with
+DRT-1231. Each stage is redone only when its inputs' content changes.
 The thread count `FLOW_CORES`, default 8, counts as an input of
 synthesis, and the routing and change stages run on `ROUTE_CORES`,
 default 12: detailed routing of the current RTL peaked at 29.8 GB on 12
