@@ -100,7 +100,12 @@ on 34 to 38 fF:
    8   36.9  205.0  198.5 1255.7 ^ u_horizontal_pass/u_input/_14944_/Y (BUFx3_ASAP7_75t_R)
                             -172.0   slack (VIOLATED)
 
-eco_11 had estimated +5.6 ps of setup on route_6's parasitics. The nets
+The path runs back and forth along the central channel: its buffers lie
+at x = 382, 349, 283, 318 and 392 um, on nets of 155 to 193 um, two of
+them split by the change stage's slew repair with BUFx2 wire buffers
+(``wire13782``, ``wire13756``). In route_6 the same tree had nets of 180
+and 222 um without those buffers. eco_11 had estimated +5.6 ps of setup on
+route_6's parasitics. The nets
 routed again (9,532 at risk, 13,929 beside changed cells, 3,267 changed)
 took the change stage's global routes, and the 91 ps between launch and
 capture clocks is wider than route_6's. Which of the two weighs more on
