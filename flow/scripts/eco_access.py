@@ -10,6 +10,7 @@ import sys
 import odb
 
 WINDOW = 7
+OFFSETS = (0, 2, 5)
 
 
 def separates(lines, end, access):
@@ -59,18 +60,25 @@ def main():
     odb.read_db(database, sys.argv[1])
     block = database.getChip().getBlock()
     grid = block.getGCellGrid()
-    edges_x = sorted(grid.getGridX())[::WINDOW]
-    edges_y = sorted(grid.getGridY())[::WINDOW]
-    if len(edges_x) < 2 or len(edges_y) < 2:
+    lines_x = sorted(grid.getGridX())
+    lines_y = sorted(grid.getGridY())
+    if len(lines_x) < 2 or len(lines_y) < 2:
         sys.exit("eco_access: the database has no global routing grid")
+    first_x = lines_x[::WINDOW]
+    first_y = lines_y[::WINDOW]
+    every_x = sorted(x for offset in OFFSETS for x in lines_x[offset::WINDOW])
+    every_y = sorted(y for offset in OFFSETS for y in lines_y[offset::WINDOW])
     first_metal = database.getTech().findLayer("M1").getNumber()
 
-    # The router's first round takes a pin into each window of seven routing
-    # cells in which a kept wire ends on it, and stops (DRT-1231) if none of
-    # the pin's access points lies there too (eco_route_2). Only the
-    # preferred point is stored, so a window edge between it and a wire's
-    # end counts as a risk. M1 bars carry access points along their length,
-    # so a clock net at risk on M1 alone keeps its wires.
+    # The router takes a pin into each window of seven routing cells in
+    # which a kept wire ends on it, and stops (DRT-1231) if none of the
+    # pin's access points lies there too. Its first three rounds start
+    # their windows at cells 0, 5 and 2 of seven; eco_route_2 stopped in
+    # the first, two attempts of eco_route_3 in the third, all on M2 pin
+    # shapes. Only the preferred point is stored, so a window edge between
+    # it and a wire's end counts as a risk. M1 bars carry access points
+    # along their length, so there only the first round's edges count, and
+    # a clock net at risk on M1 alone keeps its wires.
     pins = 0
     without_access = 0
     at_risk = collections.Counter()
@@ -92,6 +100,7 @@ def main():
             access_y = box.yMin() + points[0].getPoint()[1]
             for layer, rect in iterm.getGeometries():
                 number = layer.getNumber()
+                edges_x, edges_y = (first_x, first_y) if number == first_metal else (every_x, every_y)
                 for x, y, end_layer in ends:
                     if end_layer == number and rect.xMin() <= x <= rect.xMax() \
                             and rect.yMin() <= y <= rect.yMax() \
