@@ -16,7 +16,7 @@ ran it on eco_11's database.
 Run            What                                                           End
 =============  =============================================================  ================================
 eco_route_3    the change stage's routing of 1f7ea85 on eco_11, 12 threads,   1 router violation, -172.0 ps
-               21:59 to 01:15                                                 setup, +1.4 ps hold (section 3)
+               21:59 to 01:15, three attempts (section 2)                     setup, +1.4 ps hold (section 3)
 final_5        ``make gds`` on eco_route_3                                    stopped in the final stage on
                                                                               55 overlapping cells (section 4)
 clocks_4       ``scripts/check_clocks.tcl`` on eco_route_3 with the stage's   fails: skew 93.4 ps at SS; port
@@ -58,7 +58,24 @@ Since only the preferred point is known, the count errs towards risk. An
 M1 bar carries access points along its length, so clock nets at risk on
 M1 alone keep their wires, to keep the clock's own routes. A stop that the
 count misses adds its pin to a list that the next attempt routes again,
-up to four attempts; eco_route_3 needed one.
+up to four attempts.
+
+eco_route_3 took three attempts. The first two stopped with DRT-1231 in
+the router's third round, after about 50 minutes each:
+
+::
+
+   [ERROR DRT-1231] Pin u_horizontal_pass/u_luma_lane/s2\[220\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_pix_out/buffer_lb_luma\[89\]$_DFF_P_/SI does not have access point
+
+Both are M2 pin shapes on which the kept wire ends across an edge of the
+third round's windows, which start at cell 2 of every seven, where the
+first round's start at cell 0. The third attempt, with those two nets
+routed again, ran through. Commit 4b0e075 counts the edges of the first
+three rounds (cells 0, 5 and 2 of seven) on pin shapes above M1 and the
+first round's on M1. On eco_11's database that routes 11,330 nets again
+instead of 9,532, the nets of all three pins among them; it has not been
+routed.
 
 The trunk and spine nets leave the wide rule of the clock-tree stage for a
 rule of double spacing at the layers' own width, and are routed again:
@@ -68,9 +85,10 @@ the router left Rect Only markers where the wide wires end and meet vias
 3 eco_route_3
 =============
 
-The stage removed the wires of 9,532 nets at risk and of the 21 trunk and
-spine nets, and routed 26,749 nets without wires among the kept ones. Pin
-access took 9 minutes. The first round left 130,264 violations, the next
+The third attempt removed the wires of 9,532 nets at risk, of the 2 nets
+of the earlier stops and of the 21 trunk and spine nets, and routed
+26,751 nets without wires among the kept ones. It began at 23:40. Pin
+access took 9 minutes and the 39 rounds 73 minutes. The first round left 130,264 violations, the next
 rounds 11,828, 6,381, 745, 292 and 193, and rounds 11 to 38 one. The
 stage peaked at 29.2 GB.
 

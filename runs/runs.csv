@@ -226,7 +226,7 @@ eco_11,change-stage repair on route_6 (8 ports buffered; 1207 buffers for slew; 
 eco_route_2,change-stage routing on eco_11 (failed in its first round with DRT-1231 at the scan input of u_xbar/gen_bank[6].bank_request_data[87]),,,,,,,,runs/35_repair_stage_of_its_own.rst
 rates_5,make rates: port rates of the one- and two-lane builds on the same 48 pictures at widths 64 to 88 in both formats (96 runs; all pass against the model; 7 min 35 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
 ci_e3632ca,.ci/run in a clean clone of e3632ca with an empty HOME (passed in 42 min 57 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
-eco_route_3,change-stage routing of 1f7ea85 on eco_11 (9532 nets at risk of DRT-1231 and 21 clock trunk and spine nets routed again; 39 rounds; 3 h 15 min; 12 threads; peak 29.2 GB),-172.0,-3.60,1.4,,1,33949.5,,runs/36_change_stage_routing.rst
+eco_route_3,change-stage routing of 1f7ea85 on eco_11 (9532 nets at risk of DRT-1231 and 21 clock trunk and spine nets routed again; three attempts in 3 h 15 min, the first two stopped with DRT-1231 in round 2; last attempt 39 rounds in 1 h 34 min; 12 threads; peak 29.2 GB),-172.0,-3.60,1.4,,1,33949.5,,runs/36_change_stage_routing.rst
 final_5,make gds on eco_route_3 (stopped in check_placement: 55 cells overlapping since the repair stage; DPL-0033),,,,,,,,runs/36_change_stage_routing.rst
 clocks_4,check_clocks.tcl on eco_route_3 with its extracted parasitics at SS in functional mode (fails: register clock arrivals 585.4 to 678.8 ps; skew 93.4 ps; port registers -43.1 to +37.6 ps from the mean),,,,,,,,runs/36_change_stage_routing.rst
 eco_12,change-stage repair with the overlap legalization on route_6 (83 overlapping cells legalized; check_placement passes on its output; 12 threads; not routed),5.6,0.0000,5.0,,,33949.5,,runs/36_change_stage_routing.rst

@@ -106,7 +106,8 @@ routes, ends its repair at +5.6 ps of setup and +5.0 ps of hold (eco_11).
 Its routing now routes again the nets whose kept wires would stop the
 router on a pin (DRT-1231, which stopped eco_route_2), and the clock's
 trunk and spines at the layers' own width with double spacing, since the
-wide rule's wire ends gave most of route_6's violations. It leaves one
+wide rule's wire ends gave most of route_6's violations. In its third attempt, after two that stopped on
+pins which the count of such nets had missed (now counted), it leaves one
 router violation, an M1 spacing marker between a clock leaf net and a
 signal net of the line buffer that route_6 had too (eco_route_3). After
 extraction hold is +1.4 ps, but setup is -172.0 ps (TNS -3.60 ns), worst
@@ -268,9 +269,9 @@ be changed by setting `FLOW_CORES` on one of these targets alone, since it
 is an input of synthesis and reruns it. `make eco`
 runs the change stage's repair and then its routing, as two stages with a
 database each. Its routing takes about as long as the routing stage
-(eco_route_3, 3 h 15 min, 29.2 GB on 12 threads), and is tried again, up
-to `ECO_ATTEMPTS` times (default 4), when the router stops on a pin with
-DRT-1231. Each stage is redone only when its inputs' content changes.
+(eco_route_3's last attempt, 1 h 34 min, 29.2 GB on 12 threads), and is
+tried again, up to `ECO_ATTEMPTS` times (default 4), when the router stops
+on a pin with DRT-1231; each stop costs about 50 minutes. Each stage is redone only when its inputs' content changes.
 The thread count `FLOW_CORES`, default 8, counts as an input of
 synthesis, and the routing and change stages run on `ROUTE_CORES`,
 default 12: detailed routing of the current RTL peaked at 29.8 GB on 12
