@@ -23,7 +23,8 @@ clocks_4       ``scripts/check_clocks.tcl`` on eco_route_3 with the stage's   fa
                extracted parasitics, SS, functional mode, 2 threads           registers within the bar
 eco_12         the change stage's repair with the overlap legalization, on    +5.6 ps setup, +5.0 ps hold on
                route_6, 12 threads, beside CI                                 the estimate; placement legal
-ci_1f7ea85     ``.ci/run`` in a clean clone of 1f7ea85 with an empty HOME     see section 5
+ci_1f7ea85     ``.ci/run`` in a clean clone of 1f7ea85 with an empty HOME,    passed in 44 min 25 s
+               beside eco_12 and clocks_4
 =============  =============================================================  ================================
 
 2 The stop at a kept wire

@@ -255,7 +255,8 @@ global-route` built from synthesis in the working tree on the same
 machine (place_41, with place_40's figures). On commit eb3e230, which
 makes the repair a stage of its own, a clean clone with an empty HOME
 (run ci_eb3e230) passed in 48 minutes beside the repair and routing
-stages.
+stages, and on commit 1f7ea85, the last to change what CI runs, in 44
+minutes beside the change stage (run ci_1f7ea85).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make rates` measures the port rates of the one- and two-lane builds on
