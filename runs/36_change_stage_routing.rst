@@ -166,6 +166,9 @@ the next run of that stage, since a change to it reruns routing.
 ==========
 
 No layout of this flow reached the final stage, so no sign-off run was
-made on it. The overlap repair has not been routed (the change stage's
-routing takes about three hours). The setup miss of eco_route_3 has not
+made on it. ``make eco`` with the overlap legalization and the wider count
+(eco_13, 12 threads) removed the wires of 11,315 nets at risk and passed
+the router's first six rounds without a stop (133,209 violations after
+the first, 139 after the sixth), but was ended unfinished, so the overlap
+repair has no routed result. The setup miss of eco_route_3 has not
 been repaired.

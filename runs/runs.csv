@@ -231,3 +231,4 @@ final_5,make gds on eco_route_3 (stopped in check_placement: 55 cells overlappin
 clocks_4,check_clocks.tcl on eco_route_3 with its extracted parasitics at SS in functional mode (fails: register clock arrivals 585.4 to 678.8 ps; skew 93.4 ps; port registers -43.1 to +37.6 ps from the mean),,,,,,,,runs/36_change_stage_routing.rst
 eco_12,change-stage repair with the overlap legalization on route_6 (83 overlapping cells legalized; check_placement passes on its output; 12 threads; not routed),5.6,0.0000,5.0,,,33949.5,,runs/36_change_stage_routing.rst
 ci_1f7ea85,.ci/run in a clean clone of 1f7ea85 with an empty HOME (passed in 44 min 25 s beside eco_12 and clocks_4),,,,,,,,runs/36_change_stage_routing.rst
+eco_13,make eco of 4b0e075 on route_6 (83 overlapping cells legalized; 11315 nets at risk routed again; no DRT-1231 stop in rounds 0 to 5; 139 violations after round 5; ended unfinished),,,,,,,,runs/36_change_stage_routing.rst
