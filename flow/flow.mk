@@ -197,7 +197,7 @@ GROUTE_UNREPAIRED_ODB = $(FLOW_BUILD)/5_1_global_route_unrepaired.odb
 GROUTE_ODB = $(FLOW_BUILD)/5_1_global_route.odb
 
 $(eval $(call content_stamp,global_route,$(CTS_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route.tcl $(FUNC_SDC)))
-$(eval $(call content_stamp,global_route_repair,$(GROUTE_UNREPAIRED_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route_repair.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,global_route_repair,$(GROUTE_UNREPAIRED_ODB) $(FLOW_SCRIPTS) flow/scripts/global_route_repair.tcl flow/scripts/port_buffers.tcl $(FUNC_SDC)))
 
 .PHONY: global-route
 global-route: $(GROUTE_ODB)
@@ -212,9 +212,12 @@ ROUTE_ODB     = $(FLOW_BUILD)/5_2_route.odb
 ECO_REPAIR_ODB = $(FLOW_BUILD)/5_3_eco_repair.odb
 ECO_ROUTE_ODB = $(FLOW_BUILD)/5_4_eco_route.odb
 ECO_ODB       = $(FLOW_BUILD)/5_5_eco_vt.odb
-# The final stage takes the change stage's last database. Given the routed
-# database instead, it makes a layout before the change stage, for a
-# sign-off run beside the change stage.
+# The threshold swaps take the routed database, and the final stage their
+# result. The change stage (eco, eco_route), which repairs and routes the
+# routed database again, stays outside this path: VT_INPUT and VT_SPEF
+# given its database and parasitics put it back.
+VT_INPUT     ?= $(ROUTE_ODB)
+VT_SPEF      ?= $(ROUTE_SPEF)
 FINAL_INPUT  ?= $(ECO_ODB)
 FINAL_ODB     = $(FLOW_BUILD)/6_final.odb
 FINAL_DEF     = $(FLOW_BUILD)/6_final.def
@@ -226,14 +229,15 @@ $(eval $(call content_stamp,route,$(GROUTE_ODB) $(ROUTE_SCRIPTS) flow/scripts/ro
 ROUTE_SPEF    = $(FLOW_REPORTS)/route.spef
 ECO_SCRIPTS   = $(ROUTE_SCRIPTS) flow/eco_settings.tcl
 ECO_ROUTE_SPEF = $(FLOW_REPORTS)/eco_route.spef
-$(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SPEF) $(ECO_SCRIPTS) flow/scripts/eco.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco,$(ROUTE_ODB) $(ROUTE_SPEF) $(ECO_SCRIPTS) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco_route,$(ECO_REPAIR_ODB) $(ROUTE_SCRIPTS) flow/scripts/eco_access.py flow/scripts/eco_route.tcl $(FUNC_SDC)))
-$(eval $(call content_stamp,eco_vt,$(ECO_ROUTE_ODB) $(ECO_ROUTE_SPEF) $(ECO_SCRIPTS) flow/scripts/eco_vt.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco_vt,$(VT_INPUT) $(VT_SPEF) $(ECO_SCRIPTS) flow/scripts/eco_vt.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,final,$(FINAL_INPUT) $(ROUTE_SCRIPTS) flow/scripts/final.tcl))
 
-.PHONY: route eco final gds
+.PHONY: route vt eco final gds
 route: $(ROUTE_ODB)
-eco: $(ECO_ODB)
+vt: $(ECO_ODB)
+eco: $(ECO_ROUTE_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -275,9 +279,9 @@ $(ECO_ROUTE_ODB): $(FLOW_STAMPS)/eco_route
 $(ECO_ROUTE_SPEF): $(ECO_ROUTE_ODB)
 
 # Threshold swaps on the routed database, which leave every wire as it is
-$(ECO_ODB): export FLOW_ROUTE_SPEF = $(ECO_ROUTE_SPEF)
+$(ECO_ODB): export FLOW_ROUTE_SPEF = $(VT_SPEF)
 $(ECO_ODB): $(FLOW_STAMPS)/eco_vt
-	$(call run_stage,eco_vt,$(ECO_ROUTE_ODB),$(ROUTE_CORES))
+	$(call run_stage,eco_vt,$(VT_INPUT),$(ROUTE_CORES))
 
 $(FINAL_ODB): export FLOW_DEF = $(FINAL_DEF)
 $(FINAL_ODB): export FLOW_NETLIST = $(FINAL_NETLIST)

@@ -103,51 +103,10 @@ global_route -start_incremental -allow_congestion \
 log_step "global routes made"
 
 # ---------------------------------------------------------------------------
-# Port buffers. Sign-off asks for a buffer at each port that switches; in
-# final_4 eight ports met logic directly (AND gates on the ready and valid
-# outputs, several loads on the valid inputs, and the reset synchronizer).
-# A port whose net reaches any cell other than one buffer, inverter or
-# delay cell gets a buffer of its own, beside its pin. The clock keeps its
-# tree, and scan_en its six trunk buffers.
+# Port buffers, where the repair stage has not placed them
 # ---------------------------------------------------------------------------
-set port_buffer_cell BUFx4f_ASAP7_75t_R
-proc is_port_buffer {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]
-                || [string match HB* [$master getName]]}]
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-      || [$bterm getName] in {clk scan_en}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {![llength $iterms]} {
-    continue
-  }
-  if {[llength $iterms] == 1 && [is_port_buffer [lindex $iterms 0]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-  set name [$bterm getName]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set loads {}
-    foreach iterm $iterms {
-      lappend loads [get_pins [$iterm getName]]
-    }
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -location $location \
-      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
-  } else {
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
-      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
-  }
-  puts "port buffer $port_buffers on $name ([$bterm getIoType])"
-  incr port_buffers
-}
-puts "ports buffered: $port_buffers"
+source $::env(FLOW_ROOT)/flow/scripts/port_buffers.tcl
+buffer_ports $block BUFx4f_ASAP7_75t_R
 log_step "ports buffered"
 
 # ---------------------------------------------------------------------------

@@ -2,15 +2,12 @@
 # eco_vt.tcl : threshold swaps on the routed database
 # ---------------------------------------------------------------------------
 
-# The change stage repairs on the routing stage's parasitics, and its
-# routing then routes thousands of nets again, so setup moves once more
-# (eco_11 estimated +5.6 ps, its routing read -172.0 ps in eco_route_3).
-# This stage repairs what is left without touching a wire: each kit cell
-# has L, R and SL flavours with the same outline, pins and routing-layer
-# obstructions (all 212 cells of the kit, compared in the database), so a
-# cell on a failing path takes the next faster flavour in place. The
-# routed wires and their extracted parasitics stay valid. A swap that
-# breaks hold at either corner is taken back.
+# Setup on the routed database is repaired without touching a wire: each
+# kit cell has L, R and SL flavours with the same outline, pins and
+# routing-layer obstructions (all 212 cells of the kit, compared in the
+# database), so a cell on a failing path takes the next faster flavour in
+# place. The routed wires and their extracted parasitics stay valid. A
+# swap that breaks hold at either corner is taken back.
 
 source $::env(FLOW_ROOT)/flow/scripts/common.tcl
 source $::env(FLOW_ROOT)/flow/route_settings.tcl

@@ -40,8 +40,8 @@ if {![grt::have_detailed_routes]} {
 # The tree stage times wires by placement, and on groute_46 a clock gate's
 # enable net reached it at 628 ps of slew over its route (-169.9 ps of
 # setup). Slew and setup are repaired here on the routes' parasitics, and
-# the moved and added cells are routed again. Hold waits for the extracted
-# routes of the change stage. The scan enable keeps its own tree.
+# the moved and added cells are routed again. The scan enable keeps its own
+# tree.
 set scan_net [$block findNet scan_en]
 $scan_net setSpecial
 set_dont_touch [get_nets scan_en]
@@ -132,6 +132,26 @@ free_resized_cells
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/global_route_timing.rpt
+
+# Port buffers, the scan enable's slew and hold, so that the routed
+# database needs no change stage. The functional constraints hold scan_en
+# at zero, which hides its tree from repair; sign-off judges its slew all
+# the same. Hold is repaired on the routes' estimate with a margin in ps.
+set hold_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+source $::env(FLOW_ROOT)/flow/scripts/port_buffers.tcl
+global_route -start_incremental
+estimate_parasitics -global_routing
+buffer_ports $block BUFx4f_ASAP7_75t_R
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells $delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use [get_lib_cells $delay_cells]
+free_resized_cells
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/global_route_hold.rpt
 
 unset_dont_touch [get_nets scan_en]
 $scan_net clearSpecial
