@@ -226,9 +226,17 @@ eco_11,change-stage repair on route_6 (8 ports buffered; 1207 buffers for slew; 
 eco_route_2,change-stage routing on eco_11 (failed in its first round with DRT-1231 at the scan input of u_xbar/gen_bank[6].bank_request_data[87]),,,,,,,,runs/35_repair_stage_of_its_own.rst
 rates_5,make rates: port rates of the one- and two-lane builds on the same 48 pictures at widths 64 to 88 in both formats (96 runs; all pass against the model; 7 min 35 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
 ci_e3632ca,.ci/run in a clean clone of e3632ca with an empty HOME (passed in 42 min 57 s),,,,,,,,runs/35_repair_stage_of_its_own.rst
-eco_route_3,change-stage routing of 1f7ea85 on eco_11 (9532 nets at risk of DRT-1231 and 21 clock trunk and spine nets routed again; three attempts in 3 h 15 min, the first two stopped with DRT-1231 in round 2; last attempt 39 rounds in 1 h 34 min; 12 threads; peak 29.2 GB),-172.0,-3.60,1.4,,1,33949.5,,runs/36_change_stage_routing.rst
+eco_route_3,change-stage routing of 1f7ea85 on eco_11 (9532 nets at risk of DRT-1231 and 21 clock trunk and spine nets routed again; three attempts in 3 h 15 min; the first two stopped with DRT-1231 in round 2; last attempt 39 rounds in 1 h 34 min; 12 threads; peak 29.2 GB),-172.0,-3.60,1.4,,1,33949.5,,runs/36_change_stage_routing.rst
 final_5,make gds on eco_route_3 (stopped in check_placement: 55 cells overlapping since the repair stage; DPL-0033),,,,,,,,runs/36_change_stage_routing.rst
 clocks_4,check_clocks.tcl on eco_route_3 with its extracted parasitics at SS in functional mode (fails: register clock arrivals 585.4 to 678.8 ps; skew 93.4 ps; port registers -43.1 to +37.6 ps from the mean),,,,,,,,runs/36_change_stage_routing.rst
 eco_12,change-stage repair with the overlap legalization on route_6 (83 overlapping cells legalized; check_placement passes on its output; 12 threads; not routed),5.6,0.0000,5.0,,,33949.5,,runs/36_change_stage_routing.rst
 ci_1f7ea85,.ci/run in a clean clone of 1f7ea85 with an empty HOME (passed in 44 min 25 s beside eco_12 and clocks_4),,,,,,,,runs/36_change_stage_routing.rst
 eco_13,make eco of 4b0e075 on route_6 (83 overlapping cells legalized; 11315 nets at risk routed again; no DRT-1231 stop in rounds 0 to 5; 139 violations after round 5; ended unfinished),,,,,,,,runs/36_change_stage_routing.rst
+place_43,make place from synthesis on a new machine (8 threads; 27 min; place_42's figures),0.1,0.0000,-8.3,,,30708.3,,runs/37_flow_rebuilt_to_routing.rst
+cts_40,clock-tree stage of f98cdc7 on place_43 (trunk and spines at double spacing and layer width; 4624 hold cells; 3052 pad buffers),-1.3,-0.0015,3.0,,,33426.0,,runs/37_flow_rebuilt_to_routing.rst
+ci_b8ad675,.ci/run in a clean clone of b8ad675 with an empty HOME (passed in 46 min 27 s; detailed placement byte-identical to place_43),,,,,,,,runs/37_flow_rebuilt_to_routing.rst
+groute_59,global-route stage on cts_40 (clock routed in detail with 0 violations; signal nets without overflow; 2859107 um),,,,0,0,,,runs/37_flow_rebuilt_to_routing.rst
+clkest_1,tree-stage estimate of clock arrivals against groute_59's extracted clock wires at SS (extracted earlier by 71.9 to 117.5 ps; mean 92.5 ps),,,,,,,,runs/37_flow_rebuilt_to_routing.rst
+groute_60,repair stage on groute_59 (322 resized clock-net cells freed; check_placement passes; 11221 clock nets' wires removed),-13.5,-0.1027,-24.8,,,33735.8,,runs/37_flow_rebuilt_to_routing.rst
+vt_1,threshold-swap rounds on place_43 with the placement estimate and a 40 ps margin (633 cells swapped; none taken back; SLVT 23.7% to 23.9%),26.3,,,,,,,runs/37_flow_rebuilt_to_routing.rst
+route_7,routing stage on groute_60 (14 threads; ended unfinished with the working session),,,,,,,,runs/37_flow_rebuilt_to_routing.rst
