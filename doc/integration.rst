@@ -14,9 +14,12 @@ chip grid, and may route buses over it on every third M7 track.
 
 The block is not signed off. The figures below that need a final layout
 come from the layout of run eco_route_1 and its sign-off parasitics
-(signoff_eco), and will be replaced by those of the next layout. The
-figures of the power grid come from route_2 and its whole sign-off run
-(signoff_2), since the drop analysis of signoff_eco had not ended.
+(signoff_eco), the last layout with a whole sign-off run. It is of the
+first floorplan and of RTL that predates the mends of the parameter-port
+hang and the stale line-buffer word (design review record, findings P1
+and W1), so its netlist and views do not hold them. The figures of the
+power grid come from route_2 and its whole sign-off run (signoff_2),
+since the drop analysis of signoff_eco had not ended.
 
 2 Views
 =======
@@ -45,8 +48,8 @@ dbf_func.sdc, dbf_shift.sdc   constraints of the functional and the scan   copie
 
 The scripts are in ``flow/scripts``. The LEF and the two Liberty files
 are also committed under ``views/``, made from the final layout of
-eco_route_1, and the sign-off configuration compares them with the ones
-that ``make views`` builds. They must be committed again from each new
+eco_route_1 (RTL without the two mends), and the sign-off configuration
+compares them with the ones that ``make views`` builds. They must be committed again from each new
 final layout.
 
 The kit gives one set of extraction rules for every corner, so the three

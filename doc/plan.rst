@@ -1499,8 +1499,9 @@ read side.
 The figures of this section come from the runs named with them. Those
 that need a layout come from the final layout of run eco_route_1, which is
 not signed off, timed with the parasitics of its sign-off extraction
-(signoff_eco). No newer layout exists, and they will be replaced by those
-of the next one. The runs are recorded in the run record of the hand-off views.
+(signoff_eco). Its RTL predates the mends of findings P1 and W1 of the
+design review record, and they will be replaced by the figures of a final
+layout of the current RTL. The runs are recorded in the run record of the hand-off views.
 
 12.1 Bank access latency
 ------------------------
