@@ -240,3 +240,10 @@ clkest_1,tree-stage estimate of clock arrivals against groute_59's extracted clo
 groute_60,repair stage on groute_59 (322 resized clock-net cells freed; check_placement passes; 11221 clock nets' wires removed),-13.5,-0.1027,-24.8,,,33735.8,,runs/37_flow_rebuilt_to_routing.rst
 vt_1,threshold-swap rounds on place_43 with the placement estimate and a 40 ps margin (633 cells swapped; none taken back; SLVT 23.7% to 23.9%),26.3,,,,,,,runs/37_flow_rebuilt_to_routing.rst
 route_7,routing stage on groute_60 (14 threads; ended unfinished with the working session),,,,,,,,runs/37_flow_rebuilt_to_routing.rst
+place_44,make place from synthesis on a new machine (8 threads; 42 min; byte-identical to place_43),0.1,0.0000,-8.3,,,30708.3,,runs/38_repair_before_routing.rst
+cts_41,tree stage on place_44 (8 threads; 44 min; cts_40's figures),-1.3,-0.0015,3.0,,,33426.0,,runs/38_repair_before_routing.rst
+groute_61,global-route stage on cts_41 (8 threads; 76 min; clock routed in detail with 0 violations; signal nets without overflow; 2859107 um),,,,0,0,,,runs/38_repair_before_routing.rst
+groute_62,repair stage of 8565c04 on groute_61 (8 ports buffered; 569 slew buffers in 272 nets with scan_en's case lifted; 291 delay cells for 950 hold endpoints; 36 min),-13.5,-0.1162,5.1,,,34012.9,,runs/38_repair_before_routing.rst
+vtmix_1,core cells by threshold flavour in groute_62's database (214024 cells: L 29.3% R 48.9% SL 21.8%),,,,,,,,runs/38_repair_before_routing.rst
+ci_31c2a7d,.ci/run in a clean clone of 31c2a7d with an empty HOME (passed in 76 min 44 s beside route_8; detailed placement byte-identical to place_44),,,,,,,,runs/38_repair_before_routing.rst
+route_8,routing stage on groute_62 (14 threads; rounds 0 and 1 left 125024 and 29128 violations in 48 and 49 min; peak 28.5 GB; ended unfinished in round 2 with the working session),,,,,,,,runs/38_repair_before_routing.rst

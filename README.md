@@ -50,9 +50,10 @@ exists. What holds today:
   the clock's detailed wires (groute_61), and the repair on those routes
   ends at -13.5 ps of setup (TNS -116.2 ps) and +5.1 ps of hold on the
   routes' estimate (groute_62).
-- Routing. The routing stage of this flow has not finished on any
-  machine: route_8 was ended unfinished when the working session ended
-  (run record of the repair before routing).
+- Routing. The routing stage of this flow has not finished: route_8 left
+  125,024 and then 29,128 router violations in its first two rounds and
+  was ended unfinished in its third (run record of the repair before
+  routing).
 - Last finished layouts. The last final layout of the current RTL is
   final_4 (RTL of 5b11f67, flow of 34e3990, made final from the routed
   database without the change stage): it holds both mends, has 686
