@@ -70,9 +70,7 @@ verdict [expr {$intruders == 0}] "keep-outs clear" "$intruders cells inside macr
 # ===========================================================================
 
 check_utilization
-set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict [expr {abs($ratio - $aspect_ratio) < 0.01}] "outline" \
-  [format "%.2f x %.2f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+check_outline
 
 # ===========================================================================
 # Pin sides

@@ -141,6 +141,39 @@ proc check_utilization {} {
 }
 
 # ===========================================================================
+# Outline
+# ===========================================================================
+
+# Bounds of one goal of the locked limits, which the layout checks judge
+# where the sign-off command measures no figure for the goal's formula
+proc goal_bounds {figure} {
+  set path $::env(FLOW_ROOT)/signoff/dbf.limits.toml
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach table [lrange [split [string map [list {[[goal]]} \x01] $text] \x01] 1 end] {
+    regexp {^(.*?)(\n\[|$)} $table -> table
+    if {![regexp -line "^figure *= *\"$figure\" *\$" $table]} {
+      continue
+    }
+    if {![regexp -line {^min *= *([0-9.]+) *$} $table -> low] ||
+        ![regexp -line {^max *= *([0-9.]+) *$} $table -> high]} {
+      error "layout rules: goal $figure in $path has no min and max"
+    }
+    return [list $low $high]
+  }
+  error "layout rules: no goal $figure in $path"
+}
+
+proc check_outline {} {
+  global die
+  lassign [goal_bounds die_aspect] low high
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  verdict [expr {$ratio >= $low && $ratio <= $high}] "outline" \
+    [format "%.3f x %.3f um, width over height %.4f, goal %s to %s" [um [$die dx]] [um [$die dy]] $ratio $low $high]
+}
+
+# ===========================================================================
 # Pin sides
 # ===========================================================================
 
