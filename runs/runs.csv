@@ -247,3 +247,8 @@ groute_62,repair stage of 8565c04 on groute_61 (8 ports buffered; 569 slew buffe
 vtmix_1,core cells by threshold flavour in groute_62's database (214024 cells: L 29.3% R 48.9% SL 21.8%),,,,,,,,runs/38_repair_before_routing.rst
 ci_31c2a7d,.ci/run in a clean clone of 31c2a7d with an empty HOME (passed in 76 min 44 s beside route_8; detailed placement byte-identical to place_44),,,,,,,,runs/38_repair_before_routing.rst
 route_8,routing stage on groute_62 (14 threads; rounds 0 and 1 left 125024 and 29128 violations in 48 and 49 min; peak 28.5 GB; ended unfinished in round 2 with the working session),,,,,,,,runs/38_repair_before_routing.rst
+place_45,make gds from synthesis on a new machine (8 threads; 25 min to detailed placement; byte-identical to place_44),0.1,0.0000,-8.3,,,30708.3,,runs/39_outline_goal_and_views.rst
+so_outline_1,signoff --only bench placement goals with place_45 as the layout (goals open on die_aspect alone: no figure width_um; die_width_um 411.264 and die_height_um 257.040),,,,,,,,runs/39_outline_goal_and_views.rst
+check_26,floorplan check of 0665c52 on place_45 (outline 1.6000 against 1.5995 to 1.6005; utilization 52.8% open),,,,,,,,runs/39_outline_goal_and_views.rst
+goal_probe_1,signoff --only placement goals on a one-cell database of the outline (die_aspect fails with and without a configuration goal that computes width_um),,,,,,,,runs/39_outline_goal_and_views.rst
+outline_bad_1,outline item of 0665c52 on a one-cell database 258.000 um tall (FAIL at 1.5940) and with limits lacking the goal or its min (the check stops),,,,,,,,runs/39_outline_goal_and_views.rst
