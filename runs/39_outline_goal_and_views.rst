@@ -25,6 +25,9 @@ goal_probe_1   ``signoff run --only placement,goals`` on a one-cell           di
                locked limits
 outline_bad_1  the outline item on a one-cell database 411.264 x 258.000      FAIL at 1.5940; the check
                um, and with limits that lack the goal or its min              stops without goal or min
+ci_0c57ad4     ``.ci/run`` in a clean clone of 0c57ad4 with an empty HOME,    passed in 44 min 44 s; outline
+               beside ``make gds``                                            passes at 1.6000; placement
+                                                                              byte-identical to place_45
 =============  =============================================================  ================================
 
 2 Die-aspect goal

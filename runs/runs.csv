@@ -252,3 +252,4 @@ so_outline_1,signoff --only bench placement goals with place_45 as the layout (g
 check_26,floorplan check of 0665c52 on place_45 (outline 1.6000 against 1.5995 to 1.6005; utilization 52.8% open),,,,,,,,runs/39_outline_goal_and_views.rst
 goal_probe_1,signoff --only placement goals on a one-cell database of the outline (die_aspect fails with and without a configuration goal that computes width_um),,,,,,,,runs/39_outline_goal_and_views.rst
 outline_bad_1,outline item of 0665c52 on a one-cell database 258.000 um tall (FAIL at 1.5940) and with limits lacking the goal or its min (the check stops),,,,,,,,runs/39_outline_goal_and_views.rst
+ci_0c57ad4,.ci/run in a clean clone of 0c57ad4 with an empty HOME (passed in 44 min 44 s beside make gds; outline item passes at 1.6000; detailed placement byte-identical to place_45),,,,,,,,runs/39_outline_goal_and_views.rst
