@@ -25,6 +25,10 @@ goal_probe_1   ``signoff run --only placement,goals`` on a one-cell           di
                locked limits
 outline_bad_1  the outline item on a one-cell database 411.264 x 258.000      FAIL at 1.5940; the check
                um, and with limits that lack the goal or its min              stops without goal or min
+cts_42 to      the same ``make gds`` on through the tree, global-route and    figures of cts_41, groute_61
+groute_64      repair stages, 8 threads, 14:50 to 16:14                       and groute_62
+route_9        the routing stage on groute_64, 14 threads, from 16:14         125,024 violations after round
+                                                                              0, as route_8; ended in round 1
 ci_0c57ad4     ``.ci/run`` in a clean clone of 0c57ad4 with an empty HOME,    passed in 44 min 44 s; outline
                beside ``make gds``                                            passes at 1.6000; placement
                                                                               byte-identical to place_45
@@ -80,7 +84,9 @@ stands in ``signoff/pending``.
 =========
 
 No whole sign-off run was made, and no final layout of the current flow
-was judged. That no other item of such a run fails outside the pending
+was judged. route_9 was ended in its second round, since routing,
+threshold swaps, the final stage and the views take longer than the
+time left to record them. That no other item of such a run fails outside the pending
 list rests on reasoning from the earlier whole runs, not on a run:
 ``make signoff`` runs with ``--record``, which renews
 ``runs/signoff.csv``, and the checks without a pending row passed on

@@ -253,3 +253,7 @@ check_26,floorplan check of 0665c52 on place_45 (outline 1.6000 against 1.5995 t
 goal_probe_1,signoff --only placement goals on a one-cell database of the outline (die_aspect fails with and without a configuration goal that computes width_um),,,,,,,,runs/39_outline_goal_and_views.rst
 outline_bad_1,outline item of 0665c52 on a one-cell database 258.000 um tall (FAIL at 1.5940) and with limits lacking the goal or its min (the check stops),,,,,,,,runs/39_outline_goal_and_views.rst
 ci_0c57ad4,.ci/run in a clean clone of 0c57ad4 with an empty HOME (passed in 44 min 44 s beside make gds; outline item passes at 1.6000; detailed placement byte-identical to place_45),,,,,,,,runs/39_outline_goal_and_views.rst
+cts_42,tree stage on place_45 within make gds (8 threads; 24 min; cts_41's figures),-1.3,-0.0015,3.0,,,33426.0,,runs/39_outline_goal_and_views.rst
+groute_63,global-route stage on cts_42 within make gds (8 threads; 38 min; 0 clock violations; no overflow; 2859107 um as groute_61),,,,0,0,,,runs/39_outline_goal_and_views.rst
+groute_64,repair stage on groute_63 within make gds (8 threads; 22 min; groute_62's figures),-13.5,-0.1162,5.1,,,34012.9,,runs/39_outline_goal_and_views.rst
+route_9,routing stage on groute_64 within make gds (14 threads; round 0 left 125024 violations in about 48 min as route_8; ended in round 1 since it could not finish before the results had to land),,,,,,,,runs/39_outline_goal_and_views.rst
