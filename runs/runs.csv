@@ -257,3 +257,4 @@ cts_42,tree stage on place_45 within make gds (8 threads; 24 min; cts_41's figur
 groute_63,global-route stage on cts_42 within make gds (8 threads; 38 min; 0 clock violations; no overflow; 2859107 um as groute_61),,,,0,0,,,runs/39_outline_goal_and_views.rst
 groute_64,repair stage on groute_63 within make gds (8 threads; 22 min; groute_62's figures),-13.5,-0.1162,5.1,,,34012.9,,runs/39_outline_goal_and_views.rst
 route_9,routing stage on groute_64 within make gds (14 threads; round 0 left 125024 violations in about 48 min as route_8; ended in round 1 since it could not finish before the results had to land),,,,,,,,runs/39_outline_goal_and_views.rst
+so_outline_2,signoff --only bench placement goals with place_45 as the layout and the corrected limits (goals 8 of 8; die_aspect 1.6; placement 4 of 4),,,,,,,,runs/40_mended_layout.rst

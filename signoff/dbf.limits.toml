@@ -90,6 +90,6 @@ max = 105712
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.5995
 max = 1.6005
