@@ -124,7 +124,7 @@ the rows say so.
 | Constraints and taps | sdc, constrained, exceptions, taps | placement, exceptions, constrained and sdc pass | met (early, ideal clocks) | place_40, `signoff run --early` (run early_32) | 5b11f67 |
 | Floorplan and scan targets | keep-outs, pin sides and order, orientation, chains, layers, M7 tracks | every item passes | met | place_40, the floorplan check (run check_25) | 5b11f67 |
 | Utilization | 50% of the free area | 52.8% of 58,211 um2 at placement | open | place_40, the floorplan check (run check_25); place_44 has the same cells | 5b11f67 |
-| Outline | 411.264 x 257.040 um, width over height 1.5995 to 1.6005 | 411.264 x 257.040 um, 1.6 | met | place_45, `signoff run --only bench,placement,goals` (run so_outline_2); the floorplan check (run check_26) | 6e9999d with the locked limits of this tree |
+| Outline | 411.264 x 257.040 um, width over height 1.5995 to 1.6005 | 411.264 x 257.040 um, 1.6 | met | place_45, `signoff run --only bench,placement,goals` (run so_outline_2); the floorplan check (run check_26) | 70a363d |
 | Clock 1.05 GHz at SS with OCV, placement | WNS within about 48 ps, ideal clocks | +0.1 ps (TNS 0) | met at placement | place_44, `build/flow/reports/place_detail.rpt` | 1a0e5e6 |
 | Global routing | no overflow | none (2,859,107 um); after the repair, setup -13.5 ps and hold +5.1 ps on the routes' estimate | met | groute_61 on cts_41; groute_62 | 1a0e5e6; 8565c04 |
 | Static IR drop | at most 3% per rail, at SS (18.9 mV) | estimate 14.8 mV (2.35%) on VDD and 14.9 mV (2.36%) on VSS on the clock tree at 0.63 V, 0.25 toggles per cycle with the macros' Liberty power added; no routed layout of the current RTL judged | met in the estimate, open at sign-off | ir_41 on cts_37, `make ir-estimate` | 5b11f67 |
