@@ -258,3 +258,10 @@ groute_63,global-route stage on cts_42 within make gds (8 threads; 38 min; 0 clo
 groute_64,repair stage on groute_63 within make gds (8 threads; 22 min; groute_62's figures),-13.5,-0.1162,5.1,,,34012.9,,runs/39_outline_goal_and_views.rst
 route_9,routing stage on groute_64 within make gds (14 threads; round 0 left 125024 violations in about 48 min as route_8; ended in round 1 since it could not finish before the results had to land),,,,,,,,runs/39_outline_goal_and_views.rst
 so_outline_2,signoff --only bench placement goals with place_45 as the layout and the corrected limits (goals 8 of 8; die_aspect 1.6; placement 4 of 4),,,,,,,,runs/40_mended_layout.rst
+route_10,routing stage on groute_64 within make gds (14 threads; about 1 h 36 min with extraction; 0 router violations after 20 rounds; peak 28.4 GB),-88.8,-3.9217,-4.4,,0,34012.9,,runs/40_mended_layout.rst
+vt_2,threshold swaps on route_10 within make gds (14 threads; 6 min; 824 cells one flavour faster; SLVT 22.1%),-47.2,-0.3034,-4.4,,,,,runs/40_mended_layout.rst
+final_6,final stage and stream on vt_2 within make gds (860212 fillers; both supplies connected),,,,,,,,runs/40_mended_layout.rst
+views_1,make views on final_6 (16 min 23 s; LEF and SS and FF models committed under views/),,,,,,,,runs/40_mended_layout.rst
+own_6,make own-checks on final_6 with signoff_3's parasitics (four-state scan-flush and check_bank_paths pass; check_layout fails on utilization 58.4%; bank routes 53 over 300 um; check_clocks fails at SS on 98.6 ps of spread and at TT on tree slew),,,,,,,,runs/40_mended_layout.rst
+ci_3eb0b98,.ci/run in a clean clone of 3eb0b98 with an empty HOME (passed in 57 min 53 s beside make views and signoff_3; placement byte-identical to place_45),,,,,,,,runs/40_mended_layout.rst
+signoff_3,whole sign-off run on final_6 (8 jobs; 2 h 29 min; SIGNOFF FAIL only on the stale pending rows of ir and clocks; drc slack and electrical open; lvs rtl routing and goals pass),-47.2,-0.260,-6.5,,,33599.4,,runs/40_mended_layout.rst
