@@ -13,13 +13,11 @@ straps. The top level places the block, joins its supply pins to the
 chip grid, and may route buses over it on every third M7 track.
 
 The block is not signed off. The figures below that need a final layout
-come from the layout of run eco_route_1 and its sign-off parasitics
-(signoff_eco), the last layout with a whole sign-off run. It is of the
-first floorplan and of RTL that predates the mends of the parameter-port
-hang and the stale line-buffer word (design review record, findings P1
-and W1), so its netlist and views do not hold them. The figures of the
-power grid come from route_2 and its whole sign-off run (signoff_2),
-since the drop analysis of signoff_eco had not ended.
+come from the final layout of run final_6, its whole sign-off run
+(signoff_3) and the project's own checks on it (``make own-checks``). Its
+RTL holds the mends of the parameter-port hang and the stale line-buffer
+word (design review record, findings P1 and W1), and the committed views
+are of this layout.
 
 2 Views
 =======
@@ -47,15 +45,15 @@ dbf_func.sdc, dbf_shift.sdc   constraints of the functional and the scan   copie
 ============================  ===========================================  ======================
 
 The scripts are in ``flow/scripts``. The LEF and the two Liberty files
-are also committed under ``views/``, made from the final layout of
-eco_route_1 (RTL without the two mends), and the sign-off configuration
-compares them with the ones that ``make views`` builds. They must be committed again from each new
-final layout.
+are also committed under ``views/``, made from the final layout of run
+final_6 (views_1), and the sign-off configuration compares them with the
+ones that ``make views`` builds. They must be committed again from each
+new final layout.
 
 The kit gives one set of extraction rules for every corner, so the three
 parasitic files are one extraction. It is made with the flow's own rule
-file, and for eco_route_1 it equals the extraction of the sign-off run
-line for line. The files take ``|`` as their hierarchy divider, because the
+file, and for final_6 it equals the extraction of the sign-off run
+(signoff_3) line for line but for its date. The files take ``|`` as their hierarchy divider, because the
 flat netlist's names hold slashes.
 
 Each Liberty model is written in a session that has its corner alone
@@ -76,20 +74,21 @@ The die is 411.264 um wide and 257.040 um tall, with the core 0.54 um inside
 it on every side. The outline is fixed with the frozen RTL. The pins are 0.240 um long and lie on the edges given below.
 
 =====  ======================================================  ======  =================
-Edge   Ports, in order                                         Layers  Span (um)
+Edge   Ports, in order                                         Layer   Span (um)
 =====  ======================================================  ======  =================
-west   pix_in_valid, pix_in_data[0..119], pix_in_ready,        M4, M6  85.8 to 171.3
+west   pix_in_valid, pix_in_data[0..119], pix_in_ready,        M4      88.1 to 168.9
        par_in_valid, par_in_data[0..63], par_in_ready
-east   pix_out_valid, pix_out_data[0..119], pix_out_ready      M4, M6  85.9 to 171.2
-north  scan_in[i] and scan_out[i] of chains 0 to 7,            M5      12.4 to 398.9
+east   pix_out_valid, pix_out_data[0..119], pix_out_ready      M4      87.8 to 169.2
+north  scan_in[i] and scan_out[i] of chains 0 to 7,            M5      4.5 to 406.7
        reg_wdata[0..31], reg_addr[0..7], reg_we, reg_req,
        clk, rst_n, scan_en, reg_ack, reg_rdata[0..31],
        scan_in[i] and scan_out[i] of chains 8 to 15
 =====  ======================================================  ======  =================
 
-The side pins run from south to north in the order given and alternate
-between M4 and M6. The north pins run from west to east, and the register
-port, ``clk``, ``rst_n`` and ``scan_en`` lie between x = 198.3 and 213.0 um.
+The side pins run from south to north in the order given, in the central
+channel between the two tiers of macros. The north pins run from west to
+east, and the register port, ``clk``, ``rst_n`` and ``scan_en`` lie
+between x = 24.5 and 39.3 um, above the west end of the block.
 No pin is on the south edge. The neighbours of the sample and parameter
 streams abut the west and east edges, so those pins face their
 partners' pins directly.
@@ -97,25 +96,20 @@ partners' pins directly.
 4 Supply and IR drop
 ====================
 
-``VDD`` and ``VSS`` are M9 straps across the height of the block, 27 VDD
-and 29 VSS shapes in the LEF. Each net has 22 straps 1.6 um wide. VDD has
-five narrower ones (0.48 to 1.208 um), and VSS three narrower ones and
-four shapes of 0.8 by 84.3 um over the south tier. The top level joins
+``VDD`` and ``VSS`` are M9 straps across the height of the block, 52
+shapes of each net in the LEF: 44 straps 1.6 um wide and 8 of 0.48 um. The top level joins
 them to the chip grid and must not cut them. The nominal supply is 0.7 V.
 
 The block's own static drop, from its M9 pins to every rail, is held to 3%
 of the supply at the slow corner (0.63 V) on each rail (18.9 mV). The drop
 that the top level's grid adds before the M9 pins comes on top, because
 the drops of the levels add, so the chip's budget must leave the block its
-3%. No routed layout of the
-current grid has been judged. At 0.63 V the estimate on the clock tree of
-the current RTL (cts_37) gives 14.8 mV on VDD and 14.9 mV on VSS. In
-signoff_2 (route_2), judged at the typical corner on the first grid, the
-block's drop was 3.47% on VSS (24.3 mV at an SRAM clock buffer), over its
-share, and within it on VDD. The analysis assumes 3 mW for each
-256x256 macro and 2 mW for each 256x128 macro in every cycle (54 mW for
-the 22 macros). The whole block drew 182.8 mW at the sign-off run's
-default corner, from a zero-delay activity run of the sustained workload.
+3%. In signoff_3 the static drop of final_6 at 0.63 V, with ideal
+supplies at the M9 pins, is 9.44 mV (1.50%) on VDD and 9.48 mV (1.51%) on
+VSS, at 185 mW. The analysis assumes 3 mW for each 256x256 macro and
+2 mW for each 256x128 macro in every cycle (54 mW for the 22 macros), and
+the cells' power comes from a zero-delay activity run of the sustained
+workload.
 
 5 Reserved M7 tracks
 ====================
@@ -143,20 +137,20 @@ no clock source inside. The top level drives it with a cell no weaker
 than ``BUFx2_ASAP7_75t_L`` and must balance its own registers against the
 block's insertion delay, which the Liberty models carry. The arrival at
 the block's flip-flop clock pins measured from the pin, with the 5%
-derate and the ``BUFx2`` driver, is given below for eco_route_1
-(``scripts/check_clocks.tcl``, functional mode).
+derate and the ``BUFx2`` driver, is given below for final_6
+(``scripts/check_clocks.tcl`` on signoff_3's parasitics, functional mode).
 
 ======  ==============================  ==================  ================
 Corner  Insertion delay, early to late  Mean late arrival   Skew (late
         (ps)                            (ps)                spread, ps)
 ======  ==============================  ==================  ================
-SS      422.8 to 664.7                  583.6               176.6
-TT      320.1 to 499.0                  433.5               130.9
-FF      259.7 to 407.2                  350.1               109.0
+SS      508.8 to 685.0                  637.5               98.6
+TT      391.5 to 523.8                  486.5               74.0
+FF      323.8 to 431.5                  399.5               60.3
 ======  ==============================  ==================  ================
 
-These figures will change with the clock tree of the next layout. Scan
-shift uses the same tree and the same figures.
+The spread at SS is over the block's 60 ps target. Scan shift uses the
+same tree and the same figures.
 
 7 Port budgets
 ==============
@@ -182,9 +176,9 @@ scan_in*, scan_out*        func   520                0
 stage, whatever the clock's latency there, and has no hold check.
 
 The register port of the top level runs on ``clk`` and comes from a control
-hub across the die. In eco_route_1 the register port's inputs were the
-worst setup paths of the block (-157.8 ps at SS in signoff_eco), so the
-block does not yet meet its side of the 520 ps budget.
+hub across the die. In final_6 the block misses setup at SS by 47.2 ps on
+15 endpoints (signoff_3); the worst paths that its report lists start at
+the horizontal pass's registers, and their capture clock comes early.
 
 8 Reset
 =======
@@ -199,7 +193,7 @@ in reset, no port of the block accepts or offers a transfer.
 9 Scan
 ======
 
-The block has 16 scan chains of 2,154 or 2,155 flip-flops (eco_route_1,
+The block has 16 scan chains of 2,529 or 2,530 flip-flops (final_6,
 ``make scan-flush``), stitched by location from ``scan_in[i]`` to
 ``scan_out[i]`` on the north edge. ``scan_en`` high selects shift, and it
 also holds every clock gate open. Shift runs at 200 MHz (5 ns), with the
@@ -219,8 +213,8 @@ The block leaves the following to the top level.
 * The drivers of every input, ``clk`` included, and the loads of every
   output, within the budgets of section 7.
 * Clock balance against the insertion delay of the Liberty models. The
-  models leave out the paths inside the block, whose hold at FF was
-  -16.3 ps in signoff_eco, so the block is also timed flat with the top
+  models leave out the paths inside the block, whose hold at FF is
+  -6.5 ps in signoff_3, so the block is also timed flat with the top
   level before tape-out.
 * The asynchronous reset source, and the test controller that drives
   ``scan_en`` and ``scan_in`` and reads ``scan_out``.
