@@ -1497,11 +1497,11 @@ read side.
 ==========
 
 The figures of this section come from the runs named with them. Those
-that need a layout come from the final layout of run eco_route_1, which is
-not signed off, timed with the parasitics of its sign-off extraction
-(signoff_eco). Its RTL predates the mends of findings P1 and W1 of the
-design review record, and they will be replaced by the figures of a final
-layout of the current RTL. The runs are recorded in the run record of the hand-off views.
+that need a layout come from the final layout of run final_6, which is
+not signed off, timed with the parasitics of its whole sign-off run
+(signoff_3). Its RTL holds the mends of findings P1 and W1 of the design
+review record. The runs are recorded in the run record of the corrected
+die-aspect goal and the routed layout.
 
 12.1 Bank access latency
 ------------------------
@@ -1524,7 +1524,7 @@ Run                         Content                             Latency     Sour
 ==========================  ==================================  ==========  =====================================
 
 In timing, every access stage has positive setup and hold slack at SS, TT
-and FF in eco_route_1, so the four-cycle bound holds there for every lane
+and FF in final_6, so the four-cycle bound holds there for every lane
 and bank. The worst slack of each stage is given below, with the port and
 bank where it lies (``all`` for the stages inside a bank). Ports 3 and 7
 write only and have no stage 4.
@@ -1532,22 +1532,22 @@ write only and have no stage 4.
 =====  ======  =============  ===========  =============  ===========
 Stage  Corner  Setup (ps)     Port, bank   Hold (ps)      Port, bank
 =====  ======  =============  ===========  =============  ===========
-1      SS      190.3          3, 1         36.9           4, 0
-1      TT      421.5          3, 1         23.9           4, 0
-1      FF      551.4          3, 1         11.8           4, 0
-2      SS      274.0          all, 6       35.7           all, 7
-2      TT      474.5          all, 6       19.2           all, 7
-2      FF      582.4          all, 6       3.9            all, 5
-3      SS      511.9          all, 2       58.8           all, 1
-3      TT      526.7          all, 2       84.1           all, 6
-3      FF      535.2          all, 2       89.4           all, 6
-4      SS      188.5          5, 7         15.0           6, 6
-4      TT      421.2          5, 7         13.2           1, 5
-4      FF      550.0          5, 7         5.3            1, 5
+1      SS      172.1          5, 1         79.4           4, 2
+1      TT      337.1          5, 1         59.3           4, 2
+1      FF      440.5          5, 1         42.9           4, 2
+2      SS      395.5          all, 4       80.7           all, 3
+2      TT      538.8          all, 4       38.6           all, 3
+2      FF      621.4          all, 4       14.0           all, 3
+3      SS      691.6          all, 2       28.6           all, 7
+3      TT      689.0          all, 2       75.4           all, 7
+3      FF      690.8          all, 2       99.5           all, 7
+4      SS      305.2          5, 4         103.7          1, 3
+4      TT      473.3          5, 4         71.1           1, 3
+4      FF      570.0          5, 4         50.9           1, 3
 =====  ======  =============  ===========  =============  ===========
 
 The slack of every stage for every port and bank at the three corners is
-kept in ``runs/bank_paths_eco_route_1.csv``, as ``scripts/check_bank_paths.tcl``
+kept in ``runs/bank_paths_final_6.csv``, as ``scripts/check_bank_paths.tcl``
 writes it. The SRAM figures rest on the macros' typical-only views with a
 10% derate, so stages 2 and 3 are estimates.
 
@@ -1555,7 +1555,8 @@ writes it. The SRAM figures rest on the macros' typical-only views with a
 -----------------------------------
 
 The lengths below come from ``scripts/report_bank_routes.tcl`` on the final
-layout of eco_route_1. A request connection runs from a lane address
+layout of final_6 (``runs/bank_routes_final_6.csv``, as the script writes
+it). A request connection runs from a lane address
 register through the request multiplexer and the bank request register to
 an SRAM input pin, and a return connection from an SRAM output pin through
 the bank return register and the return multiplexer to a lane data
@@ -1569,33 +1570,29 @@ lengths the wire from each driver to the next pin along the routed tree.
 Bank  Tier   Direction   Port  Placed  Placed  Routed  Routed  Lane leg
                                (um)    mean    (um)    mean    (um)
 ====  =====  ==========  ====  ======  ======  ======  ======  ========
-0     south  request     5     265.5   254.5   295.3   284.4   278.2
-1     south  request     5     249.9   239.6   286.0   269.1   279.0
-2     south  request     5     269.9   256.2   285.9   273.1   244.4
-3     south  request     5     274.5   264.7   300.5   284.9   291.5
-4     north  request     5     215.0   203.5   238.1   221.3   231.1
-5     north  request     5     216.1   203.3   231.1   218.3   220.8
-6     north  request     0     240.4   162.2   267.1   177.7   224.1
-7     north  request     0     235.3   161.3   262.2   177.8   224.8
-0     south  return      5     309.7   186.7   317.5   198.3   218.0
-1     south  return      5     302.2   180.5   316.5   189.8   226.3
-2     south  return      5     305.6   186.4   341.1   197.7   287.7
-3     south  return      5     312.7   193.6   335.1   208.8   327.8
-4     north  return      5     326.4   217.6   350.9   238.1   245.9
-5     north  return      5     318.4   210.6   350.6   223.0   237.7
-6     north  return      5     340.5   215.6   363.1   226.8   219.5
-7     north  return      5     348.5   223.8   357.8   237.3   230.6
+0     south  request     5     409.8   142.7   528.3   159.3   524.8
+1     south  request     5     406.2   139.9   522.1   155.8   520.5
+2     south  request     5     393.2   124.8   511.8   143.7   508.7
+3     south  request     5     386.2   125.9   501.3   141.0   499.7
+4     north  request     5     395.5   129.0   529.1   149.8   525.9
+5     north  request     5     385.5   124.1   521.3   146.1   519.6
+6     north  request     5     365.4   108.5   483.6   123.2   479.5
+7     north  request     5     371.3   112.1   489.4   126.8   487.8
+0     south  return      5     299.6   187.4   306.5   197.1   304.8
+1     south  return      1     281.9   180.3   291.0   189.8   288.3
+2     south  return      6     277.7   147.7   287.3   154.8   285.5
+3     south  return      2     271.5   146.3   307.5   157.2   305.0
+4     north  return      1     343.7   218.0   358.7   229.9   355.0
+5     north  return      1     281.7   213.6   316.5   224.9   314.3
+6     north  return      1     344.5   191.8   351.5   202.9   348.2
+7     north  return      1     267.6   181.4   288.5   194.4   286.3
 ====  =====  ==========  ====  ======  ======  ======  ======  ========
 
-Bank 6 is the farthest, with a return connection of 363.1 um routed to the
-output port. The output port (port 5) is the farthest port of every bank
-but the two north banks that port 0 reaches further on the request side.
-Six return legs of port 5 from bank 3 are longer than 300 um, the longest
-wire that a long stage allows at SS, from 300.2 to 327.8 um routed (251.8
-to 293.3 um placed), so the route-length check fails on eco_route_1. Their
-stage still has 188.5 ps of setup slack at SS. The output port's 121 lane
-data registers stand between x = 143.6 and 379.0 um, 53 of them east of
-x = 260 um, past the banks, where the placement drew them towards the
-output. The register of bit 97 stands at x = 333.2 um, and its leg from
-bank 3 runs north to the return multiplexer at x = 190 um and then east
-along the central channel.
+Every bank's farthest request connection is the output port's (port 5),
+from 483.6 to 529.1 um routed, with lane legs of 479.5 to 525.9 um. On
+the return side the farthest port is 1, 2, 5 or 6, at 287.3 to 358.7 um
+routed. The layout's own report counts 53 lane-to-bank connections whose
+leg is longer than 300 um, the longest wire that a long stage allows at
+SS, so the route-length check fails on final_6 (own_6). Every stage still
+meets setup and hold at every corner (section 12.1): the request stage of
+port 5 keeps 172.1 ps of setup at SS at its worst bank.
