@@ -213,9 +213,9 @@ The block leaves the following to the top level.
 * The drivers of every input, ``clk`` included, and the loads of every
   output, within the budgets of section 7.
 * Clock balance against the insertion delay of the Liberty models. The
-  models leave out the paths inside the block, whose hold at FF is
-  -6.5 ps in signoff_3, so the block is also timed flat with the top
-  level before tape-out.
+  models leave out the paths inside the block, whose worst hold at FF
+  is -4.4 ps in signoff_3 (-6.5 ps from ``scan_in[15]``), so the block
+  is also timed flat with the top level before tape-out.
 * The asynchronous reset source, and the test controller that drives
   ``scan_en`` and ``scan_in`` and reads ``scan_out``.
 * Buses over the block on the reserved M7 tracks only. No top-level
