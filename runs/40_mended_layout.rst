@@ -166,3 +166,8 @@ ci_3eb0b98 ran ``.ci/run`` in a clean clone of 3eb0b98 with an empty
 HOME, beside ``make views`` and signoff_3. It passed in 57 min 53 s, with
 the floorplan check open on utilization alone, and its detailed placement
 is byte-identical to place_45.
+
+ci_2e0352d ran the same in a clean clone of 2e0352d, which holds the
+views, pending list and documents of final_6, alone on the machine. It
+passed in 43 min 20 s, again with a detailed placement byte-identical to
+place_45.

@@ -265,3 +265,4 @@ views_1,make views on final_6 (16 min 23 s; LEF and SS and FF models committed u
 own_6,make own-checks on final_6 with signoff_3's parasitics (four-state scan-flush and check_bank_paths pass; check_layout fails on utilization 58.4%; bank routes 53 over 300 um; check_clocks fails at SS on 98.6 ps of spread and at TT on tree slew),,,,,,,,runs/40_mended_layout.rst
 ci_3eb0b98,.ci/run in a clean clone of 3eb0b98 with an empty HOME (passed in 57 min 53 s beside make views and signoff_3; placement byte-identical to place_45),,,,,,,,runs/40_mended_layout.rst
 signoff_3,whole sign-off run on final_6 (8 jobs; 2 h 29 min; SIGNOFF FAIL only on the stale pending rows of ir and clocks; drc slack and electrical open; lvs rtl routing and goals pass),-47.2,-0.260,-6.5,,,33599.4,,runs/40_mended_layout.rst
+ci_2e0352d,.ci/run in a clean clone of 2e0352d with an empty HOME (passed in 43 min 20 s; floorplan check open on utilization alone; placement byte-identical to place_45),,,,,,,,runs/40_mended_layout.rst

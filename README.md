@@ -156,7 +156,7 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 the floorplan check (`make check-floorplan`). A miss of the floorplan check
 that stands in `signoff/pending` under `check_floorplan/ITEM` leaves that
 check open rather than failed. A clean clone with an empty HOME passed it
-in 45 minutes on commit 0c57ad4 (run ci_0c57ad4), against the 20 minutes
+in 43 minutes on commit 2e0352d (run ci_2e0352d), against the 20 minutes
 that the requirements aim at, and built a detailed placement
 byte-identical to the working tree's (place_45, as place_43 and place_44
 on other machines).
